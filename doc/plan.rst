@@ -1,0 +1,511 @@
+Caracara-SLC plan
+=================
+
+Caracara-SLC is one system-level cache cluster of a phone SoC. It sits between
+the coherent interconnect and one LPDDR5X memory controller, holds 256 KB of
+data in four banks, and tracks the lines that upstream agents hold in a sparse
+snoop directory that spills into the data array. It is built on ASAP7 at
+1.4 GHz (``clk`` period 0.714 ns) as a top level ``slc_top`` and one hardened
+partition ``slc_bank``, which is placed four times as ``u_bank0`` to
+``u_bank3`` from west to east. What you see at the ports and registers is
+specified in doc/interface.rst. This plan gives the structure behind them, with
+its floorplan and clocking, and derives the sizes and margins that the design
+is held to.
+
+Every figure in this plan is derived from the design, not measured. Measured
+figures are kept in runs/, each with the run that gave it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 10 42
+
+   * - level
+     - instances
+     - macros
+     - planned cells
+     - contents
+   * - ``slc_top``
+     - 1
+     - 4 ``fakeregfile_128x64``
+     - 42,000
+     - ingress, crossbar and lane scheduler, snoop queue, memory queues,
+       writeback buffer, APB registers, reset and test control
+   * - ``slc_bank``
+     - 4
+     - 2 ``fakeram7_64x256``, 20 ``fakeram_256x128``,
+       4 ``fakeregfile_128x64``
+     - 62,000
+     - transaction table, tag pipeline, directory pipeline, spill engine, data
+       array, fill buffer, lane stations
+
+The cluster holds about 290,000 cells and 108 macros. The cell ceilings of the
+locked limits are twice the planned counts (124,000 for ``slc_bank`` and 84,000
+for ``slc_top``). The clocks are ``clk`` and ``apb_pclk``, the resets ``rst_n``
+and ``apb_presetn`` (both active low), and the modes ``func`` and ``shift``.
+
+Memories
+--------
+
+A bank receives the bank-local line address, which is address bits [39:8]
+(32 bits), because the top removes the bank bits [7:6] on the way in and adds
+them back on victim, snoop and AXI addresses. Every copy of the partition is
+therefore identical and needs no strap. The other address fields are listed in
+doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - memory
+     - macros
+     - word address
+     - organization
+   * - tags
+     - 2 x ``fakeram7_64x256``
+     - set [13:8], macro by set bit [14]
+     - A word holds the 8 ways of a set, 32 bits each. An entry holds the
+       25-bit tag, valid, spill and parity, and 4 bits are spare.
+       1,024 entries.
+   * - directory
+     - 4 x ``fakeram_256x128``
+     - directory set [15:8]
+     - A set of 8 records (512 bits) is one word of all four macros, two
+       records a macro. 2,048 records.
+   * - data
+     - 16 x ``fakeram_256x128``
+     - {set [14:8], beat}
+     - Way w lies in macros 2w and 2w+1, which give 256 bits a word. A hit
+       reads one pair for two cycles. 1,024 lines (64 KB).
+   * - fill buffer
+     - 4 x ``fakeregfile_128x64``
+     - {slot, beat}
+     - 64 line slots of 256 bits a beat, for fill data and upstream write data.
+       Slot n belongs to transaction entry n, and slots 56 to 63 belong to
+       the spill engine.
+   * - writeback buffer (top)
+     - 4 x ``fakeregfile_128x64``
+     - {slot, beat}
+     - 64 dirty lines waiting for AXI writes, shared out as 16 credits a bank.
+
+Dirty bits (one a line) and replacement state are kept in flops, so a lookup
+never writes the tag macros. Fills and evictions write the tags in cycles
+without a lookup. Each macro is reached through its wrapper in rtl/
+(``slc_sram_256x128``, ``slc_sram_64x256``, ``slc_regfile_128x64``), with
+models that the project writes, because the kit's models of these macros are
+stubs or have other ports.
+
+Directory records
+~~~~~~~~~~~~~~~~~
+
+==========  =======================================================
+bits        field
+==========  =======================================================
+[23:0]      directory tag, address bits [39:16]
+[39:24]     presence vector, one bit per agent
+[41:40]     state: 0 invalid, 1 shared, 2 unique
+[42]        spill summary valid
+[56:43]     spill summary partial tag, address bits [29:16]
+[63:57]     check bits
+==========  =======================================================
+
+The check bits are an extended Hamming code over bits [56:0], which corrects
+one error and detects two (Ugryumov, Digital Circuit Design, 3rd ed., section
+2.7). The spill summary of the record in way w describes the record in slot w
+of the set's spill line, so a directory miss reads the spill line only when a
+partial tag matches.
+
+A spill line is one data line that holds the eight records (8 x 64 bits,
+512 bits) of one directory set. Directory set d spills into cache set d[6:0],
+and the spill line keeps d[7] in its tag. A cache set therefore holds at most
+two spill lines, which take at most two of its eight ways. Spill lines are
+never written to DRAM. When the data array evicts one, its eight records are
+back-invalidated by the spill engine, which tracks them in its own eight
+address registers and fill-buffer slots 56 to 63 so that an eviction never
+waits for a transaction entry.
+
+Bank pipeline and hit latency
+-----------------------------
+
+The top sends a bank at most one command a cycle. A read hit whose directory
+record allows it returns at a fixed latency, and the top reserves the port's
+return slot when it issues the read. The path through bank 3, the farthest
+bank, is the one that sets the latency.
+
+=====  ===============  ==========================================================
+edge   place            step (bank 3)
+=====  ===============  ==========================================================
+0      top              ingress register
+1      bank 0           eastbound station
+2      bank 1           eastbound station
+3      bank 2           eastbound station
+4      bank 3           tag and directory macros capture the set, and the
+                        transaction-table match is registered
+5      bank 3           tag and directory outputs registered
+6      bank 3           tag compare enables one way pair, which captures beat 0,
+                        while the directory record is decoded and compared
+7      bank 3           beat 0 registered toward the west edge, or cancelled by
+                        the directory verdict, and beat 1 read
+8      bank 2           westbound station
+9      bank 1           westbound station
+10     bank 0           westbound station
+11     top              port read-data register
+=====  ===============  ==========================================================
+
+A nearer bank crosses fewer stations, and the top pads its command path to
+make up the difference. Write data on a lane is padded with its command and
+never overtakes it.
+
+======  =============  ==========  ======  ==========  =============  =====
+bank    top padding    eastbound   bank    westbound   port register  total
+======  =============  ==========  ======  ==========  =============  =====
+0       6              0           4       0           1              11
+1       4              1           4       1           1              11
+2       2              2           4       2           1              11
+3       0              3           4       3           1              11
+======  =============  ==========  ======  ==========  =============  =====
+
+Every bank returns its first beat 11 cycles after the request is accepted,
+against the limit of 12. The spare cycle is kept for closure. If the own lane's
+input path does not close (see `Partition port budgets`_), the spare cycle
+becomes an input register at the west pins, and every bank then returns at
+12 cycles. The figure covers a data hit whose directory lookup hits, or misses
+without a spill-summary match. Misses, refetches and back-invalidations
+continue in the transaction table and return later in RETURN slots.
+
+The abstract SRAM model gives a read access of 218 ps and an input setup of
+50 ps at every corner. A macro stage then leaves about 450 ps of the period for
+wires and logic, and the four bank stages above rest on that. The hit latency
+is therefore an estimate that rests on the abstract SRAM model.
+
+Tag and directory macros are single-port. Lookups read them, and the writes
+that lookups cause wait in small write buffers, which younger lookups bypass
+and which drain in cycles without a lookup. The directory's read-modify-write
+stages forward the newest set contents to younger lookups of the same set.
+Each lookup also compares its line with the three older lookups still in the
+pipeline, and a match cancels its fixed slot as a table match does.
+
+Throughput and credits
+----------------------
+
+Lines are spread over the banks by address bits [7:6]. A read stream at one
+beat a cycle on each port is one line every two cycles per port, so the two
+ports together need one line a cycle from the cluster, and each bank a quarter
+of a lookup a cycle.
+
+==========================================  ==========================  ============
+limit                                       rate per bank               margin
+==========================================  ==========================  ============
+westbound data bus, two beats a read        1/2 read a cycle            2x
+lookups that write nothing                  1 a cycle                   4x
+lookups that all write the directory        1/2 a cycle                 2x
+==========================================  ==========================  ============
+
+A port's read bus carries one DATA response every two cycles. The port
+itself therefore sets the rate of the stream and has no spare slot.
+
+Each command except RETURN and VICTIM takes one of 12 lookup credits that the
+top holds for each bank. The loop from issue to the credit's return is
+11 cycles for every bank, because the command path is padded, so 12 credits
+keep one lookup a cycle going with one to spare. A credit comes back once the
+lookup's directory write has drained or the lookup is known to write nothing.
+A write drains only in a cycle without a lookup, so when every lookup writes,
+lookups and drains alternate and a bank takes one lookup every two cycles. The
+directory write buffer has 12 entries, one for each credit, and cannot
+overflow.
+
+A stream of RD_SHARED hits from agents that do not yet hold the line writes
+every lookup, and still has twice the rate it needs. A stream with one EVICT
+per read needs half a lookup a cycle per bank, all writing, which is exactly
+the limit. That run reports its figure and is not held to the goal.
+
+Lanes and stations
+------------------
+
+All traffic between the top and banks 1 to 3 crosses the banks to their west
+inside the partitions, because top-level M7 runs north-south and cannot carry
+it. Each bank has a lane in each direction, and the lanes are rotated by one
+position at every partition so that one design serves all four positions. The
+port prefixes and the rotation are given in doc/interface.rst.
+
+=============  =====================================================  ======
+direction      signals                                                bits
+=============  =====================================================  ======
+eastbound      command (65), data beat with fill, slot and beat       334
+               fields (265), three credits (3), ``rst_n`` (1)
+westbound      response beat (270), memory request (40), snoop (55),  390
+               credit, return and victim requests, ready (5),
+               events and ECC record (20)
+=============  =====================================================  ======
+
+Bank 0 carries the three foreign lanes of each direction, 3 x 334 + 3 x 390 =
+2,172 bits. They cross on M6 over the two macro rows, which give
+168 um / 0.064 um = 2,625 horizontal tracks, so the lanes take 83% of them. The
+remaining 453 tracks hold the M6 straps of the partition grid. The middle band
+adds M4 and M6 tracks for the own lane and for any lane bits that do not fit
+over the rows. Repeaters are placed in the pair channels between the macros.
+
+Eastbound stations sit at the west edge and westbound stations at the east
+edge. Every hop therefore crosses a whole partition (264 um) before its next
+register, and that wire delay is the hold margin between stations in
+neighboring partitions under OCV. The lane's ``rst_n`` is registered at every
+station like the other lane signals.
+
+Floorplan
+---------
+
+The die is about 1,140 by 256 um, long east-west (4.5 to 1). The top logic
+takes the west 52 um. The four partitions, about 264 by 240 um each, follow to
+the east with channels of at most 12 um. They use 1,108 um of the width, which
+leaves 32 um for the channels and the east margin. North-south, the partitions
+and the 12 um clock channel along the south edge take 252 um. The first
+synthesis sets the exact partition size at 62% utilization, and the outline is
+fixed at RTL freeze.
+
+Every copy is placed in the same orientation (R0). A mirrored copy would put
+its west pins on the east edge, which breaks the lane rotation.
+
+Pins
+~~~~
+
+=============================================  ======================================
+pins                                           edge
+=============================================  ======================================
+``up0_*``, ``up1_*``, ``snp_*``                west
+``axi_*``                                      south, within the top logic's width
+``apb_*``                                      north, over the top logic
+``clk``, ``rst_n``, ``scan_*``, ``test_mode``  south, at the west corner
+=============================================  ======================================
+
+==========  ==========================================  ======
+edge        partition pins                              count
+==========  ==========================================  ======
+west        ``wi_l0_`` to ``wi_l3_``, ``wo_l0_`` to     2,896
+            ``wo_l3_``
+east        ``eo_l0_`` to ``eo_l2_``, ``ei_l0_`` to     2,172
+            ``ei_l2_``
+south       ``clk``, ``scan_en``, ``test_mode``,        11
+            ``scan_in[3:0]``, ``scan_out[3:0]``
+==========  ==========================================  ======
+
+The foreign lanes' pins are placed over the macro rows on M6, where their
+wires run. The own lane's 724 pins are placed in the middle band on M4 and M6,
+next to the lookup logic. The clock pin sits at the same place on every copy's south edge.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+=======================  =====  ================  =====================
+macro                    count  size (um)         place
+=======================  =====  ================  =====================
+``fakeram_256x128``      20     16.72 x 84        north and south rows
+``fakeram7_64x256``      2      33.25 x 46.8      middle band
+``fakeregfile_128x64``   4      8.36 x 33.6       middle band
+=======================  =====  ================  =====================
+
+The twenty tall macros stand in a north row and a south row of ten. The rows
+take 2 x 84 = 168 um of the 240 um height and leave a middle band of 72 um.
+Each row uses 167.2 um of the 264 um width for macros, and the other 96.8 um
+goes to the channels. The macros are paired so that the pin edges of a pair
+face a shared logic channel, which means one macro of each pair is mirrored.
+The tag and fill-buffer macros take about 100 um of the middle band's length,
+and the lookup logic is placed at its west end, where the request arrives. The
+macros cover 32,300 um² of the partition's 63,360 um² (51%). The exact
+coordinates are in doc/floorplan.rst.
+
+Power
+-----
+
+A partition routes signals on M1 to M6 and carries its grid on M1, M2, M5 and
+M6, with its supply pins on M6. The top routes signals up to M7 and carries
+its grid on M7, M8 and M9, fed from the SoC's bumps, which are taken as VDD and
+VSS on a 40 um pitch per rail.
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels add,
+the limit is shared out as 1% inside a partition and 2% at the top. The drop
+is computed with the macro power that the requirements assume.
+
+=========================================  ===========
+load                                       power (mW)
+=========================================  ===========
+22 single-port macros x 4 mW               88
+4 two-port macros x 1.5 mW                 6
+one bank, macros                           94
+top, 4 two-port macros                     6
+cluster, macros                            382
+=========================================  ===========
+
+These figures are estimates that rest on the assumed macro power. Cell power
+comes from the workload's activity. Note that the top's IR check sees only its
+own macros, so the project's IR script adds the banks' current (94 mW each
+plus their cell power) to the top's grid and sums the drops of both levels.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner. The top runs a buffered spine east
+along the 12 um channel under the partitions, on M6 with a wide non-default
+rule, and taps up into each partition's clock pin. Bank 3's tap is the longest,
+nearly a millimeter from the corner. The taps of nearer banks and of the top's
+own registers are padded to match it, partly with wire so that they track the
+spine across corners. Padding made of cells alone would arrive about 35 ps
+early at FF. Clock buffers are LVT at both levels.
+
+============================================  ==========
+budget                                        limit (ps)
+============================================  ==========
+port to a partition's clock pin               340
+partition pin to its registers                300
+insertion, both levels                        650
+spread of the four partition pins             30
+skew, both levels                             120
+============================================  ==========
+
+The two insertion budgets add to 640 ps and leave 10 ps under the cap. The
+pins must lie within 30 ps of each other at every corner, which leaves 90 ps
+of the skew for the inside of a partition.
+
+``apb_pclk`` runs at 100 MHz and clocks only the APB side of the register
+handshake at the top. Only the APB access crosses into ``clk``, through a
+request and acknowledge handshake with held data. In ``shift``, both clocks run
+at 100 MHz.
+
+Partition port budgets
+----------------------
+
+Each partition port is budgeted as a share of the 714 ps period between the
+launching side and the receiving side of its hop. A station-to-station hop
+gives the launching side 65%, because its wire crosses a whole partition before
+it reaches the next station at the edge. The own lane goes from the west pins
+straight to the macro inputs and the table match, so its launching side takes
+40% and the receiving side 60%.
+
+The partition side of each port carries its own share, and the other share is
+the port's input or output delay.
+
+==========================  =========  ==========  =========  ==========
+port                        hop        side        inside     port delay
+==========================  =========  ==========  =========  ==========
+``wi_l1_`` to ``wi_l3_``    station    receiving   250 ps     464 ps
+``ei_l0_`` to ``ei_l2_``    station    receiving   250 ps     464 ps
+``eo_l1_``, ``eo_l2_``      station    launching   464 ps     250 ps
+``wo_l0_`` to ``wo_l3_``    station    launching   464 ps     250 ps
+``wi_l0_``                  own lane   receiving   428 ps     286 ps
+``eo_l0_``                  own lane   launching   286 ps     428 ps
+==========================  =========  ==========  =========  ==========
+
+Note that ``eo_l0_`` feeds the own lane of the next bank to the east, so its
+station's crossing of the partition must fit in 286 ps. That makes it the
+tightest output path of the partition. The top's outputs to ``u_bank0`` follow
+the same split.
+
+The own lane's receiving side holds the port buffer, the fanout to the table's
+comparators (one per entry and one per spill-engine address) and the match
+tree, about 410 ps in RVT. At 65/35 it would keep only 229 ps after the 21 ps
+of setup uncertainty. At 40/60 it keeps 407 ps, which is still short of the
+RVT figure, so that path needs faster cells or the spare cycle of the hit
+latency (finding 10 of doc/design_review.rst).
+
+Resets and test
+---------------
+
+Registers use synchronous resets, because ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` is synchronized at the top and then pipelined
+with the lanes. It is also the reset of the AXI interface and of the
+interconnect's side of the upstream and snoop ports. After ``rst_n`` rises,
+each bank clears its tags and directory. Clearing writes one directory set a
+cycle, so the 256 sets fit in the 300 cycles that doc/interface.rst gives. The
+minimum lengths and what a reset of one domain alone does are specified
+there.
+
+Every flop is scanned except synchronizer stages. Chains are split by clock
+domain and kept within each partition, whose scan pins are on its south edge.
+A bank has 4 chains (``scan_in[3:0]``), and the top's 19 chains are the 16 of
+the banks and 3 of its own logic.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``slc_clock_gate``. Each
+gate's enable includes the local reset, so synchronous resets load while the
+functional enable is low. Its test enable is ``scan_en``, so capture tests the
+functional enables. In ``shift``, ``scan_en`` and ``test_mode`` are 1.
+
+Sizing
+------
+
+``TRANSACTION_ENTRIES`` in rtl/slc_pkg.sv sets the size of a bank. It is 32 as
+planned, and any value from 12 to 40 is accepted. Misses in flight per bank
+equal the number of entries. The first synthesis sets it to come nearest 290,000 placed cells. One sign-off
+level fits up to about 110,000 synthesized cells on ASAP7 on the build
+machine, and if a bank synthesizes to more, the parameter may go below its
+range.
+
+The table is filled in from the first synthesis, with the run that gave each
+figure.
+
+.. list-table:: Cell counts of the first synthesis (not yet measured)
+   :header-rows: 1
+
+   * - level
+     - ``TRANSACTION_ENTRIES``
+     - planned
+     - ceiling
+     - synthesized
+     - placed
+   * - ``slc_bank``
+     - 32
+     - 62,000
+     - 124,000
+     - not yet measured
+     - not yet measured
+   * - ``slc_top``
+     -
+     - 42,000
+     - 84,000
+     - not yet measured
+     - not yet measured
+   * - cluster
+     - 32
+     - 290,000
+     -
+     - not yet measured
+     - not yet measured
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The top-level
+testbench is self-checking, is written from doc/interface.rst, and is
+described in tb/README.rst. Its sustained workload streams RD_SHARED hits from
+both ports across the four banks and prints ``FIGURE
+read_beats_per_port_cycle`` (the smaller port's rate) and ``FIGURE
+hit_latency_cycles`` (the largest uncontended hit latency of the four banks).
+The locked limits hold these at 0.98 or more and 12 or less. The workload also
+gives the activity for power. The other runs cover the cases of
+doc/design_review.rst and the resets, each alone in mid-traffic, at its
+minimum length, alone and together, and with an access in the first cycle
+after it ends.
+
+The protocol and the bank pipeline are model-checked in Murphi before their
+RTL is written. You run the models with ``make model``, outside CI. What they
+check and what they leave out is in doc/protocol_models.rst, and every
+counterexample becomes a testbench case.
+
+Sign-off is the installed command ``signoff``, configured in signoff/ for
+``slc_bank`` and ``slc_top``. CI runs ``signoff run --only lock,design,bench``
+and ``signoff run --early`` on each level, and the flow at full size through
+detailed routing, followed by an equivalence proof of its last netlist. ``make
+signoff`` rebuilds every level from a clean checkout to GDS and runs the full
+command. Until every level gives SIGNOFF PASS, each miss is listed in
+signoff/pending with its figure.
+
+The project's own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after reset,
+* flat timing across both levels with extracted parasitics,
+* the clock insertion and skew across both levels at SS and FF,
+* the static IR drop of both levels summed, with the banks' current,
+* a check in CI that holds the placed design and the flow's settings to the
+  floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers).
