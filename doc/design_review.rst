@@ -16,7 +16,7 @@ None had run when this table was written.
    :header-rows: 1
    :widths: 4 34 12 30 20
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix, or reason for none
