@@ -1,0 +1,21 @@
+# Tool set
+
+# Executables
+GATESYN ?= $(shell command -v gatesyn)
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= $(shell command -v poppy)
+EQCHECK ?= $(shell command -v eqcheck)
+
+# Place and route
+# The stock flow runs unchanged on the router, which takes OpenROAD's command line and Tcl.
+export OPENROAD_EXE := $(LAYPNR)
+PNR_TOOL_HOOKS := $(TOOLS_DIR)/hooks
+
+# Synthesis
+# The script reads its settings from the environment that the Makefile sets per level.
+SYNTH_SCRIPT_FILE := $(TOOLS_DIR)/synth.tcl
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT_FILE)
+SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT_FILE) $(TOOLS_DIR)/tools.mk
+
+# Versions for run records
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
