@@ -1,0 +1,649 @@
+// Bank transaction table
+
+module slc_transaction_table
+  import slc_pkg::*;
+#(
+  parameter int ENTRIES = TRANSACTION_ENTRIES,
+  parameter int DEP_BITS = ENTRIES + SPILL_TRACKERS
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Address match of the lookup entering the pipeline
+  input  logic match_valid,
+  input  logic [LOCAL_LINE_BITS-1:0] match_line,
+  output logic [DEP_BITS-1:0] table_match,
+  output logic [DEP_BITS-1:0] entry_freed,
+  input  logic [SPILL_TRACKERS-1:0] tracker_valid,
+  input  logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS],
+  input  logic [SPILL_TRACKERS-1:0] tracker_freed,
+
+  // Snoop acknowledges
+  input  logic ack_valid,
+  input  logic [5:0] ack_slot,
+  input  logic ack_data,
+  input  logic ack_pending,
+
+  // Fill data beats
+  input  logic fill_valid,
+  input  logic [5:0] fill_slot,
+  input  logic fill_beat,
+
+  // Return slots
+  input  logic return_pop,
+  input  logic return_pop_port,
+  output logic [5:0] return_entry,
+  output logic [1:0] return_kind,
+  output logic [7:0] return_id,
+  output logic return_present,
+  output logic [1:0] return_request,
+
+  // Joining writebacks
+  input  logic [3:0] join_source,
+  output logic [ENTRIES-1:0] joinable,
+  input  logic join_valid,
+  input  logic [5:0] join_entry,
+  input  logic [5:0] join_writer,
+
+  // Allocation
+  output logic allocate_candidate_valid,
+  output logic [5:0] allocate_candidate,
+  output logic hold_candidate_valid,
+  output logic [5:0] hold_candidate,
+  input  logic hold_valid,
+  input  logic release_valid,
+  input  logic [5:0] release_slot,
+  input  logic allocate_valid,
+  input  logic allocate_replay,
+  input  logic [5:0] allocate_entry,
+  input  logic [1:0] allocate_op,
+  input  logic allocate_port,
+  input  logic [7:0] allocate_id,
+  input  logic [3:0] allocate_source,
+  input  logic [LOCAL_LINE_BITS-1:0] allocate_line,
+  input  logic [DEP_BITS-1:0] allocate_deps,
+  input  logic allocate_refetch,
+  input  logic [2:0] allocate_refetch_way,
+  input  logic [15:0] allocate_targets,
+  input  logic allocate_late,
+  input  logic [1:0] allocate_kind,
+  input  logic allocate_install,
+  input  logic allocate_data,
+  input  logic allocate_write_spill,
+  input  logic [RECORD_DATA_BITS-1:0] allocate_spill_record,
+
+  // Refetch replays
+  output logic replay_valid,
+  output logic [5:0] replay_entry,
+  output logic [LOCAL_LINE_BITS-1:0] replay_line,
+  output logic [1:0] replay_op,
+  output logic [3:0] replay_source,
+  output logic [RECORD_DATA_BITS-1:0] replay_record,
+  output logic replay_record_bad,
+  output logic [2:0] replay_way,
+  input  logic replay_taken,
+
+  // Sequencer operations
+  output logic [ENTRIES-1:0] op_request,
+  input  logic op_accept_valid,
+  input  logic [5:0] op_accept_entry,
+  input  logic [5:0] query_entry,
+  output logic [1:0] query_kind,
+  output logic [LOCAL_LINE_BITS-1:0] query_line,
+  output logic query_dirty,
+  output logic [2:0] query_way,
+  output logic [RECORD_DATA_BITS-1:0] query_record,
+  input  logic done_valid,
+  input  logic [5:0] done_entry,
+  input  logic done_hit,
+  input  logic [RECORD_DATA_BITS-1:0] done_record,
+  input  logic done_record_bad,
+  input  logic [LOCAL_LINE_BITS-1:0] probe_line,
+  output logic [ENTRIES-1:0] probe_match,
+
+  // Back-invalidations
+  input  logic [SPILL_TRACKERS-1:0] tracker_snoop_request,
+  input  logic [15:0] tracker_targets [SPILL_TRACKERS],
+  output logic [SPILL_TRACKERS-1:0] tracker_snoop_sent,
+  input  logic credit_snoop,
+  output logic snp_valid,
+  output logic [LOCAL_LINE_BITS-1:0] snp_line,
+  output logic [15:0] snp_targets,
+  output logic [5:0] snp_slot,
+
+  // Miss reads
+  input  logic credit_memory,
+  output logic mem_request_valid,
+  output logic [LOCAL_LINE_BITS-1:0] mem_request_line,
+  output logic [5:0] mem_request_slot,
+  input  logic mem_request_taken
+);
+
+  localparam logic [1:0] OP_FETCH = 2'd0;
+  localparam logic [1:0] OP_INSTALL = 2'd1;
+  localparam logic [1:0] OP_READ_SPILL = 2'd2;
+  localparam logic [1:0] OP_WRITE_SPILL = 2'd3;
+
+  // Entry state
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] held;
+  logic [1:0] op [ENTRIES];
+  logic [ENTRIES-1:0] port;
+  logic [7:0] id [ENTRIES];
+  logic [3:0] source [ENTRIES];
+  logic [LOCAL_LINE_BITS-1:0] line [ENTRIES];
+  logic [DEP_BITS-1:0] deps [ENTRIES];
+  logic [ENTRIES-1:0] refetch;
+  logic [2:0] refetch_way [ENTRIES];
+  logic [ENTRIES-1:0] spill_read;
+  logic [ENTRIES-1:0] replay_sent;
+  logic [RECORD_DATA_BITS-1:0] record [ENTRIES];
+  logic [ENTRIES-1:0] record_bad;
+  logic [ENTRIES-1:0] write_spill;
+  logic [15:0] targets [ENTRIES];
+  logic [ENTRIES-1:0] snoop_sent;
+  logic [ENTRIES-1:0] ack_seen;
+  logic [ENTRIES-1:0] ack_had_pending;
+  logic [ENTRIES-1:0] joined;
+  logic [ENTRIES-1:0] data_needed;
+  logic [ENTRIES-1:0] dram_needed;
+  logic [ENTRIES-1:0] dram_sent;
+  logic [1:0] fill_beats [ENTRIES];
+  logic [ENTRIES-1:0] install;
+  logic [ENTRIES-1:0] install_dirty;
+  logic [ENTRIES-1:0] late;
+  logic [1:0] kind [ENTRIES];
+  logic [ENTRIES-1:0] queued;
+  logic [ENTRIES-1:0] op_pending;
+
+  // Progress conditions
+  logic [ENTRIES-1:0] deps_clear;
+  logic [ENTRIES-1:0] snoop_done;
+  logic [ENTRIES-1:0] settled;
+  logic [ENTRIES-1:0] want_read_spill;
+  logic [ENTRIES-1:0] want_write_spill;
+  logic [ENTRIES-1:0] want_fetch;
+  logic [ENTRIES-1:0] want_install;
+  logic [ENTRIES-1:0] want_snoop;
+  logic [ENTRIES-1:0] want_dram;
+  logic [ENTRIES-1:0] want_respond;
+  logic [ENTRIES-1:0] want_replay;
+  logic [ENTRIES-1:0] retire;
+  logic [1:0] next_op [ENTRIES];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_progress
+    assign deps_clear[e] = deps[e] == '0;
+    assign snoop_done[e] = (targets[e] == '0) || (ack_seen[e] && (!ack_had_pending[e] || joined[e]));
+    assign settled[e] = valid[e] && deps_clear[e] && !refetch[e] && !write_spill[e];
+    assign want_read_spill[e] = valid[e] && refetch[e] && deps_clear[e] && !spill_read[e];
+    assign want_write_spill[e] = valid[e] && write_spill[e];
+    assign want_snoop[e] = settled[e] && (targets[e] != '0) && !snoop_sent[e];
+    assign want_fetch[e] = settled[e] && snoop_done[e] && data_needed[e] && !dram_needed[e];
+    assign want_install[e] = settled[e] && snoop_done[e] && install[e];
+    assign want_dram[e] = valid[e] && dram_needed[e] && !dram_sent[e];
+    assign want_respond[e] = settled[e] && snoop_done[e] && late[e] && !queued[e] && !data_needed[e] &&
+                             !((op[e] == CMD_WR_BACK[1:0]) && install[e]);
+    assign want_replay[e] = valid[e] && refetch[e] && spill_read[e] && !replay_sent[e];
+    assign op_request[e] = !op_pending[e] && (want_read_spill[e] || want_write_spill[e] || want_fetch[e] || want_install[e]);
+    assign next_op[e] = want_read_spill[e] ? OP_READ_SPILL : want_write_spill[e] ? OP_WRITE_SPILL :
+                        want_install[e] ? OP_INSTALL : OP_FETCH;
+    assign retire[e] = settled[e] && snoop_done[e] && !data_needed[e] && !install[e] && !late[e] && !op_pending[e];
+  end
+
+  assign entry_freed = {tracker_freed, retire};
+
+  // Address match, registered with the macro capture
+  logic [DEP_BITS-1:0] match_now;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_match
+    assign match_now[e] = valid[e] && !retire[e] && (line[e] == match_line);
+    assign probe_match[e] = valid[e] && (line[e] == probe_line);
+  end
+  for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_tracker_match
+    assign match_now[ENTRIES + t] = tracker_valid[t] && !tracker_freed[t] && (tracker_line[t] == match_line);
+  end
+
+  always_ff @(posedge clk) begin
+    table_match <= match_valid ? match_now : '0;
+  end
+
+  // Writebacks that may join a back-invalidation, sent or still waiting
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_join
+    assign joinable[e] = valid[e] && targets[e][join_source] && !joined[e] &&
+                         (!ack_seen[e] || ack_had_pending[e]);
+  end
+
+  // Allocation candidates, the lowest free entry for writebacks and the highest for the rest
+  logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] free_reversed;
+  logic [ENTRIES-1:0] lowest_onehot;
+  logic [ENTRIES-1:0] highest_reversed;
+  logic [5:0] lowest_index;
+  logic [5:0] highest_reversed_index;
+  logic lowest_found;
+  logic highest_found;
+  logic [5:0] lowest_q;
+  logic [5:0] highest_q;
+  logic lowest_found_q;
+  logic highest_found_q;
+
+  assign free_now = ~valid & ~held;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_reverse
+    assign free_reversed[e] = free_now[ENTRIES - 1 - e];
+  end
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_lowest (
+    .request(free_now),
+    .found(lowest_found),
+    .onehot(lowest_onehot),
+    .index(lowest_index)
+  );
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_highest (
+    .request(free_reversed),
+    .found(highest_found),
+    .onehot(highest_reversed),
+    .index(highest_reversed_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lowest_found_q <= 1'b0;
+      highest_found_q <= 1'b0;
+    end else begin
+      lowest_found_q <= lowest_found;
+      highest_found_q <= highest_found;
+    end
+    lowest_q <= lowest_index;
+    highest_q <= 6'(ENTRIES - 1) - highest_reversed_index;
+  end
+
+  logic [ENTRIES-1:0] lowest_onehot_q;
+  logic [ENTRIES-1:0] highest_onehot_q;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_unreverse
+    always_ff @(posedge clk) begin
+      lowest_onehot_q[e] <= lowest_onehot[e];
+      highest_onehot_q[e] <= highest_reversed[ENTRIES - 1 - e];
+    end
+  end
+
+  assign allocate_candidate = highest_q;
+  assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q);
+  assign hold_candidate = lowest_q;
+  assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) && (lowest_q != highest_q);
+
+  // Return queues, one per port, in the order the responses became ready
+  logic [ENTRIES-1:0] respond_onehot;
+  logic [5:0] respond_index;
+  logic respond_found;
+  localparam int QUEUE_BITS = $clog2(ENTRIES);
+  logic [5:0] queue [2][ENTRIES];
+  logic [QUEUE_BITS-1:0] queue_head [2];
+  logic [QUEUE_BITS-1:0] queue_tail [2];
+  logic [6:0] queue_count [2];
+  logic push_port;
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_respond (
+    .request(want_respond),
+    .found(respond_found),
+    .onehot(respond_onehot),
+    .index(respond_index)
+  );
+
+  assign push_port = |(port & respond_onehot);
+  assign return_entry = queue[return_pop_port][queue_head[return_pop_port]];
+  assign return_present = queue_count[return_pop_port] != '0;
+
+  always_comb begin
+    return_kind = '0;
+    return_id = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (return_entry == 6'(e)) begin
+        return_kind = return_kind | kind[e];
+        return_id = return_id | id[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        queue_head[p] <= '0;
+        queue_tail[p] <= '0;
+        queue_count[p] <= '0;
+      end
+      return_request <= '0;
+    end else begin
+      return_request <= '0;
+      for (int p = 0; p < 2; p++) begin
+        logic push;
+        logic pop;
+        push = respond_found && (push_port == p[0]);
+        pop = return_pop && (return_pop_port == p[0]) && (queue_count[p] != '0);
+        if (push) begin
+          queue_tail[p] <= (queue_tail[p] == QUEUE_BITS'(ENTRIES - 1)) ? '0 : queue_tail[p] + 1'b1;
+          return_request[p] <= 1'b1;
+        end
+        if (pop) begin
+          queue_head[p] <= (queue_head[p] == QUEUE_BITS'(ENTRIES - 1)) ? '0 : queue_head[p] + 1'b1;
+        end
+        queue_count[p] <= queue_count[p] + 7'(push) - 7'(pop);
+      end
+    end
+    if (respond_found) begin
+      queue[push_port][queue_tail[push_port]] <= respond_index;
+    end
+  end
+
+  // Replay candidate, held in registers until the pipeline takes it
+  logic [ENTRIES-1:0] replay_onehot;
+  logic [5:0] replay_index;
+  logic replay_found;
+  logic [ENTRIES-1:0] replay_taken_onehot;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      replay_taken_onehot[e] = replay_taken && (replay_entry == 6'(e));
+    end
+  end
+
+  logic [LOCAL_LINE_BITS-1:0] replay_select_line;
+  logic [1:0] replay_select_op;
+  logic [3:0] replay_select_source;
+  logic [RECORD_DATA_BITS-1:0] replay_select_record;
+  logic [2:0] replay_select_way;
+
+  always_comb begin
+    replay_select_line = '0;
+    replay_select_op = '0;
+    replay_select_source = '0;
+    replay_select_record = '0;
+    replay_select_way = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (replay_onehot[e]) begin
+        replay_select_line = replay_select_line | line[e];
+        replay_select_op = replay_select_op | op[e];
+        replay_select_source = replay_select_source | source[e];
+        replay_select_record = replay_select_record | record[e];
+        replay_select_way = replay_select_way | refetch_way[e];
+      end
+    end
+  end
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_replay (
+    .request(want_replay & ~replay_taken_onehot),
+    .found(replay_found),
+    .onehot(replay_onehot),
+    .index(replay_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else if (!replay_valid || replay_taken) begin
+      replay_valid <= replay_found;
+    end
+    if (!replay_valid || replay_taken) begin
+      replay_entry <= replay_index;
+      replay_line <= replay_select_line;
+      replay_op <= replay_select_op;
+      replay_source <= replay_select_source;
+      replay_record <= replay_select_record;
+      replay_record_bad <= |(record_bad & replay_onehot);
+      replay_way <= replay_select_way;
+    end
+  end
+
+  // Snoop arbitration, spill trackers first
+  logic [ENTRIES-1:0] snoop_onehot;
+  logic [5:0] snoop_index;
+  logic snoop_found;
+  logic [SPILL_TRACKERS-1:0] tracker_onehot;
+  logic [5:0] tracker_index;
+  logic tracker_found;
+  logic [2:0] snoop_credits;
+  logic snoop_go;
+  logic snoop_from_tracker;
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_snoop (
+    .request(want_snoop),
+    .found(snoop_found),
+    .onehot(snoop_onehot),
+    .index(snoop_index)
+  );
+
+  slc_find_first #(.WIDTH(SPILL_TRACKERS)) u_tracker_snoop (
+    .request(tracker_snoop_request),
+    .found(tracker_found),
+    .onehot(tracker_onehot),
+    .index(tracker_index)
+  );
+
+  logic [LOCAL_LINE_BITS-1:0] snoop_select_line;
+  logic [15:0] snoop_select_targets;
+
+  always_comb begin
+    snoop_select_line = '0;
+    snoop_select_targets = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (snoop_onehot[e]) begin
+        snoop_select_line = snoop_select_line | line[e];
+        snoop_select_targets = snoop_select_targets | targets[e];
+      end
+    end
+  end
+
+  assign snoop_go = (snoop_credits != '0) && (tracker_found || snoop_found);
+  assign snoop_from_tracker = tracker_found;
+  assign tracker_snoop_sent = (snoop_go && snoop_from_tracker) ? tracker_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_valid <= 1'b0;
+      snoop_credits <= 3'(SNOOP_CREDITS);
+    end else begin
+      snp_valid <= snoop_go;
+      snoop_credits <= snoop_credits - 3'(snoop_go) + 3'(credit_snoop);
+    end
+    if (snoop_from_tracker) begin
+      snp_line <= tracker_line[tracker_index[2:0]];
+      snp_targets <= tracker_targets[tracker_index[2:0]];
+      snp_slot <= 6'(SPILL_SLOT_BASE) + tracker_index;
+    end else begin
+      snp_line <= snoop_select_line;
+      snp_targets <= snoop_select_targets;
+      snp_slot <= snoop_index;
+    end
+  end
+
+  // Miss read arbitration
+  logic [ENTRIES-1:0] dram_onehot;
+  logic [5:0] dram_index;
+  logic dram_found;
+  logic [2:0] memory_credits;
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_dram (
+    .request(want_dram),
+    .found(dram_found),
+    .onehot(dram_onehot),
+    .index(dram_index)
+  );
+
+  assign mem_request_valid = dram_found && (memory_credits != '0);
+  always_comb begin
+    mem_request_line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (dram_onehot[e]) begin
+        mem_request_line = mem_request_line | line[e];
+      end
+    end
+  end
+
+  assign mem_request_slot = dram_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_credits <= 3'(MEMORY_CREDITS);
+    end else begin
+      memory_credits <= memory_credits - 3'(mem_request_taken) + 3'(credit_memory);
+    end
+  end
+
+  // Parameters of the operation the sequencer is starting
+  always_comb begin
+    query_kind = '0;
+    query_line = '0;
+    query_dirty = 1'b0;
+    query_way = '0;
+    query_record = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (query_entry == 6'(e)) begin
+        query_kind = query_kind | next_op[e];
+        query_line = query_line | line[e];
+        query_dirty = query_dirty | install_dirty[e];
+        query_way = query_way | refetch_way[e];
+        query_record = query_record | record[e];
+      end
+    end
+  end
+
+  // Entry updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      held <= '0;
+      op_pending <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (retire[e]) begin
+          valid[e] <= 1'b0;
+        end
+        if (hold_valid && (hold_candidate == 6'(e))) begin
+          held[e] <= 1'b1;
+        end
+        if (release_valid && (release_slot == 6'(e))) begin
+          held[e] <= 1'b0;
+        end
+        if (op_accept_valid && (op_accept_entry == 6'(e))) begin
+          op_pending[e] <= 1'b1;
+        end
+        if (done_valid && (done_entry == 6'(e))) begin
+          op_pending[e] <= 1'b0;
+        end
+        if (allocate_valid && !allocate_replay && (allocate_entry == 6'(e))) begin
+          valid[e] <= 1'b1;
+          held[e] <= 1'b0;
+        end
+      end
+    end
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      // Drop dependencies on entries and trackers that leave
+      deps[e] <= deps[e] & ~entry_freed;
+
+      if (allocate_valid && (allocate_entry == 6'(e))) begin
+        if (!allocate_replay) begin
+          op[e] <= allocate_op;
+          port[e] <= allocate_port;
+          id[e] <= allocate_id;
+          source[e] <= allocate_source;
+          line[e] <= allocate_line;
+          deps[e] <= allocate_deps;
+          refetch_way[e] <= allocate_refetch_way;
+          snoop_sent[e] <= 1'b0;
+          ack_seen[e] <= 1'b0;
+          ack_had_pending[e] <= 1'b0;
+          joined[e] <= 1'b0;
+          dram_needed[e] <= 1'b0;
+          dram_sent[e] <= 1'b0;
+          fill_beats[e] <= '0;
+          queued[e] <= 1'b0;
+          install_dirty[e] <= 1'b1;
+        end
+        refetch[e] <= allocate_refetch;
+        spill_read[e] <= 1'b0;
+        replay_sent[e] <= 1'b0;
+        targets[e] <= allocate_targets;
+        late[e] <= allocate_late;
+        kind[e] <= allocate_kind;
+        install[e] <= allocate_install;
+        data_needed[e] <= allocate_data;
+        write_spill[e] <= allocate_write_spill;
+        record[e] <= allocate_spill_record;
+      end
+
+      // A writeback joins the back-invalidation it crossed
+      if (join_valid && (join_entry == 6'(e))) begin
+        joined[e] <= 1'b1;
+        deps[e] <= (deps[e] & ~entry_freed) | (DEP_BITS'(1) << join_writer);
+      end
+
+      if (replay_taken && (replay_entry == 6'(e))) begin
+        replay_sent[e] <= 1'b1;
+      end
+
+      if (snoop_go && !snoop_from_tracker && snoop_onehot[e]) begin
+        snoop_sent[e] <= 1'b1;
+      end
+
+      // Snoop answers, with or without the dirty line
+      if (ack_valid && (ack_slot == 6'(e)) && valid[e] && snoop_sent[e]) begin
+        ack_seen[e] <= 1'b1;
+        ack_had_pending[e] <= ack_pending;
+        if (ack_data && data_needed[e]) begin
+          data_needed[e] <= 1'b0;
+          install[e] <= 1'b1;
+          install_dirty[e] <= 1'b1;
+        end
+      end
+
+      if (mem_request_taken && dram_onehot[e]) begin
+        dram_sent[e] <= 1'b1;
+      end
+
+      // Fill beats from memory complete the line in the slot
+      if (fill_valid && (fill_slot == 6'(e)) && dram_sent[e]) begin
+        fill_beats[e][fill_beat] <= 1'b1;
+        if (fill_beats[e][!fill_beat]) begin
+          dram_needed[e] <= 1'b0;
+          dram_sent[e] <= 1'b0;
+          data_needed[e] <= 1'b0;
+          install[e] <= 1'b1;
+          install_dirty[e] <= 1'b0;
+        end
+      end
+
+      // Sequencer results
+      if (done_valid && (done_entry == 6'(e))) begin
+        if (refetch[e]) begin
+          spill_read[e] <= 1'b1;
+          record[e] <= done_record;
+          record_bad[e] <= done_record_bad;
+        end else if (write_spill[e]) begin
+          write_spill[e] <= 1'b0;
+        end else if (install[e]) begin
+          install[e] <= 1'b0;
+        end else if (done_hit) begin
+          data_needed[e] <= 1'b0;
+        end else begin
+          dram_needed[e] <= 1'b1;
+        end
+      end
+
+      if (respond_found && respond_onehot[e]) begin
+        queued[e] <= 1'b1;
+      end
+
+      if (return_pop && (return_entry == 6'(e)) && return_present) begin
+        late[e] <= 1'b0;
+      end
+    end
+  end
+
+  // An entry is never allocated twice
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     allocate_valid && !allocate_replay && (allocate_entry == 6'(e)) |-> !valid[e]);
+  end
+
+endmodule
