@@ -1,0 +1,324 @@
+// Upstream port ingress
+
+module slc_ingress
+  import slc_pkg::*;
+#(
+  parameter bit PORT = 1'b0
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
+  input  logic                banks_ready,
+
+  input  logic                req_valid,
+  output logic                req_ready,
+  input  logic [127:0]        req_payload,
+  input  logic                wd_valid,
+  output logic                wd_ready,
+  input  logic [255:0]        wd_data,
+
+  output logic [3:0]          head_valid,
+  output logic [3:0][63:0]    head_cmd,
+  output logic [3:0][3:0]     head_class,
+  output logic [3:0]          head_data_ready,
+  output logic [3:0][1:0]     head_data_slot,
+  input  logic [3:0]          pop,
+
+  input  logic                read_valid,
+  input  logic [1:0]          read_slot,
+  input  logic                read_beat,
+  output logic [255:0]        read_data,
+  output logic [5:0]          read_data_slot
+);
+
+  // Request class bits, also used by the scheduler
+  localparam int CLASS_READ = 0;
+  localparam int CLASS_RESPOND = 1;
+  localparam int CLASS_DATA = 2;
+  localparam int CLASS_ERROR = 3;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [1:0]  bank;
+    logic [1:0]  data_slot;
+    logic        ack_pending;
+    logic        ack_data;
+    logic [5:0]  snoop_slot;
+    logic [31:0] line;
+    logic [7:0]  id;
+    logic [3:0]  source;
+    logic [2:0]  opcode;
+  } request_t;
+
+  request_t    arriving;
+  request_t    stage;
+  logic        stage_valid;
+  logic        stage_moves;
+  logic        stage_direct;
+  logic        stage_popped;
+  logic        stage_push;
+  logic        stage_needs_slot;
+
+  request_t    queue_entry [4][2];
+  logic [1:0]  queue_count [4];
+  logic        queue_read [4];
+  logic        queue_write [4];
+  logic [1:0]  queue_count_next [4];
+  logic [3:0]  head_is_stage;
+  request_t    head_entry [4];
+
+  logic [1:0]  slot_beats [4];
+  logic [3:0]  slot_assigned;
+  logic [1:0]  alloc_slot;
+  logic [3:0]  slot_assigned_next;
+  logic [1:0]  alloc_slot_next;
+  logic [5:0]  slot_data_slot [4];
+
+  logic [255:0] wd_stage;
+  logic         wd_stage_valid;
+  logic [2:0]   wd_stage_position;
+  logic [2:0]   fill_position;
+  logic [2:0]   fill_position_next;
+  logic [1:0]   slot_beats_next [4];
+  logic [7:0]   beat_write;
+  logic [7:0]   beat_clk;
+  logic [255:0] beat_store [8];
+
+  logic         all_queues_open;
+
+  // Decode the request at the pins
+  always_comb begin
+    arriving = '0;
+    arriving.opcode = req_payload[REQ_OP_LSB +: 3];
+    arriving.source = req_payload[REQ_SRC_LSB +: 4];
+    arriving.id = req_payload[REQ_ID_LSB +: 8];
+    arriving.bank = req_payload[REQ_LINE_LSB +: 2];
+    arriving.line = req_payload[REQ_LINE_LSB + 2 +: 32];
+    arriving.snoop_slot = req_payload[REQ_SNOOP_ID_LSB +: 6];
+    arriving.ack_data = req_payload[REQ_ACK_DATA_BIT];
+    arriving.ack_pending = req_payload[REQ_ACK_WB_PENDING_BIT];
+    case (req_payload[REQ_OP_LSB +: 3])
+      OP_RD_SHARED,
+      OP_RD_UNIQUE: begin
+        arriving.kind[CLASS_READ] = 1'b1;
+        arriving.kind[CLASS_RESPOND] = 1'b1;
+      end
+      OP_WR_BACK: begin
+        arriving.kind[CLASS_RESPOND] = 1'b1;
+        arriving.kind[CLASS_DATA] = 1'b1;
+      end
+      OP_EVICT: begin
+        arriving.kind[CLASS_RESPOND] = 1'b1;
+      end
+      OP_SNP_ACK: begin
+        arriving.kind[CLASS_DATA] = req_payload[REQ_ACK_DATA_BIT];
+      end
+      default: begin
+        arriving.kind[CLASS_RESPOND] = 1'b1;
+        arriving.kind[CLASS_ERROR] = 1'b1;
+      end
+    endcase
+  end
+
+  // Capture the request
+  always_ff @(posedge clk) begin
+    if (req_ready) begin
+      stage <= arriving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else if (req_ready) begin
+      stage_valid <= req_valid;
+    end else if (stage_moves) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  // Move the stage into its bank queue or issue it directly
+  assign stage_needs_slot = stage.kind[CLASS_DATA];
+  assign stage_moves = stage_valid && (queue_count[stage.bank] != 2'd2) && !(stage_needs_slot && slot_assigned[alloc_slot]);
+  assign stage_direct = stage_valid && (queue_count[stage.bank] == 2'd0) && !stage_needs_slot;
+  assign stage_popped = stage_direct && pop[stage.bank];
+  assign stage_push = stage_moves && !stage_popped;
+
+  // Bank queues of two entries
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    logic [1:0] count_step;
+
+    assign head_is_stage[b] = (queue_count[b] == 2'd0) && stage_direct && (stage.bank == 2'(b));
+    assign queue_write[b] = stage_push && (stage.bank == 2'(b));
+    assign queue_read[b] = pop[b] && (queue_count[b] != 2'd0);
+    assign count_step = queue_count[b] + 2'(queue_write[b]);
+    assign queue_count_next[b] = count_step - 2'(queue_read[b]);
+
+    always_ff @(posedge clk) begin
+      if (queue_write[b]) begin
+        if (queue_read[b]) begin
+          queue_entry[b][0] <= (queue_count[b] == 2'd2) ? queue_entry[b][1] : stage_with_slot(stage, alloc_slot);
+          queue_entry[b][1] <= stage_with_slot(stage, alloc_slot);
+        end else if (queue_count[b] == 2'd0) begin
+          queue_entry[b][0] <= stage_with_slot(stage, alloc_slot);
+        end else begin
+          queue_entry[b][1] <= stage_with_slot(stage, alloc_slot);
+        end
+      end else if (queue_read[b]) begin
+        queue_entry[b][0] <= queue_entry[b][1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        queue_count[b] <= 2'd0;
+      end else begin
+        queue_count[b] <= queue_count_next[b];
+      end
+    end
+
+    assign head_entry[b] = head_is_stage[b] ? stage : queue_entry[b][0];
+    assign head_valid[b] = (queue_count[b] != 2'd0) || head_is_stage[b];
+    assign head_class[b] = head_entry[b].kind;
+    assign head_data_slot[b] = head_entry[b].data_slot;
+    assign head_data_ready[b] = (slot_beats[head_entry[b].data_slot] == 2'd2);
+    assign head_cmd[b] = {7'd0,
+                          head_entry[b].ack_pending,
+                          head_entry[b].ack_data,
+                          head_entry[b].snoop_slot,
+                          head_entry[b].line,
+                          head_entry[b].id,
+                          head_entry[b].source,
+                          PORT,
+                          1'b0,
+                          head_entry[b].opcode};
+  end
+
+  function automatic request_t stage_with_slot(request_t request, logic [1:0] slot);
+    request_t result;
+    result = request;
+    result.data_slot = slot;
+    return result;
+  endfunction
+
+  // Assign write-data slots in request order
+  always_comb begin
+    slot_assigned_next = slot_assigned;
+    alloc_slot_next = alloc_slot;
+    if (stage_push && stage_needs_slot) begin
+      slot_assigned_next[alloc_slot] = 1'b1;
+      alloc_slot_next = alloc_slot + 1'b1;
+    end
+    if (read_valid && read_beat) begin
+      slot_assigned_next[read_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_assigned <= '0;
+      alloc_slot <= '0;
+    end else begin
+      slot_assigned <= slot_assigned_next;
+      alloc_slot <= alloc_slot_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_push && stage_needs_slot) begin
+      slot_data_slot[alloc_slot] <= (stage.opcode == OP_SNP_ACK) ? stage.snoop_slot : 6'd0;
+    end
+  end
+
+  // Capture write-data beats at the pins
+  always_ff @(posedge clk) begin
+    if (wd_ready) begin
+      wd_stage <= wd_data;
+      wd_stage_position <= fill_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wd_stage_valid <= 1'b0;
+      fill_position <= '0;
+    end else begin
+      wd_stage_valid <= wd_valid && wd_ready;
+      fill_position <= fill_position_next;
+    end
+  end
+
+  assign fill_position_next = fill_position + 3'(wd_valid && wd_ready);
+
+  // Count beats in each slot
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_beats_next[s] = slot_beats[s];
+    end
+    if (wd_stage_valid) begin
+      slot_beats_next[wd_stage_position[2:1]] = slot_beats[wd_stage_position[2:1]] + 2'd1;
+    end
+    if (read_valid && read_beat) begin
+      slot_beats_next[read_slot] = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int s = 0; s < 4; s++) begin
+        slot_beats[s] <= 2'd0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        slot_beats[s] <= slot_beats_next[s];
+      end
+    end
+  end
+
+  // Store beats behind clock gates
+  for (genvar k = 0; k < 8; k++) begin : g_beat
+    assign beat_write[k] = wd_stage_valid && (wd_stage_position == 3'(k));
+
+    slc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_write[k] || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk[k])
+    );
+
+    logic [255:0] beat;
+
+    always_ff @(posedge beat_clk[k]) begin
+      beat <= wd_stage;
+    end
+
+    assign beat_store[k] = beat;
+  end
+
+  assign read_data = beat_store[{read_slot, read_beat}];
+  assign read_data_slot = slot_data_slot[read_slot];
+
+  // Hold ready low unless every queue and the next slot can take one more
+  always_comb begin
+    all_queues_open = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (queue_count_next[b] == 2'd2) begin
+        all_queues_open = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_ready <= 1'b0;
+      wd_ready <= 1'b0;
+    end else begin
+      req_ready <= banks_ready && all_queues_open && !slot_assigned_next[alloc_slot_next];
+      wd_ready <= banks_ready && (fill_position_next[0] || (slot_beats_next[fill_position_next[2:1]] == 2'd0));
+    end
+  end
+
+  // A slot is read only once both beats are in
+  assert property (@(posedge clk) disable iff (!reset_n) read_valid |-> slot_beats[read_slot] == 2'd2);
+
+endmodule

@@ -1,0 +1,471 @@
+// Crossbar and lane scheduler
+
+module slc_lane_scheduler
+  import slc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  input  logic [1:0][3:0]       head_valid,
+  input  logic [1:0][3:0][63:0] head_cmd,
+  input  logic [1:0][3:0][3:0]  head_class,
+  input  logic [1:0][3:0]       head_data_ready,
+  input  logic [1:0][3:0][1:0]  head_data_slot,
+  output logic [1:0][3:0]       pop,
+
+  input  logic [3:0]            bank_credit,
+  input  logic [3:0][1:0]       bank_return_request,
+  input  logic [3:0]            bank_victim_request,
+
+  output logic [3:0]            issue_valid,
+  output logic [3:0][63:0]      issue_cmd,
+  output logic [3:0]            data_issue_valid,
+  output logic [3:0]            reserved_valid,
+  output logic [3:0][63:0]      reserved_cmd,
+
+  output logic [1:0][3:0]       port_lane_select,
+  output logic [1:0]            port_local_error,
+  output logic [1:0][7:0]       port_error_id,
+
+  output logic [3:0]            victim_lane_select,
+  output logic                  victim_beat,
+
+  output logic [1:0]            wd_read_valid,
+  output logic [1:0][1:0]       wd_read_lane,
+  output logic [1:0][1:0]       wd_read_slot,
+  output logic [1:0]            wd_read_beat
+);
+
+  // A command at its issue point reaches the top's read register this many
+  // cycles later: three stations each way and the bank pipeline.
+  localparam int RESPONSE_OFFSET = 6 + BANK_LATENCY;
+  localparam int LAST = RESPONSE_OFFSET + 1;
+  localparam int WD_LAST = 7;
+
+  localparam int CLASS_READ = 0;
+  localparam int CLASS_RESPOND = 1;
+  localparam int CLASS_DATA = 2;
+  localparam int CLASS_ERROR = 3;
+
+  typedef struct packed {
+    logic [3:0] lane;
+    logic       local_error;
+    logic [7:0] error_id;
+  } port_slot_t;
+
+  typedef struct packed {
+    logic [3:0] lane;
+    logic       beat;
+  } victim_slot_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic [1:0] slot;
+    logic       beat;
+  } wd_slot_t;
+
+  function automatic logic [1:0] index_of(logic [3:0] one_hot);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (one_hot[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic int pad_of(int bank);
+    return 2 * (3 - bank);
+  endfunction
+
+  port_slot_t   port_line [2][LAST + 1];
+  port_slot_t   port_line_next [2][LAST + 1];
+  victim_slot_t victim_line [LAST + 1];
+  victim_slot_t victim_line_next [LAST + 1];
+  wd_slot_t     wd_line [2][WD_LAST + 1];
+  wd_slot_t     wd_line_next [2][WD_LAST + 1];
+  logic [1:0][WD_LAST + 1:0] wd_busy;
+  logic [3:0]   bank_busy_offset;
+  logic [3:0]   bank_busy_after;
+  logic [3:0]   data_previous;
+  logic [3:0]   data_previous2;
+  logic [3:0]   command_busy;
+
+  logic [3:0]   credit_count [4];
+  logic [3:0]   credit_ok;
+  logic [5:0]   return_count [4][2];
+  logic [4:0]   victim_count [4];
+  logic [1:0]   port_wait [2];
+  logic [1:0]   bank_wait [4];
+  logic [1:0]   port_yield;
+  logic [3:0]   bank_yield;
+
+  logic [1:0]   port_pointer [2];
+  logic [3:0]   bank_turn;
+  logic [1:0]   return_pointer [2];
+  logic [3:0]   return_turn;
+  logic [1:0]   victim_pointer;
+
+  logic [1:0][3:0] eligible;
+  logic [1:0][3:0] first;
+  logic [1:0][3:0] second;
+  logic [1:0][3:0] grant;
+  logic            collide;
+  logic            winner_one;
+
+  logic [3:0]      grant_any;
+  logic [3:0][3:0] granted_class;
+  logic [3:0]      new_bank_after;
+  logic [3:0]      new_bank_late;
+
+  port_slot_t      new_port_offset [2];
+  port_slot_t      new_port_after [2];
+  port_slot_t      new_port_late [2];
+  wd_slot_t        new_wd [2][WD_LAST + 2];
+
+  logic [1:0][3:0] return_candidate;
+  logic [1:0][3:0] return_first;
+  logic [1:0][3:0] return_grant;
+  logic [3:0]      return_both;
+  logic [3:0]      return_bank;
+  logic [3:0]      victim_candidate;
+  logic [3:0]      victim_grant;
+  logic [3:0]      bank_next_offset;
+  logic [3:0]      bank_next_after;
+  logic [1:0]      port_next_offset;
+  logic [1:0]      port_next_after;
+
+  // Nothing is reserved beyond the last stored write-data position yet
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j <= WD_LAST; j++) begin
+        wd_busy[p][j] = wd_line[p][j].valid;
+      end
+      wd_busy[p][WD_LAST + 1] = 1'b0;
+    end
+  end
+
+  // Check every head against credits, slots and buses
+  assign command_busy = data_previous2 | reserved_valid;
+
+  for (genvar b = 0; b < 4; b++) begin : g_credit_ok
+    assign credit_ok[b] = (credit_count[b] != 4'd0);
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_eligible
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic [3:0] kind;
+      logic       normal_free;
+      logic       data_free;
+      logic       bank_ok;
+      logic       port_ok;
+
+      assign kind = head_class[p][b];
+      assign normal_free = !command_busy[b]
+                         && !(kind[CLASS_RESPOND] && bank_busy_offset[b])
+                         && !(kind[CLASS_READ] && bank_busy_after[b]);
+      assign data_free = !data_previous[b]
+                       && head_data_ready[p][b]
+                       && !wd_busy[p][pad_of(b) + 1]
+                       && !wd_busy[p][pad_of(b) + 2];
+      assign bank_ok = credit_ok[b] && !bank_yield[b] && (kind[CLASS_DATA] ? data_free : normal_free);
+      assign port_ok = !kind[CLASS_RESPOND]
+                     || (!port_yield[p]
+                         && (kind[CLASS_DATA]
+                             || (!port_busy(port_line[p][RESPONSE_OFFSET].lane, port_line[p][RESPONSE_OFFSET].local_error)
+                                 && !(kind[CLASS_READ] && port_busy(port_line[p][RESPONSE_OFFSET + 1].lane, port_line[p][RESPONSE_OFFSET + 1].local_error)))));
+      assign eligible[p][b] = head_valid[p][b] && port_ok && (kind[CLASS_ERROR] || bank_ok);
+    end
+  end
+
+  function automatic logic port_busy(logic [3:0] lane, logic local_error);
+    return (|lane) || local_error;
+  endfunction
+
+
+  // Pick a bank for each port, and give a shared bank to its turn holder
+  for (genvar p = 0; p < 2; p++) begin : g_pick
+    slc_round_robin #(.WIDTH(4)) u_first (
+      .request (eligible[p]),
+      .pointer (port_pointer[p]),
+      .grant   (first[p])
+    );
+
+    slc_round_robin #(.WIDTH(4)) u_second (
+      .request (eligible[p] & ~first[p]),
+      .pointer (port_pointer[p]),
+      .grant   (second[p])
+    );
+  end
+
+  assign collide = |(first[0] & first[1]);
+  assign winner_one = |(first[0] & first[1] & bank_turn);
+  assign grant[0] = (collide && winner_one) ? second[0] : first[0];
+  assign grant[1] = (collide && !winner_one) ? second[1] : first[1];
+  assign pop = grant;
+
+  // Route the granted heads to the lanes
+  for (genvar b = 0; b < 4; b++) begin : g_issue
+    assign grant_any[b] = grant[0][b] || grant[1][b];
+    assign granted_class[b] = grant[1][b] ? head_class[1][b] : head_class[0][b];
+    assign issue_cmd[b] = grant[1][b] ? head_cmd[1][b] : head_cmd[0][b];
+    assign issue_valid[b] = grant_any[b] && !granted_class[b][CLASS_DATA] && !granted_class[b][CLASS_ERROR];
+    assign data_issue_valid[b] = grant_any[b] && granted_class[b][CLASS_DATA];
+    assign new_bank_after[b] = grant_any[b] && granted_class[b][CLASS_READ];
+    assign new_bank_late[b] = grant_any[b] && granted_class[b][CLASS_RESPOND] && granted_class[b][CLASS_DATA];
+  end
+
+  // Reserve the port read bus and the write-data reads of each grant
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      new_port_offset[p] = '0;
+      new_port_after[p] = '0;
+      new_port_late[p] = '0;
+      for (int j = 0; j <= WD_LAST + 1; j++) begin
+        new_wd[p][j] = '0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (grant[p][b]) begin
+          if (head_class[p][b][CLASS_ERROR]) begin
+            new_port_offset[p].local_error = 1'b1;
+            new_port_offset[p].error_id = head_cmd[p][b][CMD_ID_LSB +: 8];
+          end else if (head_class[p][b][CLASS_DATA]) begin
+            new_port_late[p].lane[b] = head_class[p][b][CLASS_RESPOND];
+            new_wd[p][pad_of(b) + 1] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b0};
+            new_wd[p][pad_of(b) + 2] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b1};
+          end else begin
+            new_port_offset[p].lane[b] = head_class[p][b][CLASS_RESPOND];
+            new_port_after[p].lane[b] = head_class[p][b][CLASS_READ];
+          end
+        end
+      end
+    end
+  end
+
+  // Decide next cycle's RETURN and VICTIM slots after this cycle's grants
+  assign bank_next_offset = bank_busy_after | new_bank_after;
+  assign bank_next_after = new_bank_late;
+
+  for (genvar p = 0; p < 2; p++) begin : g_return
+    assign port_next_offset[p] = port_busy(port_line[p][RESPONSE_OFFSET + 1].lane, port_line[p][RESPONSE_OFFSET + 1].local_error) || port_busy(new_port_after[p].lane, new_port_after[p].local_error);
+    assign port_next_after[p] = port_busy(new_port_late[p].lane, new_port_late[p].local_error);
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign return_candidate[p][b] = (return_count[b][p] != 6'd0)
+                                    && !data_previous[b]
+                                    && !bank_next_offset[b]
+                                    && !bank_next_after[b]
+                                    && !port_next_offset[p]
+                                    && !port_next_after[p];
+    end
+
+    slc_round_robin #(.WIDTH(4)) u_return (
+      .request (return_candidate[p]),
+      .pointer (return_pointer[p]),
+      .grant   (return_first[p])
+    );
+  end
+
+  assign return_both = return_first[0] & return_first[1];
+  assign return_grant[0] = return_first[0] & ~(return_both & return_turn);
+  assign return_grant[1] = return_first[1] & ~(return_both & ~return_turn);
+  assign return_bank = return_grant[0] | return_grant[1];
+
+  for (genvar b = 0; b < 4; b++) begin : g_victim
+    assign victim_candidate[b] = (victim_count[b] != 5'd0)
+                               && !data_previous[b]
+                               && !bank_next_offset[b]
+                               && !bank_next_after[b]
+                               && !(|victim_line[RESPONSE_OFFSET + 1].lane)
+                               && !return_bank[b];
+  end
+
+  slc_round_robin #(.WIDTH(4)) u_victim (
+    .request (victim_candidate),
+    .pointer (victim_pointer),
+    .grant   (victim_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserved_valid <= '0;
+    end else begin
+      reserved_valid <= return_bank | victim_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      reserved_cmd[b] <= '0;
+      reserved_cmd[b][CMD_OP_LSB +: 4] <= victim_grant[b] ? CMD_VICTIM : CMD_RETURN;
+      reserved_cmd[b][CMD_PORT_BIT] <= return_grant[1][b];
+    end
+  end
+
+  // Shift the bus timelines by one cycle and add this cycle's reservations
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < LAST; j++) begin
+        port_line_next[p][j] = port_line[p][j + 1];
+      end
+      port_line_next[p][LAST] = '0;
+      port_line_next[p][RESPONSE_OFFSET - 1] = port_line_next[p][RESPONSE_OFFSET - 1] | new_port_offset[p];
+      port_line_next[p][RESPONSE_OFFSET] = port_line_next[p][RESPONSE_OFFSET] | new_port_after[p];
+      port_line_next[p][LAST] = new_port_late[p];
+      port_line_next[p][RESPONSE_OFFSET].lane = port_line_next[p][RESPONSE_OFFSET].lane | return_grant[p];
+      port_line_next[p][LAST].lane = port_line_next[p][LAST].lane | return_grant[p];
+      for (int j = 0; j < WD_LAST; j++) begin
+        wd_line_next[p][j] = wd_line[p][j + 1] | new_wd[p][j + 1];
+      end
+      wd_line_next[p][WD_LAST] = new_wd[p][WD_LAST + 1];
+    end
+    for (int j = 0; j < LAST; j++) begin
+      victim_line_next[j] = victim_line[j + 1];
+    end
+    victim_line_next[LAST] = '0;
+    victim_line_next[RESPONSE_OFFSET].lane = victim_line_next[RESPONSE_OFFSET].lane | victim_grant;
+    victim_line_next[LAST] = '{lane: victim_grant, beat: 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j <= LAST; j++) begin
+          port_line[p][j] <= '0;
+        end
+        for (int j = 0; j <= WD_LAST; j++) begin
+          wd_line[p][j] <= '0;
+        end
+      end
+      for (int j = 0; j <= LAST; j++) begin
+        victim_line[j] <= '0;
+      end
+      bank_busy_offset <= '0;
+      bank_busy_after <= '0;
+      data_previous <= '0;
+      data_previous2 <= '0;
+    end else begin
+      port_line <= port_line_next;
+      wd_line <= wd_line_next;
+      victim_line <= victim_line_next;
+      bank_busy_offset <= bank_next_offset | return_bank | victim_grant;
+      bank_busy_after <= bank_next_after | return_bank | victim_grant;
+      data_previous <= data_issue_valid;
+      data_previous2 <= data_previous;
+    end
+  end
+
+  // Count lookup credits, late responses and victims
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int b = 0; b < 4; b++) begin
+        credit_count[b] <= 4'(LOOKUP_CREDITS);
+        return_count[b][0] <= '0;
+        return_count[b][1] <= '0;
+        victim_count[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        credit_count[b] <= credit_count[b] + 4'(bank_credit[b]) - 4'(grant_any[b] && !granted_class[b][CLASS_ERROR]);
+        for (int p = 0; p < 2; p++) begin
+          return_count[b][p] <= return_count[b][p] + 6'(bank_return_request[b][p]) - 6'(return_grant[p][b]);
+        end
+        victim_count[b] <= victim_count[b] + 5'(bank_victim_request[b]) - 5'(victim_grant[b]);
+      end
+    end
+  end
+
+  // Hold requests back from a port or bank whose slots have waited three cycles
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < 2; p++) begin
+        port_wait[p] <= '0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        bank_wait[b] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (|return_grant[p] || !(return_count[0][p] != 0 || return_count[1][p] != 0 || return_count[2][p] != 0 || return_count[3][p] != 0)) begin
+          port_wait[p] <= '0;
+        end else if (port_wait[p] != 2'd3) begin
+          port_wait[p] <= port_wait[p] + 2'd1;
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (return_bank[b] || victim_grant[b] || (return_count[b][0] == 0 && return_count[b][1] == 0 && victim_count[b] == 0)) begin
+          bank_wait[b] <= '0;
+        end else if (bank_wait[b] != 2'd3) begin
+          bank_wait[b] <= bank_wait[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port_yield
+    assign port_yield[p] = (port_wait[p] == 2'd3);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_yield
+    assign bank_yield[b] = (bank_wait[b] == 2'd3);
+  end
+
+  // Rotate the round-robin pointers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_pointer[0] <= '0;
+      port_pointer[1] <= '0;
+      return_pointer[0] <= '0;
+      return_pointer[1] <= '0;
+      bank_turn <= '0;
+      return_turn <= '0;
+      victim_pointer <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (|grant[p]) begin
+          port_pointer[p] <= index_of(grant[p]) + 2'd1;
+        end
+        if (|return_grant[p]) begin
+          return_pointer[p] <= index_of(return_grant[p]) + 2'd1;
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (grant[0][b]) begin
+          bank_turn[b] <= 1'b1;
+        end else if (grant[1][b]) begin
+          bank_turn[b] <= 1'b0;
+        end
+        if (return_grant[0][b]) begin
+          return_turn[b] <= 1'b1;
+        end else if (return_grant[1][b]) begin
+          return_turn[b] <= 1'b0;
+        end
+      end
+      if (|victim_grant) begin
+        victim_pointer <= index_of(victim_grant) + 2'd1;
+      end
+    end
+  end
+
+  // Present the slots that fall due this cycle
+  for (genvar p = 0; p < 2; p++) begin : g_due
+    assign port_lane_select[p] = port_line[p][0].lane;
+    assign port_local_error[p] = port_line[p][0].local_error;
+    assign port_error_id[p] = port_line[p][0].error_id;
+    assign wd_read_valid[p] = wd_line[p][0].valid;
+    assign wd_read_lane[p] = wd_line[p][0].lane;
+    assign wd_read_slot[p] = wd_line[p][0].slot;
+    assign wd_read_beat[p] = wd_line[p][0].beat;
+  end
+
+  assign victim_lane_select = victim_line[0].lane;
+  assign victim_beat = victim_line[0].beat;
+
+  // Slots reserved in one cycle never overlap
+  assert property (@(posedge clk) disable iff (!reset_n) !(|(issue_valid & command_busy)));
+  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
+  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
+
+endmodule

@@ -1,0 +1,72 @@
+// Port read-data register
+
+module slc_read_merge
+  import slc_pkg::*;
+#(
+  parameter bit PORT = 1'b0
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+
+  input  logic [3:0]          lane_select,
+  input  logic                local_error,
+  input  logic [7:0]          error_id,
+
+  input  logic [3:0]          rsp_valid,
+  input  logic [3:0][2:0]     rsp_kind,
+  input  logic [3:0]          rsp_port,
+  input  logic [3:0][7:0]     rsp_id,
+  input  logic [3:0]          rsp_beat,
+  input  logic [3:0][255:0]   rsp_data,
+
+  output logic                rd_valid,
+  output logic [1:0]          rd_resp,
+  output logic [7:0]          rd_id,
+  output logic                rd_last,
+  output logic [255:0]        rd_data
+);
+
+  logic [3:0]   taken;
+  logic [3:0]   carries_data;
+  logic [2:0]   kind;
+  logic [7:0]   id;
+  logic         beat;
+  logic [255:0] data;
+
+  // Take the lane that holds this cycle's slot. The select is known from the
+  // issue, so only an AND-OR stands between the partition pins and the register.
+  always_comb begin
+    kind = '0;
+    id = '0;
+    beat = 1'b0;
+    data = '0;
+    for (int k = 0; k < 4; k++) begin
+      taken[k] = lane_select[k] && rsp_valid[k];
+      carries_data[k] = taken[k] && (rsp_kind[k] == LANE_DATA);
+      kind = kind | ({3{lane_select[k]}} & rsp_kind[k]);
+      id = id | ({8{lane_select[k]}} & rsp_id[k]);
+      beat = beat | (lane_select[k] & rsp_beat[k]);
+      data = data | ({256{carries_data[k]}} & rsp_data[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= local_error || (|taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_resp <= local_error ? RSP_ERROR : kind[1:0];
+    rd_id <= local_error ? error_id : id;
+    rd_last <= local_error || (kind != LANE_DATA) || beat;
+    rd_data <= data;
+  end
+
+  // A bank answers only in a slot that the top reserved for it
+  assert property (@(posedge clk) disable iff (!reset_n) (|taken) |-> (kind != LANE_VICTIM));
+  assert property (@(posedge clk) disable iff (!reset_n) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
+
+endmodule

@@ -1,0 +1,150 @@
+// Control, status and event registers
+
+module slc_registers
+  import slc_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset_n,
+
+  input  logic            request,
+  input  logic            request_write,
+  input  logic [11:0]     request_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]     request_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            acknowledge,
+  output logic [31:0]     response_rdata,
+  output logic            response_error,
+
+  input  logic [3:0]      bank_ready,
+  input  logic [3:0][8:0] bank_event,
+  input  logic [3:0][10:0] bank_ecc_record
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h534C_4301;
+  localparam int COUNTERS = 8;
+
+  logic        request_sync;
+  logic        access;
+  logic        counters_enable;
+  logic        clear_counters;
+  logic        clear_log;
+  logic [31:0] counter [4][COUNTERS];
+  logic        log_valid;
+  logic        log_uncorrectable;
+  logic [1:0]  log_bank;
+  logic [10:0] log_record;
+  logic        capture;
+  logic        capture_uncorrectable;
+  logic [1:0]  capture_bank;
+  logic [10:0] capture_record;
+  logic [31:0] read_value;
+  logic        read_error;
+  logic        write_error;
+
+  slc_sync #(.WIDTH(1)) u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // Serve an access once per request level
+  assign access = request_sync && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      acknowledge <= 1'b0;
+    end else if (access) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // Decode reads; counters are read as they stand in this cycle
+  always_comb begin
+    read_value = '0;
+    read_error = 1'b0;
+    if ((request_addr[11:7] == 5'b00010) && (request_addr[1:0] == 2'b00)) begin
+      read_value = counter[request_addr[6:5]][request_addr[4:2]];
+    end else begin
+      case (request_addr)
+        12'h000: read_value = ID_VALUE;
+        12'h004: read_value = {31'd0, counters_enable};
+        12'h008: read_value = {28'd0, bank_ready};
+        12'h010: read_value = {log_valid, log_uncorrectable, 16'd0, log_bank, 1'b0, log_record};
+        12'h014: read_value = '0;
+        default: read_error = 1'b1;
+      endcase
+    end
+  end
+
+  assign write_error = (request_addr != 12'h004) && (request_addr != 12'h014);
+  assign clear_counters = access && request_write && (request_addr == 12'h004) && request_wdata[1];
+  assign clear_log = access && request_write && (request_addr == 12'h014);
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      response_rdata <= request_write ? 32'd0 : read_value;
+      response_error <= request_write ? write_error : read_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counters_enable <= 1'b1;
+    end else if (access && request_write && (request_addr == 12'h004)) begin
+      counters_enable <= request_wdata[0];
+    end
+  end
+
+  // Count every event pulse
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_counters) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < COUNTERS; i++) begin
+          counter[b][i] <= '0;
+        end
+      end
+    end else if (counters_enable) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < COUNTERS; i++) begin
+          counter[b][i] <= counter[b][i] + 32'(bank_event[b][i]);
+        end
+      end
+    end
+  end
+
+  // Log the first directory error since the last clear, lowest bank first
+  always_comb begin
+    capture = 1'b0;
+    capture_uncorrectable = 1'b0;
+    capture_bank = '0;
+    capture_record = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (bank_event[b][EVENT_ECC_CORRECTED] || bank_event[b][EVENT_ECC_UNCORRECTABLE]) begin
+        capture = 1'b1;
+        capture_uncorrectable = bank_event[b][EVENT_ECC_UNCORRECTABLE];
+        capture_bank = 2'(b);
+        capture_record = bank_ecc_record[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      log_valid <= 1'b0;
+    end else if (clear_log || !log_valid) begin
+      log_valid <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((clear_log || !log_valid) && capture) begin
+      log_uncorrectable <= capture_uncorrectable;
+      log_bank <= capture_bank;
+      log_record <= capture_record;
+    end
+  end
+
+endmodule
