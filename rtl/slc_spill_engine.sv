@@ -1,0 +1,198 @@
+// Directory spill engine
+
+module slc_spill_engine
+  import slc_pkg::*;
+#(
+  parameter int ENTRIES = TRANSACTION_ENTRIES
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Victim records from the lookup pipeline
+  input  logic spill_valid,
+  input  logic [DIR_SET_BITS-1:0] spill_set,
+  input  logic [2:0] spill_way,
+  input  logic [RECORD_DATA_BITS-1:0] spill_record,
+  output logic tracker_available,
+
+  // Address registers, matched like table entries
+  output logic [SPILL_TRACKERS-1:0] tracker_valid,
+  output logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS],
+  output logic [SPILL_TRACKERS-1:0] tracker_freed,
+  input  logic [ENTRIES-1:0] entry_freed,
+  input  logic [3:0] join_source,
+  output logic [SPILL_TRACKERS-1:0] joinable,
+
+  // Back-invalidations
+  output logic [SPILL_TRACKERS-1:0] snoop_request,
+  output logic [15:0] snoop_targets [SPILL_TRACKERS],
+  input  logic [SPILL_TRACKERS-1:0] snoop_sent,
+  input  logic ack_valid,
+  input  logic [5:0] ack_slot,
+  input  logic ack_data,
+  input  logic ack_pending,
+
+  // Sequencer operations
+  output logic [SPILL_TRACKERS-1:0] op_request,
+  input  logic op_accept_valid,
+  input  logic [2:0] op_accept_tracker,
+  input  logic [2:0] query_tracker,
+  output logic query_install,
+  output logic [DIR_SET_BITS-1:0] query_set,
+  output logic [2:0] query_way,
+  output logic [RECORD_DATA_BITS-1:0] query_record,
+  output logic [LOCAL_LINE_BITS-1:0] query_line,
+  input  logic done_valid,
+  input  logic [2:0] done_tracker,
+  input  logic reserve,
+  output logic all_free,
+  input  logic assign_valid,
+  input  logic [2:0] assign_tracker,
+  input  logic [LOCAL_LINE_BITS-1:0] assign_line,
+  input  logic [15:0] assign_targets,
+  input  logic [ENTRIES-1:0] assign_deps
+);
+
+  logic [SPILL_TRACKERS-1:0] busy;
+  logic [SPILL_TRACKERS-1:0] spilling;
+  logic [SPILL_TRACKERS-1:0] addressed;
+  logic [SPILL_TRACKERS-1:0] sent;
+  logic [SPILL_TRACKERS-1:0] acked;
+  logic [SPILL_TRACKERS-1:0] ack_was_pending;
+  logic [SPILL_TRACKERS-1:0] install;
+  logic [SPILL_TRACKERS-1:0] op_pending;
+  logic [DIR_SET_BITS-1:0] set_of [SPILL_TRACKERS];
+  logic [2:0] way_of [SPILL_TRACKERS];
+  logic [RECORD_DATA_BITS-1:0] record_of [SPILL_TRACKERS];
+  logic [15:0] targets_of [SPILL_TRACKERS];
+  logic [ENTRIES-1:0] deps_of [SPILL_TRACKERS];
+  logic [SPILL_TRACKERS-1:0] retire;
+
+  // Progress of each tracker
+  for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_progress
+    logic deps_clear;
+    assign deps_clear = deps_of[t] == '0;
+    assign tracker_valid[t] = busy[t] && addressed[t];
+    assign snoop_request[t] = busy[t] && addressed[t] && deps_clear && !sent[t] && !spilling[t];
+    assign snoop_targets[t] = targets_of[t];
+    assign op_request[t] = busy[t] && !op_pending[t] && (spilling[t] || install[t]);
+    assign retire[t] = busy[t] && !spilling[t] && !install[t] && !op_pending[t] && (!addressed[t] || acked[t]);
+    assign joinable[t] = busy[t] && addressed[t] && targets_of[t][join_source] && (!acked[t] || ack_was_pending[t]);
+  end
+
+  assign tracker_freed = retire;
+  assign all_free = busy == '0;
+
+  // Free tracker for the next victim
+  logic [SPILL_TRACKERS-1:0] free_onehot;
+  logic [2:0] free_index;
+  logic free_found;
+  logic [SPILL_TRACKERS-1:0] candidate_onehot;
+  logic [2:0] candidate;
+
+  slc_find_first #(.WIDTH(SPILL_TRACKERS), .INDEX_BITS(3)) u_free (
+    .request(~busy),
+    .found(free_found),
+    .onehot(free_onehot),
+    .index(free_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_onehot <= '0;
+    end else begin
+      candidate_onehot <= free_found ? free_onehot : '0;
+    end
+    candidate <= free_index;
+  end
+
+  // A tracker taken in the cycle before is still the candidate, so check it is free
+  assign tracker_available = |(candidate_onehot & ~busy) && !reserve;
+
+  // Parameters of the operation the sequencer is starting
+  assign query_install = install[query_tracker];
+  assign query_set = set_of[query_tracker];
+  assign query_way = way_of[query_tracker];
+  assign query_record = record_of[query_tracker];
+  assign query_line = tracker_line[query_tracker];
+
+  logic [LOCAL_LINE_BITS-1:0] line_of [SPILL_TRACKERS];
+  for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_line
+    assign tracker_line[t] = line_of[t];
+  end
+
+  // Tracker updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      op_pending <= '0;
+    end else begin
+      for (int t = 0; t < SPILL_TRACKERS; t++) begin
+        if (retire[t]) begin
+          busy[t] <= 1'b0;
+        end
+        if (op_accept_valid && (op_accept_tracker == 3'(t))) begin
+          op_pending[t] <= 1'b1;
+        end
+        if (done_valid && (done_tracker == 3'(t))) begin
+          op_pending[t] <= 1'b0;
+        end
+        if ((spill_valid && candidate_onehot[t]) || (assign_valid && !busy[t] && (assign_tracker == 3'(t)))) begin
+          busy[t] <= 1'b1;
+        end
+      end
+    end
+
+    for (int t = 0; t < SPILL_TRACKERS; t++) begin
+      deps_of[t] <= deps_of[t] & ~entry_freed;
+
+      // Victim record taken from the lookup pipeline
+      if (spill_valid && candidate_onehot[t]) begin
+        spilling[t] <= 1'b1;
+        addressed[t] <= 1'b0;
+        install[t] <= 1'b0;
+        sent[t] <= 1'b0;
+        acked[t] <= 1'b0;
+        set_of[t] <= spill_set;
+        way_of[t] <= spill_way;
+        record_of[t] <= spill_record;
+      end
+
+      if (done_valid && (done_tracker == 3'(t))) begin
+        if (spilling[t]) begin
+          spilling[t] <= 1'b0;
+        end else begin
+          install[t] <= 1'b0;
+        end
+      end
+
+      // A record to back-invalidate, from a spill or an evicted spill line
+      if (assign_valid && (assign_tracker == 3'(t))) begin
+        addressed[t] <= 1'b1;
+        sent[t] <= 1'b0;
+        acked[t] <= 1'b0;
+        install[t] <= 1'b0;
+        line_of[t] <= assign_line;
+        targets_of[t] <= assign_targets;
+        deps_of[t] <= assign_deps & ~entry_freed;
+        if (!busy[t]) begin
+          spilling[t] <= 1'b0;
+        end
+      end
+
+      if (snoop_sent[t]) begin
+        sent[t] <= 1'b1;
+      end
+
+      if (ack_valid && (ack_slot == 6'(SPILL_SLOT_BASE + t)) && sent[t]) begin
+        acked[t] <= 1'b1;
+        ack_was_pending[t] <= ack_pending;
+        install[t] <= ack_data;
+      end
+    end
+  end
+
+  // A tracker is never given a victim while busy
+  assert property (@(posedge clk) disable iff (!rst_n) spill_valid |-> !busy[candidate]);
+
+endmodule
