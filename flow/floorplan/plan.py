@@ -1,0 +1,82 @@
+"""Caracara-SLC floorplan geometry"""
+
+import math
+
+# Placement and track grid of the kit (um)
+ROW = 0.27
+SITE = 0.054
+# Least common multiple of the M4 to M7 pitches, so partition pins stay on the top's tracks
+TRACK_GRID = 0.192
+# Least common multiple of the row height and the M4 pitch, so macro pins land on M4 tracks
+MACRO_Y_GRID = 2.16
+MACRO_X_GRID = 0.432
+
+# Macros (LEF sizes)
+RAM = (16.72, 84.0)        # fakeram_256x128, data and directory
+TAG = (33.25, 46.8)        # fakeram7_64x256, tags
+REGFILE = (8.36, 33.6)     # fakeregfile_128x64, fill and writeback buffers
+
+BANK_MACRO_AREA = 20 * RAM[0] * RAM[1] + 2 * TAG[0] * TAG[1] + 4 * REGFILE[0] * REGFILE[1]
+
+# Partition outline
+# The width follows from the first synthesis at the target utilization, see doc/floorplan.rst.
+TARGET_UTILIZATION = 0.62
+CORE_MARGIN = 0.54
+BANK_ROWS = 885
+BANK_HEIGHT = 2 * CORE_MARGIN + BANK_ROWS * ROW
+BANK_CELL_AREA = 7800.0
+BANK_CORE_WIDTH_RAW = (BANK_CELL_AREA + BANK_MACRO_AREA) / TARGET_UTILIZATION / (BANK_ROWS * ROW)
+
+# Partition interior
+STRIP = 13.5               # station strips along the west and east edges
+MACRO_HALO = 2.0           # rows kept off every macro edge
+LOOKUP_WIDTH = 30.0        # lookup logic between the west strip and the tags
+TAG_CHANNEL = 14.04
+FILL_CHANNEL = 10.8
+FILL_OFFSET = 30.0         # from the east tag to the fill buffer
+FILL_GAP = 20.0
+
+# Top outline
+TOP_LOGIC_WIDTH = 52.032
+BANK_CHANNEL = 8.064
+SOUTH_CHANNEL = 11.904
+DIE_ROWS = 949
+DIE_HEIGHT = DIE_ROWS * ROW
+EAST_MARGIN = 3.0
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def bank_width():
+    core = snap_up(BANK_CORE_WIDTH_RAW, MACRO_X_GRID)
+    return snap_up(core + 2 * CORE_MARGIN, TRACK_GRID)
+
+
+BANK_WIDTH = bank_width()
+
+
+def bank_core():
+    x1 = snap_down(BANK_WIDTH - CORE_MARGIN, SITE)
+    return (CORE_MARGIN, CORE_MARGIN, x1, BANK_HEIGHT - CORE_MARGIN)
+
+
+def bank_x(index):
+    return TOP_LOGIC_WIDTH + index * (BANK_WIDTH + BANK_CHANNEL)
+
+
+def die_width():
+    return snap_up(bank_x(3) + BANK_WIDTH + EAST_MARGIN, TRACK_GRID)
+
+
+def fmt(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")

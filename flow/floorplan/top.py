@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Top floorplan"""
+
+import sys
+from pathlib import Path
+
+import plan
+from plan import fmt
+
+# Writeback buffer: two facing pairs in the top logic, near its south-east corner
+BUFFER_CHANNEL = 10.8
+BUFFER_X = 12.96
+BUFFER_Y = (19.44, 62.64)
+
+
+def bank_slots():
+    return [(plan.bank_x(index), plan.SOUTH_CHANNEL, "R0") for index in range(4)]
+
+
+def buffer_slots():
+    rf_w = plan.REGFILE[0]
+    slots = []
+    for y in BUFFER_Y:
+        slots.append((BUFFER_X, y, "MY"))
+        slots.append((plan.snap(BUFFER_X + rf_w + BUFFER_CHANNEL, plan.MACRO_X_GRID), y, "R0"))
+    return slots
+
+
+def slot_list(slots):
+    return "\n".join(f"  {{{fmt(x)} {fmt(y)} {orient}}}" for x, y, orient in slots)
+
+
+def write_macros(path):
+    text = f"""# Top macro placement
+# Written by flow/floorplan/top.py from flow/floorplan/plan.py.
+
+source $::env(FLOW_SCRIPTS)/macro_place.tcl
+
+# Find the partitions and the writeback buffer
+set banks [macros_of slc_bank]
+set buffers [macros_of fakeregfile_128x64]
+expect_count partition $banks 4
+expect_count writeback $buffers 4
+
+# Place the partitions west to east in name order, all in R0
+# The channels between them are {fmt(plan.BANK_CHANNEL)} um, and the clock spine runs in the
+# {fmt(plan.SOUTH_CHANNEL)} um channel below them.
+place_in_slots $banks {{
+{slot_list(bank_slots())}
+}}
+
+# Place the writeback buffer as two facing pairs
+place_in_slots $buffers {{
+{slot_list(buffer_slots())}
+}}
+"""
+    path.write_text(text)
+
+
+def write_pins(path):
+    height = plan.DIE_HEIGHT
+    logic = plan.TOP_LOGIC_WIDTH
+    text = f"""# Top pin placement
+# Written by flow/floorplan/top.py from flow/floorplan/plan.py.
+
+source $::env(FLOW_SCRIPTS)/pin_place.tcl
+
+# Find the free tracks on each edge
+pin_tracks {{M4 M6}} {{west}}
+pin_tracks {{M5 M7}} {{south north}}
+
+# Place the upstream and snoop ports on the west edge, south to north
+place_pin_group up0_* west 1 {fmt(height * 0.47)} {{M4 M6}}
+place_pin_group up1_* west {fmt(height * 0.47 + 1)} {fmt(height * 0.94)} {{M4 M6}}
+place_pin_group snp_* west {fmt(height * 0.94 + 1)} {fmt(height - 1)} {{M4 M6}}
+
+# Place clock, reset and test ports at the south-west corner
+# The clock enters first, where the spine starts.
+place_pin_group clk south 1.0 1.4 {{M5}}
+place_pin_group rst_n south 1.6 2.0 {{M5}}
+place_pin_group test_mode south 2.2 2.6 {{M5}}
+place_pin_group scan_* south 2.8 9.0 {{M5 M7}}
+
+# Place the AXI port on the south edge within the top logic
+place_pin_group axi_* south 9.5 {fmt(logic - 0.5)} {{M5 M7}}
+
+# Place the APB port on the north edge over the top logic
+place_pin_group apb_* north 1 {fmt(logic - 1)} {{M5 M7}}
+
+check_pins_placed
+"""
+    path.write_text(text)
+
+
+def write_make(path):
+    width = plan.die_width()
+    margin = plan.CORE_MARGIN
+    core_x1 = plan.snap_down(width - margin, plan.SITE)
+    text = f"""# Top outline, written by flow/floorplan/top.py
+export DIE_AREA = 0 0 {fmt(width)} {fmt(plan.DIE_HEIGHT)}
+export CORE_AREA = {fmt(margin)} {fmt(margin)} {fmt(core_x1)} {fmt(plan.DIE_HEIGHT - margin)}
+"""
+    path.write_text(text)
+
+
+def main():
+    out = Path(sys.argv[1])
+    out.mkdir(parents=True, exist_ok=True)
+    width = plan.die_width()
+    print(f"top floorplan: {fmt(width)} x {fmt(plan.DIE_HEIGHT)} um "
+          f"(aspect {width / plan.DIE_HEIGHT:.2f}), partitions {fmt(plan.BANK_WIDTH)} x {fmt(plan.BANK_HEIGHT)} um "
+          f"at x {', '.join(fmt(plan.bank_x(i)) for i in range(4))}")
+    write_make(out / "floorplan.mk")
+    write_macros(out / "macros.tcl")
+    write_pins(out / "pins.tcl")
+    print(f"top floorplan: wrote {out}/floorplan.mk, macros.tcl, pins.tcl")
+
+
+if __name__ == "__main__":
+    main()

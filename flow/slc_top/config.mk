@@ -1,0 +1,26 @@
+# Top level
+
+export DESIGN_NAME = slc_top
+export DESIGN_NICKNAME = slc_top
+include $(PROJECT_ROOT)/flow/common.mk
+
+# Constraints
+export SDC_FILE = $(TOP_SDC)
+
+# Macros: the writeback buffer and the partition's abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(BANK_ABSTRACT)/slc_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(BANK_ABSTRACT)/slc_bank_typ.lib
+
+# Floorplan
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+# The channels between partitions carry no rows.
+export ROW_MIN_WIDTH = 6
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routing: signals up to M7, supply on M7 to M9
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
