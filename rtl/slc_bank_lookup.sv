@@ -73,7 +73,7 @@ module slc_bank_lookup
   input  logic [7:0] return_id,
   input  logic return_present,
   output logic [3:0] join_source,
-  input  logic [ENTRIES-1:0] joinable,
+  input  logic [DEP_BITS-1:0] joinable,
   input  logic allocate_candidate_valid,
   input  logic [5:0] allocate_candidate,
   input  logic hold_candidate_valid,
@@ -294,8 +294,8 @@ module slc_bank_lookup
 
   always_comb begin
     allocated_onehot = '0;
-    if (allocate_valid && !allocate_replay) begin
-      allocated_onehot[allocate_entry] = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocated_onehot[e] = allocate_valid && !allocate_replay && (allocate_entry == 6'(e));
     end
   end
 
@@ -405,7 +405,7 @@ module slc_bank_lookup
   record_t s3_decoded [8];
   logic [7:0] s3_corrected;
   logic [7:0] s3_bad;
-  logic [ENTRIES-1:0] s3_joinable;
+  logic [DEP_BITS-1:0] s3_joinable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -565,12 +565,15 @@ module slc_bank_lookup
   logic [AGENTS-1:0] targets;
   logic accepted_writeback;
   logic joined;
-  logic [ENTRIES-1:0] join_match;
+  logic [DEP_BITS-1:0] join_match;
+  logic join_entry_found;
   logic [5:0] join_index;
   logic [AGENTS-1:0] others;
 
+  // A tracker that is joined needs no update, the writeback installs the line itself
   assign others = found.presence & ~agent_bit;
-  assign join_match = s3_joinable & s3_deps[ENTRIES-1:0];
+  assign join_match = s3_joinable & s3_deps;
+  assign join_entry_found = |join_match[ENTRIES-1:0];
 
   always_comb begin
     join_index = '0;
@@ -705,7 +708,7 @@ module slc_bank_lookup
     end
   end
 
-  assign join_valid = joined && !retry;
+  assign join_valid = joined && join_entry_found && !retry;
   assign join_entry = join_index;
   assign join_writer = s3.replay ? s3.replay_entry : s3.held_slot;
   assign release_valid = s3.lane && s3.held && !(allocate_valid && !allocate_replay);

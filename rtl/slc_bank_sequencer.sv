@@ -219,6 +219,12 @@ module slc_bank_sequencer
     return way;
   endfunction
 
+  // Victim slot choice
+  logic [VICTIM_SLOTS-1:0] victim_free;
+  logic [VICTIM_SLOTS-1:0] victim_free_onehot;
+  logic [3:0] victim_free_index;
+  logic victim_free_found;
+
   // Operation registers
   state_t state;
   kind_t kind;
@@ -315,10 +321,6 @@ module slc_bank_sequencer
                        set_dirty[chosen_way] && victim_free_found;
 
   // Victim slots
-  logic [VICTIM_SLOTS-1:0] victim_free;
-  logic [VICTIM_SLOTS-1:0] victim_free_onehot;
-  logic [3:0] victim_free_index;
-  logic victim_free_found;
 
   slc_find_first #(.WIDTH(VICTIM_SLOTS), .INDEX_BITS(4)) u_victim_pick (
     .request(victim_free),
@@ -443,6 +445,16 @@ module slc_bank_sequencer
   end
 
   assign pop = (state == IDLE) && (queue_count != '0);
+
+  logic [5:0] queue_front;
+  always_comb begin
+    queue_front = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == QUEUE_BITS'(i)) begin
+        queue_front = queue_front | queue[i];
+      end
+    end
+  end
   assign query_entry = slot;
   assign query_tracker = slot[2:0];
 
@@ -468,7 +480,7 @@ module slc_bank_sequencer
         IDLE: begin
           if (pop) begin
             state <= LOAD;
-            slot <= queue[queue_head];
+            slot <= queue_front;
           end
         end
 

@@ -38,14 +38,30 @@ module slc_dir_write_buffer
   logic [DEPTH-1:0] same_set;
   logic [DEPTH-1:0] lookup_match;
 
-  assign head_valid = valid[read_pointer];
-  assign head_live = live[read_pointer];
+  logic [DEPTH-1:0] at_head;
+  logic [DEPTH-1:0] at_tail;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_pointer
+    assign at_head[i] = read_pointer == POINTER_BITS'(i);
+    assign at_tail[i] = write_pointer == POINTER_BITS'(i);
+  end
+
+  assign head_valid = |(valid & at_head);
+  assign head_live = |(live & at_head);
 
   // Retire the head when the macros are free, or at once if a newer write replaced it
   assign pop = head_valid && (!head_live || drain_allowed);
   assign drain_write = head_valid && head_live && drain_allowed;
-  assign drain_set = set_of[read_pointer];
-  assign drain_data = data_of[read_pointer];
+  always_comb begin
+    drain_set = '0;
+    drain_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (at_head[i]) begin
+        drain_set = drain_set | set_of[i];
+        drain_data = drain_data | data_of[i];
+      end
+    end
+  end
   assign entry_retired = pop;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
@@ -70,18 +86,12 @@ module slc_dir_write_buffer
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_valid && same_set[i]) begin
-          live[i] <= 1'b0;
-        end
-      end
+      valid <= (valid & ~(pop ? at_head : '0)) | (push_valid ? at_tail : '0);
+      live <= (live & ~(push_valid ? same_set : '0)) | (push_valid ? at_tail : '0);
       if (pop) begin
-        valid[read_pointer] <= 1'b0;
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (push_valid) begin
-        valid[write_pointer] <= 1'b1;
-        live[write_pointer] <= 1'b1;
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
     end
@@ -92,7 +102,7 @@ module slc_dir_write_buffer
     logic load;
     logic entry_clk;
 
-    assign load = (push_valid && (write_pointer == POINTER_BITS'(i))) || !rst_n;
+    assign load = (push_valid && at_tail[i]) || !rst_n;
 
     slc_clock_gate u_gate (
       .clk(clk),
@@ -114,6 +124,6 @@ module slc_dir_write_buffer
   end
 
   // The credit count bounds the buffer, so a push never meets a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> !valid[write_pointer] || pop && (read_pointer == write_pointer));
+  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> !(|(valid & at_tail)) || pop && (read_pointer == write_pointer));
 
 endmodule
