@@ -50,3 +50,10 @@ set_input_delay {*}$outside -max 285.6 $test_in
 set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max 285.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Test controls in sign-off
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Hold both low, as in functional operation. The flow leaves them free so that placement
+  # and repair also see the shift paths.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
