@@ -1,0 +1,71 @@
+include = "signoff/slc_bank.limits.toml"
+design = "designs/slc_bank.json"
+
+[files]
+synth = "build/slc_bank/synth/slc_bank.v"
+def = "build/slc_bank/results/asap7/slc_bank/base/6_final.def"
+gds = "build/slc_bank/results/asap7/slc_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_bank.shift.sdc"]
+
+# Port budgets by hop
+[[timing.port]]
+name = ["wi_l0_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["wi_l1_*", "wi_l2_*", "wi_l3_*", "ei_l0_*", "ei_l1_*", "ei_l2_*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["eo_l0_*"]
+modes = ["func"]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["eo_l1_*", "eo_l2_*", "wo_l0_*", "wo_l1_*", "wo_l2_*", "wo_l3_*"]
+modes = ["func"]
+output_pct = [0.0, 35.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]                # test ports, and every port in shift
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
