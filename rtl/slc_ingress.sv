@@ -31,6 +31,10 @@ module slc_ingress
   output logic [5:0]          read_data_slot
 );
 
+  localparam int QUEUE_DEPTH = 3;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(QUEUE_DEPTH);
+
   // Request class bits, also used by the scheduler
   localparam int CLASS_READ = 0;
   localparam int CLASS_RESPOND = 1;
@@ -59,11 +63,11 @@ module slc_ingress
   logic        stage_push;
   logic        stage_needs_slot;
 
-  request_t    queue_entry [4][2];
-  logic [1:0]  queue_count [4];
+  request_t    queue_entry [4][QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0] queue_count [4];
   logic        queue_read [4];
   logic        queue_write [4];
-  logic [1:0]  queue_count_next [4];
+  logic [COUNT_BITS-1:0] queue_count_next [4];
   logic [3:0]  head_is_stage;
   request_t    head_entry [4];
 
@@ -139,46 +143,43 @@ module slc_ingress
 
   // Move the stage into its bank queue or issue it directly
   assign stage_needs_slot = stage.kind[CLASS_DATA];
-  assign stage_moves = stage_valid && (queue_count[stage.bank] != 2'd2) && !(stage_needs_slot && slot_assigned[alloc_slot]);
-  assign stage_direct = stage_valid && (queue_count[stage.bank] == 2'd0) && !stage_needs_slot;
+  assign stage_moves = stage_valid && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
+  assign stage_direct = stage_valid && (queue_count[stage.bank] == '0) && !stage_needs_slot;
   assign stage_popped = stage_direct && pop[stage.bank];
   assign stage_push = stage_moves && !stage_popped;
 
-  // Bank queues of two entries
+  // Bank queues, head at entry 0
   for (genvar b = 0; b < 4; b++) begin : g_queue
-    logic [1:0] count_step;
+    logic [COUNT_BITS-1:0] count_step;
+    logic [COUNT_BITS-1:0] write_index;
 
-    assign head_is_stage[b] = (queue_count[b] == 2'd0) && stage_direct && (stage.bank == 2'(b));
+    assign head_is_stage[b] = (queue_count[b] == '0) && stage_direct && (stage.bank == 2'(b));
     assign queue_write[b] = stage_push && (stage.bank == 2'(b));
-    assign queue_read[b] = pop[b] && (queue_count[b] != 2'd0);
-    assign count_step = queue_count[b] + 2'(queue_write[b]);
-    assign queue_count_next[b] = count_step - 2'(queue_read[b]);
+    assign queue_read[b] = pop[b] && (queue_count[b] != '0);
+    assign count_step = queue_count[b] + COUNT_BITS'(queue_write[b]);
+    assign queue_count_next[b] = count_step - COUNT_BITS'(queue_read[b]);
+    assign write_index = queue_count[b] - COUNT_BITS'(queue_read[b]);
 
     always_ff @(posedge clk) begin
-      if (queue_write[b]) begin
-        if (queue_read[b]) begin
-          queue_entry[b][0] <= (queue_count[b] == 2'd2) ? queue_entry[b][1] : stage_with_slot(stage, alloc_slot);
-          queue_entry[b][1] <= stage_with_slot(stage, alloc_slot);
-        end else if (queue_count[b] == 2'd0) begin
-          queue_entry[b][0] <= stage_with_slot(stage, alloc_slot);
-        end else begin
-          queue_entry[b][1] <= stage_with_slot(stage, alloc_slot);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_write[b] && (write_index == COUNT_BITS'(i))) begin
+          queue_entry[b][i] <= stage_with_slot(stage, alloc_slot);
+        end else if (queue_read[b] && (i + 1 < QUEUE_DEPTH)) begin
+          queue_entry[b][i] <= queue_entry[b][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
         end
-      end else if (queue_read[b]) begin
-        queue_entry[b][0] <= queue_entry[b][1];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        queue_count[b] <= 2'd0;
+        queue_count[b] <= '0;
       end else begin
         queue_count[b] <= queue_count_next[b];
       end
     end
 
     assign head_entry[b] = head_is_stage[b] ? stage : queue_entry[b][0];
-    assign head_valid[b] = (queue_count[b] != 2'd0) || head_is_stage[b];
+    assign head_valid[b] = (queue_count[b] != '0) || head_is_stage[b];
     assign head_class[b] = head_entry[b].kind;
     assign head_data_slot[b] = head_entry[b].data_slot;
     assign head_data_ready[b] = (slot_beats[head_entry[b].data_slot] == 2'd2);
@@ -302,7 +303,7 @@ module slc_ingress
   always_comb begin
     all_queues_open = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (queue_count_next[b] == 2'd2) begin
+      if (queue_count_next[b] == FULL) begin
         all_queues_open = 1'b0;
       end
     end

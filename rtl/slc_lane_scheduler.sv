@@ -326,7 +326,7 @@ module slc_lane_scheduler
     end
     victim_line_next[LAST] = '0;
     victim_line_next[RESPONSE_OFFSET].lane = victim_line_next[RESPONSE_OFFSET].lane | victim_grant;
-    victim_line_next[LAST] = '{lane: victim_grant, beat: 1'b1};
+    victim_line_next[LAST] = '{lane: victim_grant, beat: |victim_grant};
   end
 
   always_ff @(posedge clk) begin
