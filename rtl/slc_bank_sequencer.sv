@@ -246,6 +246,7 @@ module slc_bank_sequencer
   logic [3:0] victim_index;
   logic new_is_spill;
   logic old_valid;
+  logic spill_used;
 
   logic [CACHE_SET_BITS-1:0] cache_set;
   assign cache_set = (kind == KIND_FETCH || kind == KIND_INSTALL) ? line[CACHE_SET_BITS-1:0] : dir_set[CACHE_SET_BITS-1:0];
@@ -526,6 +527,7 @@ module slc_bank_sequencer
           beat <= 1'b0;
           copy_to_victim <= 1'b0;
           new_is_spill <= 1'b0;
+          spill_used <= 1'b0;
           case (kind)
             KIND_FETCH: begin
               if (|way_line) begin
@@ -564,6 +566,7 @@ module slc_bank_sequencer
             default: begin
               if (|way_spill_line) begin
                 way <= spill_way;
+                spill_used <= 1'b1;
                 state <= (kind == KIND_WRITE_SPILL) || (kind == KIND_SPILL) || (kind == KIND_READ_SPILL) ? WORD_READ : FINISH;
               end else if ((kind == KIND_READ_SPILL) || ((kind == KIND_WRITE_SPILL) &&
                            (record[RECORD_STATE_LSB +: 2] == STATE_INVALID))) begin
@@ -572,6 +575,7 @@ module slc_bank_sequencer
                 // Make a spill line, never in place of another spill line
                 way <= chosen_way;
                 new_is_spill <= 1'b1;
+                spill_used <= 1'b1;
                 if (!way_valid[chosen_way]) begin
                   state <= ZERO;
                 end else if (set_dirty[chosen_way]) begin
@@ -769,8 +773,11 @@ module slc_bank_sequencer
   end
 
   // Replacement and dirty updates
+  // Spill lines are touched on every use, or lookups would age them out first.
   logic install_touch;
+  logic spill_touch;
   assign install_touch = (state == FINISH) && (kind == KIND_INSTALL);
+  assign spill_touch = (state == FINISH) && spill_used && (kind != KIND_FETCH) && (kind != KIND_INSTALL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -782,7 +789,7 @@ module slc_bank_sequencer
       for (int s = 0; s < 128; s++) begin
         if (touch_valid && (touch_set == 7'(s))) begin
           plru[s] <= plru_touch(plru[s], touch_way);
-        end else if (install_touch && (cache_set == 7'(s))) begin
+        end else if ((install_touch || spill_touch) && (cache_set == 7'(s))) begin
           plru[s] <= plru_touch(plru[s], way);
         end
         if (install_touch && (cache_set == 7'(s))) begin
