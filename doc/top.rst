@@ -1,0 +1,261 @@
+Top level
+=========
+
+The top level ``slc_top`` takes requests from the two upstream ports, sends
+each to its bank on that bank's lane, and merges the four westbound lanes back
+onto the read channels, the snoop channel and the AXI4 port. It contains no
+cache state. Every command that it issues gets a fixed response slot, which
+the top reserves at issue, so a bank never has to ask for the read bus.
+
+Units
+-----
+
+=========================  ==========================  ======================================================
+unit                       file                        function
+=========================  ==========================  ======================================================
+ingress (one a port)       ``slc_ingress.sv``          request register at the pins, one queue per bank, write
+                                                       data buffer of four lines
+lane scheduler             ``slc_lane_scheduler.sv``   crossbar, credits, RETURN and VICTIM slots, timelines of
+                                                       the reserved buses
+eastbound lane (one each)  ``slc_lane_east.sv``        command padding, lane data register, credits, lane reset
+westbound capture          ``slc_lane_west.sv``        registers for every westbound field except the response
+read merge (one a port)    ``slc_read_merge.sv``       port read-data register
+snoop queue                ``slc_snoop_queue.sv``      four back-invalidations a bank, round robin onto ``snp_*``
+memory queue               ``slc_memory_queue.sv``     four miss reads a bank, AR, R beats to the lanes
+writeback buffer           ``slc_writeback_buffer.sv`` 64 victim lines, AW, W and B
+registers                  ``slc_registers.sv``        registers, counters and error log in ``clk``
+APB bridge                 ``slc_apb_bridge.sv``       APB side of the request and acknowledge handshake
+=========================  ==========================  ======================================================
+
+``slc_queue`` and ``slc_round_robin`` are small shared parts. The wrappers
+(``slc_sram_256x128``, ``slc_sram_64x256``, ``slc_regfile_128x64``,
+``slc_clock_gate``, ``slc_sync``, ``slc_reset_sync``) hold the only macro,
+clock gate and synchronizer instances, and ``rtl/macros`` holds simulation
+models of the kit's macros and clock gate. Synthesis reads the macros from their
+Liberty views, so these models are never synthesized.
+
+Hit path
+--------
+
+A read is sampled at the pins at edge 0 and can be granted in the cycle that
+follows. For bank 3 the granted command leaves on ``u_bank0.wi_l3`` straight
+from the grant logic, so this path uses the 65% launch budget of the lane. The
+commands of banks 0, 1 and 2 are padded by 6, 4 and 2 registers, and leave from
+the last of them. Every bank therefore puts its response on the top's side of
+``u_bank0`` ten cycles after the grant.
+
+========  ==============  ====================================================
+edge      place           step (bank 3)
+========  ==============  ====================================================
+0         top             ingress register
+1 to 3    banks 0, 1, 2   eastbound stations
+4 to 7    bank 3          lookup, beat 0 registered toward the west edge at 7
+8 to 10   banks 2, 1, 0   westbound stations
+11        top             port read-data register
+========  ==============  ====================================================
+
+The port read-data register takes the lane whose slot falls due in that cycle.
+The select comes from a register that was written at issue, so only an AND-OR
+of four lanes and the data mask lie behind the partition pins (35% budget).
+
+If you count cycles at the ports, the edge that samples the accepted request
+and the edge that samples the first read beat are 12 edges apart. This is the
+figure that the smoke bench reports for every bank. It meets the limit of 12
+with no cycle to spare, so no stage may be added on this path.
+
+Ingress
+-------
+
+Each port captures the request at the pins whenever ``upN_req_ready`` is high,
+with only the opcode decode in front of the register. From there the request
+moves into one of four bank queues of three entries, or is granted directly
+when its queue is empty. Requests to one bank leave in the order accepted, so
+two requests to one line from one port keep their order. Requests to different
+banks can pass each other.
+
+``upN_req_ready`` is a register. It is high in the next cycle only if every
+bank queue and the next write-data line will have room, so a request that has
+been accepted can always leave the ingress register in the next cycle. It is
+low while ``clk`` is in reset and while any bank is not ``ready``.
+
+Write-data beats are captured at the pins into a beat register and written a
+cycle later into a buffer of four lines a port. Beats fill the lines in order,
+and every WR_BACK or data-carrying SNP_ACK takes the next line when it enters
+its bank queue, so beats and requests pair in acceptance order whichever comes
+first. A data-carrying request is eligible only once both of its beats are in
+the buffer. ``upN_wd_ready`` is low while the line that the next beat would
+start still holds beats of an earlier request.
+
+Scheduler
+---------
+
+The scheduler looks at the head of every bank queue of both ports in every
+cycle. It grants at most one request a port and one command a bank. A head is
+eligible when its bank has a lookup credit, the buses that its response will
+use are free, and, for data, its beats are in the buffer and the write-data
+read port of its ingress is free in the two cycles of its beats. Each port
+picks among its eligible heads round robin. When both ports pick one bank, the
+port whose turn it is at that bank takes it, and the other port takes its next
+choice.
+
+RETURN and VICTIM slots are chosen one cycle ahead, after the request grants of
+the current cycle, from the buses that are left. A bank takes a RETURN before a
+VICTIM. RETURN slots of one port rotate among the banks, and a bank with late
+responses for both ports alternates between them. Only one VICTIM is placed at
+a time, because the writeback buffer has one write port.
+
+A waiting RETURN could otherwise lose every cycle to a stream of reads, for
+example retried reads that keep both read-bus cycles of the port busy. So when
+a RETURN has waited three cycles, new requests of its port that need the read
+bus are held back until a RETURN of that port is granted. In the same way a
+RETURN or VICTIM that has waited three cycles at a bank holds back new requests
+to that bank. The read bus of the port is then free within two cycles.
+
+=====================  ====================  ================  =================
+command                port read bus         bank westbound    lookup credit
+=====================  ====================  ================  =================
+RD_SHARED, RD_UNIQUE   2 cycles              2 cycles          yes
+EVICT                  1 cycle               1 cycle           yes
+WR_BACK                1 cycle               1 cycle           yes
+SNP_ACK                none                  none              yes
+reserved opcode        1 cycle (top ERROR)   none              no
+RETURN                 2 cycles              2 cycles          no
+VICTIM                 none                  2 cycles          no
+=====================  ====================  ================  =================
+
+A request with a reserved opcode never reaches a bank. The top answers it with
+ERROR in the read-bus cycle that it reserved.
+
+Slot reservation
+----------------
+
+The scheduler keeps a timeline of the next twelve cycles for each port's read
+bus and for the writeback write port, holding the lane that will deliver in
+each cycle, and the next two response cycles of each bank's westbound bus. A
+grant in cycle *t* reserves cycles *t* + 10 and *t* + 11 (read), or *t* + 10
+alone. A data-carrying command waits two cycles in its lane before its issue
+point, while the ingress reads its beats, so it reserves *t* + 12 and the
+bank's command slot of *t* + 2. The write-data read port of each ingress has
+its own timeline, since the beats of a bank-0 command are read six cycles later
+than those of a bank-3 command. The lane data register takes write beats in the
+cycles that this timeline names and fill beats in every other cycle.
+
+Because every reservation is made at issue, a response never waits and no two
+responses meet on a bus. The read merge checks in simulation that the lane it
+takes carries a response for its own port.
+
+Credits
+-------
+
+==========  =========  ===========================  ===========================================
+credit      count      taken by                     returned
+==========  =========  ===========================  ===========================================
+lookup      12 a bank  every request command        on the bank's ``credit`` pulse
+memory      4 a bank   a miss read on ``mem_*``     ``credit_memory`` when the read leaves its
+                                                    bank queue for the address stage
+snoop       4 a bank   a back-invalidation          ``credit_snoop`` when it enters the
+                                                    ``snp_*`` output register
+writeback   16 a bank  a victim line                ``credit_writeback`` when its B response
+                                                    frees the line
+==========  =========  ===========================  ===========================================
+
+The top counts lookup credits itself. The bank counts the other three, and the
+top's queues are sized so that a bank holding a credit always finds room.
+
+Memory side
+-----------
+
+Miss reads wait in a queue of four for each bank. The next one, round robin
+over the banks, enters an address stage, where it looks up the writeback
+buffer by address bits [11:6]. If a write with that id is still waiting for its
+B response, the read waits for the last such write to be freed. A read can
+therefore wait for a write of another line that shares these address bits,
+which costs time but never order. AR is driven from registers with id
+{bank, entry}.
+
+R beats are captured at the pins, with one more register behind them for a
+beat whose lane is busy with write data in that cycle. ``axi_rready`` is low
+while that register is full. Each beat goes to the lane of the bank in its id,
+as fill data with the entry and the beat number (``axi_rlast`` marks beat 1).
+``axi_rresp`` is not used, because the lanes carry no error for fill data.
+
+Victim lines arrive in VICTIM slots. Beat 0 takes the lowest free entry of its
+bank's sixteen, beat 1 the same entry, and both are written at word
+{entry, beat} of the four register files. The line address of each entry is
+held in flops behind its own clock gate. A line becomes a candidate for AW
+once both beats are in, and lines that share an id (address bits [11:6]) go out
+one at a time in arrival order, so the entry that a B response frees is the
+only one issued with that id. W beats follow AW order. The register file output
+holds the next beat until the W register takes it, so no further skid register
+is needed. ``axi_bready`` is high whenever ``clk`` is out of reset.
+
+Snoop queue
+-----------
+
+Back-invalidations of each bank wait in a queue of four. The output register is
+refilled round robin over the banks whenever it is empty or taken. The snoop id
+is {bank, slot} and the line address gets the bank bits back in [1:0].
+
+A read beat crosses one register from the partition pins to ``upN_rd_*``. A
+back-invalidation crosses three (the westbound capture, its queue entry and the
+output register). So a back-invalidation always leaves after the read data of
+the same line that its bank sent earlier on the same lane.
+
+Registers
+---------
+
+The register map is in the interface specification. The APB bridge captures the
+access, raises a request level and holds the address and data until the
+acknowledge returns. The register side sees the request through ``slc_sync``,
+serves the access in one ``clk`` cycle, and holds the read value and error flag
+while its acknowledge is high. A counter read therefore returns the value that
+the counter had in that cycle. The bridge raises ``apb_pready`` once it sees
+the acknowledge, drops the request, and starts no new access until the
+acknowledge has fallen.
+
+Each bank has eight 32-bit counters, fed by the lanes' ``event`` bits 0 to 7,
+which are registered at the partition edge. The ECC log takes the first
+corrected or uncorrectable event after reset or ECC_CLEAR, from the lowest
+bank when two arrive in one cycle.
+
+Resets, clocks and test
+-----------------------
+
+``rst_n`` and ``apb_presetn`` are synchronized by ``slc_reset_sync``, which
+asserts at once and releases two edges later. In test mode the two resets
+bypass the synchronizers, so that you can drive them directly from the tester.
+The synchronized ``clk`` reset is registered once more before it reaches the
+top's logic, and each lane driver registers it again as the lane's ``rst_n``.
+Every other register has a synchronous reset or none (data only).
+
+Clock gates stand in front of the write-data beats of each ingress (eight a
+port) and the line addresses of the writeback buffer (64). Each gate's enable
+includes the reset, and its test enable is ``scan_en``.
+
+The banks' scan chains map onto ``scan_in[4b+k]`` and ``scan_out[4b+k]`` for
+bank *b* and chain *k*. Bits 16 and 17 belong to the top's ``clk`` chains and
+bit 18 to its ``apb_pclk`` chain. Their outputs are tied low in the RTL until
+the chains are stitched in the layout.
+
+Verification status
+-------------------
+
+The RTL passes ``verilator --lint-only -Wall`` with the bank's port list in
+place of the bank. The remaining warnings name package constants that only the
+bank uses. Synthesis lint with the chip rules and elaboration pass as well.
+
+A smoke bench in the build folder drives the top against a behavioural model of
+the lane protocol, an AXI memory and an APB master, and checks every response,
+fill, victim write and register access.
+
+=========================================================  ============
+smoke bench figure                                         result
+=========================================================  ============
+hit latency, each bank, sampled at the ports               12 cycles
+read beats per port cycle, both ports, random banks        0.99
+read beats per port cycle, both ports, banks in turn       1.00
+mixed traffic (misses, retries, writes, snoops, victims)   no errors
+=========================================================  ============
+
+The bench has not been run against the real bank, has not reset ``clk`` or
+``apb_pclk`` in mid-traffic, and has not been run in four states.
