@@ -19,7 +19,7 @@ module slc_memory_queue
   input  logic [5:0]       free_entry,
 
   output logic [7:0]       axi_arid,
-  output logic [39:0]      axi_araddr,
+  output logic [ADDR_BITS-1:0] axi_araddr,
   output logic [7:0]       axi_arlen,
   output logic [2:0]       axi_arsize,
   output logic [1:0]       axi_arburst,

@@ -22,7 +22,7 @@ module slc_writeback_buffer
   output logic [5:0]        free_entry,
 
   output logic [7:0]        axi_awid,
-  output logic [39:0]       axi_awaddr,
+  output logic [ADDR_BITS-1:0] axi_awaddr,
   output logic [7:0]        axi_awlen,
   output logic [2:0]        axi_awsize,
   output logic [1:0]        axi_awburst,
