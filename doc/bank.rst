@@ -1,0 +1,305 @@
+Bank partition micro-architecture
+=================================
+
+``slc_bank`` is one bank of the cluster: 64 KB of data in eight ways of 128
+sets, a sparse directory of 2,048 records, a transaction table, a spill engine
+and the lane stations that carry the traffic of the banks further east. This
+page describes how the RTL in ``rtl/`` implements the partition behaviour that
+doc/interface.rst specifies. Read it when you verify the bank, place it, or
+change one of its units.
+
+Units
+-----
+
+===========================  ========================================================================
+module                       contents
+===========================  ========================================================================
+``slc_bank``                 ports, local reset, clearing, stations, connections
+``slc_bank_lookup``          lookup pipeline S0 to S5, directory verdict, fixed slot, credits, events
+``slc_transaction_table``    ``TRANSACTION_ENTRIES`` entries, address match, return queues, arbiters
+``slc_spill_engine``         eight spill trackers with address registers
+``slc_bank_sequencer``       every array operation other than a lookup, dirty and replacement flops,
+                             victim slots
+``slc_directory_array``      four ``slc_sram_256x128`` and the write buffer
+``slc_dir_write_buffer``     12-entry directory write buffer with bypass
+``slc_dir_ecc_encode``,      SEC-DED coder of a directory record
+``slc_dir_ecc_decode``
+``slc_tag_array``            two ``slc_sram_64x256``
+``slc_data_array``           sixteen ``slc_sram_256x128``
+``slc_fill_buffer``          four ``slc_regfile_128x64``
+``slc_bank_station_east``,   one registered station of a passing lane
+``slc_bank_station_west``
+``slc_find_first``           log-depth lowest-set-bit picker used by every arbiter
+===========================  ========================================================================
+
+The only parameter is ``TRANSACTION_ENTRIES`` (default from ``slc_pkg``, 32).
+The RTL is checked at 12, 32 and 40.
+
+Lookup pipeline
+---------------
+
+A command on ``wi_l0_cmd`` in cycle *c* goes straight to the macro inputs and to
+the address comparators of the table, without an input register. Beat 0 of its
+fixed-slot response is on ``wo_l0_rsp_*`` in cycle *c* + 4 and beat 1 in
+*c* + 5.
+
+=======  ========  =====================================================================
+stage    cycle     work
+=======  ========  =====================================================================
+S0       *c*       tag macro (reads only) and directory macros capture the set, table
+                   match and comparison with the three older lookups are registered
+S1       *c* + 1   macro outputs, write-buffer bypass, SNP_ACK delivered to its slot,
+                   head of a return or victim queue taken
+S2       *c* + 2   tag compare enables one way pair for beat 0, eight records decoded
+                   and corrected, fill-buffer beat 0 read for a late response
+S3       *c* + 3   newest set contents selected, directory verdict, entry allocation,
+                   beat 1 read, beat 0 registered or cancelled
+S4       *c* + 4   beat 1 registered, new set encoded and pushed to the write buffer
+S5       *c* + 5   copy of the set written in S4, for forwarding
+=======  ========  =====================================================================
+
+Only RD_SHARED and RD_UNIQUE read the tags. RD_*, WR_BACK, EVICT and replays
+read the directory. SNP_ACK, RETURN, VICTIM and reserved opcodes leave both
+macro ports free, so writes drain in those cycles.
+
+A lookup writes its directory set only when a record changes. The new set,
+including every record that was corrected on the way, is encoded in S4 and
+pushed to the write buffer. The buffer drains in order in any cycle in which
+S0 holds no directory read. A push retires any older live entry of the same set,
+so a lookup bypasses from at most one buffer entry.
+
+A lookup sees the newest contents of its set from four places, newest first.
+
+=================================  ==========================  ===============
+older lookup                       where its write is          taken in
+=================================  ==========================  ===============
+one cycle ahead                    S4 register                 S3
+two cycles ahead                   S5 register                 S3
+three cycles ahead                 being encoded in S4         S1
+four or more cycles ahead          write buffer or macro       S1
+=================================  ==========================  ===============
+
+Lookup credits
+~~~~~~~~~~~~~~
+
+Every command except RETURN and VICTIM holds one of the top's 12 credits. The
+credit returns on ``wo_l0_credit`` when the lookup's directory write leaves the
+buffer, or at S3 when the lookup writes nothing. A lookup that starts a refetch
+keeps its credit until its replay has written or decided to write nothing,
+because the replay adds a write that no top credit covers. The buffer therefore
+never holds more than 12 writes.
+
+Directory records and tags
+--------------------------
+
+A record is 64 bits. Bits [56:0] are the data fields of ``slc_pkg`` (tag,
+presence, state, spill summary). Bits [62:57] are six group checks and bit 63 is
+an overall parity bit (Ugryumov, Digital Circuit Design, 3rd ed., section 2.7).
+Codeword positions 1 to 63 hold the checks at positions 1, 2, 4, 8, 16 and 32.
+Data bit *j* sits at the *j*-th remaining position in ascending order (data bit 0
+at position 3, data bit 56 at position 63). Check *i* makes the parity of the
+positions with bit *i* set even, and bit 63 makes the whole record even.
+
+===================  ===============  ===============================================
+syndrome             overall parity   result
+===================  ===============  ===============================================
+zero                 even             no error
+any                  odd              one error, corrected (a check-bit error leaves
+                                      the data as read)
+non-zero             even             uncorrectable
+===================  ===============  ===============================================
+
+An uncorrectable record is taken as unique to all 16 agents. Its tag and spill
+summary are kept as read and its summary is marked valid, so the next matching
+request back-invalidates every agent, and the spill slot stays tracked. An
+all-zero record is a valid codeword with state invalid, which is what clearing
+writes.
+
+A tag entry is 32 bits: tag [24:0], valid [25], spill [26], even parity over the
+whole entry [27], zero [31:28]. A way with a parity error counts as invalid.
+The tag of a spill line is bit 7 of its directory set.
+
+Record *w* of a spill line is in beat *w*\ [2] of the line, at bits
+64·\ *w*\ [1:0] of the 256-bit beat, so records 0 to 3 sit in beat 0.
+
+Directory verdict
+~~~~~~~~~~~~~~~~~
+
+The spill summary of way *w* describes slot *w* of the spill line, whatever
+record way *w* holds. A record that is replaced keeps that summary unless its
+own victim goes into the slot.
+
+For a request without a matching record and without a summary match, a record
+is allocated in the first invalid way. If every way is valid, the victim is the
+first way whose spill slot is free, or else a rotating way. The victim record is
+handed to the spill engine, and the new record's summary names it. A lookup whose
+victim finds no free tracker answers RETRY and writes nothing.
+
+Transaction table
+-----------------
+
+An entry is allocated at S3 by a lookup that cannot finish in its fixed slot.
+
+* A read that misses the cache, needs a back-invalidation, or refetches.
+* A read with an older same-line entry or tracker, or with a same-line lookup
+  one to three cycles ahead. Its fixed slot is cancelled.
+* Every accepted WR_BACK, to hold its line until it is in the data array.
+
+A WR_BACK writes its two beats into the fill-buffer slot of the lowest free entry
+as soon as it arrives. That entry is held until S3, then allocated or released.
+Other allocations take the highest free entry. A lookup that needs an entry and
+finds none answers RETRY. EVICT and SNP_ACK never take an entry.
+
+The directory is updated eagerly at S3, in pipeline order. An entry then waits
+for every older entry and tracker of its line (a dependency vector that clears
+bit by bit), performs its actions, and answers through a RETURN slot.
+
+================  ===============================================================
+entry flag        meaning
+================  ===============================================================
+``refetch``       spill-line record to be read, then the lookup replayed
+``write_spill``   record displaced by a refetch to be written into the spill line
+``targets``       agents to back-invalidate, cleared only by the answer
+``joined``        a crossing WR_BACK joined, the entry waits for its install
+``data_needed``   the line is not yet in the entry's fill-buffer slot
+``dram_needed``   the fetch missed, a miss read is due or in flight
+``install``       the slot holds a line to write into the data array
+``late``          a late response is due, ``kind`` gives DATA, DONE, ERROR or RETRY
+================  ===============================================================
+
+A read gets its line into its slot from a SNP_ACK with data, from a fetch that
+copies it out of the data array, or from DRAM. A late DATA response is always
+read from the fill buffer. An entry is freed once its response has left and its
+install has finished.
+
+A WR_BACK from an agent that is a target of a waiting entry or tracker of the
+same line joins it, whether the back-invalidation has been sent or not. It is
+accepted with DONE and installs its line. The waiting entry adds the WR_BACK to
+its dependencies and completes after the install.
+
+Late responses are queued per port in the order in which they became ready. One
+``return_request`` pulse is sent for each, and a RETURN slot sends the head of
+its port's queue.
+
+Spill engine
+------------
+
+A tracker is taken at S3 for each victim record. It holds the directory set, the
+slot and the record, and asks the sequencer to spill it. If the spill line
+already holds a valid record in that slot, the sequencer reads it, loads its line
+and presence into the tracker's address register, and writes the victim in its
+place. The tracker then waits for older entries of that line and sends its
+back-invalidation with snoop slot 56 + *t*. When a spill line is evicted, all
+eight trackers are reserved and each valid record gets one. Dirty data from an
+answer lands in fill-buffer slots 56 to 63 and is installed as a dirty line.
+Tracker addresses are matched like table entries.
+
+A refetch reads the record of its slot into the entry, then replays the lookup
+through S0 in a cycle without a lane command. At S3 the replay swaps the record
+into its way if the summary still names it. The displaced record goes back into
+the slot, and the entry writes it through the sequencer. A false match continues
+as a plain miss.
+
+Sequencer
+---------
+
+The sequencer runs one operation at a time, in request order, and reads the tag
+set again for each. This order is what places a refetch behind any fill,
+eviction or spill of the same cache set that came before it.
+
+================  ===========================================================
+operation         steps
+================  ===========================================================
+fetch             tag read, on a hit copy both beats into the slot
+install           tag read, on a hit write both beats, else pick a way, send a
+                  dirty victim to a victim slot, invalidate the tag, wait two
+                  cycles, write both beats, write the new tag
+read spill        tag read, read the beat of the record, decode it
+write spill       read, modify and write the beat of the record
+spill             as write spill, after back-invalidating an old occupant
+================  ===========================================================
+
+An operation that needs a spill line that does not exist allocates one, never in
+place of another spill line, and zeroes it. An install may evict a spill line
+only when all eight trackers are free. Otherwise it takes the next way that is
+not a spill line. The replacement state is a tree pseudo-LRU per set, touched
+by hits, installs and every spill-line access.
+
+Victims wait in fill-buffer slots 40 to 55, one for each writeback credit. A
+victim is announced on ``victim_request`` when the bank holds a writeback
+credit, and sent in the next VICTIM slot with ``mem_write``.
+
+================  =================================================
+fill-buffer slot  use
+================  =================================================
+0 to E - 1        transaction entries (E = ``TRANSACTION_ENTRIES``)
+40 to 55          victim lines
+56 to 63          spill trackers
+================  =================================================
+
+Hazards
+-------
+
+==========================================  ==========================================================
+hazard                                      handling
+==========================================  ==========================================================
+lookups of one set in consecutive cycles    forwarding from S4, S5, the write buffer and the push in S4
+same line one to three cycles apart         comparison at S0 cancels the younger fixed slot, the
+                                            younger depends on the entry the older allocates
+line with a pending entry or tracker        registered table match, dependency vector
+hit on a line whose way is being replaced   tag invalidated first, data written three cycles later,
+                                            new tag written last
+WR_BACK crossing a back-invalidation        joinable entries and trackers, see above
+refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
+spill line evicted while in use             only with all trackers free, a later refetch finds no
+                                            spill line and continues as a miss
+sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle
+sequencer against lane beats                lane beats own the fill-buffer write port
+==========================================  ==========================================================
+
+Events
+------
+
+``wo_l0_event`` pulses for one cycle. A lookup is any lane command except RETURN
+and VICTIM. A hit or a miss is an RD_* lookup whose line is or is not in the
+cache when it is looked up. A retry is a RETRY response, fixed or late. A
+back-invalidation is each snoop sent. A spill is each victim record taken, and a
+refetch is each lookup that starts one. ECC events come from lookups that read
+the macros, and from spilled records read by a refetch, a spill or an eviction.
+``wo_l0_ecc_record`` gives the directory set and the way or slot of the lowest
+record in error.
+
+Reset and test
+--------------
+
+``wi_l0_rst_n`` is registered once in the bank. After it rises, the bank clears
+the directory and tags for 256 cycles, then raises ``wo_l0_ready`` (257 cycles
+after the first cycle with ``wi_l0_rst_n`` high). Every register uses a
+synchronous reset. Wide payload registers of the write buffer and the stations
+have no reset and sit behind ``slc_clock_gate``, whose enable includes the
+local reset and whose test enable is ``scan_en``. ``scan_out`` is tied low and
+``scan_in`` is unused, because scan is stitched in the layout.
+
+What was run
+------------
+
+Verilator lint (``--lint-only -Wall``, with ``slc_pkg`` and the wrappers) is
+clean at 12, 32 and 40 entries. The synthesis tool's lint with the chip rules,
+and its elaboration, pass at 32 entries. A smoke run in the simulator (not
+committed) covers a miss, a fixed-slot hit at latency 4, a unique read with
+back-invalidation, a writeback and the read after it, a writeback error, EVICT,
+a reserved opcode, same-line reads two cycles apart, a SNP_ACK with data,
+spills and refetches in one directory set, and dirty victims through one cache
+set. Placement, timing and the project testbench have not been run on this RTL.
+
+Not implemented yet
+-------------------
+
+* An EVICT of a line whose record is spilled completes with DONE and leaves the
+  spilled presence bit, which only costs a later back-invalidation.
+* A tracker created for a line while a lookup of that line is between S0 and S3
+  is not in that lookup's dependencies. The directory then still holds a
+  superset of the holders.
+* The directory victim is picked by summary and a rotating way, with no
+  replacement state of its own.
+* S3 holds the decode-to-verdict path and has not been timed yet.
