@@ -155,6 +155,7 @@ module slc_transaction_table
   logic [1:0] kind [ENTRIES];
   logic [ENTRIES-1:0] queued;
   logic [ENTRIES-1:0] op_pending;
+  logic [1:0] leaving [ENTRIES];
 
   // Progress conditions
   logic [ENTRIES-1:0] deps_clear;
@@ -187,7 +188,8 @@ module slc_transaction_table
     assign op_request[e] = !op_pending[e] && (want_read_spill[e] || want_write_spill[e] || want_fetch[e] || want_install[e]);
     assign next_op[e] = want_read_spill[e] ? OP_READ_SPILL : want_write_spill[e] ? OP_WRITE_SPILL :
                         want_install[e] ? OP_INSTALL : OP_FETCH;
-    assign retire[e] = settled[e] && snoop_done[e] && !data_needed[e] && !install[e] && !late[e] && !op_pending[e];
+    assign retire[e] = settled[e] && snoop_done[e] && !data_needed[e] && !install[e] && !late[e] && !op_pending[e] &&
+                       (leaving[e] == '0);
   end
 
   assign entry_freed = {tracker_freed, retire};
@@ -559,6 +561,7 @@ module slc_transaction_table
           fill_beats[e] <= '0;
           queued[e] <= 1'b0;
           install_dirty[e] <= 1'b1;
+          leaving[e] <= '0;
         end
         refetch[e] <= allocate_refetch;
         spill_read[e] <= 1'b0;
@@ -634,8 +637,14 @@ module slc_transaction_table
         queued[e] <= 1'b1;
       end
 
+      // Hold the entry until both beats of its response are on the lane, so a
+      // back-invalidation of a younger same-line entry cannot overtake them.
+      if (leaving[e] != '0) begin
+        leaving[e] <= leaving[e] - 1'b1;
+      end
       if (return_pop && (return_entry == 6'(e)) && return_present) begin
         late[e] <= 1'b0;
+        leaving[e] <= 2'd3;
       end
     end
   end
