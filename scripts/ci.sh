@@ -43,19 +43,23 @@ sources() {
   signoff run "signoff/$level.toml" --only lock,design,bench -j "$cores" --out "build/signoff_${level}_sources"
 }
 
-# Placement of both levels at full size
-place() {
-  if ! make -n place >/dev/null 2>&1; then
-    echo "ci: the Makefile has no place target"
-    return 1
-  fi
-  make place
+# Make targets of the flow, which must exist
+# Look them up in the Makefile, because make -n would still run the recipes that call make.
+flow() {
+  local target
+  for target in "$@"; do
+    if ! grep -Eq "^$target:" Makefile; then
+      echo "ci: the Makefile has no $target target"
+      return 1
+    fi
+  done
+  make "$@"
 }
 
 # Constraints and taps on a placed level
 early() {
   local level=$1
-  local placed=build/$level/place/$level.def
+  local placed=build/$level/results/asap7/$level/base/3_place.def
   if [ ! -s "$placed" ]; then
     echo "ci: $placed is missing"
     return 1
@@ -66,10 +70,10 @@ early() {
 step model model_tests
 step top-sources sources slc_top
 step bank-sources sources slc_bank
-step place place
+step place flow place
 step bank-early early slc_bank
 step top-early early slc_top
-step floorplan python3 scripts/check_floorplan.py
+step floorplan flow bank-check top-check
 
 echo
 echo "ci: step times"
