@@ -441,21 +441,26 @@ module slc_bank_lookup
                                         (s3_victim ? s3_victim_slot : s3_return_entry);
   assign response_beat = !s2_fill_read;
 
-  // S3: newest set contents from the two writes just ahead
+  // S3: newest set contents from the three writes just ahead
   logic s4_write;
   logic [DIR_SET_BITS-1:0] s4_set;
   record_t s4_records [8];
   logic s5_write;
   logic [DIR_SET_BITS-1:0] s5_set;
   record_t s5_records [8];
+  logic s6_write;
+  logic [DIR_SET_BITS-1:0] s6_set;
+  record_t s6_records [8];
 
   logic forward_s4;
   logic forward_s5;
+  logic forward_s6;
   record_t current [8];
   logic [7:0] current_bad;
 
   assign forward_s4 = s4_write && (s4_set == s3.line[DIR_SET_BITS-1:0]);
   assign forward_s5 = s5_write && (s5_set == s3.line[DIR_SET_BITS-1:0]);
+  assign forward_s6 = s6_write && (s6_set == s3.line[DIR_SET_BITS-1:0]);
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -464,6 +469,9 @@ module slc_bank_lookup
         current_bad[w] = 1'b0;
       end else if (forward_s5) begin
         current[w] = s5_records[w];
+        current_bad[w] = 1'b0;
+      end else if (forward_s6) begin
+        current[w] = s6_records[w];
         current_bad[w] = 1'b0;
       end else begin
         current[w] = treat_bad(s3_decoded[w], s3_bad[w]);
@@ -728,14 +736,18 @@ module slc_bank_lookup
     end
   end
 
+  logic [8*RECORD_BITS-1:0] s4_encoded;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_write <= 1'b0;
       s5_write <= 1'b0;
+      s6_write <= 1'b0;
       rotate_way <= '0;
     end else begin
       s4_write <= commit_write;
       s5_write <= s4_write;
+      s6_write <= s5_write;
       if (spill_valid) begin
         rotate_way <= rotate_way + 1'b1;
       end
@@ -744,18 +756,21 @@ module slc_bank_lookup
     s4_records <= next_records;
     s5_set <= s4_set;
     s5_records <= s4_records;
+    s6_set <= s5_set;
+    s6_records <= s5_records;
+    dir_write_data <= s4_encoded;
   end
 
-  // S4: encode and push the write
+  // S4: encode, S5: push the registered write
   for (genvar w = 0; w < 8; w++) begin : g_encode
     slc_dir_ecc_encode u_encode (
       .data(s4_records[w]),
-      .record(dir_write_data[RECORD_BITS*w +: RECORD_BITS])
+      .record(s4_encoded[RECORD_BITS*w +: RECORD_BITS])
     );
   end
 
-  assign dir_write_valid = s4_write;
-  assign dir_write_set = s4_set;
+  assign dir_write_valid = s5_write;
+  assign dir_write_set = s5_set;
 
   // Beat 1 of a fixed-slot hit or a fill-buffer response
   assign hit_second_valid = s3.valid && s3_hit && s3.lane && is_read;
@@ -877,7 +892,7 @@ module slc_bank_lookup
   logic ecc_bad;
   logic [7:0] ecc_seen;
 
-  assign ecc_seen = (s3_corrected | s3_bad) & {8{s3.valid && s3.dir_read && !forward_s4 && !forward_s5}};
+  assign ecc_seen = (s3_corrected | s3_bad) & {8{s3.valid && s3.dir_read && !forward_s4 && !forward_s5 && !forward_s6}};
   assign lookup_ecc = |ecc_seen;
 
   always_comb begin

@@ -73,7 +73,7 @@ module slc_directory_array
   end
 
   // Forward the newest contents of the set
-  // A write that is pushed in this cycle comes from the lookup three ahead and is
+  // A write that is pushed in this cycle comes from the lookup four ahead and is
   // newer than any buffer entry of the set.
   assign newest_is_push = write_valid && (write_set == lookup_set);
   assign read_data = newest_is_push ? write_data : bypass_hit ? bypass_data : macro_data;
