@@ -57,8 +57,9 @@ module slc_ingress
   request_t    arriving;
   request_t    stage;
   logic        stage_valid;
+  logic [3:0]  stage_bank_one_hot;
+  logic [3:0]  queue_empty;
   logic        stage_moves;
-  logic        stage_direct;
   logic        stage_popped;
   logic        stage_push;
   logic        stage_needs_slot;
@@ -89,6 +90,9 @@ module slc_ingress
   logic [255:0] beat_store [8];
 
   logic         all_queues_open;
+  logic [2:0]   fill_position_after;
+  logic         open_without_beat;
+  logic         open_after_beat;
 
   // Decode the request at the pins
   always_comb begin
@@ -124,10 +128,11 @@ module slc_ingress
     endcase
   end
 
-  // Capture the request
+  // Capture the request, with its bank decoded for the scheduler
   always_ff @(posedge clk) begin
     if (req_ready) begin
       stage <= arriving;
+      stage_bank_one_hot <= 4'b1 << arriving.bank;
     end
   end
 
@@ -144,8 +149,7 @@ module slc_ingress
   // Move the stage into its bank queue or issue it directly
   assign stage_needs_slot = stage.kind[CLASS_DATA];
   assign stage_moves = stage_valid && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
-  assign stage_direct = stage_valid && (queue_count[stage.bank] == '0) && !stage_needs_slot;
-  assign stage_popped = stage_direct && pop[stage.bank];
+  assign stage_popped = |(pop & head_is_stage);
   assign stage_push = stage_moves && !stage_popped;
 
   // Bank queues, head at entry 0
@@ -153,9 +157,9 @@ module slc_ingress
     logic [COUNT_BITS-1:0] count_step;
     logic [COUNT_BITS-1:0] write_index;
 
-    assign head_is_stage[b] = (queue_count[b] == '0) && stage_direct && (stage.bank == 2'(b));
+    assign head_is_stage[b] = queue_empty[b] && stage_valid && stage_bank_one_hot[b] && !stage.kind[CLASS_DATA];
     assign queue_write[b] = stage_push && (stage.bank == 2'(b));
-    assign queue_read[b] = pop[b] && (queue_count[b] != '0);
+    assign queue_read[b] = pop[b] && !queue_empty[b];
     assign count_step = queue_count[b] + COUNT_BITS'(queue_write[b]);
     assign queue_count_next[b] = count_step - COUNT_BITS'(queue_read[b]);
     assign write_index = queue_count[b] - COUNT_BITS'(queue_read[b]);
@@ -173,13 +177,15 @@ module slc_ingress
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         queue_count[b] <= '0;
+        queue_empty[b] <= 1'b1;
       end else begin
         queue_count[b] <= queue_count_next[b];
+        queue_empty[b] <= (queue_count_next[b] == '0);
       end
     end
 
-    assign head_entry[b] = head_is_stage[b] ? stage : queue_entry[b][0];
-    assign head_valid[b] = (queue_count[b] != '0) || head_is_stage[b];
+    assign head_entry[b] = queue_empty[b] ? stage : queue_entry[b][0];
+    assign head_valid[b] = !queue_empty[b] || head_is_stage[b];
     assign head_class[b] = head_entry[b].kind;
     assign head_data_slot[b] = head_entry[b].data_slot;
     assign head_data_ready[b] = (slot_beats[head_entry[b].data_slot] == 2'd2);
@@ -299,6 +305,11 @@ module slc_ingress
   assign read_data = beat_store[{read_slot, read_beat}];
   assign read_data_slot = slot_data_slot[read_slot];
 
+  // Look up both possible fill positions before the late beat valid picks one
+  assign fill_position_after = fill_position + 3'd1;
+  assign open_without_beat = fill_position[0] || (slot_beats_next[fill_position[2:1]] == 2'd0);
+  assign open_after_beat = fill_position_after[0] || (slot_beats_next[fill_position_after[2:1]] == 2'd0);
+
   // Hold ready low unless every queue and the next slot can take one more
   always_comb begin
     all_queues_open = 1'b1;
@@ -315,7 +326,7 @@ module slc_ingress
       wd_ready <= 1'b0;
     end else begin
       req_ready <= banks_ready && all_queues_open && !slot_assigned_next[alloc_slot_next];
-      wd_ready <= banks_ready && (fill_position_next[0] || (slot_beats_next[fill_position_next[2:1]] == 2'd0));
+      wd_ready <= banks_ready && ((wd_valid && wd_ready) ? open_after_beat : open_without_beat);
     end
   end
 

@@ -7,8 +7,10 @@ module slc_lane_east #(
   input  logic                 reset_n,
 
   input  logic                 issue_valid,
-  input  logic [63:0]          issue_cmd,
+  input  logic                 issue_from_one,
+  input  logic [1:0][63:0]     head_cmd,
   input  logic                 data_issue_valid,
+  input  logic                 data_from_one,
   input  logic                 reserved_valid,
   input  logic [63:0]          reserved_cmd,
 
@@ -49,6 +51,7 @@ module slc_lane_east #(
   logic [63:0] chain_cmd [2];
   logic        point_valid;
   logic [63:0] point_cmd;
+  logic [63:0] early_cmd;
   logic [1:0]  write_hit;
 
   // Hold data-carrying commands two cycles while their beats are read
@@ -63,13 +66,17 @@ module slc_lane_east #(
   end
 
   always_ff @(posedge clk) begin
-    chain_cmd[0] <= issue_cmd;
+    chain_cmd[0] <= data_from_one ? head_cmd[1] : head_cmd[0];
     chain_cmd[1] <= chain_cmd[0];
   end
 
-  // Merge the three command sources at the issue point
+  // Merge the command sources at the issue point. The port select of a grant
+  // is the latest signal here, so it drives the last multiplexer alone. It is
+  // never high with a registered command, because a command that uses this
+  // cycle's slot is granted only when the slot is free.
+  assign early_cmd = chain_valid[1] ? chain_cmd[1] : (reserved_valid ? reserved_cmd : head_cmd[0]);
   assign point_valid = issue_valid || reserved_valid || chain_valid[1];
-  assign point_cmd = chain_valid[1] ? chain_cmd[1] : (reserved_valid ? reserved_cmd : issue_cmd);
+  assign point_cmd = issue_from_one ? head_cmd[1] : early_cmd;
 
   // Pad the command path
   if (PAD == 0) begin : g_direct

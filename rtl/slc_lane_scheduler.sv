@@ -18,8 +18,9 @@ module slc_lane_scheduler
   input  logic [3:0]            bank_victim_request,
 
   output logic [3:0]            issue_valid,
-  output logic [3:0][63:0]      issue_cmd,
+  output logic [3:0]            issue_from_one,
   output logic [3:0]            data_issue_valid,
+  output logic [3:0]            data_from_one,
   output logic [3:0]            reserved_valid,
   output logic [3:0][63:0]      reserved_cmd,
 
@@ -67,17 +68,19 @@ module slc_lane_scheduler
 
   function automatic logic [1:0] index_of(logic [3:0] one_hot);
     logic [1:0] index;
-    index = 2'd0;
+    index = '0;
     for (int i = 0; i < 4; i++) begin
-      if (one_hot[i]) begin
-        index = 2'(i);
-      end
+      index = index | ({2{one_hot[i]}} & 2'(i));
     end
     return index;
   endfunction
 
   function automatic int pad_of(int bank);
     return 2 * (3 - bank);
+  endfunction
+
+  function automatic logic port_busy(logic [3:0] lane, logic local_error);
+    return (|lane) || local_error;
   endfunction
 
   port_slot_t   port_line [2][LAST + 1];
@@ -87,16 +90,20 @@ module slc_lane_scheduler
   wd_slot_t     wd_line [2][WD_LAST + 1];
   wd_slot_t     wd_line_next [2][WD_LAST + 1];
   logic [1:0][WD_LAST + 1:0] wd_busy;
+  logic [1:0]   port_busy_offset;
+  logic [1:0]   port_busy_after;
   logic [3:0]   bank_busy_offset;
   logic [3:0]   bank_busy_after;
   logic [3:0]   data_previous;
-  logic [3:0]   data_previous2;
   logic [3:0]   command_busy;
 
   logic [3:0]   credit_count [4];
+  logic [3:0]   credit_count_next [4];
   logic [3:0]   credit_ok;
   logic [5:0]   return_count [4][2];
+  logic [1:0][3:0] return_pending;
   logic [4:0]   victim_count [4];
+  logic [3:0]   victim_pending;
   logic [1:0]   port_wait [2];
   logic [1:0]   bank_wait [4];
   logic [1:0]   port_yield;
@@ -108,23 +115,27 @@ module slc_lane_scheduler
   logic [3:0]   return_turn;
   logic [1:0]   victim_pointer;
 
-  logic [1:0][3:0] eligible;
-  logic [1:0][3:0] first;
-  logic [1:0][3:0] second;
-  logic [1:0][3:0] grant;
-  logic            collide;
-  logic            winner_one;
+  logic [1:0][3:0]      eligible;
+  logic [1:0][3:0]      first;
+  logic [1:0][3:0][3:0] other;
+  logic [1:0][3:0]      second;
+  logic [1:0][3:0]      grant;
+  logic [3:0]           collide;
+  logic                 winner_one;
 
   logic [3:0]      grant_any;
   logic [3:0][3:0] granted_class;
   logic [3:0]      new_bank_after;
   logic [3:0]      new_bank_late;
-
   port_slot_t      new_port_offset [2];
   port_slot_t      new_port_after [2];
   port_slot_t      new_port_late [2];
   wd_slot_t        new_wd [2][WD_LAST + 2];
 
+  logic [3:0]      maybe_bank_after;
+  logic [3:0]      maybe_bank_late;
+  logic [1:0]      maybe_port_after;
+  logic [1:0]      maybe_port_late;
   logic [1:0][3:0] return_candidate;
   logic [1:0][3:0] return_first;
   logic [1:0][3:0] return_grant;
@@ -132,10 +143,7 @@ module slc_lane_scheduler
   logic [3:0]      return_bank;
   logic [3:0]      victim_candidate;
   logic [3:0]      victim_grant;
-  logic [3:0]      bank_next_offset;
-  logic [3:0]      bank_next_after;
-  logic [1:0]      port_next_offset;
-  logic [1:0]      port_next_after;
+  logic [3:0]      reserved_next;
 
   // Nothing is reserved beyond the last stored write-data position yet
   always_comb begin
@@ -147,13 +155,9 @@ module slc_lane_scheduler
     end
   end
 
-  // Check every head against credits, slots and buses
-  assign command_busy = data_previous2 | reserved_valid;
-
-  for (genvar b = 0; b < 4; b++) begin : g_credit_ok
-    assign credit_ok[b] = (credit_count[b] != 4'd0);
-  end
-
+  // Check every head against credits, slots and buses. Every term here comes
+  // straight from a register, because bank 3's command leaves through this
+  // logic without one.
   for (genvar p = 0; p < 2; p++) begin : g_eligible
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic [3:0] kind;
@@ -174,18 +178,12 @@ module slc_lane_scheduler
       assign port_ok = !kind[CLASS_RESPOND]
                      || (!port_yield[p]
                          && (kind[CLASS_DATA]
-                             || (!port_busy(port_line[p][RESPONSE_OFFSET].lane, port_line[p][RESPONSE_OFFSET].local_error)
-                                 && !(kind[CLASS_READ] && port_busy(port_line[p][RESPONSE_OFFSET + 1].lane, port_line[p][RESPONSE_OFFSET + 1].local_error)))));
+                             || (!port_busy_offset[p] && !(kind[CLASS_READ] && port_busy_after[p]))));
       assign eligible[p][b] = head_valid[p][b] && port_ok && (kind[CLASS_ERROR] || bank_ok);
     end
   end
 
-  function automatic logic port_busy(logic [3:0] lane, logic local_error);
-    return (|lane) || local_error;
-  endfunction
-
-
-  // Pick a bank for each port, and give a shared bank to its turn holder
+  // Pick a bank for each port, with every second choice ready at once
   for (genvar p = 0; p < 2; p++) begin : g_pick
     slc_round_robin #(.WIDTH(4)) u_first (
       .request (eligible[p]),
@@ -193,25 +191,37 @@ module slc_lane_scheduler
       .grant   (first[p])
     );
 
-    slc_round_robin #(.WIDTH(4)) u_second (
-      .request (eligible[p] & ~first[p]),
-      .pointer (port_pointer[p]),
-      .grant   (second[p])
-    );
+    for (genvar x = 0; x < 4; x++) begin : g_other
+      slc_round_robin #(.WIDTH(4)) u_other (
+        .request (eligible[p] & ~(4'b1 << x)),
+        .pointer (port_pointer[p]),
+        .grant   (other[p][x])
+      );
+    end
+
+    always_comb begin
+      second[p] = '0;
+      for (int x = 0; x < 4; x++) begin
+        second[p] = second[p] | ({4{first[p][x]}} & other[p][x]);
+      end
+    end
   end
 
-  assign collide = |(first[0] & first[1]);
-  assign winner_one = |(first[0] & first[1] & bank_turn);
-  assign grant[0] = (collide && winner_one) ? second[0] : first[0];
-  assign grant[1] = (collide && !winner_one) ? second[1] : first[1];
+  // Give a bank that both ports picked to its turn holder
+  assign collide = first[0] & first[1];
+  assign winner_one = |(collide & bank_turn);
+  assign grant[0] = ((|collide) && winner_one) ? second[0] : first[0];
+  assign grant[1] = ((|collide) && !winner_one) ? second[1] : first[1];
   assign pop = grant;
 
   // Route the granted heads to the lanes
   for (genvar b = 0; b < 4; b++) begin : g_issue
     assign grant_any[b] = grant[0][b] || grant[1][b];
     assign granted_class[b] = grant[1][b] ? head_class[1][b] : head_class[0][b];
-    assign issue_cmd[b] = grant[1][b] ? head_cmd[1][b] : head_cmd[0][b];
-    assign issue_valid[b] = grant_any[b] && !granted_class[b][CLASS_DATA] && !granted_class[b][CLASS_ERROR];
+    assign issue_from_one[b] = grant[1][b] && !head_class[1][b][CLASS_DATA] && !head_class[1][b][CLASS_ERROR];
+    assign issue_valid[b] = (grant[0][b] && !head_class[0][b][CLASS_DATA] && !head_class[0][b][CLASS_ERROR])
+                         || issue_from_one[b];
+    assign data_from_one[b] = grant[1][b];
     assign data_issue_valid[b] = grant_any[b] && granted_class[b][CLASS_DATA];
     assign new_bank_after[b] = grant_any[b] && granted_class[b][CLASS_READ];
     assign new_bank_late[b] = grant_any[b] && granted_class[b][CLASS_RESPOND] && granted_class[b][CLASS_DATA];
@@ -244,21 +254,38 @@ module slc_lane_scheduler
     end
   end
 
-  // Decide next cycle's RETURN and VICTIM slots after this cycle's grants
-  assign bank_next_offset = bank_busy_after | new_bank_after;
-  assign bank_next_after = new_bank_late;
+  // Decide next cycle's RETURN and VICTIM slots. They avoid every bus that an
+  // eligible head could take in this cycle, so they need not wait for the
+  // grants.
+  always_comb begin
+    maybe_bank_after = '0;
+    maybe_bank_late = '0;
+    maybe_port_after = '0;
+    maybe_port_late = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (eligible[p][b] && head_class[p][b][CLASS_READ]) begin
+          maybe_bank_after[b] = 1'b1;
+          maybe_port_after[p] = 1'b1;
+        end
+        if (eligible[p][b] && head_class[p][b][CLASS_DATA] && head_class[p][b][CLASS_RESPOND]) begin
+          maybe_bank_late[b] = 1'b1;
+          maybe_port_late[p] = 1'b1;
+        end
+      end
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_return
-    assign port_next_offset[p] = port_busy(port_line[p][RESPONSE_OFFSET + 1].lane, port_line[p][RESPONSE_OFFSET + 1].local_error) || port_busy(new_port_after[p].lane, new_port_after[p].local_error);
-    assign port_next_after[p] = port_busy(new_port_late[p].lane, new_port_late[p].local_error);
-
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      assign return_candidate[p][b] = (return_count[b][p] != 6'd0)
+      assign return_candidate[p][b] = return_pending[p][b]
                                     && !data_previous[b]
-                                    && !bank_next_offset[b]
-                                    && !bank_next_after[b]
-                                    && !port_next_offset[p]
-                                    && !port_next_after[p];
+                                    && !bank_busy_after[b]
+                                    && !maybe_bank_after[b]
+                                    && !maybe_bank_late[b]
+                                    && !port_busy_after[p]
+                                    && !maybe_port_after[p]
+                                    && !maybe_port_late[p];
     end
 
     slc_round_robin #(.WIDTH(4)) u_return (
@@ -274,10 +301,11 @@ module slc_lane_scheduler
   assign return_bank = return_grant[0] | return_grant[1];
 
   for (genvar b = 0; b < 4; b++) begin : g_victim
-    assign victim_candidate[b] = (victim_count[b] != 5'd0)
+    assign victim_candidate[b] = victim_pending[b]
                                && !data_previous[b]
-                               && !bank_next_offset[b]
-                               && !bank_next_after[b]
+                               && !bank_busy_after[b]
+                               && !maybe_bank_after[b]
+                               && !maybe_bank_late[b]
                                && !(|victim_line[RESPONSE_OFFSET + 1].lane)
                                && !return_bank[b];
   end
@@ -288,11 +316,13 @@ module slc_lane_scheduler
     .grant   (victim_grant)
   );
 
+  assign reserved_next = return_bank | victim_grant;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reserved_valid <= '0;
     end else begin
-      reserved_valid <= return_bank | victim_grant;
+      reserved_valid <= reserved_next;
     end
   end
 
@@ -310,10 +340,9 @@ module slc_lane_scheduler
       for (int j = 0; j < LAST; j++) begin
         port_line_next[p][j] = port_line[p][j + 1];
       end
-      port_line_next[p][LAST] = '0;
+      port_line_next[p][LAST] = new_port_late[p];
       port_line_next[p][RESPONSE_OFFSET - 1] = port_line_next[p][RESPONSE_OFFSET - 1] | new_port_offset[p];
       port_line_next[p][RESPONSE_OFFSET] = port_line_next[p][RESPONSE_OFFSET] | new_port_after[p];
-      port_line_next[p][LAST] = new_port_late[p];
       port_line_next[p][RESPONSE_OFFSET].lane = port_line_next[p][RESPONSE_OFFSET].lane | return_grant[p];
       port_line_next[p][LAST].lane = port_line_next[p][LAST].lane | return_grant[p];
       for (int j = 0; j < WD_LAST; j++) begin
@@ -324,7 +353,6 @@ module slc_lane_scheduler
     for (int j = 0; j < LAST; j++) begin
       victim_line_next[j] = victim_line[j + 1];
     end
-    victim_line_next[LAST] = '0;
     victim_line_next[RESPONSE_OFFSET].lane = victim_line_next[RESPONSE_OFFSET].lane | victim_grant;
     victim_line_next[LAST] = '{lane: victim_grant, beat: |victim_grant};
   end
@@ -342,22 +370,35 @@ module slc_lane_scheduler
       for (int j = 0; j <= LAST; j++) begin
         victim_line[j] <= '0;
       end
+      port_busy_offset <= '0;
+      port_busy_after <= '0;
       bank_busy_offset <= '0;
       bank_busy_after <= '0;
       data_previous <= '0;
-      data_previous2 <= '0;
+      command_busy <= '0;
     end else begin
       port_line <= port_line_next;
       wd_line <= wd_line_next;
       victim_line <= victim_line_next;
-      bank_busy_offset <= bank_next_offset | return_bank | victim_grant;
-      bank_busy_after <= bank_next_after | return_bank | victim_grant;
+      for (int p = 0; p < 2; p++) begin
+        port_busy_offset[p] <= port_busy(port_line_next[p][RESPONSE_OFFSET].lane, port_line_next[p][RESPONSE_OFFSET].local_error);
+        port_busy_after[p] <= port_busy(port_line_next[p][RESPONSE_OFFSET + 1].lane, port_line_next[p][RESPONSE_OFFSET + 1].local_error);
+      end
+      bank_busy_offset <= bank_busy_after | new_bank_after | reserved_next;
+      bank_busy_after <= new_bank_late | reserved_next;
       data_previous <= data_issue_valid;
-      data_previous2 <= data_previous;
+      command_busy <= data_previous | reserved_next;
     end
   end
 
   // Count lookup credits, late responses and victims
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(grant_any[b] && !granted_class[b][CLASS_ERROR]);
+    assign victim_pending[b] = (victim_count[b] != 5'd0);
+    assign return_pending[0][b] = (return_count[b][0] != 6'd0);
+    assign return_pending[1][b] = (return_count[b][1] != 6'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -366,9 +407,11 @@ module slc_lane_scheduler
         return_count[b][1] <= '0;
         victim_count[b] <= '0;
       end
+      credit_ok <= '1;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        credit_count[b] <= credit_count[b] + 4'(bank_credit[b]) - 4'(grant_any[b] && !granted_class[b][CLASS_ERROR]);
+        credit_count[b] <= credit_count_next[b];
+        credit_ok[b] <= (credit_count_next[b] != 4'd0);
         for (int p = 0; p < 2; p++) begin
           return_count[b][p] <= return_count[b][p] + 6'(bank_return_request[b][p]) - 6'(return_grant[p][b]);
         end
@@ -386,30 +429,28 @@ module slc_lane_scheduler
       for (int b = 0; b < 4; b++) begin
         bank_wait[b] <= '0;
       end
+      port_yield <= '0;
+      bank_yield <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (|return_grant[p] || !(return_count[0][p] != 0 || return_count[1][p] != 0 || return_count[2][p] != 0 || return_count[3][p] != 0)) begin
+        if ((|return_grant[p]) || !(|return_pending[p])) begin
           port_wait[p] <= '0;
+          port_yield[p] <= 1'b0;
         end else if (port_wait[p] != 2'd3) begin
           port_wait[p] <= port_wait[p] + 2'd1;
+          port_yield[p] <= (port_wait[p] == 2'd2);
         end
       end
       for (int b = 0; b < 4; b++) begin
-        if (return_bank[b] || victim_grant[b] || (return_count[b][0] == 0 && return_count[b][1] == 0 && victim_count[b] == 0)) begin
+        if (reserved_next[b] || !(return_pending[0][b] || return_pending[1][b] || victim_pending[b])) begin
           bank_wait[b] <= '0;
+          bank_yield[b] <= 1'b0;
         end else if (bank_wait[b] != 2'd3) begin
           bank_wait[b] <= bank_wait[b] + 2'd1;
+          bank_yield[b] <= (bank_wait[b] == 2'd2);
         end
       end
     end
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_port_yield
-    assign port_yield[p] = (port_wait[p] == 2'd3);
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank_yield
-    assign bank_yield[b] = (bank_wait[b] == 2'd3);
   end
 
   // Rotate the round-robin pointers
@@ -463,9 +504,10 @@ module slc_lane_scheduler
   assign victim_lane_select = victim_line[0].lane;
   assign victim_beat = victim_line[0].beat;
 
-  // Slots reserved in one cycle never overlap
+  // Reserved slots never overlap
   assert property (@(posedge clk) disable iff (!reset_n) !(|(issue_valid & command_busy)));
   assert property (@(posedge clk) disable iff (!reset_n) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
   assert property (@(posedge clk) disable iff (!reset_n) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
+  assert property (@(posedge clk) disable iff (!reset_n) !(|(reserved_next & (new_bank_after | new_bank_late))));
 
 endmodule

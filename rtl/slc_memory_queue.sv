@@ -108,9 +108,11 @@ module slc_memory_queue
     end
   end
 
-  // Take the next read into the address stage and look up the writeback buffer
+  // Take the next read into the address stage and look up the writeback
+  // buffer. The stage refills only when empty, which keeps axi_arready, a late
+  // input, away from the queues.
   assign stage_moves = stage_valid && !stage_waiting && (!axi_arvalid || axi_arready);
-  assign stage_load = !stage_valid || stage_moves;
+  assign stage_load = !stage_valid;
   assign pop = stage_load ? pick : 4'b0;
   assign credit_memory = pop;
   assign hazard_index = {picked[3:0], picked_bank};
@@ -126,8 +128,13 @@ module slc_memory_queue
       if (|not_empty) begin
         pointer <= picked_bank + 2'd1;
       end
-    end else if (free_valid && (free_entry == stage_wait_entry)) begin
-      stage_waiting <= 1'b0;
+    end else begin
+      if (stage_moves) begin
+        stage_valid <= 1'b0;
+      end
+      if (free_valid && (free_entry == stage_wait_entry)) begin
+        stage_waiting <= 1'b0;
+      end
     end
   end
 

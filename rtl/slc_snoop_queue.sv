@@ -27,6 +27,8 @@ module slc_snoop_queue
   logic                       load;
   logic [ENTRY_BITS-1:0]      picked;
   logic [1:0]                 picked_bank;
+  logic                       next_valid;
+  logic [63:0]                next_payload;
 
   // Queue each bank's back-invalidations under its snoop credits
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -47,9 +49,9 @@ module slc_snoop_queue
     .grant   (pick)
   );
 
-  // Refill the output register when it is empty or taken
-  assign load = !snp_valid || snp_ready;
-  assign pop = load ? pick : 4'b0;
+  // Refill the next register only while it is empty, so that snp_ready,
+  // which arrives late, reaches no further than the output register.
+  assign pop = next_valid ? 4'b0 : pick;
   assign credit_snoop = pop;
 
   always_comb begin
@@ -65,24 +67,44 @@ module slc_snoop_queue
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      snp_valid <= 1'b0;
+      next_valid <= 1'b0;
       pointer <= '0;
-    end else if (load) begin
-      snp_valid <= |not_empty;
+    end else if (!next_valid) begin
+      next_valid <= |not_empty;
       if (|not_empty) begin
         pointer <= picked_bank + 2'd1;
       end
+    end else if (load) begin
+      next_valid <= 1'b0;
     end
   end
 
-  // The queue adds two registers to a path on which read data has one, so a
-  // back-invalidation always leaves after read data that its bank sent earlier.
+  always_ff @(posedge clk) begin
+    if (!next_valid) begin
+      next_payload[SNP_LINE_LSB +: 34] <= {picked[31:0], picked_bank};
+      next_payload[SNP_TARGETS_LSB +: 16] <= picked[47:32];
+      next_payload[SNP_ID_LSB +: 8] <= {picked_bank, picked[53:48]};
+      next_payload[63:58] <= '0;
+    end
+  end
+
+  // Drive the channel from the output register
+  assign load = !snp_valid || snp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      snp_valid <= 1'b0;
+    end else if (load) begin
+      snp_valid <= next_valid;
+    end
+  end
+
+  // A read beat crosses one register on its way to the port. A
+  // back-invalidation crosses four, so it always leaves after the read data
+  // of the same line that its bank sent earlier.
   always_ff @(posedge clk) begin
     if (load) begin
-      snp_payload[SNP_LINE_LSB +: 34] <= {picked[31:0], picked_bank};
-      snp_payload[SNP_TARGETS_LSB +: 16] <= picked[47:32];
-      snp_payload[SNP_ID_LSB +: 8] <= {picked_bank, picked[53:48]};
-      snp_payload[63:58] <= '0;
+      snp_payload <= next_payload;
     end
   end
 

@@ -238,6 +238,7 @@ module slc_top
   logic [3:0][7:0]    rsp_id;
   logic [3:0]         rsp_beat;
   logic [3:0][255:0]  rsp_data;
+  logic [3:0][31:0]   rsp_mem_line;
 
   logic [1:0][3:0]       head_valid;
   logic [1:0][3:0][63:0] head_cmd;
@@ -247,8 +248,9 @@ module slc_top
   logic [1:0][3:0]       pop;
 
   logic [3:0]         issue_valid;
-  logic [3:0][63:0]   issue_cmd;
+  logic [3:0]         issue_from_one;
   logic [3:0]         data_issue_valid;
+  logic [3:0]         data_from_one;
   logic [3:0]         reserved_valid;
   logic [3:0][63:0]   reserved_cmd;
   logic [1:0][3:0]    port_lane_select;
@@ -347,6 +349,7 @@ module slc_top
     assign rsp_id[k] = west0_rsp_id[k];
     assign rsp_beat[k] = west0_rsp_beat[k];
     assign rsp_data[k] = west0_rsp_data[k];
+    assign rsp_mem_line[k] = west0_mem_line[k];
   end
 
   assign banks_ready = &bank_ready;
@@ -414,8 +417,9 @@ module slc_top
     .bank_return_request (bank_return_request),
     .bank_victim_request (bank_victim_request),
     .issue_valid         (issue_valid),
-    .issue_cmd           (issue_cmd),
+    .issue_from_one      (issue_from_one),
     .data_issue_valid    (data_issue_valid),
+    .data_from_one       (data_from_one),
     .reserved_valid      (reserved_valid),
     .reserved_cmd        (reserved_cmd),
     .port_lane_select    (port_lane_select),
@@ -435,8 +439,10 @@ module slc_top
       .clk                   (clk),
       .reset_n               (core_reset_n),
       .issue_valid           (issue_valid[k]),
-      .issue_cmd             (issue_cmd[k]),
+      .issue_from_one        (issue_from_one[k]),
+      .head_cmd              ({head_cmd[1][k], head_cmd[0][k]}),
       .data_issue_valid      (data_issue_valid[k]),
+      .data_from_one         (data_from_one[k]),
       .reserved_valid        (reserved_valid[k]),
       .reserved_cmd          (reserved_cmd[k]),
       .wd_read_valid         (wd_read_valid),
@@ -561,9 +567,9 @@ module slc_top
     .victim_lane_select (victim_lane_select),
     .victim_beat        (victim_beat),
     .rsp_data           (rsp_data),
+    .rsp_mem_line       (rsp_mem_line),
     .bank_mem_valid     (bank_mem_valid),
     .bank_mem_write     (bank_mem_write),
-    .bank_mem_line      (bank_mem_line),
     .credit_writeback   (credit_writeback),
     .hazard_index       (hazard_index),
     .hazard_pending     (hazard_pending),

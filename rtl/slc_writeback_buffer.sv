@@ -10,9 +10,9 @@ module slc_writeback_buffer
   input  logic [3:0]        victim_lane_select,
   input  logic              victim_beat,
   input  logic [3:0][255:0] rsp_data,
+  input  logic [3:0][31:0]  rsp_mem_line,
   input  logic [3:0]        bank_mem_valid,
   input  logic [3:0]        bank_mem_write,
-  input  logic [3:0][31:0]  bank_mem_line,
   output logic [3:0]        credit_writeback,
 
   input  logic [5:0]        hazard_index,
@@ -48,11 +48,13 @@ module slc_writeback_buffer
   logic [1:0]         victim_bank;
   logic [255:0]       victim_data;
   logic [255:0]       victim_data_next;
-  logic [5:0]         write_entry;
-  logic [5:0]         current_entry;
+  logic [5:0]         victim_entry;
   logic [LINE_BITS-1:0] victim_line;
+  logic [31:0]        victim_line_next;
+  logic [3:0]         victim_free_next;
+  logic [1:0]         victim_bank_next;
   logic               allocate;
-  logic [5:0]         allocate_id;
+  logic [ENTRIES-1:0] allocate_mask;
 
   logic [3:0]         next_free_index [4];
   logic [3:0]         next_free_found;
@@ -70,6 +72,10 @@ module slc_writeback_buffer
   logic [5:0]         b_id;
   logic [ENTRIES-1:0] b_match;
   logic [5:0]         b_entry;
+  logic [5:0]         free_id;
+  logic               link_valid;
+  logic [5:0]         link_entry;
+  logic [5:0]         link_id;
 
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] candidate_grant;
@@ -87,24 +93,29 @@ module slc_writeback_buffer
   logic               hold_moves;
   logic [255:0]       read_data;
 
+  // Encode a one-hot vector as an OR of the indexes
   function automatic logic [5:0] encode64(logic [ENTRIES-1:0] one_hot);
     logic [5:0] index;
     index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (one_hot[i]) begin
-        index = 6'(i);
-      end
+      index = index | ({6{one_hot[i]}} & 6'(i));
     end
     return index;
   endfunction
 
-  // Capture victim beats in their reserved cycles
+  // Capture victim beats, line and entry in their reserved cycles
   always_comb begin
     victim_data_next = '0;
+    victim_line_next = '0;
+    victim_free_next = '0;
     for (int k = 0; k < 4; k++) begin
       victim_data_next = victim_data_next | ({256{victim_lane_select[k]}} & rsp_data[k]);
+      victim_line_next = victim_line_next | ({32{victim_lane_select[k]}} & rsp_mem_line[k]);
+      victim_free_next = victim_free_next | ({4{victim_lane_select[k]}} & next_free_index[k]);
     end
   end
+
+  assign victim_bank_next = {victim_lane_select[3] | victim_lane_select[2], victim_lane_select[3] | victim_lane_select[1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -116,17 +127,31 @@ module slc_writeback_buffer
 
   always_ff @(posedge clk) begin
     victim_stage_beat <= victim_beat;
-    victim_bank <= {victim_lane_select[3] | victim_lane_select[2], victim_lane_select[3] | victim_lane_select[1]};
+    victim_bank <= victim_bank_next;
     victim_data <= victim_data_next;
+    if (!victim_beat) begin
+      victim_line <= {victim_line_next, victim_bank_next};
+      victim_entry <= {victim_bank_next, victim_free_next};
+    end
   end
 
-  // Give beat 0 the bank's lowest free entry, and beat 1 the same entry
+  // Keep the lowest free entry of each bank ready, leaving out the one
+  // allocated in this cycle
+  assign allocate = victim_valid && !victim_stage_beat;
+
+  always_comb begin
+    allocate_mask = '0;
+    if (allocate) begin
+      allocate_mask[victim_entry] = 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_next_free
     always_ff @(posedge clk) begin
       next_free_found[b] <= 1'b0;
       next_free_index[b] <= '0;
       for (int i = WRITEBACK_CREDITS - 1; i >= 0; i--) begin
-        if (!entry_valid[b * WRITEBACK_CREDITS + i]) begin
+        if (!entry_valid[b * WRITEBACK_CREDITS + i] && !allocate_mask[b * WRITEBACK_CREDITS + i]) begin
           next_free_found[b] <= 1'b1;
           next_free_index[b] <= 4'(i);
         end
@@ -134,15 +159,19 @@ module slc_writeback_buffer
     end
   end
 
-  assign allocate = victim_valid && !victim_stage_beat;
-  assign write_entry = victim_stage_beat ? current_entry : {victim_bank, next_free_index[victim_bank]};
-  assign victim_line = {bank_mem_line[victim_bank], victim_bank};
-  assign allocate_id = victim_line[5:0];
+  // Link the new entry behind the last write of its id one cycle later, so
+  // that the id lookup starts from registers.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= allocate;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      current_entry <= write_entry;
-    end
+    link_entry <= victim_entry;
+    link_id <= victim_line[5:0];
   end
 
   // Store the line addresses behind clock gates
@@ -153,14 +182,19 @@ module slc_writeback_buffer
 
     slc_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((allocate && (write_entry == 6'(e))) || !reset_n),
+      .enable      ((allocate && (victim_entry == 6'(e))) || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
       line <= victim_line;
-      wait_for <= tail_entry[allocate_id];
+    end
+
+    always_ff @(posedge clk) begin
+      if (link_valid && (link_entry == 6'(e))) begin
+        wait_for <= tail_entry[link_id];
+      end
     end
 
     assign entry_line[e] = line;
@@ -191,11 +225,23 @@ module slc_writeback_buffer
   end
 
   assign b_entry = encode64(b_match);
-  assign free_valid = |b_match;
-  assign free_entry = b_entry;
+
+  // Register the freed entry before it fans out
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= |b_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_entry <= b_entry;
+    free_id <= b_id;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_credit
-    assign credit_writeback[b] = free_valid && (b_entry[5:4] == 2'(b));
+    assign credit_writeback[b] = free_valid && (free_entry[5:4] == 2'(b));
   end
 
   // Track entry state. Writes of one id go out one at a time, so that the
@@ -209,30 +255,32 @@ module slc_writeback_buffer
       tail_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (free_valid && (b_entry == 6'(e))) begin
+        if (free_valid && (free_entry == 6'(e))) begin
           entry_valid[e] <= 1'b0;
           entry_complete[e] <= 1'b0;
           entry_issued[e] <= 1'b0;
         end
-        if (free_valid && entry_waiting[e] && (entry_wait_for[e] == b_entry)) begin
+        if (free_valid && entry_waiting[e] && (entry_wait_for[e] == free_entry)) begin
           entry_waiting[e] <= 1'b0;
         end
         if (aw_load && (pick_entry == 6'(e))) begin
           entry_issued[e] <= 1'b1;
         end
-        if (victim_valid && victim_stage_beat && (current_entry == 6'(e))) begin
+        if (victim_valid && victim_stage_beat && (victim_entry == 6'(e))) begin
           entry_complete[e] <= 1'b1;
         end
-        if (allocate && (write_entry == 6'(e))) begin
+        if (allocate && (victim_entry == 6'(e))) begin
           entry_valid[e] <= 1'b1;
-          entry_waiting[e] <= tail_valid[allocate_id] && !(free_valid && (tail_entry[allocate_id] == b_entry));
+        end
+        if (link_valid && (link_entry == 6'(e))) begin
+          entry_waiting[e] <= tail_valid[link_id] && !(free_valid && (tail_entry[link_id] == free_entry));
         end
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        if (free_valid && (b_id == 6'(i)) && (tail_entry[i] == b_entry)) begin
+        if (free_valid && (free_id == 6'(i)) && (tail_entry[i] == free_entry)) begin
           tail_valid[i] <= 1'b0;
         end
-        if (allocate && (allocate_id == 6'(i))) begin
+        if (link_valid && (link_id == 6'(i))) begin
           tail_valid[i] <= 1'b1;
         end
       end
@@ -240,8 +288,8 @@ module slc_writeback_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      tail_entry[allocate_id] <= write_entry;
+    if (link_valid) begin
+      tail_entry[link_id] <= link_entry;
     end
   end
 
@@ -253,7 +301,7 @@ module slc_writeback_buffer
     slc_regfile_128x64 u_regfile (
       .clk          (clk),
       .write_enable (victim_valid),
-      .write_addr   ({write_entry, victim_stage_beat}),
+      .write_addr   ({victim_entry, victim_stage_beat}),
       .write_data   (victim_data[64 * m +: 64]),
       .read_enable  (read_enable),
       .read_addr    ({w_entry, w_beat}),
@@ -270,7 +318,9 @@ module slc_writeback_buffer
     .grant   (candidate_grant)
   );
 
-  assign aw_load = pick_valid && !w_active && (!axi_awvalid || axi_awready);
+  // Issue only while AW is empty, so that axi_awready, a late input, drives
+  // no more than the valid register
+  assign aw_load = pick_valid && !w_active && !axi_awvalid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -360,7 +410,7 @@ module slc_writeback_buffer
   end
 
   // Writeback credits guarantee a free entry and a victim address
-  assert property (@(posedge clk) disable iff (!reset_n) allocate |-> next_free_found[victim_bank]);
+  assert property (@(posedge clk) disable iff (!reset_n) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
   assert property (@(posedge clk) disable iff (!reset_n) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
   assert property (@(posedge clk) disable iff (!reset_n) $onehot0(b_match));
   assert property (@(posedge clk) disable iff (!reset_n) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
