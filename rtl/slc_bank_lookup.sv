@@ -197,6 +197,7 @@ module slc_bank_lookup
   logic [DEP_BITS-1:0] s1_dep_add;
   logic [DEP_BITS-1:0] s2_deps;
   logic [DEP_BITS-1:0] s3_deps;
+  logic [LOCAL_LINE_BITS-1:0] s4_line;
   logic [DEP_BITS-1:0] s1_deps;
   logic [DEP_BITS-1:0] allocated_onehot;
 
@@ -214,8 +215,9 @@ module slc_bank_lookup
   logic same_as_s1;
   logic same_as_s2;
   logic same_as_s3;
-  logic s3_same_as_s1;
-  logic s3_same_as_s2;
+  logic s4_same_as_s1;
+  logic s4_same_as_s2;
+  logic s4_same_as_s3;
 
   // Late responses and victims carried down the pipeline
   logic s1_return;
@@ -289,8 +291,9 @@ module slc_bank_lookup
   assign same_as_s1 = s1.valid && s1.orders && (s1.line == s0.line);
   assign same_as_s2 = s2.valid && s2.orders && (s2.line == s0.line);
   assign same_as_s3 = s3.valid && s3.orders && (s3.line == s0.line);
-  assign s3_same_as_s1 = s3.valid && (s3.line == s1.line);
-  assign s3_same_as_s2 = s3.valid && (s3.line == s2.line);
+  assign s4_same_as_s1 = s4_line == s1.line;
+  assign s4_same_as_s2 = s4_line == s2.line;
+  assign s4_same_as_s3 = s4_line == s3.line;
 
   always_comb begin
     allocated_onehot = '0;
@@ -316,7 +319,7 @@ module slc_bank_lookup
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
     s1_ack_data <= cmd[CMD_ACK_DATA_BIT];
     s1_ack_pending <= cmd[CMD_ACK_WB_PENDING_BIT];
-    s1_dep_add <= (s3.valid && (s3.line == s0.line)) ? allocated_onehot : '0;
+    s1_dep_add <= (s4_line == s0.line) ? allocated_onehot : '0;
   end
 
   // S1: macro outputs, acknowledges, queue heads
@@ -342,7 +345,7 @@ module slc_bank_lookup
       s2_return <= s1_return;
       s2_victim <= s1_victim;
     end
-    s2_deps <= s1_deps | (s3_same_as_s1 ? allocated_onehot : '0);
+    s2_deps <= s1_deps | (s4_same_as_s1 ? allocated_onehot : '0);
     s2_tags <= tag_read_data;
     s2_tag_read <= s1_tag_read;
     s2_records <= dir_read_data;
@@ -417,7 +420,7 @@ module slc_bank_lookup
       s3_return <= s2_return;
       s3_victim <= s2_victim;
     end
-    s3_deps <= (s2_deps & ~entry_freed) | (s3_same_as_s2 ? allocated_onehot : '0);
+    s3_deps <= (s2_deps & ~entry_freed) | (s4_same_as_s2 ? allocated_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
     for (int w = 0; w < 8; w++) begin
@@ -449,7 +452,6 @@ module slc_bank_lookup
   logic [DIR_SET_BITS-1:0] s5_set;
   record_t s5_records [8];
   logic s6_write;
-  logic [DIR_SET_BITS-1:0] s6_set;
   record_t s6_records [8];
 
   logic forward_s4;
@@ -458,9 +460,20 @@ module slc_bank_lookup
   record_t current [8];
   logic [7:0] current_bad;
 
-  assign forward_s4 = s4_write && (s4_set == s3.line[DIR_SET_BITS-1:0]);
-  assign forward_s5 = s5_write && (s5_set == s3.line[DIR_SET_BITS-1:0]);
-  assign forward_s6 = s6_write && (s6_set == s3.line[DIR_SET_BITS-1:0]);
+  // Set compares are made one stage early, so S3 only selects
+  logic same_set_next4;
+  logic same_set_next5;
+  logic same_set_next6;
+
+  always_ff @(posedge clk) begin
+    same_set_next4 <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
+    same_set_next5 <= s4_set == s2.line[DIR_SET_BITS-1:0];
+    same_set_next6 <= s5_set == s2.line[DIR_SET_BITS-1:0];
+  end
+
+  assign forward_s4 = s4_write && same_set_next4;
+  assign forward_s5 = s5_write && same_set_next5;
+  assign forward_s6 = s6_write && same_set_next6;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -659,7 +672,10 @@ module slc_bank_lookup
   assign ordered = s3.cancel || (|s3_deps);
   assign needs_entry = s3.lane && ((is_read && (ordered || lane_refetch || (targets != '0) || !s3_hit)) ||
                                    (is_writeback && (accepted_writeback || lane_refetch)));
-  assign no_entry = needs_entry && (is_writeback ? !s3.held : !allocate_candidate_valid);
+  // The candidate may be the entry that the lookup one ahead allocates in this cycle
+  assign no_entry = needs_entry && (is_writeback ? !s3.held :
+                                    (!allocate_candidate_valid ||
+                                     (allocate_valid && !allocate_replay && (allocate_entry == allocate_candidate))));
   assign no_tracker = spill_wanted && !tracker_available;
   assign retry = no_entry || no_tracker;
   assign data_fixed = s3.lane && is_read && !needs_entry && !retry;
@@ -667,60 +683,87 @@ module slc_bank_lookup
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
 
-  assign spill_valid = commit_write && spill_wanted;
-  assign spill_set = s3.line[DIR_SET_BITS-1:0];
-  assign spill_way = victim_way;
-  assign spill_record = current[victim_way];
+  // Entry allocation and replay results, applied from S4
+  logic next_allocate_valid;
+  logic [1:0] next_allocate_kind;
+  logic next_allocate_late;
+  logic next_allocate_install;
+  logic next_allocate_data;
+  logic next_allocate_write_spill;
+  logic [15:0] next_allocate_targets;
+  logic [DEP_BITS-1:0] allocate_deps_q;
 
-  // Entry allocation and replay results
   always_comb begin
-    allocate_valid = 1'b0;
-    allocate_replay = s3.replay;
-    allocate_entry = s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
-    allocate_op = s3.op[1:0];
-    allocate_port = s3.port;
-    allocate_id = s3.id;
-    allocate_source = s3.source;
-    allocate_line = s3.line;
-    allocate_deps = joined ? '0 : (s3_deps & ~entry_freed);
-    allocate_refetch = lane_refetch;
-    allocate_refetch_way = summary_way;
-    allocate_targets = targets;
-    allocate_late = 1'b1;
-    allocate_kind = RSP_DATA;
-    allocate_install = 1'b0;
-    allocate_data = 1'b0;
-    allocate_write_spill = swap;
-    allocate_spill_record = (displaced.state != STATE_INVALID) ? displaced : '0;
+    next_allocate_valid = 1'b0;
+    next_allocate_targets = targets;
+    next_allocate_late = 1'b1;
+    next_allocate_kind = RSP_DATA;
+    next_allocate_install = 1'b0;
+    next_allocate_data = 1'b0;
+    next_allocate_write_spill = swap;
     if (s3.replay) begin
-      allocate_valid = 1'b1;
+      next_allocate_valid = 1'b1;
       if (no_tracker) begin
-        allocate_kind = RSP_RETRY;
-        allocate_targets = '0;
-        allocate_write_spill = 1'b0;
+        next_allocate_kind = RSP_RETRY;
+        next_allocate_targets = '0;
+        next_allocate_write_spill = 1'b0;
       end else if (is_read) begin
-        allocate_data = 1'b1;
+        next_allocate_data = 1'b1;
       end else begin
-        allocate_kind = accepted_writeback ? RSP_DONE : RSP_ERROR;
-        allocate_install = accepted_writeback;
+        next_allocate_kind = accepted_writeback ? RSP_DONE : RSP_ERROR;
+        next_allocate_install = accepted_writeback;
       end
     end else if (needs_entry && !retry) begin
-      allocate_valid = 1'b1;
+      next_allocate_valid = 1'b1;
       if (is_read) begin
-        allocate_data = !lane_refetch;
+        next_allocate_data = !lane_refetch;
       end else begin
-        allocate_late = lane_refetch;
-        allocate_kind = RSP_DONE;
-        allocate_install = accepted_writeback && !lane_refetch;
+        next_allocate_late = lane_refetch;
+        next_allocate_kind = RSP_DONE;
+        next_allocate_install = accepted_writeback && !lane_refetch;
       end
     end
   end
 
-  assign join_valid = joined && join_entry_found && !retry;
-  assign join_entry = join_index;
-  assign join_writer = s3.replay ? s3.replay_entry : s3.held_slot;
-  assign release_valid = s3.lane && s3.held && !(allocate_valid && !allocate_replay);
-  assign release_slot = s3.held_slot;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_valid <= 1'b0;
+      join_valid <= 1'b0;
+      release_valid <= 1'b0;
+      spill_valid <= 1'b0;
+    end else begin
+      allocate_valid <= next_allocate_valid;
+      join_valid <= joined && join_entry_found && !retry;
+      release_valid <= s3.lane && s3.held && !(next_allocate_valid && !s3.replay);
+      spill_valid <= commit_write && spill_wanted;
+    end
+    allocate_replay <= s3.replay;
+    allocate_entry <= s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
+    allocate_op <= s3.op[1:0];
+    allocate_port <= s3.port;
+    allocate_id <= s3.id;
+    allocate_source <= s3.source;
+    allocate_line <= s3.line;
+    allocate_deps_q <= joined ? '0 :
+                       ((s3_deps & ~entry_freed) | (s4_same_as_s3 ? allocated_onehot : '0));
+    allocate_refetch <= lane_refetch;
+    allocate_refetch_way <= summary_way;
+    allocate_targets <= next_allocate_targets;
+    allocate_late <= next_allocate_late;
+    allocate_kind <= next_allocate_kind;
+    allocate_install <= next_allocate_install;
+    allocate_data <= next_allocate_data;
+    allocate_write_spill <= next_allocate_write_spill;
+    allocate_spill_record <= (displaced.state != STATE_INVALID) ? displaced : '0;
+    join_entry <= join_index;
+    join_writer <= s3.replay ? s3.replay_entry : s3.held_slot;
+    release_slot <= s3.held_slot;
+    spill_set <= s3.line[DIR_SET_BITS-1:0];
+    spill_way <= victim_way;
+    spill_record <= current[victim_way];
+  end
+
+  assign allocate_deps = allocate_deps_q & ~entry_freed;
 
   // Directory write towards the buffer
   record_t next_records [8];
@@ -753,10 +796,10 @@ module slc_bank_lookup
       end
     end
     s4_set <= s3.line[DIR_SET_BITS-1:0];
+    s4_line <= s3.line;
     s4_records <= next_records;
     s5_set <= s4_set;
     s5_records <= s4_records;
-    s6_set <= s5_set;
     s6_records <= s5_records;
     dir_write_data <= s4_encoded;
   end
@@ -873,14 +916,15 @@ module slc_bank_lookup
   logic credit_now;
   logic credit_later;
 
-  assign credit_now = s3.valid && !commit_write && !lane_refetch;
   assign credit_later = dir_write_retired;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_due <= '0;
       credit <= 1'b0;
+      credit_now <= 1'b0;
     end else begin
+      credit_now <= s3.valid && !commit_write && !lane_refetch;
       credits_due <= credits_due + 5'(credit_now) + 5'(credit_later) - 5'(credits_due != '0);
       credit <= credits_due != '0;
     end

@@ -115,6 +115,7 @@ module slc_bank_sequencer
     LOAD,
     TAG_READ,
     TAG_WAIT,
+    PREPARE,
     DECIDE,
     COPY_READ,
     COPY_WAIT,
@@ -265,17 +266,31 @@ module slc_bank_sequencer
   logic [6:0] set_plru;
   logic [7:0] set_dirty;
 
+  // Compare in PREPARE, decide from registers in DECIDE
+  logic [7:0] compare_valid;
+  logic [7:0] compare_spill;
+  logic [7:0] compare_line;
+  logic [7:0] compare_spill_line;
+
   for (genvar w = 0; w < 8; w++) begin : g_way
     logic [31:0] entry;
     assign entry = tags[32*w +: 32];
-    assign way_valid[w] = entry[25] && !(^entry);
-    assign way_spill[w] = entry[26];
-    assign way_line[w] = way_valid[w] && !way_spill[w] && (entry[24:0] == line[LOCAL_LINE_BITS-1:CACHE_SET_BITS]);
-    assign way_spill_line[w] = way_valid[w] && way_spill[w] && (entry[24:0] == {24'd0, dir_set[DIR_SET_BITS-1]});
+    assign compare_valid[w] = entry[25] && !(^entry);
+    assign compare_spill[w] = entry[26];
+    assign compare_line[w] = compare_valid[w] && !compare_spill[w] && (entry[24:0] == line[LOCAL_LINE_BITS-1:CACHE_SET_BITS]);
+    assign compare_spill_line[w] = compare_valid[w] && compare_spill[w] && (entry[24:0] == {24'd0, dir_set[DIR_SET_BITS-1]});
   end
 
-  assign set_plru = plru[cache_set];
-  assign set_dirty = dirty[cache_set];
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      way_valid <= compare_valid;
+      way_spill <= compare_spill;
+      way_line <= compare_line;
+      way_spill_line <= compare_spill_line;
+      set_plru <= plru[cache_set];
+      set_dirty <= dirty[cache_set];
+    end
+  end
   assign plru_way = plru_victim(set_plru);
   assign any_invalid = !(&way_valid);
 
@@ -515,8 +530,12 @@ module slc_bank_sequencer
         end
 
         TAG_WAIT: begin
-          // Reserve the trackers early, in case the install evicts a spill line
           tags <= tag_read_data;
+          state <= PREPARE;
+        end
+
+        // Reserve the trackers early, in case the install evicts a spill line
+        PREPARE: begin
           tracker_reserve <= (kind == KIND_INSTALL) && trackers_free;
           state <= DECIDE;
         end

@@ -81,7 +81,7 @@ module slc_spill_engine
   end
 
   assign tracker_freed = retire;
-  assign all_free = busy == '0;
+  assign all_free = (busy == '0) && !spill_valid;
 
   // Free tracker for the next victim
   logic [SPILL_TRACKERS-1:0] free_onehot;
@@ -106,8 +106,9 @@ module slc_spill_engine
     candidate <= free_index;
   end
 
-  // A tracker taken in the cycle before is still the candidate, so check it is free
-  assign tracker_available = |(candidate_onehot & ~busy) && !reserve;
+  // A tracker taken in the cycle before is still the candidate, so check it is free.
+  // A victim still on its way in blocks the next one for a cycle.
+  assign tracker_available = |(candidate_onehot & ~busy) && !reserve && !spill_valid;
 
   // Parameters of the operation the sequencer is starting
   assign query_install = install[query_tracker];

@@ -228,13 +228,16 @@ module slc_transaction_table
   logic lowest_found_q;
   logic highest_found_q;
 
-  assign free_now = ~valid & ~held;
+  // Candidates leave out the entry being allocated now, which is still free in the registers
+  logic [ENTRIES-1:0] free_next;
   for (genvar e = 0; e < ENTRIES; e++) begin : g_reverse
-    assign free_reversed[e] = free_now[ENTRIES - 1 - e];
+    assign free_now[e] = !valid[e] && !held[e];
+    assign free_next[e] = free_now[e] && !(allocate_valid && !allocate_replay && (allocate_entry == 6'(e)));
+    assign free_reversed[e] = free_next[ENTRIES - 1 - e];
   end
 
   slc_find_first #(.WIDTH(ENTRIES)) u_lowest (
-    .request(free_now),
+    .request(free_next),
     .found(lowest_found),
     .onehot(lowest_onehot),
     .index(lowest_index)
@@ -272,7 +275,8 @@ module slc_transaction_table
   assign allocate_candidate = highest_q;
   assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q);
   assign hold_candidate = lowest_q;
-  assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) && (lowest_q != highest_q);
+  assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) && (lowest_q != highest_q) &&
+                                !(allocate_valid && !allocate_replay && (allocate_entry == lowest_q));
 
   // Return queues, one per port, in the order the responses became ready
   logic [ENTRIES-1:0] respond_onehot;
