@@ -331,6 +331,6 @@ module slc_ingress
   end
 
   // A slot is read only once both beats are in
-  assert property (@(posedge clk) disable iff (!reset_n) read_valid |-> slot_beats[read_slot] == 2'd2);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid |-> slot_beats[read_slot] == 2'd2);
 
 endmodule

@@ -161,7 +161,7 @@ module slc_lane_east #(
     lane_rst_n <= reset_n;
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0({issue_valid, reserved_valid, chain_valid[1]}));
-  assert property (@(posedge clk) disable iff (!reset_n) !(&write_hit));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({issue_valid, reserved_valid, chain_valid[1]}));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(&write_hit));
 
 endmodule

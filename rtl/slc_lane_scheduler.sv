@@ -505,9 +505,9 @@ module slc_lane_scheduler
   assign victim_beat = victim_line[0].beat;
 
   // Reserved slots never overlap
-  assert property (@(posedge clk) disable iff (!reset_n) !(|(issue_valid & command_busy)));
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
-  assert property (@(posedge clk) disable iff (!reset_n) !(|(reserved_next & (new_bank_after | new_bank_late))));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(issue_valid & command_busy)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(reserved_next & (new_bank_after | new_bank_late))));
 
 endmodule

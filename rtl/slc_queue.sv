@@ -48,7 +48,7 @@ module slc_queue #(
   assign head = entry[read_index];
 
   // Credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (!reset_n) push |-> (count != DEPTH[INDEX_BITS:0]) || pop);
-  assert property (@(posedge clk) disable iff (!reset_n) pop |-> not_empty);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> (count != DEPTH[INDEX_BITS:0]) || pop);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> not_empty);
 
 endmodule

@@ -66,7 +66,7 @@ module slc_read_merge
   end
 
   // A bank answers only in a slot that the top reserved for it
-  assert property (@(posedge clk) disable iff (!reset_n) (|taken) |-> (kind != LANE_VICTIM));
-  assert property (@(posedge clk) disable iff (!reset_n) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|taken) |-> (kind != LANE_VICTIM));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
 
 endmodule

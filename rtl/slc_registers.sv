@@ -72,7 +72,7 @@ module slc_registers
         12'h000: read_value = ID_VALUE;
         12'h004: read_value = {31'd0, counters_enable};
         12'h008: read_value = {28'd0, bank_ready};
-        12'h010: read_value = {log_valid, log_uncorrectable, 16'd0, log_bank, 1'b0, log_record};
+        12'h010: read_value = log_valid ? {1'b1, log_uncorrectable, 16'd0, log_bank, 1'b0, log_record} : 32'd0;
         12'h014: read_value = '0;
         default: read_error = 1'b1;
       endcase

@@ -410,9 +410,9 @@ module slc_writeback_buffer
   end
 
   // Writeback credits guarantee a free entry and a victim address
-  assert property (@(posedge clk) disable iff (!reset_n) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
-  assert property (@(posedge clk) disable iff (!reset_n) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(b_match));
-  assert property (@(posedge clk) disable iff (!reset_n) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(b_match));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
 
 endmodule
