@@ -90,7 +90,8 @@ Scheduler
 ---------
 
 The scheduler looks at the head of every bank queue of both ports in every
-cycle. It grants at most one request a port and one command a bank. A head is
+cycle. Every input of this decision comes from a register, because bank 3's
+command leaves through it without one. It grants at most one request a port and one command a bank. A head is
 eligible when its bank has a lookup credit, the buses that its response will
 use are free, and, for data, its beats are in the buffer and the write-data
 read port of its ingress is free in the two cycles of its beats. Each port
@@ -98,18 +99,19 @@ picks among its eligible heads round robin. When both ports pick one bank, the
 port whose turn it is at that bank takes it, and the other port takes its next
 choice.
 
-RETURN and VICTIM slots are chosen one cycle ahead, after the request grants of
-the current cycle, from the buses that are left. A bank takes a RETURN before a
-VICTIM. RETURN slots of one port rotate among the banks, and a bank with late
-responses for both ports alternates between them. Only one VICTIM is placed at
-a time, because the writeback buffer has one write port.
+RETURN and VICTIM slots are chosen one cycle ahead. They avoid every bus that
+an eligible head could take in the current cycle, so the choice does not wait
+for the request grants. A bank takes a RETURN before a VICTIM. RETURN slots of
+one port rotate among the banks, and a bank with late responses for both ports
+alternates between them. Only one VICTIM is placed at a time, because the
+writeback buffer has one write port.
 
 A waiting RETURN could otherwise lose every cycle to a stream of reads, for
 example retried reads that keep both read-bus cycles of the port busy. So when
 a RETURN has waited three cycles, new requests of its port that need the read
 bus are held back until a RETURN of that port is granted. In the same way a
 RETURN or VICTIM that has waited three cycles at a bank holds back new requests
-to that bank. The read bus of the port is then free within two cycles.
+to that bank. The buses that the RETURN needs are then free in the next cycle.
 
 =====================  ====================  ================  =================
 command                port read bus         bank westbound    lookup credit
@@ -166,12 +168,14 @@ Memory side
 -----------
 
 Miss reads wait in a queue of four for each bank. The next one, round robin
-over the banks, enters an address stage, where it looks up the writeback
-buffer by address bits [11:6]. If a write with that id is still waiting for its
+over the banks, enters an address stage whenever the stage is empty, where it
+looks up the writeback buffer by address bits [11:6]. If a write with that id is still waiting for its
 B response, the read waits for the last such write to be freed. A read can
 therefore wait for a write of another line that shares these address bits,
 which costs time but never order. AR is driven from registers with id
-{bank, entry}.
+{bank, entry}. The stage refills only when empty, so ``axi_arready``, which
+arrives late, reaches no register beyond AR, and one read can leave every two
+cycles. That matches the R bandwidth of two beats a line.
 
 R beats are captured at the pins, with one more register behind them for a
 beat whose lane is busy with write data in that cycle. ``axi_rready`` is low
@@ -179,27 +183,36 @@ while that register is full. Each beat goes to the lane of the bank in its id,
 as fill data with the entry and the beat number (``axi_rlast`` marks beat 1).
 ``axi_rresp`` is not used, because the lanes carry no error for fill data.
 
-Victim lines arrive in VICTIM slots. Beat 0 takes the lowest free entry of its
-bank's sixteen, beat 1 the same entry, and both are written at word
-{entry, beat} of the four register files. The line address of each entry is
+Victim lines arrive in VICTIM slots. Their data, address and entry are
+captured straight from the lane into registers, with the lane select known
+from the slot. Beat 0 takes the lowest free entry of its bank's sixteen, beat
+1 the same entry, and both are written at word {entry, beat} of the four
+register files. The entry is linked behind the last write of its id one cycle
+later, so that the id lookup starts from registers. The line address of each entry is
 held in flops behind its own clock gate. A line becomes a candidate for AW
 once both beats are in, and lines that share an id (address bits [11:6]) go out
 one at a time in arrival order, so the entry that a B response frees is the
 only one issued with that id. W beats follow AW order. The register file output
 holds the next beat until the W register takes it, so no further skid register
-is needed. ``axi_bready`` is high whenever ``clk`` is out of reset.
+is needed. A line is issued only while AW is empty, which keeps
+``axi_awready`` on the AW valid register alone. ``axi_bready`` is high
+whenever ``clk`` is out of reset, and a B response frees its entry two cycles
+later.
 
 Snoop queue
 -----------
 
-Back-invalidations of each bank wait in a queue of four. The output register is
-refilled round robin over the banks whenever it is empty or taken. The snoop id
-is {bank, slot} and the line address gets the bank bits back in [1:0].
+Back-invalidations of each bank wait in a queue of four. A next register is
+refilled round robin over the banks whenever it is empty, and the output
+register takes it when it is empty or taken. ``snp_ready`` therefore drives only
+the output register, and one back-invalidation can leave every two cycles. The
+snoop id is {bank, slot} and the line address gets the bank bits back in
+[1:0].
 
 A read beat crosses one register from the partition pins to ``upN_rd_*``. A
-back-invalidation crosses three (the westbound capture, its queue entry and the
-output register). So a back-invalidation always leaves after the read data of
-the same line that its bank sent earlier on the same lane.
+back-invalidation crosses four (the westbound capture, its queue entry, the next
+register and the output register). So a back-invalidation always leaves after
+the read data of the same line that its bank sent earlier on the same lane.
 
 Registers
 ---------
@@ -226,7 +239,9 @@ asserts at once and releases two edges later. In test mode the two resets
 bypass the synchronizers, so that you can drive them directly from the tester.
 The synchronized ``clk`` reset is registered once more before it reaches the
 top's logic, and each lane driver registers it again as the lane's ``rst_n``.
-Every other register has a synchronous reset or none (data only).
+Every other register has a synchronous reset or none (data only). The top's
+registers therefore see the reset at the second ``clk`` edge after ``rst_n``
+falls, and the port outputs are low from that edge on.
 
 Clock gates stand in front of the write-data beats of each ingress (eight a
 port) and the line addresses of the writeback buffer (64). Each gate's enable
@@ -240,22 +255,29 @@ the chains are stitched in the layout.
 Verification status
 -------------------
 
-The RTL passes ``verilator --lint-only -Wall`` with the bank's port list in
-place of the bank. The remaining warnings name package constants that only the
-bank uses. Synthesis lint with the chip rules and elaboration pass as well.
+The RTL, with the bank's RTL, passes ``verilator --lint-only -Wall`` except for
+one package constant (``CACHE_TAG_BITS``) that neither level uses. Synthesis
+lint with the chip rules and elaboration pass as well.
 
 A smoke bench in the build folder drives the top against a behavioural model of
 the lane protocol, an AXI memory and an APB master, and checks every response,
-fill, victim write and register access.
+fill, write beat at the bank, victim write and register access. It also resets
+``clk`` in mid-traffic, runs an APB access across a reset of ``clk`` and
+resets ``apb_pclk`` during an access. It passes in two-state simulation and in
+four-state simulation from power-up. The same bench, cut down to cold misses,
+hits and a read stream, also ran against the bank's RTL.
 
-=========================================================  ============
-smoke bench figure                                         result
-=========================================================  ============
-hit latency, each bank, sampled at the ports               12 cycles
-read beats per port cycle, both ports, random banks        0.99
-read beats per port cycle, both ports, banks in turn       1.00
-mixed traffic (misses, retries, writes, snoops, victims)   no errors
-=========================================================  ============
+=========================================================  =========  ===========
+smoke bench figure                                         lane model bank RTL
+=========================================================  =========  ===========
+hit latency, each bank, sampled at the ports               12 cycles  12 cycles
+read beats per port cycle, both ports, random banks        0.99       not run
+read beats per port cycle, both ports, banks in turn       1.00       0.98
+longest wait of a late response for its RETURN slot        3 cycles   not run
+=========================================================  =========  ===========
 
-The bench has not been run against the real bank, has not reset ``clk`` or
-``apb_pclk`` in mid-traffic, and has not been run in four states.
+A trial synthesis of the top alone, with the banks as black boxes and a
+constraint file of the clocks and port delays only, gave 52,900 cells, of which
+18,000 are registers, and met the clock by its layout estimate. The partition
+pins were not timed in that run, and the bench has not checked scan or clock
+gating in test mode.
