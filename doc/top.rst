@@ -155,8 +155,8 @@ credit      count      taken by                     returned
 lookup      12 a bank  every request command        on the bank's ``credit`` pulse
 memory      4 a bank   a miss read on ``mem_*``     ``credit_memory`` when the read leaves its
                                                     bank queue for the address stage
-snoop       4 a bank   a back-invalidation          ``credit_snoop`` when it enters the
-                                                    ``snp_*`` output register
+snoop       4 a bank   a back-invalidation          ``credit_snoop`` when it leaves its
+                                                    bank queue for the next register
 writeback   16 a bank  a victim line                ``credit_writeback`` when its B response
                                                     frees the line
 ==========  =========  ===========================  ===========================================
