@@ -10,22 +10,22 @@ the top reserves at issue, so a bank never has to ask for the read bus.
 Units
 -----
 
-=========================  ==========================  ======================================================
-unit                       file                        function
-=========================  ==========================  ======================================================
-ingress (one a port)       ``slc_ingress.sv``          request register at the pins, one queue per bank, write
-                                                       data buffer of four lines
-lane scheduler             ``slc_lane_scheduler.sv``   crossbar, credits, RETURN and VICTIM slots, timelines of
-                                                       the reserved buses
-eastbound lane (one each)  ``slc_lane_east.sv``        command padding, lane data register, credits, lane reset
-westbound capture          ``slc_lane_west.sv``        registers for every westbound field except the response
-read merge (one a port)    ``slc_read_merge.sv``       port read-data register
-snoop queue                ``slc_snoop_queue.sv``      four back-invalidations a bank, round robin onto ``snp_*``
-memory queue               ``slc_memory_queue.sv``     four miss reads a bank, AR, R beats to the lanes
-writeback buffer           ``slc_writeback_buffer.sv`` 64 victim lines, AW, W and B
-registers                  ``slc_registers.sv``        registers, counters and error log in ``clk``
-APB bridge                 ``slc_apb_bridge.sv``       APB side of the request and acknowledge handshake
-=========================  ==========================  ======================================================
+=========================  ============================  ======================================================
+unit                       file                          function
+=========================  ============================  ======================================================
+ingress (one a port)       ``slc_ingress.sv``            request register at the pins, one queue per bank, write
+                                                         data buffer of four lines
+lane scheduler             ``slc_lane_scheduler.sv``     crossbar, credits, RETURN and VICTIM slots, timelines of
+                                                         the reserved buses
+eastbound lane (one each)  ``slc_lane_east.sv``          command padding, lane data register, credits, lane reset
+westbound capture          ``slc_lane_west.sv``          registers for every westbound field except the response
+read merge (one a port)    ``slc_read_merge.sv``         port read-data register
+snoop queue                ``slc_snoop_queue.sv``        four back-invalidations a bank, round robin onto ``snp_*``
+memory queue               ``slc_memory_queue.sv``       four miss reads a bank, AR, R beats to the lanes
+writeback buffer           ``slc_writeback_buffer.sv``   64 victim lines, AW, W and B
+registers                  ``slc_registers.sv``          registers, counters and error log in ``clk``
+APB bridge                 ``slc_apb_bridge.sv``         APB side of the request and acknowledge handshake
+=========================  ============================  ======================================================
 
 ``slc_queue`` and ``slc_round_robin`` are small shared parts. The wrappers
 (``slc_sram_256x128``, ``slc_sram_64x256``, ``slc_regfile_128x64``,
@@ -267,14 +267,14 @@ resets ``apb_pclk`` during an access. It passes in two-state simulation and in
 four-state simulation from power-up. The same bench, cut down to cold misses,
 hits and a read stream, also ran against the bank's RTL.
 
-=========================================================  =========  ===========
-smoke bench figure                                         lane model bank RTL
-=========================================================  =========  ===========
-hit latency, each bank, sampled at the ports               12 cycles  12 cycles
-read beats per port cycle, both ports, random banks        0.99       not run
-read beats per port cycle, both ports, banks in turn       1.00       0.98
-longest wait of a late response for its RETURN slot        3 cycles   not run
-=========================================================  =========  ===========
+=========================================================  ==========  ===========
+smoke bench figure                                         lane model  bank RTL
+=========================================================  ==========  ===========
+hit latency, each bank, sampled at the ports               12 cycles   12 cycles
+read beats per port cycle, both ports, random banks        0.99        not run
+read beats per port cycle, both ports, banks in turn       1.00        0.98
+longest wait of a late response for its RETURN slot        3 cycles    not run
+=========================================================  ==========  ===========
 
 A trial synthesis of the top alone, with the banks as black boxes and a
 constraint file of the clocks and port delays only, gave 52,900 cells, of which
