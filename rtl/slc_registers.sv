@@ -61,7 +61,7 @@ module slc_registers
     end
   end
 
-  // Decode reads; counters are read as they stand in this cycle
+  // Decode reads, taking each counter as it stands in this cycle
   always_comb begin
     read_value = '0;
     read_error = 1'b0;
