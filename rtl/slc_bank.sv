@@ -596,12 +596,15 @@ module slc_bank
   logic [2:0] assign_tracker;
   logic [LOCAL_LINE_BITS-1:0] assign_line;
   logic [15:0] assign_targets;
-  logic [ENTRIES-1:0] assign_deps;
   logic fill_valid;
+  logic lane_write_q;
+  logic lane_fill_q;
+  logic [5:0] lane_slot_q;
+  logic lane_beat_q;
 
   assign done_entry = done_valid && (done_slot < 6'(SPILL_SLOT_BASE));
   assign done_tracker = done_valid && (done_slot >= 6'(SPILL_SLOT_BASE));
-  assign fill_valid = wi_l0_data_valid && wi_l0_data_fill;
+  assign fill_valid = lane_write_q && lane_fill_q;
 
   slc_transaction_table #(.ENTRIES(ENTRIES)) u_table (
     .clk(clk),
@@ -618,8 +621,8 @@ module slc_bank
     .ack_data(ack_data),
     .ack_pending(ack_pending),
     .fill_valid(fill_valid),
-    .fill_slot(wi_l0_data_slot),
-    .fill_beat(wi_l0_data_beat),
+    .fill_slot(lane_slot_q),
+    .fill_beat(lane_beat_q),
     .return_pop(return_pop),
     .return_pop_port(return_pop_port),
     .return_entry(return_entry),
@@ -735,7 +738,7 @@ module slc_bank
     .assign_tracker(assign_tracker),
     .assign_line(assign_line),
     .assign_targets(assign_targets),
-    .assign_deps(assign_deps)
+    .probe_match(probe_match)
   );
 
   // Macro ports shared with the sequencer
@@ -789,14 +792,12 @@ module slc_bank
     .done_record(done_record),
     .done_record_bad(done_record_bad),
     .probe_line(probe_line),
-    .probe_match(probe_match),
     .trackers_free(trackers_free),
     .tracker_reserve(tracker_reserve),
     .assign_valid(assign_valid),
     .assign_tracker(assign_tracker),
     .assign_line(assign_line),
     .assign_targets(assign_targets),
-    .assign_deps(assign_deps),
     .tag_valid(sequencer_tag_valid),
     .tag_write(sequencer_tag_write),
     .tag_set(sequencer_tag_set),
@@ -916,12 +917,38 @@ module slc_bank
     end
   end
 
+  // Register lane beats before the fill buffer, off the own-lane input budget
+  logic [255:0] lane_data_q;
+  logic lane_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_write_q <= 1'b0;
+    end else begin
+      lane_write_q <= lane_write;
+    end
+    lane_fill_q <= wi_l0_data_fill;
+    lane_slot_q <= lane_slot;
+    lane_beat_q <= wi_l0_data_beat;
+  end
+
+  slc_clock_gate u_lane_data_gate (
+    .clk(clk),
+    .enable(lane_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lane_data_clk)
+  );
+
+  always_ff @(posedge lane_data_clk) begin
+    lane_data_q <= wi_l0_data;
+  end
+
   slc_fill_buffer u_fill (
     .clk(clk),
-    .lane_write(lane_write),
-    .lane_slot(lane_slot),
-    .lane_beat(wi_l0_data_beat),
-    .lane_data(wi_l0_data),
+    .lane_write(lane_write_q),
+    .lane_slot(lane_slot_q),
+    .lane_beat(lane_beat_q),
+    .lane_data(lane_data_q),
     .sequencer_write(sequencer_fill_write),
     .sequencer_write_slot(sequencer_fill_write_slot),
     .sequencer_write_beat(sequencer_fill_write_beat),

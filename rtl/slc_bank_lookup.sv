@@ -247,8 +247,18 @@ module slc_bank_lookup
   assign lane_op = cmd[CMD_OP_LSB +: 4];
   assign lane_return = lane_valid && (lane_op == CMD_RETURN);
   assign lane_victim = lane_valid && (lane_op == CMD_VICTIM);
-  assign replay_go = replay_valid && !cmd_valid && ready;
-  assign replay_taken = replay_go;
+  // The take is registered towards the table, so skip the cycle after a take
+  logic [LOCAL_LINE_BITS-1:0] lane_line;
+  assign lane_line = cmd[CMD_LINE_LSB +: LOCAL_LINE_BITS];
+  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_taken <= 1'b0;
+    end else begin
+      replay_taken <= replay_go;
+    end
+  end
 
   always_comb begin
     s0 = '0;
@@ -270,7 +280,7 @@ module slc_bank_lookup
       s0.port = cmd[CMD_PORT_BIT];
       s0.id = cmd[CMD_ID_LSB +: 8];
       s0.source = cmd[CMD_SRC_LSB +: 4];
-      s0.line = cmd[CMD_LINE_LSB +: LOCAL_LINE_BITS];
+      s0.line = lane_line;
       s0.dir_read = s0.valid && (lane_op <= CMD_EVICT);
       s0.orders = s0.valid && (lane_op <= CMD_WR_BACK);
       s0.held = s0.valid && (lane_op == CMD_WR_BACK) && hold_candidate_valid;
@@ -283,14 +293,14 @@ module slc_bank_lookup
   assign s0_tag_read = !replay_go && lane_valid && ((lane_op == CMD_RD_SHARED) || (lane_op == CMD_RD_UNIQUE));
   assign tag_lookup_valid = s0_tag_read;
   assign tag_lookup_set = s0.line[CACHE_SET_BITS-1:0];
-  assign match_line = s0.line;
-  assign match_valid = s0.valid;
+  assign match_line = lane_line;
+  assign match_valid = s0.lane;
   assign hold_valid = s0.held;
 
   // Compare with the three older lookups in flight
-  assign same_as_s1 = s1.valid && s1.orders && (s1.line == s0.line);
-  assign same_as_s2 = s2.valid && s2.orders && (s2.line == s0.line);
-  assign same_as_s3 = s3.valid && s3.orders && (s3.line == s0.line);
+  assign same_as_s1 = s1.valid && s1.orders && (s1.line == lane_line);
+  assign same_as_s2 = s2.valid && s2.orders && (s2.line == lane_line);
+  assign same_as_s3 = s3.valid && s3.orders && (s3.line == lane_line);
   assign s4_same_as_s1 = s4_line == s1.line;
   assign s4_same_as_s2 = s4_line == s2.line;
   assign s4_same_as_s3 = s4_line == s3.line;
@@ -319,7 +329,7 @@ module slc_bank_lookup
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
     s1_ack_data <= cmd[CMD_ACK_DATA_BIT];
     s1_ack_pending <= cmd[CMD_ACK_WB_PENDING_BIT];
-    s1_dep_add <= (s4_line == s0.line) ? allocated_onehot : '0;
+    s1_dep_add <= (s4_line == lane_line) ? allocated_onehot : '0;
   end
 
   // S1: macro outputs, acknowledges, queue heads

@@ -39,14 +39,12 @@ module slc_bank_sequencer
 
   // Back-invalidations of spilled records
   output logic [LOCAL_LINE_BITS-1:0] probe_line,
-  input  logic [ENTRIES-1:0] probe_match,
   input  logic trackers_free,
   output logic tracker_reserve,
   output logic assign_valid,
   output logic [2:0] assign_tracker,
   output logic [LOCAL_LINE_BITS-1:0] assign_line,
   output logic [15:0] assign_targets,
-  output logic [ENTRIES-1:0] assign_deps,
 
   // Tag macros
   output logic tag_valid,
@@ -114,25 +112,20 @@ module slc_bank_sequencer
     IDLE,
     LOAD,
     TAG_READ,
-    TAG_WAIT,
     PREPARE,
     DECIDE,
     COPY_READ,
-    COPY_WAIT,
     COPY_WRITE,
     EVICT_READ,
-    EVICT_WAIT,
     EVICT_SCAN,
     EVICT_ASSIGN,
     INVALIDATE,
     SETTLE,
     FILL_READ,
-    FILL_WAIT,
     ARRAY_WRITE,
     ZERO,
     TAG_WRITE,
     WORD_READ,
-    WORD_WAIT,
     WORD_DECODE,
     WORD_ASSIGN,
     WORD_WRITE,
@@ -390,6 +383,32 @@ module slc_bank_sequencer
   assign new_tag = new_is_spill ? {24'd0, dir_set[DIR_SET_BITS-1]} : line[LOCAL_LINE_BITS-1:CACHE_SET_BITS];
   assign new_entry = {4'd0, ^{new_is_spill, 1'b1, new_tag}, new_is_spill, 1'b1, new_tag};
 
+  // Grants are registered, so an access learns one cycle later whether it
+  // happened. That keeps the own lane, which wins every port, off the state.
+  logic issued;
+  logic tag_granted;
+  logic data_granted;
+  logic fill_write_granted;
+  logic fill_read_granted;
+  logic proceed;
+
+  always_ff @(posedge clk) begin
+    tag_granted <= tag_valid && tag_grant;
+    data_granted <= data_valid && data_grant;
+    fill_write_granted <= fill_write && fill_write_grant;
+    fill_read_granted <= fill_read && fill_read_grant;
+  end
+
+  always_comb begin
+    case (state)
+      TAG_READ, INVALIDATE, TAG_WRITE: proceed = issued && tag_granted;
+      COPY_READ, EVICT_READ, ARRAY_WRITE, ZERO, WORD_READ, WORD_WRITE: proceed = issued && data_granted;
+      COPY_WRITE: proceed = issued && fill_write_granted;
+      FILL_READ: proceed = issued && fill_read_granted;
+      default: proceed = 1'b0;
+    endcase
+  end
+
   // Port requests
   always_comb begin
     tag_valid = 1'b0;
@@ -411,44 +430,44 @@ module slc_bank_sequencer
     fill_read_beat = beat;
     case (state)
       TAG_READ: begin
-        tag_valid = 1'b1;
+        tag_valid = !proceed;
       end
       INVALIDATE: begin
-        tag_valid = 1'b1;
+        tag_valid = !proceed;
         tag_write = 1'b1;
         tag_data[32*way +: 32] = 32'd0;
       end
       TAG_WRITE: begin
-        tag_valid = 1'b1;
+        tag_valid = !proceed;
         tag_write = 1'b1;
         tag_data[32*way +: 32] = new_entry;
       end
       COPY_READ, EVICT_READ: begin
-        data_valid = 1'b1;
+        data_valid = !proceed;
       end
       COPY_WRITE: begin
-        fill_write = 1'b1;
+        fill_write = !proceed;
       end
       FILL_READ: begin
-        fill_read = 1'b1;
+        fill_read = !proceed;
       end
       ARRAY_WRITE: begin
-        data_valid = 1'b1;
+        data_valid = !proceed;
         data_write_low = 1'b1;
         data_write_high = 1'b1;
       end
       ZERO: begin
-        data_valid = 1'b1;
+        data_valid = !proceed;
         data_write_low = 1'b1;
         data_write_high = 1'b1;
         data_write_data = '0;
       end
       WORD_READ: begin
-        data_valid = 1'b1;
+        data_valid = !proceed;
         data_address = {cache_set, record_way[2]};
       end
       WORD_WRITE: begin
-        data_valid = 1'b1;
+        data_valid = !proceed;
         data_address = {cache_set, record_way[2]};
         data_write_low = !record_way[1];
         data_write_high = record_way[1];
@@ -477,10 +496,16 @@ module slc_bank_sequencer
   // Result of the operation
   assign done_valid = state == FINISH;
   assign done_slot = slot;
-  assign assign_line = record_line;
-  assign assign_targets = record_targets;
-  assign assign_tracker = (state == EVICT_ASSIGN) ? scan : slot[2:0];
-  assign assign_valid = ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assign_valid <= 1'b0;
+    end else begin
+      assign_valid <= ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
+    end
+    assign_line <= record_line;
+    assign_targets <= record_targets;
+    assign_tracker <= (state == EVICT_ASSIGN) ? scan : slot[2:0];
+  end
 
   // Sequencer state machine
   always_ff @(posedge clk) begin
@@ -488,6 +513,7 @@ module slc_bank_sequencer
       state <= IDLE;
       tracker_reserve <= 1'b0;
       ecc_valid <= 1'b0;
+      issued <= 1'b0;
     end else begin
       if (ecc_taken) begin
         ecc_valid <= 1'b0;
@@ -524,14 +550,10 @@ module slc_bank_sequencer
         end
 
         TAG_READ: begin
-          if (tag_grant) begin
-            state <= TAG_WAIT;
+          if (proceed) begin
+            tags <= tag_read_data;
+            state <= PREPARE;
           end
-        end
-
-        TAG_WAIT: begin
-          tags <= tag_read_data;
-          state <= PREPARE;
         end
 
         // Reserve the trackers early, in case the install evicts a spill line
@@ -615,18 +637,14 @@ module slc_bank_sequencer
 
         // Line copies from the data array into the fill buffer
         COPY_READ: begin
-          if (data_grant) begin
-            state <= COPY_WAIT;
+          if (proceed) begin
+            hold <= data_read_data;
+            state <= COPY_WRITE;
           end
         end
 
-        COPY_WAIT: begin
-          hold <= data_read_data;
-          state <= COPY_WRITE;
-        end
-
         COPY_WRITE: begin
-          if (fill_write_grant) begin
+          if (proceed) begin
             beat <= 1'b1;
             if (!beat) begin
               state <= COPY_READ;
@@ -641,16 +659,12 @@ module slc_bank_sequencer
 
         // Evicted spill line, every record back-invalidated
         EVICT_READ: begin
-          if (data_grant) begin
-            state <= EVICT_WAIT;
+          if (proceed) begin
+            spill_words[256*beat +: 256] <= data_read_data;
+            beat <= 1'b1;
+            scan <= '0;
+            state <= beat ? EVICT_SCAN : EVICT_READ;
           end
-        end
-
-        EVICT_WAIT: begin
-          spill_words[256*beat +: 256] <= data_read_data;
-          beat <= 1'b1;
-          scan <= '0;
-          state <= beat ? EVICT_SCAN : EVICT_READ;
         end
 
         EVICT_SCAN: begin
@@ -672,7 +686,7 @@ module slc_bank_sequencer
 
         // Old line leaves the tags before its data is overwritten
         INVALIDATE: begin
-          if (tag_grant) begin
+          if (proceed) begin
             tags[32*way +: 32] <= 32'd0;
             settle_count <= '0;
             state <= SETTLE;
@@ -688,18 +702,14 @@ module slc_bank_sequencer
 
         // Line from the fill buffer into the data array
         FILL_READ: begin
-          if (fill_read_grant) begin
-            state <= FILL_WAIT;
+          if (proceed) begin
+            hold <= fill_read_data;
+            state <= ARRAY_WRITE;
           end
         end
 
-        FILL_WAIT: begin
-          hold <= fill_read_data;
-          state <= ARRAY_WRITE;
-        end
-
         ARRAY_WRITE: begin
-          if (data_grant) begin
+          if (proceed) begin
             beat <= 1'b1;
             if (!beat) begin
               state <= FILL_READ;
@@ -710,7 +720,7 @@ module slc_bank_sequencer
         end
 
         ZERO: begin
-          if (data_grant) begin
+          if (proceed) begin
             beat <= 1'b1;
             if (beat) begin
               state <= TAG_WRITE;
@@ -719,7 +729,7 @@ module slc_bank_sequencer
         end
 
         TAG_WRITE: begin
-          if (tag_grant) begin
+          if (proceed) begin
             tags[32*way +: 32] <= new_entry;
             if (new_is_spill) begin
               hold <= '0;
@@ -732,15 +742,11 @@ module slc_bank_sequencer
 
         // One record slot of a spill line
         WORD_READ: begin
-          if (data_grant) begin
-            state <= WORD_WAIT;
+          if (proceed) begin
+            hold <= data_read_data;
+            spill_words[256*record_way[2] +: 256] <= data_read_data;
+            state <= WORD_DECODE;
           end
-        end
-
-        WORD_WAIT: begin
-          hold <= data_read_data;
-          spill_words[256*record_way[2] +: 256] <= data_read_data;
-          state <= WORD_DECODE;
         end
 
         WORD_DECODE: begin
@@ -764,7 +770,7 @@ module slc_bank_sequencer
         end
 
         WORD_WRITE: begin
-          if (data_grant) begin
+          if (proceed) begin
             state <= FINISH;
           end
         end
@@ -778,6 +784,9 @@ module slc_bank_sequencer
         end
       endcase
 
+      // A request is out in every access cycle that does not proceed
+      issued <= !proceed && (tag_valid || data_valid || fill_write || fill_read);
+
       if (ecc_event && !ecc_valid) begin
         ecc_valid <= 1'b1;
         ecc_uncorrectable <= record_bad;
@@ -786,10 +795,6 @@ module slc_bank_sequencer
     end
   end
 
-  // Probe results are registered for the tracker assignment
-  always_ff @(posedge clk) begin
-    assign_deps <= probe_match;
-  end
 
   // Replacement and dirty updates
   // Spill lines are touched on every use, or lookups would age them out first.
@@ -814,7 +819,7 @@ module slc_bank_sequencer
         if (install_touch && (cache_set == 7'(s))) begin
           dirty[s][way] <= dirty[s][way] || dirty_install;
         end
-        if ((state == INVALIDATE) && tag_grant && (cache_set == 7'(s))) begin
+        if ((state == INVALIDATE) && proceed && (cache_set == 7'(s))) begin
           dirty[s][way] <= 1'b0;
         end
       end
@@ -834,7 +839,7 @@ module slc_bank_sequencer
   logic [VICTIM_SLOTS-1:0] release_now;
   logic [VICTIM_SLOTS-1:0] release_next;
 
-  assign victim_push = (state == COPY_WRITE) && fill_write_grant && beat && copy_to_victim;
+  assign victim_push = (state == COPY_WRITE) && proceed && beat && copy_to_victim;
   assign victim_ask = (victim_unrequested != '0) && (writeback_credits != '0);
   assign victim_slot = 6'(VICTIM_SLOT_BASE) + {2'b00, victim_queue[victim_head]};
   assign victim_line = victim_queue_line[victim_head];

@@ -50,8 +50,17 @@ module slc_spill_engine
   input  logic [2:0] assign_tracker,
   input  logic [LOCAL_LINE_BITS-1:0] assign_line,
   input  logic [15:0] assign_targets,
-  input  logic [ENTRIES-1:0] assign_deps
+  input  logic [ENTRIES-1:0] probe_match
 );
+
+  // The probe is made two cycles before its assignment arrives
+  logic [ENTRIES-1:0] probe_first;
+  logic [ENTRIES-1:0] assign_deps;
+
+  always_ff @(posedge clk) begin
+    probe_first <= probe_match & ~entry_freed;
+    assign_deps <= probe_first & ~entry_freed;
+  end
 
   logic [SPILL_TRACKERS-1:0] busy;
   logic [SPILL_TRACKERS-1:0] spilling;

@@ -198,7 +198,7 @@ module slc_transaction_table
   logic [DEP_BITS-1:0] match_now;
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign match_now[e] = valid[e] && !retire[e] && (line[e] == match_line);
-    assign probe_match[e] = valid[e] && (line[e] == probe_line);
+    assign probe_match[e] = valid[e] && !retire[e] && (line[e] == probe_line);
   end
   for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_tracker_match
     assign match_now[ENTRIES + t] = tracker_valid[t] && !tracker_freed[t] && (tracker_line[t] == match_line);
