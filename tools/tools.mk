@@ -9,7 +9,6 @@ EQCHECK ?= $(shell command -v eqcheck)
 # Place and route
 # The stock flow runs unchanged on the router, which takes OpenROAD's command line and Tcl.
 export OPENROAD_EXE := $(LAYPNR)
-PNR_TOOL_HOOKS := $(TOOLS_DIR)/hooks
 
 # Synthesis
 # The script reads its settings from the environment that the Makefile sets per level.
