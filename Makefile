@@ -28,7 +28,8 @@ $(BUILD):
 # Until the partition and the top have their RTL, a port stub in the build folder stands in.
 RTL_SHARED := $(filter-out rtl/slc_bank.sv rtl/slc_top.sv,$(wildcard rtl/*.sv))
 BANK_RTL ?= $(if $(wildcard rtl/slc_bank.sv),rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(RTL_SHARED)) rtl/slc_bank.sv,$(BUILD)/slc_bank/stub/slc_bank.sv)
-TOP_RTL ?= $(if $(wildcard rtl/slc_top.sv),rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(RTL_SHARED)) rtl/slc_bank.sv rtl/slc_top.sv,$(BUILD)/slc_top/stub/slc_top.sv $(BUILD)/slc_top/stub/slc_bank_box.sv)
+BANK_PORTS := $(firstword $(wildcard rtl/slc_bank.sv) $(BUILD)/slc_top/stub/slc_bank_box.sv)
+TOP_RTL ?= $(if $(wildcard rtl/slc_top.sv),rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(RTL_SHARED)) $(BANK_PORTS) rtl/slc_top.sv,$(BUILD)/slc_top/stub/slc_top.sv $(BUILD)/slc_top/stub/slc_bank_box.sv)
 BANK_SDC ?= $(firstword $(wildcard constraints/slc_bank.func.sdc) $(BUILD)/slc_bank/minimal.sdc)
 TOP_SDC ?= $(firstword $(wildcard constraints/slc_top.func.sdc) $(BUILD)/slc_top/minimal.sdc)
 
@@ -66,14 +67,14 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tc
   RUN_LOG_NAME_STEM=$(2)_report
 
 # Pictures come from OpenROAD's viewer, since the router draws none.
-picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_WIDTH=$(4) \
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_WIDTH=$(4) PICTURE_AREA="$(5)" \
   $(OPENROAD_VIEWER) -exit -no_splash flow/scripts/picture.tcl
 
 FLOW_INPUTS := flow/common.mk $(TOOLS_DIR)/tools.mk
 BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl scan_swap.tcl tapcell.tcl stage_report.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl) scripts/check_floorplan.py
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl tapcell.tcl stage_report.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl)
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
@@ -92,6 +93,7 @@ bank-synth: | $(BUILD)
 	  --values "$(SYNTH_DONT_USE)" --outputs $(BANK_RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory do-bank-synth
 
 do-bank-synth:
+	@mkdir -p $(BANK_DIR)
 	@$(call synth_env,slc_bank,$(BANK_SDC),$(BANK_RTL),$(BANK_SYNTH_LIBS),$(BANK_SYNTH_LEFS),) \
 	  $(SYNTH_CMD) > $(BANK_DIR)/synth.log 2>&1 || { tail -30 $(BANK_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^cells|^area" $(BANK_DIR)/synth.log
@@ -103,7 +105,7 @@ top-synth: bank-abstract | $(BUILD)
 	  --values "$(SYNTH_DONT_USE)" --outputs $(TOP_RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory do-top-synth
 
 do-top-synth:
-	mkdir -p $(TOP_DIR)
+	@mkdir -p $(TOP_DIR)
 	@$(call synth_env,slc_top,$(TOP_SDC),$(TOP_RTL),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),slc_bank) \
 	  $(SYNTH_CMD) > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^cells|^area" $(TOP_DIR)/synth.log
@@ -137,19 +139,26 @@ do-top-floorplan:
 	@$(call report,slc_top,2_floorplan) > $(TOP_DIR)/floorplan_report.log 2>&1 || { tail -30 $(TOP_DIR)/floorplan_report.log; exit 1; }
 	@grep -E "^stage report|PSM-" $(TOP_DIR)/floorplan_report.log
 
-# Timing-driven placement, then the picture and the floorplan check
-.PHONY: bank-place do-bank-place top-place do-top-place
+# Timing-driven placement and setup repair, then the picture and the floorplan check
+# The repaired database replaces the stock flow's 3_place.odb, so later stages start from it.
+.PHONY: bank-place do-bank-place top-place do-top-place bank-check top-check
 bank-place: bank-floorplan
 	@$(STAGE) --name bank-place --stamp $(BANK_DIR)/stamps/place.json \
 	  --inputs $(BANK_RESULTS)/2_floorplan.odb $(BANK_SDC) $(BANK_FLOW_INPUTS) $(PLACE_SCRIPTS) \
 	  --outputs $(BANK_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-bank-place
+	@$(MAKE) --no-print-directory bank-check
 
 do-bank-place:
 	@$(call orfs,slc_bank) do-place > $(BANK_DIR)/place.log 2>&1 || { tail -40 $(BANK_DIR)/place.log; exit 1; }
+	@$(call orfs,slc_bank) do-3_6_place_repair_timing > $(BANK_DIR)/place_repair.log 2>&1 \
+	  || { tail -40 $(BANK_DIR)/place_repair.log; exit 1; }
+	@cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	@$(call report,slc_bank,3_place) > $(BANK_DIR)/place_report.log 2>&1 || { tail -30 $(BANK_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/place_report.log
-	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
+	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1000) \
 	  > $(BANK_DIR)/picture.log 2>&1 || { tail -20 $(BANK_DIR)/picture.log; exit 1; }
+
+bank-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_bank --def $(BANK_RESULTS)/3_place.def \
 	  --lef $(BANK_SYNTH_LEFS) --config flow/slc_bank/config.mk $(if $(findstring stub,$(BANK_RTL)),--stub)
 
@@ -157,13 +166,21 @@ top-place: top-floorplan
 	@$(STAGE) --name top-place --stamp $(TOP_DIR)/stamps/place.json \
 	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-top-place
+	@$(MAKE) --no-print-directory top-check
 
 do-top-place:
 	@$(call orfs,slc_top) do-place > $(TOP_DIR)/place.log 2>&1 || { tail -40 $(TOP_DIR)/place.log; exit 1; }
+	@$(call orfs,slc_top) do-3_6_place_repair_timing > $(TOP_DIR)/place_repair.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/place_repair.log; exit 1; }
+	@cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	@$(call report,slc_top,3_place) > $(TOP_DIR)/place_report.log 2>&1 || { tail -30 $(TOP_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(TOP_DIR)/place_report.log
 	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
 	  > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 256.23) \
+	  >> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+top-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_top --def $(TOP_RESULTS)/3_place.def \
 	  --lef $(TOP_SYNTH_LEFS) --config flow/slc_top/config.mk
 

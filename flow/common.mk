@@ -22,7 +22,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export FLOORPLAN_DIR = $(LEVEL_BUILD)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export SCAN_ENABLE_NET = scan_en
 export SCAN_EXCLUDE = *sync_stage*
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl

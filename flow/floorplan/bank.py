@@ -7,10 +7,7 @@ from pathlib import Path
 import plan
 from plan import fmt
 
-# Pin slots along the west and east edges, south to north, by lane
-# The east edge has no lane 3, so that slot stays empty there.
-LANE_SLOTS = [1, 0, 2, 3]
-# Share of a slot taken by the eastbound group (334 of 724 pins)
+# Share of a lane slot taken by the eastbound group (334 of 724 pins)
 EASTBOUND_SHARE = 334 / 724
 
 
@@ -101,20 +98,26 @@ place_in_slots $fill {{
     path.write_text(text)
 
 
-def lane_ranges():
+def lane_ranges(band):
+    """Own lane in the middle band, lane 1 over the south row, lanes 2 and 3 over the north row.
+
+    The east edge has no lane 3, so that slot stays empty there.
+    """
+    band_lo, band_hi = band
     height = plan.BANK_HEIGHT
-    slot = height / 4
+    north_split = (band_hi + height) / 2
+    slots = {0: (band_lo, band_hi), 1: (0, band_lo), 2: (band_hi, north_split), 3: (north_split, height)}
     ranges = {}
-    for lane, index in enumerate(LANE_SLOTS):
-        lo = index * slot + 0.5
-        hi = (index + 1) * slot - 0.5
+    for lane, (lo, hi) in slots.items():
+        lo += 0.5
+        hi -= 0.5
         split = lo + (hi - lo) * EASTBOUND_SHARE
         ranges[lane] = ((lo, split), (split, hi))
     return ranges
 
 
-def write_pins(path, channel):
-    ranges = lane_ranges()
+def write_pins(path, channel, band):
+    ranges = lane_ranges(band)
     lines = []
     for lane in range(4):
         (east_lo, east_hi), (west_lo, west_hi) = ranges[lane]
@@ -170,7 +173,7 @@ def main():
           f"pair channel {channel:.2f} um, middle band {band[0]:.2f} to {band[1]:.2f} um")
     write_make(out / "floorplan.mk")
     write_macros(out / "macros.tcl", rows, tags, fill)
-    write_pins(out / "pins.tcl", channel)
+    write_pins(out / "pins.tcl", channel, band)
     print(f"bank floorplan: wrote {out}/floorplan.mk, macros.tcl, pins.tcl")
 
 

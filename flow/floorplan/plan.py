@@ -24,7 +24,14 @@ TARGET_UTILIZATION = 0.62
 CORE_MARGIN = 0.54
 BANK_ROWS = 885
 BANK_HEIGHT = 2 * CORE_MARGIN + BANK_ROWS * ROW
-BANK_CELL_AREA = 7800.0
+# First synthesis of slc_bank: 14,738 um2 of cells, 23,665 flops
+BANK_SYNTH_AREA = 14738.0
+BANK_FLOPS = 23665
+SCAN_FLOP_GROWTH = 0.0729          # SDFHx1 over DFFHQNx1 (um2)
+TAP_AREA = 370.0                   # taps and end caps
+# Repair buffers and sizing at placement, as measured on the first placement
+PLACEMENT_GROWTH = 0.17
+BANK_CELL_AREA = (BANK_SYNTH_AREA * (1 + PLACEMENT_GROWTH) + BANK_FLOPS * SCAN_FLOP_GROWTH + TAP_AREA)
 BANK_CORE_WIDTH_RAW = (BANK_CELL_AREA + BANK_MACRO_AREA) / TARGET_UTILIZATION / (BANK_ROWS * ROW)
 
 # Partition interior
@@ -37,12 +44,15 @@ FILL_OFFSET = 30.0         # from the east tag to the fill buffer
 FILL_GAP = 20.0
 
 # Top outline
-TOP_LOGIC_WIDTH = 52.032
+# The top logic's width follows from its first synthesis, see doc/floorplan.rst.
+TOP_LOGIC_WIDTH = 71.616
 BANK_CHANNEL = 8.064
 SOUTH_CHANNEL = 11.904
 DIE_ROWS = 949
 DIE_HEIGHT = DIE_ROWS * ROW
 EAST_MARGIN = 3.0
+# The top logic may spill this far east of its region into the channels
+BLOCKAGE_SETBACK = 10.0
 
 
 def snap_down(value, grid):

@@ -30,6 +30,14 @@ def slot_list(slots):
     return "\n".join(f"  {{{fmt(x)} {fmt(y)} {orient}}}" for x, y, orient in slots)
 
 
+def blockages():
+    width = plan.die_width()
+    east = plan.TOP_LOGIC_WIDTH + plan.BLOCKAGE_SETBACK
+    top = plan.SOUTH_CHANNEL + plan.BANK_HEIGHT
+    boxes = [(east, 0, width, plan.SOUTH_CHANNEL), (east, top, width, plan.DIE_HEIGHT)]
+    return "\n".join(f"soft_blockage {fmt(x0)} {fmt(y0)} {fmt(x1)} {fmt(y1)}" for x0, y0, x1, y1 in boxes)
+
+
 def write_macros(path):
     text = f"""# Top macro placement
 # Written by flow/floorplan/top.py from flow/floorplan/plan.py.
@@ -53,6 +61,10 @@ place_in_slots $banks {{
 place_in_slots $buffers {{
 {slot_list(buffer_slots())}
 }}
+
+# Keep the top logic out of the spine channel and the north margin east of it
+# Soft blockages bind global placement only, so tree and repair buffers can still go there.
+{blockages()}
 """
     path.write_text(text)
 

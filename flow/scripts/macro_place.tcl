@@ -43,3 +43,12 @@ proc place_in_slots { names slots } {
     $inst setPlacementStatus FIRM
   }
 }
+
+# A placement blockage that only global placement honours (um)
+proc soft_blockage { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  $blockage setSoft
+}

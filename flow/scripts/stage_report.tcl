@@ -39,8 +39,9 @@ set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_a
 set timed [expr { [string index $stage 0] >= 3 }]
 if { $timed } {
   estimate_parasitics -placement
-  report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} > $reports/$stage.setup.rpt
-  report_checks -path_delay min -group_path_count 20 -fields {slew cap input fanout} > $reports/$stage.hold.rpt
+  report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap input fanout} > $reports/$stage.setup.rpt
+  report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end > $reports/$stage.setup_ends.rpt
+  report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap input fanout} > $reports/$stage.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]

@@ -16,7 +16,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Floorplan
+export PORT_LIMITS = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_bank.tcl
+# Soft keep-out around each macro for pin access and the hold buffers at the macro inputs;
+# the default of 10 um left the cells 85% of the free rows.
+export MACRO_PLACE_HALO = 4 4
 export ROW_MIN_WIDTH = 4
 
 # Placement

@@ -15,6 +15,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 
 # Floorplan
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export MACRO_PLACE_HALO = 2 2
 # The channels between partitions carry no rows.
 export ROW_MIN_WIDTH = 6
 
