@@ -129,7 +129,7 @@ do-bank-floorplan:
 top-floorplan: top-synth
 	@$(STAGE) --name top-floorplan --stamp $(TOP_DIR)/stamps/floorplan.json \
 	  --inputs $(TOP_RESULTS)/1_synth.odb $(TOP_SDC) flow/floorplan $(TOP_FLOW_INPUTS) \
-	  $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_top.tcl \
+	  $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_top.tcl flow/scripts/rc_top.tcl \
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory do-top-floorplan
 
 do-top-floorplan:
@@ -164,7 +164,7 @@ bank-check:
 
 top-place: top-floorplan
 	@$(STAGE) --name top-place --stamp $(TOP_DIR)/stamps/place.json \
-	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) \
+	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) flow/scripts/rc_top.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-top-place
 	@$(MAKE) --no-print-directory top-check
 
@@ -183,6 +183,18 @@ do-top-place:
 top-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_top --def $(TOP_RESULTS)/3_place.def \
 	  --lef $(TOP_SYNTH_LEFS) --config flow/slc_top/config.mk
+
+# Global routing on the placed database, for its congestion only
+.PHONY: bank-congestion top-congestion
+bank-congestion: bank-place
+	@$(call orfs,slc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_congestion \
+	  > $(BANK_DIR)/congestion.log 2>&1 || { tail -30 $(BANK_DIR)/congestion.log; exit 1; }
+	@grep -E "overflow|GRT-0(096|097|101|103|116)" $(BANK_DIR)/congestion.log | tail -12
+
+top-congestion: top-place
+	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=3_congestion \
+	  > $(TOP_DIR)/congestion.log 2>&1 || { tail -30 $(TOP_DIR)/congestion.log; exit 1; }
+	@grep -E "overflow|GRT-0(096|097|101|103|116)" $(TOP_DIR)/congestion.log | tail -12
 
 # Partition abstract for the top, from the placed database
 .PHONY: bank-abstract do-bank-abstract

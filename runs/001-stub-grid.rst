@@ -9,13 +9,11 @@ Cause
 
 The grid script first gave every macro a grid of its own with M5 straps at 2.7 um.
 The grid generator then kept the core's straps off the macros and their halos, and
-stopped with PDN-0179 ("Unable to repair all channels") for rails on M2 across the
+stopped because it could not reach the M2 rails from any strap across the
 whole core. A session with the core grid alone showed that its M5 straps, at a
 5.4 um pitch, cross every macro at least once for each net (the 8.36 um register
-files included), and only the M4 to M5 connections were missing::
-
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 26 part(s) with 0 cell
-    and 26 block pins.
+files included), and that all 26 macros were cut off from the grid only for want
+of M4 to M5 vias. The router's lines are in tools/log_excerpts.rst.
 
 Fix
 ---
@@ -26,7 +24,7 @@ The macro grid keeps no straps and only connects M4 to M5. The stock flow also r
 ===========================  ==============  =============
 figure                       before          after
 ===========================  ==============  =============
-grid generation              PDN-0179        passes
+grid generation              stops           passes
 macros cut off the grid      26              0
 ===========================  ==============  =============
 

@@ -9,11 +9,9 @@ and its placed utilization came out at 64.23%, over the 60 to 64% band.
 Cause
 -----
 
-Placement added 2,444 um² (17% of the synthesized area): 2,719 slew buffers,
-1,151 resized cells and the timing-driven repair of global placement::
-
-    [INFO GPL-1013] Total timing-driven delta area: 1889.55 (+11.19%)
-    [INFO RSZ-0038] Inserted 2719 buffers in 2515 nets.
+Placement added 2,444 um² (17% of the synthesized area): 1,890 um² (11%) in the
+timing-driven repair of global placement, then 2,719 slew buffers and 1,151
+resized cells.
 
 Fix
 ---

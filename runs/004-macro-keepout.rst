@@ -3,10 +3,7 @@
 
 In run 003 the router's macro step turned the stock halo of 10 um into soft
 blockages of up to 9.7 um around every macro, and warned that the cells then fill
-85% of the free rows::
-
-    [WARNING MPL-0106] Wires would crowd the die, so cells keep off the fixed macros
-    by their halos, up to 9.7 um, and fill 84.9 % of the free rows instead of 37.4 %.
+85% of the free rows, against 37% without them.
 
 With 30 um pair channels, a third of each channel was closed to global placement,
 and the logic that reads the macros was pushed away from their pins.

@@ -13,10 +13,7 @@ Cause
 -----
 
 The partition left 1,009 outputs without a buffer and without a slew limit, the
-slowest at 1.5 ns::
-
-    [INFO RSZ-9982] 1009 output port(s) have no buffer and no limit of slew; the
-    slowest is wo_l2_rsp_data[214] at 1542.242.
+slowest (``wo_l2_rsp_data[214]``) at 1.5 ns.
 
 Its abstract therefore gave outputs of 300 ps and more and inputs of up to 34 fF.
 The top's repair buffered the crossing, but the channels carry no rows, so the

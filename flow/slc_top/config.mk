@@ -4,8 +4,9 @@ export DESIGN_NAME = slc_top
 export DESIGN_NICKNAME = slc_top
 include $(PROJECT_ROOT)/flow/common.mk
 
-# Constraints
+# Constraints and wire parasitics
 export SDC_FILE = $(TOP_SDC)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc_top.tcl
 
 # Macros: the writeback buffer and the partition's abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
