@@ -2,7 +2,7 @@
 
 module slc_bank
   import slc_pkg::SPILL_TRACKERS, slc_pkg::SPILL_SLOT_BASE, slc_pkg::LOCAL_LINE_BITS, slc_pkg::CACHE_SET_BITS,
-         slc_pkg::DIR_SET_BITS, slc_pkg::RECORD_BITS, slc_pkg::RECORD_DATA_BITS, slc_pkg::EVENT_BITS,
+         slc_pkg::DIR_SET_BITS, slc_pkg::PARTIAL_TAG_BITS, slc_pkg::RECORD_BITS, slc_pkg::RECORD_DATA_BITS, slc_pkg::EVENT_BITS,
          slc_pkg::EVENT_BACK_INVALIDATE, slc_pkg::CMD_OP_LSB, slc_pkg::CMD_WR_BACK;
 #(
   parameter int TRANSACTION_ENTRIES = slc_pkg::TRANSACTION_ENTRIES
@@ -354,6 +354,7 @@ module slc_bank
   logic [RECORD_DATA_BITS-1:0] replay_record;
   logic replay_record_bad;
   logic [2:0] replay_way;
+  logic [7:0] replay_remaining;
   logic replay_taken;
   logic tag_lookup_valid;
   logic [CACHE_SET_BITS-1:0] tag_lookup_set;
@@ -365,6 +366,8 @@ module slc_bank
   logic [DIR_SET_BITS-1:0] dir_write_set;
   logic [8*RECORD_BITS-1:0] dir_write_data;
   logic dir_write_retired;
+  logic dir_write_replay;
+  logic dir_replay_retired;
   logic hit_first_valid;
   logic [2:0] hit_first_way;
   logic [CACHE_SET_BITS-1:0] hit_first_set;
@@ -394,6 +397,9 @@ module slc_bank
   logic [7:0] return_id;
   logic return_present;
   logic [3:0] join_source;
+  logic [LOCAL_LINE_BITS-1:0] join_line;
+  logic tracker_join_valid;
+  logic [2:0] tracker_join;
   logic [ENTRIES-1:0] entry_joinable;
   logic [SPILL_TRACKERS-1:0] tracker_joinable;
   logic allocate_candidate_valid;
@@ -414,6 +420,7 @@ module slc_bank
   logic [DEP_BITS-1:0] allocate_deps;
   logic allocate_refetch;
   logic [2:0] allocate_refetch_way;
+  logic [7:0] allocate_refetch_remaining;
   logic [15:0] allocate_targets;
   logic allocate_late;
   logic [1:0] allocate_kind;
@@ -429,6 +436,9 @@ module slc_bank
   logic [DIR_SET_BITS-1:0] spill_set;
   logic [2:0] spill_way;
   logic [RECORD_DATA_BITS-1:0] spill_record;
+  logic spill_occupied;
+  logic [PARTIAL_TAG_BITS-1:0] spill_partial;
+  logic [2:0] tracker_candidate;
   logic victim_pop;
   logic [5:0] victim_slot;
   logic [LOCAL_LINE_BITS-1:0] victim_line;
@@ -456,6 +466,7 @@ module slc_bank
     .replay_record(replay_record),
     .replay_record_bad(replay_record_bad),
     .replay_way(replay_way),
+    .replay_remaining(replay_remaining),
     .replay_taken(replay_taken),
     .tag_lookup_valid(tag_lookup_valid),
     .tag_lookup_set(tag_lookup_set),
@@ -464,9 +475,11 @@ module slc_bank
     .dir_read_set(dir_read_set),
     .dir_read_data(dir_read_data),
     .dir_write_valid(dir_write_valid),
+    .dir_write_replay(dir_write_replay),
     .dir_write_set(dir_write_set),
     .dir_write_data(dir_write_data),
     .dir_write_retired(dir_write_retired),
+    .dir_replay_retired(dir_replay_retired),
     .hit_first_valid(hit_first_valid),
     .hit_first_way(hit_first_way),
     .hit_first_set(hit_first_set),
@@ -496,6 +509,7 @@ module slc_bank
     .return_id(return_id),
     .return_present(return_present),
     .join_source(join_source),
+    .join_line(join_line),
     .joinable({tracker_joinable, entry_joinable}),
     .allocate_candidate_valid(allocate_candidate_valid),
     .allocate_candidate(allocate_candidate),
@@ -515,6 +529,7 @@ module slc_bank
     .allocate_deps(allocate_deps),
     .allocate_refetch(allocate_refetch),
     .allocate_refetch_way(allocate_refetch_way),
+    .allocate_refetch_remaining(allocate_refetch_remaining),
     .allocate_targets(allocate_targets),
     .allocate_late(allocate_late),
     .allocate_kind(allocate_kind),
@@ -523,6 +538,8 @@ module slc_bank
     .allocate_write_spill(allocate_write_spill),
     .allocate_spill_record(allocate_spill_record),
     .join_valid(join_valid),
+    .tracker_join_valid(tracker_join_valid),
+    .tracker_join(tracker_join),
     .join_entry(join_entry),
     .join_writer(join_writer),
     .tracker_available(tracker_available),
@@ -530,6 +547,9 @@ module slc_bank
     .spill_set(spill_set),
     .spill_way(spill_way),
     .spill_record(spill_record),
+    .spill_occupied(spill_occupied),
+    .spill_partial(spill_partial),
+    .tracker_candidate(tracker_candidate),
     .victim_pop(victim_pop),
     .victim_slot(victim_slot),
     .victim_line(victim_line),
@@ -560,6 +580,11 @@ module slc_bank
   logic [SPILL_TRACKERS-1:0] tracker_valid;
   logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS];
   logic [SPILL_TRACKERS-1:0] tracker_freed;
+  logic [SPILL_TRACKERS-1:0] tracker_partial_valid;
+  logic [DIR_SET_BITS-1:0] tracker_partial_set [SPILL_TRACKERS];
+  logic [PARTIAL_TAG_BITS-1:0] tracker_partial [SPILL_TRACKERS];
+  logic probe_valid;
+  logic [2:0] probe_tracker;
   logic [SPILL_TRACKERS-1:0] tracker_snoop_request;
   logic [15:0] tracker_targets [SPILL_TRACKERS];
   logic [SPILL_TRACKERS-1:0] tracker_snoop_sent;
@@ -615,7 +640,14 @@ module slc_bank
     .entry_freed(entry_freed),
     .tracker_valid(tracker_valid),
     .tracker_line(tracker_line),
+    .tracker_partial_valid(tracker_partial_valid),
+    .tracker_set(tracker_partial_set),
+    .tracker_partial(tracker_partial),
     .tracker_freed(tracker_freed),
+    .displacing(spill_valid && spill_occupied),
+    .displaced_set(spill_set),
+    .displaced_partial(spill_partial),
+    .displaced_tracker(tracker_candidate),
     .ack_valid(ack_valid),
     .ack_slot(ack_slot),
     .ack_data(ack_data),
@@ -653,6 +685,7 @@ module slc_bank
     .allocate_deps(allocate_deps),
     .allocate_refetch(allocate_refetch),
     .allocate_refetch_way(allocate_refetch_way),
+    .allocate_refetch_remaining(allocate_refetch_remaining),
     .allocate_targets(allocate_targets),
     .allocate_late(allocate_late),
     .allocate_kind(allocate_kind),
@@ -668,6 +701,7 @@ module slc_bank
     .replay_record(replay_record),
     .replay_record_bad(replay_record_bad),
     .replay_way(replay_way),
+    .replay_remaining(replay_remaining),
     .replay_taken(replay_taken),
     .op_request(entry_op_request),
     .op_accept_valid(entry_accept_valid),
@@ -683,6 +717,8 @@ module slc_bank
     .done_hit(done_hit),
     .done_record(done_record),
     .done_record_bad(done_record_bad),
+    .probe_valid(probe_valid),
+    .probe_tracker(probe_tracker),
     .probe_line(probe_line),
     .probe_match(probe_match),
     .tracker_snoop_request(tracker_snoop_request),
@@ -707,13 +743,23 @@ module slc_bank
     .spill_set(spill_set),
     .spill_way(spill_way),
     .spill_record(spill_record),
+    .spill_occupied(spill_occupied),
+    .spill_partial(spill_partial),
     .tracker_available(tracker_available),
+    .tracker_candidate(tracker_candidate),
     .tracker_valid(tracker_valid),
     .tracker_line(tracker_line),
+    .tracker_partial_valid(tracker_partial_valid),
+    .tracker_set(tracker_partial_set),
+    .tracker_partial(tracker_partial),
     .tracker_freed(tracker_freed),
     .entry_freed(entry_freed[ENTRIES-1:0]),
     .join_source(join_source),
+    .join_line(join_line),
     .joinable(tracker_joinable),
+    .tracker_join_valid(tracker_join_valid),
+    .tracker_join(tracker_join),
+    .join_writer(join_writer),
     .snoop_request(tracker_snoop_request),
     .snoop_targets(tracker_targets),
     .snoop_sent(tracker_snoop_sent),
@@ -791,6 +837,8 @@ module slc_bank
     .done_hit(done_hit),
     .done_record(done_record),
     .done_record_bad(done_record_bad),
+    .probe_valid(probe_valid),
+    .probe_tracker(probe_tracker),
     .probe_line(probe_line),
     .trackers_free(trackers_free),
     .tracker_reserve(tracker_reserve),
@@ -846,9 +894,11 @@ module slc_bank
     .read_set(dir_read_set),
     .read_data(dir_read_data),
     .write_valid(dir_write_valid),
+    .write_replay(dir_write_replay),
     .write_set(dir_write_set),
     .write_data(dir_write_data),
-    .write_retired(dir_write_retired)
+    .write_retired(dir_write_retired),
+    .replay_retired(dir_replay_retired)
   );
 
   slc_tag_array u_tags (

@@ -23,6 +23,7 @@ module slc_bank_lookup
   input  logic [RECORD_DATA_BITS-1:0] replay_record,
   input  logic replay_record_bad,
   input  logic [2:0] replay_way,
+  input  logic [7:0] replay_remaining,
   output logic replay_taken,
 
   // Tag macros
@@ -35,9 +36,11 @@ module slc_bank_lookup
   output logic [DIR_SET_BITS-1:0] dir_read_set,
   input  logic [8*RECORD_BITS-1:0] dir_read_data,
   output logic dir_write_valid,
+  output logic dir_write_replay,
   output logic [DIR_SET_BITS-1:0] dir_write_set,
   output logic [8*RECORD_BITS-1:0] dir_write_data,
   input  logic dir_write_retired,
+  input  logic dir_replay_retired,
 
   // Data macros
   output logic hit_first_valid,
@@ -73,6 +76,7 @@ module slc_bank_lookup
   input  logic [7:0] return_id,
   input  logic return_present,
   output logic [3:0] join_source,
+  output logic [LOCAL_LINE_BITS-1:0] join_line,
   input  logic [DEP_BITS-1:0] joinable,
   input  logic allocate_candidate_valid,
   input  logic [5:0] allocate_candidate,
@@ -92,6 +96,7 @@ module slc_bank_lookup
   output logic [DEP_BITS-1:0] allocate_deps,
   output logic allocate_refetch,
   output logic [2:0] allocate_refetch_way,
+  output logic [7:0] allocate_refetch_remaining,
   output logic [15:0] allocate_targets,
   output logic allocate_late,
   output logic [1:0] allocate_kind,
@@ -100,6 +105,8 @@ module slc_bank_lookup
   output logic allocate_write_spill,
   output logic [RECORD_DATA_BITS-1:0] allocate_spill_record,
   output logic join_valid,
+  output logic tracker_join_valid,
+  output logic [2:0] tracker_join,
   output logic [5:0] join_entry,
   output logic [5:0] join_writer,
 
@@ -109,6 +116,9 @@ module slc_bank_lookup
   output logic [DIR_SET_BITS-1:0] spill_set,
   output logic [2:0] spill_way,
   output logic [RECORD_DATA_BITS-1:0] spill_record,
+  output logic spill_occupied,
+  output logic [PARTIAL_TAG_BITS-1:0] spill_partial,
+  input  logic [2:0] tracker_candidate,
 
   // Victim queue
   output logic victim_pop,
@@ -187,6 +197,7 @@ module slc_bank_lookup
     logic [RECORD_DATA_BITS-1:0] replay_record;
     logic replay_record_bad;
     logic [2:0] replay_way;
+    logic [7:0] replay_remaining;
   } stage_t;
 
   stage_t s0;
@@ -250,7 +261,9 @@ module slc_bank_lookup
   // The take is registered towards the table, so skip the cycle after a take
   logic [LOCAL_LINE_BITS-1:0] lane_line;
   assign lane_line = cmd[CMD_LINE_LSB +: LOCAL_LINE_BITS];
-  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken;
+  // One replay at a time, with its own write-buffer entry instead of a lookup credit
+  logic replay_busy;
+  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken && !replay_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,6 +286,7 @@ module slc_bank_lookup
       s0.replay_record = replay_record;
       s0.replay_record_bad = replay_record_bad;
       s0.replay_way = replay_way;
+      s0.replay_remaining = replay_remaining;
     end else begin
       s0.valid = lane_valid && !lane_return && !lane_victim;
       s0.lane = s0.valid;
@@ -305,12 +319,27 @@ module slc_bank_lookup
   assign s4_same_as_s2 = s4_line == s2.line;
   assign s4_same_as_s3 = s4_line == s3.line;
 
+  // A displacing spill covers the displaced line, known here only by set and partial tag
+  logic displacing;
+  logic [DEP_BITS-1:0] displaced_onehot;
+
+  assign displacing = spill_valid && spill_occupied;
+
   always_comb begin
     allocated_onehot = '0;
+    displaced_onehot = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       allocated_onehot[e] = allocate_valid && !allocate_replay && (allocate_entry == 6'(e));
     end
+    for (int t = 0; t < SPILL_TRACKERS; t++) begin
+      displaced_onehot[ENTRIES + t] = displacing && (tracker_candidate == 3'(t));
+    end
   end
+
+  function automatic logic covers(input logic [DIR_SET_BITS-1:0] set, input logic [PARTIAL_TAG_BITS-1:0] partial,
+                                  input logic [DIR_SET_BITS+PARTIAL_TAG_BITS-1:0] address);
+    return (address[DIR_SET_BITS-1:0] == set) && (address[DIR_SET_BITS +: PARTIAL_TAG_BITS] == partial);
+  endfunction
 
   // S0 to S1
   always_ff @(posedge clk) begin
@@ -329,7 +358,8 @@ module slc_bank_lookup
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
     s1_ack_data <= cmd[CMD_ACK_DATA_BIT];
     s1_ack_pending <= cmd[CMD_ACK_WB_PENDING_BIT];
-    s1_dep_add <= (s4_line == lane_line) ? allocated_onehot : '0;
+    s1_dep_add <= ((s4_line == lane_line) ? allocated_onehot : '0) |
+                  (covers(spill_set, spill_partial, lane_line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
   end
 
   // S1: macro outputs, acknowledges, queue heads
@@ -355,7 +385,8 @@ module slc_bank_lookup
       s2_return <= s1_return;
       s2_victim <= s1_victim;
     end
-    s2_deps <= s1_deps | (s4_same_as_s1 ? allocated_onehot : '0);
+    s2_deps <= s1_deps | (s4_same_as_s1 ? allocated_onehot : '0) |
+               (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s2_tags <= tag_read_data;
     s2_tag_read <= s1_tag_read;
     s2_records <= dir_read_data;
@@ -407,6 +438,7 @@ module slc_bank_lookup
   assign plru_touch_set = s2.line[CACHE_SET_BITS-1:0];
   assign plru_touch_way = s2_hit_way;
   assign join_source = s2.source;
+  assign join_line = s2.line;
 
   // Read beat 0 of a late response or victim
   logic s2_fill_read;
@@ -430,7 +462,8 @@ module slc_bank_lookup
       s3_return <= s2_return;
       s3_victim <= s2_victim;
     end
-    s3_deps <= (s2_deps & ~entry_freed) | (s4_same_as_s2 ? allocated_onehot : '0);
+    s3_deps <= (s2_deps & ~entry_freed) | (s4_same_as_s2 ? allocated_onehot : '0) |
+               (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
     for (int w = 0; w < 8; w++) begin
@@ -456,6 +489,8 @@ module slc_bank_lookup
 
   // S3: newest set contents from the three writes just ahead
   logic s4_write;
+  logic s4_replay;
+  logic s5_replay;
   logic [DIR_SET_BITS-1:0] s4_set;
   record_t s4_records [8];
   logic s5_write;
@@ -571,7 +606,34 @@ module slc_bank_lookup
   assign refetched = treat_bad(record_t'(s3.replay_record), s3.replay_record_bad);
   assign swap = s3.replay && !any_record_hit && (refetched.state != STATE_INVALID) &&
                 (refetched.tag == line_tag) && summary_hit[s3.replay_way];
-  assign lane_refetch = s3.lane && !any_record_hit && (|summary_hit) && (is_read || is_writeback);
+  logic [DEP_BITS-1:0] join_match;
+
+  // A replay whose slot held another record repairs that summary, then tries the next
+  // way whose summary names the line, because stale summaries can name it twice.
+  logic false_match;
+  logic refetch_again;
+  logic [7:0] other_summary;
+  logic [2:0] next_refetch_way;
+  logic repaired_valid;
+  logic [PARTIAL_TAG_BITS-1:0] repaired_tag;
+
+  assign false_match = s3.replay && !any_record_hit && !swap && summary_hit[s3.replay_way];
+  assign other_summary = summary_hit & s3.replay_remaining;
+  assign refetch_again = false_match && (|other_summary);
+  assign repaired_valid = refetched.state != STATE_INVALID;
+  assign repaired_tag = refetched.tag[PARTIAL_TAG_BITS-1:0];
+
+  always_comb begin
+    next_refetch_way = '0;
+    for (int w = 7; w >= 0; w--) begin
+      if (other_summary[w]) begin
+        next_refetch_way = 3'(w);
+      end
+    end
+  end
+
+  assign lane_refetch = s3.lane && !any_record_hit && (|summary_hit) &&
+                        (is_read || (is_writeback && !(|join_match)));
 
   record_t found;
   logic [2:0] found_way;
@@ -596,15 +658,27 @@ module slc_bank_lookup
   logic [AGENTS-1:0] targets;
   logic accepted_writeback;
   logic joined;
-  logic [DEP_BITS-1:0] join_match;
   logic join_entry_found;
   logic [5:0] join_index;
   logic [AGENTS-1:0] others;
 
   // A tracker that is joined needs no update, the writeback installs the line itself
   assign others = found.presence & ~agent_bit;
-  assign join_match = s3_joinable & s3_deps;
+  logic join_tracker_found;
+  logic [2:0] join_tracker_index;
+
+  assign join_match = s3_joinable & {{SPILL_TRACKERS{1'b1}}, s3_deps[ENTRIES-1:0]};
   assign join_entry_found = |join_match[ENTRIES-1:0];
+  assign join_tracker_found = |join_match[DEP_BITS-1:ENTRIES];
+
+  always_comb begin
+    join_tracker_index = '0;
+    for (int t = SPILL_TRACKERS - 1; t >= 0; t--) begin
+      if (join_match[ENTRIES + t]) begin
+        join_tracker_index = 3'(t);
+      end
+    end
+  end
 
   always_comb begin
     join_index = '0;
@@ -667,6 +741,16 @@ module slc_bank_lookup
       new_record[RECORD_SUMMARY_VALID_BIT] = displaced.state != STATE_INVALID;
       new_record[RECORD_SUMMARY_TAG_LSB +: PARTIAL_TAG_BITS] = displaced.tag[PARTIAL_TAG_BITS-1:0];
     end
+    if (refetch_again) begin
+      write_record = 1'b1;
+      write_way = s3.replay_way;
+      new_record = current[s3.replay_way];
+      new_record.summary_valid = repaired_valid;
+      new_record.summary_tag = repaired_tag;
+      targets = '0;
+      accepted_writeback = 1'b0;
+      joined = 1'b0;
+    end
   end
 
   // Resources
@@ -678,8 +762,10 @@ module slc_bank_lookup
   logic retry;
   logic data_fixed;
 
-  assign spill_wanted = is_read && !lane_refetch && !found_valid && need_spill;
-  assign ordered = s3.cancel || (|s3_deps);
+  assign spill_wanted = is_read && !lane_refetch && !refetch_again && !found_valid && need_spill;
+  logic displaced_here;
+  assign displaced_here = displacing && covers(spill_set, spill_partial, s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
+  assign ordered = s3.cancel || (|s3_deps) || displaced_here;
   assign needs_entry = s3.lane && ((is_read && (ordered || lane_refetch || (targets != '0) || !s3_hit)) ||
                                    (is_writeback && (accepted_writeback || lane_refetch)));
   // The candidate may be the entry that the lookup one ahead allocates in this cycle
@@ -692,6 +778,10 @@ module slc_bank_lookup
 
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
+
+  // Writebacks never wait for trackers, which may be waiting for them to join
+  logic [DEP_BITS-1:0] writeback_mask;
+  assign writeback_mask = is_writeback ? {{SPILL_TRACKERS{1'b0}}, {ENTRIES{1'b1}}} : '1;
 
   // Entry allocation and replay results, applied from S4
   logic next_allocate_valid;
@@ -713,7 +803,10 @@ module slc_bank_lookup
     next_allocate_write_spill = swap;
     if (s3.replay) begin
       next_allocate_valid = 1'b1;
-      if (no_tracker) begin
+      if (refetch_again) begin
+        next_allocate_targets = '0;
+        next_allocate_write_spill = 1'b0;
+      end else if (no_tracker) begin
         next_allocate_kind = RSP_RETRY;
         next_allocate_targets = '0;
         next_allocate_write_spill = 1'b0;
@@ -739,14 +832,18 @@ module slc_bank_lookup
     if (!rst_n) begin
       allocate_valid <= 1'b0;
       join_valid <= 1'b0;
+      tracker_join_valid <= 1'b0;
       release_valid <= 1'b0;
       spill_valid <= 1'b0;
     end else begin
       allocate_valid <= next_allocate_valid;
       join_valid <= joined && join_entry_found && !retry;
+      tracker_join_valid <= joined && !join_entry_found && join_tracker_found && !retry;
       release_valid <= s3.lane && s3.held && !(next_allocate_valid && !s3.replay);
       spill_valid <= commit_write && spill_wanted;
     end
+    spill_occupied <= current[victim_way].summary_valid;
+    spill_partial <= current[victim_way].summary_tag;
     allocate_replay <= s3.replay;
     allocate_entry <= s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
     allocate_op <= s3.op[1:0];
@@ -755,9 +852,12 @@ module slc_bank_lookup
     allocate_source <= s3.source;
     allocate_line <= s3.line;
     allocate_deps_q <= joined ? '0 :
-                       ((s3_deps & ~entry_freed) | (s4_same_as_s3 ? allocated_onehot : '0));
-    allocate_refetch <= lane_refetch;
-    allocate_refetch_way <= summary_way;
+                       ((s3_deps & ~entry_freed & writeback_mask) | (s4_same_as_s3 ? allocated_onehot : '0) |
+                        ((displaced_here && !is_writeback) ? displaced_onehot : '0));
+    allocate_refetch <= lane_refetch || refetch_again;
+    allocate_refetch_way <= refetch_again ? next_refetch_way : summary_way;
+    allocate_refetch_remaining <= refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
+                                                  (summary_hit & ~(8'd1 << summary_way));
     allocate_targets <= next_allocate_targets;
     allocate_late <= next_allocate_late;
     allocate_kind <= next_allocate_kind;
@@ -766,6 +866,7 @@ module slc_bank_lookup
     allocate_write_spill <= next_allocate_write_spill;
     allocate_spill_record <= (displaced.state != STATE_INVALID) ? displaced : '0;
     join_entry <= join_index;
+    tracker_join <= join_tracker_index;
     join_writer <= s3.replay ? s3.replay_entry : s3.held_slot;
     release_slot <= s3.held_slot;
     spill_set <= s3.line[DIR_SET_BITS-1:0];
@@ -782,6 +883,10 @@ module slc_bank_lookup
       next_records[w] = current[w];
     end
     next_records[write_way] = new_record;
+    if (false_match && !refetch_again && !((write_way == s3.replay_way) && need_spill)) begin
+      next_records[s3.replay_way].summary_valid = repaired_valid;
+      next_records[s3.replay_way].summary_tag = repaired_tag;
+    end
     if (swap && (write_way != s3.replay_way)) begin
       next_records[s3.replay_way] = make_record(refetched.tag, refetched.presence, refetched.state,
                                                 displaced.state != STATE_INVALID,
@@ -806,6 +911,8 @@ module slc_bank_lookup
       end
     end
     s4_set <= s3.line[DIR_SET_BITS-1:0];
+    s4_replay <= s3.replay;
+    s5_replay <= s4_replay;
     s4_line <= s3.line;
     s4_records <= next_records;
     s5_set <= s4_set;
@@ -823,6 +930,7 @@ module slc_bank_lookup
   end
 
   assign dir_write_valid = s5_write;
+  assign dir_write_replay = s5_replay;
   assign dir_write_set = s5_set;
 
   // Beat 1 of a fixed-slot hit or a fill-buffer response
@@ -930,11 +1038,21 @@ module slc_bank_lookup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      replay_busy <= 1'b0;
+    end else if (replay_go) begin
+      replay_busy <= 1'b1;
+    end else if ((s3.valid && s3.replay && !commit_write) || dir_replay_retired) begin
+      replay_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       credits_due <= '0;
       credit <= 1'b0;
       credit_now <= 1'b0;
     end else begin
-      credit_now <= s3.valid && !commit_write && !lane_refetch;
+      credit_now <= s3.valid && s3.lane && !commit_write;
       credits_due <= credits_due + 5'(credit_now) + 5'(credit_later) - 5'(credits_due != '0);
       credit <= credits_due != '0;
     end

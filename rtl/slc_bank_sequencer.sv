@@ -38,6 +38,8 @@ module slc_bank_sequencer
   output logic done_record_bad,
 
   // Back-invalidations of spilled records
+  output logic probe_valid,
+  output logic [2:0] probe_tracker,
   output logic [LOCAL_LINE_BITS-1:0] probe_line,
   input  logic trackers_free,
   output logic tracker_reserve,
@@ -372,6 +374,8 @@ module slc_bank_sequencer
   assign record_targets = record_bad ? 16'hffff : plain_record[RECORD_PRESENCE_LSB +: AGENTS];
   assign record_holds = record_bad || (plain_record[RECORD_STATE_LSB +: 2] != STATE_INVALID);
   assign probe_line = record_line;
+  assign probe_valid = (state == EVICT_SCAN) || ((state == WORD_DECODE) && (kind == KIND_SPILL));
+  assign probe_tracker = (state == EVICT_SCAN) ? scan : slot[2:0];
 
   logic ecc_event;
   assign ecc_event = (((state == WORD_DECODE) && (kind != KIND_WRITE_SPILL)) || (state == EVICT_SCAN)) &&

@@ -3,13 +3,14 @@
 module slc_dir_write_buffer
   import slc_pkg::*;
 #(
-  parameter int DEPTH = LOOKUP_CREDITS
+  parameter int DEPTH = LOOKUP_CREDITS + 1
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
 
   input  logic push_valid,
+  input  logic push_replay,
   input  logic [DIR_SET_BITS-1:0] push_set,
   input  logic [8*RECORD_BITS-1:0] push_data,
 
@@ -21,13 +22,15 @@ module slc_dir_write_buffer
   output logic drain_write,
   output logic [DIR_SET_BITS-1:0] drain_set,
   output logic [8*RECORD_BITS-1:0] drain_data,
-  output logic entry_retired
+  output logic entry_retired,
+  output logic replay_retired
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] from_replay;
   logic [DIR_SET_BITS-1:0] set_of [DEPTH];
   logic [8*RECORD_BITS-1:0] data_of [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -62,7 +65,8 @@ module slc_dir_write_buffer
       end
     end
   end
-  assign entry_retired = pop;
+  assign entry_retired = pop && !(|(from_replay & at_head));
+  assign replay_retired = pop && (|(from_replay & at_head));
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
     assign same_set[i] = valid[i] && live[i] && (set_of[i] == push_set);
@@ -83,11 +87,15 @@ module slc_dir_write_buffer
     if (!rst_n) begin
       valid <= '0;
       live <= '0;
+      from_replay <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
       valid <= (valid & ~(pop ? at_head : '0)) | (push_valid ? at_tail : '0);
       live <= (live & ~(push_valid ? same_set : '0)) | (push_valid ? at_tail : '0);
+      if (push_valid) begin
+        from_replay <= (from_replay & ~at_tail) | (push_replay ? at_tail : '0);
+      end
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end

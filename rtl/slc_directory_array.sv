@@ -15,10 +15,12 @@ module slc_directory_array
   output logic [8*RECORD_BITS-1:0] read_data,
 
   input  logic write_valid,
+  input  logic write_replay,
   input  logic [DIR_SET_BITS-1:0] write_set,
   input  logic [8*RECORD_BITS-1:0] write_data,
 
-  output logic write_retired
+  output logic write_retired,
+  output logic replay_retired
 );
 
   logic [DIR_SET_BITS-1:0] lookup_set;
@@ -39,6 +41,7 @@ module slc_directory_array
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(write_valid),
+    .push_replay(write_replay),
     .push_set(write_set),
     .push_data(write_data),
     .lookup_set(lookup_set),
@@ -48,7 +51,8 @@ module slc_directory_array
     .drain_write(drain_write),
     .drain_set(drain_set),
     .drain_data(drain_data),
-    .entry_retired(write_retired)
+    .entry_retired(write_retired),
+    .replay_retired(replay_retired)
   );
 
   // Share the port between lookups, drains and clearing

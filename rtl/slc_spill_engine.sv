@@ -13,15 +13,25 @@ module slc_spill_engine
   input  logic [DIR_SET_BITS-1:0] spill_set,
   input  logic [2:0] spill_way,
   input  logic [RECORD_DATA_BITS-1:0] spill_record,
+  input  logic spill_occupied,
+  input  logic [PARTIAL_TAG_BITS-1:0] spill_partial,
   output logic tracker_available,
+  output logic [2:0] tracker_candidate,
 
   // Address registers, matched like table entries
   output logic [SPILL_TRACKERS-1:0] tracker_valid,
   output logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS],
+  output logic [SPILL_TRACKERS-1:0] tracker_partial_valid,
+  output logic [DIR_SET_BITS-1:0] tracker_set [SPILL_TRACKERS],
+  output logic [PARTIAL_TAG_BITS-1:0] tracker_partial [SPILL_TRACKERS],
   output logic [SPILL_TRACKERS-1:0] tracker_freed,
   input  logic [ENTRIES-1:0] entry_freed,
   input  logic [3:0] join_source,
+  input  logic [LOCAL_LINE_BITS-1:0] join_line,
   output logic [SPILL_TRACKERS-1:0] joinable,
+  input  logic tracker_join_valid,
+  input  logic [2:0] tracker_join,
+  input  logic [5:0] join_writer,
 
   // Back-invalidations
   output logic [SPILL_TRACKERS-1:0] snoop_request,
@@ -69,24 +79,39 @@ module slc_spill_engine
   logic [SPILL_TRACKERS-1:0] acked;
   logic [SPILL_TRACKERS-1:0] ack_was_pending;
   logic [SPILL_TRACKERS-1:0] install;
+  logic [SPILL_TRACKERS-1:0] joined;
   logic [SPILL_TRACKERS-1:0] op_pending;
   logic [DIR_SET_BITS-1:0] set_of [SPILL_TRACKERS];
+  logic [SPILL_TRACKERS-1:0] occupied;
+  logic [PARTIAL_TAG_BITS-1:0] partial_of [SPILL_TRACKERS];
   logic [2:0] way_of [SPILL_TRACKERS];
   logic [RECORD_DATA_BITS-1:0] record_of [SPILL_TRACKERS];
   logic [15:0] targets_of [SPILL_TRACKERS];
   logic [ENTRIES-1:0] deps_of [SPILL_TRACKERS];
   logic [SPILL_TRACKERS-1:0] retire;
+  logic [LOCAL_LINE_BITS-1:0] line_of [SPILL_TRACKERS];
 
   // Progress of each tracker
   for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_progress
     logic deps_clear;
     assign deps_clear = deps_of[t] == '0;
     assign tracker_valid[t] = busy[t] && addressed[t];
+    assign tracker_partial_valid[t] = busy[t] && spilling[t] && occupied[t] && !addressed[t];
+    assign tracker_set[t] = set_of[t];
+    assign tracker_partial[t] = partial_of[t];
     assign snoop_request[t] = busy[t] && addressed[t] && deps_clear && !sent[t] && !spilling[t];
     assign snoop_targets[t] = targets_of[t];
     assign op_request[t] = busy[t] && !op_pending[t] && (spilling[t] || install[t]);
-    assign retire[t] = busy[t] && !spilling[t] && !install[t] && !op_pending[t] && (!addressed[t] || acked[t]);
-    assign joinable[t] = busy[t] && addressed[t] && targets_of[t][join_source] && (!acked[t] || ack_was_pending[t]);
+    assign retire[t] = busy[t] && !spilling[t] && !install[t] && !op_pending[t] && (!addressed[t] || acked[t]) &&
+                       deps_clear && !(acked[t] && ack_was_pending[t] && !joined[t]);
+    // A writeback of a displaced line joins by its line, or by set and partial tag while
+    // the line is still unknown, because it can never wait for the tracker itself.
+    assign joinable[t] = busy[t] &&
+                         ((addressed[t] && (line_of[t] == join_line) && targets_of[t][join_source] &&
+                           (!acked[t] || ack_was_pending[t])) ||
+                          (spilling[t] && occupied[t] && !addressed[t] &&
+                           (join_line[DIR_SET_BITS-1:0] == set_of[t]) &&
+                           (join_line[DIR_SET_BITS +: PARTIAL_TAG_BITS] == partial_of[t])));
   end
 
   assign tracker_freed = retire;
@@ -115,6 +140,8 @@ module slc_spill_engine
     candidate <= free_index;
   end
 
+  assign tracker_candidate = candidate;
+
   // A tracker taken in the cycle before is still the candidate, so check it is free.
   // A victim still on its way in blocks the next one for a cycle.
   assign tracker_available = |(candidate_onehot & ~busy) && !reserve && !spill_valid;
@@ -126,7 +153,6 @@ module slc_spill_engine
   assign query_record = record_of[query_tracker];
   assign query_line = tracker_line[query_tracker];
 
-  logic [LOCAL_LINE_BITS-1:0] line_of [SPILL_TRACKERS];
   for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_line
     assign tracker_line[t] = line_of[t];
   end
@@ -166,6 +192,10 @@ module slc_spill_engine
         set_of[t] <= spill_set;
         way_of[t] <= spill_way;
         record_of[t] <= spill_record;
+        occupied[t] <= spill_occupied;
+        partial_of[t] <= spill_partial;
+        joined[t] <= 1'b0;
+        deps_of[t] <= '0;
       end
 
       if (done_valid && (done_tracker == 3'(t))) begin
@@ -179,6 +209,9 @@ module slc_spill_engine
       // A record to back-invalidate, from a spill or an evicted spill line
       if (assign_valid && (assign_tracker == 3'(t))) begin
         addressed[t] <= 1'b1;
+        if (!busy[t]) begin
+          joined[t] <= 1'b0;
+        end
         sent[t] <= 1'b0;
         acked[t] <= 1'b0;
         install[t] <= 1'b0;
@@ -192,6 +225,11 @@ module slc_spill_engine
 
       if (snoop_sent[t]) begin
         sent[t] <= 1'b1;
+      end
+
+      if (tracker_join_valid && (tracker_join == 3'(t))) begin
+        joined[t] <= 1'b1;
+        deps_of[t] <= (deps_of[t] & ~entry_freed) | (ENTRIES'(1) << join_writer);
       end
 
       if (ack_valid && (ack_slot == 6'(SPILL_SLOT_BASE + t)) && sent[t]) begin

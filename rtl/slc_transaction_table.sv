@@ -16,7 +16,14 @@ module slc_transaction_table
   output logic [DEP_BITS-1:0] entry_freed,
   input  logic [SPILL_TRACKERS-1:0] tracker_valid,
   input  logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS],
+  input  logic [SPILL_TRACKERS-1:0] tracker_partial_valid,
+  input  logic [DIR_SET_BITS-1:0] tracker_set [SPILL_TRACKERS],
+  input  logic [PARTIAL_TAG_BITS-1:0] tracker_partial [SPILL_TRACKERS],
   input  logic [SPILL_TRACKERS-1:0] tracker_freed,
+  input  logic displacing,
+  input  logic [DIR_SET_BITS-1:0] displaced_set,
+  input  logic [PARTIAL_TAG_BITS-1:0] displaced_partial,
+  input  logic [2:0] displaced_tracker,
 
   // Snoop acknowledges
   input  logic ack_valid,
@@ -64,6 +71,7 @@ module slc_transaction_table
   input  logic [DEP_BITS-1:0] allocate_deps,
   input  logic allocate_refetch,
   input  logic [2:0] allocate_refetch_way,
+  input  logic [7:0] allocate_refetch_remaining,
   input  logic [15:0] allocate_targets,
   input  logic allocate_late,
   input  logic [1:0] allocate_kind,
@@ -81,6 +89,7 @@ module slc_transaction_table
   output logic [RECORD_DATA_BITS-1:0] replay_record,
   output logic replay_record_bad,
   output logic [2:0] replay_way,
+  output logic [7:0] replay_remaining,
   input  logic replay_taken,
 
   // Sequencer operations
@@ -98,6 +107,8 @@ module slc_transaction_table
   input  logic done_hit,
   input  logic [RECORD_DATA_BITS-1:0] done_record,
   input  logic done_record_bad,
+  input  logic probe_valid,
+  input  logic [2:0] probe_tracker,
   input  logic [LOCAL_LINE_BITS-1:0] probe_line,
   output logic [ENTRIES-1:0] probe_match,
 
@@ -135,6 +146,7 @@ module slc_transaction_table
   logic [DEP_BITS-1:0] deps [ENTRIES];
   logic [ENTRIES-1:0] refetch;
   logic [2:0] refetch_way [ENTRIES];
+  logic [7:0] refetch_remaining [ENTRIES];
   logic [ENTRIES-1:0] spill_read;
   logic [ENTRIES-1:0] replay_sent;
   logic [RECORD_DATA_BITS-1:0] record [ENTRIES];
@@ -184,7 +196,7 @@ module slc_transaction_table
     assign want_dram[e] = valid[e] && dram_needed[e] && !dram_sent[e];
     assign want_respond[e] = settled[e] && snoop_done[e] && late[e] && !queued[e] && !data_needed[e] &&
                              !((op[e] == CMD_WR_BACK[1:0]) && install[e]);
-    assign want_replay[e] = valid[e] && refetch[e] && spill_read[e] && !replay_sent[e];
+    assign want_replay[e] = valid[e] && refetch[e] && spill_read[e] && !replay_sent[e] && deps_clear[e];
     assign op_request[e] = !op_pending[e] && (want_read_spill[e] || want_write_spill[e] || want_fetch[e] || want_install[e]);
     assign next_op[e] = want_read_spill[e] ? OP_READ_SPILL : want_write_spill[e] ? OP_WRITE_SPILL :
                         want_install[e] ? OP_INSTALL : OP_FETCH;
@@ -194,15 +206,41 @@ module slc_transaction_table
 
   assign entry_freed = {tracker_freed, retire};
 
+  // A spilling tracker covers the line it displaces by set and partial tag, then by its line
+  function automatic logic covers(input logic [DIR_SET_BITS-1:0] set, input logic [PARTIAL_TAG_BITS-1:0] partial,
+                                  input logic [DIR_SET_BITS+PARTIAL_TAG_BITS-1:0] address);
+    return (address[DIR_SET_BITS-1:0] == set) && (address[DIR_SET_BITS +: PARTIAL_TAG_BITS] == partial);
+  endfunction
+
+  function automatic logic [SPILL_TRACKERS-1:0] trackers_covering(input logic [LOCAL_LINE_BITS-1:0] address,
+      input logic [SPILL_TRACKERS-1:0] full, input logic [LOCAL_LINE_BITS-1:0] full_line [SPILL_TRACKERS],
+      input logic [SPILL_TRACKERS-1:0] partial_valid, input logic [DIR_SET_BITS-1:0] set [SPILL_TRACKERS],
+      input logic [PARTIAL_TAG_BITS-1:0] partial [SPILL_TRACKERS]);
+    logic [SPILL_TRACKERS-1:0] result;
+    for (int t = 0; t < SPILL_TRACKERS; t++) begin
+      result[t] = (full[t] && (full_line[t] == address)) || (partial_valid[t] && covers(set[t], partial[t], address[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]));
+    end
+    return result;
+  endfunction
+
   // Address match, registered with the macro capture
   logic [DEP_BITS-1:0] match_now;
+  logic [ENTRIES-1:0] probe_hit;
+  logic [ENTRIES-1:0] displaced_refetch;
+  logic [SPILL_TRACKERS-1:0] covering_allocation;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign match_now[e] = valid[e] && !retire[e] && (line[e] == match_line);
-    assign probe_match[e] = valid[e] && !retire[e] && (line[e] == probe_line);
+    assign probe_hit[e] = valid[e] && !retire[e] && (line[e] == probe_line);
+    // The tracker waits for older holders of the line, but never for entries that wait for it
+    assign probe_match[e] = probe_hit[e] && !refetch[e] && !deps[e][ENTRIES + int'(probe_tracker)];
+    assign displaced_refetch[e] = displacing && valid[e] && refetch[e] && covers(displaced_set, displaced_partial, line[e][DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
   end
-  for (genvar t = 0; t < SPILL_TRACKERS; t++) begin : g_tracker_match
-    assign match_now[ENTRIES + t] = tracker_valid[t] && !tracker_freed[t] && (tracker_line[t] == match_line);
-  end
+
+  assign match_now[DEP_BITS-1:ENTRIES] = trackers_covering(match_line, tracker_valid, tracker_line,
+                                                           tracker_partial_valid, tracker_set, tracker_partial) & ~tracker_freed;
+  assign covering_allocation = trackers_covering(allocate_line, tracker_valid, tracker_line,
+                                                 tracker_partial_valid, tracker_set, tracker_partial) & ~tracker_freed;
 
   always_ff @(posedge clk) begin
     table_match <= match_valid ? match_now : '0;
@@ -358,6 +396,7 @@ module slc_transaction_table
   logic [3:0] replay_select_source;
   logic [RECORD_DATA_BITS-1:0] replay_select_record;
   logic [2:0] replay_select_way;
+  logic [7:0] replay_select_remaining;
 
   always_comb begin
     replay_select_line = '0;
@@ -365,8 +404,10 @@ module slc_transaction_table
     replay_select_source = '0;
     replay_select_record = '0;
     replay_select_way = '0;
+    replay_select_remaining = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (replay_onehot[e]) begin
+        replay_select_remaining = replay_select_remaining | refetch_remaining[e];
         replay_select_line = replay_select_line | line[e];
         replay_select_op = replay_select_op | op[e];
         replay_select_source = replay_select_source | source[e];
@@ -397,6 +438,7 @@ module slc_transaction_table
       replay_record <= replay_select_record;
       replay_record_bad <= |(record_bad & replay_onehot);
       replay_way <= replay_select_way;
+      replay_remaining <= replay_select_remaining;
     end
   end
 
@@ -554,8 +596,7 @@ module slc_transaction_table
           id[e] <= allocate_id;
           source[e] <= allocate_source;
           line[e] <= allocate_line;
-          deps[e] <= allocate_deps;
-          refetch_way[e] <= allocate_refetch_way;
+          deps[e] <= allocate_deps | ((allocate_op == CMD_WR_BACK[1:0]) ? '0 : {covering_allocation, {ENTRIES{1'b0}}});
           snoop_sent[e] <= 1'b0;
           ack_seen[e] <= 1'b0;
           ack_had_pending[e] <= 1'b0;
@@ -568,6 +609,8 @@ module slc_transaction_table
           leaving[e] <= '0;
         end
         refetch[e] <= allocate_refetch;
+        refetch_way[e] <= allocate_refetch_way;
+        refetch_remaining[e] <= allocate_refetch_remaining;
         spill_read[e] <= 1'b0;
         replay_sent[e] <= 1'b0;
         targets[e] <= allocate_targets;
@@ -577,6 +620,14 @@ module slc_transaction_table
         data_needed[e] <= allocate_data;
         write_spill[e] <= allocate_write_spill;
         record[e] <= allocate_spill_record;
+      end
+
+      // Refetches of a displaced line wait for its back-invalidation
+      if (displaced_refetch[e]) begin
+        deps[e][ENTRIES + int'(displaced_tracker)] <= 1'b1;
+      end
+      if (probe_valid && probe_hit[e] && refetch[e]) begin
+        deps[e][ENTRIES + int'(probe_tracker)] <= 1'b1;
       end
 
       // A writeback joins the back-invalidation it crossed
