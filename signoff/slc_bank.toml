@@ -63,6 +63,17 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Inputs that nothing reads
+[[allow]]
+what = "unread_input"
+names = ["wi_l0_cmd[57]", "wi_l0_cmd[58]", "wi_l0_cmd[59]", "wi_l0_cmd[60]", "wi_l0_cmd[61]", "wi_l0_cmd[62]", "wi_l0_cmd[63]"]
+reason = "bits 63 to 57 of a lane command are a zero field; the foreign lanes still carry them to the next station"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no logic that test mode changes, and keeps the pin so that every copy matches the top's wiring"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
