@@ -184,19 +184,29 @@ with only that corner loaded.
 What was run
 ------------
 
-Both levels were synthesized from the current RTL with the flow's synthesis
-script at 4 threads, the top with ``slc_bank`` as a black box. The early
-sign-off run (``signoff run ... --early NETLIST``) then read the SDC of both
-modes at the SS, TT and FF corners.
+The early sign-off run (``signoff run ... --early``) read the SDC of both
+modes at the SS, TT and FF corners on each level's synthesized netlist and on
+the flow's placed DEF (``3_place.def``). The netlists came from the flow's
+synthesis script at 4 threads, the top's with ``slc_bank`` as a black box.
 
-=========  =========  ================================  ====================================
-level      cells      early run                         result
-=========  =========  ================================  ====================================
-slc_bank   96,665     sdc, constrained, exceptions      every item passed, 59,690 endpoints
-slc_top    52,371     sdc, constrained, exceptions      every item passed, 19 exceptions
-=========  =========  ================================  ====================================
+=========  ===================  =========  ==========================  ================================
+level      input                cells      sdc, constrained,           figures
+                                           exceptions
+=========  ===================  =========  ==========================  ================================
+slc_bank   synthesized netlist  96,665     20, 19 and 3 items passed   59,690 timed endpoints
+slc_bank   placed DEF           127,080    20, 19 and 3 items passed   107,280 timed endpoints, 6.9 min
+slc_top    synthesized netlist  52,371     21, 12 and 3 items passed   19 exceptions, 4,526 endpoints
+                                                                       under them
+slc_top    placed DEF           65,375     21, 12 and 3 items passed   2.5 min
+=========  ===================  =========  ==========================  ================================
+
+Without Liberty views of ``slc_bank`` the top's runs leave out every path
+into and out of the partitions. A second run on the placed top, with the
+flow's single partition view standing in for all three corners, passed all
+19 constrained items, so every such path is timed. Its only failures were
+the two derate items, because a view that serves every corner must be
+derated by 10%. The partition's slow, typical and fast views remove them.
 
 These runs leave out what only a routed layout shows: slack, the clock tree,
-the reference pins of the port delays, and at the top every path into and out
-of ``slc_bank``, whose Liberty views do not exist yet. The open items stand in
+and the reference pins of the port delays. The open items stand in
 ``signoff/pending``.
