@@ -355,6 +355,9 @@ module slc_bank
   logic replay_record_bad;
   logic [2:0] replay_way;
   logic [7:0] replay_remaining;
+  logic replay_deferred;
+  logic allocate_deferred;
+  logic [ENTRIES-1:0] verdict_pending;
   logic replay_taken;
   logic tag_lookup_valid;
   logic [CACHE_SET_BITS-1:0] tag_lookup_set;
@@ -467,6 +470,7 @@ module slc_bank
     .replay_record_bad(replay_record_bad),
     .replay_way(replay_way),
     .replay_remaining(replay_remaining),
+    .replay_deferred(replay_deferred),
     .replay_taken(replay_taken),
     .tag_lookup_valid(tag_lookup_valid),
     .tag_lookup_set(tag_lookup_set),
@@ -497,6 +501,7 @@ module slc_bank
     .match_line(match_line),
     .match_valid(match_valid),
     .table_match(table_match),
+    .verdict_pending(verdict_pending),
     .entry_freed(entry_freed),
     .ack_valid(ack_valid),
     .ack_slot(ack_slot),
@@ -528,6 +533,7 @@ module slc_bank
     .allocate_line(allocate_line),
     .allocate_deps(allocate_deps),
     .allocate_refetch(allocate_refetch),
+    .allocate_deferred(allocate_deferred),
     .allocate_refetch_way(allocate_refetch_way),
     .allocate_refetch_remaining(allocate_refetch_remaining),
     .allocate_targets(allocate_targets),
@@ -663,6 +669,7 @@ module slc_bank
     .return_present(return_present),
     .return_request(wo_l0_return_request),
     .join_source(join_source),
+    .join_line(join_line),
     .joinable(entry_joinable),
     .join_valid(join_valid),
     .join_entry(join_entry),
@@ -684,6 +691,7 @@ module slc_bank
     .allocate_line(allocate_line),
     .allocate_deps(allocate_deps),
     .allocate_refetch(allocate_refetch),
+    .allocate_deferred(allocate_deferred),
     .allocate_refetch_way(allocate_refetch_way),
     .allocate_refetch_remaining(allocate_refetch_remaining),
     .allocate_targets(allocate_targets),
@@ -702,7 +710,9 @@ module slc_bank
     .replay_record_bad(replay_record_bad),
     .replay_way(replay_way),
     .replay_remaining(replay_remaining),
+    .replay_deferred(replay_deferred),
     .replay_taken(replay_taken),
+    .verdict_pending(verdict_pending),
     .op_request(entry_op_request),
     .op_accept_valid(entry_accept_valid),
     .op_accept_entry(entry_accept),

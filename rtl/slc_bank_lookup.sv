@@ -24,6 +24,7 @@ module slc_bank_lookup
   input  logic replay_record_bad,
   input  logic [2:0] replay_way,
   input  logic [7:0] replay_remaining,
+  input  logic replay_deferred,
   output logic replay_taken,
 
   // Tag macros
@@ -64,6 +65,7 @@ module slc_bank_lookup
   output logic [LOCAL_LINE_BITS-1:0] match_line,
   output logic match_valid,
   input  logic [DEP_BITS-1:0] table_match,
+  input  logic [ENTRIES-1:0] verdict_pending,
   input  logic [DEP_BITS-1:0] entry_freed,
   output logic ack_valid,
   output logic [5:0] ack_slot,
@@ -95,6 +97,7 @@ module slc_bank_lookup
   output logic [LOCAL_LINE_BITS-1:0] allocate_line,
   output logic [DEP_BITS-1:0] allocate_deps,
   output logic allocate_refetch,
+  output logic allocate_deferred,
   output logic [2:0] allocate_refetch_way,
   output logic [7:0] allocate_refetch_remaining,
   output logic [15:0] allocate_targets,
@@ -198,6 +201,7 @@ module slc_bank_lookup
     logic replay_record_bad;
     logic [2:0] replay_way;
     logic [7:0] replay_remaining;
+    logic replay_deferred;
   } stage_t;
 
   stage_t s0;
@@ -287,6 +291,7 @@ module slc_bank_lookup
       s0.replay_record_bad = replay_record_bad;
       s0.replay_way = replay_way;
       s0.replay_remaining = replay_remaining;
+      s0.replay_deferred = replay_deferred;
     end else begin
       s0.valid = lane_valid && !lane_return && !lane_victim;
       s0.lane = s0.valid;
@@ -617,9 +622,15 @@ module slc_bank_lookup
   logic repaired_valid;
   logic [PARTIAL_TAG_BITS-1:0] repaired_tag;
 
-  assign false_match = s3.replay && !any_record_hit && !swap && summary_hit[s3.replay_way];
-  assign other_summary = summary_hit & s3.replay_remaining;
-  assign refetch_again = false_match && (|other_summary);
+  // A lookup behind an older entry whose outcome is still to come must not act first
+  logic defer;
+  logic deferred_refetch;
+  assign defer = s3.lane && is_read && (|(verdict_pending & s3_deps[ENTRIES-1:0]));
+  assign deferred_refetch = s3.replay && s3.replay_deferred && !any_record_hit && (|summary_hit);
+
+  assign false_match = s3.replay && !s3.replay_deferred && !any_record_hit && !swap && summary_hit[s3.replay_way];
+  assign other_summary = deferred_refetch ? summary_hit : (summary_hit & s3.replay_remaining);
+  assign refetch_again = (false_match && (|other_summary)) || deferred_refetch;
   assign repaired_valid = refetched.state != STATE_INVALID;
   assign repaired_tag = refetched.tag[PARTIAL_TAG_BITS-1:0];
 
@@ -667,7 +678,34 @@ module slc_bank_lookup
   logic join_tracker_found;
   logic [2:0] join_tracker_index;
 
-  assign join_match = s3_joinable & {{SPILL_TRACKERS{1'b1}}, s3_deps[ENTRIES-1:0]};
+  // Entries allocated in this cycle or the one before were not yet seen at S2
+  logic previous_allocate_valid;
+  logic [5:0] previous_allocate_entry;
+  logic [LOCAL_LINE_BITS-1:0] previous_allocate_line;
+  logic [15:0] previous_allocate_targets;
+  logic [ENTRIES-1:0] late_joinable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_allocate_valid <= 1'b0;
+    end else begin
+      previous_allocate_valid <= allocate_valid;
+    end
+    previous_allocate_entry <= allocate_entry;
+    previous_allocate_line <= allocate_line;
+    previous_allocate_targets <= allocate_targets;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      late_joinable[e] = (allocate_valid && (allocate_entry == 6'(e)) && (allocate_line == s3.line) &&
+                          allocate_targets[s3.source]) ||
+                         (previous_allocate_valid && (previous_allocate_entry == 6'(e)) &&
+                          (previous_allocate_line == s3.line) && previous_allocate_targets[s3.source]);
+    end
+  end
+
+  assign join_match = s3_joinable | {{SPILL_TRACKERS{1'b0}}, late_joinable};
   assign join_entry_found = |join_match[ENTRIES-1:0];
   assign join_tracker_found = |join_match[DEP_BITS-1:ENTRIES];
 
@@ -742,7 +780,7 @@ module slc_bank_lookup
       new_record[RECORD_SUMMARY_TAG_LSB +: PARTIAL_TAG_BITS] = displaced.tag[PARTIAL_TAG_BITS-1:0];
     end
     if (refetch_again) begin
-      write_record = 1'b1;
+      write_record = !deferred_refetch;
       write_way = s3.replay_way;
       new_record = current[s3.replay_way];
       new_record.summary_valid = repaired_valid;
@@ -750,6 +788,11 @@ module slc_bank_lookup
       targets = '0;
       accepted_writeback = 1'b0;
       joined = 1'b0;
+    end
+    if (defer) begin
+      write_record = 1'b0;
+      targets = '0;
+      accepted_writeback = 1'b0;
     end
   end
 
@@ -762,7 +805,7 @@ module slc_bank_lookup
   logic retry;
   logic data_fixed;
 
-  assign spill_wanted = is_read && !lane_refetch && !refetch_again && !found_valid && need_spill;
+  assign spill_wanted = is_read && !lane_refetch && !refetch_again && !defer && !found_valid && need_spill;
   logic displaced_here;
   assign displaced_here = displacing && covers(spill_set, spill_partial, s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
   assign ordered = s3.cancel || (|s3_deps) || displaced_here;
@@ -779,9 +822,9 @@ module slc_bank_lookup
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
 
-  // Writebacks never wait for trackers, which may be waiting for them to join
+  // Writebacks wait for nothing, because entries and trackers may be waiting for them to join
   logic [DEP_BITS-1:0] writeback_mask;
-  assign writeback_mask = is_writeback ? {{SPILL_TRACKERS{1'b0}}, {ENTRIES{1'b1}}} : '1;
+  assign writeback_mask = is_writeback ? '0 : '1;
 
   // Entry allocation and replay results, applied from S4
   logic next_allocate_valid;
@@ -855,9 +898,10 @@ module slc_bank_lookup
                        ((s3_deps & ~entry_freed & writeback_mask) | (s4_same_as_s3 ? allocated_onehot : '0) |
                         ((displaced_here && !is_writeback) ? displaced_onehot : '0));
     allocate_refetch <= lane_refetch || refetch_again;
+    allocate_deferred <= defer;
     allocate_refetch_way <= refetch_again ? next_refetch_way : summary_way;
     allocate_refetch_remaining <= refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
-                                                  (summary_hit & ~(8'd1 << summary_way));
+                                  defer ? '1 : (summary_hit & ~(8'd1 << summary_way));
     allocate_targets <= next_allocate_targets;
     allocate_late <= next_allocate_late;
     allocate_kind <= next_allocate_kind;

@@ -47,6 +47,7 @@ module slc_transaction_table
 
   // Joining writebacks
   input  logic [3:0] join_source,
+  input  logic [LOCAL_LINE_BITS-1:0] join_line,
   output logic [ENTRIES-1:0] joinable,
   input  logic join_valid,
   input  logic [5:0] join_entry,
@@ -70,6 +71,7 @@ module slc_transaction_table
   input  logic [LOCAL_LINE_BITS-1:0] allocate_line,
   input  logic [DEP_BITS-1:0] allocate_deps,
   input  logic allocate_refetch,
+  input  logic allocate_deferred,
   input  logic [2:0] allocate_refetch_way,
   input  logic [7:0] allocate_refetch_remaining,
   input  logic [15:0] allocate_targets,
@@ -90,7 +92,11 @@ module slc_transaction_table
   output logic replay_record_bad,
   output logic [2:0] replay_way,
   output logic [7:0] replay_remaining,
+  output logic replay_deferred,
   input  logic replay_taken,
+
+  // Entries whose directory outcome is still to come
+  output logic [ENTRIES-1:0] verdict_pending,
 
   // Sequencer operations
   output logic [ENTRIES-1:0] op_request,
@@ -145,6 +151,7 @@ module slc_transaction_table
   logic [LOCAL_LINE_BITS-1:0] line [ENTRIES];
   logic [DEP_BITS-1:0] deps [ENTRIES];
   logic [ENTRIES-1:0] refetch;
+  logic [ENTRIES-1:0] deferred;
   logic [2:0] refetch_way [ENTRIES];
   logic [7:0] refetch_remaining [ENTRIES];
   logic [ENTRIES-1:0] spill_read;
@@ -205,6 +212,7 @@ module slc_transaction_table
   end
 
   assign entry_freed = {tracker_freed, retire};
+  assign verdict_pending = valid & refetch;
 
   // A spilling tracker covers the line it displaces by set and partial tag, then by its line
   function automatic logic covers(input logic [DIR_SET_BITS-1:0] set, input logic [PARTIAL_TAG_BITS-1:0] partial,
@@ -234,7 +242,7 @@ module slc_transaction_table
     assign probe_hit[e] = valid[e] && !retire[e] && (line[e] == probe_line);
     // The tracker waits for older holders of the line, but never for entries that wait for it
     assign probe_match[e] = probe_hit[e] && !refetch[e] && !deps[e][ENTRIES + int'(probe_tracker)];
-    assign displaced_refetch[e] = displacing && valid[e] && refetch[e] && covers(displaced_set, displaced_partial, line[e][DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
+    assign displaced_refetch[e] = displacing && valid[e] && refetch[e] && (op[e] != CMD_WR_BACK[1:0]) && covers(displaced_set, displaced_partial, line[e][DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
   end
 
   assign match_now[DEP_BITS-1:ENTRIES] = trackers_covering(match_line, tracker_valid, tracker_line,
@@ -248,7 +256,7 @@ module slc_transaction_table
 
   // Writebacks that may join a back-invalidation, sent or still waiting
   for (genvar e = 0; e < ENTRIES; e++) begin : g_join
-    assign joinable[e] = valid[e] && targets[e][join_source] && !joined[e] &&
+    assign joinable[e] = valid[e] && (line[e] == join_line) && targets[e][join_source] && !joined[e] &&
                          (!ack_seen[e] || ack_had_pending[e]);
   end
 
@@ -310,10 +318,12 @@ module slc_transaction_table
     end
   end
 
+  // The last free entry is kept for a writeback. Entries waiting for a crossing
+  // writeback could otherwise fill the table and turn that writeback away for ever.
   assign allocate_candidate = highest_q;
-  assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q);
+  assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q) && (lowest_q != highest_q);
   assign hold_candidate = lowest_q;
-  assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) && (lowest_q != highest_q) &&
+  assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) &&
                                 !(allocate_valid && !allocate_replay && (allocate_entry == lowest_q));
 
   // Return queues, one per port, in the order the responses became ready
@@ -397,6 +407,7 @@ module slc_transaction_table
   logic [RECORD_DATA_BITS-1:0] replay_select_record;
   logic [2:0] replay_select_way;
   logic [7:0] replay_select_remaining;
+  logic replay_select_deferred;
 
   always_comb begin
     replay_select_line = '0;
@@ -405,9 +416,11 @@ module slc_transaction_table
     replay_select_record = '0;
     replay_select_way = '0;
     replay_select_remaining = '0;
+    replay_select_deferred = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (replay_onehot[e]) begin
         replay_select_remaining = replay_select_remaining | refetch_remaining[e];
+        replay_select_deferred = replay_select_deferred | deferred[e];
         replay_select_line = replay_select_line | line[e];
         replay_select_op = replay_select_op | op[e];
         replay_select_source = replay_select_source | source[e];
@@ -439,6 +452,7 @@ module slc_transaction_table
       replay_record_bad <= |(record_bad & replay_onehot);
       replay_way <= replay_select_way;
       replay_remaining <= replay_select_remaining;
+      replay_deferred <= replay_select_deferred;
     end
   end
 
@@ -555,6 +569,38 @@ module slc_transaction_table
     end
   end
 
+  logic writeback_first;
+  logic [DEP_BITS-1:0] deps_next [ENTRIES];
+
+  assign writeback_first = allocate_valid && !allocate_replay && (allocate_op == CMD_WR_BACK[1:0]);
+
+  // Dependencies of each entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      deps_next[e] = deps[e] & ~entry_freed;
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (join_valid && (join_entry == 6'(e)) && (join_writer == 6'(k))) begin
+          deps_next[e][k] = 1'b1;
+        end
+        // An accepted writeback goes ahead of older entries whose outcome is still to come
+        if (writeback_first && allocate_deps[e] && verdict_pending[e] && (allocate_entry == 6'(k))) begin
+          deps_next[e][k] = 1'b1;
+        end
+      end
+      // Refetches of a displaced line wait for its back-invalidation
+      if (displaced_refetch[e]) begin
+        deps_next[e][ENTRIES + int'(displaced_tracker)] = 1'b1;
+      end
+      if (probe_valid && probe_hit[e] && refetch[e] && (op[e] != CMD_WR_BACK[1:0])) begin
+        deps_next[e][ENTRIES + int'(probe_tracker)] = 1'b1;
+      end
+      if (allocate_valid && !allocate_replay && (allocate_entry == 6'(e))) begin
+        // Writebacks wait for nothing, because entries and trackers may be waiting for them to join
+        deps_next[e] = writeback_first ? '0 : (allocate_deps | {covering_allocation, {ENTRIES{1'b0}}});
+      end
+    end
+  end
+
   // Entry updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -586,8 +632,7 @@ module slc_transaction_table
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      // Drop dependencies on entries and trackers that leave
-      deps[e] <= deps[e] & ~entry_freed;
+      deps[e] <= deps_next[e];
 
       if (allocate_valid && (allocate_entry == 6'(e))) begin
         if (!allocate_replay) begin
@@ -596,7 +641,6 @@ module slc_transaction_table
           id[e] <= allocate_id;
           source[e] <= allocate_source;
           line[e] <= allocate_line;
-          deps[e] <= allocate_deps | ((allocate_op == CMD_WR_BACK[1:0]) ? '0 : {covering_allocation, {ENTRIES{1'b0}}});
           snoop_sent[e] <= 1'b0;
           ack_seen[e] <= 1'b0;
           ack_had_pending[e] <= 1'b0;
@@ -608,10 +652,11 @@ module slc_transaction_table
           install_dirty[e] <= 1'b1;
           leaving[e] <= '0;
         end
-        refetch[e] <= allocate_refetch;
+        refetch[e] <= allocate_refetch || allocate_deferred;
+        deferred[e] <= allocate_deferred;
         refetch_way[e] <= allocate_refetch_way;
         refetch_remaining[e] <= allocate_refetch_remaining;
-        spill_read[e] <= 1'b0;
+        spill_read[e] <= allocate_deferred;
         replay_sent[e] <= 1'b0;
         targets[e] <= allocate_targets;
         late[e] <= allocate_late;
@@ -619,21 +664,12 @@ module slc_transaction_table
         install[e] <= allocate_install;
         data_needed[e] <= allocate_data;
         write_spill[e] <= allocate_write_spill;
-        record[e] <= allocate_spill_record;
-      end
-
-      // Refetches of a displaced line wait for its back-invalidation
-      if (displaced_refetch[e]) begin
-        deps[e][ENTRIES + int'(displaced_tracker)] <= 1'b1;
-      end
-      if (probe_valid && probe_hit[e] && refetch[e]) begin
-        deps[e][ENTRIES + int'(probe_tracker)] <= 1'b1;
+        record[e] <= allocate_deferred ? '0 : allocate_spill_record;
       end
 
       // A writeback joins the back-invalidation it crossed
       if (join_valid && (join_entry == 6'(e))) begin
         joined[e] <= 1'b1;
-        deps[e] <= (deps[e] & ~entry_freed) | (DEP_BITS'(1) << join_writer);
       end
 
       if (replay_taken && (replay_entry == 6'(e))) begin
