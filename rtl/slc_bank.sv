@@ -347,6 +347,7 @@ module slc_bank
 
   // Lookup pipeline and table connections
   logic replay_valid;
+  logic [SPILL_TRACKERS-1:0] replay_trackers;
   logic [5:0] replay_entry;
   logic [LOCAL_LINE_BITS-1:0] replay_line;
   logic [1:0] replay_op;
@@ -462,6 +463,7 @@ module slc_bank
     .cmd_valid(wi_l0_cmd_valid),
     .cmd(wi_l0_cmd),
     .replay_valid(replay_valid),
+    .replay_trackers(replay_trackers),
     .replay_entry(replay_entry),
     .replay_line(replay_line),
     .replay_op(replay_op),
@@ -702,6 +704,7 @@ module slc_bank
     .allocate_write_spill(allocate_write_spill),
     .allocate_spill_record(allocate_spill_record),
     .replay_valid(replay_valid),
+    .replay_trackers(replay_trackers),
     .replay_entry(replay_entry),
     .replay_line(replay_line),
     .replay_op(replay_op),

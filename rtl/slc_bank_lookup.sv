@@ -16,6 +16,7 @@ module slc_bank_lookup
 
   // Refetch replays
   input  logic replay_valid,
+  input  logic [SPILL_TRACKERS-1:0] replay_trackers,
   input  logic [5:0] replay_entry,
   input  logic [LOCAL_LINE_BITS-1:0] replay_line,
   input  logic [1:0] replay_op,
@@ -364,6 +365,7 @@ module slc_bank_lookup
     s1_ack_data <= cmd[CMD_ACK_DATA_BIT];
     s1_ack_pending <= cmd[CMD_ACK_WB_PENDING_BIT];
     s1_dep_add <= ((s4_line == lane_line) ? allocated_onehot : '0) |
+                  (replay_go ? {replay_trackers, {ENTRIES{1'b0}}} : '0) |
                   (covers(spill_set, spill_partial, lane_line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
   end
 
@@ -628,7 +630,14 @@ module slc_bank_lookup
   assign defer = s3.lane && is_read && (|(verdict_pending & s3_deps[ENTRIES-1:0]));
   assign deferred_refetch = s3.replay && s3.replay_deferred && !any_record_hit && (|summary_hit);
 
-  assign false_match = s3.replay && !s3.replay_deferred && !any_record_hit && !swap && summary_hit[s3.replay_way];
+  // A replay of a line that a tracker covers waits for it and reads the spill line again
+  logic replay_blocked;
+  assign replay_blocked = s3.replay && !is_writeback &&
+                          ((|s3_deps[DEP_BITS-1:ENTRIES]) || (displacing && covers(spill_set, spill_partial,
+                                                               s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0])));
+
+  assign false_match = s3.replay && !replay_blocked && !s3.replay_deferred && !any_record_hit && !swap &&
+                       summary_hit[s3.replay_way];
   assign other_summary = deferred_refetch ? summary_hit : (summary_hit & s3.replay_remaining);
   assign refetch_again = (false_match && (|other_summary)) || deferred_refetch;
   assign repaired_valid = refetched.state != STATE_INVALID;
@@ -789,10 +798,11 @@ module slc_bank_lookup
       accepted_writeback = 1'b0;
       joined = 1'b0;
     end
-    if (defer) begin
+    if (defer || replay_blocked) begin
       write_record = 1'b0;
       targets = '0;
       accepted_writeback = 1'b0;
+      joined = 1'b0;
     end
   end
 
@@ -805,7 +815,7 @@ module slc_bank_lookup
   logic retry;
   logic data_fixed;
 
-  assign spill_wanted = is_read && !lane_refetch && !refetch_again && !defer && !found_valid && need_spill;
+  assign spill_wanted = is_read && !lane_refetch && !refetch_again && !defer && !replay_blocked && !found_valid && need_spill;
   logic displaced_here;
   assign displaced_here = displacing && covers(spill_set, spill_partial, s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
   assign ordered = s3.cancel || (|s3_deps) || displaced_here;
@@ -821,10 +831,6 @@ module slc_bank_lookup
 
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
-
-  // Writebacks wait for nothing, because entries and trackers may be waiting for them to join
-  logic [DEP_BITS-1:0] writeback_mask;
-  assign writeback_mask = is_writeback ? '0 : '1;
 
   // Entry allocation and replay results, applied from S4
   logic next_allocate_valid;
@@ -846,7 +852,7 @@ module slc_bank_lookup
     next_allocate_write_spill = swap;
     if (s3.replay) begin
       next_allocate_valid = 1'b1;
-      if (refetch_again) begin
+      if (refetch_again || replay_blocked) begin
         next_allocate_targets = '0;
         next_allocate_write_spill = 1'b0;
       end else if (no_tracker) begin
@@ -894,13 +900,16 @@ module slc_bank_lookup
     allocate_id <= s3.id;
     allocate_source <= s3.source;
     allocate_line <= s3.line;
-    allocate_deps_q <= joined ? '0 :
-                       ((s3_deps & ~entry_freed & writeback_mask) | (s4_same_as_s3 ? allocated_onehot : '0) |
+    allocate_deps_q <= replay_blocked ? (s3_deps | ((displacing && covers(spill_set, spill_partial,
+                                          s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0])) ? displaced_onehot : '0)) :
+                       joined ? '0 :
+                       ((s3_deps & ~entry_freed) | (s4_same_as_s3 ? allocated_onehot : '0) |
                         ((displaced_here && !is_writeback) ? displaced_onehot : '0));
-    allocate_refetch <= lane_refetch || refetch_again;
+    allocate_refetch <= lane_refetch || refetch_again || replay_blocked;
     allocate_deferred <= defer;
-    allocate_refetch_way <= refetch_again ? next_refetch_way : summary_way;
-    allocate_refetch_remaining <= refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
+    allocate_refetch_way <= replay_blocked ? s3.replay_way : refetch_again ? next_refetch_way : summary_way;
+    allocate_refetch_remaining <= replay_blocked ? s3.replay_remaining :
+                                  refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
                                   defer ? '1 : (summary_hit & ~(8'd1 << summary_way));
     allocate_targets <= next_allocate_targets;
     allocate_late <= next_allocate_late;

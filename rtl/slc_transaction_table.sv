@@ -84,6 +84,7 @@ module slc_transaction_table
 
   // Refetch replays
   output logic replay_valid,
+  output logic [SPILL_TRACKERS-1:0] replay_trackers,
   output logic [5:0] replay_entry,
   output logic [LOCAL_LINE_BITS-1:0] replay_line,
   output logic [1:0] replay_op,
@@ -437,11 +438,29 @@ module slc_transaction_table
     .index(replay_index)
   );
 
+  // A latched replay is offered only while its entry still wants it, since a
+  // displacement can give the entry a new dependency after it was latched.
+  logic replay_latched;
+  logic replay_still_wanted;
+
+  always_comb begin
+    replay_still_wanted = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (replay_entry == 6'(e)) begin
+        replay_still_wanted = want_replay[e];
+      end
+    end
+  end
+
+  assign replay_valid = replay_latched && replay_still_wanted;
+  assign replay_trackers = trackers_covering(replay_line, tracker_valid, tracker_line,
+                                             tracker_partial_valid, tracker_set, tracker_partial) & ~tracker_freed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_valid <= 1'b0;
+      replay_latched <= 1'b0;
     end else if (!replay_valid || replay_taken) begin
-      replay_valid <= replay_found;
+      replay_latched <= replay_found;
     end
     if (!replay_valid || replay_taken) begin
       replay_entry <= replay_index;
@@ -593,6 +612,9 @@ module slc_transaction_table
       end
       if (probe_valid && probe_hit[e] && refetch[e] && (op[e] != CMD_WR_BACK[1:0])) begin
         deps_next[e][ENTRIES + int'(probe_tracker)] = 1'b1;
+      end
+      if (allocate_valid && allocate_replay && (allocate_entry == 6'(e))) begin
+        deps_next[e] = deps_next[e] | {allocate_deps[DEP_BITS-1:ENTRIES], {ENTRIES{1'b0}}};
       end
       if (allocate_valid && !allocate_replay && (allocate_entry == 6'(e))) begin
         // Writebacks wait for nothing, because entries and trackers may be waiting for them to join
