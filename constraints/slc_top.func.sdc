@@ -1,16 +1,16 @@
 # Top level, functional mode
 
-# Main clock from the southwest corner
+# Create the main clock
 create_clock -name clk -period 714 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Register port clock
+# Create the register port clock
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 21 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 10 [get_clocks apb_pclk]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -20,7 +20,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Drive and load at the pins
+# Drive and load the pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
@@ -31,7 +31,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-# Upstream ports
+# Budget the upstream ports
 set upstream_in [get_ports {up0_* up1_*} -filter "direction == input"]
 set upstream_out [get_ports {up0_* up1_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 390 $upstream_in
@@ -39,13 +39,13 @@ set_input_delay {*}$outside -min 0 $upstream_in
 set_output_delay {*}$outside -max 390 $upstream_out
 set_output_delay {*}$outside -min 0 $upstream_out
 
-# Snoop channel
+# Budget the snoop channel
 set_input_delay {*}$outside -max 320 [get_ports snp_ready]
 set_input_delay {*}$outside -min 0 [get_ports snp_ready]
 set_output_delay {*}$outside -max 320 [get_ports {snp_valid snp_payload*}]
 set_output_delay {*}$outside -min 0 [get_ports {snp_valid snp_payload*}]
 
-# Memory port
+# Budget the memory port
 set axi_in [get_ports axi_* -filter "direction == input"]
 set axi_out [get_ports axi_* -filter "direction == output"]
 set_input_delay {*}$outside -max 250 $axi_in
@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0 $axi_in
 set_output_delay {*}$outside -max 250 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
-# Register port
+# Budget the register port
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out [get_ports apb_* -filter "direction == output"]
 set_input_delay {*}$apb_outside -max 4000 $apb_in
@@ -61,7 +61,7 @@ set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# Scan chains, eighteen on clk and the last on apb_pclk
+# Budget the chains, eighteen on clk and one on apb_pclk
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
@@ -77,7 +77,7 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
 
-# Test controls
+# Budget the test controls
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 285.6 $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
@@ -96,7 +96,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -from [get_clocks apb_pclk] -through $test_controls -to [get_clocks clk]
 }
 
-# APB handshake
+# Find the handshake registers
 set strobe_first_stages [get_pins {*u_request_sync?sync_stage1*/D *u_acknowledge_sync?sync_stage1*/D}]
 set held_access [get_pins {*request_write*/CLK *request_addr*/CLK *request_wdata*/CLK}]
 set held_response [get_pins {*response_rdata*/CLK *response_error*/CLK}]
@@ -116,10 +116,11 @@ set_max_delay 1428 -ignore_clock_latency -from $held_response -to [get_clocks ap
 # The held response does not change while apb_pclk reads it, so it has no hold relation.
 set_false_path -hold -from $held_response -to [get_clocks apb_pclk]
 
-# Resets
+# Find the resets
 set resets [get_ports {rst_n apb_presetn}]
 
 # Bound each asynchronous reset to its reset synchronizer and, in test mode, to its bypass.
 set_max_delay 714 -ignore_clock_latency -from $resets
-# The resets are asserted at any time and released through the synchronizers, so they have no hold relation.
+# The resets are asserted at any time and released through the synchronizers, so they
+# have no hold relation.
 set_false_path -hold -from $resets

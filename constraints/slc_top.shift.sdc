@@ -1,6 +1,6 @@
 # Top level, scan shift mode
 
-# Shift clocks, both at 100 MHz
+# Create both shift clocks at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -8,11 +8,12 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 21 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 10 [get_clocks apb_pclk]
 
-# Hold the scan enable and test mode high so that every chain shifts and the clock gates pass the clock.
+# Hold the scan enable and test mode high so that every chain shifts and the clock gates
+# pass the clock.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -22,7 +23,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Drive and load at the pins
+# Drive and load the pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
@@ -32,7 +33,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-# Register port and its scan chain at 40% of apb_pclk
+# Budget the register port and its chain at 40% of apb_pclk
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[18]}]
 set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[18]}]
 set_input_delay {*}$apb_outside -max 4000 $apb_in
@@ -40,7 +41,7 @@ set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# Every other port and chain at 40% of clk
+# Budget every other port and chain at 40% of clk
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
@@ -54,7 +55,7 @@ set_input_delay {*}$outside -min 0 $clk_in
 set_output_delay {*}$outside -max 4000 $clk_out
 set_output_delay {*}$outside -min 0 $clk_out
 
-# APB handshake
+# Find the handshake registers
 set strobe_first_stages [get_pins {*u_request_sync?sync_stage1*/D *u_acknowledge_sync?sync_stage1*/D}]
 set held_access [get_pins {*request_write*/CLK *request_addr*/CLK *request_wdata*/CLK}]
 set held_response [get_pins {*response_rdata*/CLK *response_error*/CLK}]
@@ -74,10 +75,11 @@ set_max_delay 1428 -ignore_clock_latency -from $held_response -to [get_clocks ap
 # The held response does not change while apb_pclk reads it, so it has no hold relation.
 set_false_path -hold -from $held_response -to [get_clocks apb_pclk]
 
-# Resets
+# Find the resets
 set resets [get_ports {rst_n apb_presetn}]
 
 # Bound each reset to its reset synchronizer and to the bypass that test mode selects.
 set_max_delay 714 -ignore_clock_latency -from $resets
-# The resets are asserted at any time and released through the synchronizers, so they have no hold relation.
+# The resets are asserted at any time and released through the synchronizers, so they
+# have no hold relation.
 set_false_path -hold -from $resets
