@@ -21,7 +21,7 @@ module                       contents
 ``slc_bank_sequencer``       every array operation other than a lookup, dirty and replacement flops,
                              victim slots
 ``slc_directory_array``      four ``slc_sram_256x128`` and the write buffer
-``slc_dir_write_buffer``     12-entry directory write buffer with bypass
+``slc_dir_write_buffer``     13-entry directory write buffer with bypass
 ``slc_dir_ecc_encode``,      SEC-DED coder of a directory record
 ``slc_dir_ecc_decode``
 ``slc_tag_array``            two ``slc_sram_64x256``
@@ -63,31 +63,40 @@ read the directory. SNP_ACK, RETURN, VICTIM and reserved opcodes leave both
 macro ports free, so writes drain in those cycles.
 
 A lookup writes its directory set only when a record changes. The new set,
-including every record that was corrected on the way, is encoded in S4 and
-pushed to the write buffer. The buffer drains in order in any cycle in which
-S0 holds no directory read. A push retires any older live entry of the same set,
-so a lookup bypasses from at most one buffer entry.
+including every record that was corrected on the way, is encoded in S4,
+registered in S5 and pushed to the write buffer from there. The buffer drains
+in order in any cycle in which S0 holds no directory read. A push retires any
+older live entry of the same set, so a lookup bypasses from at most one buffer
+entry.
 
-A lookup sees the newest contents of its set from four places, newest first.
+A lookup sees the newest contents of its set from five places, newest first.
+The set compares for S3 are made in S2.
 
 =================================  ==========================  ===============
 older lookup                       where its write is          taken in
 =================================  ==========================  ===============
 one cycle ahead                    S4 register                 S3
 two cycles ahead                   S5 register                 S3
-three cycles ahead                 being encoded in S4         S1
-four or more cycles ahead          write buffer or macro       S1
+three cycles ahead                 S6 register                 S3
+four cycles ahead                  S5 register, being pushed   S1
+five or more cycles ahead          write buffer or macro       S1
 =================================  ==========================  ===============
+
+Entry allocation, joins and spills decided at S3 are registered and applied at
+S4, so a younger lookup in S0 to S3 adds a new entry to its dependencies from
+a line compare with S4.
 
 Lookup credits
 ~~~~~~~~~~~~~~
 
 Every command except RETURN and VICTIM holds one of the top's 12 credits. The
 credit returns on ``wo_l0_credit`` when the lookup's directory write leaves the
-buffer, or at S3 when the lookup writes nothing. A lookup that starts a refetch
-keeps its credit until its replay has written or decided to write nothing,
-because the replay adds a write that no top credit covers. The buffer therefore
-never holds more than 12 writes.
+buffer, or one cycle after S3 when the lookup writes nothing. Replays hold no
+top credit. One replay at a time runs under the bank's own replay token, which
+is released when its write leaves the buffer or when it writes nothing. The
+buffer therefore holds at most 13 writes. Holding top credits for replays
+instead deadlocks: entries waiting for a crossing writeback can hold every
+credit, and the writeback then never issues.
 
 Directory records and tags
 --------------------------
@@ -145,14 +154,26 @@ An entry is allocated at S3 by a lookup that cannot finish in its fixed slot.
   one to three cycles ahead. Its fixed slot is cancelled.
 * Every accepted WR_BACK, to hold its line until it is in the data array.
 
-A WR_BACK writes its two beats into the fill-buffer slot of the lowest free entry
-as soon as it arrives. That entry is held until S3, then allocated or released.
-Other allocations take the highest free entry. A lookup that needs an entry and
-finds none answers RETRY. EVICT and SNP_ACK never take an entry.
+A WR_BACK writes its two beats, through a lane register, into the fill-buffer
+slot of the lowest free entry. That entry is held until S3, then allocated or
+released at S4. Other allocations take the highest free entry, and only while at
+least two entries are free, because the last one is kept for a writeback. A
+lookup that needs an entry and finds none answers RETRY. EVICT and SNP_ACK
+never take an entry.
 
 The directory is updated eagerly at S3, in pipeline order. An entry then waits
 for every older entry and tracker of its line (a dependency vector that clears
 bit by bit), performs its actions, and answers through a RETURN slot.
+
+An entry that refetches learns its outcome only at its replay. A read behind
+such an entry is deferred, so outcomes are applied in serial order. It changes
+nothing at S3, takes an entry, and replays once its dependencies clear. A
+deferred replay that finds only a summary match starts a real refetch.
+
+Writebacks wait for nothing, because other entries and trackers may be waiting
+for them to join. Instead, older entries of the line whose outcome is still to
+come wait for the writeback's install, so an accepted writeback is ordered
+first.
 
 ================  ===============================================================
 entry flag        meaning
@@ -173,9 +194,11 @@ read from the fill buffer. An entry is freed once its response has left and its
 install has finished.
 
 A WR_BACK from an agent that is a target of a waiting entry or tracker of the
-same line joins it, whether the back-invalidation has been sent or not. It is
-accepted with DONE and installs its line. The waiting entry adds the WR_BACK to
-its dependencies and completes after the install.
+same line joins it, whether the back-invalidation has been sent or not. The
+match is by line, and it includes entries allocated in the two cycles before
+the WR_BACK reaches S3. The WR_BACK is accepted with DONE and installs its
+line. The waiting entry or tracker adds it to its dependencies and completes
+after the install.
 
 Late responses are queued per port in the order in which they became ready. One
 ``return_request`` pulse is sent for each, and a RETURN slot sends the head of
@@ -185,11 +208,15 @@ Spill engine
 ------------
 
 A tracker is taken at S3 for each victim record. It holds the directory set, the
-slot and the record, and asks the sequencer to spill it. If the spill line
-already holds a valid record in that slot, the sequencer reads it, loads its line
-and presence into the tracker's address register, and writes the victim in its
-place. The tracker then waits for older entries of that line and sends its
-back-invalidation with snoop slot 56 + *t*. When a spill line is evicted, all
+slot and the record, and asks the sequencer to spill it. If the slot's summary
+was valid, the victim displaces another record. The displaced line is known
+only by set and partial tag until the sequencer reads the slot. Until then, the
+tracker covers every line with that set and partial tag. Younger lookups and
+refetching entries of such a line wait for it, and a writeback of such a line
+joins it. The sequencer then reads the old record, loads its line and presence
+into the tracker's address register, and writes the victim in its place. The
+tracker waits for older entries of that line that do not wait for it, and
+sends its back-invalidation with snoop slot 56 + *t*. When a spill line is evicted, all
 eight trackers are reserved and each valid record gets one. Dirty data from an
 answer lands in fill-buffer slots 56 to 63 and is installed as a dirty line.
 Tracker addresses are matched like table entries.
@@ -197,8 +224,14 @@ Tracker addresses are matched like table entries.
 A refetch reads the record of its slot into the entry, then replays the lookup
 through S0 in a cycle without a lane command. At S3 the replay swaps the record
 into its way if the summary still names it. The displaced record goes back into
-the slot, and the entry writes it through the sequencer. A false match continues
-as a plain miss.
+the slot, and the entry writes it through the sequencer.
+
+Summaries go stale when a spill line is evicted, so two ways can name one line.
+A replay that reads another record from a slot that its summary still names
+repairs that summary from the record it read. It then tries the next way that
+names the line. Only when no way is left does it continue as a plain miss. A
+read replay that finds its line covered by a tracker writes nothing and goes
+back to refetching behind the tracker.
 
 Sequencer
 ---------
@@ -243,13 +276,19 @@ Hazards
 ==========================================  ==========================================================
 hazard                                      handling
 ==========================================  ==========================================================
-lookups of one set in consecutive cycles    forwarding from S4, S5, the write buffer and the push in S4
+lookups of one set in consecutive cycles    forwarding from S4, S5, S6, the write buffer and the push
+                                            in S5
 same line one to three cycles apart         comparison at S0 cancels the younger fixed slot, the
                                             younger depends on the entry the older allocates
 line with a pending entry or tracker        registered table match, dependency vector
 hit on a line whose way is being replaced   tag invalidated first, data written three cycles later,
                                             new tag written last
 WR_BACK crossing a back-invalidation        joinable entries and trackers, see above
+outcome of an older entry still to come     younger reads defer, writebacks go first
+record displaced from its spill slot        tracker covers the line by set and partial tag until
+                                            the slot is read
+stale or duplicate summaries                repair on replay, then the next way
+entries all waiting for writebacks          the last free entry is kept for a writeback
 refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
 spill line evicted while in use             only with all trackers free, a later refetch finds no
                                             spill line and continues as a miss
@@ -285,21 +324,38 @@ What was run
 
 Verilator lint (``--lint-only -Wall``, with ``slc_pkg`` and the wrappers) is
 clean at 12, 32 and 40 entries. The synthesis tool's lint with the chip rules,
-and its elaboration, pass at 32 entries. A smoke run in the simulator (not
-committed) covers a miss, a fixed-slot hit at latency 4, a unique read with
-back-invalidation, a writeback and the read after it, a writeback error, EVICT,
-a reserved opcode, same-line reads two cycles apart, a SNP_ACK with data,
-spills and refetches in one directory set, and dirty victims through one cache
-set. Placement, timing and the project testbench have not been run on this RTL.
+and its elaboration, pass at 32 entries.
+
+Two benches in the simulator, not committed, drive the partition's own lane with
+a model of the top, a memory and agents.
+
+* A directed run covers a miss, a fixed-slot hit at latency 4, a unique read with
+  back-invalidation, a writeback and the read after it, a writeback error,
+  EVICT, a reserved opcode, same-line requests one to three cycles apart, a
+  SNP_ACK with data, writebacks crossing a back-invalidation before and after
+  its answer, single and double record errors, spills and refetches in one
+  directory set, dirty victims through one cache set, back-to-back evictions
+  across two to five sets, and a stream of hits two cycles apart. Removing any
+  one forwarding path makes it fail.
+* A random run of 16 agents on 32 lines, 28 of them in two directory sets that
+  share one cache set, checks every DATA against the newest value and checks
+  that no other agent holds a line when it is handed out. It passes 12 seeds at
+  12, 32 and 40 entries, with 3,000 requests each, about 2,200
+  back-invalidations, 300 spills and 1,000 refetches.
+
+Placement, timing closure and the project testbench have not been run on this
+RTL.
 
 Not implemented yet
 -------------------
 
 * An EVICT of a line whose record is spilled completes with DONE and leaves the
   spilled presence bit, which only costs a later back-invalidation.
-* A tracker created for a line while a lookup of that line is between S0 and S3
-  is not in that lookup's dependencies. The directory then still holds a
-  superset of the holders.
+* A writeback that joins a tracker while the tracker knows the line only by
+  partial tag is accepted even if its agent was not a holder, because that is
+  known only later.
+* Under heavy contention on a few lines, most requests are answered RETRY. The
+  random run retries about 14 times per request.
 * The directory victim is picked by summary and a rotating way, with no
   replacement state of its own.
 * S3 holds the decode-to-verdict path and has not been timed yet.
