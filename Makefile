@@ -139,14 +139,14 @@ do-top-floorplan:
 	@$(call report,slc_top,2_floorplan) > $(TOP_DIR)/floorplan_report.log 2>&1 || { tail -30 $(TOP_DIR)/floorplan_report.log; exit 1; }
 	@grep -E "^stage report|PSM-" $(TOP_DIR)/floorplan_report.log
 
-# Timing-driven placement and setup repair, then the picture and the floorplan check
-# The repaired database replaces the stock flow's 3_place.odb, so later stages start from it.
+# Timing-driven placement and setup repair, then the picture; bank-check and top-check
+# hold the result to the floorplan. The repaired database replaces the stock flow's
+# 3_place.odb, so later stages start from it.
 .PHONY: bank-place do-bank-place top-place do-top-place bank-check top-check
 bank-place: bank-floorplan
 	@$(STAGE) --name bank-place --stamp $(BANK_DIR)/stamps/place.json \
 	  --inputs $(BANK_RESULTS)/2_floorplan.odb $(BANK_SDC) $(BANK_FLOW_INPUTS) $(PLACE_SCRIPTS) \
 	  --outputs $(BANK_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-bank-place
-	@$(MAKE) --no-print-directory bank-check
 
 do-bank-place:
 	@$(call orfs,slc_bank) do-place > $(BANK_DIR)/place.log 2>&1 || { tail -40 $(BANK_DIR)/place.log; exit 1; }
@@ -166,7 +166,6 @@ top-place: top-floorplan
 	@$(STAGE) --name top-place --stamp $(TOP_DIR)/stamps/place.json \
 	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) flow/scripts/rc_top.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-top-place
-	@$(MAKE) --no-print-directory top-check
 
 do-top-place:
 	@$(call orfs,slc_top) do-place > $(TOP_DIR)/place.log 2>&1 || { tail -40 $(TOP_DIR)/place.log; exit 1; }

@@ -73,7 +73,9 @@ ways 0 to 3, and the south row holds directory macros 2 and 3 and the data ways 
 to 7. The directory and the tags are therefore next to the lookup logic at the west
 end. The middle band between the rows (86.16 to 153.36 um) holds the two tag macros
 as a facing pair 30 um east of the west strip, with the tag compare logic in their
-14 um channel, and the four fill-buffer macros as two facing pairs east of them.
+30 um channel, and the four fill-buffer macros as two facing pairs east of them.
+A 14 um tag channel, with 1,042 macro pins facing into it, was the worst spot of
+global routing (run 013).
 
 Every macro has a soft keep-out of 4 um, which global placement respects and
 repair buffers may use. It keeps the macro pin edges open for routing and leaves
@@ -171,7 +173,7 @@ level      layer         width (um)   pitch (um)   role
 partition  M1, M2        0.018        0.54         rails
 partition  M5            0.12         5.4          straps, which also cross every macro
                                                    and take its M4 supply pins
-partition  M6            0.288        5.4          straps and the partition's supply pins
+partition  M6            0.16         5.4          straps and the partition's supply pins
 top        M1, M2        0.018        0.54         rails, joined to M7 by stacked vias
 top        M7            0.544        10.8         straps over the whole die, joined to
                                                    the partitions' M6 pins
@@ -180,9 +182,13 @@ top        M9            1.6          20           straps, fed from the bumps
 top        M5, M6        0.12, 0.288  2.7, 5.4     local straps over the writeback macros
 =========  ============  ===========  ===========  =====================================
 
-The M6 to M7 vias (at the partitions and the writeback macros, and in the rail
-stacks) use a cut pitch of 0.078 um, and the M8 to M9 vias 0.114 um, because the
-default via arrays break the kit's spacing rules there. The floorplan report runs
+The partition's M6 straps are narrow, because M6 is the only horizontal layer
+over the macro rows and the lanes need its tracks (run 013). The M6 to M7 vias (at
+the partitions and the writeback macros, and in the rail stacks) use a cut pitch of
+0.078 um, and the M8 to M9 vias 0.114 um, because the
+default via arrays break the kit's spacing rules there. The top gives M8 and M9 the
+resistance of the kit's extraction rules, which the platform leaves out. The
+floorplan report runs
 ``check_power_grid`` on both nets, and the floorplan stage fails if a macro or cell
 is cut off.
 
