@@ -1,0 +1,885 @@
+// Testbench runs
+
+  logic [33:0] pool [$];
+
+  // Start after the reset at time zero
+  task automatic start();
+    wait_reset_done();
+    wait_ready();
+    check_reset_registers();
+  endtask
+
+  task automatic check_reset_registers();
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb_expect(REG_STATUS, 32'hF, 32'hF, "STATUS bank ready");
+    apb_expect(REG_CONTROL, 32'h3, 32'h1, "CONTROL after reset");
+  endtask
+
+  // Register map and access errors
+  task automatic check_register_access();
+    logic [11:0] unused_addresses [6] = '{12'h00C, 12'h018, 12'h0FC, 12'h180, 12'h7F0, 12'hFFC};
+    logic [31:0] data;
+    bit slverr;
+    progress("register access");
+    apb_write(REG_ID, 32'h0, slverr);
+    if (!slverr) fail("write to ID completes without slverr");
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    apb_write(REG_STATUS, 32'h0, slverr);
+    if (!slverr) fail("write to STATUS completes without slverr");
+    apb_write(REG_ECC_LOG, 32'h0, slverr);
+    if (!slverr) fail("write to ECC_LOG completes without slverr");
+    read_counter(1, CNT_LOOKUP, data);
+    apb_write(counter_address(1, CNT_LOOKUP), data + 32'd77, slverr);
+    if (!slverr) fail("write to a counter completes without slverr");
+    apb_expect(counter_address(1, CNT_LOOKUP), 32'hFFFF_FFFF, data, "lookup counter after a write");
+    foreach (unused_addresses[index]) begin
+      logic [11:0] address = unused_addresses[index];
+      apb_read(address, data, slverr);
+      if (!slverr) fail($sformatf("read of unused address %h completes without slverr", address));
+      apb_write(address, 32'h1, slverr);
+      if (!slverr) fail($sformatf("write of unused address %h completes without slverr", address));
+    end
+    apb_write_ok(REG_ECC_CLEAR, 32'h1);
+    apb_expect(REG_ECC_LOG, 32'hFFFF_FFFF, 32'h0, "ECC_LOG after a clear");
+    apb_write_ok(REG_CONTROL, 32'h0);
+    apb_expect(REG_CONTROL, 32'h3, 32'h0, "CONTROL after writing 0");
+    apb_write_ok(REG_CONTROL, 32'h3);
+    apb_expect(REG_CONTROL, 32'h3, 32'h1, "CONTROL after writing 3");
+  endtask
+
+  // Random coherent traffic from all agents
+  function automatic void random_request();
+    logic [3:0] agent = roll(AGENTS);
+    logic [33:0] line = pool[roll(pool.size())];
+    bit port = roll(2);
+    int pick = roll(100);
+    if (busy(agent, line)) return;
+    if (queued(port) > 12 || free_ids(port) < 16) return;
+    case (state_of(agent, line))
+      ST_I: void'(issue(pick < 60 ? OP_RD_SHARED : OP_RD_UNIQUE, agent, line, port, 0));
+      ST_S: begin
+        if (pick < 35) void'(issue(OP_RD_UNIQUE, agent, line, port, 0));
+        else if (pick < 70) void'(issue(OP_EVICT, agent, line, port, 0));
+        else set_state(agent, line, ST_I);
+      end
+      ST_U: begin
+        if (pick < 30) void'(modify_new(agent, line));
+        else if (pick < 55) void'(issue(OP_EVICT, agent, line, port, 0));
+        else if (pick < 80) void'(issue(OP_WR_BACK, agent, line, port, 0));
+        else set_state(agent, line, ST_I);
+      end
+      ST_M: begin
+        if (pick < 70) void'(issue(OP_WR_BACK, agent, line, port, 0));
+        else void'(modify_new(agent, line));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic random_traffic(int length, int rate);
+    repeat (length) begin
+      @(posedge clk);
+      if (reset_active || !cluster_ready) continue;
+      if (chance(rate)) random_request();
+      if (chance(rate)) random_request();
+    end
+  endtask
+
+  function automatic void random_delays();
+    request_gap_percent = 20;
+    wd_gap_percent = 30;
+    snp_ready_percent = 70;
+    axi_ready_percent = 70;
+    r_valid_percent = 80;
+    dram_delay_min = 2;
+    dram_delay_max = 40;
+    ack_delay_max = 12;
+    retry_delay_max = 12;
+  endfunction
+
+  function automatic void quick_delays();
+    request_gap_percent = 0;
+    wd_gap_percent = 0;
+    snp_ready_percent = 100;
+    axi_ready_percent = 100;
+    r_valid_percent = 100;
+    dram_delay_min = 4;
+    dram_delay_max = 16;
+    ack_delay_max = 3;
+    retry_delay_max = 8;
+  endfunction
+
+  // Pools of lines
+  function automatic void spread_pool(int count);
+    pool.delete();
+    for (int index = 0; index < count; index++) pool.push_back(make_line(index % 4, (index * 37) % 256, 24'h000200 + index / 4));
+  endfunction
+
+  // Lines of two cache sets per bank, so that fills evict dirty lines and spill lines
+  function automatic void dense_pool();
+    pool.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 24; index++) begin
+        int set = (index % 2 == 0) ? 12 : 140;
+        pool.push_back(make_line(bank, set, 24'h000300 + index));
+      end
+    end
+  endfunction
+
+  // Lines of one directory set with one partial tag, so that summaries match falsely
+  function automatic void add_alias_lines(int bank, int set, int count);
+    for (int index = 1; index <= count; index++) pool.push_back(make_line(bank, set, (index << 14) | 14'h0155));
+  endfunction
+
+  // Pace a list of independent accesses
+  task automatic issue_paced(logic [2:0] opcode, logic [3:0] agent, logic [33:0] line, bit port);
+    while (queued(port) > 12 || free_ids(port) < 8) @(posedge clk);
+    void'(issue(opcode, agent, line, port, 0));
+  endtask
+
+  function automatic logic [15:0] union_of(logic [33:0] line);
+    if (snoop_union.exists(line)) return snoop_union[line];
+    return '0;
+  endfunction
+
+  // Workload: hit latency and sustained read throughput
+  task automatic test_workload();
+    longint latency [4][3];
+    longint worst = 0;
+    longint first = -1;
+    int stream_length = 384;
+    int issued [2];
+    int snapshot;
+    int snapshot_low;
+    logic [31:0] value;
+    logic [33:0] plain [4];
+    logic [33:0] spilled_hit [4];
+    logic [33:0] summary_miss [4];
+    real rate [2];
+    real figure;
+
+    start();
+    check_register_access();
+    quick_delays();
+    clear_counters();
+
+    // Preload the stream lines
+    progress("preload 256 lines");
+    for (int index = 0; index < 256; index++)
+      issue_paced(OP_RD_SHARED, index % 16, make_line(index % 4, index / 4, 24'h000040), index % 2);
+    wait_quiet();
+
+    // Put a spill line in one directory set of every bank
+    progress("spill lines for the latency probes");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 9; index++)
+        issue_paced(OP_RD_SHARED, index, make_line(bank, 200, 24'h000100 + index), bank % 2);
+    end
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      plain[bank] = make_line(bank, 5, 24'h000040);
+      spilled_hit[bank] = make_line(bank, 200, 24'h000108);
+      summary_miss[bank] = make_line(bank, 200, 24'h000180);
+      access(OP_RD_SHARED, 12, summary_miss[bank], 1);
+      access(OP_EVICT, 12, summary_miss[bank], 1);
+      access(OP_RD_SHARED, 10, spilled_hit[bank], 0);
+    end
+
+    // Probe each bank alone
+    progress("hit latency probes");
+    for (int bank = 0; bank < 4; bank++) begin
+      probe(15, plain[bank], bank % 2, latency[bank][0]);
+      probe(11, spilled_hit[bank], bank % 2, latency[bank][1]);
+      probe(13, summary_miss[bank], (bank + 1) % 2, latency[bank][2]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      longint bank_worst = 0;
+      for (int kind = 0; kind < 3; kind++) begin
+        if (latency[bank][kind] > bank_worst) bank_worst = latency[bank][kind];
+        if (first < 0) first = latency[bank][kind];
+        if (latency[bank][kind] != first)
+          fail($sformatf("bank %0d hit latency %0d (probe %0d) differs from %0d", bank, latency[bank][kind], kind, first));
+      end
+      $display("bank %0d hit latency %0d cycles (directory hit %0d, with spill line %0d, summary miss %0d)", bank,
+               bank_worst, latency[bank][0], latency[bank][1], latency[bank][2]);
+      if (bank_worst > worst) worst = bank_worst;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > HIT_LATENCY_LIMIT) fail($sformatf("hit latency %0d cycles is above %0d", worst, HIT_LATENCY_LIMIT));
+
+    // Stream RD_SHARED hits from both ports
+    progress($sformatf("stream of %0d reads per port", stream_length));
+    for (int index = 0; index < 256; index++) set_state(index % 16, make_line(index % 4, index / 4, 24'h000040), ST_I);
+    for (int port = 0; port < 2; port++) begin
+      issued[port] = 0;
+      stream_done[port] = 0;
+      stream_beats[port] = 0;
+    end
+    stream_window_cycles = 0;
+    snapshot = -1;
+    snapshot_low = 0;
+    while (issued[0] < stream_length || issued[1] < stream_length || requests.num() > 0) begin
+      for (int port = 0; port < 2; port++) begin
+        while (issued[port] < stream_length && queued(port) < 8) begin
+          int index = issued[port];
+          int bank = (index + 2 * port) % 4;
+          int set = (index / 4 + 32 * port) % 64;
+          int ticket = issue(OP_RD_SHARED, port + 2 * ((index / 256) % 8), make_line(bank, set, 24'h000040), port, 0);
+          requests[ticket].stream = 1'b1;
+          requests[ticket].allowed = ALLOW_DATA;
+          issued[port]++;
+        end
+      end
+      if (!stream_window && stream_done[0] >= 16 && stream_done[1] >= 16 && issued[0] < stream_length) begin
+        stream_window = 1'b1;
+        snapshot = apb_post(1'b0, counter_address(0, CNT_LOOKUP), '0);
+        snapshot_low = count_requests[0];
+      end
+      if (stream_window && (issued[0] >= stream_length || issued[1] >= stream_length) &&
+          (queued(0) == 0 || queued(1) == 0)) begin
+        stream_window = 1'b0;
+      end
+      @(posedge clk);
+    end
+    stream_window = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      rate[port] = stream_window_cycles > 0 ? real'(stream_beats[port]) / real'(stream_window_cycles) : 0.0;
+      $display("port %0d read beats %0d in %0d cycles", port, stream_beats[port], stream_window_cycles);
+    end
+    figure = rate[0] < rate[1] ? rate[0] : rate[1];
+    $display("FIGURE read_beats_per_port_cycle %0.3f", figure);
+
+    // Counter snapshot taken while the stream ran
+    apb_wait(snapshot);
+    if (apb_accesses[snapshot].rdata < snapshot_low || apb_accesses[snapshot].rdata > count_requests[0])
+      fail($sformatf("lookup snapshot %0d is outside the %0d to %0d lookups of its access", apb_accesses[snapshot].rdata,
+                     snapshot_low, count_requests[0]));
+
+    // Counters against the port events
+    progress("counters after the stream");
+    check_read_counters();
+    for (int bank = 0; bank < 4; bank++) begin
+      read_counter(bank, CNT_SPILL, value);
+      if (value == 0) fail($sformatf("bank %0d spill counter is 0 after nine records in one set", bank));
+      read_counter(bank, CNT_REFETCH, value);
+      progress($sformatf("bank %0d refetches %0d", bank, value));
+    end
+
+    // Mixed traffic for activity
+    progress("mixed traffic");
+    spread_pool(64);
+    for (int index = 0; index < 32; index++) pool.push_back(make_line(index % 4, index / 4, 24'h000040));
+    add_alias_lines(2, 77, 10);
+    for (int index = 0; index < 12; index++) pool.push_back(make_line(index % 4, 60 + 128 * (index % 2), 24'h000500 + index));
+    modify_percent = 50;
+    random_traffic(2500, 45);
+    wait_quiet();
+    check_port_counters();
+  endtask
+
+  // Same-line requests from both ports, 0 to 3 cycles apart
+  longint distance_seen [4];
+
+  task automatic same_line_pair(logic [2:0] first_op, logic [2:0] second_op, int distance, int bank, bit hit);
+    logic [33:0] line = fresh_line(bank);
+    int first_ticket;
+    int second_ticket;
+    longint apart;
+    if (hit) access(OP_RD_SHARED, 5, line, 0);
+    wait_quiet();
+    first_ticket = issue(first_op, 1, line, 0, 4);
+    second_ticket = issue(second_op, 2, line, 1, 4 + distance);
+    wait_quiet();
+    apart = accept_log[second_ticket] - accept_log[first_ticket];
+    if (apart >= 0 && apart < 4) distance_seen[apart]++;
+    if (state_of(1, line) == ST_U) void'(modify_new(1, line));
+    access(OP_RD_SHARED, 3, line, distance % 2);
+    access(OP_RD_UNIQUE, 4, line, 1 - distance % 2);
+  endtask
+
+  task automatic write_back_pair(logic [2:0] read_op, int distance, int bank, bit write_port);
+    logic [33:0] line = fresh_line(bank);
+    int write_ticket;
+    int read_ticket;
+    longint apart;
+    access(OP_RD_UNIQUE, 6, line, 0);
+    void'(modify_new(6, line));
+    wait_quiet();
+    write_ticket = issue(OP_WR_BACK, 6, line, write_port, 4);
+    read_ticket = issue(read_op, 7, line, !write_port, 4 + distance);
+    wait_quiet();
+    apart = accept_log[read_ticket] - accept_log[write_ticket];
+    if (apart >= 0 && apart < 4) distance_seen[apart]++;
+    access(OP_RD_SHARED, 8, line, 0);
+  endtask
+
+  task automatic test_same_line();
+    start();
+    quick_delays();
+    for (int index = 0; index < 4; index++) distance_seen[index] = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      progress($sformatf("same-line pairs in bank %0d", bank));
+      for (int distance = 0; distance < 4; distance++) begin
+        same_line_pair(OP_RD_UNIQUE, OP_RD_SHARED, distance, bank, 1'b1);
+        same_line_pair(OP_RD_SHARED, OP_RD_UNIQUE, distance, bank, 1'b1);
+        same_line_pair(OP_RD_UNIQUE, OP_RD_SHARED, distance, bank, 1'b0);
+        same_line_pair(OP_RD_UNIQUE, OP_RD_UNIQUE, distance, bank, 1'b1);
+        write_back_pair(OP_RD_SHARED, distance, bank, 1'b0);
+        write_back_pair(OP_RD_UNIQUE, distance, bank, 1'b1);
+      end
+    end
+
+    // Same pairs on one port, taken in the order accepted
+    progress("same-line pairs on one port");
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [33:0] line = fresh_line(bank);
+      access(OP_RD_UNIQUE, 9, line, 0);
+      void'(modify_new(9, line));
+      void'(issue(OP_WR_BACK, 9, line, 1, 0));
+      void'(issue(OP_RD_SHARED, 10, line, 1, 0));
+      void'(issue(OP_RD_UNIQUE, 11, line, 1, 0));
+      wait_quiet();
+    end
+    progress($sformatf("accepted apart: 0 cycles %0d, 1 cycle %0d, 2 cycles %0d, 3 cycles %0d", distance_seen[0],
+                       distance_seen[1], distance_seen[2], distance_seen[3]));
+    for (int distance = 1; distance < 4; distance++)
+      if (distance_seen[distance] == 0) fail($sformatf("no same-line pair was accepted %0d cycles apart", distance));
+  endtask
+
+  // WR_BACK crossing a back-invalidation of the same line
+  task automatic test_crossing();
+    start();
+    quick_delays();
+    for (int variant = 0; variant < 24; variant++) begin
+      int bank = variant % 4;
+      logic [33:0] line = fresh_line(bank);
+      logic [3:0] writer = 3;
+      logic [3:0] reader = 4 + variant % 8;
+      bit write_port = variant % 2;
+      bit read_port = (variant / 2) % 2;
+      logic [2:0] read_op = (variant % 3 == 2) ? OP_RD_UNIQUE : OP_RD_SHARED;
+      int write_ticket;
+      int read_ticket;
+      bit answered = 0;
+      int waited = 0;
+      access(OP_RD_UNIQUE, writer, line, 0);
+      void'(modify_new(writer, line));
+      wait_quiet();
+      write_ticket = issue_held(OP_WR_BACK, writer, line, write_port);
+      hold_acks = variant >= 12;
+      read_ticket = issue(read_op, reader, line, read_port, 0);
+
+      // Wait for the writer's back-invalidation
+      while (waited < 4000 && !((snoop_union.exists(line) && snoop_union[line][writer]))) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 4000) fail($sformatf("variant %0d: no back-invalidation of the writing agent", variant));
+
+      // Send the WR_BACK after the SNP_ACK, or before it with the answer held
+      if (hold_acks) begin
+        release_held(0);
+        clocks(2 + variant % 5 * 4);
+        hold_acks = 0;
+        release_acks(0);
+      end else begin
+        waited = 0;
+        while (waited < 4000 && !(acked_union.exists(line) && acked_union[line][writer])) begin
+          @(posedge clk);
+          waited++;
+        end
+        clocks(variant % 5 * 3);
+        release_held(0);
+      end
+      wait_quiet();
+      if (response_kind_log[write_ticket] != RSP_DONE) fail($sformatf("variant %0d: WR_BACK did not complete with DONE", variant));
+      if (response_log[read_ticket] <= accept_log[write_ticket])
+        fail($sformatf("variant %0d: the waiting read answered at cycle %0d, before its WR_BACK arrived at %0d", variant,
+                       response_log[read_ticket], accept_log[write_ticket]));
+      snoop_union.delete();
+      acked_union.delete();
+      access(OP_RD_SHARED, 14, line, variant % 2);
+    end
+    progress("crossings done");
+
+    // Crossings under random timing
+    progress("random crossings");
+    random_delays();
+    modify_percent = 80;
+    pool.delete();
+    for (int index = 0; index < 8; index++) pool.push_back(make_line(index % 4, 90, 24'h000600 + index));
+    random_traffic(3000, 60);
+    wait_quiet();
+  endtask
+
+  // Full transaction table with SNP_ACKs queued behind reads
+  task automatic test_table_full();
+    int bank = 2;
+    int lines = TRANSACTION_ENTRIES + 8;
+    logic [33:0] held_line [$];
+    logic [33:0] hit_line [$];
+    int start_retries;
+    int start_snoops;
+    int waited;
+    start();
+    quick_delays();
+
+    // Lines held unique, and lines to hit
+    for (int index = 0; index < lines; index++) begin
+      held_line.push_back(make_line(bank, 16 + index, 24'h002000));
+      issue_paced(OP_RD_UNIQUE, index % 8, held_line[index], index % 2);
+    end
+    for (int index = 0; index < 16; index++) begin
+      hit_line.push_back(make_line(bank, 100 + index, 24'h002100));
+      issue_paced(OP_RD_SHARED, 15, hit_line[index], 1);
+    end
+    wait_quiet();
+    clear_counters();
+
+    // Fill the table with reads that wait for held SNP_ACKs
+    progress($sformatf("table full: %0d reads behind back-invalidations", lines));
+    hold_acks = 1;
+    ack_port = 0;
+    for (int index = 0; index < lines; index++) begin
+      int ticket = issue(OP_RD_SHARED, 8 + index % 8, held_line[index], 0, 0);
+      requests[ticket].abandon_on_retry = (index % 8) >= 6;
+    end
+    waited = 0;
+    while (count_retry[bank] == 0 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (count_retry[bank] == 0) fail("no RETRY with every transaction entry waiting");
+    progress($sformatf("%0d snoops held, %0d retries", held_acks.size(), count_retry[bank]));
+
+    // Hits need no entry
+    for (int index = 0; index < 16; index++) begin
+      int ticket = issue(OP_RD_SHARED, 13, hit_line[index], 1, 0);
+      requests[ticket].allowed = ALLOW_DATA;
+    end
+    waited = 0;
+    while (waited < 3000 && port_queue[1].size() + outstanding_on(1) > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000) fail("hits did not complete while the table was full");
+
+    // Release the SNP_ACKs behind more reads on the same port
+    for (int index = 0; index < 8; index++) void'(issue(OP_RD_SHARED, 12, make_line(bank, 150 + index, 24'h002200), 0, 0));
+    hold_acks = 0;
+    release_acks(0);
+    wait_quiet();
+    check_port_counters();
+
+    // Nearly full table with a read stream
+    progress("table nearly full with a read stream");
+    ack_port = -1;
+    for (int index = 0; index < TRANSACTION_ENTRIES - 4; index++) access(OP_RD_UNIQUE, index % 8, held_line[index], index % 2);
+    for (int index = 0; index < 16; index++) set_state(13, hit_line[index], ST_I);
+    start_snoops = snoop_count;
+    hold_acks = 1;
+    for (int index = 0; index < TRANSACTION_ENTRIES - 4; index++) void'(issue(OP_RD_SHARED, 8 + index % 6, held_line[index], 0, 0));
+    waited = 0;
+    while (snoop_count - start_snoops < TRANSACTION_ENTRIES - 4 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 16; index++) begin
+        int ticket = issue(OP_RD_SHARED, 12 + round % 2, hit_line[index], 1, 0);
+        requests[ticket].allowed = ALLOW_DATA;
+        requests[ticket].stream = 1'b1;
+      end
+      for (int index = 0; index < 2; index++) void'(issue(OP_RD_SHARED, 14, fresh_line(bank), 1, 0));
+    end
+    waited = 0;
+    while (waited < 4000 && port_queue[1].size() > 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(200);
+    hold_acks = 0;
+    release_acks(0);
+    wait_quiet();
+    check_port_counters();
+  endtask
+
+  function automatic int outstanding_on(bit port);
+    int count = 0;
+    foreach (requests[ticket]) if (requests[ticket].port == port && requests[ticket].opcode != OP_SNP_ACK) count++;
+    return count;
+  endfunction
+
+  // Take every line unique and check that exactly its holders were back-invalidated by then
+  task automatic take_and_check(logic [33:0] lines [$], logic [15:0] holders [$], int first_agent, string what);
+    foreach (lines[index]) begin
+      logic [3:0] agent = (first_agent < 0) ? 4'((index + 1) % 16) : 4'(first_agent);
+      access(OP_RD_UNIQUE, agent, lines[index], index % 2);
+      if (union_of(lines[index]) != holders[index])
+        fail($sformatf("%s: line %h was back-invalidated at %h, its holders are %h", what, lines[index],
+                       union_of(lines[index]), holders[index]));
+    end
+  endtask
+
+  // Directory spill, refetch, full spill lines, false summary matches and spill-line evictions
+  task automatic test_spill();
+    logic [33:0] lines [$];
+    logic [15:0] holders [$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [33:0] alias_line;
+    int spill_start;
+    int bank;
+    start();
+    quick_delays();
+
+    // Spill and refetch in one directory set
+    progress("spill and refetch");
+    bank = 1;
+    for (int index = 0; index < 9; index++) begin
+      lines.push_back(make_line(bank, 40, 24'h003000 + index));
+      holders.push_back(16'h1 << index | 16'h0200);
+      access(OP_RD_SHARED, index, lines[index], index % 2);
+    end
+    read_counter(bank, CNT_SPILL, count_after);
+    if (count_after == 0) fail("no spill after nine records in one directory set");
+    snoop_union.delete();
+    foreach (lines[index]) access(OP_RD_SHARED, 9, lines[index], 1);
+    take_and_check(lines, holders, 10, "spill and refetch");
+
+    // A full spill line makes room by back-invalidating a spilled record
+    progress("full spill line");
+    lines.delete();
+    holders.delete();
+    snoop_union.delete();
+    spill_start = spill_snoops;
+    for (int index = 0; index < 17; index++) begin
+      lines.push_back(make_line(bank, 41, 24'h003100 + index));
+      holders.push_back(16'h1 << (index % 16));
+      access(OP_RD_SHARED, index % 16, lines[index], index % 2);
+    end
+    if (spill_snoops == spill_start) fail("seventeen records in one set caused no spill-engine back-invalidation");
+    take_and_check(lines, holders, -1, "full spill line");
+
+    // False summary match
+    progress("spill-summary false match");
+    lines.delete();
+    holders.delete();
+    snoop_union.delete();
+    for (int index = 1; index <= 9; index++) begin
+      lines.push_back(make_line(bank, 42, (index << 14) | 14'h0155));
+      holders.push_back(16'h1 << (index - 1));
+      access(OP_RD_SHARED, index - 1, lines[index - 1], 0);
+    end
+    alias_line = make_line(bank, 42, (10 << 14) | 14'h0155);
+    read_counter(bank, CNT_REFETCH, count_before);
+    access(OP_RD_SHARED, 9, alias_line, 1);
+    read_counter(bank, CNT_REFETCH, count_after);
+    if (count_after == count_before) fail("a partial-tag match of a missing line caused no refetch");
+    if (union_of(alias_line) != 0) fail("the falsely matching read back-invalidated agents");
+    access(OP_RD_UNIQUE, 10, alias_line, 0);
+    if (union_of(alias_line) != 16'h0200) fail($sformatf("the falsely matching line was back-invalidated at %h, expected 0200",
+                                                       union_of(alias_line)));
+    take_and_check(lines, holders, 11, "false match");
+
+    // Spill-line evictions with the table full
+    progress("spill-line evictions with the table full");
+    bank = 3;
+    lines.delete();
+    holders.delete();
+    snoop_union.delete();
+    for (int set = 0; set < 12; set++) begin
+      for (int index = 0; index < 9; index++) begin
+        lines.push_back(make_line(bank, 100 + set, 24'h004000 + index));
+        holders.push_back(16'h1 << index);
+        issue_paced(OP_RD_SHARED, index, lines[lines.size() - 1], index % 2);
+      end
+    end
+    wait_quiet();
+    spill_start = spill_snoops;
+    hold_acks = 1;
+    for (int set = 0; set < 12; set++) begin
+      for (int index = 0; index < 10; index++) void'(issue(OP_RD_SHARED, 12, make_line(bank, 228 + set, 24'h005000 + index), index % 2, 0));
+    end
+    clocks(3000);
+    progress($sformatf("%0d spill-engine back-invalidations held", spill_snoops - spill_start));
+    if (spill_snoops == spill_start) fail("fills into sets with spill lines caused no spill-line eviction");
+    hold_acks = 0;
+    release_acks(0);
+    wait_quiet();
+    take_and_check(lines, holders, 13, "spill-line eviction");
+    check_port_counters();
+  endtask
+
+  // Random traffic with counter checks
+  task automatic test_random(bit dense);
+    logic [31:0] frozen [4];
+    logic [31:0] value;
+    int snapshot;
+    int snapshot_low;
+    start();
+    check_register_access();
+    random_delays();
+    modify_percent = 40;
+    if (dense) dense_pool();
+    else begin
+      spread_pool(96);
+      add_alias_lines(0, 33, 10);
+      for (int index = 0; index < 18; index++) pool.push_back(make_line(3, 70, 24'h000700 + index));
+    end
+    clear_counters();
+    progress($sformatf("random traffic over %0d lines", pool.size()));
+    random_traffic(4000, 40);
+    wait_quiet();
+    check_port_counters();
+
+    // Counters hold while disabled
+    progress("counters disabled");
+    apb_write_ok(REG_CONTROL, 32'h0);
+    for (int bank = 0; bank < 4; bank++) read_counter(bank, CNT_LOOKUP, frozen[bank]);
+    random_traffic(600, 40);
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      read_counter(bank, CNT_LOOKUP, value);
+      if (value != frozen[bank]) fail($sformatf("bank %0d lookups moved from %0d to %0d while disabled", bank, frozen[bank], value));
+    end
+    clear_counters();
+
+    // Snapshot while traffic runs
+    progress("counter snapshot under traffic");
+    fork
+      random_traffic(2500, 40);
+      begin
+        clocks(600);
+        snapshot_low = count_requests[1];
+        snapshot = apb_post(1'b0, counter_address(1, CNT_LOOKUP), '0);
+        apb_wait(snapshot);
+        if (apb_accesses[snapshot].rdata < snapshot_low || apb_accesses[snapshot].rdata > count_requests[1])
+          fail($sformatf("lookup snapshot %0d is outside %0d to %0d", apb_accesses[snapshot].rdata, snapshot_low,
+                         count_requests[1]));
+      end
+    join
+    wait_quiet();
+    check_port_counters();
+  endtask
+
+  task automatic test_cases();
+    string only;
+    if ($value$plusargs("case=%s", only)) run_case(only);
+    else foreach (case_files[index]) run_case(case_files[index]);
+    progress($sformatf("%0d case checks", case_checks));
+  endtask
+
+  // First request after a reset, presented in the first cycle after rst_n rises
+  task automatic first_access_after_reset(logic [33:0] line);
+    int ticket = issue(OP_RD_SHARED, 2, line, 1, 0);
+    requests[ticket].allowed = ALLOW_DATA;
+    wait_ready();
+    wait_ticket(ticket);
+    apb_expect(REG_STATUS, 32'hF, 32'hF, "STATUS after clearing");
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_clk();
+    int apb_number;
+    start();
+    random_delays();
+    modify_percent = 50;
+    spread_pool(48);
+    for (int round = 0; round < 4; round++) begin
+      int length = (round % 2 == 0) ? RESET_CLK_CYCLES : RESET_CLK_CYCLES + 1 + roll(40);
+      logic [33:0] line = pool[roll(pool.size())];
+      apb_write_ok(REG_CONTROL, 32'h0);
+      random_traffic(500 + roll(500), 50);
+      progress($sformatf("rst_n for %0d cycles with %0d requests in flight", length, requests.num()));
+      apb_number = apb_post(1'b0, REG_ID, '0);
+      clk_reset(length);
+      first_access_after_reset(line);
+      apb_wait(apb_number);
+      if (apb_accesses[apb_number].dropped || apb_accesses[apb_number].rdata !== ID_VALUE)
+        fail("APB read across rst_n did not return ID");
+      apb_expect(REG_CONTROL, 32'h3, 32'h1, "CONTROL after rst_n");
+      random_traffic(400, 40);
+      wait_quiet();
+      check_port_counters();
+    end
+  endtask
+
+  // apb_presetn alone in mid-traffic
+  task automatic apb_reset_rounds(int rounds, bit writes);
+    logic [31:0] control = 32'h1;
+    for (int round = 0; round < rounds; round++) begin
+      int number;
+      int first;
+      bit write = writes && round % 2;
+      logic [31:0] written = (control == 32'h1) ? 32'h0 : 32'h1;
+      logic [31:0] value;
+      bit slverr;
+      number = write ? apb_post(1'b1, REG_CONTROL, written) : apb_post(1'b0, counter_address(round % 4, CNT_LOOKUP), '0);
+      repeat (1 + roll(6)) @(posedge apb_pclk);
+      apb_reset(RESET_PCLK_CYCLES + (round % 3 == 2 ? roll(4) : 0));
+      first = apb_post(1'b0, REG_ID, '0);
+      apb_wait(first);
+      if (apb_accesses[first].dropped || apb_accesses[first].slverr || apb_accesses[first].rdata !== ID_VALUE)
+        fail($sformatf("first APB access after apb_presetn read %h", apb_accesses[first].rdata));
+      apb_read(REG_CONTROL, value, slverr);
+      if (write && !apb_accesses[number].dropped) control = written;
+      if (write && apb_accesses[number].dropped) begin
+        if ((value & 32'h1) != (control & 32'h1) && (value & 32'h1) != (written & 32'h1))
+          fail($sformatf("CONTROL reads %h after a dropped write", value));
+        control = value & 32'h1;
+      end else if ((value & 32'h1) != (control & 32'h1)) begin
+        fail($sformatf("CONTROL reads %h, expected %h", value, control));
+      end
+    end
+    apb_write_ok(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic test_reset_apb();
+    start();
+    random_delays();
+    modify_percent = 40;
+    spread_pool(48);
+    clear_counters();
+    progress("apb_presetn pulses under traffic, with CONTROL writes");
+    fork
+      random_traffic(5000, 40);
+      apb_reset_rounds(12, 1'b1);
+    join
+    wait_quiet();
+
+    // Counters keep counting through APB resets
+    progress("apb_presetn pulses under traffic, counters checked");
+    clear_counters();
+    fork
+      random_traffic(3000, 40);
+      apb_reset_rounds(6, 1'b0);
+    join
+    wait_quiet();
+    check_port_counters();
+  endtask
+
+  // Both resets at their minimum lengths, alone and together
+  task automatic test_reset_min();
+    start();
+    quick_delays();
+    modify_percent = 50;
+    spread_pool(32);
+    for (int round = 0; round < 6; round++) begin
+      int first;
+      logic [33:0] line = pool[roll(pool.size())];
+      random_traffic(300 + roll(300), 50);
+      progress($sformatf("reset round %0d", round));
+      case (round % 3)
+        0: fork
+          clk_reset(RESET_CLK_CYCLES);
+          apb_reset(RESET_PCLK_CYCLES);
+        join
+        1: clk_reset(RESET_CLK_CYCLES);
+        default: begin
+          apb_reset(RESET_PCLK_CYCLES);
+          clocks(roll(20));
+          clk_reset(RESET_CLK_CYCLES);
+        end
+      endcase
+      first = apb_post(1'b0, REG_ID, '0);
+      first_access_after_reset(line);
+      apb_wait(first);
+      if (apb_accesses[first].dropped || apb_accesses[first].rdata !== ID_VALUE) fail("first APB access after reset failed");
+      check_reset_registers();
+      wait_quiet();
+      check_port_counters();
+    end
+  endtask
+
+  // A reset in each cycle of an APB-to-clk handshake
+  task automatic test_reset_handshake();
+    int number;
+    longint begin_cycle;
+    int length;
+    start();
+    quick_delays();
+
+    // Measure one undisturbed access in clk cycles
+    number = apb_post(1'b0, REG_ID, '0);
+    while (apb_current != number) @(posedge clk);
+    begin_cycle = cycle;
+    apb_wait(number);
+    @(posedge clk);
+    length = cycle - begin_cycle;
+    progress($sformatf("APB access takes %0d clk cycles, %0d APB cycles from its access phase", length,
+                       apb_accesses[number].pclk_cycles));
+
+    // apb_presetn in each APB cycle of an access
+    progress("apb_presetn in each APB cycle");
+    for (int offset = 0; offset <= apb_accesses[number].pclk_cycles + 1; offset++) begin
+      int access_number;
+      int first;
+      logic [31:0] value;
+      bit slverr;
+      access_number = (offset % 2) ? apb_post(1'b1, REG_CONTROL, 32'h0) : apb_post(1'b0, counter_address(2, CNT_LOOKUP), '0);
+      while (apb_current != access_number) @(posedge apb_pclk);
+      repeat (offset) @(posedge apb_pclk);
+      apb_reset(RESET_PCLK_CYCLES);
+      first = apb_post(1'b0, REG_ID, '0);
+      apb_wait(first);
+      if (apb_accesses[first].dropped || apb_accesses[first].rdata !== ID_VALUE)
+        fail($sformatf("offset %0d: first access after apb_presetn read %h", offset, apb_accesses[first].rdata));
+      apb_read(REG_CONTROL, value, slverr);
+      if (!(offset % 2) && (value & 32'h1) != 32'h1) fail($sformatf("offset %0d: CONTROL changed by a read", offset));
+      if ((offset % 2) && !apb_accesses[access_number].dropped && (value & 32'h1) != 32'h0)
+        fail($sformatf("offset %0d: completed write of CONTROL not applied", offset));
+      apb_write_ok(REG_CONTROL, 32'h1);
+    end
+
+    // rst_n in each clk cycle of an access
+    progress("rst_n in each clk cycle");
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      int access_number;
+      bit write = offset % 2;
+      bit finished_before;
+      logic [31:0] value;
+      bit slverr;
+      access_number = write ? apb_post(1'b1, REG_CONTROL, 32'h0) : apb_post(1'b0, REG_ID, '0);
+      while (apb_current != access_number) @(posedge clk);
+      repeat (offset) @(posedge clk);
+      clk_reset(RESET_CLK_CYCLES);
+      finished_before = apb_accesses[access_number].done;
+      wait_reset_done();
+      apb_wait(access_number);
+      if (apb_accesses[access_number].dropped) fail($sformatf("offset %0d: access dropped by rst_n", offset));
+      if (!write && apb_accesses[access_number].rdata !== ID_VALUE)
+        fail($sformatf("offset %0d: ID read across rst_n returned %h", offset, apb_accesses[access_number].rdata));
+      if (write) begin
+        apb_read(REG_CONTROL, value, slverr);
+        if (!finished_before && (value & 32'h1) != 32'h0)
+          fail($sformatf("offset %0d: write in flight at rst_n was not applied again (CONTROL %h)", offset, value));
+        if (finished_before && (value & 32'h1) != 32'h1)
+          fail($sformatf("offset %0d: CONTROL %h did not reset", offset, value));
+      end
+    end
+    wait_ready();
+    check_reset_registers();
+    spread_pool(16);
+    random_traffic(300, 40);
+    wait_quiet();
+    check_port_counters();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "same_line": test_same_line();
+      "crossing": test_crossing();
+      "table_full": test_table_full();
+      "spill": test_spill();
+      "random": test_random(1'b0);
+      "random_dense": test_random(1'b1);
+      "cases": test_cases();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "reset_handshake": test_reset_handshake();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
