@@ -52,9 +52,15 @@ set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max 285.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Hold the test controls in sign-off
+# Hold or relax the test controls
+set test_controls [get_ports {scan_en test_mode}]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold both low, as in functional operation. The flow leaves them free so that placement
-  # and repair also see the shift paths.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Hold both low in sign-off, as in functional operation. The flow leaves them free so that
+  # placement and repair also see the shift paths.
+  set_case_analysis 0 $test_controls
+} else {
+  # They change only in test, where clk runs at 10 ns, so they have 14 clk periods to settle.
+  set_multicycle_path 14 -setup -from $test_controls
+  # Keep their hold check at the launching edge.
+  set_multicycle_path 13 -hold -from $test_controls
 }

@@ -94,10 +94,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks apb_pclk]
   # Nor is a launch on apb_pclk into a clk register.
   set_false_path -from [get_clocks apb_pclk] -through $test_controls -to [get_clocks clk]
+  # They change only in test, where clk runs at 10 ns, so they have 14 clk periods to settle.
+  set_multicycle_path 14 -setup -from $test_controls -to [get_clocks clk]
+  # Keep their hold check at the launching edge.
+  set_multicycle_path 13 -hold -from $test_controls -to [get_clocks clk]
 }
 
 # Find the handshake registers
-set strobe_first_stages [get_pins {*u_request_sync?sync_stage1*/D *u_acknowledge_sync?sync_stage1*/D}]
+set strobe_first_stages [get_pins {*u_request_sync*sync_stage1*/D *u_acknowledge_sync*sync_stage1*/D}]
 set held_access [get_pins {*request_write*/CLK *request_addr*/CLK *request_wdata*/CLK}]
 set held_response [get_pins {*response_rdata*/CLK *response_error*/CLK}]
 
@@ -115,6 +119,19 @@ set_false_path -hold -from $held_access -to [get_clocks clk]
 set_max_delay 1428 -ignore_clock_latency -from $held_response -to [get_clocks apb_pclk]
 # The held response does not change while apb_pclk reads it, so it has no hold relation.
 set_false_path -hold -from $held_response -to [get_clocks apb_pclk]
+
+# Bound the crossing by clock in the flow as well
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # The flow's scan swap rebuilds every flop after it has read this file, which drops the
+  # exceptions on register pins above, so bound all access paths into clk alike.
+  set_max_delay 1428 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+  # Drop their hold check alike.
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+  # Bound all response paths into apb_pclk alike.
+  set_max_delay 1428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+  # Drop their hold check alike.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+}
 
 # Find the resets
 set resets [get_ports {rst_n apb_presetn}]

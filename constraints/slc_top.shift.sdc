@@ -56,7 +56,7 @@ set_output_delay {*}$outside -max 4000 $clk_out
 set_output_delay {*}$outside -min 0 $clk_out
 
 # Find the handshake registers
-set strobe_first_stages [get_pins {*u_request_sync?sync_stage1*/D *u_acknowledge_sync?sync_stage1*/D}]
+set strobe_first_stages [get_pins {*u_request_sync*sync_stage1*/D *u_acknowledge_sync*sync_stage1*/D}]
 set held_access [get_pins {*request_write*/CLK *request_addr*/CLK *request_wdata*/CLK}]
 set held_response [get_pins {*response_rdata*/CLK *response_error*/CLK}]
 
