@@ -128,12 +128,18 @@ Test modes
 In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case analysis.
 In ``func`` they are held at 0 only when sign-off reads the file, which it
 shows by setting ``SIGNOFF_MODE``. The reset bypass and the scan muxes then
-select their functional inputs, as the crossing check requires. The flow
-leaves both controls free, so that placement and repair also see the shift
-paths and their hold. At the top the flow also times them against
-``apb_pclk``, and a false path in each direction cuts the launch on the other
-clock. Without it, a launch on ``clk`` into an ``apb_pclk`` register is timed
-across the two unrelated periods, whose nearest edges lie 2 ps apart.
+select their functional inputs, as the crossing check requires.
+
+The flow leaves both controls free in ``func``, so that placement and repair
+also see the shift paths and their hold. Because the controls change only in
+test, where ``clk`` runs at 10 ns, their paths into ``clk`` registers get 14
+periods (9996 ps) for setup, with hold kept at the launching edge. Without
+that, ``scan_en`` into a partition was timed at 714 ps against the partition
+view's 534 ps setup and missed by 1438 ps at the top's placement. At the top
+the flow also times the controls against ``apb_pclk``, and a false path in
+each direction cuts the launch on the other clock. Without it, a launch on
+``clk`` into an ``apb_pclk`` register is timed across the two unrelated
+periods, whose nearest edges lie 2 ps apart.
 
 Crossings and resets
 --------------------
@@ -165,6 +171,12 @@ to settle. The longest such path is the decode of the held address into
 ``response_rdata``, which synthesis gave as about 980 ps. The held response
 is read only after the acknowledge has crossed two ``apb_pclk`` edges (20 ns),
 so the same bound leaves it far more room.
+
+The flow rebuilds every flop as its scan twin after it has read the SDC, which
+drops exceptions that name register pins. In the flow only, the file
+therefore also bounds every path from one clock to the other by 1428 ps and
+cuts its hold check. The pin exceptions, which are more specific, still set
+714 ps into the synchronizers, whose stages the swap leaves alone.
 
 Sign-off's crossing check takes the same structure from
 ``signoff/slc_top.toml``: the request and acknowledge as synchronizers, the
