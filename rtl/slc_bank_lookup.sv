@@ -495,16 +495,36 @@ module slc_bank_lookup
   assign response_beat = !s2_fill_read;
 
   // S3: newest set contents from the three writes just ahead
+  // S3 registers the set it used and at most two changed records. S4 builds the new
+  // set from them, so the verdict does not fan out into every record bit.
   logic s4_write;
   logic s4_replay;
   logic s5_replay;
   logic [DIR_SET_BITS-1:0] s4_set;
+  record_t s4_current [8];
+  logic [2:0] s4_first_way;
+  record_t s4_first_record;
+  logic s4_second_valid;
+  logic [2:0] s4_second_way;
+  record_t s4_second_record;
   record_t s4_records [8];
   logic s5_write;
   logic [DIR_SET_BITS-1:0] s5_set;
   record_t s5_records [8];
   logic s6_write;
   record_t s6_records [8];
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      s4_records[w] = s4_current[w];
+      if (s4_first_way == 3'(w)) begin
+        s4_records[w] = s4_first_record;
+      end
+      if (s4_second_valid && (s4_second_way == 3'(w))) begin
+        s4_records[w] = s4_second_record;
+      end
+    end
+  end
 
   logic forward_s4;
   logic forward_s5;
@@ -545,9 +565,68 @@ module slc_bank_lookup
     end
   end
 
-  // S3: directory verdict
   logic [DIR_TAG_BITS-1:0] line_tag;
   logic [PARTIAL_TAG_BITS-1:0] line_partial;
+  assign line_tag = s3.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+  assign line_partial = s3.line[DIR_SET_BITS +: PARTIAL_TAG_BITS];
+
+  // Record compares for each source of the set
+  // The sets that S3 will take from S5 and S6 are still registers in S2, so they are
+  // compared there. Only the macro set and the set one ahead are compared in S3.
+  function automatic logic [3:0] compare_fields(input logic [1:0] state, input logic [DIR_TAG_BITS-1:0] record_tag,
+                                                input logic summary_valid,
+                                                input logic [PARTIAL_TAG_BITS-1:0] summary_tag,
+                                                input logic [DIR_TAG_BITS-1:0] tag,
+                                                input logic [PARTIAL_TAG_BITS-1:0] partial);
+    return {(state != STATE_INVALID) && (record_tag == tag),
+            summary_valid && (summary_tag == partial),
+            state == STATE_INVALID,
+            !summary_valid};
+  endfunction
+
+  logic [3:0] early_compare [8];
+  logic early_valid;
+  logic [3:0] early_compare_q [8];
+  logic early_valid_q;
+  logic [3:0] recent_compare [8];
+  logic [3:0] macro_compare [8];
+  logic [3:0] chosen_compare [8];
+
+  always_comb begin
+    early_valid = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      early_compare[w] = '0;
+    end
+    if (s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0])) begin
+      early_valid = 1'b1;
+      for (int w = 0; w < 8; w++) begin
+        early_compare[w] = compare_fields(s4_records[w].state, s4_records[w].tag, s4_records[w].summary_valid, s4_records[w].summary_tag, s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS], s2.line[DIR_SET_BITS +: PARTIAL_TAG_BITS]);
+      end
+    end else if (s5_write && (s5_set == s2.line[DIR_SET_BITS-1:0])) begin
+      early_valid = 1'b1;
+      for (int w = 0; w < 8; w++) begin
+        early_compare[w] = compare_fields(s5_records[w].state, s5_records[w].tag, s5_records[w].summary_valid, s5_records[w].summary_tag, s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS], s2.line[DIR_SET_BITS +: PARTIAL_TAG_BITS]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_compare_q <= early_compare;
+    early_valid_q <= early_valid;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      recent_compare[w] = compare_fields(s4_records[w].state, s4_records[w].tag, s4_records[w].summary_valid,
+                                         s4_records[w].summary_tag, line_tag, line_partial);
+      macro_compare[w] = compare_fields(s3_bad[w] ? STATE_UNIQUE : s3_decoded[w].state, s3_decoded[w].tag,
+                                        s3_bad[w] || s3_decoded[w].summary_valid, s3_decoded[w].summary_tag,
+                                        line_tag, line_partial);
+      chosen_compare[w] = forward_s4 ? recent_compare[w] : early_valid_q ? early_compare_q[w] : macro_compare[w];
+    end
+  end
+
+  // S3: directory verdict
   logic [AGENTS-1:0] agent_bit;
   logic [7:0] record_hit;
   logic [7:0] summary_hit;
@@ -569,8 +648,6 @@ module slc_bank_lookup
   logic is_writeback;
   logic is_evict;
 
-  assign line_tag = s3.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
-  assign line_partial = s3.line[DIR_SET_BITS +: PARTIAL_TAG_BITS];
   assign agent_bit = AGENTS'(1) << s3.source;
   assign is_read = s3.valid && (s3.op == CMD_RD_SHARED || s3.op == CMD_RD_UNIQUE);
   assign is_shared_read = s3.op == CMD_RD_SHARED;
@@ -578,11 +655,14 @@ module slc_bank_lookup
   assign is_evict = s3.valid && s3.lane && (s3.op == CMD_EVICT);
 
   for (genvar w = 0; w < 8; w++) begin : g_verdict
-    assign record_hit[w] = (current[w].state != STATE_INVALID) && (current[w].tag == line_tag);
-    assign summary_hit[w] = current[w].summary_valid && (current[w].summary_tag == line_partial);
-    assign record_free[w] = current[w].state == STATE_INVALID;
-    assign slot_free[w] = !current[w].summary_valid;
+    assign record_hit[w] = chosen_compare[w][3];
+    assign summary_hit[w] = chosen_compare[w][2];
+    assign record_free[w] = chosen_compare[w][1];
+    assign slot_free[w] = chosen_compare[w][0];
   end
+
+  // A line has at most one record in a set
+  assert property (@(posedge clk) disable iff (!rst_n) s3.valid |-> $onehot0(record_hit));
 
   always_comb begin
     record_hit_way = '0;
@@ -665,7 +745,13 @@ module slc_bank_lookup
   always_comb begin
     found_valid = any_record_hit || swap;
     found_way = any_record_hit ? record_hit_way : s3.replay_way;
-    found = any_record_hit ? current[record_hit_way] : refetched;
+    found = refetched;
+    if (any_record_hit) begin
+      found = '0;
+      for (int w = 0; w < 8; w++) begin
+        found = found | ({RECORD_DATA_BITS{record_hit[w]}} & current[w]);
+      end
+    end
     victim_way = any_free ? free_way : any_slot_free ? slot_free_way : rotate_way;
     need_spill = !any_free;
     displaced = current[s3.replay_way];
@@ -929,21 +1015,24 @@ module slc_bank_lookup
 
   assign allocate_deps = allocate_deps_q & ~entry_freed;
 
-  // Directory write towards the buffer
-  record_t next_records [8];
+  // Records changed by this lookup
+  logic second_valid;
+  record_t second_record;
+
   always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      next_records[w] = current[w];
-    end
-    next_records[write_way] = new_record;
-    if (false_match && !refetch_again && !((write_way == s3.replay_way) && need_spill)) begin
-      next_records[s3.replay_way].summary_valid = repaired_valid;
-      next_records[s3.replay_way].summary_tag = repaired_tag;
-    end
+    second_valid = 1'b0;
+    second_record = current[s3.replay_way];
     if (swap && (write_way != s3.replay_way)) begin
-      next_records[s3.replay_way] = make_record(refetched.tag, refetched.presence, refetched.state,
-                                                displaced.state != STATE_INVALID,
-                                                displaced.tag[PARTIAL_TAG_BITS-1:0]);
+      second_valid = 1'b1;
+      second_record = make_record(refetched.tag, refetched.presence, refetched.state,
+                                  displaced.state != STATE_INVALID, displaced.tag[PARTIAL_TAG_BITS-1:0]);
+    end else if (false_match && !refetch_again && !((write_way == s3.replay_way) && need_spill)) begin
+      second_valid = 1'b1;
+      if (write_way == s3.replay_way) begin
+        second_record = new_record;
+      end
+      second_record.summary_valid = repaired_valid;
+      second_record.summary_tag = repaired_tag;
     end
   end
 
@@ -967,7 +1056,12 @@ module slc_bank_lookup
     s4_replay <= s3.replay;
     s5_replay <= s4_replay;
     s4_line <= s3.line;
-    s4_records <= next_records;
+    s4_current <= current;
+    s4_first_way <= write_way;
+    s4_first_record <= new_record;
+    s4_second_valid <= second_valid;
+    s4_second_way <= s3.replay_way;
+    s4_second_record <= second_record;
     s5_set <= s4_set;
     s5_records <= s4_records;
     s6_records <= s5_records;
@@ -1089,13 +1183,19 @@ module slc_bank_lookup
 
   assign credit_later = dir_write_retired;
 
+  logic replay_done_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_busy <= 1'b0;
-    end else if (replay_go) begin
-      replay_busy <= 1'b1;
-    end else if ((s3.valid && s3.replay && !commit_write) || dir_replay_retired) begin
-      replay_busy <= 1'b0;
+      replay_done_empty <= 1'b0;
+    end else begin
+      replay_done_empty <= s3.valid && s3.replay && !commit_write;
+      if (replay_go) begin
+        replay_busy <= 1'b1;
+      end else if (replay_done_empty || dir_replay_retired) begin
+        replay_busy <= 1'b0;
+      end
     end
   end
 

@@ -341,21 +341,31 @@ module slc_bank_sequencer
   );
 
   // Record decode for spilled records
+  // Decode through two registers, so probes and assignments start from a register
   logic [RECORD_BITS-1:0] coded_record;
+  logic [RECORD_DATA_BITS-1:0] decoded_record;
+  logic decoded_corrected;
+  logic decoded_bad;
   logic [RECORD_DATA_BITS-1:0] plain_record;
   logic record_corrected;
   logic record_bad;
+  logic [1:0] decode_wait;
   logic [RECORD_BITS-1:0] encoded_record;
   logic [2:0] decode_slot;
 
   assign decode_slot = (state == EVICT_SCAN || state == EVICT_ASSIGN) ? scan : record_way;
-  assign coded_record = spill_words[64*decode_slot +: 64];
+  always_ff @(posedge clk) begin
+    coded_record <= spill_words[64*decode_slot +: 64];
+    plain_record <= decoded_record;
+    record_corrected <= decoded_corrected;
+    record_bad <= decoded_bad;
+  end
 
   slc_dir_ecc_decode u_decode (
     .record(coded_record),
-    .data(plain_record),
-    .corrected(record_corrected),
-    .uncorrectable(record_bad)
+    .data(decoded_record),
+    .corrected(decoded_corrected),
+    .uncorrectable(decoded_bad)
   );
 
   slc_dir_ecc_encode u_encode (
@@ -374,11 +384,11 @@ module slc_bank_sequencer
   assign record_targets = record_bad ? 16'hffff : plain_record[RECORD_PRESENCE_LSB +: AGENTS];
   assign record_holds = record_bad || (plain_record[RECORD_STATE_LSB +: 2] != STATE_INVALID);
   assign probe_line = record_line;
-  assign probe_valid = (state == EVICT_SCAN) || ((state == WORD_DECODE) && (kind == KIND_SPILL));
+  assign probe_valid = (decode_wait == '0) && ((state == EVICT_SCAN) || ((state == WORD_DECODE) && (kind == KIND_SPILL)));
   assign probe_tracker = (state == EVICT_SCAN) ? scan : slot[2:0];
 
   logic ecc_event;
-  assign ecc_event = (((state == WORD_DECODE) && (kind != KIND_WRITE_SPILL)) || (state == EVICT_SCAN)) &&
+  assign ecc_event = (decode_wait == '0) && (((state == WORD_DECODE) && (kind != KIND_WRITE_SPILL)) || (state == EVICT_SCAN)) &&
                      (record_corrected || record_bad);
 
   // Tag entry for the line or spill line being written
@@ -518,9 +528,14 @@ module slc_bank_sequencer
       tracker_reserve <= 1'b0;
       ecc_valid <= 1'b0;
       issued <= 1'b0;
+      decode_wait <= '0;
     end else begin
       if (ecc_taken) begin
         ecc_valid <= 1'b0;
+      end
+      // Count down before the states, which may load the count again
+      if (decode_wait != '0) begin
+        decode_wait <= decode_wait - 1'b1;
       end
       case (state)
         IDLE: begin
@@ -667,12 +682,13 @@ module slc_bank_sequencer
             spill_words[256*beat +: 256] <= data_read_data;
             beat <= 1'b1;
             scan <= '0;
+            decode_wait <= 2'd2;
             state <= beat ? EVICT_SCAN : EVICT_READ;
           end
         end
 
         EVICT_SCAN: begin
-          if (!(ecc_event && ecc_valid)) begin
+          if ((decode_wait == '0) && !(ecc_event && ecc_valid)) begin
             state <= EVICT_ASSIGN;
           end
         end
@@ -684,6 +700,7 @@ module slc_bank_sequencer
             tracker_reserve <= 1'b0;
             state <= INVALIDATE;
           end else begin
+            decode_wait <= 2'd2;
             state <= EVICT_SCAN;
           end
         end
@@ -749,12 +766,13 @@ module slc_bank_sequencer
           if (proceed) begin
             hold <= data_read_data;
             spill_words[256*record_way[2] +: 256] <= data_read_data;
+            decode_wait <= 2'd2;
             state <= WORD_DECODE;
           end
         end
 
         WORD_DECODE: begin
-          if (!(ecc_event && ecc_valid)) begin
+          if ((decode_wait == '0) && !(ecc_event && ecc_valid)) begin
             if (kind == KIND_READ_SPILL) begin
               done_record <= plain_record;
               done_record_bad <= record_bad;
