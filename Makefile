@@ -155,7 +155,7 @@ do-bank-place:
 	@cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	@$(call report,slc_bank,3_place) > $(BANK_DIR)/place_report.log 2>&1 || { tail -30 $(BANK_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/place_report.log
-	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1000) \
+	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
 	  > $(BANK_DIR)/picture.log 2>&1 || { tail -20 $(BANK_DIR)/picture.log; exit 1; }
 
 bank-check:

@@ -136,11 +136,14 @@ item                size (um)
 top logic           71.616
 partitions          4 x 350.208
 channels            3 x 8.064
-east margin         3.0
-die                 1,499.712 x 256.23
+east margin         10.0
+die                 1,506.816 x 256.23
 ==================  ================
 
-The die is 5.85 times as wide as it is high, against about 4.5 in the plan. The
+The east margin keeps rows beside the last partition for the tie cells of its unused
+lane inputs. With 3 um, those cells went to the margins far from their pins and the
+die's east edge was the worst spot of global routing (run 015). The die is 5.88
+times as wide as it is high, against about 4.5 in the plan. The
 difference comes from the bank's size. At the planned 62,000 cells per bank, the
 same derivation gives the plan's outline.
 
@@ -228,27 +231,32 @@ were not run. runs/runs.csv lists every run, and the records in runs/ explain th
 ones that changed the floorplan.
 
 =====================  ===============  ===============
-figure                 slc_bank (010)   slc_top (011)
+figure                 slc_bank (016)   slc_top (017)
 =====================  ===============  ===============
-cells after synthesis  98,586           52,634
-placed cells           125,644          65,375
-placed utilization     61.87%           (partitions)
-setup WNS (ps)         -297             -1,064
-setup TNS (ns)         -972             -476
-hold WNS (ps)          18.8             37.9
+cells after synthesis  108,874          52,438
+placed cells           139,826          65,608
+placed utilization     63.88%           (partitions)
+setup WNS (ps)         -269             -254
+setup TNS (ns)         -623             -176
+hold WNS (ps)          18.8             29.2
 =====================  ===============  ===============
 
-.. figure:: images/slc_bank_place_run010.png
+Global routing of the placed databases (``make bank-congestion``,
+``make top-congestion``) left 350,166 tracks of overflow in the partition (run 014),
+with M6 at 99.7% of its capacity, and 31,649 at the top (run 017). The partition
+would not route as it stands (run 013 explains why).
 
-   The placed partition of run 010: directory and data macros in two rows of facing
+.. figure:: images/slc_bank_place_run016.png
+
+   The placed partition of run 016: directory and data macros in two rows of facing
    pairs, tags and fill buffer in the middle band, lane pins on the side edges and
    the clock and scan pins on the south edge.
 
-.. figure:: images/slc_top_place_run011.png
+.. figure:: images/slc_top_place_run017.png
 
-   The placed top of run 011: the four partitions on the spine channel, with the
+   The placed top of run 017: the four partitions on the spine channel, with the
    top logic and the writeback buffer at the west end.
 
-.. figure:: images/slc_top_place_west_run011.png
+.. figure:: images/slc_top_place_west_run017.png
 
-   The west end of run 011 at a larger scale, where the top logic's cells show.
+   The west end of run 017 at a larger scale, where the top logic's cells show.

@@ -50,7 +50,8 @@ BANK_CHANNEL = 8.064
 SOUTH_CHANNEL = 11.904
 DIE_ROWS = 949
 DIE_HEIGHT = DIE_ROWS * ROW
-EAST_MARGIN = 3.0
+# Rows east of the last partition, for the tie cells of its unused lane inputs
+EAST_MARGIN = 10.0
 # The top logic may spill this far east of its region into the channels
 BLOCKAGE_SETBACK = 10.0
 
