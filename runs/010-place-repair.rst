@@ -41,5 +41,4 @@ inputs ``wi_l0_cmd`` of banks 1 to 3 (-314 ps), whose required time in the
 partition's abstract is 47 ps after the clock, which is the partition's own
 lookup path again.
 
-Pictures: doc/images/slc_bank_place_run010.png, doc/images/slc_top_place_run011.png
-and doc/images/slc_top_place_west_run011.png.
+No pictures of this run were kept; those of runs 016 and 017 are in doc/images.
