@@ -3,7 +3,7 @@
 package slc_pkg;
 
   // Sizes
-  localparam int TRANSACTION_ENTRIES = 32;
+  localparam int TRANSACTION_ENTRIES = 12;
   localparam int SPILL_TRACKERS = 8;
   localparam int SPILL_SLOT_BASE = 56;
   localparam int LOOKUP_CREDITS = 12;
