@@ -359,6 +359,7 @@ module slc_bank
   logic replay_deferred;
   logic allocate_deferred;
   logic [ENTRIES-1:0] verdict_pending;
+  logic spill_write_waiting;
   logic replay_taken;
   logic tag_lookup_valid;
   logic [CACHE_SET_BITS-1:0] tag_lookup_set;
@@ -402,8 +403,7 @@ module slc_bank
   logic return_present;
   logic [3:0] join_source;
   logic [LOCAL_LINE_BITS-1:0] join_line;
-  logic tracker_join_valid;
-  logic [2:0] tracker_join;
+  logic [SPILL_TRACKERS-1:0] join_trackers;
   logic [ENTRIES-1:0] entry_joinable;
   logic [SPILL_TRACKERS-1:0] tracker_joinable;
   logic allocate_candidate_valid;
@@ -416,6 +416,7 @@ module slc_bank
   logic allocate_valid;
   logic allocate_replay;
   logic [5:0] allocate_entry;
+  logic [ENTRIES-1:0] allocate_onehot;
   logic [1:0] allocate_op;
   logic allocate_port;
   logic [7:0] allocate_id;
@@ -432,8 +433,7 @@ module slc_bank
   logic allocate_data;
   logic allocate_write_spill;
   logic [RECORD_DATA_BITS-1:0] allocate_spill_record;
-  logic join_valid;
-  logic [5:0] join_entry;
+  logic [ENTRIES-1:0] join_entries;
   logic [5:0] join_writer;
   logic tracker_available;
   logic spill_valid;
@@ -528,6 +528,7 @@ module slc_bank
     .allocate_valid(allocate_valid),
     .allocate_replay(allocate_replay),
     .allocate_entry(allocate_entry),
+    .allocate_onehot(allocate_onehot),
     .allocate_op(allocate_op),
     .allocate_port(allocate_port),
     .allocate_id(allocate_id),
@@ -545,10 +546,8 @@ module slc_bank
     .allocate_data(allocate_data),
     .allocate_write_spill(allocate_write_spill),
     .allocate_spill_record(allocate_spill_record),
-    .join_valid(join_valid),
-    .tracker_join_valid(tracker_join_valid),
-    .tracker_join(tracker_join),
-    .join_entry(join_entry),
+    .join_entries(join_entries),
+    .join_trackers(join_trackers),
     .join_writer(join_writer),
     .tracker_available(tracker_available),
     .spill_valid(spill_valid),
@@ -673,8 +672,7 @@ module slc_bank
     .join_source(join_source),
     .join_line(join_line),
     .joinable(entry_joinable),
-    .join_valid(join_valid),
-    .join_entry(join_entry),
+    .join_entries(join_entries),
     .join_writer(join_writer),
     .allocate_candidate_valid(allocate_candidate_valid),
     .allocate_candidate(allocate_candidate),
@@ -686,6 +684,7 @@ module slc_bank
     .allocate_valid(allocate_valid),
     .allocate_replay(allocate_replay),
     .allocate_entry(allocate_entry),
+    .allocate_onehot(allocate_onehot),
     .allocate_op(allocate_op),
     .allocate_port(allocate_port),
     .allocate_id(allocate_id),
@@ -716,6 +715,7 @@ module slc_bank
     .replay_deferred(replay_deferred),
     .replay_taken(replay_taken),
     .verdict_pending(verdict_pending),
+    .spill_write_waiting(spill_write_waiting),
     .op_request(entry_op_request),
     .op_accept_valid(entry_accept_valid),
     .op_accept_entry(entry_accept),
@@ -770,8 +770,7 @@ module slc_bank
     .join_source(join_source),
     .join_line(join_line),
     .joinable(tracker_joinable),
-    .tracker_join_valid(tracker_join_valid),
-    .tracker_join(tracker_join),
+    .join_trackers(join_trackers),
     .join_writer(join_writer),
     .snoop_request(tracker_snoop_request),
     .snoop_targets(tracker_targets),
@@ -791,6 +790,7 @@ module slc_bank
     .query_line(tracker_query_line),
     .done_valid(done_tracker),
     .done_tracker(done_slot[2:0]),
+    .spill_write_waiting(spill_write_waiting),
     .reserve(tracker_reserve),
     .all_free(trackers_free),
     .assign_valid(assign_valid),

@@ -91,6 +91,7 @@ module slc_bank_lookup
   output logic allocate_valid,
   output logic allocate_replay,
   output logic [5:0] allocate_entry,
+  output logic [ENTRIES-1:0] allocate_onehot,
   output logic [1:0] allocate_op,
   output logic allocate_port,
   output logic [7:0] allocate_id,
@@ -108,10 +109,8 @@ module slc_bank_lookup
   output logic allocate_data,
   output logic allocate_write_spill,
   output logic [RECORD_DATA_BITS-1:0] allocate_spill_record,
-  output logic join_valid,
-  output logic tracker_join_valid,
-  output logic [2:0] tracker_join,
-  output logic [5:0] join_entry,
+  output logic [ENTRIES-1:0] join_entries,
+  output logic [SPILL_TRACKERS-1:0] join_trackers,
   output logic [5:0] join_writer,
 
   // Spill engine
@@ -764,14 +763,10 @@ module slc_bank_lookup
   logic [AGENTS-1:0] targets;
   logic accepted_writeback;
   logic joined;
-  logic join_entry_found;
-  logic [5:0] join_index;
   logic [AGENTS-1:0] others;
 
   // A tracker that is joined needs no update, the writeback installs the line itself
   assign others = found.presence & ~agent_bit;
-  logic join_tracker_found;
-  logic [2:0] join_tracker_index;
 
   // Entries allocated in this cycle or the one before were not yet seen at S2
   logic previous_allocate_valid;
@@ -801,26 +796,6 @@ module slc_bank_lookup
   end
 
   assign join_match = s3_joinable | {{SPILL_TRACKERS{1'b0}}, late_joinable};
-  assign join_entry_found = |join_match[ENTRIES-1:0];
-  assign join_tracker_found = |join_match[DEP_BITS-1:ENTRIES];
-
-  always_comb begin
-    join_tracker_index = '0;
-    for (int t = SPILL_TRACKERS - 1; t >= 0; t--) begin
-      if (join_match[ENTRIES + t]) begin
-        join_tracker_index = 3'(t);
-      end
-    end
-  end
-
-  always_comb begin
-    join_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (join_match[e]) begin
-        join_index = 6'(e);
-      end
-    end
-  end
 
   always_comb begin
     write_record = 1'b0;
@@ -927,6 +902,9 @@ module slc_bank_lookup
   logic next_allocate_write_spill;
   logic [15:0] next_allocate_targets;
   logic [DEP_BITS-1:0] allocate_deps_q;
+  logic [5:0] next_allocate_entry;
+
+  assign next_allocate_entry = s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
 
   always_comb begin
     next_allocate_valid = 1'b0;
@@ -966,21 +944,25 @@ module slc_bank_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_valid <= 1'b0;
-      join_valid <= 1'b0;
-      tracker_join_valid <= 1'b0;
+      join_entries <= '0;
+      join_trackers <= '0;
       release_valid <= 1'b0;
       spill_valid <= 1'b0;
     end else begin
       allocate_valid <= next_allocate_valid;
-      join_valid <= joined && join_entry_found && !retry;
-      tracker_join_valid <= joined && !join_entry_found && join_tracker_found && !retry;
+      // A writeback satisfies every entry and tracker waiting for it on its line
+      join_entries <= (joined && !retry) ? join_match[ENTRIES-1:0] : '0;
+      join_trackers <= (joined && !retry) ? join_match[DEP_BITS-1:ENTRIES] : '0;
       release_valid <= s3.lane && s3.held && !(next_allocate_valid && !s3.replay);
       spill_valid <= commit_write && spill_wanted;
     end
     spill_occupied <= current[victim_way].summary_valid;
     spill_partial <= current[victim_way].summary_tag;
     allocate_replay <= s3.replay;
-    allocate_entry <= s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
+    allocate_entry <= next_allocate_entry;
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocate_onehot[e] <= next_allocate_entry == 6'(e);
+    end
     allocate_op <= s3.op[1:0];
     allocate_port <= s3.port;
     allocate_id <= s3.id;
@@ -1004,8 +986,6 @@ module slc_bank_lookup
     allocate_data <= next_allocate_data;
     allocate_write_spill <= next_allocate_write_spill;
     allocate_spill_record <= (displaced.state != STATE_INVALID) ? displaced : '0;
-    join_entry <= join_index;
-    tracker_join <= join_tracker_index;
     join_writer <= s3.replay ? s3.replay_entry : s3.held_slot;
     release_slot <= s3.held_slot;
     spill_set <= s3.line[DIR_SET_BITS-1:0];

@@ -29,8 +29,7 @@ module slc_spill_engine
   input  logic [3:0] join_source,
   input  logic [LOCAL_LINE_BITS-1:0] join_line,
   output logic [SPILL_TRACKERS-1:0] joinable,
-  input  logic tracker_join_valid,
-  input  logic [2:0] tracker_join,
+  input  logic [SPILL_TRACKERS-1:0] join_trackers,
   input  logic [5:0] join_writer,
 
   // Back-invalidations
@@ -54,6 +53,7 @@ module slc_spill_engine
   output logic [LOCAL_LINE_BITS-1:0] query_line,
   input  logic done_valid,
   input  logic [2:0] done_tracker,
+  input  logic spill_write_waiting,
   input  logic reserve,
   output logic all_free,
   input  logic assign_valid,
@@ -101,7 +101,7 @@ module slc_spill_engine
     assign tracker_partial[t] = partial_of[t];
     assign snoop_request[t] = busy[t] && addressed[t] && deps_clear && !sent[t] && !spilling[t];
     assign snoop_targets[t] = targets_of[t];
-    assign op_request[t] = busy[t] && !op_pending[t] && (spilling[t] || install[t]);
+    assign op_request[t] = busy[t] && !op_pending[t] && (spilling[t] || install[t]) && !spill_write_waiting;
     assign retire[t] = busy[t] && !spilling[t] && !install[t] && !op_pending[t] && (!addressed[t] || acked[t]) &&
                        deps_clear && !(acked[t] && ack_was_pending[t] && !joined[t]);
     // A writeback of a displaced line joins by its line, or by set and partial tag while
@@ -227,7 +227,7 @@ module slc_spill_engine
         sent[t] <= 1'b1;
       end
 
-      if (tracker_join_valid && (tracker_join == 3'(t))) begin
+      if (join_trackers[t]) begin
         joined[t] <= 1'b1;
         deps_of[t] <= (deps_of[t] & ~entry_freed) | (ENTRIES'(1) << join_writer);
       end

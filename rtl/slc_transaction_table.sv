@@ -49,8 +49,7 @@ module slc_transaction_table
   input  logic [3:0] join_source,
   input  logic [LOCAL_LINE_BITS-1:0] join_line,
   output logic [ENTRIES-1:0] joinable,
-  input  logic join_valid,
-  input  logic [5:0] join_entry,
+  input  logic [ENTRIES-1:0] join_entries,
   input  logic [5:0] join_writer,
 
   // Allocation
@@ -64,6 +63,7 @@ module slc_transaction_table
   input  logic allocate_valid,
   input  logic allocate_replay,
   input  logic [5:0] allocate_entry,
+  input  logic [ENTRIES-1:0] allocate_onehot,
   input  logic [1:0] allocate_op,
   input  logic allocate_port,
   input  logic [7:0] allocate_id,
@@ -98,6 +98,7 @@ module slc_transaction_table
 
   // Entries whose directory outcome is still to come
   output logic [ENTRIES-1:0] verdict_pending,
+  output logic spill_write_waiting,
 
   // Sequencer operations
   output logic [ENTRIES-1:0] op_request,
@@ -191,16 +192,17 @@ module slc_transaction_table
   logic [ENTRIES-1:0] want_replay;
   logic [ENTRIES-1:0] retire;
   logic [1:0] next_op [ENTRIES];
+  logic [1:0] queued_op [ENTRIES];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_progress
     assign deps_clear[e] = deps[e] == '0;
     assign snoop_done[e] = (targets[e] == '0) || (ack_seen[e] && (!ack_had_pending[e] || joined[e]));
     assign settled[e] = valid[e] && deps_clear[e] && !refetch[e] && !write_spill[e];
-    assign want_read_spill[e] = valid[e] && refetch[e] && deps_clear[e] && !spill_read[e];
+    assign want_read_spill[e] = valid[e] && refetch[e] && deps_clear[e] && !spill_read[e] && !spill_write_waiting;
     assign want_write_spill[e] = valid[e] && write_spill[e];
     assign want_snoop[e] = settled[e] && (targets[e] != '0) && !snoop_sent[e];
     assign want_fetch[e] = settled[e] && snoop_done[e] && data_needed[e] && !dram_needed[e];
-    assign want_install[e] = settled[e] && snoop_done[e] && install[e];
+    assign want_install[e] = settled[e] && snoop_done[e] && install[e] && !spill_write_waiting;
     assign want_dram[e] = valid[e] && dram_needed[e] && !dram_sent[e];
     assign want_respond[e] = settled[e] && snoop_done[e] && late[e] && !queued[e] && !data_needed[e] &&
                              !((op[e] == CMD_WR_BACK[1:0]) && install[e]);
@@ -214,6 +216,11 @@ module slc_transaction_table
 
   assign entry_freed = {tracker_freed, retire};
   assign verdict_pending = valid & refetch;
+
+  // A spill-line write that is not yet queued goes ahead of spill-line reads, spills
+  // and installs, which may evict a spill line. They would otherwise find the record
+  // that a swap has already taken out of its slot.
+  assign spill_write_waiting = |(valid & write_spill & ~op_pending);
 
   // A spilling tracker covers the line it displaces by set and partial tag, then by its line
   function automatic logic covers(input logic [DIR_SET_BITS-1:0] set, input logic [PARTIAL_TAG_BITS-1:0] partial,
@@ -279,7 +286,7 @@ module slc_transaction_table
   logic [ENTRIES-1:0] free_next;
   for (genvar e = 0; e < ENTRIES; e++) begin : g_reverse
     assign free_now[e] = !valid[e] && !held[e];
-    assign free_next[e] = free_now[e] && !(allocate_valid && !allocate_replay && (allocate_entry == 6'(e)));
+    assign free_next[e] = free_now[e] && !(allocate_valid && !allocate_replay && allocate_onehot[e]);
     assign free_reversed[e] = free_next[ENTRIES - 1 - e];
   end
 
@@ -550,17 +557,41 @@ module slc_transaction_table
     .index(dram_index)
   );
 
-  assign mem_request_valid = dram_found && (memory_credits != '0);
+  // Latch the chosen miss read, so the request leaves from registers
+  logic dram_latched;
+  logic [5:0] dram_latched_index;
+  logic [LOCAL_LINE_BITS-1:0] dram_select_line;
+  logic dram_still_wanted;
+
   always_comb begin
-    mem_request_line = '0;
+    dram_select_line = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (dram_onehot[e]) begin
-        mem_request_line = mem_request_line | line[e];
+        dram_select_line = dram_select_line | line[e];
+      end
+    end
+    dram_still_wanted = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (dram_latched_index == 6'(e)) begin
+        dram_still_wanted = want_dram[e];
       end
     end
   end
 
-  assign mem_request_slot = dram_index;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_latched <= 1'b0;
+    end else if (!mem_request_valid || mem_request_taken) begin
+      dram_latched <= dram_found && !(mem_request_taken && (dram_index == dram_latched_index));
+    end
+    if (!mem_request_valid || mem_request_taken) begin
+      dram_latched_index <= dram_index;
+      mem_request_line <= dram_select_line;
+    end
+  end
+
+  assign mem_request_valid = dram_latched && dram_still_wanted && (memory_credits != '0);
+  assign mem_request_slot = dram_latched_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -579,7 +610,7 @@ module slc_transaction_table
     query_record = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (query_entry == 6'(e)) begin
-        query_kind = query_kind | next_op[e];
+        query_kind = query_kind | queued_op[e];
         query_line = query_line | line[e];
         query_dirty = query_dirty | install_dirty[e];
         query_way = query_way | refetch_way[e];
@@ -598,11 +629,11 @@ module slc_transaction_table
     for (int e = 0; e < ENTRIES; e++) begin
       deps_next[e] = deps[e] & ~entry_freed;
       for (int k = 0; k < ENTRIES; k++) begin
-        if (join_valid && (join_entry == 6'(e)) && (join_writer == 6'(k))) begin
+        if (join_entries[e] && (join_writer == 6'(k))) begin
           deps_next[e][k] = 1'b1;
         end
         // An accepted writeback goes ahead of older entries whose outcome is still to come
-        if (writeback_first && allocate_deps[e] && verdict_pending[e] && (allocate_entry == 6'(k))) begin
+        if (writeback_first && allocate_deps[e] && verdict_pending[e] && allocate_onehot[k]) begin
           deps_next[e][k] = 1'b1;
         end
       end
@@ -613,10 +644,10 @@ module slc_transaction_table
       if (probe_valid && probe_hit[e] && refetch[e] && (op[e] != CMD_WR_BACK[1:0])) begin
         deps_next[e][ENTRIES + int'(probe_tracker)] = 1'b1;
       end
-      if (allocate_valid && allocate_replay && (allocate_entry == 6'(e))) begin
+      if (allocate_valid && allocate_replay && allocate_onehot[e]) begin
         deps_next[e] = deps_next[e] | {allocate_deps[DEP_BITS-1:ENTRIES], {ENTRIES{1'b0}}};
       end
-      if (allocate_valid && !allocate_replay && (allocate_entry == 6'(e))) begin
+      if (allocate_valid && !allocate_replay && allocate_onehot[e]) begin
         // Writebacks wait for nothing, because entries and trackers may be waiting for them to join
         deps_next[e] = writeback_first ? '0 : (allocate_deps | {covering_allocation, {ENTRIES{1'b0}}});
       end
@@ -640,13 +671,15 @@ module slc_transaction_table
         if (release_valid && (release_slot == 6'(e))) begin
           held[e] <= 1'b0;
         end
+        // Keep the kind that was asked for, since the entry may change before it runs
         if (op_accept_valid && (op_accept_entry == 6'(e))) begin
           op_pending[e] <= 1'b1;
+          queued_op[e] <= next_op[e];
         end
         if (done_valid && (done_entry == 6'(e))) begin
           op_pending[e] <= 1'b0;
         end
-        if (allocate_valid && !allocate_replay && (allocate_entry == 6'(e))) begin
+        if (allocate_valid && !allocate_replay && allocate_onehot[e]) begin
           valid[e] <= 1'b1;
           held[e] <= 1'b0;
         end
@@ -656,7 +689,7 @@ module slc_transaction_table
     for (int e = 0; e < ENTRIES; e++) begin
       deps[e] <= deps_next[e];
 
-      if (allocate_valid && (allocate_entry == 6'(e))) begin
+      if (allocate_valid && allocate_onehot[e]) begin
         if (!allocate_replay) begin
           op[e] <= allocate_op;
           port[e] <= allocate_port;
@@ -690,7 +723,7 @@ module slc_transaction_table
       end
 
       // A writeback joins the back-invalidation it crossed
-      if (join_valid && (join_entry == 6'(e))) begin
+      if (join_entries[e]) begin
         joined[e] <= 1'b1;
       end
 
@@ -713,7 +746,7 @@ module slc_transaction_table
         end
       end
 
-      if (mem_request_taken && dram_onehot[e]) begin
+      if (mem_request_taken && (dram_latched_index == 6'(e))) begin
         dram_sent[e] <= 1'b1;
       end
 
@@ -729,21 +762,28 @@ module slc_transaction_table
         end
       end
 
-      // Sequencer results
+      // Sequencer results, by the kind that was queued
       if (done_valid && (done_entry == 6'(e))) begin
-        if (refetch[e]) begin
-          spill_read[e] <= 1'b1;
-          record[e] <= done_record;
-          record_bad[e] <= done_record_bad;
-        end else if (write_spill[e]) begin
-          write_spill[e] <= 1'b0;
-        end else if (install[e]) begin
-          install[e] <= 1'b0;
-        end else if (done_hit) begin
-          data_needed[e] <= 1'b0;
-        end else begin
-          dram_needed[e] <= 1'b1;
-        end
+        case (queued_op[e])
+          OP_READ_SPILL: begin
+            spill_read[e] <= 1'b1;
+            record[e] <= done_record;
+            record_bad[e] <= done_record_bad;
+          end
+          OP_WRITE_SPILL: begin
+            write_spill[e] <= 1'b0;
+          end
+          OP_INSTALL: begin
+            install[e] <= 1'b0;
+          end
+          default: begin
+            if (done_hit) begin
+              data_needed[e] <= 1'b0;
+            end else begin
+              dram_needed[e] <= 1'b1;
+            end
+          end
+        endcase
       end
 
       if (respond_found && respond_onehot[e]) begin
