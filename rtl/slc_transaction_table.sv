@@ -353,7 +353,14 @@ module slc_transaction_table
   );
 
   assign push_port = |(port & respond_onehot);
-  assign return_entry = queue[return_pop_port][queue_head[return_pop_port]];
+  always_comb begin
+    return_entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (queue_head[return_pop_port] == QUEUE_BITS'(i)) begin
+        return_entry = return_entry | queue[return_pop_port][i];
+      end
+    end
+  end
   assign return_present = queue_count[return_pop_port] != '0;
 
   always_comb begin
