@@ -32,8 +32,8 @@ module                       contents
 ``slc_find_first``           log-depth lowest-set-bit picker used by every arbiter
 ===========================  ========================================================================
 
-The only parameter is ``TRANSACTION_ENTRIES`` (default from ``slc_pkg``, 32).
-The RTL is checked at 12, 32 and 40.
+The only parameter is ``TRANSACTION_ENTRIES``, with its default from
+``slc_pkg``. The RTL is checked at 12, 32 and 40.
 
 Lookup pipeline
 ---------------
@@ -238,7 +238,11 @@ Sequencer
 
 The sequencer runs one operation at a time, in request order, and reads the tag
 set again for each. This order is what places a refetch behind any fill,
-eviction or spill of the same cache set that came before it.
+eviction or spill of the same cache set that came before it. Spill-line reads,
+spills and installs are not queued while a swap's spill-line write is waiting to
+be queued, because they would read the record that the swap took out of its
+slot. An entry keeps the kind of operation it queued, since its state can
+change before the operation runs.
 
 ================  ===========================================================
 operation         steps
@@ -339,12 +343,16 @@ a model of the top, a memory and agents.
   one forwarding path makes it fail.
 * A random run of 16 agents on 32 lines, 28 of them in two directory sets that
   share one cache set, checks every DATA against the newest value and checks
-  that no other agent holds a line when it is handed out. It passes 12 seeds at
+  that no other agent holds a line when it is handed out. It passes 18 seeds at
   12, 32 and 40 entries, with 3,000 requests each, about 2,200
   back-invalidations, 300 spills and 1,000 refetches.
 
-Placement, timing closure and the project testbench have not been run on this
-RTL.
+A trial synthesis with the project's synthesis script at the slow corner gives
+83,246 cells (21,937 registers) at 12 entries and 109,381 cells at 32. It misses
+the 0.714 ns clock by 324 ps on its layout estimate. The worst paths run through
+the S3 verdict, from the set written one cycle ahead, through the record
+compares and the outcome, into the response and the changed records. Placement,
+timing closure and the project testbench have not been run on this RTL.
 
 Not implemented yet
 -------------------
@@ -355,7 +363,12 @@ Not implemented yet
   partial tag is accepted even if its agent was not a holder, because that is
   known only later.
 * Under heavy contention on a few lines, most requests are answered RETRY. The
-  random run retries about 14 times per request.
+  random run retries about 14 times per request, nearly always for want of an
+  entry.
 * The directory victim is picked by summary and a rotating way, with no
   replacement state of its own.
-* S3 holds the decode-to-verdict path and has not been timed yet.
+* S3 does not meet the clock yet. The set written one cycle ahead is forwarded
+  into the same cycle's compare and verdict, so closing it needs the verdict to
+  be split over two stages without losing that forward.
+* Under heavy contention the single sequencer limits late responses. The random
+  run keeps about 30 of 32 entries busy.
