@@ -52,10 +52,11 @@ S1       *c* + 1   macro outputs, write-buffer bypass, SNP_ACK delivered to its 
                    head of a return or victim queue taken
 S2       *c* + 2   tag compare enables one way pair for beat 0, eight records decoded
                    and corrected, fill-buffer beat 0 read for a late response
-S3       *c* + 3   newest set contents selected, directory verdict, entry allocation,
-                   beat 1 read, beat 0 registered or cancelled
-S4       *c* + 4   beat 1 registered, new set encoded and pushed to the write buffer
-S5       *c* + 5   copy of the set written in S4, for forwarding
+S3       *c* + 3   newest set contents selected, directory verdict, beat 1 read, beat 0
+                   registered or cancelled
+S4       *c* + 4   beat 1 registered, entry allocation applied, new set built and encoded
+S5       *c* + 5   encoded set pushed to the write buffer
+S6       *c* + 6   copy of the set written in S4, for forwarding
 =======  ========  =====================================================================
 
 Only RD_SHARED and RD_UNIQUE read the tags. RD_*, WR_BACK, EVICT and replays
