@@ -86,7 +86,7 @@ bits       field    description
 =========  =======  =====================================================
 
 Opcodes 5 to 7 are reserved. A request with a reserved opcode completes with
-ERROR and changes nothing.
+ERROR from the top and changes nothing. Payload bits [127:59] are not checked.
 
 Snoop channel
 ~~~~~~~~~~~~~
@@ -126,7 +126,8 @@ A read id is the bank in [7:6] and the bank's transaction entry in [5:0]. A
 write id is ``{2'b11, line[5:0]}``, computed from address bits [11:6], so that
 writes to one line always share an id and reach DRAM in the order in which they
 were issued. The cluster never has two reads with one id outstanding. R beats
-of different ids may interleave.
+of different ids may interleave. ``axi_rresp`` and ``axi_bresp`` are not
+checked, so a memory error is not reported upstream.
 
 APB port
 ~~~~~~~~
@@ -144,9 +145,9 @@ Requests
 ~~~~~~~~
 
 A request is accepted in the cycle in which ``upN_req_valid`` and
-``upN_req_ready`` are both high. The cluster holds ``upN_req_ready`` low while
-``clk`` is in reset and while any bank is clearing its tags and directory after
-reset. Otherwise ``upN_req_ready`` never waits for a bank's transaction table
+``upN_req_ready`` are both high. The cluster holds ``upN_req_ready`` low from the second ``clk``
+edge after ``rst_n`` falls (the reset synchronizer) until every bank has
+cleared its tags and directory after reset. Otherwise ``upN_req_ready`` never waits for a bank's transaction table
 or fill buffer. It can fall for a few cycles while the request ahead waits for
 its bank's lookup credits, its issue slot, or its write data.
 
@@ -201,7 +202,11 @@ SNP_ACK     Answers one back-invalidation, named by its snoop id. It always     
 
 Any request except SNP_ACK and EVICT can complete with RETRY when its bank has
 no free transaction entry or fill-buffer slot for it, or when its directory set
-is full and the spill engine has no room to take the victim record. A RETRY
+is full and the spill engine has no room to take the victim record. A read
+that would take a bank's last free entry completes with RETRY, because the last
+entry is kept for WR_BACK. Without it, reads waiting for crossing writebacks
+could fill the table and the WR_BACK that they wait for would be retried
+forever. A RETRY
 changes nothing, so you send the request again unchanged. Write data of a
 retried WR_BACK is discarded, and the agent sends both beats again with the
 repeated request.
@@ -221,10 +226,12 @@ A target answers as follows:
   (data bit 1).
 * If it holds the line clean, or no longer holds it, it drops it and answers
   without data.
-* If it is writing the line back (its WR_BACK is sent, or waiting to be sent
-  again after RETRY), it answers without data and sets the pending bit. Its
-  WR_BACK still goes out and completes with DONE, and its data is the one that
-  the waiting request receives.
+* If it is writing the line back, it answers without data and sets the
+  pending bit. An agent is writing a line back from the cycle in which it
+  decides to send WR_BACK until that WR_BACK's DONE reaches it, including
+  while the WR_BACK waits to be sent again after RETRY. Its WR_BACK still goes
+  out and completes with DONE, and its data is the one that the waiting
+  request receives.
 
 A target must answer without waiting for its own pending reads to the same
 line. The cluster sends read data of a line before any later back-invalidation
@@ -314,6 +321,23 @@ address          name       access  description
 
 Counters are 32 bits and wrap. They count every event, including back-to-back
 events in consecutive ``clk`` cycles.
+
+===================  =========================================================
+counter              event
+===================  =========================================================
+lookups              any request of the bank except the top's RETURN and VICTIM
+                     slots (SNP_ACK counts)
+hits                 RD_SHARED or RD_UNIQUE whose line is in the cache when looked up
+misses               RD_SHARED or RD_UNIQUE whose line is not in the cache
+retries              each RETRY response of the bank, fixed or late
+back-invalidations   each back-invalidation sent
+spills               each victim record taken by the spill engine
+refetches            each lookup that starts a refetch
+corrected            each lookup, refetch, spill or eviction that read a record
+                     with a corrected error (several in one read count once)
+===================  =========================================================
+
+A request that is replayed after a refetch counts once as a lookup.
 
 Directory errors
 ~~~~~~~~~~~~~~~~
@@ -467,8 +491,26 @@ or VICTIM command is answered in the same slot. Every command but RETURN and
 VICTIM takes one of the top's 12 lookup credits for the bank, which comes back
 on ``credit`` once the command's directory write has drained or it is known to
 write nothing. The top must hold a credit before it issues, and issues at most
-one command a cycle to a bank, at most one read or RETURN every two cycles to a
-bank, and at most one DATA-returning slot every two cycles to a port.
+one command a cycle to a bank.
+
+The top reserves the bank's westbound bus for the fixed slot of every command
+it issues: two cycles for RD_SHARED, RD_UNIQUE, RETURN and VICTIM, one cycle for
+WR_BACK and EVICT, and none for SNP_ACK. A command whose slot would overlap a
+reserved cycle is not issued, so a command in the cycle after a read can only be
+a SNP_ACK. The port read bus is reserved in the same way for every slot that
+can carry a response.
+
+==========  ======================  =============================================
+credit      starting count a bank   returned
+==========  ======================  =============================================
+lookup      12 (held by the top)    on ``credit``
+memory      4 (held by the bank)    on ``credit_memory`` when the read leaves the
+                                    top's memory queue
+snoop       4 (held by the bank)    on ``credit_snoop`` when the back-invalidation
+                                    leaves the top's snoop queue
+writeback   16 (held by the bank)   on ``credit_writeback`` when the line's B
+                                    response arrives
+==========  ======================  =============================================
 
 In every fixed slot the bank drives exactly one of DATA (two beats), DONE,
 RETRY, ERROR or nothing (``rsp_valid`` low, the request continues in the
