@@ -1414,7 +1414,7 @@ module tb;
     logic [31:0] value;
     read_counter(bank, counter, value);
     if (value !== expected[31:0])
-      fail($sformatf("bank %0d %s counter reads %0d, the ports saw %0d", bank, what, value, expected));
+      fail($sformatf("bank %0d %s counter reads %0d, expected %0d", bank, what, value, expected));
   endtask
 
   // Counters that the ports show exactly under any traffic

@@ -23,10 +23,12 @@
     "tests/cases/same_line.hex",
     "tests/cases/crossing.hex",
     "tests/cases/spill_refetch.hex",
-    "tests/cases/false_match.hex"
+    "tests/cases/false_match.hex",
+    "tests/cases/hit_burst.hex"
   };
 
   logic [127:0] case_memory [CASE_STEPS];
+  string case_name = "";
   logic [15:0] case_union [logic [33:0]];
   int case_checks = 0;
   int held_step [int];
@@ -46,7 +48,7 @@
     end
     case_checks++;
     if (!matched)
-      fail($sformatf("case step %0d: DATA of line %h is not version %0d or %0d", step, requests[ticket].line,
+      fail($sformatf("%s step %0d: DATA of line %h is not version %0d or %0d", case_name, step, requests[ticket].line,
                      requests[ticket].expect_version, requests[ticket].expect_alternative));
   endfunction
 
@@ -57,7 +59,7 @@
     expected = case_memory[step][111:108];
     case_checks++;
     if (requests[ticket].response != expected[1:0])
-      fail($sformatf("case step %0d: response %0d, the case expects %0d", step, requests[ticket].response, expected));
+      fail($sformatf("%s step %0d: response %0d, the case expects %0d", case_name, step, requests[ticket].response, expected));
   endfunction
 
   function automatic int case_request(int step, bit held);
@@ -127,13 +129,13 @@
     if (word[104]) begin
       case_checks++;
       if (seen != word[87:72])
-        fail($sformatf("case step %0d: snoops of line %h since the last quiet step target %h, expected %h", step, line,
+        fail($sformatf("%s step %0d: snoops of line %h since the last quiet step target %h, expected %h", case_name, step, line,
                        seen, word[87:72]));
     end
     if (word[106]) begin
       case_checks++;
       if (total != word[87:72])
-        fail($sformatf("case step %0d: snoops of line %h in the case target %h, expected %h", step, line, total,
+        fail($sformatf("%s step %0d: snoops of line %h in the case target %h, expected %h", case_name, step, line, total,
                        word[87:72]));
     end
   endfunction
@@ -142,6 +144,7 @@
     int steps = 0;
     for (int step = 0; step < CASE_STEPS; step++) case_memory[step] = '0;
     $readmemh(file, case_memory);
+    case_name = file;
     progress($sformatf("case %s", file));
 
     // Start from a cleared cluster and the initial DRAM image
@@ -172,7 +175,7 @@
         KIND_COUNTER: begin
           case_quiet();
           case_checks++;
-          check_counter(word[119:116], word[115:112], word[63:36], $sformatf("case step %0d", step));
+          check_counter(word[119:116], word[115:112], word[63:36], $sformatf("%s step %0d", case_name, step));
         end
         KIND_DROP: begin
           logic [2:0] state = state_of(word[119:116], word[33:0]);
@@ -184,5 +187,6 @@
     end
     case_quiet();
     if (steps == 0) fail($sformatf("case %s is missing or has no steps", file));
-    progress($sformatf("case %s: %0d steps", file, steps));
+    progress($sformatf("case %s: %0d steps, DRAM reads per bank %0d %0d %0d %0d", file, steps, count_reads[0], count_reads[1],
+                       count_reads[2], count_reads[3]));
   endtask
