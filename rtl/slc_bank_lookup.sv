@@ -975,7 +975,10 @@ module slc_bank_lookup
                         ((displaced_here && !is_writeback) ? displaced_onehot : '0));
     allocate_refetch <= lane_refetch || refetch_again || replay_blocked;
     allocate_deferred <= defer;
-    allocate_refetch_way <= replay_blocked ? s3.replay_way : refetch_again ? next_refetch_way : summary_way;
+    // A swap writes the displaced record back into the slot it came from, which is not
+    // the first summary match after a false one
+    allocate_refetch_way <= replay_blocked ? s3.replay_way : refetch_again ? next_refetch_way :
+                            s3.replay ? s3.replay_way : summary_way;
     allocate_refetch_remaining <= replay_blocked ? s3.replay_remaining :
                                   refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
                                   defer ? '1 : (summary_hit & ~(8'd1 << summary_way));
