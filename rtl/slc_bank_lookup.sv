@@ -212,7 +212,6 @@ module slc_bank_lookup
   logic [DEP_BITS-1:0] s1_dep_add;
   logic [DEP_BITS-1:0] s2_deps;
   logic [DEP_BITS-1:0] s3_deps;
-  logic [LOCAL_LINE_BITS-1:0] s4_line;
   logic [DEP_BITS-1:0] s1_deps;
   logic [DEP_BITS-1:0] allocated_onehot;
 
@@ -221,18 +220,24 @@ module slc_bank_lookup
   logic lane_return;
   logic lane_victim;
   logic replay_go;
+  logic replay_clash;
   logic s0_tag_read;
   logic s1_tag_read;
   logic s2_tag_read;
   logic [5:0] s1_ack_slot;
   logic s1_ack_data;
   logic s1_ack_pending;
-  logic same_as_s1;
-  logic same_as_s2;
-  logic same_as_s3;
-  logic s4_same_as_s1;
-  logic s4_same_as_s2;
-  logic s4_same_as_s3;
+
+  // S4 and S5 registers that older stages look at
+  logic s4_valid_orders;
+  logic [LOCAL_LINE_BITS-1:0] s4_line;
+  logic [DIR_SET_BITS-1:0] s4_set;
+  logic s4_write;
+  logic [7:0] s4_touched;
+  record_t s4_records [8];
+  logic s5_write;
+  logic [DIR_SET_BITS-1:0] s5_set;
+  record_t s5_records [8];
 
   // Late responses and victims carried down the pipeline
   logic s1_return;
@@ -262,12 +267,15 @@ module slc_bank_lookup
   assign lane_op = cmd[CMD_OP_LSB +: 4];
   assign lane_return = lane_valid && (lane_op == CMD_RETURN);
   assign lane_victim = lane_valid && (lane_op == CMD_VICTIM);
-  // The take is registered towards the table, so skip the cycle after a take
   logic [LOCAL_LINE_BITS-1:0] lane_line;
   assign lane_line = cmd[CMD_LINE_LSB +: LOCAL_LINE_BITS];
-  // One replay at a time, with its own write-buffer entry instead of a lookup credit
+
+  // One replay at a time, with its own write-buffer entry instead of a lookup credit.
+  // A replay waits while the lookup just ahead reads its directory set, so that it
+  // never meets the write of the lookup one stage ahead at S3.
   logic replay_busy;
-  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken && !replay_busy;
+  assign replay_clash = s1.valid && s1.dir_read && (s1.line[DIR_SET_BITS-1:0] == replay_line[DIR_SET_BITS-1:0]);
+  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken && !replay_busy && !replay_clash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,14 +324,6 @@ module slc_bank_lookup
   assign match_valid = s0.lane;
   assign hold_valid = s0.held;
 
-  // Compare with the three older lookups in flight
-  assign same_as_s1 = s1.valid && s1.orders && (s1.line == lane_line);
-  assign same_as_s2 = s2.valid && s2.orders && (s2.line == lane_line);
-  assign same_as_s3 = s3.valid && s3.orders && (s3.line == lane_line);
-  assign s4_same_as_s1 = s4_line == s1.line;
-  assign s4_same_as_s2 = s4_line == s2.line;
-  assign s4_same_as_s3 = s4_line == s3.line;
-
   // A displacing spill covers the displaced line, known here only by set and partial tag
   logic displacing;
   logic [DEP_BITS-1:0] displaced_onehot;
@@ -346,30 +346,62 @@ module slc_bank_lookup
     return (address[DIR_SET_BITS-1:0] == set) && (address[DIR_SET_BITS +: PARTIAL_TAG_BITS] == partial);
   endfunction
 
+  // Allocation of the cycle before
+  logic previous_allocate_valid;
+  logic [5:0] previous_allocate_entry;
+  logic [LOCAL_LINE_BITS-1:0] previous_allocate_line;
+  logic [15:0] previous_allocate_targets;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_allocate_valid <= 1'b0;
+    end else begin
+      previous_allocate_valid <= allocate_valid;
+    end
+    previous_allocate_entry <= allocate_entry;
+    previous_allocate_line <= allocate_line;
+    previous_allocate_targets <= allocate_targets;
+  end
+
+  // Hold this cycle's allocation and displacement for S1
+  // The table match of S0 misses what the table takes in this cycle. The own lane
+  // has little time left, so the compare with its line is made from registers at S1.
+  logic [DEP_BITS-1:0] previous_allocated;
+  logic [DEP_BITS-1:0] previous_displaced;
+  logic [DIR_SET_BITS-1:0] previous_displaced_set;
+  logic [PARTIAL_TAG_BITS-1:0] previous_displaced_partial;
+
   // S0 to S1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1 <= '0;
       s1_return <= 1'b0;
       s1_victim <= 1'b0;
+      previous_allocated <= '0;
+      previous_displaced <= '0;
     end else begin
       s1 <= s0;
-      s1.cancel <= s0.lane && (same_as_s1 || same_as_s2 || same_as_s3);
       s1_return <= lane_return;
       s1_victim <= lane_victim;
+      previous_allocated <= allocated_onehot;
+      previous_displaced <= displaced_onehot;
     end
+    previous_displaced_set <= spill_set;
+    previous_displaced_partial <= spill_partial;
     s1_return_port <= cmd[CMD_PORT_BIT];
     s1_tag_read <= s0_tag_read;
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
     s1_ack_data <= cmd[CMD_ACK_DATA_BIT];
     s1_ack_pending <= cmd[CMD_ACK_WB_PENDING_BIT];
-    s1_dep_add <= ((s4_line == lane_line) ? allocated_onehot : '0) |
-                  (replay_go ? {replay_trackers, {ENTRIES{1'b0}}} : '0) |
-                  (covers(spill_set, spill_partial, lane_line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
+    s1_dep_add <= replay_go ? {replay_trackers, {ENTRIES{1'b0}}} : '0;
   end
 
   // S1: macro outputs, acknowledges, queue heads
-  assign s1_deps = (table_match | s1_dep_add) & ~entry_freed;
+  logic [DEP_BITS-1:0] s1_previous;
+  assign s1_previous = ((previous_allocate_line == s1.line) ? previous_allocated : '0) |
+                       (covers(previous_displaced_set, previous_displaced_partial,
+                               s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? previous_displaced : '0);
+  assign s1_deps = (table_match | s1_dep_add | s1_previous) & ~entry_freed;
   assign ack_valid = s1.valid && s1.lane && (s1.op == CMD_SNP_ACK);
   assign ack_slot = s1_ack_slot;
   assign ack_data = s1_ack_data;
@@ -377,6 +409,12 @@ module slc_bank_lookup
   assign return_pop = s1_return;
   assign return_pop_port = s1_return_port;
   assign victim_pop = s1_victim;
+
+  // Compare with the three older lookups in flight
+  logic s1_cancel;
+  assign s1_cancel = s1.lane && ((s2.valid && s2.orders && (s2.line == s1.line)) ||
+                                 (s3.valid && s3.orders && (s3.line == s1.line)) ||
+                                 (s4_valid_orders && (s4_line == s1.line)));
 
   logic [255:0] s2_tags;
   logic [8*RECORD_BITS-1:0] s2_records;
@@ -388,10 +426,11 @@ module slc_bank_lookup
       s2_victim <= 1'b0;
     end else begin
       s2 <= s1;
+      s2.cancel <= s1_cancel;
       s2_return <= s1_return;
       s2_victim <= s1_victim;
     end
-    s2_deps <= s1_deps | (s4_same_as_s1 ? allocated_onehot : '0) |
+    s2_deps <= s1_deps | ((s4_line == s1.line) ? allocated_onehot : '0) |
                (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s2_tags <= tag_read_data;
     s2_tag_read <= s1_tag_read;
@@ -451,11 +490,55 @@ module slc_bank_lookup
   logic s3_fill_read;
   assign s2_fill_read = (s2_return && s2_return_present && (s2_return_kind == RSP_DATA)) || s2_victim;
 
+  // S2: newest set contents and record compares
+  // The lookup two ahead is building its set in S4 and the one three ahead holds it in
+  // S5. The lookup one ahead is not forwarded: S3 holds back on its write instead.
+  function automatic logic [3:0] compare_fields(input logic [1:0] state, input logic [DIR_TAG_BITS-1:0] record_tag,
+                                                input logic summary_valid,
+                                                input logic [PARTIAL_TAG_BITS-1:0] summary_tag,
+                                                input logic [DIR_TAG_BITS-1:0] tag);
+    return {(state != STATE_INVALID) && (record_tag == tag),
+            summary_valid && (summary_tag == tag[PARTIAL_TAG_BITS-1:0]),
+            state == STATE_INVALID,
+            !summary_valid};
+  endfunction
+
+  logic forward_two;
+  logic forward_three;
+  record_t s2_current [8];
+  logic [3:0] s2_compare [8];
+  logic s2_refetched_match;
+  logic [DIR_TAG_BITS-1:0] s2_tag;
+
+  assign forward_two = s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0]);
+  assign forward_three = s5_write && (s5_set == s2.line[DIR_SET_BITS-1:0]);
+  assign s2_tag = s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+  assign s2_refetched_match = (s2.replay_record_bad || (s2.replay_record[RECORD_STATE_LSB +: 2] != STATE_INVALID)) &&
+                              (s2.replay_record[RECORD_TAG_LSB +: DIR_TAG_BITS] == s2_tag);
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      if (forward_two) begin
+        s2_current[w] = s4_records[w];
+      end else if (forward_three) begin
+        s2_current[w] = s5_records[w];
+      end else begin
+        s2_current[w] = treat_bad(record_t'(s2_decoded[w]), s2_bad[w]);
+      end
+      s2_compare[w] = compare_fields(s2_current[w].state, s2_current[w].tag, s2_current[w].summary_valid,
+                                     s2_current[w].summary_tag, s2_tag);
+    end
+  end
+
   logic s3_hit;
   logic [2:0] s3_hit_way;
-  record_t s3_decoded [8];
+  record_t current [8];
+  logic [3:0] s3_compare [8];
+  logic s3_from_macro;
   logic [7:0] s3_corrected;
   logic [7:0] s3_bad;
+  logic s3_refetched_match;
+  logic same_set_ahead;
   logic [DEP_BITS-1:0] s3_joinable;
 
   always_ff @(posedge clk) begin
@@ -468,15 +551,17 @@ module slc_bank_lookup
       s3_return <= s2_return;
       s3_victim <= s2_victim;
     end
-    s3_deps <= (s2_deps & ~entry_freed) | (s4_same_as_s2 ? allocated_onehot : '0) |
+    s3_deps <= (s2_deps & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
                (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
-    for (int w = 0; w < 8; w++) begin
-      s3_decoded[w] <= s2_decoded[w];
-    end
+    current <= s2_current;
+    s3_compare <= s2_compare;
+    s3_from_macro <= !forward_two && !forward_three;
     s3_corrected <= s2_corrected;
     s3_bad <= s2_bad;
+    s3_refetched_match <= s2_refetched_match;
+    same_set_ahead <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
     s3_joinable <= joinable;
     s3_fill_read <= s2_fill_read;
     s3_return_present <= s2_return_present;
@@ -493,139 +578,8 @@ module slc_bank_lookup
                                         (s3_victim ? s3_victim_slot : s3_return_entry);
   assign response_beat = !s2_fill_read;
 
-  // S3: newest set contents from the three writes just ahead
-  // S3 registers the set it used and at most two changed records. S4 builds the new
-  // set from them, so the verdict does not fan out into every record bit.
-  logic s4_write;
-  logic s4_replay;
-  logic s5_replay;
-  logic [DIR_SET_BITS-1:0] s4_set;
-  record_t s4_current [8];
-  logic [2:0] s4_first_way;
-  record_t s4_first_record;
-  logic s4_second_valid;
-  logic [2:0] s4_second_way;
-  record_t s4_second_record;
-  record_t s4_records [8];
-  logic s5_write;
-  logic [DIR_SET_BITS-1:0] s5_set;
-  record_t s5_records [8];
-  logic s6_write;
-  record_t s6_records [8];
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      s4_records[w] = s4_current[w];
-      if (s4_first_way == 3'(w)) begin
-        s4_records[w] = s4_first_record;
-      end
-      if (s4_second_valid && (s4_second_way == 3'(w))) begin
-        s4_records[w] = s4_second_record;
-      end
-    end
-  end
-
-  logic forward_s4;
-  logic forward_s5;
-  logic forward_s6;
-  record_t current [8];
-  logic [7:0] current_bad;
-
-  // Set compares are made one stage early, so S3 only selects
-  logic same_set_next4;
-  logic same_set_next5;
-  logic same_set_next6;
-
-  always_ff @(posedge clk) begin
-    same_set_next4 <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
-    same_set_next5 <= s4_set == s2.line[DIR_SET_BITS-1:0];
-    same_set_next6 <= s5_set == s2.line[DIR_SET_BITS-1:0];
-  end
-
-  assign forward_s4 = s4_write && same_set_next4;
-  assign forward_s5 = s5_write && same_set_next5;
-  assign forward_s6 = s6_write && same_set_next6;
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      if (forward_s4) begin
-        current[w] = s4_records[w];
-        current_bad[w] = 1'b0;
-      end else if (forward_s5) begin
-        current[w] = s5_records[w];
-        current_bad[w] = 1'b0;
-      end else if (forward_s6) begin
-        current[w] = s6_records[w];
-        current_bad[w] = 1'b0;
-      end else begin
-        current[w] = treat_bad(s3_decoded[w], s3_bad[w]);
-        current_bad[w] = s3_bad[w];
-      end
-    end
-  end
-
-  logic [DIR_TAG_BITS-1:0] line_tag;
-  logic [PARTIAL_TAG_BITS-1:0] line_partial;
-  assign line_tag = s3.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
-  assign line_partial = s3.line[DIR_SET_BITS +: PARTIAL_TAG_BITS];
-
-  // Record compares for each source of the set
-  // The sets that S3 will take from S5 and S6 are still registers in S2, so they are
-  // compared there. Only the macro set and the set one ahead are compared in S3.
-  function automatic logic [3:0] compare_fields(input logic [1:0] state, input logic [DIR_TAG_BITS-1:0] record_tag,
-                                                input logic summary_valid,
-                                                input logic [PARTIAL_TAG_BITS-1:0] summary_tag,
-                                                input logic [DIR_TAG_BITS-1:0] tag,
-                                                input logic [PARTIAL_TAG_BITS-1:0] partial);
-    return {(state != STATE_INVALID) && (record_tag == tag),
-            summary_valid && (summary_tag == partial),
-            state == STATE_INVALID,
-            !summary_valid};
-  endfunction
-
-  logic [3:0] early_compare [8];
-  logic early_valid;
-  logic [3:0] early_compare_q [8];
-  logic early_valid_q;
-  logic [3:0] recent_compare [8];
-  logic [3:0] macro_compare [8];
-  logic [3:0] chosen_compare [8];
-
-  always_comb begin
-    early_valid = 1'b0;
-    for (int w = 0; w < 8; w++) begin
-      early_compare[w] = '0;
-    end
-    if (s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0])) begin
-      early_valid = 1'b1;
-      for (int w = 0; w < 8; w++) begin
-        early_compare[w] = compare_fields(s4_records[w].state, s4_records[w].tag, s4_records[w].summary_valid, s4_records[w].summary_tag, s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS], s2.line[DIR_SET_BITS +: PARTIAL_TAG_BITS]);
-      end
-    end else if (s5_write && (s5_set == s2.line[DIR_SET_BITS-1:0])) begin
-      early_valid = 1'b1;
-      for (int w = 0; w < 8; w++) begin
-        early_compare[w] = compare_fields(s5_records[w].state, s5_records[w].tag, s5_records[w].summary_valid, s5_records[w].summary_tag, s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS], s2.line[DIR_SET_BITS +: PARTIAL_TAG_BITS]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early_compare_q <= early_compare;
-    early_valid_q <= early_valid;
-  end
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      recent_compare[w] = compare_fields(s4_records[w].state, s4_records[w].tag, s4_records[w].summary_valid,
-                                         s4_records[w].summary_tag, line_tag, line_partial);
-      macro_compare[w] = compare_fields(s3_bad[w] ? STATE_UNIQUE : s3_decoded[w].state, s3_decoded[w].tag,
-                                        s3_bad[w] || s3_decoded[w].summary_valid, s3_decoded[w].summary_tag,
-                                        line_tag, line_partial);
-      chosen_compare[w] = forward_s4 ? recent_compare[w] : early_valid_q ? early_compare_q[w] : macro_compare[w];
-    end
-  end
-
   // S3: directory verdict
+  // S3 decides what the lookup does and which ways it writes. S4 builds the records.
   logic [AGENTS-1:0] agent_bit;
   logic [7:0] record_hit;
   logic [7:0] summary_hit;
@@ -654,14 +608,14 @@ module slc_bank_lookup
   assign is_evict = s3.valid && s3.lane && (s3.op == CMD_EVICT);
 
   for (genvar w = 0; w < 8; w++) begin : g_verdict
-    assign record_hit[w] = chosen_compare[w][3];
-    assign summary_hit[w] = chosen_compare[w][2];
-    assign record_free[w] = chosen_compare[w][1];
-    assign slot_free[w] = chosen_compare[w][0];
+    assign record_hit[w] = s3_compare[w][3];
+    assign summary_hit[w] = s3_compare[w][2];
+    assign record_free[w] = s3_compare[w][1];
+    assign slot_free[w] = s3_compare[w][0];
   end
 
   // A line has at most one record in a set
-  assert property (@(posedge clk) disable iff (!rst_n) s3.valid |-> $onehot0(record_hit));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s3.valid |-> $onehot0(record_hit));
 
   always_comb begin
     record_hit_way = '0;
@@ -690,8 +644,46 @@ module slc_bank_lookup
 
   // A refetched record replaces the directory record of its own slot
   assign refetched = treat_bad(record_t'(s3.replay_record), s3.replay_record_bad);
-  assign swap = s3.replay && !any_record_hit && (refetched.state != STATE_INVALID) &&
-                (refetched.tag == line_tag) && summary_hit[s3.replay_way];
+  assign swap = s3.replay && !any_record_hit && s3_refetched_match && summary_hit[s3.replay_way];
+
+  // Holder fields of the record found for the line
+  logic found_valid;
+  logic [2:0] found_way;
+  logic [1:0] found_state;
+  logic [AGENTS-1:0] found_presence;
+  logic [AGENTS-1:0] others;
+  logic others_any;
+  logic present;
+
+  always_comb begin
+    found_state = any_record_hit ? '0 : refetched.state;
+    found_presence = any_record_hit ? '0 : refetched.presence;
+    for (int w = 0; w < 8; w++) begin
+      found_state = found_state | ({2{record_hit[w]}} & current[w].state);
+      found_presence = found_presence | ({AGENTS{record_hit[w]}} & current[w].presence);
+    end
+  end
+
+  assign found_valid = any_record_hit || swap;
+  assign found_way = any_record_hit ? record_hit_way : s3.replay_way;
+  assign others = found_presence & ~agent_bit;
+  assign others_any = |others;
+  assign present = |(found_presence & agent_bit);
+
+  // The write of the lookup one ahead is not in this lookup's set yet. A lookup whose
+  // record that write leaves alone is stacked on it at S4, an EVICT always, and any
+  // other lookup is held back, because its verdict may be stale.
+  logic conflict;
+  logic stacked;
+  logic held_back;
+
+  logic keeps_record;
+
+  assign conflict = s4_write && same_set_ahead && s3.dir_read;
+  assign keeps_record = any_record_hit && !(|(record_hit & s4_touched));
+  assign stacked = conflict && (is_evict || ((is_read || is_writeback) && keeps_record));
+  assign held_back = conflict && !stacked;
+
   logic [DEP_BITS-1:0] join_match;
 
   // A replay whose slot held another record repairs that summary, then tries the next
@@ -700,13 +692,13 @@ module slc_bank_lookup
   logic refetch_again;
   logic [7:0] other_summary;
   logic [2:0] next_refetch_way;
-  logic repaired_valid;
-  logic [PARTIAL_TAG_BITS-1:0] repaired_tag;
 
   // A lookup behind an older entry whose outcome is still to come must not act first
   logic defer;
   logic deferred_refetch;
-  assign defer = s3.lane && is_read && (|(verdict_pending & s3_deps[ENTRIES-1:0]));
+  logic writeback_held;
+  assign defer = s3.lane && is_read && ((|(verdict_pending & s3_deps[ENTRIES-1:0])) || held_back);
+  assign writeback_held = s3.lane && is_writeback && held_back;
   assign deferred_refetch = s3.replay && s3.replay_deferred && !any_record_hit && (|summary_hit);
 
   // A replay of a line that a tracker covers waits for it and reads the spill line again
@@ -719,8 +711,6 @@ module slc_bank_lookup
                        summary_hit[s3.replay_way];
   assign other_summary = deferred_refetch ? summary_hit : (summary_hit & s3.replay_remaining);
   assign refetch_again = (false_match && (|other_summary)) || deferred_refetch;
-  assign repaired_valid = refetched.state != STATE_INVALID;
-  assign repaired_tag = refetched.tag[PARTIAL_TAG_BITS-1:0];
 
   always_comb begin
     next_refetch_way = '0;
@@ -731,60 +721,37 @@ module slc_bank_lookup
     end
   end
 
-  assign lane_refetch = s3.lane && !any_record_hit && (|summary_hit) &&
+  assign lane_refetch = s3.lane && !held_back && !any_record_hit && (|summary_hit) &&
                         (is_read || (is_writeback && !(|join_match)));
 
-  record_t found;
-  logic [2:0] found_way;
-  logic found_valid;
   logic [2:0] victim_way;
   logic need_spill;
-  record_t displaced;
 
-  always_comb begin
-    found_valid = any_record_hit || swap;
-    found_way = any_record_hit ? record_hit_way : s3.replay_way;
-    found = refetched;
-    if (any_record_hit) begin
-      found = '0;
-      for (int w = 0; w < 8; w++) begin
-        found = found | ({RECORD_DATA_BITS{record_hit[w]}} & current[w]);
-      end
-    end
-    victim_way = any_free ? free_way : any_slot_free ? slot_free_way : rotate_way;
-    need_spill = !any_free;
-    displaced = current[s3.replay_way];
-  end
+  assign victim_way = any_free ? free_way : any_slot_free ? slot_free_way : rotate_way;
+  assign need_spill = !any_free;
 
   // Outcome of the request on the record
+  localparam logic [1:0] PRESENCE_AGENT = 2'd0;
+  localparam logic [1:0] PRESENCE_ADD = 2'd1;
+  localparam logic [1:0] PRESENCE_OTHERS = 2'd2;
+  localparam logic [1:0] PRESENCE_FOUND = 2'd3;
+  localparam logic [1:0] SUMMARY_FOUND = 2'd0;
+  localparam logic [1:0] SUMMARY_VICTIM = 2'd1;
+  localparam logic [1:0] SUMMARY_DISPLACED = 2'd2;
+
   logic write_record;
+  logic first_valid;
   logic [2:0] write_way;
-  record_t new_record;
+  logic [1:0] presence_select;
+  logic [1:0] new_state;
+  logic [1:0] summary_select;
+  logic repair_valid;
   logic [AGENTS-1:0] targets;
   logic accepted_writeback;
   logic joined;
-  logic [AGENTS-1:0] others;
-
-  // A tracker that is joined needs no update, the writeback installs the line itself
-  assign others = found.presence & ~agent_bit;
 
   // Entries allocated in this cycle or the one before were not yet seen at S2
-  logic previous_allocate_valid;
-  logic [5:0] previous_allocate_entry;
-  logic [LOCAL_LINE_BITS-1:0] previous_allocate_line;
-  logic [15:0] previous_allocate_targets;
   logic [ENTRIES-1:0] late_joinable;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      previous_allocate_valid <= 1'b0;
-    end else begin
-      previous_allocate_valid <= allocate_valid;
-    end
-    previous_allocate_entry <= allocate_entry;
-    previous_allocate_line <= allocate_line;
-    previous_allocate_targets <= allocate_targets;
-  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -799,37 +766,44 @@ module slc_bank_lookup
 
   always_comb begin
     write_record = 1'b0;
+    first_valid = 1'b0;
     write_way = found_way;
-    new_record = found;
+    presence_select = PRESENCE_FOUND;
+    new_state = found_state;
+    summary_select = SUMMARY_FOUND;
     targets = '0;
     accepted_writeback = 1'b0;
     joined = 1'b0;
     if (is_read && !lane_refetch) begin
+      first_valid = 1'b1;
+      write_record = 1'b1;
       if (found_valid) begin
-        write_record = 1'b1;
         if (!is_shared_read) begin
           targets = others;
-          new_record = make_record(line_tag, agent_bit, STATE_UNIQUE, found.summary_valid, found.summary_tag);
-        end else if ((found.state == STATE_UNIQUE) && (others != '0)) begin
+          presence_select = PRESENCE_AGENT;
+          new_state = STATE_UNIQUE;
+        end else if ((found_state == STATE_UNIQUE) && others_any) begin
           targets = others;
-          new_record = make_record(line_tag, agent_bit, STATE_SHARED, found.summary_valid, found.summary_tag);
+          presence_select = PRESENCE_AGENT;
+          new_state = STATE_SHARED;
         end else begin
-          write_record = swap || (found.state != STATE_SHARED) || !found.presence[s3.source];
-          new_record = make_record(line_tag, found.presence | agent_bit, STATE_SHARED, found.summary_valid, found.summary_tag);
+          write_record = swap || (found_state != STATE_SHARED) || !present;
+          presence_select = PRESENCE_ADD;
+          new_state = STATE_SHARED;
         end
       end else begin
-        write_record = 1'b1;
         write_way = victim_way;
-        new_record = make_record(line_tag, agent_bit, is_shared_read ? STATE_SHARED : STATE_UNIQUE,
-                                 need_spill ? 1'b1 : current[victim_way].summary_valid,
-                                 need_spill ? current[victim_way].tag[PARTIAL_TAG_BITS-1:0] : current[victim_way].summary_tag);
+        presence_select = PRESENCE_AGENT;
+        new_state = is_shared_read ? STATE_SHARED : STATE_UNIQUE;
+        summary_select = SUMMARY_VICTIM;
       end
     end else if (is_writeback && !lane_refetch) begin
-      if (found_valid && (found.state == STATE_UNIQUE) && found.presence[s3.source]) begin
+      first_valid = 1'b1;
+      if (found_valid && (found_state == STATE_UNIQUE) && present) begin
         accepted_writeback = 1'b1;
         write_record = 1'b1;
-        new_record = make_record(found.tag, others, (others == '0) ? STATE_INVALID : STATE_UNIQUE,
-                                 found.summary_valid, found.summary_tag);
+        presence_select = PRESENCE_OTHERS;
+        new_state = others_any ? STATE_UNIQUE : STATE_INVALID;
       end else if (|join_match) begin
         accepted_writeback = 1'b1;
         joined = 1'b1;
@@ -838,34 +812,32 @@ module slc_bank_lookup
         write_record = swap;
       end
     end else if (is_evict) begin
-      if (found_valid && found.presence[s3.source]) begin
-        write_record = 1'b1;
-        new_record = make_record(found.tag, others, (others == '0) ? STATE_INVALID : found.state,
-                                 found.summary_valid, found.summary_tag);
-      end
+      // A stacked EVICT finds its record again at S4
+      first_valid = 1'b1;
+      write_record = stacked || (found_valid && present);
+      presence_select = PRESENCE_OTHERS;
+      new_state = others_any ? found_state : STATE_INVALID;
     end
     // The swapped-in record carries the summary of the record that leaves
-    if (swap && (write_way == s3.replay_way)) begin
-      new_record[RECORD_SUMMARY_VALID_BIT] = displaced.state != STATE_INVALID;
-      new_record[RECORD_SUMMARY_TAG_LSB +: PARTIAL_TAG_BITS] = displaced.tag[PARTIAL_TAG_BITS-1:0];
+    if (swap) begin
+      summary_select = SUMMARY_DISPLACED;
     end
     if (refetch_again) begin
       write_record = !deferred_refetch;
-      write_way = s3.replay_way;
-      new_record = current[s3.replay_way];
-      new_record.summary_valid = repaired_valid;
-      new_record.summary_tag = repaired_tag;
+      first_valid = 1'b0;
       targets = '0;
       accepted_writeback = 1'b0;
       joined = 1'b0;
     end
-    if (defer || replay_blocked) begin
+    if (defer || replay_blocked || writeback_held) begin
       write_record = 1'b0;
       targets = '0;
       accepted_writeback = 1'b0;
       joined = 1'b0;
     end
   end
+
+  assign repair_valid = refetch_again || (false_match && !((write_way == s3.replay_way) && need_spill));
 
   // Resources
   logic spill_wanted;
@@ -879,9 +851,9 @@ module slc_bank_lookup
   assign spill_wanted = is_read && !lane_refetch && !refetch_again && !defer && !replay_blocked && !found_valid && need_spill;
   logic displaced_here;
   assign displaced_here = displacing && covers(spill_set, spill_partial, s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
-  assign ordered = s3.cancel || (|s3_deps) || displaced_here;
+  assign ordered = s3.cancel || (|s3_deps) || displaced_here || held_back;
   assign needs_entry = s3.lane && ((is_read && (ordered || lane_refetch || (targets != '0) || !s3_hit)) ||
-                                   (is_writeback && (accepted_writeback || lane_refetch)));
+                                   (is_writeback && (accepted_writeback || lane_refetch || writeback_held)));
   // The candidate may be the entry that the lookup one ahead allocates in this cycle
   assign no_entry = needs_entry && (is_writeback ? !s3.held :
                                     (!allocate_candidate_valid ||
@@ -892,6 +864,9 @@ module slc_bank_lookup
 
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
+
+  // Replays never meet the write of the lookup one ahead
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s3.valid && s3.replay |-> !conflict);
 
   // Entry allocation and replay results, applied from S4
   logic next_allocate_valid;
@@ -934,7 +909,7 @@ module slc_bank_lookup
       if (is_read) begin
         next_allocate_data = !lane_refetch;
       end else begin
-        next_allocate_late = lane_refetch;
+        next_allocate_late = lane_refetch || writeback_held;
         next_allocate_kind = RSP_DONE;
         next_allocate_install = accepted_writeback && !lane_refetch;
       end
@@ -968,95 +943,198 @@ module slc_bank_lookup
     allocate_id <= s3.id;
     allocate_source <= s3.source;
     allocate_line <= s3.line;
-    allocate_deps_q <= replay_blocked ? (s3_deps | ((displacing && covers(spill_set, spill_partial,
-                                          s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0])) ? displaced_onehot : '0)) :
+    allocate_deps_q <= replay_blocked ? (s3_deps | (displaced_here ? displaced_onehot : '0)) :
                        joined ? '0 :
-                       ((s3_deps & ~entry_freed) | (s4_same_as_s3 ? allocated_onehot : '0) |
+                       ((s3_deps & ~entry_freed) | ((s4_line == s3.line) ? allocated_onehot : '0) |
                         ((displaced_here && !is_writeback) ? displaced_onehot : '0));
     allocate_refetch <= lane_refetch || refetch_again || replay_blocked;
-    allocate_deferred <= defer;
+    allocate_deferred <= defer || writeback_held;
     // A swap writes the displaced record back into the slot it came from, which is not
     // the first summary match after a false one
     allocate_refetch_way <= replay_blocked ? s3.replay_way : refetch_again ? next_refetch_way :
                             s3.replay ? s3.replay_way : summary_way;
     allocate_refetch_remaining <= replay_blocked ? s3.replay_remaining :
                                   refetch_again ? (other_summary & ~(8'd1 << next_refetch_way)) :
-                                  defer ? '1 : (summary_hit & ~(8'd1 << summary_way));
+                                  (defer || writeback_held) ? '1 : (summary_hit & ~(8'd1 << summary_way));
     allocate_targets <= next_allocate_targets;
     allocate_late <= next_allocate_late;
     allocate_kind <= next_allocate_kind;
     allocate_install <= next_allocate_install;
     allocate_data <= next_allocate_data;
     allocate_write_spill <= next_allocate_write_spill;
-    allocate_spill_record <= (displaced.state != STATE_INVALID) ? displaced : '0;
+    allocate_spill_record <= (current[s3.replay_way].state != STATE_INVALID) ? current[s3.replay_way] : '0;
     join_writer <= s3.replay ? s3.replay_entry : s3.held_slot;
     release_slot <= s3.held_slot;
     spill_set <= s3.line[DIR_SET_BITS-1:0];
     spill_way <= victim_way;
-    spill_record <= current[victim_way];
   end
 
   assign allocate_deps = allocate_deps_q & ~entry_freed;
 
-  // Records changed by this lookup
-  logic second_valid;
-  record_t second_record;
-
-  always_comb begin
-    second_valid = 1'b0;
-    second_record = current[s3.replay_way];
-    if (swap && (write_way != s3.replay_way)) begin
-      second_valid = 1'b1;
-      second_record = make_record(refetched.tag, refetched.presence, refetched.state,
-                                  displaced.state != STATE_INVALID, displaced.tag[PARTIAL_TAG_BITS-1:0]);
-    end else if (false_match && !refetch_again && !((write_way == s3.replay_way) && need_spill)) begin
-      second_valid = 1'b1;
-      if (write_way == s3.replay_way) begin
-        second_record = new_record;
-      end
-      second_record.summary_valid = repaired_valid;
-      second_record.summary_tag = repaired_tag;
-    end
-  end
-
-  logic [8*RECORD_BITS-1:0] s4_encoded;
+  // S3 to S4: the recipe of the new set
+  logic s4_replay;
+  logic s5_replay;
+  logic s4_stacked;
+  logic s4_evict;
+  logic s4_same_line;
+  logic s4_keeps_record;
+  logic [2:0] s5_first_way;
+  logic s5_first_write;
+  logic s4_first_valid;
+  logic [2:0] s4_write_way;
+  logic [2:0] s4_found_way;
+  logic s4_found_refetched;
+  logic [1:0] s4_presence_select;
+  logic [1:0] s4_new_state;
+  logic [1:0] s4_summary_select;
+  logic s4_need_spill;
+  logic s4_repair_valid;
+  logic [2:0] s4_replay_way;
+  logic [3:0] s4_source;
+  record_t s4_refetched;
+  record_t s4_current [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_write <= 1'b0;
       s5_write <= 1'b0;
-      s6_write <= 1'b0;
+      s4_valid_orders <= 1'b0;
       rotate_way <= '0;
     end else begin
       s4_write <= commit_write;
       s5_write <= s4_write;
-      s6_write <= s5_write;
+      s4_valid_orders <= s3.valid && s3.orders;
       if (spill_valid) begin
         rotate_way <= rotate_way + 1'b1;
       end
     end
+    s4_touched <= stacked ? '1 : (((first_valid ? 8'd1 : 8'd0) << write_way) |
+                                  ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
     s4_set <= s3.line[DIR_SET_BITS-1:0];
+    s4_line <= s3.line;
     s4_replay <= s3.replay;
     s5_replay <= s4_replay;
-    s4_line <= s3.line;
+    s4_stacked <= stacked;
+    s4_evict <= is_evict;
+    s4_same_line <= s4_line == s3.line;
+    s4_keeps_record <= keeps_record;
+    s4_first_valid <= first_valid;
+    s4_write_way <= write_way;
+    s4_found_way <= found_way;
+    s4_found_refetched <= !any_record_hit;
+    s4_presence_select <= presence_select;
+    s4_new_state <= new_state;
+    s4_summary_select <= summary_select;
+    s4_need_spill <= need_spill;
+    s4_repair_valid <= repair_valid;
+    s4_replay_way <= s3.replay_way;
+    s4_source <= s3.source;
+    s4_refetched <= refetched;
     s4_current <= current;
-    s4_first_way <= write_way;
-    s4_first_record <= new_record;
-    s4_second_valid <= second_valid;
-    s4_second_way <= s3.replay_way;
-    s4_second_record <= second_record;
-    s5_set <= s4_set;
-    s5_records <= s4_records;
-    s6_records <= s5_records;
-    dir_write_data <= s4_encoded;
   end
 
-  // S4: encode, S5: push the registered write
+  // S4: build the new set
+  // A stacked lookup builds on the set that the lookup one ahead has just written. A
+  // stacked EVICT finds its record where that lookup put it, or where it was if that
+  // lookup wrote another line and left the way alone.
+  record_t base [8];
+  record_t evict_found;
+  logic [2:0] evict_way;
+  logic evict_valid;
+  record_t found;
+  logic [2:0] first_way;
+  logic first_write;
+  logic [AGENTS-1:0] s4_agent;
+  logic [AGENTS-1:0] evict_others;
+  record_t first_record;
+  logic [1:0] displaced_state;
+  logic [PARTIAL_TAG_BITS-1:0] displaced_partial;
+  record_t victim;
+  logic [PARTIAL_TAG_BITS-1:0] repaired_tag;
+
+  assign s4_agent = AGENTS'(1) << s4_source;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      base[w] = s4_stacked ? s5_records[w] : s4_current[w];
+    end
+  end
+
+  assign evict_way = s4_same_line ? s5_first_way : s4_found_way;
+  assign evict_found = s5_records[evict_way];
+  assign evict_valid = s4_same_line ? (s5_first_write && (evict_found.state != STATE_INVALID)) : s4_keeps_record;
+  assign evict_others = evict_found.presence & ~s4_agent;
+
+  always_comb begin
+    found = s4_found_refetched ? s4_refetched : base[s4_found_way];
+    first_way = s4_write_way;
+    first_write = s4_first_valid;
+    first_record = found;
+    first_record.tag = s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+    first_record.state = s4_new_state;
+    case (s4_presence_select)
+      PRESENCE_AGENT: first_record.presence = s4_agent;
+      PRESENCE_ADD: first_record.presence = found.presence | s4_agent;
+      PRESENCE_OTHERS: first_record.presence = found.presence & ~s4_agent;
+      default: first_record.presence = found.presence;
+    endcase
+    victim = s4_current[s4_write_way];
+    displaced_state = s4_current[s4_replay_way].state;
+    displaced_partial = s4_current[s4_replay_way].tag[PARTIAL_TAG_BITS-1:0];
+    case (s4_summary_select)
+      SUMMARY_VICTIM: begin
+        first_record.summary_valid = s4_need_spill || victim.summary_valid;
+        first_record.summary_tag = s4_need_spill ? victim.tag[PARTIAL_TAG_BITS-1:0] : victim.summary_tag;
+      end
+      SUMMARY_DISPLACED: begin
+        first_record.summary_valid = displaced_state != STATE_INVALID;
+        first_record.summary_tag = displaced_partial;
+      end
+      default: begin
+      end
+    endcase
+    if (s4_stacked && s4_evict) begin
+      first_way = evict_way;
+      first_write = evict_valid && (|(evict_found.presence & s4_agent));
+      first_record = evict_found;
+      first_record.presence = evict_others;
+      first_record.state = (evict_others != '0) ? evict_found.state : STATE_INVALID;
+    end
+  end
+
+  assign repaired_tag = s4_refetched.tag[PARTIAL_TAG_BITS-1:0];
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      s4_records[w] = base[w];
+      if (first_write && (first_way == 3'(w))) begin
+        s4_records[w] = first_record;
+      end
+      if (s4_repair_valid && (s4_replay_way == 3'(w))) begin
+        s4_records[w].summary_valid = s4_refetched.state != STATE_INVALID;
+        s4_records[w].summary_tag = repaired_tag;
+      end
+    end
+  end
+
+  assign spill_record = victim;
+
+  logic [8*RECORD_BITS-1:0] s4_encoded;
+
   for (genvar w = 0; w < 8; w++) begin : g_encode
     slc_dir_ecc_encode u_encode (
       .data(s4_records[w]),
       .record(s4_encoded[RECORD_BITS*w +: RECORD_BITS])
     );
+  end
+
+  // S5: push the registered write
+  always_ff @(posedge clk) begin
+    s5_set <= s4_set;
+    s5_records <= s4_records;
+    s5_first_way <= first_way;
+    s5_first_write <= first_write;
+    dir_write_data <= s4_encoded;
   end
 
   assign dir_write_valid = s5_write;
@@ -1067,6 +1145,9 @@ module slc_bank_lookup
   assign hit_second_valid = s3.valid && s3_hit && s3.lane && is_read;
   assign hit_second_way = s3_hit_way;
   assign hit_second_set = s3.line[CACHE_SET_BITS-1:0];
+
+  // Reads and returns are two cycles apart, so the two beats never overlap
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_first_valid && hit_second_valid));
 
   // Response registers
   logic s4_second_beat;
@@ -1088,19 +1169,16 @@ module slc_bank_lookup
     beat0_port = s3.port;
     beat0_id = s3.id;
     beat0_two = 1'b0;
-    beat0_from_fill = 1'b0;
     if (s3_victim) begin
       beat0_valid = 1'b1;
       beat0_kind = LANE_VICTIM;
       beat0_two = 1'b1;
-      beat0_from_fill = 1'b1;
     end else if (s3_return) begin
       beat0_valid = s3_return_present;
       beat0_kind = {1'b0, s3_return_kind};
       beat0_port = s3_return_port;
       beat0_id = s3_return_id;
       beat0_two = s3_return_kind == RSP_DATA;
-      beat0_from_fill = 1'b1;
     end else if (s3.lane) begin
       if (retry) begin
         beat0_valid = 1'b1;
@@ -1110,7 +1188,7 @@ module slc_bank_lookup
         beat0_kind = LANE_DATA;
         beat0_two = 1'b1;
       end else if (is_writeback) begin
-        beat0_valid = !lane_refetch;
+        beat0_valid = !lane_refetch && !writeback_held;
         beat0_kind = accepted_writeback ? LANE_DONE : LANE_ERROR;
       end else if (s3.op == CMD_EVICT) begin
         beat0_valid = 1'b1;
@@ -1121,6 +1199,10 @@ module slc_bank_lookup
       end
     end
   end
+
+  // The data of a beat that is not DATA or VICTIM is left as read, since the top
+  // passes rsp_data on only with a DATA response.
+  assign beat0_from_fill = s3_victim || s3_return;
 
   assign mem_request_taken = mem_request_valid && !s3_victim;
 
@@ -1139,14 +1221,13 @@ module slc_bank_lookup
       rsp_port <= s4_port;
       rsp_id <= s4_id;
       rsp_beat <= 1'b1;
-      rsp_data <= s4_second_from_fill ? fill_data : hit_data;
     end else begin
       rsp_kind <= beat0_kind;
       rsp_port <= beat0_port;
       rsp_id <= beat0_id;
       rsp_beat <= 1'b0;
-      rsp_data <= !beat0_two ? '0 : beat0_from_fill ? fill_data : hit_data;
     end
+    rsp_data <= (s4_second_beat ? s4_second_from_fill : beat0_from_fill) ? fill_data : hit_data;
     s4_kind <= beat0_kind;
     s4_port <= beat0_port;
     s4_id <= beat0_id;
@@ -1157,7 +1238,7 @@ module slc_bank_lookup
   end
 
   // A slot never starts while beat 1 of the slot before is on the lane
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat0_valid && s4_second_beat));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat0_valid && s4_second_beat));
 
   // Lookup credits
   logic [4:0] credits_due;
@@ -1200,7 +1281,7 @@ module slc_bank_lookup
   logic ecc_bad;
   logic [7:0] ecc_seen;
 
-  assign ecc_seen = (s3_corrected | s3_bad) & {8{s3.valid && s3.dir_read && !forward_s4 && !forward_s5 && !forward_s6}};
+  assign ecc_seen = (s3_corrected | s3_bad) & {8{s3.valid && s3.dir_read && s3_from_macro}};
   assign lookup_ecc = |ecc_seen;
 
   always_comb begin
@@ -1210,7 +1291,7 @@ module slc_bank_lookup
         ecc_way = 3'(w);
       end
     end
-    ecc_bad = current_bad[ecc_way];
+    ecc_bad = s3_bad[ecc_way];
   end
 
   assign spill_ecc_taken = spill_ecc_valid && !lookup_ecc;

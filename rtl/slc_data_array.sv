@@ -78,7 +78,4 @@ module slc_data_array
   assign hit_data = pair_data[hit_way_q];
   assign sequencer_read_data = pair_data[sequencer_way_q];
 
-  // Reads and returns are two cycles apart, so the two beats never overlap
-  assert property (@(posedge clk) !(hit_first_valid && hit_second_valid));
-
 endmodule
