@@ -32,6 +32,18 @@ module slc_dir_ecc_encode
     return mask;
   endfunction
 
+  // A data bit reaches the overall parity once directly and once through each group
+  // check that covers it, so only bits in an even number of groups count.
+  function automatic logic [RECORD_DATA_BITS-1:0] parity_mask();
+    logic [RECORD_DATA_BITS-1:0] mask;
+    for (int unsigned j = 0; j < RECORD_DATA_BITS; j++) begin
+      mask[j] = !(^6'(position_of(j)));
+    end
+    return mask;
+  endfunction
+
+  localparam logic [RECORD_DATA_BITS-1:0] PARITY_MASK = parity_mask();
+
   logic [5:0] check_bits;
 
   // Form group checks
@@ -43,6 +55,6 @@ module slc_dir_ecc_encode
   // Add overall parity
   assign record[RECORD_DATA_BITS-1:0] = data;
   assign record[RECORD_CHECK_LSB +: 6] = check_bits;
-  assign record[RECORD_BITS-1] = (^data) ^ (^check_bits);
+  assign record[RECORD_BITS-1] = ^(data & PARITY_MASK);
 
 endmodule
