@@ -259,7 +259,18 @@ module slc_bank
   assign clearing = !clear_count[8];
   assign ready = clear_count[8];
 
+  // Raise the ready pin from a register of its own, in step with clear_count[8]
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wo_l0_ready <= 1'b0;
+    end else if (clearing) begin
+      wo_l0_ready <= &clear_count[7:0];
+    end
+  end
+
   // Eastbound stations, lane K+1 in, lane K out
+  logic [2:0] lane_rst_n;
+
   slc_bank_station_east u_east0 (
     .clk(clk), .scan_en(scan_en),
     .in_cmd_valid(wi_l1_cmd_valid), .in_cmd(wi_l1_cmd), .in_data_valid(wi_l1_data_valid), .in_data(wi_l1_data),
@@ -269,7 +280,7 @@ module slc_bank
     .out_cmd_valid(eo_l0_cmd_valid), .out_cmd(eo_l0_cmd), .out_data_valid(eo_l0_data_valid), .out_data(eo_l0_data),
     .out_data_fill(eo_l0_data_fill), .out_data_slot(eo_l0_data_slot), .out_data_beat(eo_l0_data_beat),
     .out_credit_memory(eo_l0_credit_memory), .out_credit_snoop(eo_l0_credit_snoop),
-    .out_credit_writeback(eo_l0_credit_writeback), .out_rst_n(eo_l0_rst_n)
+    .out_credit_writeback(eo_l0_credit_writeback), .out_rst_n(eo_l0_rst_n), .station_rst_n(lane_rst_n[0])
   );
 
   slc_bank_station_east u_east1 (
@@ -281,7 +292,7 @@ module slc_bank
     .out_cmd_valid(eo_l1_cmd_valid), .out_cmd(eo_l1_cmd), .out_data_valid(eo_l1_data_valid), .out_data(eo_l1_data),
     .out_data_fill(eo_l1_data_fill), .out_data_slot(eo_l1_data_slot), .out_data_beat(eo_l1_data_beat),
     .out_credit_memory(eo_l1_credit_memory), .out_credit_snoop(eo_l1_credit_snoop),
-    .out_credit_writeback(eo_l1_credit_writeback), .out_rst_n(eo_l1_rst_n)
+    .out_credit_writeback(eo_l1_credit_writeback), .out_rst_n(eo_l1_rst_n), .station_rst_n(lane_rst_n[1])
   );
 
   slc_bank_station_east u_east2 (
@@ -293,12 +304,12 @@ module slc_bank
     .out_cmd_valid(eo_l2_cmd_valid), .out_cmd(eo_l2_cmd), .out_data_valid(eo_l2_data_valid), .out_data(eo_l2_data),
     .out_data_fill(eo_l2_data_fill), .out_data_slot(eo_l2_data_slot), .out_data_beat(eo_l2_data_beat),
     .out_credit_memory(eo_l2_credit_memory), .out_credit_snoop(eo_l2_credit_snoop),
-    .out_credit_writeback(eo_l2_credit_writeback), .out_rst_n(eo_l2_rst_n)
+    .out_credit_writeback(eo_l2_credit_writeback), .out_rst_n(eo_l2_rst_n), .station_rst_n(lane_rst_n[2])
   );
 
   // Westbound stations, lane K in, lane K+1 out, each on the reset of eastbound lane K+1
   slc_bank_station_west u_west0 (
-    .clk(clk), .scan_en(scan_en), .rst_n(eo_l0_rst_n),
+    .clk(clk), .scan_en(scan_en), .rst_n(lane_rst_n[0]),
     .in_rsp_valid(ei_l0_rsp_valid), .in_rsp_kind(ei_l0_rsp_kind), .in_rsp_port(ei_l0_rsp_port), .in_rsp_id(ei_l0_rsp_id),
     .in_rsp_beat(ei_l0_rsp_beat), .in_rsp_data(ei_l0_rsp_data), .in_mem_valid(ei_l0_mem_valid), .in_mem_write(ei_l0_mem_write),
     .in_mem_line(ei_l0_mem_line), .in_mem_slot(ei_l0_mem_slot), .in_snp_valid(ei_l0_snp_valid), .in_snp_line(ei_l0_snp_line),
@@ -314,7 +325,7 @@ module slc_bank
   );
 
   slc_bank_station_west u_west1 (
-    .clk(clk), .scan_en(scan_en), .rst_n(eo_l1_rst_n),
+    .clk(clk), .scan_en(scan_en), .rst_n(lane_rst_n[1]),
     .in_rsp_valid(ei_l1_rsp_valid), .in_rsp_kind(ei_l1_rsp_kind), .in_rsp_port(ei_l1_rsp_port), .in_rsp_id(ei_l1_rsp_id),
     .in_rsp_beat(ei_l1_rsp_beat), .in_rsp_data(ei_l1_rsp_data), .in_mem_valid(ei_l1_mem_valid), .in_mem_write(ei_l1_mem_write),
     .in_mem_line(ei_l1_mem_line), .in_mem_slot(ei_l1_mem_slot), .in_snp_valid(ei_l1_snp_valid), .in_snp_line(ei_l1_snp_line),
@@ -330,7 +341,7 @@ module slc_bank
   );
 
   slc_bank_station_west u_west2 (
-    .clk(clk), .scan_en(scan_en), .rst_n(eo_l2_rst_n),
+    .clk(clk), .scan_en(scan_en), .rst_n(lane_rst_n[2]),
     .in_rsp_valid(ei_l2_rsp_valid), .in_rsp_kind(ei_l2_rsp_kind), .in_rsp_port(ei_l2_rsp_port), .in_rsp_id(ei_l2_rsp_id),
     .in_rsp_beat(ei_l2_rsp_beat), .in_rsp_data(ei_l2_rsp_data), .in_mem_valid(ei_l2_mem_valid), .in_mem_write(ei_l2_mem_write),
     .in_mem_line(ei_l2_mem_line), .in_mem_slot(ei_l2_mem_slot), .in_snp_valid(ei_l2_snp_valid), .in_snp_line(ei_l2_snp_line),
@@ -613,13 +624,11 @@ module slc_bank
   logic [2:0] tracker_way;
   logic [RECORD_DATA_BITS-1:0] tracker_record;
   logic [LOCAL_LINE_BITS-1:0] tracker_query_line;
-  logic done_valid;
-  logic [5:0] done_slot;
+  logic [ENTRIES-1:0] done_entries;
+  logic [SPILL_TRACKERS-1:0] done_trackers;
   logic done_hit;
   logic [RECORD_DATA_BITS-1:0] done_record;
   logic done_record_bad;
-  logic done_entry;
-  logic done_tracker;
   logic [LOCAL_LINE_BITS-1:0] probe_line;
   logic [ENTRIES-1:0] probe_match;
   logic trackers_free;
@@ -634,8 +643,6 @@ module slc_bank
   logic [5:0] lane_slot_q;
   logic lane_beat_q;
 
-  assign done_entry = done_valid && (done_slot < 6'(SPILL_SLOT_BASE));
-  assign done_tracker = done_valid && (done_slot >= 6'(SPILL_SLOT_BASE));
   assign fill_valid = lane_write_q && lane_fill_q;
 
   slc_transaction_table #(.ENTRIES(ENTRIES)) u_table (
@@ -725,8 +732,7 @@ module slc_bank
     .query_dirty(query_dirty),
     .query_way(query_way),
     .query_record(query_record),
-    .done_valid(done_entry),
-    .done_entry(done_slot),
+    .done_entries(done_entries),
     .done_hit(done_hit),
     .done_record(done_record),
     .done_record_bad(done_record_bad),
@@ -788,8 +794,7 @@ module slc_bank
     .query_way(tracker_way),
     .query_record(tracker_record),
     .query_line(tracker_query_line),
-    .done_valid(done_tracker),
-    .done_tracker(done_slot[2:0]),
+    .done_trackers(done_trackers),
     .spill_write_waiting(spill_write_waiting),
     .reserve(tracker_reserve),
     .all_free(trackers_free),
@@ -845,8 +850,8 @@ module slc_bank
     .tracker_way(tracker_way),
     .tracker_record(tracker_record),
     .tracker_line(tracker_query_line),
-    .done_valid(done_valid),
-    .done_slot(done_slot),
+    .done_entries(done_entries),
+    .done_trackers(done_trackers),
     .done_hit(done_hit),
     .done_record(done_record),
     .done_record_bad(done_record_bad),
@@ -1028,7 +1033,6 @@ module slc_bank
   );
 
   // Own westbound lane
-  assign wo_l0_ready = ready;
   always_comb begin
     wo_l0_event = lookup_events;
     wo_l0_event[EVENT_BACK_INVALIDATE] = wo_l0_snp_valid;

@@ -31,8 +31,8 @@ module slc_bank_sequencer
   input  logic [LOCAL_LINE_BITS-1:0] tracker_line,
 
   // Results
-  output logic done_valid,
-  output logic [5:0] done_slot,
+  output logic [ENTRIES-1:0] done_entries,
+  output logic [SPILL_TRACKERS-1:0] done_trackers,
   output logic done_hit,
   output logic [RECORD_DATA_BITS-1:0] done_record,
   output logic done_record_bad,
@@ -508,12 +508,20 @@ module slc_bank_sequencer
   assign query_tracker = slot[2:0];
 
   // Result of the operation
-  assign done_valid = state == FINISH;
-  assign done_slot = slot;
+  // Completion leaves as one bit a requester from a register, because every entry
+  // loads its results on it. The slot and results hold through the cycle after FINISH.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       assign_valid <= 1'b0;
+      done_entries <= '0;
+      done_trackers <= '0;
     end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        done_entries[e] <= (state == FINISH) && (slot == 6'(e));
+      end
+      for (int t = 0; t < SPILL_TRACKERS; t++) begin
+        done_trackers[t] <= (state == FINISH) && (slot == 6'(SPILL_SLOT_BASE + t));
+      end
       assign_valid <= ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
     end
     assign_line <= record_line;

@@ -26,19 +26,21 @@ module slc_bank_station_east (
   output logic out_credit_memory,
   output logic out_credit_snoop,
   output logic out_credit_writeback,
-  output logic out_rst_n
+  output logic out_rst_n,
+  output logic station_rst_n
 );
 
   logic command_clk;
   logic data_clk;
 
-  // Register the lane reset, which also resets this station
+  // Register the lane reset twice, so the pin has a register of its own
   always_ff @(posedge clk) begin
     out_rst_n <= in_rst_n;
+    station_rst_n <= in_rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!out_rst_n) begin
+    if (!station_rst_n) begin
       out_cmd_valid <= 1'b0;
       out_data_valid <= 1'b0;
       out_credit_memory <= 1'b0;
@@ -56,14 +58,14 @@ module slc_bank_station_east (
   // Load payloads only with their valid
   slc_clock_gate u_command_gate (
     .clk(clk),
-    .enable(in_cmd_valid || !out_rst_n),
+    .enable(in_cmd_valid || !station_rst_n),
     .test_enable(scan_en),
     .gated_clk(command_clk)
   );
 
   slc_clock_gate u_data_gate (
     .clk(clk),
-    .enable(in_data_valid || !out_rst_n),
+    .enable(in_data_valid || !station_rst_n),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );

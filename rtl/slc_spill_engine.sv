@@ -51,8 +51,7 @@ module slc_spill_engine
   output logic [2:0] query_way,
   output logic [RECORD_DATA_BITS-1:0] query_record,
   output logic [LOCAL_LINE_BITS-1:0] query_line,
-  input  logic done_valid,
-  input  logic [2:0] done_tracker,
+  input  logic [SPILL_TRACKERS-1:0] done_trackers,
   input  logic spill_write_waiting,
   input  logic reserve,
   output logic all_free,
@@ -170,7 +169,7 @@ module slc_spill_engine
         if (op_accept_valid && (op_accept_tracker == 3'(t))) begin
           op_pending[t] <= 1'b1;
         end
-        if (done_valid && (done_tracker == 3'(t))) begin
+        if (done_trackers[t]) begin
           op_pending[t] <= 1'b0;
         end
         if ((spill_valid && candidate_onehot[t]) || (assign_valid && !busy[t] && (assign_tracker == 3'(t)))) begin
@@ -198,7 +197,7 @@ module slc_spill_engine
         deps_of[t] <= '0;
       end
 
-      if (done_valid && (done_tracker == 3'(t))) begin
+      if (done_trackers[t]) begin
         if (spilling[t]) begin
           spilling[t] <= 1'b0;
         end else begin

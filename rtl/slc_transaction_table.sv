@@ -110,8 +110,7 @@ module slc_transaction_table
   output logic query_dirty,
   output logic [2:0] query_way,
   output logic [RECORD_DATA_BITS-1:0] query_record,
-  input  logic done_valid,
-  input  logic [5:0] done_entry,
+  input  logic [ENTRIES-1:0] done_entries,
   input  logic done_hit,
   input  logic [RECORD_DATA_BITS-1:0] done_record,
   input  logic done_record_bad,
@@ -683,7 +682,7 @@ module slc_transaction_table
           op_pending[e] <= 1'b1;
           queued_op[e] <= next_op[e];
         end
-        if (done_valid && (done_entry == 6'(e))) begin
+        if (done_entries[e]) begin
           op_pending[e] <= 1'b0;
         end
         if (allocate_valid && !allocate_replay && allocate_onehot[e]) begin
@@ -770,7 +769,7 @@ module slc_transaction_table
       end
 
       // Sequencer results, by the kind that was queued
-      if (done_valid && (done_entry == 6'(e))) begin
+      if (done_entries[e]) begin
         case (queued_op[e])
           OP_READ_SPILL: begin
             spill_read[e] <= 1'b1;
