@@ -493,26 +493,38 @@ module slc_bank_lookup
   // S2: newest set contents and record compares
   // The lookup two ahead is building its set in S4 and the one three ahead holds it in
   // S5. The lookup one ahead is not forwarded: S3 holds back on its write instead.
-  function automatic logic [3:0] compare_fields(input logic [1:0] state, input logic [DIR_TAG_BITS-1:0] record_tag,
-                                                input logic summary_valid,
-                                                input logic [PARTIAL_TAG_BITS-1:0] summary_tag,
+  // Each source is compared on its own and the results are selected, so the compare
+  // never waits for the selected record.
+  function automatic logic [1:0] compare_record(input logic [1:0] state, input logic [DIR_TAG_BITS-1:0] record_tag,
                                                 input logic [DIR_TAG_BITS-1:0] tag);
-    return {(state != STATE_INVALID) && (record_tag == tag),
-            summary_valid && (summary_tag == tag[PARTIAL_TAG_BITS-1:0]),
-            state == STATE_INVALID,
-            !summary_valid};
+    return {(state != STATE_INVALID) && (record_tag == tag), state == STATE_INVALID};
+  endfunction
+
+  function automatic logic [1:0] compare_summary(input logic summary_valid,
+                                                 input logic [PARTIAL_TAG_BITS-1:0] summary_tag,
+                                                 input logic [PARTIAL_TAG_BITS-1:0] partial);
+    return {summary_valid && (summary_tag == partial), !summary_valid};
+  endfunction
+
+  function automatic logic [3:0] merge_compare(input logic [1:0] record_bits, input logic [1:0] summary_bits);
+    return {record_bits[1], summary_bits[1], record_bits[0], summary_bits[0]};
   endfunction
 
   logic forward_two;
   logic forward_three;
   record_t s2_current [8];
   logic [3:0] s2_compare [8];
+  logic [3:0] macro_compare [8];
+  logic [3:0] three_compare [8];
+  logic [3:0] two_compare [8];
   logic s2_refetched_match;
   logic [DIR_TAG_BITS-1:0] s2_tag;
+  logic [PARTIAL_TAG_BITS-1:0] s2_partial;
 
   assign forward_two = s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0]);
   assign forward_three = s5_write && (s5_set == s2.line[DIR_SET_BITS-1:0]);
   assign s2_tag = s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+  assign s2_partial = s2_tag[PARTIAL_TAG_BITS-1:0];
   assign s2_refetched_match = (s2.replay_record_bad || (s2.replay_record[RECORD_STATE_LSB +: 2] != STATE_INVALID)) &&
                               (s2.replay_record[RECORD_TAG_LSB +: DIR_TAG_BITS] == s2_tag);
 
@@ -525,8 +537,19 @@ module slc_bank_lookup
       end else begin
         s2_current[w] = treat_bad(record_t'(s2_decoded[w]), s2_bad[w]);
       end
-      s2_compare[w] = compare_fields(s2_current[w].state, s2_current[w].tag, s2_current[w].summary_valid,
-                                     s2_current[w].summary_tag, s2_tag);
+      macro_compare[w] = merge_compare(
+          compare_record(s2_bad[w] ? STATE_UNIQUE : s2_decoded[w][RECORD_STATE_LSB +: 2],
+                         s2_decoded[w][RECORD_TAG_LSB +: DIR_TAG_BITS], s2_tag),
+          compare_summary(s2_bad[w] || s2_decoded[w][RECORD_SUMMARY_VALID_BIT],
+                          s2_decoded[w][RECORD_SUMMARY_TAG_LSB +: PARTIAL_TAG_BITS], s2_partial));
+      three_compare[w] = merge_compare(compare_record(s5_records[w].state, s5_records[w].tag, s2_tag),
+                                       compare_summary(s5_records[w].summary_valid, s5_records[w].summary_tag, s2_partial));
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      s2_compare[w] = forward_two ? two_compare[w] : forward_three ? three_compare[w] : macro_compare[w];
     end
   end
 
@@ -1119,22 +1142,82 @@ module slc_bank_lookup
 
   assign spill_record = victim;
 
-  logic [8*RECORD_BITS-1:0] s4_encoded;
+  // Compare the set being built with the line at S2
+  // Every record that the build can choose is compared from its register, and the
+  // build's own choices then select among the results.
+  logic [1:0] current_record_bits [8];
+  logic [1:0] current_summary_bits [8];
+  logic [7:0] current_partial_equal;
+  logic [1:0] base_record_bits [8];
+  logic [1:0] base_summary_bits [8];
+  logic [1:0] first_record_bits;
+  logic [1:0] first_summary_bits;
+  logic [1:0] found_summary_bits;
+  logic [1:0] victim_summary_bits;
+  logic [1:0] displaced_summary_bits;
+  logic [1:0] repaired_summary_bits;
 
-  for (genvar w = 0; w < 8; w++) begin : g_encode
-    slc_dir_ecc_encode u_encode (
-      .data(s4_records[w]),
-      .record(s4_encoded[RECORD_BITS*w +: RECORD_BITS])
-    );
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      current_record_bits[w] = compare_record(s4_current[w].state, s4_current[w].tag, s2_tag);
+      current_summary_bits[w] = compare_summary(s4_current[w].summary_valid, s4_current[w].summary_tag, s2_partial);
+      current_partial_equal[w] = s4_current[w].tag[PARTIAL_TAG_BITS-1:0] == s2_partial;
+      base_record_bits[w] = s4_stacked ? {three_compare[w][3], three_compare[w][1]} : current_record_bits[w];
+      base_summary_bits[w] = s4_stacked ? {three_compare[w][2], three_compare[w][0]} : current_summary_bits[w];
+    end
   end
 
-  // S5: push the registered write
+  assign found_summary_bits = s4_found_refetched ?
+                              compare_summary(s4_refetched.summary_valid, s4_refetched.summary_tag, s2_partial) :
+                              base_summary_bits[s4_found_way];
+  assign victim_summary_bits = s4_need_spill ? {current_partial_equal[s4_write_way], 1'b0} :
+                                               current_summary_bits[s4_write_way];
+  assign displaced_summary_bits = {(s4_current[s4_replay_way].state != STATE_INVALID) && current_partial_equal[s4_replay_way],
+                                   s4_current[s4_replay_way].state == STATE_INVALID};
+  assign repaired_summary_bits = {(s4_refetched.state != STATE_INVALID) && (repaired_tag == s2_partial),
+                                  s4_refetched.state == STATE_INVALID};
+  assign first_record_bits = {(first_record.state != STATE_INVALID) && (s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS] == s2_tag),
+                              first_record.state == STATE_INVALID};
+
+  always_comb begin
+    case (s4_summary_select)
+      SUMMARY_VICTIM: first_summary_bits = victim_summary_bits;
+      SUMMARY_DISPLACED: first_summary_bits = displaced_summary_bits;
+      default: first_summary_bits = found_summary_bits;
+    endcase
+    if (s4_stacked && s4_evict) begin
+      first_summary_bits = {three_compare[evict_way][2], three_compare[evict_way][0]};
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      logic first_here;
+      logic [1:0] record_bits;
+      logic [1:0] summary_bits;
+      first_here = first_write && (first_way == 3'(w));
+      record_bits = first_here ? first_record_bits : base_record_bits[w];
+      summary_bits = first_here ? first_summary_bits : base_summary_bits[w];
+      if (s4_repair_valid && (s4_replay_way == 3'(w))) begin
+        summary_bits = repaired_summary_bits;
+      end
+      two_compare[w] = merge_compare(record_bits, summary_bits);
+    end
+  end
+
+  // S5: encode and push the registered set
   always_ff @(posedge clk) begin
     s5_set <= s4_set;
     s5_records <= s4_records;
     s5_first_way <= first_way;
     s5_first_write <= first_write;
-    dir_write_data <= s4_encoded;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_encode
+    slc_dir_ecc_encode u_encode (
+      .data(s5_records[w]),
+      .record(dir_write_data[RECORD_BITS*w +: RECORD_BITS])
+    );
   end
 
   assign dir_write_valid = s5_write;

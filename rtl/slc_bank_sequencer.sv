@@ -183,7 +183,12 @@ module slc_bank_sequencer
       if (pop) begin
         queue_head <= (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
       end
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(pop);
+      // Count up or down by a select, so the requests meet only a multiplexer
+      if (push && !pop) begin
+        queue_count <= queue_count + 1'b1;
+      end else if (pop && !push) begin
+        queue_count <= queue_count - 1'b1;
+      end
     end
     if (push) begin
       queue[queue_tail] <= tracker_found ? 6'(SPILL_SLOT_BASE) + {3'b000, tracker_index} : entry_index;

@@ -395,7 +395,11 @@ module slc_transaction_table
         if (pop) begin
           queue_head[p] <= (queue_head[p] == QUEUE_BITS'(ENTRIES - 1)) ? '0 : queue_head[p] + 1'b1;
         end
-        queue_count[p] <= queue_count[p] + 7'(push) - 7'(pop);
+        if (push && !pop) begin
+          queue_count[p] <= queue_count[p] + 1'b1;
+        end else if (pop && !push) begin
+          queue_count[p] <= queue_count[p] - 1'b1;
+        end
       end
     end
     if (respond_found) begin
