@@ -215,6 +215,7 @@ check-floorplan-fails:
 CI_TARGETS += check-floorplan-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 ci: $(CI_TARGETS)
+	bash scripts/ci.sh
 
 .PHONY: clean-bank clean-top
 clean-bank:
