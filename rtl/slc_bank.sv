@@ -378,17 +378,17 @@ module slc_bank
   logic dir_read_valid;
   logic [DIR_SET_BITS-1:0] dir_read_set;
   logic [8*RECORD_BITS-1:0] dir_read_data;
+  logic [8*6-1:0] dir_read_syndrome;
+  logic [7:0] dir_read_overall;
   logic dir_write_valid;
   logic [DIR_SET_BITS-1:0] dir_write_set;
   logic [8*RECORD_BITS-1:0] dir_write_data;
   logic dir_write_retired;
   logic dir_write_replay;
   logic dir_replay_retired;
-  logic hit_first_valid;
-  logic [2:0] hit_first_way;
+  logic [7:0] hit_first_ways;
   logic [CACHE_SET_BITS-1:0] hit_first_set;
-  logic hit_second_valid;
-  logic [2:0] hit_second_way;
+  logic [7:0] hit_second_ways;
   logic [CACHE_SET_BITS-1:0] hit_second_set;
   logic [255:0] hit_data;
   logic plru_touch_valid;
@@ -491,17 +491,17 @@ module slc_bank
     .dir_read_valid(dir_read_valid),
     .dir_read_set(dir_read_set),
     .dir_read_data(dir_read_data),
+    .dir_read_syndrome(dir_read_syndrome),
+    .dir_read_overall(dir_read_overall),
     .dir_write_valid(dir_write_valid),
     .dir_write_replay(dir_write_replay),
     .dir_write_set(dir_write_set),
     .dir_write_data(dir_write_data),
     .dir_write_retired(dir_write_retired),
     .dir_replay_retired(dir_replay_retired),
-    .hit_first_valid(hit_first_valid),
-    .hit_first_way(hit_first_way),
+    .hit_first_ways(hit_first_ways),
     .hit_first_set(hit_first_set),
-    .hit_second_valid(hit_second_valid),
-    .hit_second_way(hit_second_way),
+    .hit_second_ways(hit_second_ways),
     .hit_second_set(hit_second_set),
     .hit_data(hit_data),
     .plru_touch_valid(plru_touch_valid),
@@ -911,6 +911,8 @@ module slc_bank
     .read_valid(dir_read_valid),
     .read_set(dir_read_set),
     .read_data(dir_read_data),
+    .read_syndrome(dir_read_syndrome),
+    .read_overall(dir_read_overall),
     .write_valid(dir_write_valid),
     .write_replay(dir_write_replay),
     .write_set(dir_write_set),
@@ -935,11 +937,9 @@ module slc_bank
 
   slc_data_array u_data (
     .clk(clk),
-    .hit_first_valid(hit_first_valid),
-    .hit_first_way(hit_first_way),
+    .hit_first_ways(hit_first_ways),
     .hit_first_set(hit_first_set),
-    .hit_second_valid(hit_second_valid),
-    .hit_second_way(hit_second_way),
+    .hit_second_ways(hit_second_ways),
     .hit_second_set(hit_second_set),
     .hit_data(hit_data),
     .sequencer_valid(sequencer_data_valid),

@@ -37,6 +37,8 @@ module slc_bank_lookup
   output logic dir_read_valid,
   output logic [DIR_SET_BITS-1:0] dir_read_set,
   input  logic [8*RECORD_BITS-1:0] dir_read_data,
+  input  logic [8*6-1:0] dir_read_syndrome,
+  input  logic [7:0] dir_read_overall,
   output logic dir_write_valid,
   output logic dir_write_replay,
   output logic [DIR_SET_BITS-1:0] dir_write_set,
@@ -45,11 +47,9 @@ module slc_bank_lookup
   input  logic dir_replay_retired,
 
   // Data macros
-  output logic hit_first_valid,
-  output logic [2:0] hit_first_way,
+  output logic [7:0] hit_first_ways,
   output logic [CACHE_SET_BITS-1:0] hit_first_set,
-  output logic hit_second_valid,
-  output logic [2:0] hit_second_way,
+  output logic [7:0] hit_second_ways,
   output logic [CACHE_SET_BITS-1:0] hit_second_set,
   input  logic [255:0] hit_data,
   output logic plru_touch_valid,
@@ -416,8 +416,11 @@ module slc_bank_lookup
                                  (s3.valid && s3.orders && (s3.line == s1.line)) ||
                                  (s4_valid_orders && (s4_line == s1.line)));
 
-  logic [255:0] s2_tags;
-  logic [8*RECORD_BITS-1:0] s2_records;
+  logic [26:0] s2_tags [8];
+  logic [7:0] s2_tag_parity;
+  logic [RECORD_DATA_BITS-1:0] s2_records [8];
+  logic [8*6-1:0] s2_syndrome;
+  logic [7:0] s2_overall;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,9 +435,16 @@ module slc_bank_lookup
     end
     s2_deps <= s1_deps | ((s4_line == s1.line) ? allocated_onehot : '0) |
                (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
-    s2_tags <= tag_read_data;
+    for (int w = 0; w < 8; w++) begin
+      s2_tags[w] <= tag_read_data[32*w +: 27];
+      s2_tag_parity[w] <= ^tag_read_data[32*w +: 32];
+    end
+    s2_syndrome <= dir_read_syndrome;
+    s2_overall <= dir_read_overall;
     s2_tag_read <= s1_tag_read;
-    s2_records <= dir_read_data;
+    for (int w = 0; w < 8; w++) begin
+      s2_records[w] <= dir_read_data[RECORD_BITS*w +: RECORD_DATA_BITS];
+    end
     s2_return_present <= return_present;
     s2_return_entry <= return_entry;
     s2_return_kind <= return_kind;
@@ -453,13 +463,15 @@ module slc_bank_lookup
   logic [7:0] s2_bad;
 
   for (genvar w = 0; w < 8; w++) begin : g_way
-    logic [31:0] entry;
-    assign entry = s2_tags[32*w +: 32];
-    assign way_hit[w] = entry[25] && !entry[26] && !(^entry) &&
+    logic [26:0] entry;
+    assign entry = s2_tags[w];
+    assign way_hit[w] = entry[25] && !entry[26] && !s2_tag_parity[w] &&
                         (entry[24:0] == s2.line[LOCAL_LINE_BITS-1:CACHE_SET_BITS]);
 
-    slc_dir_ecc_decode u_decode (
-      .record(s2_records[RECORD_BITS*w +: RECORD_BITS]),
+    slc_dir_ecc_correct u_correct (
+      .raw_data(s2_records[w]),
+      .syndrome(s2_syndrome[6*w +: 6]),
+      .overall(s2_overall[w]),
       .data(s2_decoded[w]),
       .corrected(s2_corrected[w]),
       .uncorrectable(s2_bad[w])
@@ -476,12 +488,8 @@ module slc_bank_lookup
   end
 
   assign s2_hit = s2_tag_read && (|way_hit);
-  assign hit_first_valid = s2.valid && s2_hit;
-  assign hit_first_way = s2_hit_way;
+  assign hit_first_ways = {8{s2.valid && s2_tag_read}} & way_hit;
   assign hit_first_set = s2.line[CACHE_SET_BITS-1:0];
-  assign plru_touch_valid = hit_first_valid;
-  assign plru_touch_set = s2.line[CACHE_SET_BITS-1:0];
-  assign plru_touch_way = s2_hit_way;
   assign join_source = s2.source;
   assign join_line = s2.line;
 
@@ -555,6 +563,7 @@ module slc_bank_lookup
 
   logic s3_hit;
   logic [2:0] s3_hit_way;
+  logic [7:0] s3_way_hit;
   record_t current [8];
   logic [3:0] s3_compare [8];
   logic s3_from_macro;
@@ -578,6 +587,7 @@ module slc_bank_lookup
                (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
+    s3_way_hit <= way_hit;
     current <= s2_current;
     s3_compare <= s2_compare;
     s3_from_macro <= !forward_two && !forward_three;
@@ -1059,145 +1069,129 @@ module slc_bank_lookup
   // S4: build the new set
   // A stacked lookup builds on the set that the lookup one ahead has just written. A
   // stacked EVICT finds its record where that lookup put it, or where it was if that
-  // lookup wrote another line and left the way alone.
+  // lookup wrote another line and left the way alone. Every way forms the record that
+  // the lookup would write there from its own registers, and the chosen way then takes
+  // it, so no record passes a way select before it is built.
   record_t base [8];
-  record_t evict_found;
+  record_t candidate [8];
+  record_t evict_candidate [8];
+  logic [7:0] evict_present;
+  logic [7:0] here;
+  logic stacked_evict;
   logic [2:0] evict_way;
   logic evict_valid;
-  record_t found;
   logic [2:0] first_way;
   logic first_write;
   logic [AGENTS-1:0] s4_agent;
-  logic [AGENTS-1:0] evict_others;
-  record_t first_record;
-  logic [1:0] displaced_state;
-  logic [PARTIAL_TAG_BITS-1:0] displaced_partial;
   record_t victim;
   logic [PARTIAL_TAG_BITS-1:0] repaired_tag;
 
   assign s4_agent = AGENTS'(1) << s4_source;
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      base[w] = s4_stacked ? s5_records[w] : s4_current[w];
-    end
-  end
-
+  assign stacked_evict = s4_stacked && s4_evict;
   assign evict_way = s4_same_line ? s5_first_way : s4_found_way;
-  assign evict_found = s5_records[evict_way];
-  assign evict_valid = s4_same_line ? (s5_first_write && (evict_found.state != STATE_INVALID)) : s4_keeps_record;
-  assign evict_others = evict_found.presence & ~s4_agent;
-
-  always_comb begin
-    found = s4_found_refetched ? s4_refetched : base[s4_found_way];
-    first_way = s4_write_way;
-    first_write = s4_first_valid;
-    first_record = found;
-    first_record.tag = s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
-    first_record.state = s4_new_state;
-    case (s4_presence_select)
-      PRESENCE_AGENT: first_record.presence = s4_agent;
-      PRESENCE_ADD: first_record.presence = found.presence | s4_agent;
-      PRESENCE_OTHERS: first_record.presence = found.presence & ~s4_agent;
-      default: first_record.presence = found.presence;
-    endcase
-    victim = s4_current[s4_write_way];
-    displaced_state = s4_current[s4_replay_way].state;
-    displaced_partial = s4_current[s4_replay_way].tag[PARTIAL_TAG_BITS-1:0];
-    case (s4_summary_select)
-      SUMMARY_VICTIM: begin
-        first_record.summary_valid = s4_need_spill || victim.summary_valid;
-        first_record.summary_tag = s4_need_spill ? victim.tag[PARTIAL_TAG_BITS-1:0] : victim.summary_tag;
-      end
-      SUMMARY_DISPLACED: begin
-        first_record.summary_valid = displaced_state != STATE_INVALID;
-        first_record.summary_tag = displaced_partial;
-      end
-      default: begin
-      end
-    endcase
-    if (s4_stacked && s4_evict) begin
-      first_way = evict_way;
-      first_write = evict_valid && (|(evict_found.presence & s4_agent));
-      first_record = evict_found;
-      first_record.presence = evict_others;
-      first_record.state = (evict_others != '0) ? evict_found.state : STATE_INVALID;
-    end
-  end
-
+  assign evict_valid = s4_same_line ? (s5_first_write && (s5_records[evict_way].state != STATE_INVALID)) :
+                                      s4_keeps_record;
   assign repaired_tag = s4_refetched.tag[PARTIAL_TAG_BITS-1:0];
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      s4_records[w] = base[w];
-      if (first_write && (first_way == 3'(w))) begin
-        s4_records[w] = first_record;
-      end
+      record_t found_here;
+      logic [AGENTS-1:0] others_here;
+      base[w] = s4_stacked ? s5_records[w] : s4_current[w];
+
+      // Record written by the lookup
+      found_here = s4_found_refetched ? s4_refetched : base[w];
+      candidate[w] = found_here;
+      candidate[w].tag = s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+      candidate[w].state = s4_new_state;
+      case (s4_presence_select)
+        PRESENCE_AGENT: candidate[w].presence = s4_agent;
+        PRESENCE_ADD: candidate[w].presence = found_here.presence | s4_agent;
+        PRESENCE_OTHERS: candidate[w].presence = found_here.presence & ~s4_agent;
+        default: candidate[w].presence = found_here.presence;
+      endcase
+      case (s4_summary_select)
+        SUMMARY_VICTIM: begin
+          candidate[w].summary_valid = s4_need_spill || s4_current[w].summary_valid;
+          candidate[w].summary_tag = s4_need_spill ? s4_current[w].tag[PARTIAL_TAG_BITS-1:0] : s4_current[w].summary_tag;
+        end
+        SUMMARY_DISPLACED: begin
+          candidate[w].summary_valid = s4_current[w].state != STATE_INVALID;
+          candidate[w].summary_tag = s4_current[w].tag[PARTIAL_TAG_BITS-1:0];
+        end
+        default: begin
+        end
+      endcase
+
+      // Record of a stacked EVICT
+      others_here = s5_records[w].presence & ~s4_agent;
+      evict_present[w] = |(s5_records[w].presence & s4_agent);
+      evict_candidate[w] = s5_records[w];
+      evict_candidate[w].presence = others_here;
+      evict_candidate[w].state = (others_here != '0) ? s5_records[w].state : STATE_INVALID;
+    end
+  end
+
+  always_comb begin
+    first_way = '0;
+    for (int w = 0; w < 8; w++) begin
+      here[w] = stacked_evict ? (evict_valid && (evict_way == 3'(w)) && evict_present[w]) :
+                                (s4_first_valid && (s4_write_way == 3'(w)));
+      s4_records[w] = here[w] ? (stacked_evict ? evict_candidate[w] : candidate[w]) : base[w];
       if (s4_repair_valid && (s4_replay_way == 3'(w))) begin
         s4_records[w].summary_valid = s4_refetched.state != STATE_INVALID;
         s4_records[w].summary_tag = repaired_tag;
       end
+      first_way = first_way | (here[w] ? 3'(w) : 3'd0);
     end
   end
 
+  assign first_write = |here;
+  assign victim = s4_current[s4_write_way];
   assign spill_record = victim;
 
   // Compare the set being built with the line at S2
-  // Every record that the build can choose is compared from its register, and the
-  // build's own choices then select among the results.
+  // The same way by way build, on compare results of the registers
   logic [1:0] current_record_bits [8];
   logic [1:0] current_summary_bits [8];
   logic [7:0] current_partial_equal;
   logic [1:0] base_record_bits [8];
   logic [1:0] base_summary_bits [8];
-  logic [1:0] first_record_bits;
-  logic [1:0] first_summary_bits;
-  logic [1:0] found_summary_bits;
-  logic [1:0] victim_summary_bits;
-  logic [1:0] displaced_summary_bits;
+  logic [1:0] refetched_summary_bits;
   logic [1:0] repaired_summary_bits;
+  logic line_equal;
+
+  assign line_equal = s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS] == s2_tag;
+  assign refetched_summary_bits = compare_summary(s4_refetched.summary_valid, s4_refetched.summary_tag, s2_partial);
+  assign repaired_summary_bits = {(s4_refetched.state != STATE_INVALID) && (repaired_tag == s2_partial),
+                                  s4_refetched.state == STATE_INVALID};
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
+      logic [1:0] record_bits;
+      logic [1:0] summary_bits;
+      logic [1:0] candidate_summary_bits;
       current_record_bits[w] = compare_record(s4_current[w].state, s4_current[w].tag, s2_tag);
       current_summary_bits[w] = compare_summary(s4_current[w].summary_valid, s4_current[w].summary_tag, s2_partial);
       current_partial_equal[w] = s4_current[w].tag[PARTIAL_TAG_BITS-1:0] == s2_partial;
       base_record_bits[w] = s4_stacked ? {three_compare[w][3], three_compare[w][1]} : current_record_bits[w];
       base_summary_bits[w] = s4_stacked ? {three_compare[w][2], three_compare[w][0]} : current_summary_bits[w];
-    end
-  end
 
-  assign found_summary_bits = s4_found_refetched ?
-                              compare_summary(s4_refetched.summary_valid, s4_refetched.summary_tag, s2_partial) :
-                              base_summary_bits[s4_found_way];
-  assign victim_summary_bits = s4_need_spill ? {current_partial_equal[s4_write_way], 1'b0} :
-                                               current_summary_bits[s4_write_way];
-  assign displaced_summary_bits = {(s4_current[s4_replay_way].state != STATE_INVALID) && current_partial_equal[s4_replay_way],
-                                   s4_current[s4_replay_way].state == STATE_INVALID};
-  assign repaired_summary_bits = {(s4_refetched.state != STATE_INVALID) && (repaired_tag == s2_partial),
-                                  s4_refetched.state == STATE_INVALID};
-  assign first_record_bits = {(first_record.state != STATE_INVALID) && (s4_line[LOCAL_LINE_BITS-1:DIR_SET_BITS] == s2_tag),
-                              first_record.state == STATE_INVALID};
+      case (s4_summary_select)
+        SUMMARY_VICTIM: candidate_summary_bits = s4_need_spill ? {current_partial_equal[w], 1'b0} : current_summary_bits[w];
+        SUMMARY_DISPLACED: candidate_summary_bits = {(s4_current[w].state != STATE_INVALID) && current_partial_equal[w],
+                                                     s4_current[w].state == STATE_INVALID};
+        default: candidate_summary_bits = s4_found_refetched ? refetched_summary_bits : base_summary_bits[w];
+      endcase
 
-  always_comb begin
-    case (s4_summary_select)
-      SUMMARY_VICTIM: first_summary_bits = victim_summary_bits;
-      SUMMARY_DISPLACED: first_summary_bits = displaced_summary_bits;
-      default: first_summary_bits = found_summary_bits;
-    endcase
-    if (s4_stacked && s4_evict) begin
-      first_summary_bits = {three_compare[evict_way][2], three_compare[evict_way][0]};
-    end
-  end
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      logic first_here;
-      logic [1:0] record_bits;
-      logic [1:0] summary_bits;
-      first_here = first_write && (first_way == 3'(w));
-      record_bits = first_here ? first_record_bits : base_record_bits[w];
-      summary_bits = first_here ? first_summary_bits : base_summary_bits[w];
+      record_bits = base_record_bits[w];
+      summary_bits = base_summary_bits[w];
+      if (here[w] && stacked_evict) begin
+        record_bits = {(evict_candidate[w].state != STATE_INVALID) && line_equal, evict_candidate[w].state == STATE_INVALID};
+      end else if (here[w]) begin
+        record_bits = {(s4_new_state != STATE_INVALID) && line_equal, s4_new_state == STATE_INVALID};
+        summary_bits = candidate_summary_bits;
+      end
       if (s4_repair_valid && (s4_replay_way == 3'(w))) begin
         summary_bits = repaired_summary_bits;
       end
@@ -1225,12 +1219,18 @@ module slc_bank_lookup
   assign dir_write_set = s5_set;
 
   // Beat 1 of a fixed-slot hit or a fill-buffer response
+  // Replacement is touched from here, a cycle after beat 0, to keep the hit compare off
+  // the replacement state.
+  logic hit_second_valid;
   assign hit_second_valid = s3.valid && s3_hit && s3.lane && is_read;
-  assign hit_second_way = s3_hit_way;
+  assign hit_second_ways = {8{s3.valid && s3.lane && is_read}} & s3_way_hit;
   assign hit_second_set = s3.line[CACHE_SET_BITS-1:0];
+  assign plru_touch_valid = hit_second_valid;
+  assign plru_touch_set = s3.line[CACHE_SET_BITS-1:0];
+  assign plru_touch_way = s3_hit_way;
 
-  // Reads and returns are two cycles apart, so the two beats never overlap
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_first_valid && hit_second_valid));
+  // A command after a read is at most a SNP_ACK, so the two beats never overlap
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((|hit_first_ways) && (|hit_second_ways)));
 
   // Response registers
   logic s4_second_beat;

@@ -230,7 +230,7 @@ module slc_bank_sequencer
   state_t state;
   kind_t kind;
   logic [5:0] slot;
-  logic [LOCAL_LINE_BITS-1:0] line;
+  logic [CACHE_TAG_BITS-1:0] line_tag;
   logic [DIR_SET_BITS-1:0] dir_set;
   logic [2:0] record_way;
   logic [RECORD_DATA_BITS-1:0] record;
@@ -250,7 +250,6 @@ module slc_bank_sequencer
   logic spill_used;
 
   logic [CACHE_SET_BITS-1:0] cache_set;
-  assign cache_set = (kind == KIND_FETCH || kind == KIND_INSTALL) ? line[CACHE_SET_BITS-1:0] : dir_set[CACHE_SET_BITS-1:0];
 
   // Tag compare on the registered set
   logic [7:0] way_valid;
@@ -277,7 +276,7 @@ module slc_bank_sequencer
     assign entry = tags[32*w +: 32];
     assign compare_valid[w] = entry[25] && !(^entry);
     assign compare_spill[w] = entry[26];
-    assign compare_line[w] = compare_valid[w] && !compare_spill[w] && (entry[24:0] == line[LOCAL_LINE_BITS-1:CACHE_SET_BITS]);
+    assign compare_line[w] = compare_valid[w] && !compare_spill[w] && (entry[24:0] == line_tag);
     assign compare_spill_line[w] = compare_valid[w] && compare_spill[w] && (entry[24:0] == {24'd0, dir_set[DIR_SET_BITS-1]});
   end
 
@@ -399,7 +398,7 @@ module slc_bank_sequencer
   // Tag entry for the line or spill line being written
   logic [31:0] new_entry;
   logic [24:0] new_tag;
-  assign new_tag = new_is_spill ? {24'd0, dir_set[DIR_SET_BITS-1]} : line[LOCAL_LINE_BITS-1:CACHE_SET_BITS];
+  assign new_tag = new_is_spill ? {24'd0, dir_set[DIR_SET_BITS-1]} : line_tag;
   assign new_entry = {4'd0, ^{new_is_spill, 1'b1, new_tag}, new_is_spill, 1'b1, new_tag};
 
   // Grants are registered, so an access learns one cycle later whether it
@@ -560,16 +559,20 @@ module slc_bank_sequencer
 
         LOAD: begin
           // Trackers sit at slots 56 to 63, entries below
+          // Spill-line operations use the cache set of the directory set, which for
+          // an entry is the low bits of its line as well
           if (slot >= 6'(SPILL_SLOT_BASE)) begin
             kind <= tracker_install ? KIND_INSTALL : KIND_SPILL;
-            line <= tracker_line;
+            cache_set <= tracker_install ? tracker_line[CACHE_SET_BITS-1:0] : tracker_set[CACHE_SET_BITS-1:0];
+            line_tag <= tracker_line[LOCAL_LINE_BITS-1:CACHE_SET_BITS];
             dir_set <= tracker_set;
             record_way <= tracker_way;
             record <= tracker_record;
             dirty_install <= 1'b1;
           end else begin
             kind <= kind_t'({1'b0, query_kind});
-            line <= query_line;
+            cache_set <= query_line[CACHE_SET_BITS-1:0];
+            line_tag <= query_line[LOCAL_LINE_BITS-1:CACHE_SET_BITS];
             dir_set <= query_line[DIR_SET_BITS-1:0];
             record_way <= query_way;
             record <= query_record;

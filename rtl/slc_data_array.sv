@@ -5,11 +5,9 @@ module slc_data_array
 (
   input  logic clk,
 
-  input  logic hit_first_valid,
-  input  logic [2:0] hit_first_way,
+  input  logic [7:0] hit_first_ways,
   input  logic [CACHE_SET_BITS-1:0] hit_first_set,
-  input  logic hit_second_valid,
-  input  logic [2:0] hit_second_way,
+  input  logic [7:0] hit_second_ways,
   input  logic [CACHE_SET_BITS-1:0] hit_second_set,
   output logic [255:0] hit_data,
 
@@ -26,29 +24,32 @@ module slc_data_array
   logic [255:0] pair_data [8];
   logic [2:0] hit_way_q;
   logic [2:0] sequencer_way_q;
-  logic sequencer_blocked;
+  logic [2:0] hit_first_index;
+  logic [2:0] hit_second_index;
 
   // Hits own their way pair in both beats
-  assign sequencer_blocked = (hit_first_valid && (hit_first_way == sequencer_way)) ||
-                             (hit_second_valid && (hit_second_way == sequencer_way));
-  assign sequencer_grant = sequencer_valid && !sequencer_blocked;
+  // A macro enable does not wait for the grant: where a hit and the sequencer meet, the
+  // hit sets the address and the sequencer's write is dropped.
+  assign sequencer_grant = sequencer_valid && !(|((hit_first_ways | hit_second_ways) & (8'd1 << sequencer_way)));
 
   for (genvar w = 0; w < 8; w++) begin : g_pair
     logic hit_first;
     logic hit_second;
     logic from_sequencer;
+    logic sequencer_write;
     logic [CACHE_SET_BITS:0] address;
 
-    assign hit_first = hit_first_valid && (hit_first_way == w[2:0]);
-    assign hit_second = hit_second_valid && (hit_second_way == w[2:0]);
-    assign from_sequencer = sequencer_grant && (sequencer_way == w[2:0]);
+    assign hit_first = hit_first_ways[w];
+    assign hit_second = hit_second_ways[w];
+    assign from_sequencer = sequencer_valid && (sequencer_way == w[2:0]);
+    assign sequencer_write = from_sequencer && !hit_first && !hit_second;
     assign address = hit_first ? {hit_first_set, 1'b0} :
                      hit_second ? {hit_second_set, 1'b1} : sequencer_address;
 
     slc_sram_256x128 u_low (
       .clk(clk),
       .ce(hit_first || hit_second || from_sequencer),
-      .we(from_sequencer && sequencer_write_low),
+      .we(sequencer_write && sequencer_write_low),
       .addr(address),
       .wdata(sequencer_data[127:0]),
       .rdata(pair_data[w][127:0])
@@ -57,18 +58,32 @@ module slc_data_array
     slc_sram_256x128 u_high (
       .clk(clk),
       .ce(hit_first || hit_second || from_sequencer),
-      .we(from_sequencer && sequencer_write_high),
+      .we(sequencer_write && sequencer_write_high),
       .addr(address),
       .wdata(sequencer_data[255:128]),
       .rdata(pair_data[w][255:128])
     );
   end
 
+  // Register the way of the beat for the output select
+  always_comb begin
+    hit_first_index = '0;
+    hit_second_index = '0;
+    for (int w = 7; w >= 0; w--) begin
+      if (hit_first_ways[w]) begin
+        hit_first_index = 3'(w);
+      end
+      if (hit_second_ways[w]) begin
+        hit_second_index = 3'(w);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (hit_first_valid) begin
-      hit_way_q <= hit_first_way;
-    end else if (hit_second_valid) begin
-      hit_way_q <= hit_second_way;
+    if (|hit_first_ways) begin
+      hit_way_q <= hit_first_index;
+    end else if (|hit_second_ways) begin
+      hit_way_q <= hit_second_index;
     end
     if (sequencer_grant) begin
       sequencer_way_q <= sequencer_way;

@@ -13,6 +13,8 @@ module slc_directory_array
   input  logic read_valid,
   input  logic [DIR_SET_BITS-1:0] read_set,
   output logic [8*RECORD_BITS-1:0] read_data,
+  output logic [8*6-1:0] read_syndrome,
+  output logic [7:0] read_overall,
 
   input  logic write_valid,
   input  logic write_replay,
@@ -81,5 +83,21 @@ module slc_directory_array
   // newer than any buffer entry of the set.
   assign newest_is_push = write_valid && (write_set == lookup_set);
   assign read_data = newest_is_push ? write_data : bypass_hit ? bypass_data : macro_data;
+
+  // Check the macro words here, where the macro leaves time for it. Forwarded words
+  // were encoded by the lookup and carry no error.
+  for (genvar w = 0; w < 8; w++) begin : g_check
+    logic [5:0] syndrome;
+    logic overall;
+
+    slc_dir_ecc_check u_check (
+      .record(macro_data[RECORD_BITS*w +: RECORD_BITS]),
+      .syndrome(syndrome),
+      .overall(overall)
+    );
+
+    assign read_syndrome[6*w +: 6] = (newest_is_push || bypass_hit) ? 6'd0 : syndrome;
+    assign read_overall[w] = !newest_is_push && !bypass_hit && overall;
+  end
 
 endmodule
