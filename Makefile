@@ -67,13 +67,15 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tc
   RUN_LOG_NAME_STEM=$(2)_report
 
 # Pictures come from OpenROAD's viewer, since the router draws none.
+DIE_HEIGHT := $(shell cd flow/floorplan && $(PYTHON) -c 'import plan; print(plan.fmt(plan.DIE_HEIGHT))')
 picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_WIDTH=$(4) PICTURE_AREA="$(5)" \
   $(OPENROAD_VIEWER) -exit -no_splash flow/scripts/picture.tcl
 
 FLOW_INPUTS := flow/common.mk $(TOOLS_DIR)/tools.mk
 BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl tapcell.tcl stage_report.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl \
+  regions.tcl tapcell.tcl stage_report.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl)
 
 # Synthesis
@@ -176,7 +178,7 @@ do-top-place:
 	@grep -E "^stage report" $(TOP_DIR)/place_report.log
 	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
 	  > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 256.23) \
+	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \
 	  >> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 top-check:

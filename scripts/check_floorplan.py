@@ -10,9 +10,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow" / "floorplan"))
 sys.dont_write_bytecode = True
+import bank  # noqa: E402
 import plan  # noqa: E402
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+DEF_ORIENT = {value: key for key, value in ORIENT.items()}
 SIDE_PREFIXES = {
     "slc_bank": {"west": ["wi_", "wo_"], "east": ["eo_", "ei_"], "south": ["clk", "scan_", "test_mode"]},
     "slc_top": {"west": ["up0_", "up1_", "snp_"], "south": ["axi_", "clk", "rst_n", "scan_", "test_mode"],
@@ -20,6 +22,7 @@ SIDE_PREFIXES = {
 }
 ROUTING_LAYER = {"slc_bank": "M6", "slc_top": "M7"}
 UTILIZATION_RANGE = (60.0, 64.0)
+ASPECT_RANGE = (4.4, 4.6)
 CHANNEL_LIMIT = 12.0
 WEST_CORNER = 12.0
 
@@ -252,16 +255,24 @@ def check_lane_alignment(report, design):
 def check_bank_macros(report, design, sizes, classes):
     rams = sorted((name for name, (master, location) in design.components.items() if master == "fakeram_256x128"),
                   key=lambda name: design.components[name][1][:2])
-    orients = {ORIENT[design.components[name][1][2]] for name in rams}
-    report.check("macro orientation", len(rams) == 20 and orients <= {"R0", "MY"},
-                 f"{len(rams)} 256x128 macros in {sorted(orients)}")
+    rows = sorted({design.components[name][1][1] for name in rams})
+    report.check("macro rows", len(rows) == 2, f"256x128 macros stand in {len(rows)} rows")
+    if len(rows) != 2:
+        return
+    # The south row is flipped in y and the north row is not, so both rows turn their data pins to the band.
+    wanted = {rows[0]: {"MX", "R180"}, rows[1]: {"R0", "MY"}}
+    wrong = [name for name in rams if ORIENT[design.components[name][1][2]] not in wanted[design.components[name][1][1]]]
+    report.check("macro orientation", len(rams) == 20 and not wrong,
+                 f"{len(rams)} 256x128 macros, {len(wrong)} not facing the middle band"
+                 + (f", such as {wrong[:3]}" if wrong else ""))
+    faces_east = {"MY", "R180"}
     faced = 0
     for name in rams:
         master, (x, y, orient) = design.components[name]
-        if ORIENT[orient] != "MY":
+        if ORIENT[orient] not in faces_east:
             continue
         east = x + round(sizes[master][0] * design.units)
-        partner = [other for other in rams if ORIENT[design.components[other][1][2]] == "R0"
+        partner = [other for other in rams if ORIENT[design.components[other][1][2]] not in faces_east
                    and design.components[other][1][1] == y and design.components[other][1][0] > east]
         if partner:
             nearest = min(partner, key=lambda other: design.components[other][1][0])
@@ -269,8 +280,30 @@ def check_bank_macros(report, design, sizes, classes):
             if gap >= 8.0:
                 faced += 1
     report.check("macro pairs", faced == 10, f"{faced} of 10 pairs with pin edges facing a channel of 8 um or more")
-    rows = {design.components[name][1][1] for name in rams}
-    report.check("macro rows", len(rows) == 2, f"256x128 macros stand in {len(rows)} rows")
+
+
+def check_stations(report, design, stub):
+    width = design.die[2] - design.die[0]
+    strip = plan.STRIP * design.units
+    outside = []
+    counted = 0
+    for name, (master, location) in design.components.items():
+        if not master.startswith(("SDF", "DFF")) or not location:
+            continue
+        if name.startswith("u_east"):
+            counted += 1
+            if location[0] > strip:
+                outside.append(name)
+        elif name.startswith("u_west"):
+            counted += 1
+            if location[0] < width - strip:
+                outside.append(name)
+    if stub and counted == 0:
+        report.note("stations", "no station registers in a port stub")
+        return
+    report.check("stations", counted > 0 and not outside,
+                 f"{counted} station registers, {len(outside)} outside the {plan.STRIP} um strip of their input edge"
+                 + (f", such as {outside[:3]}" if outside else ""))
 
 
 def check_top_macros(report, design, sizes):
@@ -291,6 +324,9 @@ def check_top_macros(report, design, sizes):
     west = boxes[0][0] / design.units
     report.check("top logic width", abs(west - plan.TOP_LOGIC_WIDTH) < 0.5,
                  f"first partition starts at {west:.3f} um")
+    aspect = (design.die[2] - design.die[0]) / (design.die[3] - design.die[1])
+    low, high = ASPECT_RANGE
+    report.check("die aspect", low <= aspect <= high, f"die {aspect:.2f} times as wide as high, target {low} to {high}")
 
 
 def check_layers(report, design, config, level):
@@ -322,7 +358,7 @@ def check_scan(report, design, excluded):
         for inst, pin in terms:
             if inst == "PIN" or pin in ("QN", "Q", "Y"):
                 driver[net] = (inst, pin)
-            if pin == "A" and masters.get(inst, "").startswith(("BUF", "INV", "HB")):
+            if pin == "A" and masters.get(inst, "").startswith(("BUF", "INV", "HB", "CKINV")):
                 source[inst] = net
             if pin == "SI":
                 readers[inst] = net
@@ -359,6 +395,7 @@ def run(args):
         check_utilization(report, design, sizes, classes, args.stub)
         check_lane_alignment(report, design)
         check_bank_macros(report, design, sizes, classes)
+        check_stations(report, design, args.stub)
     else:
         check_top_macros(report, design, sizes)
     check_halos(report, design, sizes, classes, merged)
@@ -379,12 +416,11 @@ def write_case(folder, moved):
              f"DIEAREA ( 0 0 ) ( {width} {height} ) ;",
              "ROW ROW_0 asap7sc7p5t 540 540 N DO 5000 BY 1 STEP 54 0 ;"]
     components = []
-    x = 14256
-    for pair in range(5):
-        for row, y in enumerate((2160, 153360)):
-            components.append(f"- ram_{pair}_{row}_a fakeram_256x128 + FIXED ( {x} {y} ) FN ;")
-            components.append(f"- ram_{pair}_{row}_b fakeram_256x128 + FIXED ( {x + 31536} {y} ) N ;")
-        x += 48384
+    rows = bank.macro_slots()[0]
+    for row, slots in rows.items():
+        for index, (x, y, orient) in enumerate(slots):
+            components.append(f"- ram_{row}_{index} fakeram_256x128 + FIXED ( {round(x * units)} {round(y * units)} ) "
+                              f"{DEF_ORIENT[orient]} ;")
     components.append("- flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 120000 120000 ) N ;")
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += ["    " + text for text in components] + ["END COMPONENTS"]

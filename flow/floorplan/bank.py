@@ -18,17 +18,18 @@ def macro_slots():
     right = x1 - plan.STRIP
     # Leave room for snapping each macro up to the grid
     channel = (right - left - 10 * ram_w) / 5 - 2 * plan.MACRO_X_GRID
-    south_y = plan.snap_up(y0 + 1.0, plan.MACRO_Y_GRID)
+    # The south row is flipped in y, so that the data pins of both rows face the middle band.
+    south_y = plan.snap_up(y0 + 1.0, plan.MACRO_Y_GRID) + plan.FLIP_LIFT
     north_y = plan.snap_down(y1 - ram_h, plan.MACRO_Y_GRID)
     rows = {}
-    for name, y in (("north", north_y), ("south", south_y)):
+    for name, y, west_orient, east_orient in (("north", north_y, "MY", "R0"), ("south", south_y, "R180", "MX")):
         slots = []
         x = left
         for pair in range(5):
             west = plan.snap_up(x, plan.MACRO_X_GRID)
             east = plan.snap_up(west + ram_w + channel, plan.MACRO_X_GRID)
-            slots.append((west, y, "MY"))
-            slots.append((east, y, "R0"))
+            slots.append((west, y, west_orient))
+            slots.append((east, y, east_orient))
             x = east + ram_w
         rows[name] = slots
     band_lo = south_y + ram_h
@@ -81,6 +82,8 @@ place_in_slots [concat [lrange $directory 0 1] [lrange $data 0 7]] {{
 }}
 
 # Place the south row: directory 2 and 3, then ways 4 to 7
+# Flipped in y, these macros have their data pins at the band and their address pins at the
+# south edge, as the north row has.
 place_in_slots [concat [lrange $directory 2 3] [lrange $data 8 15]] {{
 {slot_list(rows["south"])}
 }}
@@ -94,26 +97,53 @@ place_in_slots $tags {{
 place_in_slots $fill {{
 {slot_list(fill)}
 }}
+
+source $::env(FLOORPLAN_DIR)/stations.tcl
 """
     path.write_text(text)
 
 
 def lane_ranges(band):
-    """Own lane in the middle band, lane 1 over the south row, lanes 2 and 3 over the north row.
+    """Slots of the lanes: lanes 0 and 1 about the south edge of the band, 2 and 3 about its north edge.
 
     The east edge has no lane 3, so that slot stays empty there.
     """
     band_lo, band_hi = band
-    height = plan.BANK_HEIGHT
-    north_split = (band_hi + height) / 2
-    slots = {0: (band_lo, band_hi), 1: (0, band_lo), 2: (band_hi, north_split), 3: (north_split, height)}
     ranges = {}
-    for lane, (lo, hi) in slots.items():
-        lo += 0.5
-        hi -= 0.5
+    for lane, offset in plan.LANE_CENTRE.items():
+        centre = band_lo + offset if lane in (0, 1) else band_hi - offset
+        lo = centre - plan.LANE_SLOT / 2 + 0.5
+        hi = centre + plan.LANE_SLOT / 2 - 0.5
         split = lo + (hi - lo) * EASTBOUND_SHARE
         ranges[lane] = ((lo, split), (split, hi))
     return ranges
+
+
+def write_stations(path, band):
+    """Regions that hold each station next to the pins of its input lane."""
+    x0, _, x1, _ = plan.bank_core()
+    ranges = lane_ranges(band)
+    west = (x0, x0 + plan.STRIP - plan.MACRO_HALO)
+    east = (x1 - plan.STRIP + plan.MACRO_HALO, x1)
+    lines = []
+    for station in range(3):
+        lo, hi = ranges[station + 1][0][0], ranges[station + 1][1][1]
+        lines.append(f"keep_in_region u_east{station} {fmt(west[0])} {fmt(lo)} {fmt(west[1])} {fmt(hi)}")
+    for station in range(3):
+        lo, hi = ranges[station][0][0], ranges[station][1][1]
+        lines.append(f"keep_in_region u_west{station} {fmt(east[0])} {fmt(lo)} {fmt(east[1])} {fmt(hi)}")
+    body = "\n".join(lines)
+    text = f"""# Bank station regions
+# Written by flow/floorplan/bank.py from flow/floorplan/plan.py.
+
+source $::env(FLOW_SCRIPTS)/regions.tcl
+
+# Keep the eastbound stations in the west strip and the westbound ones in the east strip
+# Each register then sits by the pins of its input lane, and the lane crosses the partition
+# after it, as the hop budgets assume.
+{body}
+"""
+    path.write_text(text)
 
 
 def write_pins(path, channel, band):
@@ -161,6 +191,7 @@ def write_make(path):
     text = f"""# Bank outline, written by flow/floorplan/bank.py
 export DIE_AREA = 0 0 {fmt(plan.BANK_WIDTH)} {fmt(plan.BANK_HEIGHT)}
 export CORE_AREA = {fmt(x0)} {fmt(y0)} {fmt(x1)} {fmt(y1)}
+export BANK_M5_OFFSET = {fmt(plan.m5_strap_offset())}
 """
     path.write_text(text)
 
@@ -174,7 +205,8 @@ def main():
     write_make(out / "floorplan.mk")
     write_macros(out / "macros.tcl", rows, tags, fill)
     write_pins(out / "pins.tcl", channel, band)
-    print(f"bank floorplan: wrote {out}/floorplan.mk, macros.tcl, pins.tcl")
+    write_stations(out / "stations.tcl", band)
+    print(f"bank floorplan: wrote {out}/floorplan.mk, macros.tcl, pins.tcl, stations.tcl")
 
 
 if __name__ == "__main__":

@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Keep the M6 straps narrow, because M6 is the only horizontal layer over the macro rows
-# and the lanes need its tracks. The top feeds them from M7 every 10.8 um.
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Start the M5 straps a few microns inside the side edges, since their via stacks would
+# otherwise take half of the M4 tracks that the lane pins use.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $::env(BANK_M5_OFFSET)
+# Keep the M6 straps narrow and sparse, because M6 is the only horizontal layer over the macro
+# rows and the lanes need its tracks. The top feeds them from M7 every 10.8 um, and the M5
+# straps run no further than 5.4 um to the nearest one.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
