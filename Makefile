@@ -76,7 +76,7 @@ BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl \
   regions.tcl tapcell.tcl stage_report.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
@@ -157,6 +157,8 @@ do-bank-place:
 	@cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	@$(call report,slc_bank,3_place) > $(BANK_DIR)/place_report.log 2>&1 || { tail -30 $(BANK_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/place_report.log
+	@$(PYTHON) scripts/endpoint_groups.py $(BANK_DIR)/reports/3_place.endpoints.tsv \
+	  --output $(BANK_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
 	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
 	  > $(BANK_DIR)/picture.log 2>&1 || { tail -20 $(BANK_DIR)/picture.log; exit 1; }
 
@@ -176,6 +178,8 @@ do-top-place:
 	@cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	@$(call report,slc_top,3_place) > $(TOP_DIR)/place_report.log 2>&1 || { tail -30 $(TOP_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(TOP_DIR)/place_report.log
+	@$(PYTHON) scripts/endpoint_groups.py $(TOP_DIR)/reports/3_place.endpoints.tsv \
+	  --output $(TOP_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
 	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
 	  > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \

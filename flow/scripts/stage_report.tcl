@@ -35,6 +35,42 @@ set core [$block getCoreArea]
 set core_area [expr { [$core dx] * double([$core dy]) / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_area }]
 
+# Write the worst setup endpoints with their start and logic depth, one path each
+# The search returns the count for each path group, so the ends of all groups are sorted
+# and cut to the count. Cells between the two registers are counted, buffers and inverters
+# apart.
+proc write_endpoints { file count } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
+    lappend ends [list [$path_end slack] $path_end]
+  }
+  set out [open $file w]
+  puts $out "slack_ps\tendpoint\tstartpoint\tlogic\trepeaters"
+  foreach item [lrange [lsort -real -index 0 $ends] 0 [expr { $count - 1 }]] {
+    set path_end [lindex $item 1]
+    set pins [[$path_end path] pins]
+    set start [$path_end startpoint]
+    set end_pin [lindex $pins 0]
+    set end_inst [$end_pin instance]
+    set start_inst [$start instance]
+    set seen {}
+    set logic 0
+    set repeaters 0
+    foreach pin $pins {
+      if { $pin eq $start } { break }
+      set inst [$pin instance]
+      if { $inst eq "NULL" || $inst eq $end_inst || $inst eq $start_inst || [dict exists $seen $inst] } { continue }
+      dict set seen $inst 1
+      set cell [get_name [$inst cell]]
+      if { $cell eq $::env(DESIGN_NAME) } { continue }
+      if { [regexp {^(BUF|INV|HB|CKINV)} $cell] } { incr repeaters } else { incr logic }
+    }
+    puts $out [format "%.1f\t%s\t%s\t%d\t%d" [expr { [$path_end slack] * 1e12 }] \
+      [get_full_name $end_pin] [get_full_name $start] $logic $repeaters]
+  }
+  close $out
+}
+
 # Time the placed design with estimated wires
 set timed [expr { [string index $stage 0] >= 3 }]
 if { $timed } {
@@ -43,6 +79,7 @@ if { $timed } {
   report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end > $reports/$stage.setup_ends.rpt
   report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap input fanout} > $reports/$stage.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+  write_endpoints $reports/$stage.endpoints.tsv 200
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set hold [sta::worst_slack -min]
