@@ -720,7 +720,10 @@ module slc_bank_lookup
   logic [DEP_BITS-1:0] join_match;
 
   // A replay whose slot held another record repairs that summary, then tries the next
-  // way whose summary names the line, because stale summaries can name it twice.
+  // way whose summary names the line, because stale summaries can name it twice. So
+  // does a replay whose slot was taken by another victim while it waited, since its
+  // record may still sit in another slot, but that summary is no longer its own.
+  logic stale_record;
   logic false_match;
   logic refetch_again;
   logic [7:0] other_summary;
@@ -740,10 +743,10 @@ module slc_bank_lookup
                           ((|s3_deps[DEP_BITS-1:ENTRIES]) || (displacing && covers(spill_set, spill_partial,
                                                                s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0])));
 
-  assign false_match = s3.replay && !replay_blocked && !s3.replay_deferred && !any_record_hit && !swap &&
-                       summary_hit[s3.replay_way];
+  assign stale_record = s3.replay && !replay_blocked && !s3.replay_deferred && !any_record_hit && !swap;
+  assign false_match = stale_record && summary_hit[s3.replay_way];
   assign other_summary = deferred_refetch ? summary_hit : (summary_hit & s3.replay_remaining);
-  assign refetch_again = (false_match && (|other_summary)) || deferred_refetch;
+  assign refetch_again = (stale_record && (|other_summary)) || deferred_refetch;
 
   always_comb begin
     next_refetch_way = '0;
@@ -856,7 +859,7 @@ module slc_bank_lookup
       summary_select = SUMMARY_DISPLACED;
     end
     if (refetch_again) begin
-      write_record = !deferred_refetch;
+      write_record = false_match;
       first_valid = 1'b0;
       targets = '0;
       accepted_writeback = 1'b0;
@@ -870,7 +873,7 @@ module slc_bank_lookup
     end
   end
 
-  assign repair_valid = refetch_again || (false_match && !((write_way == s3.replay_way) && need_spill));
+  assign repair_valid = false_match && (refetch_again || !((write_way == s3.replay_way) && need_spill));
 
   // Resources
   logic spill_wanted;
