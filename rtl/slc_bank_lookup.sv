@@ -419,6 +419,7 @@ module slc_bank_lookup
   logic [26:0] s2_tags [8];
   logic [7:0] s2_tag_parity;
   logic [RECORD_DATA_BITS-1:0] s2_records [8];
+  logic [DIR_TAG_BITS-1:0] s2_tag;
   logic [8*6-1:0] s2_syndrome;
   logic [7:0] s2_overall;
 
@@ -439,6 +440,8 @@ module slc_bank_lookup
       s2_tags[w] <= tag_read_data[32*w +: 27];
       s2_tag_parity[w] <= ^tag_read_data[32*w +: 32];
     end
+    // A copy of the directory tag for the record compares, which load it heavily
+    s2_tag <= s1.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
     s2_syndrome <= dir_read_syndrome;
     s2_overall <= dir_read_overall;
     s2_tag_read <= s1_tag_read;
@@ -526,12 +529,10 @@ module slc_bank_lookup
   logic [3:0] three_compare [8];
   logic [3:0] two_compare [8];
   logic s2_refetched_match;
-  logic [DIR_TAG_BITS-1:0] s2_tag;
   logic [PARTIAL_TAG_BITS-1:0] s2_partial;
 
   assign forward_two = s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0]);
   assign forward_three = s5_write && (s5_set == s2.line[DIR_SET_BITS-1:0]);
-  assign s2_tag = s2.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
   assign s2_partial = s2_tag[PARTIAL_TAG_BITS-1:0];
   assign s2_refetched_match = (s2.replay_record_bad || (s2.replay_record[RECORD_STATE_LSB +: 2] != STATE_INVALID)) &&
                               (s2.replay_record[RECORD_TAG_LSB +: DIR_TAG_BITS] == s2_tag);
@@ -1078,7 +1079,6 @@ module slc_bank_lookup
   record_t base [8];
   record_t candidate [8];
   record_t evict_candidate [8];
-  logic [7:0] evict_present;
   logic [7:0] here;
   logic stacked_evict;
   logic [2:0] evict_way;
@@ -1126,9 +1126,8 @@ module slc_bank_lookup
         end
       endcase
 
-      // Record of a stacked EVICT
+      // Record of a stacked EVICT, unchanged where the agent is not a holder
       others_here = s5_records[w].presence & ~s4_agent;
-      evict_present[w] = |(s5_records[w].presence & s4_agent);
       evict_candidate[w] = s5_records[w];
       evict_candidate[w].presence = others_here;
       evict_candidate[w].state = (others_here != '0) ? s5_records[w].state : STATE_INVALID;
@@ -1138,8 +1137,7 @@ module slc_bank_lookup
   always_comb begin
     first_way = '0;
     for (int w = 0; w < 8; w++) begin
-      here[w] = stacked_evict ? (evict_valid && (evict_way == 3'(w)) && evict_present[w]) :
-                                (s4_first_valid && (s4_write_way == 3'(w)));
+      here[w] = stacked_evict ? (evict_valid && (evict_way == 3'(w))) : (s4_first_valid && (s4_write_way == 3'(w)));
       s4_records[w] = here[w] ? (stacked_evict ? evict_candidate[w] : candidate[w]) : base[w];
       if (s4_repair_valid && (s4_replay_way == 3'(w))) begin
         s4_records[w].summary_valid = s4_refetched.state != STATE_INVALID;

@@ -115,6 +115,7 @@ module slc_bank_sequencer
     LOAD,
     TAG_READ,
     PREPARE,
+    CHOOSE,
     DECIDE,
     COPY_READ,
     COPY_WRITE,
@@ -265,7 +266,7 @@ module slc_bank_sequencer
   logic [6:0] set_plru;
   logic [7:0] set_dirty;
 
-  // Compare in PREPARE, decide from registers in DECIDE
+  // Compare in PREPARE, choose a way in CHOOSE, decide from registers in DECIDE
   logic [7:0] compare_valid;
   logic [7:0] compare_spill;
   logic [7:0] compare_line;
@@ -320,9 +321,22 @@ module slc_bank_sequencer
   end
 
   logic may_evict_spill;
+  logic [2:0] choice_way;
   logic [2:0] chosen_way;
+  logic chosen_valid;
+  logic chosen_spill;
+  logic chosen_dirty;
   assign may_evict_spill = (kind == KIND_INSTALL) && tracker_reserve && trackers_free && way_valid[plru_way] && way_spill[plru_way];
-  assign chosen_way = any_invalid ? invalid_way : may_evict_spill ? plru_way : replace_way;
+  assign choice_way = any_invalid ? invalid_way : may_evict_spill ? plru_way : replace_way;
+
+  always_ff @(posedge clk) begin
+    if (state == CHOOSE) begin
+      chosen_way <= choice_way;
+      chosen_valid <= way_valid[choice_way];
+      chosen_spill <= way_spill[choice_way];
+      chosen_dirty <= set_dirty[choice_way];
+    end
+  end
 
   // A dirty data line leaves through a victim slot
   logic needs_victim;
@@ -332,8 +346,8 @@ module slc_bank_sequencer
                                 (kind != KIND_READ_SPILL) &&
                                 !((kind == KIND_WRITE_SPILL) && (record[RECORD_STATE_LSB +: 2] == STATE_INVALID));
   assign needs_victim = ((kind == KIND_INSTALL) && !(|way_line)) || spill_kind_allocates;
-  assign victim_take = (state == DECIDE) && needs_victim && way_valid[chosen_way] && !way_spill[chosen_way] &&
-                       set_dirty[chosen_way] && victim_free_found;
+  assign victim_take = (state == DECIDE) && needs_victim && chosen_valid && !chosen_spill && chosen_dirty &&
+                       victim_free_found;
 
   // Victim slots
 
@@ -594,6 +608,10 @@ module slc_bank_sequencer
         // Reserve the trackers early, in case the install evicts a spill line
         PREPARE: begin
           tracker_reserve <= (kind == KIND_INSTALL) && trackers_free;
+          state <= CHOOSE;
+        end
+
+        CHOOSE: begin
           state <= DECIDE;
         end
 
@@ -620,12 +638,12 @@ module slc_bank_sequencer
                 state <= FILL_READ;
               end else begin
                 way <= chosen_way;
-                if (!way_valid[chosen_way]) begin
+                if (!chosen_valid) begin
                   state <= FILL_READ;
-                end else if (way_spill[chosen_way]) begin
+                end else if (chosen_spill) begin
                   tracker_reserve <= 1'b1;
                   state <= EVICT_READ;
-                end else if (set_dirty[chosen_way]) begin
+                end else if (chosen_dirty) begin
                   // Wait here for a victim slot
                   if (victim_free_found) begin
                     copy_to_victim <= 1'b1;
@@ -652,9 +670,9 @@ module slc_bank_sequencer
                 way <= chosen_way;
                 new_is_spill <= 1'b1;
                 spill_used <= 1'b1;
-                if (!way_valid[chosen_way]) begin
+                if (!chosen_valid) begin
                   state <= ZERO;
-                end else if (set_dirty[chosen_way]) begin
+                end else if (chosen_dirty) begin
                   if (victim_free_found) begin
                     copy_to_victim <= 1'b1;
                     victim_index <= victim_free_index;

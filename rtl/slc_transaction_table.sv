@@ -493,7 +493,12 @@ module slc_transaction_table
   end
 
   // Snoop arbitration, spill trackers first
+  // An entry is picked a cycle before it sends, so the snoop leaves from registers. It
+  // sends only if it still wants to.
   logic [ENTRIES-1:0] snoop_onehot;
+  logic [ENTRIES-1:0] snoop_chosen;
+  logic [5:0] snoop_chosen_index;
+  logic [ENTRIES-1:0] snoop_sending;
   logic [5:0] snoop_index;
   logic snoop_found;
   logic [SPILL_TRACKERS-1:0] tracker_onehot;
@@ -504,7 +509,7 @@ module slc_transaction_table
   logic snoop_from_tracker;
 
   slc_find_first #(.WIDTH(ENTRIES)) u_snoop (
-    .request(want_snoop),
+    .request(want_snoop & ~snoop_sending),
     .found(snoop_found),
     .onehot(snoop_onehot),
     .index(snoop_index)
@@ -524,25 +529,29 @@ module slc_transaction_table
     snoop_select_line = '0;
     snoop_select_targets = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (snoop_onehot[e]) begin
+      if (snoop_chosen[e]) begin
         snoop_select_line = snoop_select_line | line[e];
         snoop_select_targets = snoop_select_targets | targets[e];
       end
     end
   end
 
-  assign snoop_go = (snoop_credits != '0) && (tracker_found || snoop_found);
+  assign snoop_go = (snoop_credits != '0) && (tracker_found || (|(snoop_chosen & want_snoop)));
   assign snoop_from_tracker = tracker_found;
   assign tracker_snoop_sent = (snoop_go && snoop_from_tracker) ? tracker_onehot : '0;
+  assign snoop_sending = (snoop_go && !snoop_from_tracker) ? snoop_chosen : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_valid <= 1'b0;
       snoop_credits <= 3'(SNOOP_CREDITS);
+      snoop_chosen <= '0;
     end else begin
       snp_valid <= snoop_go;
       snoop_credits <= snoop_credits - 3'(snoop_go) + 3'(credit_snoop);
+      snoop_chosen <= snoop_found ? snoop_onehot : '0;
     end
+    snoop_chosen_index <= snoop_index;
     if (snoop_from_tracker) begin
       snp_line <= tracker_line[tracker_index[2:0]];
       snp_targets <= tracker_targets[tracker_index[2:0]];
@@ -550,7 +559,7 @@ module slc_transaction_table
     end else begin
       snp_line <= snoop_select_line;
       snp_targets <= snoop_select_targets;
-      snp_slot <= snoop_index;
+      snp_slot <= snoop_chosen_index;
     end
   end
 
@@ -741,7 +750,7 @@ module slc_transaction_table
         replay_sent[e] <= 1'b1;
       end
 
-      if (snoop_go && !snoop_from_tracker && snoop_onehot[e]) begin
+      if (snoop_sending[e]) begin
         snoop_sent[e] <= 1'b1;
       end
 
