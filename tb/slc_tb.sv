@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+// The bench mixes counters, cycle numbers and bus fields freely, and its widths are checked by review.
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+
 module tb;
   import slc_pkg::*;
 
@@ -1453,6 +1457,8 @@ module tb;
   `include "slc_tb_tests.svh"
 
   // Clock generation
+  // The periods come from plusargs, so the delays are not constants.
+  /* verilator lint_off ZERODLY */
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin end
     forever #(period_ns / 2.0) clk = ~clk;
@@ -1462,6 +1468,7 @@ module tb;
     #(pclk_phase_ns);
     forever #(pclk_half_ns) apb_pclk = ~apb_pclk;
   end
+  /* verilator lint_on ZERODLY */
 
   // Watchdog
   always @(posedge clk) begin

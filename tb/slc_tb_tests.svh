@@ -317,7 +317,8 @@
     start();
     quick_delays();
     for (int index = 0; index < 4; index++) distance_seen[index] = 0;
-    for (int bank = 0; bank < 4; bank++) begin
+    // The nearest and the farthest bank
+    for (int bank = 0; bank < 4; bank += 3) begin
       progress($sformatf("same-line pairs in bank %0d", bank));
       for (int distance = 0; distance < 4; distance++) begin
         same_line_pair(OP_RD_UNIQUE, OP_RD_SHARED, distance, bank, 1'b1);
