@@ -375,6 +375,7 @@ module slc_bank
   logic tag_lookup_valid;
   logic [CACHE_SET_BITS-1:0] tag_lookup_set;
   logic [255:0] tag_read_data;
+  logic [7:0] tag_read_parity;
   logic dir_read_valid;
   logic [DIR_SET_BITS-1:0] dir_read_set;
   logic [8*RECORD_BITS-1:0] dir_read_data;
@@ -488,6 +489,7 @@ module slc_bank
     .tag_lookup_valid(tag_lookup_valid),
     .tag_lookup_set(tag_lookup_set),
     .tag_read_data(tag_read_data),
+    .tag_read_parity(tag_read_parity),
     .dir_read_valid(dir_read_valid),
     .dir_read_set(dir_read_set),
     .dir_read_data(dir_read_data),
@@ -607,11 +609,9 @@ module slc_bank
   logic [15:0] tracker_targets [SPILL_TRACKERS];
   logic [SPILL_TRACKERS-1:0] tracker_snoop_sent;
   logic [ENTRIES-1:0] entry_op_request;
-  logic entry_accept_valid;
-  logic [5:0] entry_accept;
+  logic [ENTRIES-1:0] entry_accept;
   logic [SPILL_TRACKERS-1:0] tracker_op_request;
-  logic tracker_accept_valid;
-  logic [2:0] tracker_accept;
+  logic [SPILL_TRACKERS-1:0] tracker_accept;
   logic [5:0] query_entry;
   logic [1:0] query_kind;
   logic [LOCAL_LINE_BITS-1:0] query_line;
@@ -724,8 +724,7 @@ module slc_bank
     .verdict_pending(verdict_pending),
     .spill_write_waiting(spill_write_waiting),
     .op_request(entry_op_request),
-    .op_accept_valid(entry_accept_valid),
-    .op_accept_entry(entry_accept),
+    .op_accept(entry_accept),
     .query_entry(query_entry),
     .query_kind(query_kind),
     .query_line(query_line),
@@ -786,8 +785,7 @@ module slc_bank
     .ack_data(ack_data),
     .ack_pending(ack_pending),
     .op_request(tracker_op_request),
-    .op_accept_valid(tracker_accept_valid),
-    .op_accept_tracker(tracker_accept),
+    .op_accept(tracker_accept),
     .query_tracker(query_tracker),
     .query_install(tracker_install),
     .query_set(tracker_set),
@@ -833,10 +831,8 @@ module slc_bank
     .clk(clk),
     .rst_n(rst_n),
     .entry_request(entry_op_request),
-    .entry_accept_valid(entry_accept_valid),
     .entry_accept(entry_accept),
     .tracker_request(tracker_op_request),
-    .tracker_accept_valid(tracker_accept_valid),
     .tracker_accept(tracker_accept),
     .query_entry(query_entry),
     .query_kind(query_kind),
@@ -932,7 +928,8 @@ module slc_bank
     .sequencer_set(sequencer_tag_set),
     .sequencer_data(sequencer_tag_data),
     .sequencer_grant(sequencer_tag_grant),
-    .read_data(tag_read_data)
+    .read_data(tag_read_data),
+    .read_parity(tag_read_parity)
   );
 
   slc_data_array u_data (

@@ -32,6 +32,7 @@ module slc_bank_lookup
   output logic tag_lookup_valid,
   output logic [CACHE_SET_BITS-1:0] tag_lookup_set,
   input  logic [255:0] tag_read_data,
+  input  logic [7:0] tag_read_parity,
 
   // Directory macros
   output logic dir_read_valid,
@@ -438,10 +439,11 @@ module slc_bank_lookup
                (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     for (int w = 0; w < 8; w++) begin
       s2_tags[w] <= tag_read_data[32*w +: 27];
-      s2_tag_parity[w] <= ^tag_read_data[32*w +: 32];
     end
     // A copy of the directory tag for the record compares, which load it heavily
     s2_tag <= s1.line[LOCAL_LINE_BITS-1:DIR_SET_BITS];
+    s2_tag_parity <= tag_read_parity;
+    s2_same_line_two <= s3.line == s1.line;
     s2_syndrome <= dir_read_syndrome;
     s2_overall <= dir_read_overall;
     s2_tag_read <= s1_tag_read;
@@ -562,6 +564,15 @@ module slc_bank_lookup
     end
   end
 
+  // The lookup one ahead is in S3 and may spill the record of a way into its slot,
+  // displacing the record that the slot's summary names
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      s2_displaced_match[w] = (s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0]) &&
+                              (current[w].summary_tag == s2_partial);
+    end
+  end
+
   logic s3_hit;
   logic [2:0] s3_hit_way;
   logic [7:0] s3_way_hit;
@@ -572,6 +583,11 @@ module slc_bank_lookup
   logic [7:0] s3_bad;
   logic s3_refetched_match;
   logic same_set_ahead;
+  logic same_line_ahead;
+  logic s2_same_line_two;
+  logic same_line_two;
+  logic [7:0] s2_displaced_match;
+  logic [7:0] displaced_match;
   logic [DEP_BITS-1:0] s3_joinable;
 
   always_ff @(posedge clk) begin
@@ -596,6 +612,9 @@ module slc_bank_lookup
     s3_bad <= s2_bad;
     s3_refetched_match <= s2_refetched_match;
     same_set_ahead <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
+    same_line_ahead <= s3.line == s2.line;
+    same_line_two <= s2_same_line_two;
+    displaced_match <= s2_displaced_match;
     s3_joinable <= joinable;
     s3_fill_read <= s2_fill_read;
     s3_return_present <= s2_return_present;
@@ -689,20 +708,27 @@ module slc_bank_lookup
   logic others_any;
   logic present;
 
+  // Each way's holders are judged from its registers before the hit is known, so the
+  // hit only selects one of eight bits
+  logic [7:0] way_others;
+  logic [7:0] way_present;
+
   always_comb begin
     found_state = any_record_hit ? '0 : refetched.state;
     found_presence = any_record_hit ? '0 : refetched.presence;
     for (int w = 0; w < 8; w++) begin
       found_state = found_state | ({2{record_hit[w]}} & current[w].state);
       found_presence = found_presence | ({AGENTS{record_hit[w]}} & current[w].presence);
+      way_others[w] = |(current[w].presence & ~agent_bit);
+      way_present[w] = current[w].presence[s3.source];
     end
   end
 
   assign found_valid = any_record_hit || swap;
   assign found_way = any_record_hit ? record_hit_way : s3.replay_way;
   assign others = found_presence & ~agent_bit;
-  assign others_any = |others;
-  assign present = |(found_presence & agent_bit);
+  assign others_any = any_record_hit ? (|(record_hit & way_others)) : (|(refetched.presence & ~agent_bit));
+  assign present = any_record_hit ? (|(record_hit & way_present)) : refetched.presence[s3.source];
 
   // The write of the lookup one ahead is not in this lookup's set yet. A lookup whose
   // record that write leaves alone is stacked on it at S4, an EVICT always, and any
@@ -738,11 +764,14 @@ module slc_bank_lookup
   assign writeback_held = s3.lane && is_writeback && held_back;
   assign deferred_refetch = s3.replay && s3.replay_deferred && !any_record_hit && (|summary_hit);
 
+  // A line whose record the spill of the lookup one ahead displaces is covered by its tracker
+  logic displaced_here;
+  assign displaced_here = displacing && displaced_match[spill_way];
+
   // A replay of a line that a tracker covers waits for it and reads the spill line again
   logic replay_blocked;
   assign replay_blocked = s3.replay && !is_writeback &&
-                          ((|s3_deps[DEP_BITS-1:ENTRIES]) || (displacing && covers(spill_set, spill_partial,
-                                                               s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0])));
+                          ((|s3_deps[DEP_BITS-1:ENTRIES]) || displaced_here);
 
   assign stale_record = s3.replay && !replay_blocked && !s3.replay_deferred && !any_record_hit && !swap;
   assign false_match = stale_record && summary_hit[s3.replay_way];
@@ -792,10 +821,10 @@ module slc_bank_lookup
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      late_joinable[e] = (allocate_valid && (allocate_entry == 6'(e)) && (allocate_line == s3.line) &&
+      late_joinable[e] = (allocate_valid && (allocate_entry == 6'(e)) && same_line_ahead &&
                           allocate_targets[s3.source]) ||
                          (previous_allocate_valid && (previous_allocate_entry == 6'(e)) &&
-                          (previous_allocate_line == s3.line) && previous_allocate_targets[s3.source]);
+                          same_line_two && previous_allocate_targets[s3.source]);
     end
   end
 
@@ -886,8 +915,6 @@ module slc_bank_lookup
   logic data_fixed;
 
   assign spill_wanted = is_read && !lane_refetch && !refetch_again && !defer && !replay_blocked && !found_valid && need_spill;
-  logic displaced_here;
-  assign displaced_here = displacing && covers(spill_set, spill_partial, s3.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]);
   assign ordered = s3.cancel || (|s3_deps) || displaced_here || held_back;
   assign needs_entry = s3.lane && ((is_read && (ordered || lane_refetch || (targets != '0) || !s3_hit)) ||
                                    (is_writeback && (accepted_writeback || lane_refetch || writeback_held)));
@@ -982,7 +1009,7 @@ module slc_bank_lookup
     allocate_line <= s3.line;
     allocate_deps_q <= replay_blocked ? (s3_deps | (displaced_here ? displaced_onehot : '0)) :
                        joined ? '0 :
-                       ((s3_deps & ~entry_freed) | ((s4_line == s3.line) ? allocated_onehot : '0) |
+                       ((s3_deps & ~entry_freed) | (same_line_ahead ? allocated_onehot : '0) |
                         ((displaced_here && !is_writeback) ? displaced_onehot : '0));
     allocate_refetch <= lane_refetch || refetch_again || replay_blocked;
     allocate_deferred <= defer || writeback_held;
@@ -1053,7 +1080,7 @@ module slc_bank_lookup
     s5_replay <= s4_replay;
     s4_stacked <= stacked;
     s4_evict <= is_evict;
-    s4_same_line <= s4_line == s3.line;
+    s4_same_line <= same_line_ahead;
     s4_keeps_record <= keeps_record;
     s4_first_valid <= first_valid;
     s4_write_way <= write_way;

@@ -10,11 +10,9 @@ module slc_bank_sequencer
 
   // Operation requests
   input  logic [ENTRIES-1:0] entry_request,
-  output logic entry_accept_valid,
-  output logic [5:0] entry_accept,
+  output logic [ENTRIES-1:0] entry_accept,
   input  logic [SPILL_TRACKERS-1:0] tracker_request,
-  output logic tracker_accept_valid,
-  output logic [2:0] tracker_accept,
+  output logic [SPILL_TRACKERS-1:0] tracker_accept,
 
   // Parameters of the operation at the head
   output logic [5:0] query_entry,
@@ -147,6 +145,7 @@ module slc_bank_sequencer
   logic [2:0] tracker_index;
   logic tracker_found;
   logic push;
+  logic [5:0] push_slot;
   logic pop;
 
   slc_find_first #(.WIDTH(ENTRIES)) u_entry_pick (
@@ -163,14 +162,20 @@ module slc_bank_sequencer
     .index(tracker_index)
   );
 
-  assign push = tracker_found || entry_found;
-
   // At most one requester is taken in a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(entry_onehot) && $onehot0(tracker_onehot));
-  assign tracker_accept_valid = tracker_found;
-  assign tracker_accept = tracker_index;
-  assign entry_accept_valid = entry_found && !tracker_found;
-  assign entry_accept = entry_index;
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(entry_onehot) && $onehot0(tracker_onehot));
+  assign tracker_accept = tracker_onehot;
+  assign entry_accept = tracker_found ? '0 : entry_onehot;
+
+  // Queue the requester taken in the cycle before, so the request logic meets a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= tracker_found || entry_found;
+    end
+    push_slot <= tracker_found ? 6'(SPILL_SLOT_BASE) + {3'b000, tracker_index} : entry_index;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +197,7 @@ module slc_bank_sequencer
       end
     end
     if (push) begin
-      queue[queue_tail] <= tracker_found ? 6'(SPILL_SLOT_BASE) + {3'b000, tracker_index} : entry_index;
+      queue[queue_tail] <= push_slot;
     end
   end
 

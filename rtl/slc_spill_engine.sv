@@ -43,8 +43,7 @@ module slc_spill_engine
 
   // Sequencer operations
   output logic [SPILL_TRACKERS-1:0] op_request,
-  input  logic op_accept_valid,
-  input  logic [2:0] op_accept_tracker,
+  input  logic [SPILL_TRACKERS-1:0] op_accept,
   input  logic [2:0] query_tracker,
   output logic query_install,
   output logic [DIR_SET_BITS-1:0] query_set,
@@ -166,7 +165,7 @@ module slc_spill_engine
         if (retire[t]) begin
           busy[t] <= 1'b0;
         end
-        if (op_accept_valid && (op_accept_tracker == 3'(t))) begin
+        if (op_accept[t]) begin
           op_pending[t] <= 1'b1;
         end
         if (done_trackers[t]) begin

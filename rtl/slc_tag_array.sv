@@ -17,13 +17,15 @@ module slc_tag_array
   input  logic [255:0] sequencer_data,
   output logic sequencer_grant,
 
-  output logic [255:0] read_data
+  output logic [255:0] read_data,
+  output logic [7:0] read_parity
 );
 
   logic [CACHE_SET_BITS-1:0] access_set;
   logic [1:0] enable;
   logic access_write;
   logic [255:0] macro_data [2];
+  logic [7:0] macro_parity [2];
   logic selected_macro;
 
   // Lookups come first, sequencer accesses take the free cycles
@@ -51,5 +53,16 @@ module slc_tag_array
   end
 
   assign read_data = macro_data[selected_macro];
+
+  // Take the parity of each entry before the macro select, so it does not wait for it
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int w = 0; w < 8; w++) begin
+        macro_parity[m][w] = ^macro_data[m][32*w +: 32];
+      end
+    end
+  end
+
+  assign read_parity = macro_parity[selected_macro];
 
 endmodule

@@ -102,8 +102,7 @@ module slc_transaction_table
 
   // Sequencer operations
   output logic [ENTRIES-1:0] op_request,
-  input  logic op_accept_valid,
-  input  logic [5:0] op_accept_entry,
+  input  logic [ENTRIES-1:0] op_accept,
   input  logic [5:0] query_entry,
   output logic [1:0] query_kind,
   output logic [LOCAL_LINE_BITS-1:0] query_line,
@@ -494,7 +493,7 @@ module slc_transaction_table
 
   // Snoop arbitration, spill trackers first
   // An entry is picked a cycle before it sends, so the snoop leaves from registers. It
-  // sends only if it still wants to.
+  // sends only if it still wants to, and is not picked twice in a row.
   logic [ENTRIES-1:0] snoop_onehot;
   logic [ENTRIES-1:0] snoop_chosen;
   logic [5:0] snoop_chosen_index;
@@ -509,7 +508,7 @@ module slc_transaction_table
   logic snoop_from_tracker;
 
   slc_find_first #(.WIDTH(ENTRIES)) u_snoop (
-    .request(want_snoop & ~snoop_sending),
+    .request(want_snoop & ~snoop_chosen),
     .found(snoop_found),
     .onehot(snoop_onehot),
     .index(snoop_index)
@@ -691,7 +690,7 @@ module slc_transaction_table
           held[e] <= 1'b0;
         end
         // Keep the kind that was asked for, since the entry may change before it runs
-        if (op_accept_valid && (op_accept_entry == 6'(e))) begin
+        if (op_accept[e]) begin
           op_pending[e] <= 1'b1;
           queued_op[e] <= next_op[e];
         end
