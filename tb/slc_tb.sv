@@ -250,7 +250,6 @@ module tb;
   longint unsigned cycle = 0;
   longint unsigned pclk_cycle = 0;
   int fail_count = 0;
-  int note_count = 0;
 
   function automatic void fail(string message);
     fail_count++;
@@ -562,8 +561,6 @@ module tb;
   endfunction
 
   // Drop all clk-side traffic, as the interconnect and memory controller do on rst_n
-  bit reset_dropped = 1'b0;
-
   function automatic void drop_clk_side();
     requests.delete();
     held_requests.delete();
@@ -598,7 +595,6 @@ module tb;
       count_reads[bank] = 0;
     end
     drop_axi();
-    reset_dropped = 1'b1;
   endfunction
 
   // DRAM model state
@@ -659,7 +655,6 @@ module tb;
   bit reset_active = 1'b1;
   int cycles_since_reset = 0;
   bit cluster_ready = 1'b0;
-  longint reset_release_cycle = 0;
   int clk_resets = 0;
 
   // Idle level of every input driven from clk
@@ -708,7 +703,6 @@ module tb;
       if (reset_countdown <= 0) begin
         rst_n <= 1'b1;
         reset_active = 1'b0;
-        reset_release_cycle = cycle;
         cycles_since_reset = 0;
         present_requests(0);
         present_requests(1);
@@ -1314,12 +1308,8 @@ module tb;
   endtask
 
   task automatic wait_ready();
-    int waited = 0;
     wait_reset_done();
-    while (!cluster_ready) begin
-      @(posedge clk);
-      waited++;
-    end
+    while (!cluster_ready) @(posedge clk);
     clocks(2);
   endtask
 
@@ -1399,8 +1389,6 @@ module tb;
   endfunction
 
   // Counter checks
-  int counter_base [4][8];
-
   task automatic clear_counters();
     wait_quiet();
     apb_write_ok(REG_CONTROL, 32'h3);

@@ -126,13 +126,13 @@
     if (snoop_union.exists(line)) seen = snoop_union[line];
     if (case_union.exists(line)) total = case_union[line];
     snoop_union.delete();
-    if (word[104]) begin
+    if (word[107:104] & FLAG_SNOOPS) begin
       case_checks++;
       if (seen != word[87:72])
         fail($sformatf("%s step %0d: snoops of line %h since the last quiet step target %h, expected %h", case_name, step, line,
                        seen, word[87:72]));
     end
-    if (word[106]) begin
+    if (word[107:104] & FLAG_TOTAL) begin
       case_checks++;
       if (total != word[87:72])
         fail($sformatf("%s step %0d: snoops of line %h in the case target %h, expected %h", case_name, step, line, total,
@@ -166,7 +166,7 @@
           case_quiet();
           check_case_snoops(step);
         end
-        KIND_ISSUE: void'(case_request(step, word[105]));
+        KIND_ISSUE: void'(case_request(step, (word[107:104] & FLAG_HOLD) != 0));
         KIND_QUIET: begin
           case_quiet();
           check_case_snoops(step);

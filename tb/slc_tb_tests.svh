@@ -361,7 +361,6 @@
       logic [2:0] read_op = (variant % 3 == 2) ? OP_RD_UNIQUE : OP_RD_SHARED;
       int write_ticket;
       int read_ticket;
-      bit answered = 0;
       int waited = 0;
       access(OP_RD_UNIQUE, writer, line, 0);
       void'(modify_new(writer, line));
@@ -419,7 +418,6 @@
     int lines = TRANSACTION_ENTRIES + 8;
     logic [33:0] held_line [$];
     logic [33:0] hit_line [$];
-    int start_retries;
     int start_snoops;
     int waited;
     start();
@@ -724,6 +722,7 @@
       if (apb_accesses[first].dropped || apb_accesses[first].slverr || apb_accesses[first].rdata !== ID_VALUE)
         fail($sformatf("first APB access after apb_presetn read %h", apb_accesses[first].rdata));
       apb_read(REG_CONTROL, value, slverr);
+      if (slverr) fail("CONTROL read after apb_presetn has slverr");
       if (write && !apb_accesses[number].dropped) control = written;
       if (write && apb_accesses[number].dropped) begin
         if ((value & 32'h1) != (control & 32'h1) && (value & 32'h1) != (written & 32'h1))
@@ -827,6 +826,7 @@
       if (apb_accesses[first].dropped || apb_accesses[first].rdata !== ID_VALUE)
         fail($sformatf("offset %0d: first access after apb_presetn read %h", offset, apb_accesses[first].rdata));
       apb_read(REG_CONTROL, value, slverr);
+      if (slverr) fail($sformatf("offset %0d: CONTROL read has slverr", offset));
       if (!(offset % 2) && (value & 32'h1) != 32'h1) fail($sformatf("offset %0d: CONTROL changed by a read", offset));
       if ((offset % 2) && !apb_accesses[access_number].dropped && (value & 32'h1) != 32'h0)
         fail($sformatf("offset %0d: completed write of CONTROL not applied", offset));
@@ -853,6 +853,7 @@
         fail($sformatf("offset %0d: ID read across rst_n returned %h", offset, apb_accesses[access_number].rdata));
       if (write) begin
         apb_read(REG_CONTROL, value, slverr);
+        if (slverr) fail($sformatf("offset %0d: CONTROL read after rst_n has slverr", offset));
         if (!finished_before && (value & 32'h1) != 32'h0)
           fail($sformatf("offset %0d: write in flight at rst_n was not applied again (CONTROL %h)", offset, value));
         if (finished_before && (value & 32'h1) != 32'h1)
