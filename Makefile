@@ -45,9 +45,9 @@ TOP_MACROS := fakeregfile_128x64
 
 # Cells kept out of the netlist
 # Plain Q flops have no scan twin, scan flops come in after the floorplan, and clock gates
-# come only from the RTL's own instances. SLVT is freed only for the last setup repair.
+# come only from the RTL's own instances.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Levels
 BANK_DIR := $(BUILD)/slc_bank
@@ -76,8 +76,7 @@ BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl \
   regions.tcl tapcell.tcl stage_report.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl slvt_repair.tcl stage_report.tcl picture.tcl) \
-  scripts/endpoint_groups.py
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
@@ -88,11 +87,6 @@ BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
 BANK_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_typ.lib
 TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_RESULTS)/slc_bank.lef
-
-# Placement repair may also take SLVT cells, so the layout's checks and pictures read their LEF.
-SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-BANK_LAYOUT_LEFS := $(BANK_SYNTH_LEFS) $(SLVT_LEF)
-TOP_LAYOUT_LEFS := $(TOP_SYNTH_LEFS) $(SLVT_LEF)
 
 .PHONY: bank-synth do-bank-synth top-synth do-top-synth
 bank-synth: | $(BUILD)
@@ -147,10 +141,9 @@ do-top-floorplan:
 	@$(call report,slc_top,2_floorplan) > $(TOP_DIR)/floorplan_report.log 2>&1 || { tail -30 $(TOP_DIR)/floorplan_report.log; exit 1; }
 	@grep -E "^stage report|PSM-" $(TOP_DIR)/floorplan_report.log
 
-# Timing-driven placement and setup repair, a last setup repair that may take SLVT, then the
-# endpoint table and the picture; bank-check and top-check hold the result to the floorplan
-# and the SLVT limit. The repaired database replaces the stock flow's 3_place.odb, so later
-# stages start from it.
+# Timing-driven placement and setup repair, then the endpoint table and the picture;
+# bank-check and top-check hold the result to the floorplan and the SLVT limit. The repaired
+# database replaces the stock flow's 3_place.odb, so later stages start from it.
 .PHONY: bank-place do-bank-place top-place do-top-place bank-check top-check
 bank-place: bank-floorplan
 	@$(STAGE) --name bank-place --stamp $(BANK_DIR)/stamps/place.json \
@@ -161,18 +154,17 @@ do-bank-place:
 	@$(call orfs,slc_bank) do-place > $(BANK_DIR)/place.log 2>&1 || { tail -40 $(BANK_DIR)/place.log; exit 1; }
 	@$(call orfs,slc_bank) do-3_6_place_repair_timing > $(BANK_DIR)/place_repair.log 2>&1 \
 	  || { tail -40 $(BANK_DIR)/place_repair.log; exit 1; }
-	@$(call orfs,slc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slvt_repair.tcl RUN_LOG_NAME_STEM=3_7_slvt_repair \
-	  > $(BANK_DIR)/slvt_repair.log 2>&1 || { tail -40 $(BANK_DIR)/slvt_repair.log; exit 1; }
+	@cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
 	@$(call report,slc_bank,3_place) > $(BANK_DIR)/place_report.log 2>&1 || { tail -30 $(BANK_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/place_report.log
 	@$(PYTHON) scripts/endpoint_groups.py $(BANK_DIR)/reports/3_place.endpoints.tsv \
 	  --output $(BANK_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
-	@$(call picture,$(BANK_LAYOUT_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
+	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
 	  > $(BANK_DIR)/picture.log 2>&1 || { tail -20 $(BANK_DIR)/picture.log; exit 1; }
 
 bank-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_bank --def $(BANK_RESULTS)/3_place.def \
-	  --lef $(BANK_LAYOUT_LEFS) --config flow/slc_bank/config.mk $(if $(findstring stub,$(BANK_RTL)),--stub)
+	  --lef $(BANK_SYNTH_LEFS) --config flow/slc_bank/config.mk $(if $(findstring stub,$(BANK_RTL)),--stub)
 	@$(PYTHON) scripts/check_vt_share.py $(BANK_RESULTS)/3_place.def
 
 top-place: top-floorplan
@@ -184,20 +176,19 @@ do-top-place:
 	@$(call orfs,slc_top) do-place > $(TOP_DIR)/place.log 2>&1 || { tail -40 $(TOP_DIR)/place.log; exit 1; }
 	@$(call orfs,slc_top) do-3_6_place_repair_timing > $(TOP_DIR)/place_repair.log 2>&1 \
 	  || { tail -40 $(TOP_DIR)/place_repair.log; exit 1; }
-	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slvt_repair.tcl RUN_LOG_NAME_STEM=3_7_slvt_repair \
-	  > $(TOP_DIR)/slvt_repair.log 2>&1 || { tail -40 $(TOP_DIR)/slvt_repair.log; exit 1; }
+	@cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	@$(call report,slc_top,3_place) > $(TOP_DIR)/place_report.log 2>&1 || { tail -30 $(TOP_DIR)/place_report.log; exit 1; }
 	@grep -E "^stage report" $(TOP_DIR)/place_report.log
 	@$(PYTHON) scripts/endpoint_groups.py $(TOP_DIR)/reports/3_place.endpoints.tsv \
 	  --output $(TOP_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
-	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
+	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
 	  > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \
+	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \
 	  >> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 top-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_top --def $(TOP_RESULTS)/3_place.def \
-	  --lef $(TOP_LAYOUT_LEFS) --config flow/slc_top/config.mk
+	  --lef $(TOP_SYNTH_LEFS) --config flow/slc_top/config.mk
 	@$(PYTHON) scripts/check_vt_share.py $(TOP_RESULTS)/3_place.def
 
 # Global routing on the placed database, for its congestion only

@@ -9,10 +9,10 @@ export NUM_CORES = 8
 
 # Libraries
 # Setup is judged at the slow corner. LVT comes first, so flops, taps, ties and the tree's
-# buffers are LVT, and RVT serves the rest. Repair may also take SLVT, whose share of the
-# cells scripts/check_vt_share.py holds to its limit.
+# buffers are LVT, and RVT serves the rest. SLVT stays out, because setup repair with it
+# made 30% of the partition's cells SLVT, over the limit that scripts/check_vt_share.py holds.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
