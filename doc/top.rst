@@ -223,8 +223,19 @@ acknowledge returns. The register side sees the request through ``slc_sync``,
 serves the access in one ``clk`` cycle, and holds the read value and error flag
 while its acknowledge is high. A counter read therefore returns the value that
 the counter had in that cycle. The bridge raises ``apb_pready`` once it sees
-the acknowledge, drops the request, and starts no new access until the
-acknowledge has fallen.
+the acknowledge, drops the request in the cycle in which the master takes
+``apb_pready``, and starts no new access until the acknowledge has fallen.
+
+A reset of ``clk`` alone clears CONTROL, so the register side keeps the last
+CONTROL write until the request falls. The flag stops following the request at
+the third ``clk`` edge after ``rst_n`` falls, where the synchronized request
+shows the APB side one edge after the reset began. If the request was still up
+then, the write is applied again in the first two cycles after the reset, and
+accesses wait for those two cycles. A master that takes ``apb_pready`` on the
+edge where ``rst_n`` falls has completed its write, which is then not applied
+again. The flag is cleared only by ``apb_presetn``, which reaches ``clk``
+through a reset synchronizer of its own. Writes of bit 1 and of ECC_CLEAR need
+no replay, because the reset clears the counters and the log anyway.
 
 Each bank has eight 32-bit counters, fed by the lanes' ``event`` bits 0 to 7,
 which are registered at the partition edge. The ECC log takes the first
@@ -235,8 +246,9 @@ Resets, clocks and test
 -----------------------
 
 ``rst_n`` and ``apb_presetn`` are synchronized by ``slc_reset_sync``, which
-asserts at once and releases two edges later. In test mode the two resets
-bypass the synchronizers, so that you can drive them directly from the tester.
+asserts at once and releases two edges later. ``apb_presetn`` has a second
+synchronizer in ``clk`` for the replay flag of the register side. In test mode
+the resets bypass the synchronizers, so that you can drive them directly from the tester.
 The synchronized ``clk`` reset is registered once more before it reaches the
 top's logic, and each lane driver registers it again as the lane's ``rst_n``.
 Every other register has a synchronous reset or none (data only). The top's

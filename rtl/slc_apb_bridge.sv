@@ -34,6 +34,9 @@ module slc_apb_bridge (
   // Start only after the previous handshake has fully returned to idle
   assign start = apb_psel && apb_penable && !request && !acknowledge_sync && !apb_pready;
 
+  // Drop the request in the cycle in which the master takes apb_pready, not
+  // before. The register side keeps a write for replay until the request
+  // falls, so a reset of clk up to that edge applies the write again.
   always_ff @(posedge apb_pclk) begin
     if (!reset_n) begin
       request <= 1'b0;
@@ -44,8 +47,9 @@ module slc_apb_bridge (
       apb_pready <= 1'b0;
       if (start) begin
         request <= 1'b1;
-      end else if (request && acknowledge_sync) begin
+      end else if (apb_pready) begin
         request <= 1'b0;
+      end else if (request && acknowledge_sync) begin
         apb_pready <= 1'b1;
         apb_prdata <= response_rdata;
         apb_pslverr <= response_error;

@@ -5,6 +5,7 @@ module slc_registers
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            apb_reset_n,
 
   input  logic            request,
   input  logic            request_write,
@@ -25,7 +26,12 @@ module slc_registers
   localparam int COUNTERS = 8;
 
   logic        request_sync;
+  logic [1:0]  reset_n_delay;
+  logic        reset_n_late;
   logic        access;
+  logic        write_control;
+  logic        replay_valid;
+  logic        replay_enable;
   logic        counters_enable;
   logic        clear_counters;
   logic        clear_log;
@@ -48,8 +54,15 @@ module slc_registers
     .q   (request_sync)
   );
 
-  // Serve an access once per request level
-  assign access = request_sync && !acknowledge;
+  // Serve an access once per request level. The first two cycles after reset
+  // belong to the replay below, so an access waits for them.
+  always_ff @(posedge clk) begin
+    reset_n_delay <= {reset_n_delay[0], reset_n};
+  end
+
+  assign reset_n_late = reset_n_delay[1];
+
+  assign access = request_sync && !acknowledge && reset_n_late;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -82,6 +95,7 @@ module slc_registers
   assign write_error = (request_addr != 12'h004) && (request_addr != 12'h014);
   assign clear_counters = access && request_write && (request_addr == 12'h004) && request_wdata[1];
   assign clear_log = access && request_write && (request_addr == 12'h014);
+  assign write_control = access && request_write && (request_addr == 12'h004);
 
   always_ff @(posedge clk) begin
     if (access) begin
@@ -93,8 +107,35 @@ module slc_registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       counters_enable <= 1'b1;
-    end else if (access && request_write && (request_addr == 12'h004)) begin
+    end else if (write_control) begin
       counters_enable <= request_wdata[0];
+    end else if (!reset_n_late && replay_valid) begin
+      counters_enable <= replay_enable;
+    end
+  end
+
+  // Keep a CONTROL write until the APB side has dropped its request, which
+  // it does when the master takes apb_pready. The flag stops following the
+  // request at the third edge after rst_n falls, where the synchronized
+  // request shows the APB side one clk edge after the reset began, so a
+  // master that takes apb_pready on the edge of the reset has completed.
+  // A write not taken by then is applied again once the reset ends. Only
+  // apb_presetn clears the flag, so it survives rst_n.
+  always_ff @(posedge clk) begin
+    if (!apb_reset_n) begin
+      replay_valid <= 1'b0;
+    end else if (reset_n_late) begin
+      if (write_control) begin
+        replay_valid <= 1'b1;
+      end else if (!request_sync) begin
+        replay_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_control) begin
+      replay_enable <= request_wdata[0];
     end
   end
 

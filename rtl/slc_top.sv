@@ -82,6 +82,8 @@ module slc_top
   logic core_reset_n;
   logic apb_reset_sync_n;
   logic apb_reset_n;
+  logic apb_reset_clk_sync_n;
+  logic apb_reset_clk_n;
 
   // Lanes at the west edge of each partition
   logic east0_cmd_valid [4];
@@ -301,8 +303,16 @@ module slc_top
     .reset_n_out (apb_reset_sync_n)
   );
 
+  // The register side of the handshake also needs the APB reset in clk
+  slc_reset_sync u_apb_reset_clk_sync (
+    .clk         (clk),
+    .reset_n_in  (apb_presetn),
+    .reset_n_out (apb_reset_clk_sync_n)
+  );
+
   assign clk_reset_n = test_mode ? rst_n : clk_reset_sync_n;
   assign apb_reset_n = test_mode ? apb_presetn : apb_reset_sync_n;
+  assign apb_reset_clk_n = test_mode ? apb_presetn : apb_reset_clk_sync_n;
 
   always_ff @(posedge clk) begin
     core_reset_n <= clk_reset_n;
@@ -618,6 +628,7 @@ module slc_top
   slc_registers u_registers (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .apb_reset_n     (apb_reset_clk_n),
     .request         (register_request),
     .request_write   (register_write),
     .request_addr    (register_addr),
