@@ -6,21 +6,22 @@ const
   VALUE_COUNT: 2;
   ENTRY_COUNT: 2;
   WRITEBACK_COUNT: 2;
+  -- Every agent issues at most REQUEST_BUDGET requests, so each run ends and
+  -- the progress check can reach a quiet cluster.
   REQUEST_BUDGET: 3;
-  TRACKER: ENTRY_COUNT;
 
   -- seeded faults, each set by one make target
   FAULT_IGNORE_PENDING: false;
   FAULT_EARLY_FREE: false;
   FAULT_LATE_JOIN: false;
   FAULT_WRITE_ORDER: false;
+  FAULT_MISS_PAST_VICTIM: false;
 
 type
   Agent: scalarset(AGENT_COUNT);
   Line: scalarset(LINE_COUNT);
   Value: scalarset(VALUE_COUNT);
-  TableId: 0..ENTRY_COUNT-1;
-  Slot: 0..ENTRY_COUNT;
+  Slot: scalarset(ENTRY_COUNT + 1);
   WritebackIndex: 0..WRITEBACK_COUNT-1;
   WritebackCount: 0..WRITEBACK_COUNT;
 
@@ -66,8 +67,9 @@ type
     snoop: array [Line] of InboundSnoop;
   end;
 
-  -- entry TRACKER is the spill engine's back-invalidation tracker
+  -- one entry is the spill engine's back-invalidation tracker
   Entry: record
+    tracker: boolean;
     state: EntryState;
     op: Opcode;
     agent: Agent;
@@ -131,14 +133,27 @@ begin
        | (move.valid & move.line = x);
 end;
 
-function FreeEntry(): Slot;
+function HasFreeEntry(): boolean;
 begin
-  for t: TableId do
-    if entry[t].state = FREE then
-      return t;
+  return exists s: Slot do !entry[s].tracker & entry[s].state = FREE end;
+end;
+
+procedure TakeFreeEntry(var t: Slot);
+var found: boolean;
+begin
+  found := false;
+  for s: Slot do
+    if !found & !entry[s].tracker & entry[s].state = FREE then
+      t := s;
+      found := true;
     end;
   end;
-  return TRACKER;
+  assert found "no free entry";
+end;
+
+function TrackerFree(): boolean;
+begin
+  return exists s: Slot do entry[s].tracker & entry[s].state = FREE end;
 end;
 
 function WayHolds(x: Line): boolean;
@@ -164,7 +179,7 @@ begin
   case WAY_DATA:
     return way.line = x | !way.dirty | VictimRoom();
   case WAY_SPILL:
-    return !way.spill.valid | entry[TRACKER].state = FREE;
+    return !way.spill.valid | TrackerFree();
   end;
 end;
 
@@ -199,8 +214,11 @@ begin
 end;
 
 procedure ClearEntry(s: Slot);
+var tracker: boolean;
 begin
+  tracker := entry[s].tracker;
   undefine entry[s];
+  entry[s].tracker := tracker;
   entry[s].state := FREE;
 end;
 
@@ -287,7 +305,7 @@ begin
   -- send one back-invalidation to every target
   for a: Agent do
     if targets[a] then
-      assert !(exists t: TableId do
+      assert !(exists t: Slot do
                  entry[t].state = RETURNING & entry[t].agent = a
                  & entry[t].line = x & IsData(entry[t].response)
                end) "back-invalidation sent ahead of read data of the line";
@@ -302,11 +320,11 @@ begin
   end;
 
   -- join WR_BACKs of targets that wait behind this request
-  if !FAULT_LATE_JOIN then
-    for t: TableId do
-      if entry[t].state = ORDER & entry[t].op = WR_BACK
-         & entry[t].line = x & targets[entry[t].agent] then
-        cover "waiting WR_BACK joins a new back-invalidation" true;
+  for t: Slot do
+    if entry[t].state = ORDER & entry[t].op = WR_BACK
+       & entry[t].line = x & targets[entry[t].agent] then
+      cover "WR_BACK waits behind a new back-invalidation" true;
+      if !FAULT_LATE_JOIN then
         Join(s, entry[t].value);
         Finish(t, DONE);
       end;
@@ -316,11 +334,17 @@ end;
 
 procedure EvictSpillRecord();
 var targets: Presence;
+    tracker: Slot;
 begin
-  assert entry[TRACKER].state = FREE "spill tracker busy";
+  assert TrackerFree() "spill tracker busy";
   cover "spilled record back-invalidated" true;
+  for s: Slot do
+    if entry[s].tracker then
+      tracker := s;
+    end;
+  end;
   targets := way.spill.presence;
-  IssueSnoop(TRACKER, way.spill.line, targets);
+  IssueSnoop(tracker, way.spill.line, targets);
   undefine way.spill;
   way.spill.valid := false;
 end;
@@ -353,7 +377,7 @@ procedure FinishSnoop(s: Slot);
 var x: Line;
 begin
   x := entry[s].line;
-  if s = TRACKER then
+  if entry[s].tracker then
     if entry[s].has_data then
       entry[s].state := VICTIM;
       undefine entry[s].targets;
@@ -391,12 +415,10 @@ begin
   end;
 end;
 
--- Lookup of a request, fresh from a port (t = TRACKER) or woken in entry t
+-- Lookup of a request, fresh from a port or woken in entry t
 
-procedure Lookup(woken: Slot; a: Agent; op: Opcode; x: Line; v: Value);
-var t: Slot;
-    fresh: boolean;
-    found: boolean;
+procedure Lookup(fresh: boolean; var t: Slot; a: Agent; op: Opcode; x: Line; v: Value);
+var found: boolean;
     where: Where;
     record_state: RecordState;
     presence: Presence;
@@ -406,9 +428,6 @@ var t: Slot;
     e: Slot;
     held: DirectoryRecord;
 begin
-  t := woken;
-  fresh := t = TRACKER;
-
   -- EVICT neither waits nor retries
   if op = EVICT then
     if !Pinned(x) & directory.valid & directory.line = x then
@@ -441,10 +460,10 @@ begin
 
   -- wait behind an older request to the line
   if fresh & Pinned(x) then
-    e := FreeEntry();
-    if e = TRACKER then
+    if !HasFreeEntry() then
       Deliver(a, RETRY);
     else
+      TakeFreeEntry(e);
       entry[e].state := ORDER;
       entry[e].op := op;
       entry[e].agent := a;
@@ -508,11 +527,11 @@ begin
   end;
   needs_entry := needs_entry | !fresh;
   if fresh & needs_entry then
-    t := FreeEntry();
-    if t = TRACKER then
+    if !HasFreeEntry() then
       Deliver(a, RETRY);
       return;
     end;
+    TakeFreeEntry(t);
     entry[t].op := op;
     entry[t].agent := a;
     entry[t].line := x;
@@ -589,6 +608,7 @@ end;
 
 ruleset v: Value do
   startstate "reset"
+  var found: boolean;
   begin
     for a: Agent do
       for x: Line do
@@ -613,8 +633,12 @@ ruleset v: Value do
     way.spill.valid := false;
     undefine move;
     move.valid := false;
+    found := false;
     for s: Slot do
-      ClearEntry(s);
+      undefine entry[s];
+      entry[s].tracker := !found;
+      entry[s].state := FREE;
+      found := true;
     end;
     victim_valid := false;
     undefine victim;
@@ -680,8 +704,7 @@ ruleset a: Agent; x: Line do
 
   ruleset v: Value do
     rule "agent stores"
-      (agent[a].copy[x].state = CLEAN | agent[a].copy[x].state = DIRTY)
-      & agent[a].copy[x].value != v
+      agent[a].copy[x].state = CLEAN & agent[a].copy[x].value != v
     ==>
     begin
       agent[a].copy[x].state := DIRTY;
@@ -768,12 +791,13 @@ ruleset a: Agent do
   rule "bank takes request"
     agent[a].request = SENT
   ==>
+  var t: Slot;
   begin
     agent[a].request := ACCEPTED;
     if agent[a].op = WR_BACK then
-      Lookup(TRACKER, a, agent[a].op, agent[a].line, agent[a].data);
+      Lookup(true, t, a, agent[a].op, agent[a].line, agent[a].data);
     else
-      Lookup(TRACKER, a, agent[a].op, agent[a].line, newest[agent[a].line]);
+      Lookup(true, t, a, agent[a].op, agent[a].line, newest[agent[a].line]);
     end;
   end;
 
@@ -793,22 +817,24 @@ ruleset s: Slot do
 
 end;
 
-ruleset t: TableId do
+ruleset t: Slot do
 
   rule "waiting request looks up again"
     entry[t].state = ORDER & !PinnedByOther(entry[t].line, t)
   ==>
+  var e: Slot;
   begin
+    e := t;
     if entry[t].op = WR_BACK then
-      Lookup(t, entry[t].agent, entry[t].op, entry[t].line, entry[t].value);
+      Lookup(false, e, entry[t].agent, entry[t].op, entry[t].line, entry[t].value);
     else
-      Lookup(t, entry[t].agent, entry[t].op, entry[t].line, newest[entry[t].line]);
+      Lookup(false, e, entry[t].agent, entry[t].op, entry[t].line, newest[entry[t].line]);
     end;
   end;
 
   rule "miss read returns from DRAM"
     entry[t].state = MEMORY
-    & !(victim_valid & victim.line = entry[t].line)
+    & (FAULT_MISS_PAST_VICTIM | !(victim_valid & victim.line = entry[t].line))
     & !(exists i: WritebackIndex do i < writeback_count & writeback[i].line = entry[t].line end)
   ==>
   var x: Line;
@@ -850,13 +876,14 @@ end;
 
 rule "spill engine writes the victim record"
   move.valid
-  & ((way.kind = WAY_SPILL & (!way.spill.valid | entry[TRACKER].state = FREE))
+  & ((way.kind = WAY_SPILL & (!way.spill.valid | TrackerFree()))
      | way.kind = WAY_EMPTY
      | (way.kind = WAY_DATA & (!way.dirty | VictimRoom())))
 ==>
 begin
   if way.kind = WAY_SPILL then
     if way.spill.valid then
+      cover "room made in a full spill line" true;
       EvictSpillRecord();
     end;
   else
@@ -873,14 +900,16 @@ begin
   move.valid := false;
 end;
 
-rule "spill tracker queues dirty data"
-  entry[TRACKER].state = VICTIM & VictimRoom()
-==>
-begin
-  victim_valid := true;
-  victim.line := entry[TRACKER].line;
-  victim.value := entry[TRACKER].value;
-  ClearEntry(TRACKER);
+ruleset s: Slot do
+  rule "spill tracker queues dirty data"
+    entry[s].state = VICTIM & VictimRoom()
+  ==>
+  begin
+    victim_valid := true;
+    victim.line := entry[s].line;
+    victim.value := entry[s].value;
+    ClearEntry(s);
+  end;
 end;
 
 rule "VICTIM slot sends the victim line"
@@ -977,12 +1006,12 @@ cover "two writes of one line in the writeback buffer"
   writeback_count = 2 & writeback[0].line = writeback[1].line;
 
 cover "miss waits for a victim still in the bank"
-  exists t: TableId do
+  exists t: Slot do
     entry[t].state = MEMORY & victim_valid & victim.line = entry[t].line
   end;
 
 cover "spill tracker holds dirty data"
-  entry[TRACKER].state = VICTIM;
+  exists s: Slot do entry[s].state = VICTIM end;
 
 cover "both entries and the tracker busy"
   forall s: Slot do entry[s].state != FREE end;

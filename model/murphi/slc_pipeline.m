@@ -6,6 +6,8 @@ const
   ENTRY_COUNT: 2;
   CREDIT_COUNT: 6;
   WRITE_BUFFER_COUNT: 6;
+  -- Set contents are held as their age against the newest write of the set:
+  -- 0 is current, and STALE stands for STALE or more writes behind.
   STALE: 2;
 
   -- seeded faults, each set by one make target
@@ -132,6 +134,8 @@ begin
   if s4.valid & s4.wrote & SetOf(s4.line) = set then s4.view := Older(STALE, s4.view); end;
 end;
 
+-- Hold a drain while a lookup of its set has read the macro but not yet
+-- checked the write buffer, because that lookup would miss the write in both.
 function DrainAllowed(): boolean;
 var set: SetIndex;
 begin
