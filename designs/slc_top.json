@@ -7,6 +7,8 @@
     "rtl/slc_sram_64x256.sv",
     "rtl/slc_regfile_128x64.sv",
     "rtl/slc_find_first.sv",
+    "rtl/slc_dir_ecc_check.sv",
+    "rtl/slc_dir_ecc_correct.sv",
     "rtl/slc_dir_ecc_encode.sv",
     "rtl/slc_dir_ecc_decode.sv",
     "rtl/slc_dir_write_buffer.sv",
