@@ -274,6 +274,28 @@ Reads against the writeback buffer           A read miss of a line whose victim 
 Two victim writes of one line                They share an AXI id and reach DRAM in order.
 ==========================================  ==================================================
 
+Rules that the protocol models settled (doc/protocol_models.rst gives the
+counterexamples behind them):
+
+* A WR_BACK that waits behind an older request of its line joins any
+  back-invalidation of that line to its agent that is sent later, by a
+  transaction entry or by the spill engine, and completes with DONE.
+* A waiting request completes once it has the SNP_ACK and, when the pending bit
+  was set, the joined WR_BACK. The two can arrive in either order, and the
+  WR_BACK can join before the back-invalidation reaches its agent.
+* Dirty data that a SNP_ACK brings is written into the cache as dirty before
+  the waiting read completes, and the requester receives the line clean.
+* A read miss is not sent to DRAM while a victim of its line waits in the bank
+  for a VICTIM slot, nor while its write has no B response.
+* A request whose record must displace a directory victim gets RETRY while the
+  victim's line has a pending request or the spill engine is still moving a
+  record of that set.
+* EVICT never waits or retries. On a line with a pending request, or whose
+  record is spilled or being moved, it changes nothing and completes with DONE.
+  The presence bit that it leaves costs at most one needless back-invalidation.
+* A record whose presence vector becomes empty is freed. RD_SHARED always
+  grants a shared copy, even when no other agent holds the line.
+
 Fairness of RETRY is not guaranteed. A bank that has late responses waiting
 gets a return slot at least every fourth issue slot, so a finished miss
 returns within a bounded time even while retried reads fill the port.
