@@ -421,6 +421,7 @@ module slc_bank_lookup
   logic [7:0] s2_tag_parity;
   logic [RECORD_DATA_BITS-1:0] s2_records [8];
   logic [DIR_TAG_BITS-1:0] s2_tag;
+  logic s2_same_line_two;
   logic [8*6-1:0] s2_syndrome;
   logic [7:0] s2_overall;
 
@@ -566,6 +567,9 @@ module slc_bank_lookup
 
   // The lookup one ahead is in S3 and may spill the record of a way into its slot,
   // displacing the record that the slot's summary names
+  record_t current [8];
+  logic [7:0] s2_displaced_match;
+
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       s2_displaced_match[w] = (s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0]) &&
@@ -576,7 +580,6 @@ module slc_bank_lookup
   logic s3_hit;
   logic [2:0] s3_hit_way;
   logic [7:0] s3_way_hit;
-  record_t current [8];
   logic [3:0] s3_compare [8];
   logic s3_from_macro;
   logic [7:0] s3_corrected;
@@ -584,9 +587,7 @@ module slc_bank_lookup
   logic s3_refetched_match;
   logic same_set_ahead;
   logic same_line_ahead;
-  logic s2_same_line_two;
   logic same_line_two;
-  logic [7:0] s2_displaced_match;
   logic [7:0] displaced_match;
   logic [DEP_BITS-1:0] s3_joinable;
 

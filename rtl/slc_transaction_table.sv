@@ -155,6 +155,7 @@ module slc_transaction_table
   logic [2:0] refetch_way [ENTRIES];
   logic [7:0] refetch_remaining [ENTRIES];
   logic [ENTRIES-1:0] spill_read;
+  logic [ENTRIES-1:0] record_stale;
   logic [ENTRIES-1:0] replay_sent;
   logic [RECORD_DATA_BITS-1:0] record [ENTRIES];
   logic [ENTRIES-1:0] record_bad;
@@ -639,8 +640,17 @@ module slc_transaction_table
 
   logic writeback_first;
   logic [DEP_BITS-1:0] deps_next [ENTRIES];
+  logic [ENTRIES-1:0] slot_changed;
 
   assign writeback_first = allocate_valid && !allocate_replay && (allocate_op == CMD_WR_BACK[1:0]);
+
+  // A refetching entry that comes to wait for a writeback or a tracker of its line reads
+  // its slot again once they are done, because they may change the slot first
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_slot_changed
+    assign slot_changed[e] = refetch[e] && !deferred[e] &&
+                             ((writeback_first && allocate_deps[e] && verdict_pending[e]) || displaced_refetch[e] ||
+                              (probe_valid && probe_hit[e] && (op[e] != CMD_WR_BACK[1:0])));
+  end
 
   // Dependencies of each entry
   always_comb begin
@@ -662,7 +672,8 @@ module slc_transaction_table
       if (probe_valid && probe_hit[e] && refetch[e] && (op[e] != CMD_WR_BACK[1:0])) begin
         deps_next[e][ENTRIES + int'(probe_tracker)] = 1'b1;
       end
-      if (allocate_valid && allocate_replay && allocate_onehot[e]) begin
+      // A writeback's replay takes no tracker either, since the tracker may wait for it
+      if (allocate_valid && allocate_replay && allocate_onehot[e] && (op[e] != CMD_WR_BACK[1:0])) begin
         deps_next[e] = deps_next[e] | {allocate_deps[DEP_BITS-1:ENTRIES], {ENTRIES{1'b0}}};
       end
       if (allocate_valid && !allocate_replay && allocate_onehot[e]) begin
@@ -730,6 +741,7 @@ module slc_transaction_table
         refetch_way[e] <= allocate_refetch_way;
         refetch_remaining[e] <= allocate_refetch_remaining;
         spill_read[e] <= allocate_deferred;
+        record_stale[e] <= 1'b0;
         replay_sent[e] <= 1'b0;
         targets[e] <= allocate_targets;
         late[e] <= allocate_late;
@@ -784,7 +796,7 @@ module slc_transaction_table
       if (done_entries[e]) begin
         case (queued_op[e])
           OP_READ_SPILL: begin
-            spill_read[e] <= 1'b1;
+            spill_read[e] <= !record_stale[e];
             record[e] <= done_record;
             record_bad[e] <= done_record_bad;
           end
@@ -802,6 +814,15 @@ module slc_transaction_table
             end
           end
         endcase
+      end
+
+      // A read already queued may see the slot before the change, so it is read again
+      if (op_accept[e] && (next_op[e] == OP_READ_SPILL)) begin
+        record_stale[e] <= 1'b0;
+      end
+      if (slot_changed[e]) begin
+        spill_read[e] <= 1'b0;
+        record_stale[e] <= 1'b1;
       end
 
       if (respond_found && respond_onehot[e]) begin
