@@ -30,84 +30,94 @@ macro x             0.432      common multiple of the site width and the M5 pitc
 Partition outline
 -----------------
 
-The partition is 885 rows high (238.95 um of core inside a 0.54 um margin, 240.03 um
-in all). Its width is set so that cells, taps and macros fill 62% of the core after
-placement. The first synthesis of ``slc_bank`` gave the figures in the table, and the
-growth at placement was measured on the first placement of that netlist (run 001).
+The partition is sized from the synthesized 12-entry netlist so that cells, taps and
+macros fill 62% of its core after placement. The placement growth was measured on the
+first placement of that netlist (run 018).
 
 =============================================  ===========
 item                                           area (um²)
 =============================================  ===========
-cells after synthesis (96,665 cells)           14,738
-scan flops over plain flops, 23,665 x 0.0729   1,725
-taps and end caps                              370
-repair at placement, 17% of synthesis          2,505
-macros (20 + 2 + 4, from their LEF)            32,326
-total                                          51,664
-core at 62%                                    83,329
+cells after the scan swap (84,046 cells)       14,567
+repair at placement, 12.6% of that             1,835
+taps and end caps                              413
+macros (20 + 2 + 4, from their LEF)            32,325
+total                                          49,140
+core at 62%                                    79,258
 =============================================  ===========
 
-That gives a core 348.7 um wide and a partition of 350.208 x 240.03 um, against
-the 264 x 240 um that the plan estimated for 62,000 cells. The synthesized bank
-holds 56% more cells than planned, so the partition is 33% wider.
+The height is not free, because the die must come out about 4.5 times as wide as it
+is high. ``plan.py`` tries every partition height from 800 to 1,200 rows, derives the
+partition width, the top logic and the die from it, and keeps the height whose die
+is nearest 4.5 to 1. That gives 996 rows, a partition of 296.256 x 270.0 um and a core
+295.164 um wide. A taller partition also widens the middle band between the macro
+rows, which carries most of the horizontal wiring. Heights of 985 to 1,005 rows give
+aspect ratios of 4.59 to 4.42.
 
 Partition interior
 ------------------
 
 The twenty 256x128 macros stand in a south row and a north row of ten, each row
-flush with the core edge (2.16 um from the die edge). A row is five pairs. In each
-pair the west macro is mirrored (MY), so that the pin edges of both face the pair's
-logic channel. Neighbouring pairs stand back to back, because the macros have no
-pins on their other edge.
+flush with the core edge. A row is five pairs, each pair facing a logic channel with
+its pin edges. The macros carry their read data pins at one end and their address
+pins at the other, so the south row is flipped in y (R180 and MX) and the north row
+is not (MY and R0). The read and write pins of both rows then face the middle band,
+and the address pins face the die edges. A flipped macro is lifted by 0.024 um so that
+its pins stay on the M4 tracks.
 
 =====================  ========================================  ===========
 region                 contents                                  width (um)
 =====================  ========================================  ===========
 west strip             eastbound stations, own-lane input logic  13.5
-pair channel (x5)      logic between the pin edges of a pair     30.1
+pair channel (x5)      logic between the pin edges of a pair     19.3
 east strip             westbound stations                        13.5
 =====================  ========================================  ===========
 
 From west to east, the north row holds directory macros 0 and 1 and then the data
 ways 0 to 3, and the south row holds directory macros 2 and 3 and the data ways 4
-to 7. The directory and the tags are therefore next to the lookup logic at the west
-end. The middle band between the rows (86.16 to 153.36 um) holds the two tag macros
-as a facing pair 30 um east of the west strip, with the tag compare logic in their
-30 um channel, and the four fill-buffer macros as two facing pairs east of them.
-A 14 um tag channel, with 1,042 macro pins facing into it, was the worst spot of
-global routing (run 013).
+to 7, so way *w* stands above way *w* + 4. The middle band (86.18 to 183.6 um) holds
+the two tag macros as a facing pair 30 um east of the west strip, with the tag compare
+logic in their 30.24 um channel, and the four fill-buffer macros as two facing pairs
+with 15.12 um channels. A channel is wide enough when the macro pins facing into it
+take no more than about 70% of its vertical tracks (about 49 a micron on M3 and M5).
+
+Each station is held by a region in the strip beside the pins of its input lane:
+``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to ``u_west2`` in the
+east strip. Every lane then crosses the partition after its register, as the hop
+budgets assume.
 
 Every macro has a soft keep-out of 4 um, which global placement respects and
-repair buffers may use. It keeps the macro pin edges open for routing and leaves
-room for the hold buffers that the macro inputs need. Rows are cut 2 um from every
-macro edge.
+repair buffers may use. Rows are cut 2 um from every macro edge.
 
 Partition pins
 --------------
 
 The lane pins of one copy must meet the pins of the next copy straight across the
 channel. Because the partition rotates the lanes (``wi_l1_`` leaves as ``eo_l0_``),
-the copy to the east takes bank *n*'s ``eo_lK_`` on its ``wi_lK_``, and bank *n*'s
-``wo_lK_`` comes from the east copy's ``ei_lK_``. The pins are therefore placed so
-that ``eo_lK_`` is level with ``wi_lK_`` and ``ei_lK_`` with ``wo_lK_``, each field
+``eo_lK_`` is placed level with ``wi_lK_`` and ``ei_lK_`` with ``wo_lK_``, each field
 on the same track and layer. The rotation then takes place inside the partition,
 where M5 carries the vertical step.
 
+Over the macro rows, M6 is the only horizontal layer, and in the band the tags and
+the fill buffer leave M2 and M4 only above and below them. The lanes are therefore
+split between the two. Lanes 1 and 2 are centred 30 um outside the band, half over a
+macro row, and lanes 0 and 3 20 um inside it. Each through lane runs between a row
+and the band, and the own lane arrives next to the lookup logic (run 020).
+
 =======  =====================  ==============================================
-lane     height (um)            west and east groups
+lane     height (um)            use
 =======  =====================  ==============================================
-0        86.66 to 152.86        middle band, next to the lookup logic
-1        0.5 to 85.66           over the south macro row
-2        153.86 to 196.2        over the north macro row
-3        197.2 to 239.53        over the north macro row, west edge only
+1        41.7 to 70.7           south row and lower band
+0        91.7 to 120.7          own lane, lower band
+3        149.1 to 178.1         upper band, west edge only
+2        199.1 to 228.1         north row and upper band
 =======  =====================  ==============================================
 
-Within a lane, the eastbound group (334 pins) takes the lower 46% of the slot and
-the westbound group (390 pins) the rest. The pins of a group alternate between M4
-and M6 and are spread evenly over the free tracks of the slot. A track counts as
-free when no supply wire or via lies on it within 3 um of either side edge, so the
-M6 straps and the stacked vias of the M5 straps are avoided. The same free tracks
-serve both edges, so a matching pair of groups comes out on the same tracks.
+Within a slot, the eastbound group (334 pins) takes the lower 46% and the westbound
+group (390 pins) the rest. The pins of a group alternate between M4 and M6 and are
+spread evenly over the free tracks of the slot. A track counts as free when no supply
+wire or via lies on it within 3 um of either side edge. The M5 straps therefore start
+4.86 um inside the core on both sides (the offset is worked out in ``plan.py``),
+because the via stacks of a strap at the edge took half of the M4 tracks.
 
 The clock pin is on the south edge at the middle of the third pair channel, and
 the scan and test pins at the middle of the second, so that every copy takes its
@@ -116,36 +126,31 @@ clock at the same place above the spine.
 Top outline
 -----------
 
-The die is 949 rows high (256.23 um). The partitions stand on a 11.904 um channel
+The die is 1,059 rows high (285.93 um). The partitions stand on a 11.904 um channel
 along the south edge (62 steps of 0.192 um), which carries the clock spine, and
-leave 4.3 um at the north edge. They are 8.064 um apart, and the rows in those
+leave 4.03 um at the north edge. They are 8.064 um apart, and the rows in those
 channels are removed (``ROW_MIN_WIDTH``), so that the lanes cross the channels on
 straight M4 and M6 wires.
 
-The top logic takes the west end. Its first synthesis gave 49,567 cells with
-17,315 flops, which is 9,817 um² of cells after the scan swap and the tie cells at
-the floorplan. With the 17% growth of the partition and the writeback buffer with
-its keep-out (1,860 um²), a density of 70% needs 18,270 um², which is 71.6 um of the
-die height. The plan's 52 um would hold the top logic at about 97%. Soft blockages
-keep the top logic out of the spine channel and the north margin east of the top
-logic region, while tree and repair buffers can still use them.
+The top logic takes the west end. Its 12-entry synthesis gave 56,346 cells after the
+scan swap and the tie cells (10,250 um²). With the partition's growth of 12.6% and the
+writeback buffer with its keep-out (1,860 um²), a density of 70% needs 19,145 um²,
+which is 67.0 um of the die height. Soft blockages keep the top logic out of the spine
+channel and the north margin east of the top logic region, while tree and repair
+buffers can still use them.
 
 ==================  ================
 item                size (um)
 ==================  ================
-top logic           71.616
-partitions          4 x 350.208
+top logic           67.008
+partitions          4 x 296.256
 channels            3 x 8.064
 east margin         10.0
-die                 1,506.816 x 256.23
+die                 1,286.4 x 285.93
 ==================  ================
 
-The east margin keeps rows beside the last partition for the tie cells of its unused
-lane inputs. With 3 um, those cells went to the margins far from their pins and the
-die's east edge was the worst spot of global routing (run 015). The die is 5.88
-times as wide as it is high, against about 4.5 in the plan. The
-difference comes from the bank's size. At the planned 62,000 cells per bank, the
-same derivation gives the plan's outline.
+The die is 4.50 times as wide as it is high. The east margin keeps rows beside the
+last partition for the tie cells of its unused lane inputs (run 017).
 
 ===============  =================  ========
 port prefix      edge               layers
@@ -176,7 +181,7 @@ level      layer         width (um)   pitch (um)   role
 partition  M1, M2        0.018        0.54         rails
 partition  M5            0.12         5.4          straps, which also cross every macro
                                                    and take its M4 supply pins
-partition  M6            0.16         5.4          straps and the partition's supply pins
+partition  M6            0.16         10.8         straps and the partition's supply pins
 top        M1, M2        0.018        0.54         rails, joined to M7 by stacked vias
 top        M7            0.544        10.8         straps over the whole die, joined to
                                                    the partitions' M6 pins
@@ -185,8 +190,10 @@ top        M9            1.6          20           straps, fed from the bumps
 top        M5, M6        0.12, 0.288  2.7, 5.4     local straps over the writeback macros
 =========  ============  ===========  ===========  =====================================
 
-The partition's M6 straps are narrow, because M6 is the only horizontal layer
-over the macro rows and the lanes need its tracks (run 013). The M6 to M7 vias (at
+The partition's M6 straps are narrow and 10.8 um apart, because M6 is the only
+horizontal layer over the macro rows and the lanes need its tracks (runs 013 and 020).
+The top's M7 straps feed them at the same pitch, and no M5 strap runs further than
+5.4 um to an M6 strap. The drop of this grid has not been measured. The M6 to M7 vias (at
 the partitions and the writeback macros, and in the rail stacks) use a cut pitch of
 0.078 um, and the M8 to M9 vias 0.114 um, because the
 default via arrays break the kit's spacing rules there. The top gives M8 and M9 the
@@ -212,12 +219,28 @@ Checking a floorplan
 ``make bank-check`` and ``make top-check`` hold the placed DEF and the flow's
 settings to the targets above with ``scripts/check_floorplan.py``: utilization
 between 60 and 64% in the partition, no cell inside a macro keep-out, ports on the
-edges of their prefixes, lane pins level across the partition, macro orientation
-and pairing, partition orientation and channels at the top, routing layers (M6 in
-the partition, M7 at the top) and scan flops, with chains traced once they are
-stitched. ``make check-floorplan-fails`` runs it on a small generated bank outline
-whose ``eo_l1_cmd_valid`` pin is moved by two tracks
+edges of their prefixes, lane pins level across the partition, macro rows facing the
+band and paired across their channels, station registers in the strip of their input
+edge, partition orientation and channels at the top, a die 4.4 to 4.6 times as wide
+as high, routing layers (M6 in the partition, M7 at the top) and scan flops, with
+chains traced once they are stitched. ``make check-floorplan-fails`` runs it on a
+small generated bank outline whose ``eo_l1_cmd_valid`` pin is moved by two tracks
 (``tests/cases/bank_lane_pin_moved.def``) and passes only if the check fails there.
+
+The same targets run ``scripts/check_vt_share.py``, which fails when more than 28% of
+the placed cells are SLVT. Placement uses LVT and RVT only (run 025), so the share is
+0% today. ``make check-vt-fails`` shows the check failing at 30%.
+
+Timing reports
+--------------
+
+Every placement writes its 200 worst setup endpoints, with start point and logic
+depth, to ``build/LEVEL/reports/3_place.endpoints.tsv``, and
+``scripts/endpoint_groups.py`` groups them by register, port or macro pin into
+``3_place.endpoint_groups.rst`` beside it. Each group shows its count, its worst
+slack and its worst path with the number of logic cells plus repeaters. The run
+records in runs/ copy these tables, so the RTL owners can see which paths to
+pipeline.
 
 What was run
 ------------
@@ -231,32 +254,39 @@ were not run. runs/runs.csv lists every run, and the records in runs/ explain th
 ones that changed the floorplan.
 
 =====================  ===============  ===============
-figure                 slc_bank (016)   slc_top (017)
+figure                 slc_bank (031)   slc_top (031)
 =====================  ===============  ===============
-cells after synthesis  108,874          52,438
-placed cells           139,826          65,608
-placed utilization     63.88%           (partitions)
-setup WNS (ps)         -269             -254
-setup TNS (ns)         -623             -176
-hold WNS (ps)          18.8             29.2
+cells after synthesis  80,817           54,314
+placed cells           114,392          67,327
+placed utilization     62.48%           (partitions)
+setup WNS (ps)         -183             -301
+setup TNS (ns)         -170             -211
+hold WNS (ps)          1.6              29.8
+global route overflow  209,716          32,349
 =====================  ===============  ===============
 
-Global routing of the placed databases (``make bank-congestion``,
-``make top-congestion``) left 350,166 tracks of overflow in the partition (run 014),
-with M6 at 99.7% of its capacity, and 31,649 at the top (run 017). The partition
-would not route as it stands (run 013 explains why).
+The partition does not yet route. Its overflow moves between 145,000 and 210,000
+tracks as the RTL changes, with M6 at 77 to 85% of its capacity, and is worst where
+the macro rows and the band macros stand at the same x (run 020). Most timing misses
+at both levels are the hop into the next copy's own lane (run 031).
 
-.. figure:: images/slc_bank_place_run016.png
+You can time the flow with ``make clean-bank clean-top`` and ``make place``. From a
+clean build folder on 8 threads it took 188 s for both levels (run 029): partition
+synthesis 9 s, floorplan 14 s, placement 61 s, abstract 5 s, then top synthesis
+11 s, floorplan 13 s and placement 74 s. The congestion probes add 21 s and 14 s of
+global routing.
 
-   The placed partition of run 016: directory and data macros in two rows of facing
-   pairs, tags and fill buffer in the middle band, lane pins on the side edges and
-   the clock and scan pins on the south edge.
+.. figure:: images/slc_bank_place_run031.png
 
-.. figure:: images/slc_top_place_run017.png
+   The placed partition of run 031: directory and data macros in two rows of facing
+   pairs, the south row flipped, tags and fill buffer in the middle band, lane pins on
+   the side edges and the clock and scan pins on the south edge.
 
-   The placed top of run 017: the four partitions on the spine channel, with the
+.. figure:: images/slc_top_place_run031.png
+
+   The placed top of run 031: the four partitions on the spine channel, with the
    top logic and the writeback buffer at the west end.
 
-.. figure:: images/slc_top_place_west_run017.png
+.. figure:: images/slc_top_place_west_run031.png
 
-   The west end of run 017 at a larger scale, where the top logic's cells show.
+   The west end of run 031 at a larger scale, where the top logic's cells show.

@@ -30,6 +30,4 @@ gain is the partition's. The worst top endpoints are partition inputs: lane 3 of
 edge) and the own-lane inputs ``wi_l0_cmd`` of banks 1 to 3 (-244 ps), whose
 partition-side budget the partition does not yet meet.
 
-Pictures: doc/images/slc_top_place_run017.png and
-doc/images/slc_top_place_west_run017.png (top), doc/images/slc_bank_place_run016.png
-(partition).
+No pictures of this run were kept; those of run 031 are in doc/images.

@@ -13,3 +13,25 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 012,slc_bank,place,-337.8,-1733.7,18.7,,387570,,132327,19615.5,62.76,global route probe: M6 at 102% of capacity and total overflow 387570
 013,slc_bank,place,-352.2,-1216.3,18.7,0.0991,352115,,133225,19917.1,63.12,M6 straps 0.16 um wide in place of 0.288 um: M6 at 100% and overflow 352115
 014,slc_bank,place,-334.9,-1096.6,18.8,0.0993,350166,,138185,20303.2,63.58,tag channel 30 um in place of 14 um: the tag hot spot is gone; M6 at 99.7%
+015,slc_top,place,-422,-369,27.3,,202096,,,,,east margin of 3 um: bank 3's tie cells in the margins
+016,slc_bank,place,-268.6,-623.0,18.8,,,,139826,20552.1,63.88,newer netlist in the 350.2 x 240 um partition; abstract for 017
+017,slc_top,place,-254.4,-175.9,29.2,,31649,,65608,11099.0,90.75,east margin of 10 um for bank 3's tie cells
+018,slc_bank,place,-278.0,-322.3,27.0,,468423,,109758,16395.7,58.90,12 transaction entries in the old 350.2 x 240 um outline; sizing input
+019,slc_bank,place,-321.6,-711.9,5.1,,317220,,118529,17480.6,63.23,296.3 x 270 um outline; south row flipped; stations in the strips; M5 straps off the side edges; lanes about the band; M4 to M6 adjusted 0.15 and M2/M3 0.40/0.30
+020,slc_bank,place,-324.3,-571.9,18.7,,144796,,116246,17098.7,62.75,lanes 1 and 2 half over the rows and 0 and 3 in the band; M2 and M3 back to 0.25
+021,slc_bank,place,-254.8,-352.4,21.5,,229065,,114201,17139.1,62.80,lanes 1 and 2 over the middle of the rows: rows' M6 at 88%; taken back
+022,slc_bank,place,-226.7,-381.4,19.5,,162720,,116675,16910.5,62.51,lanes of 020 with M6 straps at 10.8 um
+023,slc_top,place,-296.2,-165.7,27.8,,34218,,65844,11261.5,90.83,1286.4 x 285.9 um die with 67 um of top logic; abstract of 022's floorplan
+024,slc_bank,place,-153.3,-171.9,20.1,,159172,,114271,16838.4,62.41,fill buffer over the pair channels with two stacked; taken back
+025,slc_bank,place,-60.7,-19.6,13.9,,,,114165,,62.30,SLVT free in placement and repair: 31.3% SLVT over the 28% limit
+025,slc_top,place,-73.9,-4.6,25.3,,,,65214,,90.79,SLVT free: 9.9% SLVT; abstract of 025
+026,slc_bank,place,-112.0,-59.6,1.7,,150386,,115679,16636.9,62.16,SLVT only in a last setup repair: 25 to 27% SLVT
+026,slc_top,place,-114.6,-21.7,25.4,,,,65607,11182.8,90.81,SLVT only in a last setup repair: 6.3% SLVT
+027,slc_bank,place,-102.9,-74.7,17.9,,176486,,114836,16694.6,62.24,fill buffer 20 um under the north row; taken back
+028,slc_bank,place,-106.8,-57.6,1.7,,,,115680,,62.17,last SLVT repair on half the ends: 30.3% SLVT and WNS -69.6 before it; SLVT dropped
+028,slc_top,place,-169.2,-28.1,26.6,,,,65950,,90.82,abstract of 028
+029,slc_bank,place,-207.5,-208.7,0.9,,,,116704,17095.0,62.74,LVT and RVT only from clean: make place took 188 s for both levels
+029,slc_top,place,-316.5,-157.1,28.0,,,,65796,11295.7,90.84,abstract of 029
+030,slc_bank,place,-373.0,-290.7,13.5,,,,115839,,62.30,lane output nets held to M4 to M6 for placement: worse; taken back
+031,slc_bank,place,-183.1,-169.7,1.6,,209716,,114392,16887.2,62.48,committed flow on the RTL of the day
+031,slc_top,place,-301.0,-211.3,29.8,,32349,,67327,11444.8,90.88,committed flow; abstract of 031
