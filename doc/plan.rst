@@ -167,11 +167,12 @@ bank    top padding    eastbound   bank    westbound   port register  total
 3       0              3           4       3           1              11
 ======  =============  ==========  ======  ==========  =============  =====
 
-Every bank returns its first beat 11 cycles after the request is accepted,
-against the limit of 12. The spare cycle is kept for closure. If the own lane's
-input path does not close (see `Partition port budgets`_), the spare cycle
-becomes an input register at the west pins, and every bank then returns at
-12 cycles. The figure covers a data hit whose directory lookup hits, or misses
+Counted in edges as above, every bank returns its first beat 11 edges after
+the ingress register. Counted at the ports, from the edge that accepts the
+request to the edge that samples the first read beat, the same path is 12
+cycles, which is the limit. The testbench counts at the ports and measured 12
+cycles in every bank (workload run on commit ead4688). The spare cycle of the
+first estimate is therefore spent, and no stage may be added on the hit path. The figure covers a data hit whose directory lookup hits, or misses
 without a spill-summary match. Misses, refetches and back-invalidations
 continue in the transaction table and return later in RETURN slots.
 
@@ -256,13 +257,23 @@ station like the other lane signals.
 Floorplan
 ---------
 
-The die is about 1,140 by 256 um, long east-west (4.5 to 1). The top logic
-takes the west 52 um. The four partitions, about 264 by 240 um each, follow to
-the east with channels of at most 12 um. They use 1,108 um of the width, which
-leaves 32 um for the channels and the east margin. North-south, the partitions
-and the 12 um clock channel along the south edge take 252 um. The first
-synthesis sets the exact partition size at 62% utilization, and the outline is
-fixed at RTL freeze.
+The first estimate was a die of about 1,140 by 256 um, with the top logic in
+the west 52 um and partitions of about 264 by 240 um. The synthesized design is
+larger than that estimate (see `Sizing`_), so the outline is sized from the
+netlists at 62% partition utilization and kept at 4.5 to 1 by making the die
+taller as well as longer. A taller partition also widens the band between the
+macro rows, which is where the horizontal M2, M4 and M6 tracks are.
+
+==================  ============================  ======================
+item                size (um)                     source
+==================  ============================  ======================
+die                 1,286.4 x 285.93 (4.50 to 1)  flow/floorplan/plan.py
+top logic           67.0 wide                     flow/floorplan/plan.py
+partition           296.256 x 270.0               flow/floorplan/plan.py
+channels            8.064                         flow/floorplan/plan.py
+==================  ============================  ======================
+
+doc/floorplan.rst derives these numbers. The outline is fixed at RTL freeze.
 
 Every copy is placed in the same orientation (R0). A mirrored copy would put
 its west pins on the east edge, which breaks the lane rotation.
@@ -433,17 +444,26 @@ functional enables. In ``shift``, ``scan_en`` and ``test_mode`` are 1.
 Sizing
 ------
 
-``TRANSACTION_ENTRIES`` in rtl/slc_pkg.sv sets the size of a bank. It is 32 as
-planned, and any value from 12 to 40 is accepted. Misses in flight per bank
+``TRANSACTION_ENTRIES`` in rtl/slc_pkg.sv sets the size of a bank. It was 32
+as planned, and any value from 12 to 40 is accepted. It is now 12. Misses in flight per bank
 equal the number of entries. The first synthesis sets it to come nearest 290,000 placed cells. One sign-off
 level fits up to about 110,000 synthesized cells on ASAP7 on the build
 machine, and if a bank synthesizes to more, the parameter may go below its
 range.
 
-The table is filled in from the first synthesis, with the run that gave each
-figure.
+The first synthesis of the bank at 32 entries gave 96,665 cells (flow run 002),
+against 62,000 planned. A trial synthesis of one RTL at both ends of the range
+gave 109,381 cells at 32 entries and 82,035 at 12. With a top of about 52,000
+cells the cluster synthesizes to about 490,000 cells at 32 entries and 380,000
+at 12, so 12 entries come nearest the 290,000 placed cells and were chosen. The
+bank is still 30% above its estimate, mostly in flops (21,000 at 12 entries):
+the 13-entry directory write buffer of 512-bit sets, the pipeline copies of a
+set, the six lane stations and the dirty and replacement flops.
 
-.. list-table:: Cell counts of the first synthesis (not yet measured)
+The placed counts come from a run of CI from a clean clone of commit ce2f2d5
+(run 032 in runs/runs.csv).
+
+.. list-table:: Cell counts
    :header-rows: 1
 
    * - level
@@ -453,23 +473,23 @@ figure.
      - synthesized
      - placed
    * - ``slc_bank``
-     - 32
+     - 12
      - 62,000
      - 124,000
-     - not yet measured
-     - not yet measured
+     - 80,538
+     - 116,704
    * - ``slc_top``
      -
      - 42,000
      - 84,000
-     - not yet measured
-     - not yet measured
+     - 52,809
+     - 65,617
    * - cluster
-     - 32
+     - 12
      - 290,000
      -
-     - not yet measured
-     - not yet measured
+     - 374,961
+     - 532,433
 
 Verification
 ------------

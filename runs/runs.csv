@@ -35,3 +35,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 030,slc_bank,place,-373.0,-290.7,13.5,,,,115839,,62.30,lane output nets held to M4 to M6 for placement: worse; taken back
 031,slc_bank,place,-183.1,-169.7,1.6,,209716,,114392,16887.2,62.48,committed flow on the RTL of the day
 031,slc_top,place,-301.0,-211.3,29.8,,32349,,67327,11444.8,90.88,committed flow; abstract of 031
+032,slc_bank,place,-207.5,-208.7,0.9,,,,116704,,62.74,CI from a clean clone of ce2f2d5 (make place, 226 s for both levels)
+032,slc_top,place,-316.5,-144.2,28.0,,,,65617,,90.83,CI from a clean clone of ce2f2d5; abstract of 032
