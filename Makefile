@@ -225,6 +225,11 @@ check-vt-fails:
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi model
+
 ci: $(CI_TARGETS)
 	bash scripts/ci.sh
 
