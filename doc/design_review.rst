@@ -6,11 +6,13 @@ the requirements and the plan alone, in three passes: normal operation, limits
 with errors and mode changes, and the budgets. Each pass worked concrete cases
 through the plan and kept only faults that it could show with a failing case.
 Rows 1 to 13 are those findings. Rows 14 to 19 came from a second reading of
-the fixed plan, and where it settled a rule, that rule is now in
+the fixed plan, and rows 20 to 22 from the first synthesis, placement and model runs, and where it settled a rule, that rule is now in
 doc/interface.rst.
 
 A row is closed when its test or run has passed, and runs/ records which have.
-None had run when this table was written.
+The testbench, the protocol models and the placement runs named in the last
+column have run (runs/ and doc/protocol_models.rst); the project IR script has
+not been written yet.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +207,44 @@ None had run when this table was written.
      - None in the limits, which are locked and cannot be changed here. The
        fault is kept open in signoff/pending, and the project's IR script sums
        the drops of both levels, with the banks' 94 mW of macros each plus
-       their cell power drawn through the top grid.
-     - project IR script across both levels
+       their cell power drawn through the top grid. For a hardened block the
+       sign-off command takes the block's power from its own sign-off run by
+       default, which would include the bank's macro power, so this row is to
+       be confirmed or closed at the first sign-off run of the top.
+     - project IR script across both levels, first top sign-off run
+   * - 20
+     - The first synthesis of the bank gave 96,665 cells against 62,000
+       planned, so at 62% utilization a 240 um high partition is 350 um wide
+       and the die 5.9 to 1. Over the macro rows only M6 runs east-west, and
+       global routing of that partition overflowed by 350,166 tracks.
+     - breaks the outline and routability
+     - ``TRANSACTION_ENTRIES`` set to 12 (nearest the 290,000 cells). The die
+       is sized from the netlists at 4.5 to 1 by making it taller as well as
+       longer (1,286.4 x 285.9 um, partitions 296.3 x 270 um), which widens
+       the band between the macro rows. Overflow is still 209,716 (run 031),
+       so this row stays open.
+     - runs 031 and 032, global-route probe of the partition
+   * - 21
+     - ``eo_l0_*`` feeds the next copy's own lane, so it gets the own lane's
+       40% launch budget (264.6 ps after uncertainty) for a whole partition
+       crossing of about 290 um plus clock to output. Placed, it arrived 334
+       to 472 ps after the clock.
+     - breaks partition timing
+     - None yet. Either that hop takes the 65/35 split with an input register
+       at ``wi_l0_`` (the hit latency is already 12 cycles at the ports, so the
+       register must come out of the bank pipeline), or the station moves.
+     - placed timing of ``slc_bank`` (run 031)
+   * - 22
+     - A WR_BACK queued behind the spill engine deadlocks when the spill engine
+       later back-invalidates its agent. A read miss can reach DRAM while the
+       dirty victim of its line still waits in the bank for a VICTIM slot.
+       A write-buffer drain between a lookup's directory read and its check
+       lets it decide on stale contents.
+     - breaks progress, data or coherence
+     - Late joins, the read-miss rule and the drain rule, now stated in
+       doc/interface.rst and doc/protocol_models.rst.
+     - message and pipeline models (fault targets late-join,
+       miss-past-victim, drain-under-lookup)
 
 No model here checks the fairness of RETRY under sustained contention. A
 change to the architecture is reviewed in the same way, and its findings are
