@@ -40,6 +40,7 @@ module slc_bank_lookup
   input  logic [8*RECORD_BITS-1:0] dir_read_data,
   input  logic [8*6-1:0] dir_read_syndrome,
   input  logic [7:0] dir_read_overall,
+  input  logic dir_read_from_macro,
   output logic dir_write_valid,
   output logic dir_write_replay,
   output logic [DIR_SET_BITS-1:0] dir_write_set,
@@ -424,6 +425,7 @@ module slc_bank_lookup
   logic s2_same_line_two;
   logic [8*6-1:0] s2_syndrome;
   logic [7:0] s2_overall;
+  logic s2_from_macro;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,6 +449,7 @@ module slc_bank_lookup
     s2_same_line_two <= s3.line == s1.line;
     s2_syndrome <= dir_read_syndrome;
     s2_overall <= dir_read_overall;
+    s2_from_macro <= dir_read_from_macro;
     s2_tag_read <= s1_tag_read;
     for (int w = 0; w < 8; w++) begin
       s2_records[w] <= dir_read_data[RECORD_BITS*w +: RECORD_DATA_BITS];
@@ -476,8 +479,8 @@ module slc_bank_lookup
 
     slc_dir_ecc_correct u_correct (
       .raw_data(s2_records[w]),
-      .syndrome(s2_syndrome[6*w +: 6]),
-      .overall(s2_overall[w]),
+      .syndrome(s2_syndrome[6*w +: 6] & {6{s2_from_macro}}),
+      .overall(s2_overall[w] && s2_from_macro),
       .data(s2_decoded[w]),
       .corrected(s2_corrected[w]),
       .uncorrectable(s2_bad[w])
@@ -532,6 +535,7 @@ module slc_bank_lookup
   logic [3:0] three_compare [8];
   logic [3:0] two_compare [8];
   logic s2_refetched_match;
+  logic [AGENTS-1:0] agent_bit;
   logic [PARTIAL_TAG_BITS-1:0] s2_partial;
 
   assign forward_two = s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0]);
@@ -612,6 +616,7 @@ module slc_bank_lookup
     s3_corrected <= s2_corrected;
     s3_bad <= s2_bad;
     s3_refetched_match <= s2_refetched_match;
+    agent_bit <= AGENTS'(1) << s2.source;
     same_set_ahead <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
     same_line_ahead <= s3.line == s2.line;
     same_line_two <= s2_same_line_two;
@@ -634,7 +639,6 @@ module slc_bank_lookup
 
   // S3: directory verdict
   // S3 decides what the lookup does and which ways it writes. S4 builds the records.
-  logic [AGENTS-1:0] agent_bit;
   logic [7:0] record_hit;
   logic [7:0] summary_hit;
   logic [7:0] record_free;
@@ -655,7 +659,6 @@ module slc_bank_lookup
   logic is_writeback;
   logic is_evict;
 
-  assign agent_bit = AGENTS'(1) << s3.source;
   assign is_read = s3.valid && (s3.op == CMD_RD_SHARED || s3.op == CMD_RD_UNIQUE);
   assign is_shared_read = s3.op == CMD_RD_SHARED;
   assign is_writeback = s3.valid && (s3.op == CMD_WR_BACK);
@@ -879,9 +882,10 @@ module slc_bank_lookup
         write_record = swap;
       end
     end else if (is_evict) begin
-      // A stacked EVICT finds its record again at S4
+      // A stacked EVICT finds its record again at S4. An EVICT of a line with a pending
+      // request changes nothing.
       first_valid = 1'b1;
-      write_record = stacked || (found_valid && present);
+      write_record = (stacked || (found_valid && present)) && !s3.cancel && !(|s3_deps) && !displaced_here;
       presence_select = PRESENCE_OTHERS;
       new_state = others_any ? found_state : STATE_INVALID;
     end
