@@ -322,8 +322,8 @@ module slc_bank_lookup
   assign s0_tag_read = !replay_go && lane_valid && ((lane_op == CMD_RD_SHARED) || (lane_op == CMD_RD_UNIQUE));
   assign tag_lookup_valid = s0_tag_read;
   assign tag_lookup_set = s0.line[CACHE_SET_BITS-1:0];
-  assign match_line = lane_line;
-  assign match_valid = s0.lane;
+  assign match_line = s1.line;
+  assign match_valid = s1.lane;
   assign hold_valid = s0.held;
 
   // A displacing spill covers the displaced line, known here only by set and partial tag
@@ -351,7 +351,6 @@ module slc_bank_lookup
   // Allocation of the cycle before
   logic previous_allocate_valid;
   logic [5:0] previous_allocate_entry;
-  logic [LOCAL_LINE_BITS-1:0] previous_allocate_line;
   logic [15:0] previous_allocate_targets;
 
   always_ff @(posedge clk) begin
@@ -361,17 +360,8 @@ module slc_bank_lookup
       previous_allocate_valid <= allocate_valid;
     end
     previous_allocate_entry <= allocate_entry;
-    previous_allocate_line <= allocate_line;
     previous_allocate_targets <= allocate_targets;
   end
-
-  // Hold this cycle's allocation and displacement for S1
-  // The table match of S0 misses what the table takes in this cycle. The own lane
-  // has little time left, so the compare with its line is made from registers at S1.
-  logic [DEP_BITS-1:0] previous_allocated;
-  logic [DEP_BITS-1:0] previous_displaced;
-  logic [DIR_SET_BITS-1:0] previous_displaced_set;
-  logic [PARTIAL_TAG_BITS-1:0] previous_displaced_partial;
 
   // S0 to S1
   always_ff @(posedge clk) begin
@@ -379,17 +369,11 @@ module slc_bank_lookup
       s1 <= '0;
       s1_return <= 1'b0;
       s1_victim <= 1'b0;
-      previous_allocated <= '0;
-      previous_displaced <= '0;
     end else begin
       s1 <= s0;
       s1_return <= lane_return;
       s1_victim <= lane_victim;
-      previous_allocated <= allocated_onehot;
-      previous_displaced <= displaced_onehot;
     end
-    previous_displaced_set <= spill_set;
-    previous_displaced_partial <= spill_partial;
     s1_return_port <= cmd[CMD_PORT_BIT];
     s1_tag_read <= s0_tag_read;
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
@@ -399,11 +383,9 @@ module slc_bank_lookup
   end
 
   // S1: macro outputs, acknowledges, queue heads
-  logic [DEP_BITS-1:0] s1_previous;
-  assign s1_previous = ((previous_allocate_line == s1.line) ? previous_allocated : '0) |
-                       (covers(previous_displaced_set, previous_displaced_partial,
-                               s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? previous_displaced : '0);
-  assign s1_deps = (table_match | s1_dep_add | s1_previous) & ~entry_freed;
+  // The table is matched here from the registered line, not from the own lane's pins,
+  // and the match is registered for S2. What the table takes in this cycle is added.
+  assign s1_deps = s1_dep_add & ~entry_freed;
   assign ack_valid = s1.valid && s1.lane && (s1.op == CMD_SNP_ACK);
   assign ack_slot = s1_ack_slot;
   assign ack_data = s1_ack_data;
@@ -605,7 +587,7 @@ module slc_bank_lookup
       s3_return <= s2_return;
       s3_victim <= s2_victim;
     end
-    s3_deps <= (s2_deps & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
+    s3_deps <= ((table_match | s2_deps) & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
                (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;

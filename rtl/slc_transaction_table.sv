@@ -9,7 +9,7 @@ module slc_transaction_table
   input  logic clk,
   input  logic rst_n,
 
-  // Address match of the lookup entering the pipeline
+  // Address match of the lookup in S1
   input  logic match_valid,
   input  logic [LOCAL_LINE_BITS-1:0] match_line,
   output logic [DEP_BITS-1:0] table_match,
@@ -240,7 +240,7 @@ module slc_transaction_table
     return result;
   endfunction
 
-  // Address match, registered with the macro capture
+  // Address match of the lookup in S1, registered for S2
   logic [DEP_BITS-1:0] match_now;
   logic [ENTRIES-1:0] probe_hit;
   logic [ENTRIES-1:0] displaced_refetch;
