@@ -1238,7 +1238,9 @@ module slc_bank_lookup
   // the replacement state.
   logic hit_second_valid;
   assign hit_second_valid = s3.valid && s3_hit && s3.lane && is_read;
-  assign hit_second_ways = {8{s3.valid && s3.lane && is_read}} & s3_way_hit;
+  // A read that waits for an older request of its line reads no beat 1, which leaves
+  // the way pair to the sequencer that the older request may be waiting for
+  assign hit_second_ways = {8{s3.valid && s3.lane && is_read && !s3.cancel && !(|s3_deps)}} & s3_way_hit;
   assign hit_second_set = s3.line[CACHE_SET_BITS-1:0];
   assign plru_touch_valid = hit_second_valid;
   assign plru_touch_set = s3.line[CACHE_SET_BITS-1:0];
