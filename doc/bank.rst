@@ -344,7 +344,8 @@ refetched slot changed before the replay    the slot is read again once the chan
 miss read of a line whose victim waits      the miss read waits until the victim has left
 spill line evicted while in use             only with all trackers free, a later refetch finds no
                                             spill line and continues as a miss
-sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle
+sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle, a
+                                            read behind an older request reads no beat 1
 sequencer against lane beats                lane beats own the fill-buffer write port
 ==========================================  ==========================================================
 
@@ -380,7 +381,8 @@ chip rules and its elaboration.
 
 The top-level testbench in tb/ runs in the simulator on this RTL. At 12 entries
 the runs same_line, crossing, table_full, spill, random, random_dense, cases,
-reset_clk and reset_min pass for seeds 1 to 8. The workload run reports a hit
+reset_clk and reset_min pass for seeds 1 to 8, and reset_apb and
+reset_handshake for seeds 1 to 4. The workload run reports a hit
 latency of 12 cycles and 1.000 read beats per port cycle. It then fails its miss
 counter check, because it counts one miss per DRAM read while the bank counts
 every RD lookup of a line that is not cached, retried ones included, as
@@ -409,10 +411,11 @@ registers) at 12 entries and 109,575 cells (25,988 registers) at 32. At 0.714 ns
 the synthesis tool builds every path to just meet the clock and trades the rest
 for area, so its margin shows only at a shorter clock. Synthesized at 0.664 ns
 with the port budgets of 0.714 ns, every path between registers meets on the
-layout estimate (worst +3 ps, S2 record compares and the sequencer's replacement
-read), and so does every path from ``wi_l0_`` (worst +35 ps). With the own
-lane's input delay raised from 40% to 60% of the period, the paths from
-``wi_l0_`` still meet at 0.714 ns (worst +36 ps, the lane-data clock gate).
+layout estimate (worst +20 ps, from S3 into the response kind). Runs of the
+same kind on slightly earlier RTL gave +3 to +10 ps, so the figure moves by
+about 15 ps from run to run. With the own lane's input delay raised from 40% to
+60% of the period, the paths from ``wi_l0_`` still meet at 0.714 ns (worst
++79 ps, into the tag macro address).
 
 The layout estimate at 0.714 ns still reports a miss of 24 ps, on
 ``eo_l0_cmd_valid`` and the other pins of ``u_east0``. These pins come straight
