@@ -20,9 +20,11 @@ module                       contents
 ``slc_spill_engine``         eight spill trackers with address registers
 ``slc_bank_sequencer``       every array operation other than a lookup, dirty and replacement flops,
                              victim slots
-``slc_directory_array``      four ``slc_sram_256x128`` and the write buffer
+``slc_directory_array``      four ``slc_sram_256x128``, the write buffer and the checks of the words read
 ``slc_dir_write_buffer``     13-entry directory write buffer with bypass
-``slc_dir_ecc_encode``,      SEC-DED coder of a directory record
+``slc_dir_ecc_encode``,      SEC-DED coder of a directory record, its syndrome and its correction
+``slc_dir_ecc_check``,
+``slc_dir_ecc_correct``,
 ``slc_dir_ecc_decode``
 ``slc_tag_array``            two ``slc_sram_64x256``
 ``slc_data_array``           sixteen ``slc_sram_256x128``
@@ -38,54 +40,85 @@ The only parameter is ``TRANSACTION_ENTRIES``, with its default from
 Lookup pipeline
 ---------------
 
-A command on ``wi_l0_cmd`` in cycle *c* goes straight to the macro inputs and to
-the address comparators of the table, without an input register. Beat 0 of its
-fixed-slot response is on ``wo_l0_rsp_*`` in cycle *c* + 4 and beat 1 in
-*c* + 5.
+A command on ``wi_l0_cmd`` in cycle *c* goes straight to the macro addresses and
+into the S1 registers, without an input register. Beat 0 of its fixed-slot
+response is on ``wo_l0_rsp_*`` in cycle *c* + 4 and beat 1 in *c* + 5.
 
 =======  ========  =====================================================================
 stage    cycle     work
 =======  ========  =====================================================================
-S0       *c*       tag macro (reads only) and directory macros capture the set, table
-                   match and comparison with the three older lookups are registered
-S1       *c* + 1   macro outputs, write-buffer bypass, SNP_ACK delivered to its slot,
-                   head of a return or victim queue taken
-S2       *c* + 2   tag compare enables one way pair for beat 0, eight records decoded
-                   and corrected, fill-buffer beat 0 read for a late response
-S3       *c* + 3   newest set contents selected, directory verdict, beat 1 read, beat 0
-                   registered or cancelled
-S4       *c* + 4   beat 1 registered, entry allocation applied, new set built and encoded
-S5       *c* + 5   encoded set pushed to the write buffer
-S6       *c* + 6   copy of the set written in S4, for forwarding
+S0       *c*       tag macros (reads only) and directory macros capture the set
+S1       *c* + 1   macro outputs, write-buffer bypass, syndrome and overall parity of
+                   each directory word, tag parity, table match from the registered
+                   line, comparison with the three older lookups, SNP_ACK delivered to
+                   its slot, head of a return or victim queue taken
+S2       *c* + 2   tag compare enables one way pair for beat 0, records corrected,
+                   newest set contents and record compares registered, fill-buffer
+                   beat 0 read for a late response
+S3       *c* + 3   directory verdict, beat 0 registered or cancelled, beat 1 read,
+                   entry allocation, joins and spills registered
+S4       *c* + 4   beat 1 registered, entry allocation applied, new set built
+S5       *c* + 5   new set encoded and pushed to the write buffer
 =======  ========  =====================================================================
 
 Only RD_SHARED and RD_UNIQUE read the tags. RD_*, WR_BACK, EVICT and replays
 read the directory. SNP_ACK, RETURN, VICTIM and reserved opcodes leave both
 macro ports free, so writes drain in those cycles.
 
-A lookup writes its directory set only when a record changes. The new set,
-including every record that was corrected on the way, is encoded in S4,
-registered in S5 and pushed to the write buffer from there. The buffer drains
-in order in any cycle in which S0 holds no directory read. A push retires any
-older live entry of the same set, so a lookup bypasses from at most one buffer
-entry.
+S3 decides what a lookup does and which ways it writes, from compare results
+that S2 has registered. S4 builds the records from that decision and the set
+registered at S3, and every way forms the record that the lookup would write there
+before the chosen way takes it. A lookup writes its directory set only when a
+record changes. The new set, including every record that was corrected on the
+way, is registered at S4, encoded in S5 and pushed to the write buffer in the
+same cycle. The buffer drains in order in any cycle in which S0 holds no
+directory read. A push retires any older live entry of the same set, so a
+lookup bypasses from at most one buffer entry.
 
-A lookup sees the newest contents of its set from five places, newest first.
-The set compares for S3 are made in S2.
+The directory words are checked at S1, where the macro output leaves time for
+the syndrome trees. Words from the write buffer or the push were encoded by the
+lookup itself, so S2 ignores their checks.
 
-=================================  ==========================  ===============
-older lookup                       where its write is          taken in
-=================================  ==========================  ===============
-one cycle ahead                    S4 register                 S3
-two cycles ahead                   S5 register                 S3
-three cycles ahead                 S6 register                 S3
-four cycles ahead                  S5 register, being pushed   S1
-five or more cycles ahead          write buffer or macro       S1
-=================================  ==========================  ===============
+A lookup sees the newest contents of its set from four places, newest first.
+
+=================================  ===================================  ===============
+older lookup                       where its write is                   taken in
+=================================  ===================================  ===============
+one cycle ahead                    being built in S4                    see below
+two cycles ahead                   being built in S4                    S2
+three cycles ahead                 S5 register                          S2
+four or more cycles ahead          being pushed, write buffer or macro  S1
+=================================  ===================================  ===============
+
+S2 compares the line with each source on its own and then selects the result,
+so no compare waits for a selected record. For the set being built in S4 it
+compares every record that the build can choose from its register.
+
+The lookup one cycle ahead is not forwarded. When it writes the same set, S3 of
+the younger lookup holds back unless that write leaves its record alone.
+
+======================================  ================================================
+younger lookup at S3                    handling
+======================================  ================================================
+read or WR_BACK whose record hit sits   stacked: S4 builds on the set that the lookup
+in a way the older one does not touch   ahead has just written
+EVICT                                   stacked, and S4 takes its record from where the
+                                        lookup ahead left it
+any other read                          deferred like a read behind a pending outcome,
+                                        no fixed-slot DATA, RETRY without an entry
+any other WR_BACK                       answered late, replayed from its held entry
+replay                                  never meets this case, since a replay waits at
+                                        S0 while the lookup just ahead reads its set
+======================================  ================================================
+
+Because the top issues nothing but a SNP_ACK in the cycle after a read, this
+only meets a read after a WR_BACK, an EVICT or a replay of the same directory
+set.
 
 Entry allocation, joins and spills decided at S3 are registered and applied at
-S4, so a younger lookup in S0 to S3 adds a new entry to its dependencies from
-a line compare with S4.
+S4. The table match that a lookup makes at S1 sees every entry applied until
+then, and a lookup in S1 to S3 adds an entry applied in its own cycle from a line
+compare with S4.
 
 Lookup credits
 ~~~~~~~~~~~~~~
@@ -160,7 +193,8 @@ slot of the lowest free entry. That entry is held until S3, then allocated or
 released at S4. Other allocations take the highest free entry, and only while at
 least two entries are free, because the last one is kept for a writeback. A
 lookup that needs an entry and finds none answers RETRY. EVICT and SNP_ACK
-never take an entry.
+never take an entry. An EVICT of a line with a pending entry, tracker or
+same-line lookup ahead changes nothing and completes with DONE.
 
 The directory is updated eagerly at S3, in pipeline order. An entry then waits
 for every older entry and tracker of its line (a dependency vector that clears
@@ -174,7 +208,8 @@ deferred replay that finds only a summary match starts a real refetch.
 Writebacks wait for nothing, because other entries and trackers may be waiting
 for them to join. Instead, older entries of the line whose outcome is still to
 come wait for the writeback's install, so an accepted writeback is ordered
-first.
+first. A writeback's replay takes no tracker dependency either, since a tracker
+may wait for an entry that waits for the writeback to join.
 
 ================  ===============================================================
 entry flag        meaning
@@ -190,9 +225,10 @@ entry flag        meaning
 ================  ===============================================================
 
 A read gets its line into its slot from a SNP_ACK with data, from a fetch that
-copies it out of the data array, or from DRAM. A late DATA response is always
-read from the fill buffer. An entry is freed once its response has left and its
-install has finished.
+copies it out of the data array, or from DRAM. A late response waits for the
+install of its line, so the line is in the cache once the response has left. A
+late DATA response is always read from the fill buffer. An entry is freed once
+its response has left and its install has finished.
 
 A WR_BACK from an agent that is a target of a waiting entry or tracker of the
 same line joins it, whether the back-invalidation has been sent or not. The
@@ -227,12 +263,17 @@ through S0 in a cycle without a lane command. At S3 the replay swaps the record
 into its way if the summary still names it. The displaced record goes back into
 the slot, and the entry writes it through the sequencer.
 
+A refetching entry that comes to wait for a writeback or a tracker of its line
+reads its slot again once they are done, because they may change the slot
+before its replay. This holds also when its read is already queued.
+
 Summaries go stale when a spill line is evicted, so two ways can name one line.
 A replay that reads another record from a slot that its summary still names
 repairs that summary from the record it read. It then tries the next way that
-names the line. Only when no way is left does it continue as a plain miss. A
-read replay that finds its line covered by a tracker writes nothing and goes
-back to refetching behind the tracker.
+names the line. A replay whose slot was taken by another victim while it waited
+tries the next way too, and leaves the summary alone. Only when no way is left
+does it continue as a plain miss. A read replay that finds its line covered by a
+tracker writes nothing and goes back to refetching behind the tracker.
 
 Sequencer
 ---------
@@ -265,7 +306,9 @@ by hits, installs and every spill-line access.
 
 Victims wait in fill-buffer slots 40 to 55, one for each writeback credit. A
 victim is announced on ``victim_request`` when the bank holds a writeback
-credit, and sent in the next VICTIM slot with ``mem_write``.
+credit, and sent in the next VICTIM slot with ``mem_write``. A miss read of a
+line whose victim still waits here is held back until the victim has left, so
+DRAM is never read before the victim's write.
 
 ================  =================================================
 fill-buffer slot  use
@@ -281,9 +324,11 @@ Hazards
 ==========================================  ==========================================================
 hazard                                      handling
 ==========================================  ==========================================================
-lookups of one set in consecutive cycles    forwarding from S4, S5, S6, the write buffer and the push
-                                            in S5
-same line one to three cycles apart         comparison at S0 cancels the younger fixed slot, the
+lookups of one set two or more cycles       forwarding from the S4 build, S5, the push in S5 and the
+apart                                       write buffer
+lookup one ahead writes the same set        the younger one is stacked on that write or deferred,
+                                            see the lookup pipeline
+same line one to three cycles apart         comparison at S1 cancels the younger fixed slot, the
                                             younger depends on the entry the older allocates
 line with a pending entry or tracker        registered table match, dependency vector
 hit on a line whose way is being replaced   tag invalidated first, data written three cycles later,
@@ -295,9 +340,12 @@ record displaced from its spill slot        tracker covers the line by set and p
 stale or duplicate summaries                repair on replay, then the next way
 entries all waiting for writebacks          the last free entry is kept for a writeback
 refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
+refetched slot changed before the replay    the slot is read again once the change is done
+miss read of a line whose victim waits      the miss read waits until the victim has left
 spill line evicted while in use             only with all trackers free, a later refetch finds no
                                             spill line and continues as a miss
-sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle
+sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle, a
+                                            read behind an older request reads no beat 1
 sequencer against lane beats                lane beats own the fill-buffer write port
 ==========================================  ==========================================================
 
@@ -328,32 +376,51 @@ What was run
 ------------
 
 Verilator lint (``--lint-only -Wall``, with ``slc_pkg`` and the wrappers) is
-clean at 12, 32 and 40 entries. The synthesis tool's lint with the chip rules,
-and its elaboration, pass at 32 entries.
+clean at 12, 32 and 40 entries, and so are the synthesis tool's lint with the
+chip rules and its elaboration.
 
-Two benches in the simulator, not committed, drive the partition's own lane with
-a model of the top, a memory and agents.
+The top-level testbench in tb/ runs in the simulator on this RTL. At 12 entries
+the runs same_line, crossing, table_full, spill, random, random_dense, cases,
+reset_clk and reset_min pass for seeds 1 to 8, and reset_apb and
+reset_handshake for seeds 1 to 4. The workload run reports a hit
+latency of 12 cycles and 1.000 read beats per port cycle. It then fails its miss
+counter check, because it counts one miss per DRAM read while the bank counts
+every RD lookup of a line that is not cached, retried ones included, as
+doc/interface.rst defines. With a copy of ``slc_pkg`` at 32 and 40 entries, the
+random, random_dense, spill, crossing and same_line runs pass for seeds 1 to 4.
+The table_full run expects hits to be answered in their fixed slot right after
+its preload, while at 32 and 40 entries the installs of the preload are still
+queued, so those reads wait for the entries of their lines.
 
-* A directed run covers a miss, a fixed-slot hit at latency 4, a unique read with
-  back-invalidation, a writeback and the read after it, a writeback error,
-  EVICT, a reserved opcode, same-line requests one to three cycles apart, a
-  SNP_ACK with data, writebacks crossing a back-invalidation before and after
-  its answer, single and double record errors, spills and refetches in one
-  directory set, dirty victims through one cache set, back-to-back evictions
-  across two to five sets, and a stream of hits two cycles apart. Removing any
-  one forwarding path makes it fail.
-* A random run of 16 agents on 32 lines, 28 of them in two directory sets that
-  share one cache set, checks every DATA against the newest value and checks
-  that no other agent holds a line when it is handed out. It passes 18 seeds at
-  12, 32 and 40 entries, with 3,000 requests each, about 2,200
-  back-invalidations, 300 spills and 1,000 refetches.
+A lane-level bench in the simulator, not committed, drives the partition's own
+lane with a model of the top (credits, slot reservation, RETURN and VICTIM
+slots), a memory and eight agents on sixteen lines in two directory sets, with
+tags that share partial tags. It checks every response against its fixed slot,
+every DATA against the newest value, that no other agent holds a line when it is
+handed out, that every lookup credit returns and that the lookup events match the
+lookups. Its directed part shows a hit answered four cycles after its command,
+200 EVICTs that write nothing issued in 200 cycles and 42 reads that each add a
+sharer issued in 83 cycles, all without waiting for a credit. Its random part
+passes seeds 1 to 8 at 12, 32 and 40 entries, with about 1,700 requests, 700
+back-invalidations and 8,000 retries in 20,000 cycles. Its run with seed 1
+fails when the hold-back on the lookup one ahead, the S2 forward from the lookup
+two ahead or the one from the lookup three ahead is removed.
 
-A trial synthesis with the project's synthesis script at the slow corner gives
-83,246 cells (21,937 registers) at 12 entries and 109,381 cells at 32. It misses
-the 0.714 ns clock by 324 ps on its layout estimate. The worst paths run through
-the S3 verdict, from the set written one cycle ahead, through the record
-compares and the outcome, into the response and the changed records. Placement,
-timing closure and the project testbench have not been run on this RTL.
+The project's synthesis script at the slow corner gives 81,422 cells (20,941
+registers) at 12 entries and 109,575 cells (25,988 registers) at 32. At 0.714 ns
+the synthesis tool builds every path to just meet the clock and trades the rest
+for area, so its margin shows only at a shorter clock. Synthesized at 0.664 ns
+with the port budgets of 0.714 ns, every path between registers meets on the
+layout estimate (worst +20 ps, from S3 into the response kind). Runs of the
+same kind on slightly earlier RTL gave +3 to +10 ps, so the figure moves by
+about 15 ps from run to run. With the own lane's input delay raised from 40% to
+60% of the period, the paths from ``wi_l0_`` still meet at 0.714 ns (worst
++79 ps, into the tag macro address).
+
+The layout estimate at 0.714 ns still reports a miss of 24 ps, on
+``eo_l0_cmd_valid`` and the other pins of ``u_east0``. These pins come straight
+from a station register, and the estimate puts its clock tree before the
+register but not before the pin budget. Placement of this RTL has not been run.
 
 Not implemented yet
 -------------------
@@ -363,13 +430,12 @@ Not implemented yet
 * A writeback that joins a tracker while the tracker knows the line only by
   partial tag is accepted even if its agent was not a holder, because that is
   known only later.
-* Under heavy contention on a few lines, most requests are answered RETRY. The
-  random run retries about 14 times per request, nearly always for want of an
-  entry.
+* A request whose record must displace a directory victim does not get RETRY
+  while the victim's line has a pending request or a tracker moves a record of
+  that set, as doc/interface.rst asks.
+* Under heavy contention on a few lines, most requests are answered RETRY, nearly
+  always for want of an entry, and more so now that late responses wait for
+  their installs.
 * The directory victim is picked by summary and a rotating way, with no
   replacement state of its own.
-* S3 does not meet the clock yet. The set written one cycle ahead is forwarded
-  into the same cycle's compare and verdict, so closing it needs the verdict to
-  be split over two stages without losing that forward.
-* Under heavy contention the single sequencer limits late responses. The random
-  run keeps about 30 of 32 entries busy.
+* Under heavy contention the single sequencer limits late responses.

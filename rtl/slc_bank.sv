@@ -381,6 +381,7 @@ module slc_bank
   logic [8*RECORD_BITS-1:0] dir_read_data;
   logic [8*6-1:0] dir_read_syndrome;
   logic [7:0] dir_read_overall;
+  logic dir_read_from_macro;
   logic dir_write_valid;
   logic [DIR_SET_BITS-1:0] dir_write_set;
   logic [8*RECORD_BITS-1:0] dir_write_data;
@@ -462,6 +463,7 @@ module slc_bank
   logic [LOCAL_LINE_BITS-1:0] mem_request_line;
   logic [5:0] mem_request_slot;
   logic mem_request_taken;
+  logic miss_blocked;
   logic spill_ecc_valid;
   logic spill_ecc_uncorrectable;
   logic [10:0] spill_ecc_record;
@@ -495,6 +497,7 @@ module slc_bank
     .dir_read_data(dir_read_data),
     .dir_read_syndrome(dir_read_syndrome),
     .dir_read_overall(dir_read_overall),
+    .dir_read_from_macro(dir_read_from_macro),
     .dir_write_valid(dir_write_valid),
     .dir_write_replay(dir_write_replay),
     .dir_write_set(dir_write_set),
@@ -748,6 +751,7 @@ module slc_bank
     .snp_targets(wo_l0_snp_targets),
     .snp_slot(wo_l0_snp_slot),
     .credit_memory(wi_l0_credit_memory),
+    .miss_blocked(miss_blocked),
     .mem_request_valid(mem_request_valid),
     .mem_request_line(mem_request_line),
     .mem_request_slot(mem_request_slot),
@@ -892,6 +896,8 @@ module slc_bank
     .victim_line(victim_line),
     .credit_writeback(wi_l0_credit_writeback),
     .victim_request(wo_l0_victim_request),
+    .miss_line(mem_request_line),
+    .miss_blocked(miss_blocked),
     .ecc_valid(spill_ecc_valid),
     .ecc_uncorrectable(spill_ecc_uncorrectable),
     .ecc_record(spill_ecc_record),
@@ -909,6 +915,7 @@ module slc_bank
     .read_data(dir_read_data),
     .read_syndrome(dir_read_syndrome),
     .read_overall(dir_read_overall),
+    .read_from_macro(dir_read_from_macro),
     .write_valid(dir_write_valid),
     .write_replay(dir_write_replay),
     .write_set(dir_write_set),

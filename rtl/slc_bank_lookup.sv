@@ -40,6 +40,7 @@ module slc_bank_lookup
   input  logic [8*RECORD_BITS-1:0] dir_read_data,
   input  logic [8*6-1:0] dir_read_syndrome,
   input  logic [7:0] dir_read_overall,
+  input  logic dir_read_from_macro,
   output logic dir_write_valid,
   output logic dir_write_replay,
   output logic [DIR_SET_BITS-1:0] dir_write_set,
@@ -321,8 +322,8 @@ module slc_bank_lookup
   assign s0_tag_read = !replay_go && lane_valid && ((lane_op == CMD_RD_SHARED) || (lane_op == CMD_RD_UNIQUE));
   assign tag_lookup_valid = s0_tag_read;
   assign tag_lookup_set = s0.line[CACHE_SET_BITS-1:0];
-  assign match_line = lane_line;
-  assign match_valid = s0.lane;
+  assign match_line = s1.line;
+  assign match_valid = s1.lane;
   assign hold_valid = s0.held;
 
   // A displacing spill covers the displaced line, known here only by set and partial tag
@@ -350,7 +351,6 @@ module slc_bank_lookup
   // Allocation of the cycle before
   logic previous_allocate_valid;
   logic [5:0] previous_allocate_entry;
-  logic [LOCAL_LINE_BITS-1:0] previous_allocate_line;
   logic [15:0] previous_allocate_targets;
 
   always_ff @(posedge clk) begin
@@ -360,17 +360,8 @@ module slc_bank_lookup
       previous_allocate_valid <= allocate_valid;
     end
     previous_allocate_entry <= allocate_entry;
-    previous_allocate_line <= allocate_line;
     previous_allocate_targets <= allocate_targets;
   end
-
-  // Hold this cycle's allocation and displacement for S1
-  // The table match of S0 misses what the table takes in this cycle. The own lane
-  // has little time left, so the compare with its line is made from registers at S1.
-  logic [DEP_BITS-1:0] previous_allocated;
-  logic [DEP_BITS-1:0] previous_displaced;
-  logic [DIR_SET_BITS-1:0] previous_displaced_set;
-  logic [PARTIAL_TAG_BITS-1:0] previous_displaced_partial;
 
   // S0 to S1
   always_ff @(posedge clk) begin
@@ -378,17 +369,11 @@ module slc_bank_lookup
       s1 <= '0;
       s1_return <= 1'b0;
       s1_victim <= 1'b0;
-      previous_allocated <= '0;
-      previous_displaced <= '0;
     end else begin
       s1 <= s0;
       s1_return <= lane_return;
       s1_victim <= lane_victim;
-      previous_allocated <= allocated_onehot;
-      previous_displaced <= displaced_onehot;
     end
-    previous_displaced_set <= spill_set;
-    previous_displaced_partial <= spill_partial;
     s1_return_port <= cmd[CMD_PORT_BIT];
     s1_tag_read <= s0_tag_read;
     s1_ack_slot <= cmd[CMD_SLOT_LSB +: 6];
@@ -398,11 +383,9 @@ module slc_bank_lookup
   end
 
   // S1: macro outputs, acknowledges, queue heads
-  logic [DEP_BITS-1:0] s1_previous;
-  assign s1_previous = ((previous_allocate_line == s1.line) ? previous_allocated : '0) |
-                       (covers(previous_displaced_set, previous_displaced_partial,
-                               s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? previous_displaced : '0);
-  assign s1_deps = (table_match | s1_dep_add | s1_previous) & ~entry_freed;
+  // The table is matched here from the registered line, not from the own lane's pins,
+  // and the match is registered for S2. What the table takes in this cycle is added.
+  assign s1_deps = s1_dep_add & ~entry_freed;
   assign ack_valid = s1.valid && s1.lane && (s1.op == CMD_SNP_ACK);
   assign ack_slot = s1_ack_slot;
   assign ack_data = s1_ack_data;
@@ -424,6 +407,7 @@ module slc_bank_lookup
   logic s2_same_line_two;
   logic [8*6-1:0] s2_syndrome;
   logic [7:0] s2_overall;
+  logic s2_from_macro;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,6 +431,7 @@ module slc_bank_lookup
     s2_same_line_two <= s3.line == s1.line;
     s2_syndrome <= dir_read_syndrome;
     s2_overall <= dir_read_overall;
+    s2_from_macro <= dir_read_from_macro;
     s2_tag_read <= s1_tag_read;
     for (int w = 0; w < 8; w++) begin
       s2_records[w] <= dir_read_data[RECORD_BITS*w +: RECORD_DATA_BITS];
@@ -476,8 +461,8 @@ module slc_bank_lookup
 
     slc_dir_ecc_correct u_correct (
       .raw_data(s2_records[w]),
-      .syndrome(s2_syndrome[6*w +: 6]),
-      .overall(s2_overall[w]),
+      .syndrome(s2_syndrome[6*w +: 6] & {6{s2_from_macro}}),
+      .overall(s2_overall[w] && s2_from_macro),
       .data(s2_decoded[w]),
       .corrected(s2_corrected[w]),
       .uncorrectable(s2_bad[w])
@@ -532,6 +517,7 @@ module slc_bank_lookup
   logic [3:0] three_compare [8];
   logic [3:0] two_compare [8];
   logic s2_refetched_match;
+  logic [AGENTS-1:0] agent_bit;
   logic [PARTIAL_TAG_BITS-1:0] s2_partial;
 
   assign forward_two = s4_write && (s4_set == s2.line[DIR_SET_BITS-1:0]);
@@ -601,7 +587,7 @@ module slc_bank_lookup
       s3_return <= s2_return;
       s3_victim <= s2_victim;
     end
-    s3_deps <= (s2_deps & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
+    s3_deps <= ((table_match | s2_deps) & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
                (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
@@ -612,6 +598,7 @@ module slc_bank_lookup
     s3_corrected <= s2_corrected;
     s3_bad <= s2_bad;
     s3_refetched_match <= s2_refetched_match;
+    agent_bit <= AGENTS'(1) << s2.source;
     same_set_ahead <= s3.line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0];
     same_line_ahead <= s3.line == s2.line;
     same_line_two <= s2_same_line_two;
@@ -634,7 +621,6 @@ module slc_bank_lookup
 
   // S3: directory verdict
   // S3 decides what the lookup does and which ways it writes. S4 builds the records.
-  logic [AGENTS-1:0] agent_bit;
   logic [7:0] record_hit;
   logic [7:0] summary_hit;
   logic [7:0] record_free;
@@ -655,7 +641,6 @@ module slc_bank_lookup
   logic is_writeback;
   logic is_evict;
 
-  assign agent_bit = AGENTS'(1) << s3.source;
   assign is_read = s3.valid && (s3.op == CMD_RD_SHARED || s3.op == CMD_RD_UNIQUE);
   assign is_shared_read = s3.op == CMD_RD_SHARED;
   assign is_writeback = s3.valid && (s3.op == CMD_WR_BACK);
@@ -879,9 +864,10 @@ module slc_bank_lookup
         write_record = swap;
       end
     end else if (is_evict) begin
-      // A stacked EVICT finds its record again at S4
+      // A stacked EVICT finds its record again at S4. An EVICT of a line with a pending
+      // request changes nothing.
       first_valid = 1'b1;
-      write_record = stacked || (found_valid && present);
+      write_record = (stacked || (found_valid && present)) && !s3.cancel && !(|s3_deps) && !displaced_here;
       presence_select = PRESENCE_OTHERS;
       new_state = others_any ? found_state : STATE_INVALID;
     end
@@ -1252,7 +1238,9 @@ module slc_bank_lookup
   // the replacement state.
   logic hit_second_valid;
   assign hit_second_valid = s3.valid && s3_hit && s3.lane && is_read;
-  assign hit_second_ways = {8{s3.valid && s3.lane && is_read}} & s3_way_hit;
+  // A read that waits for an older request of its line reads no beat 1, which leaves
+  // the way pair to the sequencer that the older request may be waiting for
+  assign hit_second_ways = {8{s3.valid && s3.lane && is_read && !s3.cancel && !(|s3_deps)}} & s3_way_hit;
   assign hit_second_set = s3.line[CACHE_SET_BITS-1:0];
   assign plru_touch_valid = hit_second_valid;
   assign plru_touch_set = s3.line[CACHE_SET_BITS-1:0];

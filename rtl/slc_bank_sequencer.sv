@@ -87,6 +87,8 @@ module slc_bank_sequencer
   output logic [LOCAL_LINE_BITS-1:0] victim_line,
   input  logic credit_writeback,
   output logic victim_request,
+  input  logic [LOCAL_LINE_BITS-1:0] miss_line,
+  output logic miss_blocked,
 
   // Errors in spilled records
   output logic ecc_valid,
@@ -337,11 +339,12 @@ module slc_bank_sequencer
   always_ff @(posedge clk) begin
     if (state == CHOOSE) begin
       chosen_way <= choice_way;
-      chosen_valid <= way_valid[choice_way];
-      chosen_spill <= way_spill[choice_way];
-      chosen_dirty <= set_dirty[choice_way];
     end
   end
+
+  assign chosen_valid = way_valid[chosen_way];
+  assign chosen_spill = way_spill[chosen_way];
+  assign chosen_dirty = set_dirty[chosen_way];
 
   // A dirty data line leaves through a victim slot
   logic needs_victim;
@@ -899,6 +902,8 @@ module slc_bank_sequencer
   logic victim_ask;
   logic [VICTIM_SLOTS-1:0] release_now;
   logic [VICTIM_SLOTS-1:0] release_next;
+  logic [VICTIM_SLOTS-1:0] victim_queued;
+  logic [VICTIM_SLOTS-1:0] victim_match;
 
   assign victim_push = (state == COPY_WRITE) && proceed && beat && copy_to_victim;
   assign victim_ask = (victim_unrequested != '0) && (writeback_credits != '0);
@@ -922,6 +927,7 @@ module slc_bank_sequencer
       victim_request <= 1'b0;
       victim_free <= '1;
       release_next <= '0;
+      victim_queued <= '0;
     end else begin
       victim_request <= victim_ask;
       victim_unrequested <= victim_unrequested + 5'(victim_push) - 5'(victim_ask);
@@ -933,6 +939,8 @@ module slc_bank_sequencer
         victim_head <= victim_head + 1'b1;
       end
       victim_count <= victim_count + 5'(victim_push) - 5'(victim_pop && (victim_count != '0));
+      victim_queued <= (victim_queued & ~((victim_pop && (victim_count != '0)) ? (16'd1 << victim_head) : '0)) |
+                       (victim_push ? (16'd1 << victim_tail) : '0);
 
       // Free a slot two cycles after its grant, once both beats are read
       release_next <= release_now;
@@ -943,5 +951,15 @@ module slc_bank_sequencer
       victim_queue_line[victim_tail] <= {tags[32*way +: 25], cache_set};
     end
   end
+
+  // A miss read of a line whose victim still waits here would read DRAM before the
+  // victim is written, so it waits until the victim has left for the top
+  always_comb begin
+    for (int i = 0; i < VICTIM_SLOTS; i++) begin
+      victim_match[i] = victim_queued[i] && (victim_queue_line[i] == miss_line);
+    end
+  end
+
+  assign miss_blocked = |victim_match;
 
 endmodule

@@ -15,6 +15,7 @@ module slc_directory_array
   output logic [8*RECORD_BITS-1:0] read_data,
   output logic [8*6-1:0] read_syndrome,
   output logic [7:0] read_overall,
+  output logic read_from_macro,
 
   input  logic write_valid,
   input  logic write_replay,
@@ -85,19 +86,15 @@ module slc_directory_array
   assign read_data = newest_is_push ? write_data : bypass_hit ? bypass_data : macro_data;
 
   // Check the macro words here, where the macro leaves time for it. Forwarded words
-  // were encoded by the lookup and carry no error.
+  // were encoded by the lookup and carry no error, so the lookup ignores their checks.
   for (genvar w = 0; w < 8; w++) begin : g_check
-    logic [5:0] syndrome;
-    logic overall;
-
     slc_dir_ecc_check u_check (
       .record(macro_data[RECORD_BITS*w +: RECORD_BITS]),
-      .syndrome(syndrome),
-      .overall(overall)
+      .syndrome(read_syndrome[6*w +: 6]),
+      .overall(read_overall[w])
     );
-
-    assign read_syndrome[6*w +: 6] = (newest_is_push || bypass_hit) ? 6'd0 : syndrome;
-    assign read_overall[w] = !newest_is_push && !bypass_hit && overall;
   end
+
+  assign read_from_macro = !newest_is_push && !bypass_hit;
 
 endmodule

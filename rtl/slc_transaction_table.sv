@@ -9,7 +9,7 @@ module slc_transaction_table
   input  logic clk,
   input  logic rst_n,
 
-  // Address match of the lookup entering the pipeline
+  // Address match of the lookup in S1
   input  logic match_valid,
   input  logic [LOCAL_LINE_BITS-1:0] match_line,
   output logic [DEP_BITS-1:0] table_match,
@@ -130,6 +130,7 @@ module slc_transaction_table
 
   // Miss reads
   input  logic credit_memory,
+  input  logic miss_blocked,
   output logic mem_request_valid,
   output logic [LOCAL_LINE_BITS-1:0] mem_request_line,
   output logic [5:0] mem_request_slot,
@@ -203,8 +204,9 @@ module slc_transaction_table
     assign want_fetch[e] = settled[e] && snoop_done[e] && data_needed[e] && !dram_needed[e];
     assign want_install[e] = settled[e] && snoop_done[e] && install[e] && !spill_write_waiting;
     assign want_dram[e] = valid[e] && dram_needed[e] && !dram_sent[e];
-    assign want_respond[e] = settled[e] && snoop_done[e] && late[e] && !queued[e] && !data_needed[e] &&
-                             !((op[e] == CMD_WR_BACK[1:0]) && install[e]);
+    // A late response waits for the install of its line, so the line is in the cache
+    // once the response has left
+    assign want_respond[e] = settled[e] && snoop_done[e] && late[e] && !queued[e] && !data_needed[e] && !install[e];
     assign want_replay[e] = valid[e] && refetch[e] && spill_read[e] && !replay_sent[e] && deps_clear[e];
     assign op_request[e] = !op_pending[e] && (want_read_spill[e] || want_write_spill[e] || want_fetch[e] || want_install[e]);
     assign next_op[e] = want_read_spill[e] ? OP_READ_SPILL : want_write_spill[e] ? OP_WRITE_SPILL :
@@ -238,7 +240,7 @@ module slc_transaction_table
     return result;
   endfunction
 
-  // Address match, registered with the macro capture
+  // Address match of the lookup in S1, registered for S2
   logic [DEP_BITS-1:0] match_now;
   logic [ENTRIES-1:0] probe_hit;
   logic [ENTRIES-1:0] displaced_refetch;
@@ -609,7 +611,7 @@ module slc_transaction_table
     end
   end
 
-  assign mem_request_valid = dram_latched && dram_still_wanted && (memory_credits != '0);
+  assign mem_request_valid = dram_latched && dram_still_wanted && !miss_blocked && (memory_credits != '0);
   assign mem_request_slot = dram_latched_index;
 
   always_ff @(posedge clk) begin
