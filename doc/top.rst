@@ -17,7 +17,8 @@ ingress (one a port)       ``slc_ingress.sv``            request register at the
                                                          data buffer of four lines
 lane scheduler             ``slc_lane_scheduler.sv``     crossbar, credits, RETURN and VICTIM slots, timelines of
                                                          the reserved buses
-eastbound lane (one each)  ``slc_lane_east.sv``          command padding, lane data register, credits, lane reset
+eastbound lane (one each)  ``slc_lane_east.sv``          issue registers, command padding, lane data register,
+                                                         credits, lane reset
 westbound capture          ``slc_lane_west.sv``          registers for every westbound field except the response
 read merge (one a port)    ``slc_read_merge.sv``         port read-data register
 snoop queue                ``slc_snoop_queue.sv``        four back-invalidations a bank, round robin onto ``snp_*``
@@ -37,17 +38,25 @@ Liberty views, so these models are never synthesized.
 Hit path
 --------
 
-A read is sampled at the pins at edge 0 and can be granted in the cycle that
-follows. For bank 3 the granted command leaves on ``u_bank0.wi_l3`` straight
-from the grant logic, so this path uses the 65% launch budget of the lane. The
-commands of banks 0, 1 and 2 are padded by 6, 4 and 2 registers, and leave from
-the last of them. Every bank therefore puts its response on the top's side of
-``u_bank0`` ten cycles after the grant.
+Every command enters its lane through a pair of issue registers, one for port
+0's sources and one for port 1's, with a registered select behind them. Bank
+3's lane leaves ``u_bank0.wi_l3`` straight from that select. The commands of
+banks 0, 1 and 2 pass 6, 4 and 2 more registers, so every bank puts its
+response on the top's side of ``u_bank0`` ten cycles after its issue registers
+were loaded.
+
+A read that arrives at the pins while its port has no eligible head, the other
+port has none for its bank, its bank and port buses are free and no RETURN or
+VICTIM is a candidate for either, is loaded into the issue registers at the
+same edge that would otherwise load the ingress register. Everything in that
+decision but the request itself comes from registers, so only the bank decode
+and two gates lie between the pins and the issue registers. Any other request
+goes through the ingress register and the scheduler and takes one cycle more.
 
 ========  ==============  ====================================================
-edge      place           step (bank 3)
+edge      place           step (bank 3, read taken at the pins)
 ========  ==============  ====================================================
-0         top             ingress register
+0         top             issue registers of lane 3
 1 to 3    banks 0, 1, 2   eastbound stations
 4 to 7    bank 3          lookup, beat 0 registered toward the west edge at 7
 8 to 10   banks 2, 1, 0   westbound stations
@@ -56,22 +65,34 @@ edge      place           step (bank 3)
 
 The port read-data register takes the lane whose slot falls due in that cycle.
 The select comes from a register that was written at issue, so only an AND-OR
-of four lanes and the data mask lie behind the partition pins (35% budget).
+of four lanes lies behind the partition pins (35% budget). The data is zeroed
+unless the lane's kind is DATA, in 32-bit groups with their own decode of the
+kind, and ``rsp_valid`` stays out of the wide path because ``rd_data`` does
+not matter while ``rd_valid`` is low.
 
 If you count cycles at the ports, the edge that samples the accepted request
 and the edge that samples the first read beat are 12 edges apart. This is the
-figure that the smoke bench reports for every bank. It meets the limit of 12
-with no cycle to spare, so no stage may be added on this path.
+figure that the testbench reports for every bank. It meets the limit of 12
+with no cycle to spare, so no stage may be added on this path. A read that
+waits in a queue or in the ingress register, or whose bank or port is busy,
+returns later.
 
 Ingress
 -------
 
 Each port captures the request at the pins whenever ``upN_req_ready`` is high,
-with only the opcode decode in front of the register. From there the request
-moves into one of four bank queues of three entries, or is granted directly
-when its queue is empty. Requests to one bank leave in the order accepted, so
-two requests to one line from one port keep their order. Requests to different
-banks can pass each other.
+with only the opcode decode in front of the register, unless the read is taken
+straight into the issue registers. From there the request moves into one of
+four bank queues of three entries, which are rings with a read and a write
+pointer. Requests to one bank leave in the order accepted, so two requests to
+one line from one port keep their order. Requests to different banks can pass
+each other. A non-data request in the ingress register is a head of its bank
+when that bank's queue is empty.
+
+The kind, write-data line and valid bit of every head are registers, computed
+one cycle ahead from the queue, the ingress register and the request at the
+pins. A grant pops its head one cycle later, from a register. The head stays
+in place for that cycle and is not eligible again.
 
 ``upN_req_ready`` is a register. It is high in the next cycle only if every
 bank queue and the next write-data line will have room, so a request that has
@@ -90,14 +111,17 @@ Scheduler
 ---------
 
 The scheduler looks at the head of every bank queue of both ports in every
-cycle. Every input of this decision comes from a register, because bank 3's
-command leaves through it without one. It grants at most one request a port and one command a bank. A head is
+cycle. Every input of this decision comes from a register. It grants at most
+one request a port and one command a bank, and a read taken at the pins counts
+as a grant of its port and bank. A head is
 eligible when its bank has a lookup credit, the buses that its response will
 use are free, and, for data, its beats are in the buffer and the write-data
 read port of its ingress is free in the two cycles of its beats. Each port
 picks among its eligible heads round robin. When both ports pick one bank, the
 port whose turn it is at that bank takes it, and the other port takes its next
-choice.
+choice. A grant of port 1 loads one bit of the lanes' select, and the
+round-robin pointers and turns follow the registered grants a cycle later, so
+that the grant logic drives few loads.
 
 RETURN and VICTIM slots are chosen one cycle ahead. They avoid every bus that
 an eligible head could take in the current cycle, so the choice does not wait
@@ -112,6 +136,7 @@ a RETURN has waited three cycles, new requests of its port that need the read
 bus are held back until a RETURN of that port is granted. In the same way a
 RETURN or VICTIM that has waited three cycles at a bank holds back new requests
 to that bank. The buses that the RETURN needs are then free in the next cycle.
+The waits are cleared from the registered grant, one cycle after it.
 
 =====================  ====================  ================  =================
 command                port read bus         bank westbound    lookup credit
@@ -131,16 +156,20 @@ ERROR in the read-bus cycle that it reserved.
 Slot reservation
 ----------------
 
-The scheduler keeps a timeline of the next twelve cycles for each port's read
+The scheduler keeps a timeline of the next thirteen cycles for each port's read
 bus and for the writeback write port, holding the lane that will deliver in
 each cycle, and the next two response cycles of each bank's westbound bus. A
-grant in cycle *t* reserves cycles *t* + 10 and *t* + 11 (read), or *t* + 10
-alone. A data-carrying command waits two cycles in its lane before its issue
-point, while the ingress reads its beats, so it reserves *t* + 12 and the
-bank's command slot of *t* + 2. The write-data read port of each ingress has
-its own timeline, since the beats of a bank-0 command are read six cycles later
-than those of a bank-3 command. The lane data register takes write beats in the
-cycles that this timeline names and fill beats in every other cycle.
+grant in cycle *t* loads the issue registers at edge *t* + 1 and reserves
+cycles *t* + 11 and *t* + 12 (read), or *t* + 11 alone. A read taken at the
+pins in cycle *t* is reserved in the same way. A data-carrying command waits
+two cycles in its lane before its issue point, while the ingress reads its
+beats, so it reserves *t* + 13 and the bank's command slot of *t* + 2. Its
+lane takes the command from the head in cycle *t* + 1, when the port select is
+a register and the head has not been popped yet. The write-data read port of
+each ingress has its own timeline, since the beats of a bank-0 command are read
+six cycles later than those of a bank-3 command. The lane data register takes
+write beats in the cycles that this timeline names and fill beats in every
+other cycle.
 
 Because every reservation is made at issue, a response never waits and no two
 responses meet on a bus. The read merge checks in simulation that the lane it
@@ -154,7 +183,7 @@ credit      count      taken by                     returned
 ==========  =========  ===========================  ===========================================
 lookup      12 a bank  every request command        on the bank's ``credit`` pulse
 memory      4 a bank   a miss read on ``mem_*``     ``credit_memory`` when the read leaves its
-                                                    bank queue for the address stage
+                                                    bank queue for the pick register
 snoop       4 a bank   a back-invalidation          ``credit_snoop`` when it leaves its
                                                     bank queue for the next register
 writeback   16 a bank  a victim line                ``credit_writeback`` when its B response
@@ -162,15 +191,20 @@ writeback   16 a bank  a victim line                ``credit_writeback`` when it
 ==========  =========  ===========================  ===========================================
 
 The top counts lookup credits itself. The bank counts the other three, and the
-top's queues are sized so that a bank holding a credit always finds room.
+top's queues are sized so that a bank holding a credit always finds room. The
+lookup credits, late responses and victims that the scheduler counts take each
+grant one cycle late, from a register, and a count of one that the last grant
+has used is read as zero.
 
 Memory side
 -----------
 
 Miss reads wait in a queue of four for each bank. The next one, round robin
-over the banks, enters an address stage whenever the stage is empty, where it
-looks up the writeback buffer by address bits [11:6]. If a write with that id is still waiting for its
-B response, the read waits for the last such write to be freed. A read can
+over the banks, enters a pick register, and from there an address stage
+whenever the stage is empty. On that move it looks up the writeback buffer by
+address bits [11:6], from the pick register. If a write with that id is still
+waiting for its B response, the read waits for the last such write to be
+freed. A read can
 therefore wait for a write of another line that shares these address bits,
 which costs time but never order. AR is driven from registers with id
 {bank, entry}. The stage refills only when empty, so ``axi_arready``, which
@@ -192,7 +226,10 @@ later, so that the id lookup starts from registers. The line address of each ent
 held in flops behind its own clock gate. A line becomes a candidate for AW
 once both beats are in, and lines that share an id (address bits [11:6]) go out
 one at a time in arrival order, so the entry that a B response frees is the
-only one issued with that id. W beats follow AW order. The register file output
+only one issued with that id. The next line is picked round robin by two trees
+that find the lowest candidate, one above a registered mask of the entries
+after the last one issued and one over all entries. The B id is held in four
+copies, each compared with sixteen entries. W beats follow AW order. The register file output
 holds the next beat until the W register takes it, so no further skid register
 is needed. A line is issued only while AW is empty, which keeps
 ``axi_awready`` on the AW valid register alone. ``axi_bready`` is high
@@ -238,7 +275,9 @@ through a reset synchronizer of its own. Writes of bit 1 and of ECC_CLEAR need
 no replay, because the reset clears the counters and the log anyway.
 
 Each bank has eight 32-bit counters, fed by the lanes' ``event`` bits 0 to 7,
-which are registered at the partition edge. The ECC log takes the first
+which are registered at the partition edge. A counter is two 16-bit halves,
+and a registered flag that marks the low half as all ones carries into the high
+half in the same cycle as the low half wraps. The ECC log takes the first
 corrected or uncorrectable event after reset or ECC_CLEAR, from the lowest
 bank when two arrive in one cycle.
 

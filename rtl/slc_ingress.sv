@@ -24,6 +24,10 @@ module slc_ingress
   output logic [3:0][1:0]     head_data_slot,
   input  logic [3:0]          pop,
 
+  output logic [3:0]          fast_request,
+  output logic [63:0]         stage_cmd,
+  input  logic                fast_taken,
+
   input  logic                read_valid,
   input  logic [1:0]          read_slot,
   input  logic                read_beat,
@@ -60,8 +64,6 @@ module slc_ingress
   logic [3:0]  stage_bank_one_hot;
   logic [3:0]  queue_empty;
   logic        stage_moves;
-  logic        stage_popped;
-  logic        stage_push;
   logic        stage_needs_slot;
 
   request_t    queue_entry [4][QUEUE_DEPTH];
@@ -71,6 +73,13 @@ module slc_ingress
   logic [COUNT_BITS-1:0] queue_count_next [4];
   logic [3:0]  head_is_stage;
   request_t    head_entry [4];
+
+  logic        stage_valid_next;
+  logic [3:0]  stage_kind_next;
+  logic [1:0]  stage_bank_next;
+  logic [3:0]  head_valid_q;
+  logic [3:0]  head_kind_q [4];
+  logic [1:0]  head_slot_q [4];
 
   logic [1:0]  slot_beats [4];
   logic [3:0]  slot_assigned;
@@ -93,6 +102,8 @@ module slc_ingress
   logic [2:0]   fill_position_after;
   logic         open_without_beat;
   logic         open_after_beat;
+  logic         arriving_read;
+  logic [3:0]   bank_open;
 
   // Decode the request at the pins
   always_comb begin
@@ -140,36 +151,73 @@ module slc_ingress
     if (!reset_n) begin
       stage_valid <= 1'b0;
     end else if (req_ready) begin
-      stage_valid <= req_valid;
+      stage_valid <= req_valid && !fast_taken;
     end else if (stage_moves) begin
       stage_valid <= 1'b0;
     end
   end
 
-  // Move the stage into its bank queue or issue it directly
+  // Follow the stage one cycle ahead for the registered heads
+  always_comb begin
+    if (req_ready) begin
+      stage_valid_next = req_valid && !fast_taken;
+      stage_kind_next = arriving.kind;
+      stage_bank_next = arriving.bank;
+    end else begin
+      stage_valid_next = stage_valid && !stage_moves;
+      stage_kind_next = stage.kind;
+      stage_bank_next = stage.bank;
+    end
+  end
+
+  // Offer a read at the pins straight to its lane when nothing older of this
+  // port waits for its bank. The request is captured in the ingress register
+  // as usual, and the lane takes the command from there in the next cycle, so
+  // only the bank decode and the grant, one bit, lie behind the pins.
+  assign arriving_read = (req_payload[REQ_OP_LSB + 1 +: 2] == 2'b00);
+
+  for (genvar b = 0; b < 4; b++) begin : g_fast
+    assign bank_open[b] = queue_empty[b] && !(stage_valid && stage_bank_one_hot[b]);
+    assign fast_request[b] = req_valid && req_ready && arriving_read && bank_open[b]
+                          && (req_payload[REQ_LINE_LSB +: 2] == 2'(b));
+  end
+
+  assign stage_cmd = {7'd0,
+                      stage.ack_pending,
+                      stage.ack_data,
+                      stage.snoop_slot,
+                      stage.line,
+                      stage.id,
+                      stage.source,
+                      PORT,
+                      1'b0,
+                      stage.opcode};
+
+  // Move the stage into its bank queue
   assign stage_needs_slot = stage.kind[CLASS_DATA];
   assign stage_moves = stage_valid && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
-  assign stage_popped = |(pop & head_is_stage);
-  assign stage_push = stage_moves && !stage_popped;
 
-  // Bank queues, head at entry 0
+  // Bank queues, each a ring of three entries
   for (genvar b = 0; b < 4; b++) begin : g_queue
     logic [COUNT_BITS-1:0] count_step;
-    logic [COUNT_BITS-1:0] write_index;
+    logic [1:0]            read_pointer;
+    logic [1:0]            write_pointer;
+    logic [1:0]            read_after;
+    logic                  queue_filled_next;
+    logic [3:0]            first_kind_next;
+    logic [1:0]            first_slot_next;
 
     assign head_is_stage[b] = queue_empty[b] && stage_valid && stage_bank_one_hot[b] && !stage.kind[CLASS_DATA];
-    assign queue_write[b] = stage_push && (stage.bank == 2'(b));
+    assign queue_write[b] = stage_moves && stage_bank_one_hot[b];
     assign queue_read[b] = pop[b] && !queue_empty[b];
     assign count_step = queue_count[b] + COUNT_BITS'(queue_write[b]);
     assign queue_count_next[b] = count_step - COUNT_BITS'(queue_read[b]);
-    assign write_index = queue_count[b] - COUNT_BITS'(queue_read[b]);
+    assign read_after = (read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_write[b] && (write_index == COUNT_BITS'(i))) begin
+        if (queue_write[b] && (write_pointer == 2'(i))) begin
           queue_entry[b][i] <= stage_with_slot(stage, alloc_slot);
-        end else if (queue_read[b] && (i + 1 < QUEUE_DEPTH)) begin
-          queue_entry[b][i] <= queue_entry[b][(i + 1 < QUEUE_DEPTH) ? i + 1 : i];
         end
       end
     end
@@ -178,17 +226,61 @@ module slc_ingress
       if (!reset_n) begin
         queue_count[b] <= '0;
         queue_empty[b] <= 1'b1;
+        read_pointer <= '0;
+        write_pointer <= '0;
       end else begin
         queue_count[b] <= queue_count_next[b];
         queue_empty[b] <= (queue_count_next[b] == '0);
+        if (queue_read[b]) begin
+          read_pointer <= read_after;
+        end
+        if (queue_write[b]) begin
+          write_pointer <= (write_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+        end
       end
     end
 
-    assign head_entry[b] = queue_empty[b] ? stage : queue_entry[b][0];
-    assign head_valid[b] = !queue_empty[b] || head_is_stage[b];
-    assign head_class[b] = head_entry[b].kind;
-    assign head_data_slot[b] = head_entry[b].data_slot;
-    assign head_data_ready[b] = (slot_beats[head_entry[b].data_slot] == 2'd2);
+    // Register the head's kind and slot for the scheduler, which would
+    // otherwise start its decision with the head multiplexer. The grant only
+    // picks between the two entries that can be the next head.
+    assign queue_filled_next = (queue_count_next[b] != '0);
+
+    always_comb begin
+      if (queue_read[b]) begin
+        first_kind_next = entry_of(queue_entry[b], read_after).kind;
+        first_slot_next = entry_of(queue_entry[b], read_after).data_slot;
+      end else begin
+        first_kind_next = entry_of(queue_entry[b], read_pointer).kind;
+        first_slot_next = entry_of(queue_entry[b], read_pointer).data_slot;
+      end
+      if (queue_write[b] && (write_pointer == (queue_read[b] ? read_after : read_pointer))) begin
+        first_kind_next = stage.kind;
+        first_slot_next = alloc_slot;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_valid_q[b] <= 1'b0;
+      end else begin
+        head_valid_q[b] <= queue_filled_next
+                        || (stage_valid_next && (stage_bank_next == 2'(b)) && !stage_kind_next[CLASS_DATA]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_kind_q[b] <= queue_filled_next ? first_kind_next : stage_kind_next;
+      head_slot_q[b] <= queue_filled_next ? first_slot_next : 2'd0;
+    end
+
+    assign head_entry[b] = queue_empty[b] ? stage : entry_of(queue_entry[b], read_pointer);
+    assign head_valid[b] = head_valid_q[b];
+    assign head_class[b] = head_kind_q[b];
+    assign head_data_slot[b] = head_slot_q[b];
+    assign head_data_ready[b] = (slot_beats[head_slot_q[b]] == 2'd2);
+
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      head_valid_q[b] |-> (head_kind_q[b] == head_entry[b].kind) && (!queue_empty[b] -> (head_slot_q[b] == head_entry[b].data_slot)));
     assign head_cmd[b] = {7'd0,
                           head_entry[b].ack_pending,
                           head_entry[b].ack_data,
@@ -201,6 +293,15 @@ module slc_ingress
                           head_entry[b].opcode};
   end
 
+  // Read a ring entry. A pointer never holds 3.
+  function automatic request_t entry_of(request_t entries [QUEUE_DEPTH], logic [1:0] index);
+    case (index)
+      2'd0: return entries[0];
+      2'd1: return entries[1];
+      default: return entries[2];
+    endcase
+  endfunction
+
   function automatic request_t stage_with_slot(request_t request, logic [1:0] slot);
     request_t result;
     result = request;
@@ -212,7 +313,7 @@ module slc_ingress
   always_comb begin
     slot_assigned_next = slot_assigned;
     alloc_slot_next = alloc_slot;
-    if (stage_push && stage_needs_slot) begin
+    if (stage_moves && stage_needs_slot) begin
       slot_assigned_next[alloc_slot] = 1'b1;
       alloc_slot_next = alloc_slot + 1'b1;
     end
@@ -232,7 +333,7 @@ module slc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (stage_push && stage_needs_slot) begin
+    if (stage_moves && stage_needs_slot) begin
       slot_data_slot[alloc_slot] <= (stage.opcode == OP_SNP_ACK) ? stage.snoop_slot : 6'd0;
     end
   end
@@ -329,6 +430,13 @@ module slc_ingress
       wd_ready <= banks_ready && ((wd_valid && wd_ready) ? open_after_beat : open_without_beat);
     end
   end
+
+  // A grant is popped from its queue a cycle later, when the head is queued
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) |(pop & queue_empty) == 1'b0);
+
+  // The registered head matches the queue
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (head_valid_q == ((~queue_empty) | head_is_stage)));
 
   // A slot is read only once both beats are in
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid |-> slot_beats[read_slot] == 2'd2);

@@ -13,6 +13,8 @@ module slc_lane_east #(
   input  logic                 data_from_one,
   input  logic                 reserved_valid,
   input  logic [63:0]          reserved_cmd,
+  input  logic [1:0]           fast_valid,
+  input  logic [1:0][63:0]     stage_cmd,
 
   input  logic [1:0]           wd_read_valid,
   input  logic [1:0][1:0]      wd_read_lane,
@@ -43,15 +45,21 @@ module slc_lane_east #(
   output logic                 lane_rst_n
 );
 
-  // Bank 0 waits six cycles, bank 1 four and bank 2 two, so that every
-  // bank answers a command at the same cycle after its issue.
+  // Bank 0 waits six cycles behind the issue register, bank 1 four and bank 2
+  // two, so that every bank answers a command at the same cycle after its
+  // issue. Bank 3 takes its lane straight from the issue register.
   localparam int PAD = 2 * (3 - LANE);
 
   logic        chain_valid [2];
-  logic [63:0] chain_cmd [2];
+  logic        chain_from_one;
+  logic [63:0] chain_cmd;
   logic        point_valid;
-  logic [63:0] point_cmd;
   logic [63:0] early_cmd;
+  logic        issue_q_valid;
+  logic [3:0]  issue_q_from_one;
+  logic [3:0]  fast_q [2];
+  logic [63:0] issue_q_cmd [2];
+  logic [63:0] issue_cmd;
   logic [1:0]  write_hit;
 
   // Hold data-carrying commands two cycles while their beats are read
@@ -65,23 +73,57 @@ module slc_lane_east #(
     end
   end
 
+  // Take the command from its head a cycle after the grant, when the select
+  // is a register. The head is popped only then, so it is still in place.
   always_ff @(posedge clk) begin
-    chain_cmd[0] <= data_from_one ? head_cmd[1] : head_cmd[0];
-    chain_cmd[1] <= chain_cmd[0];
+    chain_from_one <= data_from_one;
+    chain_cmd <= chain_from_one ? head_cmd[1] : head_cmd[0];
   end
 
-  // Merge the command sources at the issue point. The port select of a grant
-  // is the latest signal here, so it drives the last multiplexer alone. It is
-  // never high with a registered command, because a command that uses this
-  // cycle's slot is granted only when the slot is free.
-  assign early_cmd = chain_valid[1] ? chain_cmd[1] : (reserved_valid ? reserved_cmd : head_cmd[0]);
+  // Merge the command sources at the issue point. Port 1's head has an issue
+  // register of its own, so that the port select of a grant, the latest signal
+  // here, reaches a few register bits and no wide multiplexer. A read taken at
+  // the pins is already in its port's ingress register in the next cycle, and
+  // the lane takes it from there. It is never valid with a registered command,
+  // because it is taken only when the slot is free.
+  assign early_cmd = chain_valid[1] ? chain_cmd : (reserved_valid ? reserved_cmd : head_cmd[0]);
   assign point_valid = issue_valid || reserved_valid || chain_valid[1];
-  assign point_cmd = issue_from_one ? head_cmd[1] : early_cmd;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_q_valid <= 1'b0;
+    end else begin
+      issue_q_valid <= point_valid || (|fast_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_q_from_one <= {4{issue_from_one}};
+    fast_q[0] <= {4{fast_valid[0]}};
+    fast_q[1] <= {4{fast_valid[1]}};
+    issue_q_cmd[0] <= early_cmd;
+    issue_q_cmd[1] <= head_cmd[1];
+  end
+
+  // Select in sixteen-bit groups, each from its own copies of the selects
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    always_comb begin
+      if (fast_q[1][g]) begin
+        issue_cmd[16 * g +: 16] = stage_cmd[1][16 * g +: 16];
+      end else if (fast_q[0][g]) begin
+        issue_cmd[16 * g +: 16] = stage_cmd[0][16 * g +: 16];
+      end else if (issue_q_from_one[g]) begin
+        issue_cmd[16 * g +: 16] = issue_q_cmd[1][16 * g +: 16];
+      end else begin
+        issue_cmd[16 * g +: 16] = issue_q_cmd[0][16 * g +: 16];
+      end
+    end
+  end
 
   // Pad the command path
   if (PAD == 0) begin : g_direct
-    assign lane_cmd_valid = point_valid;
-    assign lane_cmd = point_cmd;
+    assign lane_cmd_valid = issue_q_valid;
+    assign lane_cmd = issue_cmd;
   end else begin : g_pad
     logic        pad_valid [PAD];
     logic [63:0] pad_cmd [PAD];
@@ -92,7 +134,7 @@ module slc_lane_east #(
           pad_valid[i] <= 1'b0;
         end
       end else begin
-        pad_valid[0] <= point_valid;
+        pad_valid[0] <= issue_q_valid;
         for (int i = 1; i < PAD; i++) begin
           pad_valid[i] <= pad_valid[i - 1];
         end
@@ -100,7 +142,7 @@ module slc_lane_east #(
     end
 
     always_ff @(posedge clk) begin
-      pad_cmd[0] <= point_cmd;
+      pad_cmd[0] <= issue_cmd;
       for (int i = 1; i < PAD; i++) begin
         pad_cmd[i] <= pad_cmd[i - 1];
       end
@@ -161,7 +203,7 @@ module slc_lane_east #(
     lane_rst_n <= reset_n;
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({issue_valid, reserved_valid, chain_valid[1]}));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({issue_valid, reserved_valid, chain_valid[1], fast_valid}));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(&write_hit));
 
 endmodule

@@ -13,6 +13,9 @@ module slc_lane_scheduler
   input  logic [1:0][3:0][1:0]  head_data_slot,
   output logic [1:0][3:0]       pop,
 
+  input  logic [1:0][3:0]       fast_request,
+  output logic [1:0][3:0]       fast_grant,
+
   input  logic [3:0]            bank_credit,
   input  logic [3:0][1:0]       bank_return_request,
   input  logic [3:0]            bank_victim_request,
@@ -38,10 +41,11 @@ module slc_lane_scheduler
 );
 
   // A command at its issue point reaches the top's read register this many
-  // cycles later: three stations each way and the bank pipeline.
-  localparam int RESPONSE_OFFSET = 6 + BANK_LATENCY;
+  // cycles later: the issue register, three stations each way and the bank
+  // pipeline.
+  localparam int RESPONSE_OFFSET = 7 + BANK_LATENCY;
   localparam int LAST = RESPONSE_OFFSET + 1;
-  localparam int WD_LAST = 7;
+  localparam int WD_LAST = 8;
 
   localparam int CLASS_READ = 0;
   localparam int CLASS_RESPOND = 1;
@@ -75,8 +79,10 @@ module slc_lane_scheduler
     return index;
   endfunction
 
-  function automatic int pad_of(int bank);
-    return 2 * (3 - bank);
+  // Write beats are read in the cycle before their command leaves the lane
+  // driver, which is two cycles in the chain and the issue register later
+  function automatic int beat_of(int bank);
+    return 2 * (3 - bank) + 2;
   endfunction
 
   function automatic logic port_busy(logic [3:0] lane, logic local_error);
@@ -100,6 +106,11 @@ module slc_lane_scheduler
   logic [3:0]   credit_count [4];
   logic [3:0]   credit_count_next [4];
   logic [3:0]   credit_ok;
+  logic [3:0]   credit_zero;
+  logic [3:0]   credit_one;
+  logic [3:0]   issued_q;
+  logic [1:0][3:0] return_taken_q;
+  logic [3:0]   victim_taken_q;
   logic [5:0]   return_count [4][2];
   logic [1:0][3:0] return_pending;
   logic [4:0]   victim_count [4];
@@ -145,6 +156,13 @@ module slc_lane_scheduler
   logic [3:0]      victim_grant;
   logic [3:0]      reserved_next;
 
+  logic [3:0]      bank_read_open;
+  logic [1:0]      port_read_open;
+  logic [1:0][3:0] fast_allowed;
+  logic [3:0]      fast_any;
+  logic [3:0]      issued;
+  logic [1:0][3:0] fast_q;
+
   // Nothing is reserved beyond the last stored write-data position yet
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -172,14 +190,14 @@ module slc_lane_scheduler
                          && !(kind[CLASS_READ] && bank_busy_after[b]);
       assign data_free = !data_previous[b]
                        && head_data_ready[p][b]
-                       && !wd_busy[p][pad_of(b) + 1]
-                       && !wd_busy[p][pad_of(b) + 2];
+                       && !wd_busy[p][beat_of(b)]
+                       && !wd_busy[p][beat_of(b) + 1];
       assign bank_ok = credit_ok[b] && !bank_yield[b] && (kind[CLASS_DATA] ? data_free : normal_free);
       assign port_ok = !kind[CLASS_RESPOND]
                      || (!port_yield[p]
                          && (kind[CLASS_DATA]
                              || (!port_busy_offset[p] && !(kind[CLASS_READ] && port_busy_after[p]))));
-      assign eligible[p][b] = head_valid[p][b] && port_ok && (kind[CLASS_ERROR] || bank_ok);
+      assign eligible[p][b] = head_valid[p][b] && !pop[p][b] && port_ok && (kind[CLASS_ERROR] || bank_ok);
     end
   end
 
@@ -212,7 +230,45 @@ module slc_lane_scheduler
   assign winner_one = |(collide & bank_turn);
   assign grant[0] = ((|collide) && winner_one) ? second[0] : first[0];
   assign grant[1] = ((|collide) && !winner_one) ? second[1] : first[1];
-  assign pop = grant;
+  // Pop the granted heads one cycle late, from a register, so that no queue
+  // or head register waits for the grant. A head that is being popped is
+  // not eligible again, and the lanes read it once more while it waits.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pop <= '0;
+    end else begin
+      pop <= grant;
+    end
+  end
+
+  // Let a read at the pins take a bank and port that no grant or slot can
+  // take in this cycle: the port has no eligible head, the other port has
+  // none for the bank, and no RETURN or VICTIM is a candidate for either.
+  // This leaves the grant logic out of the decision, so the pins see two
+  // gates before the lane's issue register.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_open
+    assign bank_read_open[b] = credit_ok[b] && !bank_yield[b] && !command_busy[b]
+                            && !bank_busy_offset[b] && !bank_busy_after[b];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port_open
+    assign port_read_open[p] = !port_yield[p] && !port_busy_offset[p] && !port_busy_after[p];
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign fast_allowed[p][b] = bank_read_open[b] && port_read_open[p]
+                               && !(|eligible[p]) && !eligible[1 - p][b]
+                               && !return_candidate[0][b] && !return_candidate[1][b] && !victim_candidate[b]
+                               && !(|return_candidate[p]);
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_fast
+    assign fast_grant[0][b] = fast_request[0][b] && fast_allowed[0][b]
+                           && !(fast_request[1][b] && fast_allowed[1][b] && bank_turn[b]);
+    assign fast_grant[1][b] = fast_request[1][b] && fast_allowed[1][b]
+                           && !(fast_request[0][b] && fast_allowed[0][b] && !bank_turn[b]);
+    assign fast_any[b] = fast_grant[0][b] || fast_grant[1][b];
+  end
 
   // Route the granted heads to the lanes
   for (genvar b = 0; b < 4; b++) begin : g_issue
@@ -223,7 +279,8 @@ module slc_lane_scheduler
                          || issue_from_one[b];
     assign data_from_one[b] = grant[1][b];
     assign data_issue_valid[b] = grant_any[b] && granted_class[b][CLASS_DATA];
-    assign new_bank_after[b] = grant_any[b] && granted_class[b][CLASS_READ];
+    assign new_bank_after[b] = (grant_any[b] && granted_class[b][CLASS_READ]) || fast_any[b];
+    assign issued[b] = (grant_any[b] && !granted_class[b][CLASS_ERROR]) || fast_any[b];
     assign new_bank_late[b] = grant_any[b] && granted_class[b][CLASS_RESPOND] && granted_class[b][CLASS_DATA];
   end
 
@@ -243,12 +300,16 @@ module slc_lane_scheduler
             new_port_offset[p].error_id = head_cmd[p][b][CMD_ID_LSB +: 8];
           end else if (head_class[p][b][CLASS_DATA]) begin
             new_port_late[p].lane[b] = head_class[p][b][CLASS_RESPOND];
-            new_wd[p][pad_of(b) + 1] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b0};
-            new_wd[p][pad_of(b) + 2] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b1};
+            new_wd[p][beat_of(b)] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b0};
+            new_wd[p][beat_of(b) + 1] = '{valid: 1'b1, lane: 2'(b), slot: head_data_slot[p][b], beat: 1'b1};
           end else begin
             new_port_offset[p].lane[b] = head_class[p][b][CLASS_RESPOND];
             new_port_after[p].lane[b] = head_class[p][b][CLASS_READ];
           end
+        end
+        if (fast_grant[p][b]) begin
+          new_port_offset[p].lane[b] = 1'b1;
+          new_port_after[p].lane[b] = 1'b1;
         end
       end
     end
@@ -391,12 +452,29 @@ module slc_lane_scheduler
     end
   end
 
-  // Count lookup credits, late responses and victims
+  // Count lookup credits, late responses and victims. Each count takes this
+  // cycle's grants one cycle late, so that no adder follows the grant logic,
+  // and the count of one that a grant has just used is read as zero.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issued_q <= '0;
+      return_taken_q <= '0;
+      victim_taken_q <= '0;
+    end else begin
+      issued_q <= issued;
+      return_taken_q <= return_grant;
+      victim_taken_q <= victim_grant;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_count
-    assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(grant_any[b] && !granted_class[b][CLASS_ERROR]);
-    assign victim_pending[b] = (victim_count[b] != 5'd0);
-    assign return_pending[0][b] = (return_count[b][0] != 6'd0);
-    assign return_pending[1][b] = (return_count[b][1] != 6'd0);
+    assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(issued_q[b]);
+    assign credit_ok[b] = !credit_zero[b] && !(credit_one[b] && issued_q[b]);
+    assign victim_pending[b] = (victim_count[b] != 5'd0) && !(victim_taken_q[b] && (victim_count[b] == 5'd1));
+    for (genvar p = 0; p < 2; p++) begin : g_port
+      assign return_pending[p][b] = (return_count[b][p] != 6'd0)
+                                 && !(return_taken_q[p][b] && (return_count[b][p] == 6'd1));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -407,20 +485,23 @@ module slc_lane_scheduler
         return_count[b][1] <= '0;
         victim_count[b] <= '0;
       end
-      credit_ok <= '1;
+      credit_zero <= '0;
+      credit_one <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         credit_count[b] <= credit_count_next[b];
-        credit_ok[b] <= (credit_count_next[b] != 4'd0);
+        credit_zero[b] <= (credit_count_next[b] == 4'd0);
+        credit_one[b] <= (credit_count_next[b] == 4'd1);
         for (int p = 0; p < 2; p++) begin
-          return_count[b][p] <= return_count[b][p] + 6'(bank_return_request[b][p]) - 6'(return_grant[p][b]);
+          return_count[b][p] <= return_count[b][p] + 6'(bank_return_request[b][p]) - 6'(return_taken_q[p][b]);
         end
-        victim_count[b] <= victim_count[b] + 5'(bank_victim_request[b]) - 5'(victim_grant[b]);
+        victim_count[b] <= victim_count[b] + 5'(bank_victim_request[b]) - 5'(victim_taken_q[b]);
       end
     end
   end
 
-  // Hold requests back from a port or bank whose slots have waited three cycles
+  // Hold requests back from a port or bank whose slots have waited three
+  // cycles. A grant clears the wait one cycle late, from its register.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int p = 0; p < 2; p++) begin
@@ -433,7 +514,7 @@ module slc_lane_scheduler
       bank_yield <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if ((|return_grant[p]) || !(|return_pending[p])) begin
+        if ((|return_taken_q[p]) || !(|return_pending[p])) begin
           port_wait[p] <= '0;
           port_yield[p] <= 1'b0;
         end else if (port_wait[p] != 2'd3) begin
@@ -442,7 +523,7 @@ module slc_lane_scheduler
         end
       end
       for (int b = 0; b < 4; b++) begin
-        if (reserved_next[b] || !(return_pending[0][b] || return_pending[1][b] || victim_pending[b])) begin
+        if (reserved_valid[b] || !(return_pending[0][b] || return_pending[1][b] || victim_pending[b])) begin
           bank_wait[b] <= '0;
           bank_yield[b] <= 1'b0;
         end else if (bank_wait[b] != 2'd3) begin
@@ -453,7 +534,16 @@ module slc_lane_scheduler
     end
   end
 
-  // Rotate the round-robin pointers
+  // Rotate the round-robin pointers a cycle after each grant, from the
+  // registered grants, which keeps them off the grant logic's load
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fast_q <= '0;
+    end else begin
+      fast_q <= fast_grant;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_pointer[0] <= '0;
@@ -465,27 +555,27 @@ module slc_lane_scheduler
       victim_pointer <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (|grant[p]) begin
-          port_pointer[p] <= index_of(grant[p]) + 2'd1;
+        if (|pop[p]) begin
+          port_pointer[p] <= index_of(pop[p]) + 2'd1;
         end
-        if (|return_grant[p]) begin
-          return_pointer[p] <= index_of(return_grant[p]) + 2'd1;
+        if (|return_taken_q[p]) begin
+          return_pointer[p] <= index_of(return_taken_q[p]) + 2'd1;
         end
       end
       for (int b = 0; b < 4; b++) begin
-        if (grant[0][b]) begin
+        if (pop[0][b] || fast_q[0][b]) begin
           bank_turn[b] <= 1'b1;
-        end else if (grant[1][b]) begin
+        end else if (pop[1][b] || fast_q[1][b]) begin
           bank_turn[b] <= 1'b0;
         end
-        if (return_grant[0][b]) begin
+        if (return_taken_q[0][b]) begin
           return_turn[b] <= 1'b1;
-        end else if (return_grant[1][b]) begin
+        end else if (return_taken_q[1][b]) begin
           return_turn[b] <= 1'b0;
         end
       end
-      if (|victim_grant) begin
-        victim_pointer <= index_of(victim_grant) + 2'd1;
+      if (|victim_taken_q) begin
+        victim_pointer <= index_of(victim_taken_q) + 2'd1;
       end
     end
   end
@@ -509,5 +599,7 @@ module slc_lane_scheduler
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(reserved_next & (new_bank_after | new_bank_late))));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(fast_any & (grant_any | command_busy | reserved_next))));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|fast_grant[0] && |grant[0]) && !(|fast_grant[1] && |grant[1]));
 
 endmodule

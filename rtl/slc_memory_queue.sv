@@ -53,6 +53,11 @@ module slc_memory_queue
   logic [ENTRY_BITS-1:0]      picked;
   logic [1:0]                 picked_bank;
 
+  logic                       pick_valid;
+  logic                       pick_load;
+  logic [1:0]                 pick_bank;
+  logic [5:0]                 pick_slot;
+  logic [31:0]                pick_line;
   logic                       stage_valid;
   logic [1:0]                 stage_bank;
   logic [5:0]                 stage_slot;
@@ -108,26 +113,46 @@ module slc_memory_queue
     end
   end
 
-  // Take the next read into the address stage and look up the writeback
-  // buffer. The stage refills only when empty, which keeps axi_arready, a late
-  // input, away from the queues.
+  // Take the next read into a pick register, which holds it while the
+  // writeback buffer is looked up from its registered address
+  assign pick_load = !pick_valid || stage_load;
+  assign pop = pick_load ? pick : 4'b0;
+  assign credit_memory = pop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      pointer <= '0;
+    end else if (pick_load) begin
+      pick_valid <= |not_empty;
+      if (|not_empty) begin
+        pointer <= picked_bank + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_bank <= picked_bank;
+      pick_slot <= picked[37:32];
+      pick_line <= picked[31:0];
+    end
+  end
+
+  assign hazard_index = {pick_line[3:0], pick_bank};
+
+  // Move it into the address stage. The stage refills only when empty, which
+  // keeps axi_arready, a late input, away from the queues.
   assign stage_moves = stage_valid && !stage_waiting && (!axi_arvalid || axi_arready);
   assign stage_load = !stage_valid;
-  assign pop = stage_load ? pick : 4'b0;
-  assign credit_memory = pop;
-  assign hazard_index = {picked[3:0], picked_bank};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
       stage_waiting <= 1'b0;
-      pointer <= '0;
     end else if (stage_load) begin
-      stage_valid <= |not_empty;
-      stage_waiting <= (|not_empty) && hazard_pending && !(free_valid && (free_entry == hazard_entry));
-      if (|not_empty) begin
-        pointer <= picked_bank + 2'd1;
-      end
+      stage_valid <= pick_valid;
+      stage_waiting <= pick_valid && hazard_pending && !(free_valid && (free_entry == hazard_entry));
     end else begin
       if (stage_moves) begin
         stage_valid <= 1'b0;
@@ -140,9 +165,9 @@ module slc_memory_queue
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_bank <= picked_bank;
-      stage_slot <= picked[37:32];
-      stage_line <= picked[31:0];
+      stage_bank <= pick_bank;
+      stage_slot <= pick_slot;
+      stage_line <= pick_line;
       stage_wait_entry <= hazard_entry;
     end
   end

@@ -27,14 +27,16 @@ module slc_read_merge
 );
 
   logic [3:0]   taken;
-  logic [3:0]   carries_data;
   logic [2:0]   kind;
   logic [7:0]   id;
   logic         beat;
   logic [255:0] data;
 
   // Take the lane that holds this cycle's slot. The select is known from the
-  // issue, so only an AND-OR stands between the partition pins and the register.
+  // issue, so only an AND-OR stands between the partition pins and the
+  // register. The data is zeroed by the kind alone, which leaves rsp_valid
+  // out of the wide path, because rd_data does not matter while rd_valid is
+  // low.
   always_comb begin
     kind = '0;
     id = '0;
@@ -42,11 +44,10 @@ module slc_read_merge
     data = '0;
     for (int k = 0; k < 4; k++) begin
       taken[k] = lane_select[k] && rsp_valid[k];
-      carries_data[k] = taken[k] && (rsp_kind[k] == LANE_DATA);
       kind = kind | ({3{lane_select[k]}} & rsp_kind[k]);
       id = id | ({8{lane_select[k]}} & rsp_id[k]);
       beat = beat | (lane_select[k] & rsp_beat[k]);
-      data = data | ({256{carries_data[k]}} & rsp_data[k]);
+      data = data | ({256{lane_select[k]}} & rsp_data[k]);
     end
   end
 
@@ -62,7 +63,23 @@ module slc_read_merge
     rd_resp <= local_error ? RSP_ERROR : kind[1:0];
     rd_id <= local_error ? error_id : id;
     rd_last <= local_error || (kind != LANE_DATA) || beat;
-    rd_data <= data;
+  end
+
+  // Zero the data in 32-bit groups, each with its own decode of the kind,
+  // to keep the load on any one decode small
+  for (genvar g = 0; g < 8; g++) begin : g_data
+    logic group_is_data;
+
+    always_comb begin
+      group_is_data = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        group_is_data = group_is_data | (lane_select[k] && (rsp_kind[k] == LANE_DATA));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rd_data[32 * g +: 32] <= {32{group_is_data}} & data[32 * g +: 32];
+    end
   end
 
   // A bank answers only in a slot that the top reserved for it

@@ -36,6 +36,7 @@ module slc_registers
   logic        clear_counters;
   logic        clear_log;
   logic [31:0] counter [4][COUNTERS];
+  logic [COUNTERS-1:0] low_full [4];
   logic        log_valid;
   logic        log_uncorrectable;
   logic [1:0]  log_bank;
@@ -139,18 +140,27 @@ module slc_registers
     end
   end
 
-  // Count every event pulse
+  // Count every event pulse. Each counter is two halves, and a registered
+  // flag that marks the low half as all ones carries into the high half, so
+  // neither half waits for the other's carry.
   always_ff @(posedge clk) begin
     if (!reset_n || clear_counters) begin
       for (int b = 0; b < 4; b++) begin
         for (int i = 0; i < COUNTERS; i++) begin
           counter[b][i] <= '0;
+          low_full[b][i] <= 1'b0;
         end
       end
     end else if (counters_enable) begin
       for (int b = 0; b < 4; b++) begin
         for (int i = 0; i < COUNTERS; i++) begin
-          counter[b][i] <= counter[b][i] + 32'(bank_event[b][i]);
+          if (bank_event[b][i]) begin
+            counter[b][i][15:0] <= counter[b][i][15:0] + 16'd1;
+            low_full[b][i] <= (counter[b][i][15:0] == 16'hFFFE);
+            if (low_full[b][i]) begin
+              counter[b][i][31:16] <= counter[b][i][31:16] + 16'd1;
+            end
+          end
         end
       end
     end

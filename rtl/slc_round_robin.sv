@@ -8,21 +8,23 @@ module slc_round_robin #(
   output logic [WIDTH-1:0]         grant
 );
 
-  logic [WIDTH-1:0] upper_mask;
-  logic [WIDTH-1:0] upper_request;
-  logic [WIDTH-1:0] chosen;
+  logic [WIDTH-1:0] ahead [WIDTH];
 
-  // Prefer requests at or above the pointer
+  // Mark the requests served before each one. These masks follow from the
+  // pointer alone, so a late request passes through one AND-OR only.
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      upper_mask[i] = (i >= int'(pointer));
+      for (int j = 0; j < WIDTH; j++) begin
+        ahead[i][j] = ((j - int'(pointer) + WIDTH) % WIDTH) < ((i - int'(pointer) + WIDTH) % WIDTH);
+      end
     end
   end
 
-  assign upper_request = request & upper_mask;
-  assign chosen = (|upper_request) ? upper_request : request;
-
-  // Keep the lowest set bit
-  assign grant = chosen & (~chosen + 1'b1);
+  // Grant the first request at or after the pointer
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      grant[i] = request[i] && !(|(request & ahead[i]));
+    end
+  end
 
 endmodule

@@ -84,6 +84,7 @@ module slc_top
   logic apb_reset_n;
   logic apb_reset_clk_sync_n;
   logic apb_reset_clk_n;
+  logic register_reset_n;
 
   // Lanes at the west edge of each partition
   logic east0_cmd_valid [4];
@@ -248,6 +249,9 @@ module slc_top
   logic [1:0][3:0]       head_data_ready;
   logic [1:0][3:0][1:0]  head_data_slot;
   logic [1:0][3:0]       pop;
+  logic [1:0][3:0]       fast_request;
+  logic [1:0][63:0]      stage_cmd;
+  logic [1:0][3:0]       fast_grant;
 
   logic [3:0]         issue_valid;
   logic [3:0]         issue_from_one;
@@ -316,6 +320,7 @@ module slc_top
 
   always_ff @(posedge clk) begin
     core_reset_n <= clk_reset_n;
+    register_reset_n <= apb_reset_clk_n;
   end
 
   // Register the westbound lanes at the partition edge
@@ -382,6 +387,9 @@ module slc_top
     .head_data_ready (head_data_ready[0]),
     .head_data_slot  (head_data_slot[0]),
     .pop             (pop[0]),
+    .fast_request    (fast_request[0]),
+    .stage_cmd       (stage_cmd[0]),
+    .fast_taken      (|fast_grant[0]),
     .read_valid      (wd_read_valid[0]),
     .read_slot       (wd_read_slot[0]),
     .read_beat       (wd_read_beat[0]),
@@ -406,6 +414,9 @@ module slc_top
     .head_data_ready (head_data_ready[1]),
     .head_data_slot  (head_data_slot[1]),
     .pop             (pop[1]),
+    .fast_request    (fast_request[1]),
+    .stage_cmd       (stage_cmd[1]),
+    .fast_taken      (|fast_grant[1]),
     .read_valid      (wd_read_valid[1]),
     .read_slot       (wd_read_slot[1]),
     .read_beat       (wd_read_beat[1]),
@@ -423,6 +434,8 @@ module slc_top
     .head_data_ready     (head_data_ready),
     .head_data_slot      (head_data_slot),
     .pop                 (pop),
+    .fast_request        (fast_request),
+    .fast_grant          (fast_grant),
     .bank_credit         (bank_credit),
     .bank_return_request (bank_return_request),
     .bank_victim_request (bank_victim_request),
@@ -455,6 +468,8 @@ module slc_top
       .data_from_one         (data_from_one[k]),
       .reserved_valid        (reserved_valid[k]),
       .reserved_cmd          (reserved_cmd[k]),
+      .fast_valid            ({fast_grant[1][k], fast_grant[0][k]}),
+      .stage_cmd             (stage_cmd),
       .wd_read_valid         (wd_read_valid),
       .wd_read_lane          (wd_read_lane),
       .wd_read_beat          (wd_read_beat),
@@ -628,7 +643,7 @@ module slc_top
   slc_registers u_registers (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .apb_reset_n     (apb_reset_clk_n),
+    .apb_reset_n     (register_reset_n),
     .request         (register_request),
     .request_write   (register_write),
     .request_addr    (register_addr),

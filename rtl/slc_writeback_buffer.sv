@@ -69,7 +69,7 @@ module slc_writeback_buffer
   logic [5:0]         tail_entry [ENTRIES];
 
   logic               b_valid;
-  logic [5:0]         b_id;
+  logic [3:0][5:0]    b_id;
   logic [ENTRIES-1:0] b_match;
   logic [5:0]         b_entry;
   logic [5:0]         free_id;
@@ -78,8 +78,10 @@ module slc_writeback_buffer
   logic [5:0]         link_id;
 
   logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] candidate_grant;
-  logic [5:0]         issue_pointer;
+  logic [ENTRIES-1:0] upper_mask;
+  logic [6:0]         upper_first;
+  logic [6:0]         any_first;
+  logic [5:0]         next_pointer;
   logic               pick_valid;
   logic [5:0]         pick_entry;
   logic               aw_load;
@@ -101,6 +103,26 @@ module slc_writeback_buffer
       index = index | ({6{one_hot[i]}} & 6'(i));
     end
     return index;
+  endfunction
+
+  // Find the lowest set bit in a tree, as {found, index}
+  function automatic logic [6:0] lowest_set(logic [ENTRIES-1:0] bits);
+    logic       found [ENTRIES];
+    logic [5:0] index [ENTRIES];
+    int         width;
+    for (int i = 0; i < ENTRIES; i++) begin
+      found[i] = bits[i];
+      index[i] = '0;
+    end
+    width = ENTRIES;
+    for (int level = 0; level < 6; level++) begin
+      width = width / 2;
+      for (int n = 0; n < width; n++) begin
+        index[n] = found[2 * n] ? index[2 * n] : (index[2 * n + 1] | (6'd1 << level));
+        found[n] = found[2 * n] || found[2 * n + 1];
+      end
+    end
+    return {found[0], index[0]};
   endfunction
 
   // Capture victim beats, line and entry in their reserved cycles
@@ -212,32 +234,37 @@ module slc_writeback_buffer
     end
   end
 
+  // Keep four copies of the B id, each compared with sixteen entries, to
+  // split its load
   always_ff @(posedge clk) begin
     if (axi_bready) begin
-      b_id <= axi_bid[5:0];
+      for (int c = 0; c < 4; c++) begin
+        b_id[c] <= axi_bid[5:0];
+      end
     end
   end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      b_match[e] = b_valid && entry_valid[e] && entry_issued[e] && (entry_line[e][5:0] == b_id);
+      b_match[e] = entry_valid[e] && entry_issued[e] && (entry_line[e][5:0] == b_id[e / 16]);
     end
   end
 
   assign b_entry = encode64(b_match);
 
-  // Register the freed entry before it fans out
+  // Register the freed entry before it fans out. Every B response frees the
+  // one issued entry of its id.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= |b_match;
+      free_valid <= b_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     free_entry <= b_entry;
-    free_id <= b_id;
+    free_id <= b_id[0];
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_credit
@@ -309,14 +336,12 @@ module slc_writeback_buffer
     );
   end
 
-  // Pick the next complete line whose id has no write outstanding
+  // Pick the next complete line whose id has no write outstanding, round
+  // robin from a registered mask of the entries after the last one issued
   assign candidate = entry_valid & entry_complete & ~entry_issued & ~entry_waiting;
-
-  slc_round_robin #(.WIDTH(ENTRIES)) u_pick (
-    .request (candidate),
-    .pointer (issue_pointer),
-    .grant   (candidate_grant)
-  );
+  assign upper_first = lowest_set(candidate & upper_mask);
+  assign any_first = lowest_set(candidate);
+  assign next_pointer = pick_entry + 6'd1;
 
   // Issue only while AW is empty, so that axi_awready, a late input, drives
   // no more than the valid register
@@ -325,17 +350,19 @@ module slc_writeback_buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
-      issue_pointer <= '0;
+      upper_mask <= '1;
     end else begin
-      pick_valid <= !aw_load && (|candidate);
+      pick_valid <= !aw_load && any_first[6];
       if (aw_load) begin
-        issue_pointer <= pick_entry + 6'd1;
+        for (int e = 0; e < ENTRIES; e++) begin
+          upper_mask[e] <= (6'(e) >= next_pointer);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_entry <= encode64(candidate_grant);
+    pick_entry <= upper_first[6] ? upper_first[5:0] : any_first[5:0];
   end
 
   // Drive AW from registers
@@ -412,7 +439,7 @@ module slc_writeback_buffer
   // Writeback credits guarantee a free entry and a victim address
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(b_match));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) b_valid |-> $onehot(b_match));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
 
 endmodule
