@@ -350,7 +350,9 @@ counter              event
 lookups              any request of the bank except the top's RETURN and VICTIM
                      slots (SNP_ACK counts)
 hits                 RD_SHARED or RD_UNIQUE whose line is in the cache when looked up
-misses               RD_SHARED or RD_UNIQUE whose line is not in the cache
+misses               each lookup of a RD_SHARED or RD_UNIQUE whose line is not
+                     installed in the cache, so a read that is retried, or that
+                     finds its line's fill still pending, counts at every lookup
 retries              each RETRY response of the bank, fixed or late
 back-invalidations   each back-invalidation sent
 spills               each victim record taken by the spill engine
