@@ -37,3 +37,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 031,slc_top,place,-301.0,-211.3,29.8,,32349,,67327,11444.8,90.88,committed flow; abstract of 031
 032,slc_bank,place,-207.5,-208.7,0.9,,,,116704,,62.74,CI from a clean clone of ce2f2d5 (make place, 226 s for both levels)
 032,slc_top,place,-316.5,-144.2,28.0,,,,65617,,90.83,CI from a clean clone of ce2f2d5; abstract of 032
+033,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,restored bank commits and the top's issue registers from clean (make place, 188 s for both levels)
+033,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,abstract of 033; worst the bank-to-bank own-lane arcs and the read merge
