@@ -16,5 +16,11 @@ SYNTH_SCRIPT_FILE := $(TOOLS_DIR)/synth.tcl
 SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT_FILE)
 SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT_FILE) $(TOOLS_DIR)/tools.mk
 
+# Simulation
+# The hook takes a file list, a top and plusargs, and runs in four states from X.
+export POPPY
+SIM_RUN := $(TOOLS_DIR)/sim_run.sh
+SIM_TOOL_INPUTS := $(SIM_RUN) $(TOOLS_DIR)/tools.mk
+
 # Versions for run records
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
