@@ -222,6 +222,19 @@ check-floorplan-fails:
 check-vt-fails:
 	@$(PYTHON) scripts/check_vt_share.py --self-test
 
+# Project checks beside sign-off
+# Each has a -fails twin that shows it failing on a bad input. CHECK_THREADS pins the
+# testbench build and the timer.
+CHECK_THREADS ?= 4
+
+# Reset from X in the four-state simulator
+.PHONY: reset-sim reset-sim-fails
+reset-sim: | $(BUILD)
+	@$(PYTHON) scripts/reset_sim.py --simulator $(SIM_RUN) --out $(BUILD)/reset_sim
+
+reset-sim-fails: | $(BUILD)
+	@$(PYTHON) scripts/reset_sim.py --self-test --simulator $(SIM_RUN)
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
