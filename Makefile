@@ -235,6 +235,15 @@ reset-sim: | $(BUILD)
 reset-sim-fails: | $(BUILD)
 	@$(PYTHON) scripts/reset_sim.py --self-test --simulator $(SIM_RUN)
 
+# Hit latency of every bank from the workload run
+.PHONY: hit-latency hit-latency-fails
+hit-latency: | $(BUILD)
+	@$(PYTHON) scripts/hit_latency.py --out $(BUILD)/hit_latency --threads $(CHECK_THREADS) \
+	  $(if $(HIT_LATENCY_LOG),--log $(HIT_LATENCY_LOG))
+
+hit-latency-fails:
+	@$(PYTHON) scripts/hit_latency.py --self-test
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
