@@ -244,6 +244,16 @@ hit-latency: | $(BUILD)
 hit-latency-fails:
 	@$(PYTHON) scripts/hit_latency.py --self-test
 
+# Static drop of both levels, from the sign-off runs' ir reports
+IR_BANK_REPORT ?= $(BUILD)/signoff/slc_bank/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/slc_top/report.json
+.PHONY: ir-sum ir-sum-fails
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --bank $(IR_BANK_REPORT) --top $(IR_TOP_REPORT)
+
+ir-sum-fails:
+	@$(PYTHON) scripts/ir_sum.py --self-test
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
