@@ -254,6 +254,73 @@ ir-sum:
 ir-sum-fails:
 	@$(PYTHON) scripts/ir_sum.py --self-test
 
+# Flat views of both levels, the final ones unless FLAT_VIEWS names a folder of others
+ifdef FLAT_VIEWS
+FLAT_TOP_NETLIST := $(FLAT_VIEWS)/slc_top.v
+FLAT_BANK_NETLIST := $(FLAT_VIEWS)/slc_bank.v
+FLAT_TOP_SPEF := $(FLAT_VIEWS)/slc_top.spef
+FLAT_BANK_SPEF := $(FLAT_VIEWS)/slc_bank.spef
+endif
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
+FLAT_IDEAL_CLOCKS ?= 0
+
+# One timer session for a script, corner and mode, with its log and its verdict lines
+flat_session = FLAT_TOP_NETLIST=$(1) FLAT_BANK_NETLIST=$(2) FLAT_TOP_SPEF=$(3) FLAT_BANK_SPEF=$(4) \
+  FLAT_CORNER=$(5) FLAT_MODE=$(6) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(7).tcl > $(8) 2>&1
+
+# Each -fails twin spoils one input, a cut bank SPEF or the top's SPEF at the banks, and
+# passes only when the script fails and names that input.
+.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
+clock-report: | $(BUILD)
+	@mkdir -p $(BUILD)/clock_report
+	@status=0; for corner in SS TT FF; do \
+	  $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),$$corner,func,clock_report,$(BUILD)/clock_report/$$corner.log) || status=1; \
+	  grep -E "^clock_report: (pass|FAIL|note|SS|TT|FF)" $(BUILD)/clock_report/$$corner.log; \
+	done; exit $$status
+
+clock-report-fails: | $(BUILD)
+	@mkdir -p $(BUILD)/clock_report
+	@head -c 4000000 $(FLAT_BANK_SPEF) > $(BUILD)/clock_report/cut.spef
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(BUILD)/clock_report/cut.spef,SS,func,clock_report,$(BUILD)/clock_report/cut.log); then \
+	  echo "clock_report: -fails FAILED: a cut bank SPEF passed"; exit 1; fi
+	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/cut.log
+	@grep -Eq "^clock_report: FAIL .*(bank SPEF|parasitics)" $(BUILD)/clock_report/cut.log \
+	  || { echo "clock_report: -fails FAILED: the failure does not name the bank SPEF"; exit 1; }
+	@echo "clock_report: -fails passed: a cut bank SPEF fails"
+
+flat-timing: | $(BUILD)
+	@mkdir -p $(BUILD)/flat_timing
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),$$corner,$$mode,flat_timing,$(BUILD)/flat_timing/$$mode.$$corner.log) || status=1; \
+	  grep -E "^flat_timing: (pass|FAIL|clocks)" $(BUILD)/flat_timing/$$mode.$$corner.log; \
+	done; done; exit $$status
+
+flat-timing-fails: | $(BUILD)
+	@mkdir -p $(BUILD)/flat_timing
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF),SS,func,flat_timing,$(BUILD)/flat_timing/wrong_spef.log); then \
+	  echo "flat_timing: -fails FAILED: the top's SPEF passed as the bank's"; exit 1; fi
+	@grep -E "^flat_timing: FAIL" $(BUILD)/flat_timing/wrong_spef.log
+	@grep -Eq "^flat_timing: FAIL .*(bank SPEF|parasitics)" $(BUILD)/flat_timing/wrong_spef.log \
+	  || { echo "flat_timing: -fails FAILED: the failure does not name the bank SPEF"; exit 1; }
+	@echo "flat_timing: -fails passed: the top's SPEF read at the banks fails"
+
+# Placed netlists and estimated SPEFs, which stand in for the final views until routing
+PLACED_VIEWS := $(BUILD)/placed_views
+placed_views = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_ODB=$(1)/3_place.odb VIEWS_LIBS="$(2)" VIEWS_RC=$(3) VIEWS_SPEF=$(PLACED_VIEWS)/$(4).spef \
+  VIEWS_NETLIST=$(PLACED_VIEWS)/$(4).v $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/placed_views.tcl
+.PHONY: placed-views
+placed-views: | $(BUILD)
+	@mkdir -p $(PLACED_VIEWS)
+	@$(call placed_views,$(BANK_RESULTS),$(BANK_SYNTH_LIBS),$(PLATFORM_DIR)/setRC.tcl,slc_bank) \
+	  > $(PLACED_VIEWS)/slc_bank.log 2>&1 || { tail -20 $(PLACED_VIEWS)/slc_bank.log; exit 1; }
+	@$(call placed_views,$(TOP_RESULTS),$(CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,flow/scripts/rc_top.tcl,slc_top) \
+	  > $(PLACED_VIEWS)/slc_top.log 2>&1 || { tail -20 $(PLACED_VIEWS)/slc_top.log; exit 1; }
+	@grep -h "^placed views:" $(PLACED_VIEWS)/slc_bank.log $(PLACED_VIEWS)/slc_top.log
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk

@@ -1,0 +1,63 @@
+# Flat timing of both levels
+
+set flat_tag flat_timing
+source [file dirname [info script]]/flat_design.tcl
+
+# Keep clocks ideal on a placed design
+# Before the clock tree the clk net is one wire to every register, and its propagated
+# arrival would swamp every path.
+if { [flat_setting FLAT_IDEAL_CLOCKS 0] } {
+  unset_propagated_clock [all_clocks]
+  puts "$flat_tag: clocks ideal"
+}
+
+# Worst setup and hold of the whole
+set failures 0
+foreach { check delay } {setup max hold min} {
+  set slack [worst_slack -$delay]
+  if { ![string is double -strict $slack] || abs($slack) >= 1e20 } {
+    puts "$flat_tag: FAIL $mode $corner $check has no timed path"
+    incr failures
+    continue
+  }
+  set verdict [expr { $slack >= 0 ? "pass" : "FAIL" }]
+  puts [format "%s: %s %s %s worst %s slack %.1f ps" $flat_tag $verdict $mode $corner $check $slack]
+  if { $slack < 0 } {
+    incr failures
+    report_checks -path_delay $delay -sort_by_slack -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  }
+}
+
+# Hold across each station hop, eastbound and westbound
+foreach west {u_bank0 u_bank1 u_bank2} east {u_bank1 u_bank2 u_bank3} {
+  foreach { direction from to } [list east $west/eo_* $east/wi_* west $east/wo_* $west/ei_*] {
+    set from_pins [get_pins -quiet $from]
+    set to_pins [get_pins -quiet $to]
+    if { [llength $from_pins] == 0 || [llength $to_pins] == 0 } {
+      puts "$flat_tag: FAIL $mode $corner hop $from to $to has no pins"
+      incr failures
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -through $from_pins -through $to_pins -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      puts "$flat_tag: FAIL $mode $corner hop $from to $to has no timed path"
+      incr failures
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set verdict [expr { $slack >= 0 ? "pass" : "FAIL" }]
+    puts [format "%s: %s %s %s hop %-14s to %-14s hold slack %7.1f ps, %s to %s" $flat_tag $verdict $mode $corner \
+            $from $to $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if { $slack < 0 } {
+      incr failures
+    }
+  }
+}
+
+if { $failures > 0 } {
+  puts "$flat_tag: $mode $corner failed $failures checks"
+  exit 1
+}
+puts "$flat_tag: $mode $corner passed"
+exit 0
