@@ -1,0 +1,255 @@
+Project checks
+==============
+
+Caracara-SLC is signed off level by level. The sign-off command judges
+``slc_bank`` and ``slc_top`` each on its own layout, and times the top with the
+partition's Liberty view. Five targets of the specification reach across both
+levels or lie outside what the command measures, and the project checks them
+with its own scripts in ``scripts/``:
+
+==================  ===================================  ===================  ===================================
+make target         what it measures                     limit                script
+==================  ===================================  ===================  ===================================
+``reset-sim``       control outputs of ``slc_top``       no X                 ``scripts/reset_sim.py``,
+                    after both resets, from all X                             ``tb/slc_reset_tb.sv``
+``hit-latency``     hit latency of each bank in the      12 cycles            ``scripts/hit_latency.py``
+                    testbench's workload run
+``ir-sum``          worst static drop of the partition   3% per rail          ``scripts/ir_sum.py``
+                    plus that of the top, per rail
+``clock-report``    clock insertion and skew of ``clk``  650 ps, 120 ps       ``scripts/clock_report.tcl``
+                    over both levels, at SS, TT and FF
+``flat-timing``     setup and hold of the flat design,   no negative slack    ``scripts/flat_timing.tcl``
+                    both modes at SS and FF, and hold
+                    across every station hop
+==================  ===================================  ===================  ===================================
+
+Every target has a twin that ends in ``-fails`` and shows the check failing on
+a bad input. A twin passes only when the check fails. A check that cannot run
+fails as well: a missing or unread file, an unparsed line, a crash or a
+time-out is never a pass. None of these targets is in CI yet.
+
+``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
+timer, so that runs repeat.
+
+Reset from X
+------------
+
+The harness ``tb/slc_reset_tb.sv`` places ``slc_top`` alone and holds every
+input idle (valids low, readies of the outside low, data 0, ``scan_en`` and
+``test_mode`` 0). The simulator runs in four states, so every register and
+memory starts from X. ``rst_n`` is low for 32 ``clk`` cycles and
+``apb_presetn`` for 4 ``apb_pclk`` cycles from time zero, the minimum lengths
+of doc/interface.rst. The harness then samples the outputs on every falling
+``clk`` edge for 400 cycles, which covers the 300 cycles of clearing.
+
+The judged outputs are these, each from the release of its own reset:
+
+========================================================  ==================
+outputs                                                   reset
+========================================================  ==================
+``upN_req_ready``, ``upN_wd_ready``, ``upN_rd_valid``,     ``rst_n``
+``upN_rd_last``
+``snp_valid``                                             ``rst_n``
+``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``,           ``rst_n``
+``axi_bready``, ``axi_arvalid``, ``axi_rready``
+``apb_pready``, ``apb_pslverr``                           ``apb_presetn``
+========================================================  ==================
+
+Data buses and ``scan_out`` are not judged. The harness lists those that still
+hold X at the end. Note that ``axi_wlast`` and ``upN_rd_last`` are judged on
+their own, although AXI asks only that ``axi_wlast`` be known while
+``axi_wvalid`` is high.
+
+You run it with ``make reset-sim``. The script writes the file list (the design
+files of ``designs/slc_top.json``, the macro models and the harness), runs the
+simulator through the hook ``SIM_RUN`` that ``tools/tools.mk`` sets, and fails
+when an output is X, when the simulator exits non-zero, or when a line of the
+harness is missing or not understood. ``--log FILE`` judges a log without
+running. ``make reset-sim-fails`` feeds the judge written logs (an X valid, no
+summary, a missing output, an unparsed line, a simulator error) and simulates
+once with both resets left high, so that the start state is never cleared.
+
+Run 120 on commit 703f3eb failed on one output::
+
+    reset_sim: X axi_wlast from cycle 0, in 400 of 400 cycles
+    reset_sim: not judged, X at the end: axi_aw* axi_wdata/wstrb axi_ar*
+    reset_sim: summary 1 of 17 control outputs X after reset
+
+``axi_wlast`` is a register of the writeback buffer without a reset, loaded
+only when a write beat moves on. It stays X until the first victim write. The
+other 16 outputs are known from the first cycle after their reset. The run
+without resets leaves 15 of the 17 outputs X and fails, as it must.
+
+Hit latency
+-----------
+
+The workload run of the testbench probes each bank alone with a directory hit,
+a hit beside a spill line and a directory miss without a summary match, and
+prints one line a bank and the worst of them::
+
+    bank 0 hit latency 12 cycles (directory hit 12, with spill line 12, summary miss 12)
+    FIGURE hit_latency_cycles 12
+
+You run it with ``make hit-latency``. The script builds the testbench in
+Verilator, as sign-off does, runs ``+test=workload +seed=1`` and fails when a
+bank takes more than 12 cycles, when a bank's line or the figure is missing or
+not understood, when a bank's figure is not the worst of its three probes, when
+the figure is not the worst bank's, when the testbench fails a latency probe or
+when the run ends with neither ``BENCH PASS`` nor ``BENCH FAIL``. A failure
+elsewhere in the run is printed as a note, since the latency is measured by
+then. ``make hit-latency HIT_LATENCY_LOG=FILE`` judges a log that exists.
+``make hit-latency-fails`` feeds it a 13-cycle bank, a missing bank, a missing
+figure, an unparsed line and an unfinished run.
+
+Run 121 on commit 703f3eb measured 12 cycles in every bank, for each of the
+three probes. The run itself ended in ``BENCH FAIL`` on the miss counters, the
+open item that signoff/pending lists for the workload. The build took 5 minutes
+on 2 threads.
+
+Static IR drop of both levels
+-----------------------------
+
+The drops of the two levels add, so the limit of 3% per rail is shared out as
+1% inside a partition and 2% at the top (doc/plan.rst). Each share is the
+``ir_drop_pct`` limit of its level's sign-off run. The script reads the
+``report.json`` that each level's sign-off run writes, takes the worst drop of
+``VDD`` and ``VSS`` from its ``ir`` check, and holds each sum to 3%. A level
+over its own share is printed as a note, because its own run already fails on
+it. The sign-off command counts each copy of a hardened block with the power of
+that block's own run, so the top's report already carries the banks' current.
+
+You run it with ``make ir-sum``, which reads ``build/signoff/slc_bank`` and
+``build/signoff/slc_top`` (the folders of whole runs), or with
+``IR_BANK_REPORT`` and ``IR_TOP_REPORT`` set to other reports or folders. It
+fails when a report is missing or belongs to the other level, when its ``ir``
+check did not run or has an item in error, when a rail has neither a figure
+``ir_drop_RAIL_pct`` nor an item named after it with exactly one percentage, and
+when the rails disagree with the check's ``ir_drop_pct``. ``make ir-sum-fails``
+writes reports for a sum of 3.23%, a missing report, a check that did not run, a
+missing rail, unparsed text and swapped levels.
+
+No ``ir`` report has been read yet. Run 124 asked for the partition's ``ir``
+check alone, ``signoff run signoff/slc_bank.toml --only ir --out
+build/so_ir_bank``, which failed at once because ``6_final.def`` does not exist.
+A copy of that configuration in the build folder, pointed at ``3_place.def``,
+went on to the power check's gate-level workload. That build had compiled 8 of
+its 792 files after 10 minutes on 2 threads and was stopped. The parser follows
+the report structure of the first run and the figures that the command
+documents. Its reading of an item's text is a guess, and the first real report
+will fail as not understood if the guess is wrong.
+
+Flat clock and timing
+---------------------
+
+Both Tcl scripts are written for OpenROAD's timer, run one session for each
+corner and mode, and share ``scripts/flat_design.tcl``, which loads the flat design:
+
+#. the ASAP7 cells of the corner (LVT and RVT) and the three memories, whose
+   single view serves every corner, with the technology and cell LEFs that the
+   database needs to link,
+#. the partition's netlist, then the top's, linked as ``slc_top`` with its
+   hierarchy kept, with a check that ``u_bank0`` to ``u_bank3`` hold the
+   partition's cells,
+#. the top's SPEF, then the partition's at each copy (``read_spef -path
+   u_bankN``),
+#. a check that every net with a load has parasitics, where tie cells and
+   drivers without loads are left out,
+#. the mode's SDC from ``constraints/``, with ``SIGNOFF_MODE`` set so that the
+   test controls are held as in sign-off, and propagated clocks.
+
+Every input defaults to the flow's final files (``6_final.v`` and
+``6_final.spef`` of each level). ``make clock-report FLAT_VIEWS=DIR`` takes
+``slc_top.v``, ``slc_bank.v``, ``slc_top.spef`` and ``slc_bank.spef`` from
+``DIR`` instead, and each of ``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``,
+``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF`` can be set alone. Until the levels are
+routed, ``make placed-views`` writes such a folder (``build/placed_views``)
+from each level's ``3_place.odb``, with a SPEF estimated from the placement.
+
+A file that is missing or empty, a read that the timer refuses and a bank
+without cells each fail the session. Note that the nets that leave the top on
+tie cells and buffered ties reach their loads inside the partitions through the
+partition's SPEF alone, and the timer counts them as partly annotated (2,172
+drivers in run 123). Each session writes its log to ``build/clock_report`` or
+``build/flat_timing``, and make prints its verdict lines.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` takes every register clock pin of ``clk`` in both levels,
+at SS, TT and FF in the ``func`` constraints. Insertion is the latest rising
+arrival at a pin, from the ``clk`` port, with the constraints' 5% late derate.
+Skew is the spread of those arrivals over all pins of both levels, which is
+more than the skew between registers that share a path. The timer's own skew
+between such registers is printed after the verdict, and is not judged. The
+report gives each level alone too (the top's own registers and each copy), with
+its latest pin.
+
+``make clock-report-fails`` cuts the partition's SPEF at 4 MB and passes only
+when the check fails and names it.
+
+Flat setup and hold
+~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` runs ``func`` and ``shift`` at SS and FF, each with the
+constraints' 5% on-chip variation. It reports the worst setup and hold slack of
+the whole design, with the full path of a negative one, and the worst hold slack
+through each station hop between neighbouring partitions:
+
+============================================  ===========
+hop                                           direction
+============================================  ===========
+``u_bankN/eo_*`` to ``u_bankN+1/wi_*``         east
+``u_bankN+1/wo_*`` to ``u_bankN/ei_*``         west
+============================================  ===========
+
+A hop without a timed path fails, and so does any negative slack.
+``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal, which only a placed design
+needs, because before the clock tree the ``clk`` net is one wire to every
+register. ``make flat-timing-fails`` reads the top's SPEF at the partitions in
+place of the partition's, and passes only when the check fails and names it.
+
+Runs on the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 122 placed both levels of commit 703f3eb (``make place NUM_CORES=2``), and
+run 123 ran both scripts on the placed views of run 122. Each session took about
+15 s on 2 threads in the router's timer, for 588,167 instances. The make targets
+run that timer (``OPENROAD_EXE``). The same ``flat_timing.tcl`` in OpenROAD 26Q2
+took 10 minutes for ``func`` at FF and failed, because 27 nets of the top that
+run from an inverter straight into a partition pin had no parasitics there. The
+router's timer reads them from the same SPEF. Every hop, setup
+and hold figure below has ideal clocks and wires estimated from the placement.
+
+==============  ==============  ===============  ===============  ===============
+mode, corner    worst setup     worst hold       worst hop hold   worst hop hold
+                (ps)            (ps)             east (ps)        west (ps)
+==============  ==============  ===============  ===============  ===============
+func, SS        -161.4          33.5             344.3            158.8
+func, FF        25.7            -3.1             204.7            69.2
+shift, SS       399.3           33.6             344.3            158.8
+shift, FF       551.3           -3.1             204.7            69.2
+==============  ==============  ===============  ===============  ===============
+
+The worst setup path is the own-lane hop from ``u_bank0/u_east0/out_cmd_valid``
+into ``u_bank1/u_lookup``, the same hop that is worst in the top's own placement
+(-161.8 ps against the partition's abstract).
+The hold miss at FF runs inside every partition from the directory's write
+buffer (``u_directory/u_write_buffer/g_entry[9].stored_data``) into a directory
+macro, a path that the partition's flow has not repaired at FF yet. The westbound
+hops all end on ``u_west0/out_snp_slot`` from ``u_table/snp_slot``.
+
+The clock report on the same views fails at every corner, with insertions of
+702 to 934 ns, since the placed design has no clock tree. It shows only that
+the script reaches all 102,406 register clock pins (18,538 at the top and 20,967
+in each copy). Both ``-fails`` twins passed: the timer stopped at the end of the cut SPEF and
+refused the top's SPEF at ``u_bank0`` (tools/log_excerpts.rst).
+
+What is not run
+---------------
+
+* ``ir-sum`` on real reports, since neither level is routed.
+* ``clock-report`` and ``flat-timing`` on routed netlists and extracted SPEFs.
+  The placed runs show that the scripts read and time both levels, not the
+  design's final figures.
+* The reset simulation with the outside's readies high, or with the resets apart
+  or overlapping. The testbench's reset runs cover those in two states.
