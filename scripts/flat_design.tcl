@@ -54,7 +54,7 @@ foreach vt {LVT RVT} {
 }
 
 # Read the memories
-# Their Liberty has one view, which serves every corner; the constraints derate the regfile for it.
+# Their Liberty has one view for every corner, and the constraints derate the regfile for it.
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
   flat_read "Liberty $macro" [list read_liberty $library_dir/$macro.lib]
 }
