@@ -39,3 +39,9 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 032,slc_top,place,-316.5,-144.2,28.0,,,,65617,,90.83,CI from a clean clone of ce2f2d5; abstract of 032
 033,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,restored bank commits and the top's issue registers from clean (make place, 188 s for both levels)
 033,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,abstract of 033; worst the bank-to-bank own-lane arcs and the read merge
+120,slc_top,reset-sim,,,,,,,,,,four-state reset from X at minimum reset lengths on 703f3eb: axi_wlast X after reset; 16 of 17 control outputs known
+121,slc_top,hit-latency,,,,,,,,,,workload run in Verilator on 703f3eb: 12 cycles in every bank and probe; run ends in BENCH FAIL on the miss counters
+122,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,make place NUM_CORES=2 on 703f3eb
+122,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,make place NUM_CORES=2 on 703f3eb; abstract of 122
+123,flat,place,-161.4,,-3.1,,,,588167,,,flat timing of run 122's placed views with ideal clocks; setup at SS, hold at FF; clock report fails with no tree
+124,slc_bank,ir,,,,,,,,,,signoff --only ir: no 6_final.def; on a placed copy the power check's workload build was stopped
