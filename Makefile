@@ -85,7 +85,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORT
 
 BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
 BANK_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_typ.lib
+TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_WC.lib
 TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_RESULTS)/slc_bank.lef
 
 .PHONY: bank-synth do-bank-synth top-synth do-top-synth
@@ -203,16 +203,29 @@ top-congestion: top-place
 	  > $(TOP_DIR)/congestion.log 2>&1 || { tail -30 $(TOP_DIR)/congestion.log; exit 1; }
 	@grep -E "overflow|GRT-0(096|097|101|103|116)" $(TOP_DIR)/congestion.log | tail -12
 
-# Partition abstract for the top, from the placed database
+# Partition abstract for the top, from the placed database: the outline and a Liberty view
+# for each corner. Each view is written in a session with only its corner loaded, since with
+# several loaded the fast view takes the slow clock-to-output. The SDC loses its
+# set_driving_cell lines, because the view would count the clock pin's driver into every arc.
+BANK_CORNERS := WC TC BC
+BANK_VIEWS := $(foreach corner,$(BANK_CORNERS),$(BANK_RESULTS)/slc_bank_$(corner).lib)
+
 .PHONY: bank-abstract do-bank-abstract
 bank-abstract: bank-place
 	@$(STAGE) --name bank-abstract --stamp $(BANK_DIR)/stamps/abstract.json \
-	  --inputs $(BANK_RESULTS)/3_place.odb $(BANK_SDC) \
-	  --outputs $(BANK_RESULTS)/slc_bank.lef $(BANK_RESULTS)/slc_bank_typ.lib -- $(MAKE) --no-print-directory do-bank-abstract
+	  --inputs $(BANK_RESULTS)/3_place.odb $(BANK_SDC) flow/scripts/bank_views.tcl \
+	  --values "$(BANK_CORNERS)" --outputs $(BANK_RESULTS)/slc_bank.lef $(BANK_VIEWS) \
+	  -- $(MAKE) --no-print-directory do-bank-abstract
 
 do-bank-abstract:
-	@$(call orfs,slc_bank) do-generate_abstract ABSTRACT_SOURCE=3_place > $(BANK_DIR)/abstract.log 2>&1 \
-	  || { tail -30 $(BANK_DIR)/abstract.log; exit 1; }
+	@grep -v '^set_driving_cell' $(BANK_RESULTS)/3_place.sdc > $(BANK_RESULTS)/3_place_views.sdc
+	@rm -f $(BANK_RESULTS)/slc_bank.lef $(BANK_VIEWS)
+	@for corner in $(BANK_CORNERS); do \
+	  $(call orfs,slc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNER=$$corner VIEW_SDC=3_place_views.sdc > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
+	  grep -E "^bank views:" $(BANK_DIR)/abstract_$$corner.log; \
+	done
 
 # Floorplan and SLVT checks on bad inputs
 .PHONY: check-floorplan-fails check-vt-fails

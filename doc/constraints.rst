@@ -193,6 +193,15 @@ cell into every arc, which makes the top read hold from the block about 25 ps
 better than flat timing does. Each corner's view must be written in a session
 with only that corner loaded.
 
+``make bank-abstract`` writes the LEF and the three views ``slc_bank_WC.lib``,
+``slc_bank_TC.lib`` and ``slc_bank_BC.lib`` from the placed partition, one
+session a corner (``flow/scripts/bank_views.tcl``), from a copy of the placed
+SDC without its ``set_driving_cell`` lines. The top's synthesis and placement
+time the partitions with the slow view at SS. At placement the clocks are still
+ideal, so the slow view of run 060 is equal to the single view that the flow
+wrote before, and the driving cell shows only once the partition has its clock
+tree.
+
 What was run
 ------------
 

@@ -8,11 +8,11 @@ include $(PROJECT_ROOT)/flow/common.mk
 export SDC_FILE = $(TOP_SDC)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc_top.tcl
 
-# Macros: the writeback buffer and the partition's abstract
+# Macros: the writeback buffer and the partition's abstract, timed by its slow view
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(BANK_ABSTRACT)/slc_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(BANK_ABSTRACT)/slc_bank_typ.lib
+                         $(BANK_ABSTRACT)/slc_bank_WC.lib
 
 # Floorplan
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
