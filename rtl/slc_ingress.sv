@@ -25,8 +25,9 @@ module slc_ingress
   input  logic [3:0]          pop,
 
   output logic [3:0]          fast_request,
+  output logic [3:0]          fast_open,
   output logic [63:0]         stage_cmd,
-  input  logic                fast_taken,
+  input  logic [3:0]          fast_grant,
 
   input  logic                read_valid,
   input  logic [1:0]          read_slot,
@@ -61,6 +62,8 @@ module slc_ingress
   request_t    arriving;
   request_t    stage;
   logic        stage_valid;
+  logic        stage_present;
+  logic [3:0]  fast_q;
   logic [3:0]  stage_bank_one_hot;
   logic [3:0]  queue_empty;
   logic        stage_moves;
@@ -75,8 +78,6 @@ module slc_ingress
   request_t    head_entry [4];
 
   logic        stage_valid_next;
-  logic [3:0]  stage_kind_next;
-  logic [1:0]  stage_bank_next;
   logic [3:0]  head_valid_q;
   logic [3:0]  head_kind_q [4];
   logic [1:0]  head_slot_q [4];
@@ -147,39 +148,45 @@ module slc_ingress
     end
   end
 
+  // Capture the valid bit without the fast grant, which arrives late, and
+  // drop a read that its lane took from the pins one cycle later, from the
+  // registered grant
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
-    end else if (req_ready) begin
-      stage_valid <= req_valid && !fast_taken;
-    end else if (stage_moves) begin
-      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= stage_valid_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    fast_q <= fast_grant;
+  end
+
+  assign stage_present = stage_valid && !(|fast_q);
 
   // Follow the stage one cycle ahead for the registered heads
   always_comb begin
     if (req_ready) begin
-      stage_valid_next = req_valid && !fast_taken;
-      stage_kind_next = arriving.kind;
-      stage_bank_next = arriving.bank;
+      stage_valid_next = req_valid;
     end else begin
-      stage_valid_next = stage_valid && !stage_moves;
-      stage_kind_next = stage.kind;
-      stage_bank_next = stage.bank;
+      stage_valid_next = stage_present && !stage_moves;
     end
   end
 
   // Offer a read at the pins straight to its lane when nothing older of this
   // port waits for its bank. The request is captured in the ingress register
   // as usual, and the lane takes the command from there in the next cycle, so
-  // only the bank decode and the grant, one bit, lie behind the pins.
+  // only the bank decode and the grant, one bit, lie behind the pins. The
+  // request and the registered terms go out apart, so that they meet in the
+  // grant's last gates. The reset holds every grant low, so the grant
+  // registers need no reset of their own.
   assign arriving_read = (req_payload[REQ_OP_LSB + 1 +: 2] == 2'b00);
 
   for (genvar b = 0; b < 4; b++) begin : g_fast
-    assign bank_open[b] = queue_empty[b] && !(stage_valid && stage_bank_one_hot[b]);
-    assign fast_request[b] = req_valid && req_ready && arriving_read && bank_open[b]
-                          && (req_payload[REQ_LINE_LSB +: 2] == 2'(b));
+    assign bank_open[b] = queue_empty[b] && !(stage_present && stage_bank_one_hot[b]);
+    assign fast_open[b] = reset_n && req_ready && bank_open[b];
+    assign fast_request[b] = req_valid && arriving_read && (req_payload[REQ_LINE_LSB +: 2] == 2'(b));
   end
 
   assign stage_cmd = {7'd0,
@@ -195,7 +202,7 @@ module slc_ingress
 
   // Move the stage into its bank queue
   assign stage_needs_slot = stage.kind[CLASS_DATA];
-  assign stage_moves = stage_valid && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
+  assign stage_moves = stage_present && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
 
   // Bank queues, each a ring of three entries
   for (genvar b = 0; b < 4; b++) begin : g_queue
@@ -206,8 +213,13 @@ module slc_ingress
     logic                  queue_filled_next;
     logic [3:0]            first_kind_next;
     logic [1:0]            first_slot_next;
+    logic                  take_arriving;
+    logic                  arriving_head;
+    logic                  staying_head;
+    logic                  held_valid;
+    logic [3:0]            held_kind;
 
-    assign head_is_stage[b] = queue_empty[b] && stage_valid && stage_bank_one_hot[b] && !stage.kind[CLASS_DATA];
+    assign head_is_stage[b] = queue_empty[b] && stage_present && stage_bank_one_hot[b] && !stage.kind[CLASS_DATA];
     assign queue_write[b] = stage_moves && stage_bank_one_hot[b];
     assign queue_read[b] = pop[b] && !queue_empty[b];
     assign count_step = queue_count[b] + COUNT_BITS'(queue_write[b]);
@@ -259,22 +271,31 @@ module slc_ingress
       end
     end
 
+    // Decide from registers alone whether the request at the pins becomes the
+    // head, so that its decode meets the registered choice in one last gate
+    assign take_arriving = req_ready && !queue_filled_next;
+    assign arriving_head = req_valid && (arriving.bank == 2'(b)) && !arriving.kind[CLASS_DATA];
+    assign staying_head = stage_present && !stage_moves && stage_bank_one_hot[b] && !stage.kind[CLASS_DATA];
+    assign held_valid = queue_filled_next || (!req_ready && staying_head);
+    assign held_kind = queue_filled_next ? first_kind_next : stage.kind;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head_valid_q[b] <= 1'b0;
       end else begin
-        head_valid_q[b] <= queue_filled_next
-                        || (stage_valid_next && (stage_bank_next == 2'(b)) && !stage_kind_next[CLASS_DATA]);
+        head_valid_q[b] <= take_arriving ? arriving_head : held_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      head_kind_q[b] <= queue_filled_next ? first_kind_next : stage_kind_next;
+      head_kind_q[b] <= take_arriving ? arriving.kind : held_kind;
       head_slot_q[b] <= queue_filled_next ? first_slot_next : 2'd0;
     end
 
     assign head_entry[b] = queue_empty[b] ? stage : entry_of(queue_entry[b], read_pointer);
-    assign head_valid[b] = head_valid_q[b];
+    // A read taken from the pins left the bank's queue empty, so the stage was
+    // the head that its grant removes
+    assign head_valid[b] = head_valid_q[b] && !fast_q[b];
     assign head_class[b] = head_kind_q[b];
     assign head_data_slot[b] = head_slot_q[b];
     assign head_data_ready[b] = (slot_beats[head_slot_q[b]] == 2'd2);
@@ -436,7 +457,7 @@ module slc_ingress
 
   // The registered head matches the queue
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (head_valid_q == ((~queue_empty) | head_is_stage)));
+    (head_valid == ((~queue_empty) | head_is_stage)));
 
   // A slot is read only once both beats are in
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid |-> slot_beats[read_slot] == 2'd2);

@@ -56,6 +56,7 @@ module slc_lane_east #(
   logic        point_valid;
   logic [63:0] early_cmd;
   logic        issue_q_valid;
+  logic        issue_point_valid;
   logic [3:0]  issue_q_from_one;
   logic [3:0]  fast_q [2];
   logic [63:0] issue_q_cmd [2];
@@ -93,7 +94,7 @@ module slc_lane_east #(
     if (!reset_n) begin
       issue_q_valid <= 1'b0;
     end else begin
-      issue_q_valid <= point_valid || (|fast_valid);
+      issue_q_valid <= point_valid;
     end
   end
 
@@ -104,6 +105,10 @@ module slc_lane_east #(
     issue_q_cmd[0] <= early_cmd;
     issue_q_cmd[1] <= head_cmd[1];
   end
+
+  // Keep the grant of a read at the pins off the valid register, whose other
+  // inputs come late from the scheduler
+  assign issue_point_valid = issue_q_valid || fast_q[0][0] || fast_q[1][0];
 
   // Select in sixteen-bit groups, each from its own copies of the selects
   for (genvar g = 0; g < 4; g++) begin : g_select
@@ -122,7 +127,7 @@ module slc_lane_east #(
 
   // Pad the command path
   if (PAD == 0) begin : g_direct
-    assign lane_cmd_valid = issue_q_valid;
+    assign lane_cmd_valid = issue_point_valid;
     assign lane_cmd = issue_cmd;
   end else begin : g_pad
     logic        pad_valid [PAD];
@@ -134,7 +139,7 @@ module slc_lane_east #(
           pad_valid[i] <= 1'b0;
         end
       end else begin
-        pad_valid[0] <= issue_q_valid;
+        pad_valid[0] <= issue_point_valid;
         for (int i = 1; i < PAD; i++) begin
           pad_valid[i] <= pad_valid[i - 1];
         end

@@ -14,6 +14,7 @@ module slc_lane_scheduler
   output logic [1:0][3:0]       pop,
 
   input  logic [1:0][3:0]       fast_request,
+  input  logic [1:0][3:0]       fast_open,
   output logic [1:0][3:0]       fast_grant,
 
   input  logic [3:0]            bank_credit,
@@ -109,6 +110,9 @@ module slc_lane_scheduler
   logic [3:0]   credit_zero;
   logic [3:0]   credit_one;
   logic [3:0]   issued_q;
+  logic [3:0]   issued_last;
+  logic [1:0]   port_offset_busy;
+  logic [3:0]   bank_offset_busy;
   logic [1:0][3:0] return_taken_q;
   logic [3:0]   victim_taken_q;
   logic [5:0]   return_count [4][2];
@@ -159,6 +163,8 @@ module slc_lane_scheduler
   logic [3:0]      bank_read_open;
   logic [1:0]      port_read_open;
   logic [1:0][3:0] fast_allowed;
+  logic [1:0][3:0] fast_ready;
+  logic [1:0][3:0] fast_yield;
   logic [3:0]      fast_any;
   logic [3:0]      issued;
   logic [1:0][3:0] fast_q;
@@ -186,7 +192,7 @@ module slc_lane_scheduler
 
       assign kind = head_class[p][b];
       assign normal_free = !command_busy[b]
-                         && !(kind[CLASS_RESPOND] && bank_busy_offset[b])
+                         && !(kind[CLASS_RESPOND] && bank_offset_busy[b])
                          && !(kind[CLASS_READ] && bank_busy_after[b]);
       assign data_free = !data_previous[b]
                        && head_data_ready[p][b]
@@ -196,7 +202,7 @@ module slc_lane_scheduler
       assign port_ok = !kind[CLASS_RESPOND]
                      || (!port_yield[p]
                          && (kind[CLASS_DATA]
-                             || (!port_busy_offset[p] && !(kind[CLASS_READ] && port_busy_after[p]))));
+                             || (!port_offset_busy[p] && !(kind[CLASS_READ] && port_busy_after[p]))));
       assign eligible[p][b] = head_valid[p][b] && !pop[p][b] && port_ok && (kind[CLASS_ERROR] || bank_ok);
     end
   end
@@ -248,11 +254,11 @@ module slc_lane_scheduler
   // gates before the lane's issue register.
   for (genvar b = 0; b < 4; b++) begin : g_bank_open
     assign bank_read_open[b] = credit_ok[b] && !bank_yield[b] && !command_busy[b]
-                            && !bank_busy_offset[b] && !bank_busy_after[b];
+                            && !bank_offset_busy[b] && !bank_busy_after[b];
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_port_open
-    assign port_read_open[p] = !port_yield[p] && !port_busy_offset[p] && !port_busy_after[p];
+    assign port_read_open[p] = !port_yield[p] && !port_offset_busy[p] && !port_busy_after[p];
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       assign fast_allowed[p][b] = bank_read_open[b] && port_read_open[p]
@@ -263,11 +269,29 @@ module slc_lane_scheduler
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_fast
-    assign fast_grant[0][b] = fast_request[0][b] && fast_allowed[0][b]
-                           && !(fast_request[1][b] && fast_allowed[1][b] && bank_turn[b]);
-    assign fast_grant[1][b] = fast_request[1][b] && fast_allowed[1][b]
-                           && !(fast_request[0][b] && fast_allowed[0][b] && !bank_turn[b]);
+    assign fast_ready[0][b] = fast_open[0][b] && fast_allowed[0][b];
+    assign fast_ready[1][b] = fast_open[1][b] && fast_allowed[1][b];
+    assign fast_yield[0][b] = fast_ready[1][b] && bank_turn[b];
+    assign fast_yield[1][b] = fast_ready[0][b] && !bank_turn[b];
+    assign fast_grant[0][b] = fast_request[0][b] && fast_ready[0][b] && !(fast_request[1][b] && fast_yield[0][b]);
+    assign fast_grant[1][b] = fast_request[1][b] && fast_ready[1][b] && !(fast_request[0][b] && fast_yield[1][b]);
     assign fast_any[b] = fast_grant[0][b] || fast_grant[1][b];
+  end
+
+  // Count a read taken at the pins from its registered grant. It reaches the
+  // timelines, the bus flags and the credit count a cycle late, so that the
+  // pins drive only the grant registers.
+  always_ff @(posedge clk) begin
+    fast_q <= fast_grant;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_fast_late
+    assign bank_offset_busy[b] = bank_busy_offset[b] || fast_q[0][b] || fast_q[1][b];
+    assign issued_last[b] = issued_q[b] || fast_q[0][b] || fast_q[1][b];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_fast_port
+    assign port_offset_busy[p] = port_busy_offset[p] || (|fast_q[p]);
   end
 
   // Route the granted heads to the lanes
@@ -279,8 +303,8 @@ module slc_lane_scheduler
                          || issue_from_one[b];
     assign data_from_one[b] = grant[1][b];
     assign data_issue_valid[b] = grant_any[b] && granted_class[b][CLASS_DATA];
-    assign new_bank_after[b] = (grant_any[b] && granted_class[b][CLASS_READ]) || fast_any[b];
-    assign issued[b] = (grant_any[b] && !granted_class[b][CLASS_ERROR]) || fast_any[b];
+    assign new_bank_after[b] = grant_any[b] && granted_class[b][CLASS_READ];
+    assign issued[b] = grant_any[b] && !granted_class[b][CLASS_ERROR];
     assign new_bank_late[b] = grant_any[b] && granted_class[b][CLASS_RESPOND] && granted_class[b][CLASS_DATA];
   end
 
@@ -306,10 +330,6 @@ module slc_lane_scheduler
             new_port_offset[p].lane[b] = head_class[p][b][CLASS_RESPOND];
             new_port_after[p].lane[b] = head_class[p][b][CLASS_READ];
           end
-        end
-        if (fast_grant[p][b]) begin
-          new_port_offset[p].lane[b] = 1'b1;
-          new_port_after[p].lane[b] = 1'b1;
         end
       end
     end
@@ -395,7 +415,8 @@ module slc_lane_scheduler
     end
   end
 
-  // Shift the bus timelines by one cycle and add this cycle's reservations
+  // Shift the bus timelines by one cycle and add this cycle's reservations.
+  // Last cycle's reads from the pins go in one position nearer.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < LAST; j++) begin
@@ -405,6 +426,8 @@ module slc_lane_scheduler
       port_line_next[p][RESPONSE_OFFSET - 1] = port_line_next[p][RESPONSE_OFFSET - 1] | new_port_offset[p];
       port_line_next[p][RESPONSE_OFFSET] = port_line_next[p][RESPONSE_OFFSET] | new_port_after[p];
       port_line_next[p][RESPONSE_OFFSET].lane = port_line_next[p][RESPONSE_OFFSET].lane | return_grant[p];
+      port_line_next[p][RESPONSE_OFFSET - 2].lane = port_line_next[p][RESPONSE_OFFSET - 2].lane | fast_q[p];
+      port_line_next[p][RESPONSE_OFFSET - 1].lane = port_line_next[p][RESPONSE_OFFSET - 1].lane | fast_q[p];
       port_line_next[p][LAST].lane = port_line_next[p][LAST].lane | return_grant[p];
       for (int j = 0; j < WD_LAST; j++) begin
         wd_line_next[p][j] = wd_line[p][j + 1] | new_wd[p][j + 1];
@@ -468,8 +491,8 @@ module slc_lane_scheduler
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_count
-    assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(issued_q[b]);
-    assign credit_ok[b] = !credit_zero[b] && !(credit_one[b] && issued_q[b]);
+    assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(issued_last[b]);
+    assign credit_ok[b] = !credit_zero[b] && !(credit_one[b] && issued_last[b]);
     assign victim_pending[b] = (victim_count[b] != 5'd0) && !(victim_taken_q[b] && (victim_count[b] == 5'd1));
     for (genvar p = 0; p < 2; p++) begin : g_port
       assign return_pending[p][b] = (return_count[b][p] != 6'd0)
@@ -536,14 +559,6 @@ module slc_lane_scheduler
 
   // Rotate the round-robin pointers a cycle after each grant, from the
   // registered grants, which keeps them off the grant logic's load
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      fast_q <= '0;
-    end else begin
-      fast_q <= fast_grant;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_pointer[0] <= '0;

@@ -31,12 +31,12 @@ module slc_read_merge
   logic [7:0]   id;
   logic         beat;
   logic [255:0] data;
+  logic [255:0] beat_data;
+  logic [3:0]   beat_is_data;
 
   // Take the lane that holds this cycle's slot. The select is known from the
   // issue, so only an AND-OR stands between the partition pins and the
-  // register. The data is zeroed by the kind alone, which leaves rsp_valid
-  // out of the wide path, because rd_data does not matter while rd_valid is
-  // low.
+  // register.
   always_comb begin
     kind = '0;
     id = '0;
@@ -65,9 +65,15 @@ module slc_read_merge
     rd_last <= local_error || (kind != LANE_DATA) || beat;
   end
 
-  // Zero the data in 32-bit groups, each with its own decode of the kind,
-  // to keep the load on any one decode small
-  for (genvar g = 0; g < 8; g++) begin : g_data
+  // Zero the data after the register, in 64-bit groups that each have a
+  // registered flag of their own, so that the decode of the kind stays off
+  // the partition pins' path. The flags leave rsp_valid out, because rd_data
+  // does not matter while rd_valid is low.
+  always_ff @(posedge clk) begin
+    beat_data <= data;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_data
     logic group_is_data;
 
     always_comb begin
@@ -78,8 +84,10 @@ module slc_read_merge
     end
 
     always_ff @(posedge clk) begin
-      rd_data[32 * g +: 32] <= {32{group_is_data}} & data[32 * g +: 32];
+      beat_is_data[g] <= group_is_data;
     end
+
+    assign rd_data[64 * g +: 64] = {64{beat_is_data[g]}} & beat_data[64 * g +: 64];
   end
 
   // A bank answers only in a slot that the top reserved for it

@@ -241,7 +241,6 @@ module slc_top
   logic [3:0][7:0]    rsp_id;
   logic [3:0]         rsp_beat;
   logic [3:0][255:0]  rsp_data;
-  logic [3:0][31:0]   rsp_mem_line;
 
   logic [1:0][3:0]       head_valid;
   logic [1:0][3:0][63:0] head_cmd;
@@ -250,6 +249,7 @@ module slc_top
   logic [1:0][3:0][1:0]  head_data_slot;
   logic [1:0][3:0]       pop;
   logic [1:0][3:0]       fast_request;
+  logic [1:0][3:0]       fast_open;
   logic [1:0][63:0]      stage_cmd;
   logic [1:0][3:0]       fast_grant;
 
@@ -364,7 +364,6 @@ module slc_top
     assign rsp_id[k] = west0_rsp_id[k];
     assign rsp_beat[k] = west0_rsp_beat[k];
     assign rsp_data[k] = west0_rsp_data[k];
-    assign rsp_mem_line[k] = west0_mem_line[k];
   end
 
   assign banks_ready = &bank_ready;
@@ -388,8 +387,9 @@ module slc_top
     .head_data_slot  (head_data_slot[0]),
     .pop             (pop[0]),
     .fast_request    (fast_request[0]),
+    .fast_open       (fast_open[0]),
     .stage_cmd       (stage_cmd[0]),
-    .fast_taken      (|fast_grant[0]),
+    .fast_grant      (fast_grant[0]),
     .read_valid      (wd_read_valid[0]),
     .read_slot       (wd_read_slot[0]),
     .read_beat       (wd_read_beat[0]),
@@ -415,8 +415,9 @@ module slc_top
     .head_data_slot  (head_data_slot[1]),
     .pop             (pop[1]),
     .fast_request    (fast_request[1]),
+    .fast_open       (fast_open[1]),
     .stage_cmd       (stage_cmd[1]),
-    .fast_taken      (|fast_grant[1]),
+    .fast_grant      (fast_grant[1]),
     .read_valid      (wd_read_valid[1]),
     .read_slot       (wd_read_slot[1]),
     .read_beat       (wd_read_beat[1]),
@@ -435,6 +436,7 @@ module slc_top
     .head_data_slot      (head_data_slot),
     .pop                 (pop),
     .fast_request        (fast_request),
+    .fast_open           (fast_open),
     .fast_grant          (fast_grant),
     .bank_credit         (bank_credit),
     .bank_return_request (bank_return_request),
@@ -592,7 +594,7 @@ module slc_top
     .victim_lane_select (victim_lane_select),
     .victim_beat        (victim_beat),
     .rsp_data           (rsp_data),
-    .rsp_mem_line       (rsp_mem_line),
+    .bank_mem_line      (bank_mem_line),
     .bank_mem_valid     (bank_mem_valid),
     .bank_mem_write     (bank_mem_write),
     .credit_writeback   (credit_writeback),

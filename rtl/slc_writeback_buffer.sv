@@ -10,7 +10,7 @@ module slc_writeback_buffer
   input  logic [3:0]        victim_lane_select,
   input  logic              victim_beat,
   input  logic [3:0][255:0] rsp_data,
-  input  logic [3:0][31:0]  rsp_mem_line,
+  input  logic [3:0][31:0]  bank_mem_line,
   input  logic [3:0]        bank_mem_valid,
   input  logic [3:0]        bank_mem_write,
   output logic [3:0]        credit_writeback,
@@ -46,6 +46,7 @@ module slc_writeback_buffer
   logic               victim_valid;
   logic               victim_stage_beat;
   logic [1:0]         victim_bank;
+  logic [3:0]         victim_select;
   logic [255:0]       victim_data;
   logic [255:0]       victim_data_next;
   logic [5:0]         victim_entry;
@@ -125,17 +126,27 @@ module slc_writeback_buffer
     return {found[0], index[0]};
   endfunction
 
-  // Capture victim beats, line and entry in their reserved cycles
+  // Capture victim beats and entry in their reserved cycles
   always_comb begin
     victim_data_next = '0;
-    victim_line_next = '0;
     victim_free_next = '0;
     for (int k = 0; k < 4; k++) begin
       victim_data_next = victim_data_next | ({256{victim_lane_select[k]}} & rsp_data[k]);
-      victim_line_next = victim_line_next | ({32{victim_lane_select[k]}} & rsp_mem_line[k]);
       victim_free_next = victim_free_next | ({4{victim_lane_select[k]}} & next_free_index[k]);
     end
   end
+
+  // Take the line address of beat 0 from the lane's own capture register in
+  // the next cycle, which is the only one that reads it. The lanes then
+  // drive no register far from their pins.
+  always_comb begin
+    victim_line_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      victim_line_next = victim_line_next | ({32{victim_select[k]}} & bank_mem_line[k]);
+    end
+  end
+
+  assign victim_line = {victim_line_next, victim_bank};
 
   assign victim_bank_next = {victim_lane_select[3] | victim_lane_select[2], victim_lane_select[3] | victim_lane_select[1]};
 
@@ -149,10 +160,10 @@ module slc_writeback_buffer
 
   always_ff @(posedge clk) begin
     victim_stage_beat <= victim_beat;
+    victim_select <= victim_lane_select;
     victim_bank <= victim_bank_next;
     victim_data <= victim_data_next;
     if (!victim_beat) begin
-      victim_line <= {victim_line_next, victim_bank_next};
       victim_entry <= {victim_bank_next, victim_free_next};
     end
   end
