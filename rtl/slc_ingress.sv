@@ -204,6 +204,18 @@ module slc_ingress
   assign stage_needs_slot = stage.kind[CLASS_DATA];
   assign stage_moves = stage_present && (queue_count[stage.bank] != FULL) && !(stage_needs_slot && slot_assigned[alloc_slot]);
 
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Bank queues, each a ring of three entries
   for (genvar b = 0; b < 4; b++) begin : g_queue
     logic [COUNT_BITS-1:0] count_step;
@@ -300,7 +312,7 @@ module slc_ingress
     assign head_data_slot[b] = head_slot_q[b];
     assign head_data_ready[b] = (slot_beats[head_slot_q[b]] == 2'd2);
 
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1)
       head_valid_q[b] |-> (head_kind_q[b] == head_entry[b].kind) && (!queue_empty[b] -> (head_slot_q[b] == head_entry[b].data_slot)));
     assign head_cmd[b] = {7'd0,
                           head_entry[b].ack_pending,
@@ -453,13 +465,13 @@ module slc_ingress
   end
 
   // A grant is popped from its queue a cycle later, when the head is queued
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) |(pop & queue_empty) == 1'b0);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) |(pop & queue_empty) == 1'b0);
 
   // The registered head matches the queue
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1)
     (head_valid == ((~queue_empty) | head_is_stage)));
 
   // A slot is read only once both beats are in
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid |-> slot_beats[read_slot] == 2'd2);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) read_valid |-> slot_beats[read_slot] == 2'd2);
 
 endmodule

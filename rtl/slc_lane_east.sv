@@ -208,7 +208,19 @@ module slc_lane_east #(
     lane_rst_n <= reset_n;
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({issue_valid, reserved_valid, chain_valid[1], fast_valid}));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(&write_hit));
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) $onehot0({issue_valid, reserved_valid, chain_valid[1], fast_valid}));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) !(&write_hit));
 
 endmodule

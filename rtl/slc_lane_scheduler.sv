@@ -609,12 +609,24 @@ module slc_lane_scheduler
   assign victim_lane_select = victim_line[0].lane;
   assign victim_beat = victim_line[0].beat;
 
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Reserved slots never overlap
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(issue_valid & command_busy)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(reserved_next & (new_bank_after | new_bank_late))));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|(fast_any & (grant_any | command_busy | reserved_next))));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(|fast_grant[0] && |grant[0]) && !(|fast_grant[1] && |grant[1]));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) !(|(issue_valid & command_busy)));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) $onehot0(port_line[0][0].lane) && $onehot0(port_line[1][0].lane));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) $onehot0(grant[0]) && $onehot0(grant[1]) && !(|(grant[0] & grant[1])));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) !(|(reserved_next & (new_bank_after | new_bank_late))));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) !(|(fast_any & (grant_any | command_busy | reserved_next))));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) !(|fast_grant[0] && |grant[0]) && !(|fast_grant[1] && |grant[1]));
 
 endmodule

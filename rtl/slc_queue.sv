@@ -47,8 +47,20 @@ module slc_queue #(
   assign not_empty = (count != '0);
   assign head = entry[read_index];
 
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> (count != DEPTH[INDEX_BITS:0]) || pop);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> not_empty);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) push |-> (count != DEPTH[INDEX_BITS:0]) || pop);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) pop |-> not_empty);
 
 endmodule

@@ -90,8 +90,20 @@ module slc_read_merge
     assign rd_data[64 * g +: 64] = {64{beat_is_data[g]}} & beat_data[64 * g +: 64];
   end
 
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A bank answers only in a slot that the top reserved for it
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|taken) |-> (kind != LANE_VICTIM));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) (|taken) |-> (kind != LANE_VICTIM));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
 
 endmodule

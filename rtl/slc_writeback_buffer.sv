@@ -447,10 +447,22 @@ module slc_writeback_buffer
     end
   end
 
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Writeback credits guarantee a free entry and a victim address
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) b_valid |-> $onehot(b_match));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) (|victim_lane_select && !victim_beat) |-> (|(next_free_found & victim_lane_select)));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) allocate |-> bank_mem_valid[victim_bank] && bank_mem_write[victim_bank]);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) b_valid |-> $onehot(b_match));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) axi_bvalid |-> (axi_bid[7:6] == 2'b11));
 
 endmodule
