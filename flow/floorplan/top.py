@@ -7,6 +7,11 @@ from pathlib import Path
 import plan
 from plan import fmt
 
+# Upstream pin groups and their port counts, listed from the middle of the west edge outward.
+# The requests of both ports meet in the middle, where the reads taken at the pins are
+# decided, and the read data lies between them and the write data.
+PORT_GROUPS = (("req", 130), ("rd", 268), ("wd", 258))
+
 # Writeback buffer: two facing pairs in the top logic, near its south-east corner
 BUFFER_CHANNEL = 10.8
 BUFFER_X = 12.96
@@ -69,9 +74,33 @@ place_in_slots $buffers {{
     path.write_text(text)
 
 
+def port_ranges(lo, hi, outward):
+    """Split one port's half of the west edge among its groups, the first next to the middle."""
+    total = sum(count for _, count in PORT_GROUPS)
+    gap = 0.5
+    span = hi - lo - gap * (len(PORT_GROUPS) - 1)
+    ranges = []
+    edge = hi if outward < 0 else lo
+    for name, count in PORT_GROUPS:
+        size = span * count / total
+        if outward < 0:
+            ranges.append((name, edge - size, edge))
+            edge -= size + gap
+        else:
+            ranges.append((name, edge, edge + size))
+            edge += size + gap
+    return ranges
+
+
+def port_lines(port, lo, hi, outward):
+    return "\n".join(f"place_pin_group {port}_{name}_* west {fmt(start)} {fmt(end)} {{M4 M6}}"
+                     for name, start, end in port_ranges(lo, hi, outward))
+
+
 def write_pins(path):
     height = plan.DIE_HEIGHT
     logic = plan.TOP_LOGIC_WIDTH
+    middle = height * 0.47
     text = f"""# Top pin placement
 # Written by flow/floorplan/top.py from flow/floorplan/plan.py.
 
@@ -81,9 +110,11 @@ source $::env(FLOW_SCRIPTS)/pin_place.tcl
 pin_tracks {{M4 M6}} {{west}}
 pin_tracks {{M5 M7}} {{south north}}
 
-# Place the upstream and snoop ports on the west edge, south to north
-place_pin_group up0_* west 1 {fmt(height * 0.47)} {{M4 M6}}
-place_pin_group up1_* west {fmt(height * 0.47 + 1)} {fmt(height * 0.94)} {{M4 M6}}
+# Place port 0 on the south half of the west edge and port 1 on the north half
+{port_lines("up0", 1, middle, -1)}
+{port_lines("up1", middle + 1, height * 0.94, 1)}
+
+# Place the snoop port at the north end of the west edge
 place_pin_group snp_* west {fmt(height * 0.94 + 1)} {fmt(height - 1)} {{M4 M6}}
 
 # Place clock, reset and test ports at the south-west corner
