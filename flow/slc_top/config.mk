@@ -22,6 +22,10 @@ export ROW_MIN_WIDTH = 6
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Placement and repair may use SLVT here. The top's paths start at the partitions' late
+# outputs and at inputs with 55% of the period outside, and its share of SLVT stays far
+# below the limit, unlike the partition's.
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # Routing: signals up to M7, supply on M7 to M9
 export MAX_ROUTING_LAYER = M7
