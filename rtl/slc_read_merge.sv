@@ -16,7 +16,8 @@ module slc_read_merge
   input  logic [3:0][2:0]     rsp_kind,
   input  logic [3:0]          rsp_port,
   input  logic [3:0][7:0]     rsp_id,
-  input  logic [3:0]          rsp_beat,
+  input  logic [3:0]          rsp_is_data,
+  input  logic [3:0]          rsp_last,
   input  logic [3:0][255:0]   rsp_data,
 
   output logic                rd_valid,
@@ -29,7 +30,6 @@ module slc_read_merge
   logic [3:0]   taken;
   logic [2:0]   kind;
   logic [7:0]   id;
-  logic         beat;
   logic [255:0] data;
   logic [255:0] beat_data;
   logic [3:0]   beat_is_data;
@@ -40,13 +40,11 @@ module slc_read_merge
   always_comb begin
     kind = '0;
     id = '0;
-    beat = 1'b0;
     data = '0;
     for (int k = 0; k < 4; k++) begin
       taken[k] = lane_select[k] && rsp_valid[k];
       kind = kind | ({3{lane_select[k]}} & rsp_kind[k]);
       id = id | ({8{lane_select[k]}} & rsp_id[k]);
-      beat = beat | (lane_select[k] & rsp_beat[k]);
       data = data | ({256{lane_select[k]}} & rsp_data[k]);
     end
   end
@@ -62,7 +60,7 @@ module slc_read_merge
   always_ff @(posedge clk) begin
     rd_resp <= local_error ? RSP_ERROR : kind[1:0];
     rd_id <= local_error ? error_id : id;
-    rd_last <= local_error || (kind != LANE_DATA) || beat;
+    rd_last <= local_error || (|(lane_select & rsp_last));
   end
 
   // Zero the data after the register, in 64-bit groups that each have a
@@ -74,17 +72,8 @@ module slc_read_merge
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_data
-    logic group_is_data;
-
-    always_comb begin
-      group_is_data = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        group_is_data = group_is_data | (lane_select[k] && (rsp_kind[k] == LANE_DATA));
-      end
-    end
-
     always_ff @(posedge clk) begin
-      beat_is_data[g] <= group_is_data;
+      beat_is_data[g] <= |(lane_select & rsp_is_data);
     end
 
     assign rd_data[64 * g +: 64] = {64{beat_is_data[g]}} & beat_data[64 * g +: 64];

@@ -239,7 +239,8 @@ module slc_top
   logic [3:0][2:0]    rsp_kind;
   logic [3:0]         rsp_port;
   logic [3:0][7:0]    rsp_id;
-  logic [3:0]         rsp_beat;
+  logic [3:0]         rsp_is_data;
+  logic [3:0]         rsp_last;
   logic [3:0][255:0]  rsp_data;
 
   logic [1:0][3:0]       head_valid;
@@ -362,8 +363,11 @@ module slc_top
     assign rsp_kind[k] = west0_rsp_kind[k];
     assign rsp_port[k] = west0_rsp_port[k];
     assign rsp_id[k] = west0_rsp_id[k];
-    assign rsp_beat[k] = west0_rsp_beat[k];
     assign rsp_data[k] = west0_rsp_data[k];
+
+    // Decode each lane's kind once, next to its pins, for both read merges
+    assign rsp_is_data[k] = (west0_rsp_kind[k] == LANE_DATA);
+    assign rsp_last[k] = (west0_rsp_kind[k] != LANE_DATA) || west0_rsp_beat[k];
   end
 
   assign banks_ready = &bank_ready;
@@ -510,7 +514,8 @@ module slc_top
     .rsp_kind    (rsp_kind),
     .rsp_port    (rsp_port),
     .rsp_id      (rsp_id),
-    .rsp_beat    (rsp_beat),
+    .rsp_is_data (rsp_is_data),
+    .rsp_last    (rsp_last),
     .rsp_data    (rsp_data),
     .rd_valid    (up0_rd_valid),
     .rd_resp     (up0_rd_resp),
@@ -529,7 +534,8 @@ module slc_top
     .rsp_kind    (rsp_kind),
     .rsp_port    (rsp_port),
     .rsp_id      (rsp_id),
-    .rsp_beat    (rsp_beat),
+    .rsp_is_data (rsp_is_data),
+    .rsp_last    (rsp_last),
     .rsp_data    (rsp_data),
     .rd_valid    (up1_rd_valid),
     .rd_resp     (up1_rd_resp),
