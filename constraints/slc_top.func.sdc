@@ -10,6 +10,15 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 21 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 10 [get_clocks apb_pclk]
 
+# Count the port budgets from the registers' clock in synthesis as well
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # Synthesis takes the port delays of a clock without a latency from its source, so that
+  # every input arrives the estimated depth of the tree early, and it left the reads taken
+  # at the pins seven gates deep (run 064). The budgets count from the mean arrival at the
+  # registers, as the ideal clocks of placement do.
+  set_clock_latency 0 [get_clocks {clk apb_pclk}]
+}
+
 # Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
