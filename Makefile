@@ -87,6 +87,8 @@ BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
 BANK_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_WC.lib
 TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_RESULTS)/slc_bank.lef
+# The top's placement may add SLVT cells, which its picture and check must know
+TOP_LAYOUT_LEFS := $(TOP_SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: bank-synth do-bank-synth top-synth do-top-synth
 bank-synth: | $(BUILD)
@@ -169,7 +171,7 @@ bank-check:
 
 top-place: top-floorplan
 	@$(STAGE) --name top-place --stamp $(TOP_DIR)/stamps/place.json \
-	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) flow/scripts/rc_top.tcl \
+	  --inputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(PLACE_SCRIPTS) flow/scripts/rc_top.tcl flow/scripts/top_repair.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-top-place
 
 do-top-place:
@@ -181,14 +183,14 @@ do-top-place:
 	@grep -E "^stage report" $(TOP_DIR)/place_report.log
 	@$(PYTHON) scripts/endpoint_groups.py $(TOP_DIR)/reports/3_place.endpoints.tsv \
 	  --output $(TOP_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
-	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
+	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place.png,2400) \
 	  > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-	@$(call picture,$(TOP_SYNTH_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \
+	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/3_place.def,$(TOP_DIR)/reports/slc_top_place_west.png,800,0 0 120 $(DIE_HEIGHT)) \
 	  >> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 top-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_top --def $(TOP_RESULTS)/3_place.def \
-	  --lef $(TOP_SYNTH_LEFS) --config flow/slc_top/config.mk
+	  --lef $(TOP_LAYOUT_LEFS) --config flow/slc_top/config.mk
 	@$(PYTHON) scripts/check_vt_share.py $(TOP_RESULTS)/3_place.def
 
 # Global routing on the placed database, for its congestion only

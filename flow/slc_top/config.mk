@@ -26,6 +26,7 @@ export PLACE_DENSITY = 0.60
 # outputs and at inputs with 55% of the period outside, and its share of SLVT stays far
 # below the limit, unlike the partition's.
 export ASAP7_USE_VT = LVT RVT SLVT
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_repair.tcl
 
 # Routing: signals up to M7, supply on M7 to M9
 export MAX_ROUTING_LAYER = M7
