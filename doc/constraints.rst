@@ -56,6 +56,13 @@ clock pin. Each file sources ``/opt/signoff/sdc.tcl`` and takes the
 must set ``::clock_tree_built`` to 1 and source the file again, so that the
 reference pin comes from the built tree.
 
+In the flow both clocks of the top have a latency of 0, so that synthesis
+counts the port budgets from the registers' clock, as the ideal clocks of
+placement do. Synthesis otherwise counts a port delay from the clock's source
+and takes every input as early as the estimated depth of the tree, which left
+the top's paths from the ports seven gates deep (run 064). Sign-off does not
+read that line.
+
 Every input has a minimum delay of 0 and every output a minimum output delay
 of 0, so each clocked port keeps its hold check. Every input is driven by
 ``BUFx4_ASAP7_75t_R``, the clock pins included.

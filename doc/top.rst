@@ -50,8 +50,13 @@ port has none for its bank, its bank and port buses are free and no RETURN or
 VICTIM is a candidate for either, is loaded into the issue registers at the
 same edge that would otherwise load the ingress register. Everything in that
 decision but the request itself comes from registers, so only the bank decode
-and two gates lie between the pins and the issue registers. Any other request
-goes through the ingress register and the scheduler and takes one cycle more.
+and two gates lie between the pins and the issue registers. The request is still
+captured in the ingress register, and the grant is registered for the rest of the
+top: in the next cycle the ingress drops the captured request, the scheduler
+reserves the read bus two places nearer on its timeline, and the registered grant
+is ORed into the bus flags, the lookup credit count and the lane's valid bit. Any
+other request goes through the ingress register and the scheduler and takes one
+cycle more.
 
 ========  ==============  ====================================================
 edge      place           step (bank 3, read taken at the pins)
@@ -66,9 +71,10 @@ edge      place           step (bank 3, read taken at the pins)
 The port read-data register takes the lane whose slot falls due in that cycle.
 The select comes from a register that was written at issue, so only an AND-OR
 of four lanes lies behind the partition pins (35% budget). The data is zeroed
-unless the lane's kind is DATA, in 32-bit groups with their own decode of the
-kind, and ``rsp_valid`` stays out of the wide path because ``rd_data`` does
-not matter while ``rd_valid`` is low.
+unless the lane's kind is DATA, after the register, by four registered flags that
+each serve 64 bits. The kind of each lane is decoded once beside its pins for both
+ports. ``rsp_valid`` stays out of the flags because ``rd_data`` does not matter
+while ``rd_valid`` is low.
 
 If you count cycles at the ports, the edge that samples the accepted request
 and the edge that samples the first read beat are 12 edges apart. This is the
@@ -91,7 +97,8 @@ when that bank's queue is empty.
 
 The kind, write-data line and valid bit of every head are registers, computed
 one cycle ahead from the queue, the ingress register and the request at the
-pins. A grant pops its head one cycle later, from a register. The head stays
+pins. Whether the request at the pins becomes a bank's head is decided from
+registers alone, so that its decode meets that choice in the last gate. A grant pops its head one cycle later, from a register. The head stays
 in place for that cycle and is not eligible again.
 
 ``upN_req_ready`` is a register. It is high in the next cycle only if every
@@ -217,9 +224,10 @@ while that register is full. Each beat goes to the lane of the bank in its id,
 as fill data with the entry and the beat number (``axi_rlast`` marks beat 1).
 ``axi_rresp`` is not used, because the lanes carry no error for fill data.
 
-Victim lines arrive in VICTIM slots. Their data, address and entry are
-captured straight from the lane into registers, with the lane select known
-from the slot. Beat 0 takes the lowest free entry of its bank's sixteen, beat
+Victim lines arrive in VICTIM slots. Their data and entry are captured straight
+from the lane into registers, with the lane select known from the slot. The
+address is taken in the next cycle, the only one that reads it, from the lane's
+westbound capture register, which holds beat 0's address in that cycle. Beat 0 takes the lowest free entry of its bank's sixteen, beat
 1 the same entry, and both are written at word {entry, beat} of the four
 register files. The entry is linked behind the last write of its id one cycle
 later, so that the id lookup starts from registers. The line address of each entry is
@@ -326,6 +334,13 @@ read beats per port cycle, both ports, random banks        0.99        not run
 read beats per port cycle, both ports, banks in turn       1.00        0.98
 longest wait of a late response for its RETURN slot        3 cycles    not run
 =========================================================  ==========  ===========
+
+The top's assertions are checked only once a reset has been seen, because a
+random start state is no state of the design. From a random start state
+(``+verilator+rand+reset+2``, six seeds of ``reset_min``, run 063) none of them
+fired, while the partition's own assertions still did. On the RTL of runs 061 to
+065 the top-level testbench passed every run but ``workload``, whose miss-counter
+check failed, with a hit latency of 12 cycles in every bank.
 
 A trial synthesis of the top alone, with the banks as black boxes and a
 constraint file of the clocks and port delays only, gave 52,900 cells, of which
