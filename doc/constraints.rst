@@ -56,6 +56,13 @@ clock pin. Each file sources ``/opt/signoff/sdc.tcl`` and takes the
 must set ``::clock_tree_built`` to 1 and source the file again, so that the
 reference pin comes from the built tree.
 
+In the flow both clocks of the top have a latency of 0, so that synthesis
+counts the port budgets from the registers' clock, as the ideal clocks of
+placement do. Synthesis otherwise counts a port delay from the clock's source
+and takes every input as early as the estimated depth of the tree, which left
+the top's paths from the ports seven gates deep (run 064). Sign-off does not
+read that line.
+
 Every input has a minimum delay of 0 and every output a minimum output delay
 of 0, so each clocked port keeps its hold check. Every input is driven by
 ``BUFx4_ASAP7_75t_R``, the clock pins included.
@@ -192,6 +199,15 @@ two ``set_driving_cell`` lines removed. A view counts the clock pin's driving
 cell into every arc, which makes the top read hold from the block about 25 ps
 better than flat timing does. Each corner's view must be written in a session
 with only that corner loaded.
+
+``make bank-abstract`` writes the LEF and the three views ``slc_bank_WC.lib``,
+``slc_bank_TC.lib`` and ``slc_bank_BC.lib`` from the placed partition, one
+session a corner (``flow/scripts/bank_views.tcl``), from a copy of the placed
+SDC without its ``set_driving_cell`` lines. The top's synthesis and placement
+time the partitions with the slow view at SS. At placement the clocks are still
+ideal, so the slow view of run 060 is equal to the single view that the flow
+wrote before, and the driving cell shows only once the partition has its clock
+tree.
 
 What was run
 ------------

@@ -16,7 +16,8 @@ module slc_read_merge
   input  logic [3:0][2:0]     rsp_kind,
   input  logic [3:0]          rsp_port,
   input  logic [3:0][7:0]     rsp_id,
-  input  logic [3:0]          rsp_beat,
+  input  logic [3:0]          rsp_is_data,
+  input  logic [3:0]          rsp_last,
   input  logic [3:0][255:0]   rsp_data,
 
   output logic                rd_valid,
@@ -29,24 +30,21 @@ module slc_read_merge
   logic [3:0]   taken;
   logic [2:0]   kind;
   logic [7:0]   id;
-  logic         beat;
   logic [255:0] data;
+  logic [255:0] beat_data;
+  logic [3:0]   beat_is_data;
 
   // Take the lane that holds this cycle's slot. The select is known from the
   // issue, so only an AND-OR stands between the partition pins and the
-  // register. The data is zeroed by the kind alone, which leaves rsp_valid
-  // out of the wide path, because rd_data does not matter while rd_valid is
-  // low.
+  // register.
   always_comb begin
     kind = '0;
     id = '0;
-    beat = 1'b0;
     data = '0;
     for (int k = 0; k < 4; k++) begin
       taken[k] = lane_select[k] && rsp_valid[k];
       kind = kind | ({3{lane_select[k]}} & rsp_kind[k]);
       id = id | ({8{lane_select[k]}} & rsp_id[k]);
-      beat = beat | (lane_select[k] & rsp_beat[k]);
       data = data | ({256{lane_select[k]}} & rsp_data[k]);
     end
   end
@@ -62,28 +60,39 @@ module slc_read_merge
   always_ff @(posedge clk) begin
     rd_resp <= local_error ? RSP_ERROR : kind[1:0];
     rd_id <= local_error ? error_id : id;
-    rd_last <= local_error || (kind != LANE_DATA) || beat;
+    rd_last <= local_error || (|(lane_select & rsp_last));
   end
 
-  // Zero the data in 32-bit groups, each with its own decode of the kind,
-  // to keep the load on any one decode small
-  for (genvar g = 0; g < 8; g++) begin : g_data
-    logic group_is_data;
+  // Zero the data after the register, in 64-bit groups that each have a
+  // registered flag of their own, so that the decode of the kind stays off
+  // the partition pins' path. The flags leave rsp_valid out, because rd_data
+  // does not matter while rd_valid is low.
+  always_ff @(posedge clk) begin
+    beat_data <= data;
+  end
 
-    always_comb begin
-      group_is_data = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        group_is_data = group_is_data | (lane_select[k] && (rsp_kind[k] == LANE_DATA));
-      end
+  for (genvar g = 0; g < 4; g++) begin : g_data
+    always_ff @(posedge clk) begin
+      beat_is_data[g] <= |(lane_select & rsp_is_data);
     end
 
-    always_ff @(posedge clk) begin
-      rd_data[32 * g +: 32] <= {32{group_is_data}} & data[32 * g +: 32];
+    assign rd_data[64 * g +: 64] = {64{beat_is_data[g]}} & beat_data[64 * g +: 64];
+  end
+
+  // Check only after the first reset, since a random start state is no
+  // state of the design
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
     end
   end
 
   // A bank answers only in a slot that the top reserved for it
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|taken) |-> (kind != LANE_VICTIM));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) (|taken) |-> (kind != LANE_VICTIM));
+  assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1) (|(taken & (rsp_port ^ {4{PORT}}))) == 1'b0);
 
 endmodule
