@@ -45,3 +45,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 122,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,make place NUM_CORES=2 on 703f3eb; abstract of 122
 123,flat,place,-161.4,,-3.1,,,,588167,,,flat timing of run 122's placed views with ideal clocks; setup at SS, hold at FF; clock report fails with no tree
 124,slc_bank,ir,,,,,,,,,,signoff --only ir: no 6_final.def; on a placed copy the power check's workload build was stopped
+060,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,partition views per corner in a session each without driving cells; WC equals the old view at ideal clocks
+061,slc_top,place,-161.8,-32.8,33.9,,,,66616,,90.91,read data zeroed after its register; reads from the pins counted from their registered grant; own worst -78.6
+062,slc_top,place,-161.8,-44.7,31.4,,,,67954,,90.94,5 fF load limit on u_bank0 wo_ pins: own worst -128.9; taken back
+063,slc_top,place,-161.8,-28.7,32.4,,,,66003,,90.89,request pins of both ports in the middle of the west edge; victim line from the lane capture register; own worst -85.0
+064,slc_top,place,-161.8,-26.5,30.6,,,,66370,,90.88,SLVT at the top (7.2%); arriving head decoded last; own worst -52.2
+065,slc_top,place,-161.8,-25.0,29.4,,,,65322,,90.87,clock latency 0 for synthesis; lane kind decoded once; own worst -45.9
+066,slc_top,place,-161.8,-25.0,29.4,,,,65322,,90.87,PNR_CLOSE_REACHABLE in config.mk is not read: same as 065
+067,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,setup repair closes reachable ends; own worst +13.4; 7.6% SLVT; all 528 misses are partition hops
+068,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,clean build of both levels (make top-place 357 s); same as 067; top-check passes
