@@ -443,6 +443,13 @@ module slc_writeback_buffer
   always_ff @(posedge clk) begin
     if (hold_moves) begin
       axi_wdata <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      axi_wlast <= 1'b0;
+    end else if (hold_moves) begin
       axi_wlast <= hold_beat;
     end
   end

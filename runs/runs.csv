@@ -54,3 +54,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 066,slc_top,place,-161.8,-25.0,29.4,,,,65322,,90.87,PNR_CLOSE_REACHABLE in config.mk is not read: same as 065
 067,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,setup repair closes reachable ends; own worst +13.4; 7.6% SLVT; all 528 misses are partition hops
 068,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,clean build of both levels (make top-place 357 s); same as 067; top-check passes
+125,slc_top,reset-sim,,,,,,,,,,four-state reset from X after axi_wlast took the reset: all 17 control outputs known for 400 cycles
