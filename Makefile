@@ -203,6 +203,41 @@ top-congestion: top-place
 	  > $(TOP_DIR)/congestion.log 2>&1 || { tail -30 $(TOP_DIR)/congestion.log; exit 1; }
 	@grep -E "overflow|GRT-0(096|097|101|103|116)" $(TOP_DIR)/congestion.log | tail -12
 
+# Later stages of the partition: clock tree, routing, finish and views
+# Hold is repaired at the slow and the fast corner from the clock tree on, and every report
+# of these stages times both.
+BANK_CORNERS := CORNERS="slow fast"
+late_report = $(call orfs,slc_bank) $(BANK_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/late_report.tcl \
+  REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_report
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+BANK_ROUTE_SCRIPTS := flow/scripts/global_route_layers.tcl
+
+.PHONY: bank-cts do-bank-cts
+bank-cts: bank-place
+	@$(STAGE) --name bank-cts --stamp $(BANK_DIR)/stamps/cts.json \
+	  --inputs $(BANK_RESULTS)/3_place.odb $(BANK_SDC) $(BANK_FLOW_INPUTS) $(CTS_SCRIPTS) \
+	  --outputs $(BANK_RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-bank-cts
+
+do-bank-cts:
+	@$(call orfs,slc_bank) $(BANK_CORNERS) do-cts > $(BANK_DIR)/cts.log 2>&1 || { tail -40 $(BANK_DIR)/cts.log; exit 1; }
+	@grep -E "^clock tree: [0-9]" $(BANK_DIR)/cts.log
+	@$(call late_report,4_cts) > $(BANK_DIR)/cts_report.log 2>&1 || { tail -30 $(BANK_DIR)/cts_report.log; exit 1; }
+	@grep -E "^stage report" $(BANK_DIR)/cts_report.log
+
+# Global routing, which stops on any overflow, then repair on its wires
+.PHONY: bank-grt do-bank-grt
+bank-grt: bank-cts
+	@$(STAGE) --name bank-grt --stamp $(BANK_DIR)/stamps/grt.json \
+	  --inputs $(BANK_RESULTS)/4_cts.odb $(BANK_FLOW_INPUTS) $(BANK_ROUTE_SCRIPTS) \
+	  --outputs $(BANK_RESULTS)/5_1_grt.odb -- $(MAKE) --no-print-directory do-bank-grt
+
+do-bank-grt:
+	@$(call orfs,slc_bank) $(BANK_CORNERS) do-grt > $(BANK_DIR)/grt.log 2>&1 \
+	  || { grep -E "GRT-0(096|101|103|116|118)|overflow|Overflow" $(BANK_DIR)/grt.log | tail -12; exit 1; }
+	@grep -E "GRT-9038|GRT-0018" $(BANK_DIR)/grt.log | tail -3
+	@$(call late_report,5_1_grt) > $(BANK_DIR)/grt_report.log 2>&1 || { tail -30 $(BANK_DIR)/grt_report.log; exit 1; }
+	@grep -E "^stage report" $(BANK_DIR)/grt_report.log
+
 # Partition abstract for the top, from the placed database
 .PHONY: bank-abstract do-bank-abstract
 bank-abstract: bank-place

@@ -26,6 +26,25 @@ export ROW_MIN_WIDTH = 4
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Corners of the later stages
+# The Makefile's clock tree, routing and finish targets set CORNERS = slow fast, so that hold
+# is repaired at both ends while placement stays at the slow corner alone. The macros have a
+# typical view only, which both corners take.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LEVEL_SDC = $(BANK_SDC)
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Keep 10 ps of hold in hand, since hold inside the partition reads 4 to 6 ps worse in flat
+# timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
 # Routing: signals up to M6, which also holds the supply pins
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+# Global routing stops on overflow, so that no detailed routing starts from it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
