@@ -238,6 +238,68 @@ do-bank-grt:
 	@$(call late_report,5_1_grt) > $(BANK_DIR)/grt_report.log 2>&1 || { tail -30 $(BANK_DIR)/grt_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/grt_report.log
 
+# Detailed routing and fill cells, then the finish: final database, DEF, netlist, SPEF and GDS
+.PHONY: bank-route do-bank-route bank-final do-bank-final
+bank-route: bank-grt
+	@$(STAGE) --name bank-route --stamp $(BANK_DIR)/stamps/route.json \
+	  --inputs $(BANK_RESULTS)/5_1_grt.odb $(BANK_FLOW_INPUTS) \
+	  --outputs $(BANK_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-bank-route
+
+do-bank-route:
+	@$(call orfs,slc_bank) $(BANK_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(BANK_DIR)/route.log 2>&1 || { tail -40 $(BANK_DIR)/route.log; exit 1; }
+	@grep -E "DRT-0199|DRT-0198|violations" $(BANK_DIR)/route.log | tail -3
+
+bank-final: bank-route
+	@$(STAGE) --name bank-final --stamp $(BANK_DIR)/stamps/final.json \
+	  --inputs $(BANK_RESULTS)/5_route.odb $(BANK_FLOW_INPUTS) \
+	  --outputs $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.spef \
+	  -- $(MAKE) --no-print-directory do-bank-final
+
+do-bank-final:
+	@$(call orfs,slc_bank) $(BANK_CORNERS) do-finish > $(BANK_DIR)/final.log 2>&1 || { tail -40 $(BANK_DIR)/final.log; exit 1; }
+	@$(call orfs,slc_bank) do-gds > $(BANK_DIR)/gds.log 2>&1 || { tail -30 $(BANK_DIR)/gds.log; exit 1; }
+	@$(call late_report,6_final) > $(BANK_DIR)/final_report.log 2>&1 || { tail -30 $(BANK_DIR)/final_report.log; exit 1; }
+	@grep -E "^stage report" $(BANK_DIR)/final_report.log
+
+# Hand-off views: LEF, a Liberty view for each corner, netlist, SPEF and SDC
+# Each corner's view is written in a session with that corner alone, since with several
+# loaded the fast view takes the slow clock-to-output. VIEW_SOURCE=4_cts gives views of the
+# tree for a top that starts before the partition is routed.
+VIEW_SOURCE ?= 6_final
+BANK_VIEWS := $(BANK_DIR)/views
+views = $(call orfs,slc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl CORNER=$(1) VIEW_SOURCE=$(VIEW_SOURCE) \
+  VIEW_DIR=$(CURDIR)/$(BANK_VIEWS) RUN_LOG_NAME_STEM=views_$(1)
+
+.PHONY: bank-views do-bank-views
+bank-views: $(if $(filter 6_final,$(VIEW_SOURCE)),bank-final,bank-cts)
+	@$(STAGE) --name bank-views --stamp $(BANK_DIR)/stamps/views.json \
+	  --inputs $(BANK_RESULTS)/$(VIEW_SOURCE).odb $(BANK_SDC) flow/scripts/views.tcl --values $(VIEW_SOURCE) \
+	  --outputs $(foreach corner,WC TC BC,$(BANK_VIEWS)/slc_bank_$(corner).lib) $(BANK_VIEWS)/slc_bank.lef \
+	  -- $(MAKE) --no-print-directory do-bank-views
+
+do-bank-views:
+	@mkdir -p $(BANK_VIEWS)
+	@grep -v "^set_driving_cell" $(BANK_SDC) > $(BANK_RESULTS)/views.sdc
+	@$(foreach corner,WC TC BC,$(call views,$(corner)) > $(BANK_DIR)/views_$(corner).log 2>&1 \
+	  || { tail -30 $(BANK_DIR)/views_$(corner).log; exit 1; }; grep -E "^views:" $(BANK_DIR)/views_$(corner).log;)
+	@$(PYTHON) scripts/check_scan_chains.py $(BANK_VIEWS)/slc_bank.v | grep -E "chain [0-9]:|chains,"
+
+# Scan chains of the routed netlist, and the check on a cut chain
+.PHONY: bank-scan-check check-scan-fails
+bank-scan-check:
+	@$(PYTHON) scripts/check_scan_chains.py $(BANK_RESULTS)/6_final.v
+
+check-scan-fails:
+	@$(PYTHON) scripts/check_scan_chains.py --self-test
+
+# Congestion map of the last global route, over the macros
+.PHONY: bank-congestion-map
+bank-congestion-map:
+	@$(PYTHON) scripts/congestion_map.py $(BANK_DIR)/reports/asap7/slc_bank/base/congestion.rpt \
+	  --def $(BANK_RESULTS)/3_place.def --lef $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	  --png $(BANK_DIR)/reports/slc_bank_congestion.png --bin 15
+
 # Partition abstract for the top, from the placed database
 .PHONY: bank-abstract do-bank-abstract
 bank-abstract: bank-place
@@ -259,6 +321,7 @@ check-vt-fails:
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
+CI_TARGETS += check-scan-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 # Protocol models, outside CI
 .PHONY: model
