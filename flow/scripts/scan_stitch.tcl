@@ -67,7 +67,11 @@ foreach inst [$block getInsts] {
   dict lappend domains $root [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 if { $falling > 0 } { error "scan stitch: $falling falling-edge scan flops, which need chains of their own" }
-set domain_names [lsort [dict keys $domains]]
+# Take the largest domain first, so that it gets the lowest chain numbers and a small one
+# (the top's apb_pclk) the last, as the SDC budgets them.
+set domain_names {}
+foreach root [lsort [dict keys $domains]] { lappend domain_names [list $root [llength [dict get $domains $root]]] }
+set domain_names [lmap item [lsort -integer -decreasing -index 1 $domain_names] { lindex $item 0 }]
 if { [llength $domain_names] > [llength $chains] } {
   error "scan stitch: [llength $domain_names] clock domains for [llength $chains] free chains"
 }
