@@ -211,7 +211,7 @@ because the kit has no scan insertion in the router. The scan enable goes to the
 level's ``scan_en`` net, and each scan input is tied to its flop's own output until
 the chains are stitched by location after global placement (the hook is
 ``flow/scripts/scan_stitch.tcl``). Synchronizer stages (``*sync_stage*``) stay
-plain.
+plain. doc/bank_layout.rst describes the chains.
 
 Checking a floorplan
 --------------------
