@@ -86,6 +86,21 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
 
+# Release the partitions' chains from setup in func
+set bank_scan_in {}
+set bank_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend bank_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend bank_scan_out [get_ports "scan_out\[$chain\]"]
+}
+# Chains 0 to 15 run from the west end to pins on each partition's south edge, up to 1 mm
+# away. Their data moves only while scan_en is high, which the shift mode times at 10 ns, and
+# in func the scan muxes hold their functional inputs, so the equivalence proof with scan_en
+# at 0 shows that these ports reach no register. Hold stays checked.
+set_false_path -setup -from $bank_scan_in
+# The partitions' scan outputs change only in shift for the same reason.
+set_false_path -setup -to $bank_scan_out
+
 # Budget the test controls
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 285.6 $test_controls
