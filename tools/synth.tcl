@@ -47,7 +47,15 @@ puts "synth: [llength $gates] clock gate instances held"
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Build the netlist, with the stages for the equivalence checker where asked
+# The stages guide the checker and leave the netlist as it is, byte for byte.
+set build_args [list -effort [setting SYNTH_EFFORT medium]]
+set stages [string trim [setting SYNTH_STAGES " "]]
+if { $stages ne "" } {
+  file delete -force $stages
+  lappend build_args -stages $stages
+}
+synthesize {*}$build_args
 
 report_results > $reports/results.rpt
 report_cell_usage > $reports/cell_usage.rpt

@@ -24,3 +24,6 @@ SIM_TOOL_INPUTS := $(SIM_RUN) $(TOOLS_DIR)/tools.mk
 
 # Versions for run records
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# Equivalence
+include $(TOOLS_DIR)/equiv.mk
