@@ -80,7 +80,7 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl pict
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
-  SYNTH_THREADS=8 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(2) SYNTH_SOURCES="$(3)" \
+  SYNTH_STAGES=$(BUILD)/$(1)/synth/stages SYNTH_THREADS=8 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(2) SYNTH_SOURCES="$(3)" \
   SYNTH_LIBS="$(4)" SYNTH_LEFS="$(5)" SYNTH_BLACKBOXES="$(6)"
 
 BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
@@ -92,7 +92,7 @@ TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m
 bank-synth: | $(BUILD)
 	@$(STAGE) --name bank-synth --stamp $(BANK_DIR)/stamps/synth.json \
 	  --inputs $(BANK_RTL) $(BANK_SDC) $(SYNTH_TOOL_INPUTS) $(BANK_SYNTH_LIBS) flow/slc_bank/config.mk \
-	  --values "$(SYNTH_DONT_USE)" --outputs $(BANK_RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory do-bank-synth
+	  --values "$(SYNTH_DONT_USE)" --outputs $(BANK_RESULTS)/1_synth.odb $(BANK_DIR)/synth/stages/hints.lec -- $(MAKE) --no-print-directory do-bank-synth
 
 do-bank-synth:
 	@mkdir -p $(BANK_DIR)
@@ -104,7 +104,7 @@ do-bank-synth:
 top-synth: bank-abstract | $(BUILD)
 	@$(STAGE) --name top-synth --stamp $(TOP_DIR)/stamps/synth.json \
 	  --inputs $(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_INPUTS) $(TOP_SYNTH_LIBS) flow/slc_top/config.mk \
-	  --values "$(SYNTH_DONT_USE)" --outputs $(TOP_RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory do-top-synth
+	  --values "$(SYNTH_DONT_USE)" --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_DIR)/synth/stages/hints.lec -- $(MAKE) --no-print-directory do-top-synth
 
 do-top-synth:
 	@mkdir -p $(TOP_DIR)
@@ -320,6 +320,61 @@ placed-views: | $(BUILD)
 	@$(call placed_views,$(TOP_RESULTS),$(CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,flow/scripts/rc_top.tcl,slc_top) \
 	  > $(PLACED_VIEWS)/slc_top.log 2>&1 || { tail -20 $(PLACED_VIEWS)/slc_top.log; exit 1; }
 	@grep -h "^placed views:" $(PLACED_VIEWS)/slc_bank.log $(PLACED_VIEWS)/slc_top.log
+
+# Equivalence of each level's netlists with its RTL
+# The synthesized netlist is compared at every port. The placed one holds scan_en at 0 and
+# leaves out the scan outputs, which the stitched chains will drive. The top takes slc_bank
+# as a box compared at its pins, since the partition is proved at its own level. Each -fails
+# twin swaps two outputs in a copy of the netlist and passes only when the check finds them
+# different. EQUIV_BANK_ODB and EQUIV_TOP_ODB name the last database of the flow.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BANK_ODB ?= $(BANK_RESULTS)/3_place.odb
+EQUIV_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+BANK_CLOCKS := clk
+TOP_CLOCKS := clk apb_pclk
+SCAN_HOLD := scan_en=0
+SCAN_OUTPUTS := scan_out
+BANK_SWAP := wo_l0_rsp_valid eo_l0_cmd_valid
+TOP_SWAP := up0_rd_valid axi_arvalid
+
+bank_equiv = $(EQUIV_CMD) --name $(1) --top slc_bank --sources "$(BANK_RTL)" --libs "$(BANK_SYNTH_LIBS)" \
+  --stages $(BANK_DIR)/synth/stages --clocks "$(BANK_CLOCKS)" --out $(EQUIV_DIR)/$(1) --netlist $(2) $(3)
+top_equiv = $(EQUIV_CMD) --name $(1) --top slc_top --sources "$(TOP_RTL)" --libs "$(TOP_SYNTH_LIBS)" --blackboxes slc_bank \
+  --stages $(TOP_DIR)/synth/stages --clocks "$(TOP_CLOCKS)" --out $(EQUIV_DIR)/$(1) --netlist $(2) $(3)
+scan_equiv = --constants "$(SCAN_HOLD)" --scan-outputs "$(SCAN_OUTPUTS)"
+placed_netlist = mkdir -p $(EQUIV_DIR) && NETLIST_ODB=$(1) NETLIST_FILE=$(EQUIV_DIR)/$(2).v \
+  $(OPENROAD_EXE) -exit -no_init -threads $(EQUIV_THREADS) scripts/placed_netlist.tcl > $(EQUIV_DIR)/$(2).log 2>&1 \
+  || { tail -20 $(EQUIV_DIR)/$(2).log; exit 1; }; grep "^netlist:" $(EQUIV_DIR)/$(2).log
+
+.PHONY: bank-equiv-synth bank-equiv-synth-fails top-equiv-synth top-equiv-synth-fails
+bank-equiv-synth: | $(BUILD)
+	@$(call bank_equiv,bank-synth,$(BANK_DIR)/synth/slc_bank.v)
+
+bank-equiv-synth-fails: | $(BUILD)
+	@$(call bank_equiv,bank-synth-fails,$(BANK_DIR)/synth/slc_bank.v,--swap "$(BANK_SWAP)")
+
+top-equiv-synth: | $(BUILD)
+	@$(call top_equiv,top-synth,$(TOP_DIR)/synth/slc_top.v)
+
+top-equiv-synth-fails: | $(BUILD)
+	@$(call top_equiv,top-synth-fails,$(TOP_DIR)/synth/slc_top.v,--swap "$(TOP_SWAP)")
+
+.PHONY: bank-equiv-place bank-equiv-place-fails top-equiv-place top-equiv-place-fails
+bank-equiv-place: | $(BUILD)
+	@$(call placed_netlist,$(EQUIV_BANK_ODB),slc_bank_placed)
+	@$(call bank_equiv,bank-place,$(EQUIV_DIR)/slc_bank_placed.v,$(scan_equiv))
+
+bank-equiv-place-fails: | $(BUILD)
+	@$(call placed_netlist,$(EQUIV_BANK_ODB),slc_bank_placed)
+	@$(call bank_equiv,bank-place-fails,$(EQUIV_DIR)/slc_bank_placed.v,$(scan_equiv) --swap "$(BANK_SWAP)")
+
+top-equiv-place: | $(BUILD)
+	@$(call placed_netlist,$(EQUIV_TOP_ODB),slc_top_placed)
+	@$(call top_equiv,top-place,$(EQUIV_DIR)/slc_top_placed.v,$(scan_equiv))
+
+top-equiv-place-fails: | $(BUILD)
+	@$(call placed_netlist,$(EQUIV_TOP_ODB),slc_top_placed)
+	@$(call top_equiv,top-place-fails,$(EQUIV_DIR)/slc_top_placed.v,$(scan_equiv) --swap "$(TOP_SWAP)")
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails

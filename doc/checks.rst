@@ -244,10 +244,71 @@ the script reaches all 102,406 register clock pins (18,538 at the top and 20,967
 in each copy). Both ``-fails`` twins passed: the timer stopped at the end of the cut SPEF and
 refused the top's SPEF at ``u_bank0`` (tools/log_excerpts.rst).
 
+Equivalence with the RTL
+------------------------
+
+Each level's netlists are proved equal to its RTL by the equivalence checker,
+once after synthesis and once on the last database of the flow, which is the
+placed ``3_place.odb`` until the levels are routed. Every output and every pin
+of a macro is compared, from any start state of the RTL. Registers may be
+removed or moved, as long as no output can tell. At the top, ``slc_bank`` is a
+box compared at its pins, since its RTL is proved at its own level.
+
+=======================  ==============================  ==========================
+make target              netlist                         held or left out
+=======================  ==============================  ==========================
+``bank-equiv-synth``     ``build/slc_bank/synth``        nothing
+``top-equiv-synth``      ``build/slc_top/synth``         nothing
+``bank-equiv-place``     written from ``3_place.odb``    ``scan_en`` at 0,
+                         into ``build/equiv``            ``scan_out`` left out
+``top-equiv-place``      written from ``3_place.odb``    ``scan_en`` at 0,
+                         into ``build/equiv``            ``scan_out`` left out
+=======================  ==============================  ==========================
+
+The placed netlists hold scan flops, so ``scan_en`` is held at 0 and the scan
+outputs are taken off the reference and off a copy of the netlist. The check
+then holds whatever the chains are stitched to. The top has two clocks, so
+glitches on clocks and resets and the crossings between ``clk`` and
+``apb_pclk`` are not judged. Those crossings are the synchronizers' own concern.
+
+You run the synthesis checks after ``make synth`` and the placed ones after
+``make place``. Synthesis writes the stages that guide the checker into
+``build/LEVEL/synth/stages``, so a build folder made before that must be
+synthesized again. ``EQUIV_BANK_ODB`` and ``EQUIV_TOP_ODB`` name another
+database, and ``EQUIV_THREADS`` (4) and ``EQUIV_WALL`` (1800 s) pin the run. A
+check passes only on a proof. A difference, an undecided proof, a refused input
+or an instance dropped other than a tap cell fails it. Each target has a
+``-fails`` twin that swaps two outputs in a copy of the netlist
+(``wo_l0_rsp_valid`` with ``eo_l0_cmd_valid`` in the bank, ``up0_rd_valid`` with
+``axi_arvalid`` at the top) and passes only when the check names one of them as
+different.
+
+Runs 140 to 144 checked the netlists of run 033 on 4 threads:
+
+======  ==================  =========  ===========  ======  ===========
+run     target              verdict    proof (s)    memory  ``-fails``
+                                                    (GB)    (run 144)
+======  ==================  =========  ===========  ======  ===========
+140     bank-equiv-synth    equal      16           1.7     found, 191 s
+141     top-equiv-synth     equal      12           1.5     found, 76 s
+142     bank-equiv-place    equal      20           1.7     found, 147 s
+143     top-equiv-place     equal      13           1.5     found, 62 s
+======  ==================  =========  ===========  ======  ===========
+
+Synthesis removed 22 registers of the bank that nothing reads (``u_lookup/s3``
+bits 27 to 36, ``s4_refetched`` bits 14 to 23, ``s1[83]`` and
+``event_pulse[4]``) and 88 at the top (``u_apb_bridge/request_wdata`` bits 2 to 31,
+52 bits of the queue entries and stage registers of ``u_ingress0`` and
+``u_ingress1``, and ``u_writeback_buffer/next_free_found`` and ``victim_bank``).
+It merged none and kept none as its complement. The placed netlists add 13,044
+and 7,098 tap cells, which the checker drops.
+
 What is not run
 ---------------
 
 * ``ir-sum`` on real reports, since neither level is routed.
+* The equivalence checks on a routed netlist, or on a placed one with stitched
+  chains.
 * ``clock-report`` and ``flat-timing`` on routed netlists and extracted SPEFs.
   The placed runs show that the scripts read and time both levels, not the
   design's final figures.
