@@ -1,5 +1,5 @@
 140: Equivalence of both levels with their RTL
-=============================================
+==============================================
 
 Runs 140 to 143 proved the synthesized and placed netlists of run 033 equal to the
 RTL of commit 7b37fa3, whose RTL is that of run 033. Run 144 showed each check
