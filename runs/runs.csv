@@ -55,3 +55,28 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 067,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,setup repair closes reachable ends; own worst +13.4; 7.6% SLVT; all 528 misses are partition hops
 068,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,clean build of both levels (make top-place 357 s); same as 067; top-check passes
 125,slc_top,reset-sim,,,,,,,,,,four-state reset from X after axi_wlast took the reset: all 17 control outputs known for 400 cycles
+080,slc_bank,cts,-178.4,-312.6,0.8,,,,133541,,,4 scan chains of 5235 flops stitched; tree with macro clock pins hung on the nearest leaf, gated ones too
+081,slc_bank,grt,,,,,180970,,,,,global route of 080
+082,slc_bank,cts,-178.4,-312.6,0.8,,,,132855,,,hold margin 5 ps: 15813 hold buffers against 16499; taken back
+083,slc_bank,cts,-209.8,-326.7,-31.1,,,,143010,,,-clone_clock_gates -max_slew 50: 26033 hold buffers; taken back
+084,slc_bank,cts,-222.7,-406.8,-0.3,,,,141327,,,macros on the nearest ungated leaf 33-54 um away: 24313 hold buffers; taken back
+085,slc_bank,cts,-183.5,-312.6,0.8,,,,134818,,,each macro clock pin on a BUFx8 of its own beside an ungated leaf
+086,slc_bank,grt,,,,,183132,,,,,global route of 085
+087,slc_bank,grt,,,,,5075,,,,,probe: no layer reserve
+088,slc_bank,grt,,,,,57604,,,,,probe: reserves 0.15/0.10/0.05 on M2/M3/M4-M6
+089,slc_bank,grt,,,,,113302,,,,,probe: signals up to M7
+090,slc_bank,grt,,,,,1494,,,,,probe: signals up to M8
+091,slc_bank,grt,,,,,357,,,,,probe: signals up to M8; reserve 0.05 on M7-M8
+092,slc_bank,grt,,,,,154,,,,,probe: signals up to M8; reserve 0.10 on M4-M6
+093,slc_bank,cts,-196.7,-314.5,0.9,,,,,,,BUFx16f and BUFx24 for the trunk: insertion 348-376 ps
+094,slc_bank,cts,-196.7,-314.5,0.9,,,,131347,,,committed tree; insertion 348-376 ps at SS and 14648 hold buffers
+095,slc_bank,grt,,,,,179966,,,,,global route of 094; M6 at 87%; stops on overflow
+096,slc_bank,views,-197.3,,-4.0,,,,131347,,,views from 4_cts: WC setup -197.3 and BC hold -4.0 alone in its session
+097,slc_bank,grt,,,,,194,,,,,probe: signals up to M8 with 100 congestion rounds
+098,slc_top,place,-666.4,-84.5,18.9,,,,65525,,90.81,own chains 16-17 on clk and 18 on apb_pclk; bank scan pins now timed
+140,slc_bank,equiv-synth,,,,,,,81645,,,synthesized netlist of run 033 equal to the RTL in 16 s on 4 threads (1.7 GB)
+141,slc_top,equiv-synth,,,,,,,52600,,,synthesized top of run 033 equal to the RTL with slc_bank as a box in 12 s
+142,slc_bank,equiv-place,,,,,,,115836,,,placed netlist of run 033 with scan flops equal to the RTL (scan_en at 0, scan_out left out) in 20 s
+143,slc_top,equiv-place,,,,,,,65437,,,placed top of run 033 equal to the RTL (scan_en at 0, scan_out left out) in 13 s
+144,slc_bank,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (191 s and 147 s)
+144,slc_top,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (76 s and 62 s)
