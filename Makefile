@@ -203,6 +203,62 @@ top-congestion: top-place
 	  > $(TOP_DIR)/congestion.log 2>&1 || { tail -30 $(TOP_DIR)/congestion.log; exit 1; }
 	@grep -E "overflow|GRT-0(096|097|101|103|116)" $(TOP_DIR)/congestion.log | tail -12
 
+# Top clock tree, routing and finish
+# Until the partition is routed, the top works from its placed abstract, whose clock pin is
+# replaced by one tree buffer's load (flow/scripts/bank_clock_view.py). The GDS merge takes the
+# partition's own GDS for all four copies once it exists.
+TOP_BANK_VIEW := $(TOP_DIR)/views/slc_bank_typ.lib
+BANK_GDS := $(BANK_RESULTS)/6_final.gds
+TOP_LATE_INPUTS = TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
+  TOP_LATE_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)" \
+  ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)"
+TOP_LATE = CORNERS="ss ff" $(TOP_LATE_INPUTS)
+CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_scan_stitch.tcl clock_spine.tcl top_tap_pad.tcl \
+  clock_arrivals.tcl bank_clock_view.py)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,global_route_layers.tcl top_timing.tcl clock_arrivals.tcl)
+
+.PHONY: top-cts do-top-cts top-route do-top-route top-final do-top-final
+top-cts: top-place
+	@$(STAGE) --name top-cts --stamp $(TOP_DIR)/stamps/cts.json \
+	  --inputs $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(CTS_SCRIPTS) $(BANK_RESULTS)/slc_bank_typ.lib \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-top-cts
+
+do-top-cts:
+	@$(PYTHON) flow/scripts/bank_clock_view.py $(BANK_RESULTS)/slc_bank_typ.lib $(TOP_BANK_VIEW)
+	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts $(TOP_LATE) \
+	  > $(TOP_DIR)/cts.log 2>&1 || { tail -40 $(TOP_DIR)/cts.log; exit 1; }
+	@grep -E "^(top scan|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
+
+# Global routing must end without overflow, or detailed routing does not start.
+top-route: top-cts
+	@$(STAGE) --name top-route --stamp $(TOP_DIR)/stamps/route.json \
+	  --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_INPUTS) $(ROUTE_SCRIPTS) \
+	  --outputs $(TOP_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-top-route
+
+do-top-route:
+	@$(call orfs,slc_top) do-5_1_grt $(TOP_LATE) > $(TOP_DIR)/grt.log 2>&1 || { tail -40 $(TOP_DIR)/grt.log; exit 1; }
+	@grep -E "^(\[INFO GRT-0096\]|\[INFO GRT-0018\])|Total overflow|final overflow" $(TOP_DIR)/grt.log | tail -4
+	@$(call orfs,slc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_LATE) \
+	  > $(TOP_DIR)/route.log 2>&1 || { tail -40 $(TOP_DIR)/route.log; exit 1; }
+	@grep -E "DRT-0199|Total wire length|Total number of vias" $(TOP_DIR)/route.log | tail -4
+
+top-final: top-route
+	@$(STAGE) --name top-final --stamp $(TOP_DIR)/stamps/final.json \
+	  --inputs $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_INPUTS) $(ROUTE_SCRIPTS) $(wildcard $(BANK_GDS)) \
+	  --outputs $(TOP_RESULTS)/6_final.gds -- $(MAKE) --no-print-directory do-top-final
+
+do-top-final:
+	@$(call orfs,slc_top) do-finish $(TOP_LATE) > $(TOP_DIR)/final.log 2>&1 || { tail -40 $(TOP_DIR)/final.log; exit 1; }
+	@for corner in ss ff; do \
+	  $(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$corner \
+	    CORNERS=$$corner $(TOP_LATE_INPUTS) > $(TOP_DIR)/timing_$$corner.log 2>&1 || { tail -40 $(TOP_DIR)/timing_$$corner.log; exit 1; }; \
+	  grep -E "^(clock arrivals|top timing):" $(TOP_DIR)/timing_$$corner.log; \
+	done
+	@$(if $(wildcard $(BANK_GDS)),,echo "top final: no partition GDS at $(BANK_GDS), so the top's GDS leaves slc_bank empty")
+	@$(call orfs,slc_top) do-gds $(TOP_LATE) $(if $(wildcard $(BANK_GDS)),ADDITIONAL_GDS=$(abspath $(BANK_GDS)),GDS_ALLOW_EMPTY="fake.*|slc_bank") \
+	  > $(TOP_DIR)/gds.log 2>&1 || { tail -40 $(TOP_DIR)/gds.log; exit 1; }
+	@ls -l $(TOP_RESULTS)/6_final.gds
+
 # Partition abstract for the top, from the placed database
 .PHONY: bank-abstract do-bank-abstract
 bank-abstract: bank-place

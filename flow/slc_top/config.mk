@@ -26,3 +26,19 @@ export PLACE_DENSITY = 0.60
 # Routing: signals up to M7, supply on M7 to M9
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree
+# The spine and taps are laid by flow/scripts/clock_spine.tcl, and the tree builder works only
+# below the top's own tap. LVT buffers only, as in the spine.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export HOLD_SLACK_MARGIN = 5
+# The top's registers are padded to meet the partition's registers, which lie this far (ps)
+# behind its clock pin. The placed abstract has an ideal clock, so it is 0 until the routed
+# partition's views come.
+export BANK_CLOCK_LATENCY = 0
+
+# Corners from the clock tree on
+# Hold is repaired at FF as well as SS. The partition has one placed view, which serves both.
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)

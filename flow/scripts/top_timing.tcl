@@ -1,0 +1,22 @@
+# Top routed timing, one corner a session
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the committed constraints against the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+report_clock_arrivals routed
+
+set corner [string tolower $::env(CORNERS)]
+set reports $::env(LEVEL_BUILD)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -digits 1 > $reports/6_final.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input fanout} -digits 1 > $reports/6_final.$corner.hold.rpt
+report_clock_skew -digits 1 > $reports/6_final.$corner.skew.rpt
+puts [format "top timing: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
