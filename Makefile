@@ -213,9 +213,9 @@ TOP_LATE_INPUTS = TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
   TOP_LATE_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)" \
   ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)"
 TOP_LATE = CORNERS="ss ff" $(TOP_LATE_INPUTS)
-CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_scan_stitch.tcl clock_spine.tcl top_tap_pad.tcl \
+CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_tie_pins.tcl top_scan_stitch.tcl clock_spine.tcl top_tap_pad.tcl \
   clock_arrivals.tcl bank_clock_view.py)
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,global_route_layers.tcl top_timing.tcl clock_arrivals.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_route_layers.tcl top_timing.tcl clock_arrivals.tcl)
 
 .PHONY: top-cts do-top-cts top-route do-top-route top-final do-top-final
 top-cts: top-place
@@ -227,7 +227,7 @@ do-top-cts:
 	@$(PYTHON) flow/scripts/bank_clock_view.py $(BANK_RESULTS)/slc_bank_typ.lib $(TOP_BANK_VIEW)
 	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts $(TOP_LATE) \
 	  > $(TOP_DIR)/cts.log 2>&1 || { tail -40 $(TOP_DIR)/cts.log; exit 1; }
-	@grep -E "^(top scan|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
+	@grep -E "^(partition ties|top scan|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
 
 # Global routing must end without overflow, or detailed routing does not start.
 top-route: top-cts
@@ -237,7 +237,12 @@ top-route: top-cts
 
 do-top-route:
 	@$(call orfs,slc_top) do-5_1_grt $(TOP_LATE) > $(TOP_DIR)/grt.log 2>&1 || { tail -40 $(TOP_DIR)/grt.log; exit 1; }
-	@grep -E "^(\[INFO GRT-0096\]|\[INFO GRT-0018\])|Total overflow|final overflow" $(TOP_DIR)/grt.log | tail -4
+	@grep -E "GRT-9038" $(TOP_DIR)/grt.log | tail -1
+	@for report in congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power; do \
+	  count=$$(grep -c "violation type" $(TOP_DIR)/reports/asap7/slc_top/base/$$report.rpt 2>/dev/null); \
+	  echo "top route: $$report, $${count:-0} gcell edges over capacity"; \
+	  if [ "$${count:-0}" -gt 0 ]; then echo "top route: global routing overflows, detailed routing not started"; exit 1; fi; \
+	done
 	@$(call orfs,slc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_LATE) \
 	  > $(TOP_DIR)/route.log 2>&1 || { tail -40 $(TOP_DIR)/route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(TOP_DIR)/route.log | tail -4

@@ -37,14 +37,10 @@ set nodes [list [expr { [lindex $pin_x 0] - $spacing }]]
 for { set index 1 } { $index <= 7 } { incr index } { lappend nodes [expr { [lindex $nodes 0] + $index * $spacing }] }
 if { [lindex $nodes 0] <= [$port_box xMax] } { error "clock spine: first node lies west of the clk port" }
 
-# Pick the row for the stages in the middle of the channel
-set row_y 0
-foreach row [$block getRows] {
-  set y [[$row getBBox] yMin]
-  if { $y + [$stage_master getHeight] <= $channel_top && abs($y - $channel_top / 2) < abs($row_y - $channel_top / 2) } {
-    set row_y $y
-  }
-}
+# Put the stages in the lowest row, above the free band under the core
+# The wide M6 wire does not fit between the grid's M2 to M7 via stacks, which stand on every
+# rail under each M7 strap. Below the first rail there are none, so the spine runs there.
+set row_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
 
 # Place each stage in the row, side by side with the others at its node
 set ::clock_spine_slots {}
@@ -117,16 +113,18 @@ puts "clock spine: [llength $::clock_spine_insts] stages of $stage_cell at nodes
 detailed_placement
 foreach inst $::clock_spine_insts { $inst setPlacementStatus FIRM }
 
-# Route the spine, pads and taps on wide M6
+# Route the spine, pads and taps on wide M6, with M5 down from the stages and up to the pins
 # 0.16 um is the narrowest of M6's wide widths that the kit allows. The estimates price the
 # spine by its layer, so M6 takes a fifth of the platform's resistance and half as much again
 # of its capacitance here, and only the spine is on M6 before routing.
 create_ndr -name clock_spine -width {M6 0.16} -spacing {M6 0.064}
 set_layer_rc -layer M6 -resistance 2.372e-03 -capacitance 2.642e-01
 foreach net $::clock_spine_nets {
+  if { [$net getName] eq "clk_tap_top" } { continue }
   assign_ndr -ndr clock_spine -net [$net getName]
-  set_net_routing -layers M6 [get_nets [$net getName]]
+  set_net_routing -layers M5-M6 [get_nets [$net getName]]
 }
+
 # Keep the top's tap free until it is padded, and its net free for the tree below it
 set_dont_touch [get_cells [lmap inst $::clock_spine_insts { if { [$inst getName] eq "clk_tap_top" } continue; $inst getName }]]
 set_dont_touch [get_nets [lmap net $::clock_spine_nets { if { [$net getName] eq "clk_tap_top" } continue; $net getName }]]

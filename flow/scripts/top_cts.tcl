@@ -4,8 +4,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Clear a strip along u_bank0's west edge of cells
+# Its 2,896 lane pins stand about 15 to the micron there, and with the top's cells packed up to
+# the edge, global routing overflowed at the pin field (run 103). The blockage binds placement
+# only, so the wires still use the strip. It stops a micron short of the rows' ends, which
+# hold fixed end caps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edge [[$block findInst u_bank0] getBBox]
+set row_end 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= [$edge xMin] && [$box yMin] >= [$edge yMin] } { set row_end [expr { max($row_end, [$box xMax]) }] }
+}
+odb::dbBlockage_create $block [expr { $row_end - 5 * $dbu }] [$edge yMin] [expr { $row_end - $dbu }] [$edge yMax]
+detailed_placement
+
 # Estimate clock wires as M5, where the tree is routed, not by the platform's far higher figure
 set_wire_rc -clock -layer M5
+
+# Tie the partitions' unused inputs from the ends of the channels
+source $::env(FLOW_SCRIPTS)/top_tie_pins.tcl
 
 # Stitch the top's chains
 source $::env(FLOW_SCRIPTS)/top_scan_stitch.tcl

@@ -2,7 +2,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Extract the routed wires
+# A layout with shorts is still extracted, so that its timing can be read, and says so.
+if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
+  puts "top timing: extraction stopped ($message), extracted again with the faults kept"
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+}
 
 # Read the committed constraints against the built tree
 set ::clock_tree_built 1

@@ -42,3 +42,11 @@ export BANK_CLOCK_LATENCY = 0
 # Hold is repaired at FF as well as SS. The partition has one placed view, which serves both.
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -critical_nets_percentage 0 -verbose
+# Keep vias on M4 pins inside them. The writeback register files' pins stand 24 nm from their
+# supply rails, which a via's enclosure otherwise overlaps (run 102).
+export VIA_IN_PIN_MIN_LAYER = M4
+export VIA_IN_PIN_MAX_LAYER = M4

@@ -1,0 +1,12 @@
+# Top global routing capacity by layer
+
+# The top logic runs out of vertical room on M3 and M5 at global routing, between its cells
+# and u_bank0's west pins, while M7 stays under 5% used. Detailed routing cleared the same
+# area with 53 gcell edges over the partition's reserves (run 102), so the top reserves less
+# of the vertical layers.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.05
