@@ -303,6 +303,118 @@ bank *b* and chain *k*. Bits 16 and 17 belong to the top's ``clk`` chains and
 bit 18 to its ``apb_pclk`` chain. Their outputs are tied low in the RTL until
 the chains are stitched in the layout.
 
+Clock tree and routing
+----------------------
+
+You run the top's later stages with ``make top-cts``, ``make top-route`` and
+``make top-final``, each of which runs the one before if its inputs changed. They read the partition from
+its Liberty and LEF views, and until the partition is routed these are its
+placed abstract. That abstract has no clock tree, so its ``clk`` pin shows the
+sum of the registers' clock pins (6.3 pF). The flow therefore reads a copy of
+the view whose ``clk`` pin has the input load of one tree buffer, written by
+``flow/scripts/bank_clock_view.py``, and ``BANK_CLOCK_LATENCY`` in
+``flow/slc_top/config.mk`` stays 0 until the routed views give the
+partition's own insertion.
+
+Clock spine
+~~~~~~~~~~~
+
+``clk`` enters at the southwest corner and drives a spine that runs east in
+the channel under the partitions. The spine has eight nodes, one at every
+partition clock pin and one halfway between each pair, which puts the first
+node 152 um west of ``u_bank0``'s pin. Each stage is a ``CKINVDCx16`` clock
+inverter (LVT) that drives one node spacing of M6 at 0.16 um width and double
+spacing. The stages stand in the lowest row, and the wide wire runs in the band
+under the first rail, because the supply grid's via stacks leave no room for
+it higher up in the channel.
+
+Every partition pin hangs off its node through a tap inverter. The nearer
+partitions get pad stages of the same inverter and wire length, which run east
+along the spine and back to the pin, so that every partition path has seven
+stages and a tap. Their delays then track each other at every corner, which
+padding made of cells alone would not.
+
+=========  ==========  ============  ==========
+partition  pin node    pad stages    path
+=========  ==========  ============  ==========
+u_bank0    1           6             7 + tap
+u_bank1    3           4             7 + tap
+u_bank2    5           2             7 + tap
+u_bank3    7           0             7 + tap
+=========  ==========  ============  ==========
+
+The top's own sinks (registers, clock gates and the writeback register files)
+hang off ``clk_tap_top``, a buffer at the first node. The tree builder makes
+the trees behind the 80 clock gates first and then the tree below
+``clk_tap_top``, which is balanced against them, and the ``apb_pclk`` tree.
+``flow/scripts/top_tap_pad.tcl`` then adds pad stages in front of the tap
+until the top's registers meet bank 3's registers at SS. With the placed
+abstract that target is bank 3's pin, which the top's tree alone already
+passes, so the current build has no top pad.
+
+The spine, pads and taps are marked dont_touch and held in place, so that
+later repairs leave them alone. ``make top-cts`` prints the arrival of each
+partition pin and of the top's registers at SS and FF after the tree and
+after repair.
+
+Scan chains
+~~~~~~~~~~~
+
+The top stitches its own chains at the start of ``make top-cts``, by location
+on the placed cells. Synchronizer stages are not scan flops, so no chain ends
+on one, and the stitch stops with an error if it finds one among the flops.
+
+=====  ============  ====================================================
+chain  clock         flops
+=====  ============  ====================================================
+16     ``clk``       the southern half of the top's ``clk`` scan flops
+17     ``clk``       the northern half
+18     ``apb_pclk``  every ``apb_pclk`` scan flop
+=====  ============  ====================================================
+
+Each chain runs up the west half of its group and back down the east half,
+in bands of eight rows, and its scan output takes the place of the tie cell
+that the RTL leaves on it. The partitions keep their own four chains, which
+the RTL joins to ``scan_in[15:0]`` and ``scan_out[15:0]``.
+
+Ties and routing
+~~~~~~~~~~~~~~~~
+
+The partitions' unused lane inputs (3,174 pins) are tied at the top. Placement
+left a tie cell and a buffer for each of them in the north margin, and the
+channels between partitions have no rows, so every one of these wires ran down
+a channel and global routing overflowed there. ``make top-cts`` therefore gives
+the tied pins of each lane one shared tie cell at the end of its channel, marks
+those nets dont_touch, and removes the old ties and buffers. It also keeps a
+4 um strip along ``u_bank0``'s west edge free of cells, for the wires into
+its 2,896 lane pins.
+
+The top routes signals on M2 to M7 and leaves M8 and M9 to the supply grid.
+Global routing reserves 25% of M2, 10% of M3, 15% of M4 and M6, 5% of M5 and
+5% of M7 (``flow/scripts/top_route_layers.tcl``), and weighs no net by its slack,
+which leaves less overflow in the top logic. ``make top-route`` stops
+before detailed routing if any of the global router's congestion reports
+lists a gcell edge over capacity.
+
+``make top-final`` writes the final database and DEF, times the routed top
+at SS and at FF, one corner a session, and merges the GDS. The merge takes
+the partition's own GDS (``build/slc_bank/results/asap7/slc_bank/base/6_final.gds``)
+for all four copies. Until that file exists, the top's GDS leaves
+``slc_bank`` empty and says so.
+
+Status
+~~~~~~
+
+The spine has been detailed-routed once, in its single-width form (run 102).
+The routed partition pins then arrived 512 to 542 ps after the port at SS and
+445 to 475 ps at FF, 30 ps apart, which misses the 340 ps budget. The wide
+spine under the first rail is estimated at 322 to 332 ps at SS and 207 to
+215 ps at FF, 11 ps apart (run 105), but it has not been routed, because
+global routing still leaves 4 to 10 gcell edges one track over the reserve in
+the top logic next to ``u_bank0``. Run 102 also left 628 M4 violations at the
+west pins of the two writeback register files in R0, which face their supply
+rails 24 nm away. The figures of each run are in runs/.
+
 Verification status
 -------------------
 
