@@ -1,4 +1,4 @@
-103 to 106: Global routing overflow of the top
+103 to 107: Global routing overflow of the top
 ==============================================
 
 ``make top-route`` stops before detailed routing when any congestion report of the
@@ -43,3 +43,22 @@ rule are therefore unrouted. A clock stage takes 65 to 80 s and a global route w
 repairs 100 to 130 s on 4 threads. What is left is a placement matter: a lower density
 in the top logic beside ``u_bank0``, or a wider gap between the top logic and the
 partition, at the floorplan.
+
+Run 107 is ``make top-route NUM_CORES=4`` on the committed flow, starting from the build
+of run 033. The partition's stages were kept, and the top's synthesis, floorplan
+and placement ran again, because ``flow/slc_top/config.mk`` had changed. Placement gave
+the same clock stage as run 105 to the picosecond, and global routing again stopped with
+4 edges over the reserve.
+
+======================  ========
+stage                   time (s)
+======================  ========
+top floorplan           21
+top placement           151
+top clock stage         78
+top global routing      about 125
+======================  ========
+
+The top's scan stitch was also run once on a bad input: with ``request_addr`` flops
+of the APB bridge named as synchronizer stages, it stopped with "synchronizer stage
+u_apb_bridge/request_addr[0] is a scan flop".
