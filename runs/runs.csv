@@ -80,3 +80,13 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 143,slc_top,equiv-place,,,,,,,65437,,,placed top of run 033 equal to the RTL (scan_en at 0, scan_out left out) in 13 s
 144,slc_bank,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (191 s and 147 s)
 144,slc_top,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (76 s and 62 s)
+100,slc_top,grt,,,,,17466,,,,,placed lane ties and their buffers in the north margin; stopped at global routing
+101,slc_top,route,,,,,99,909,,,,one tie a lane at the channel ends; 0.16 um spine jogged round via stacks (283 rect-only) and 624 M4 faults at the R0 register files
+102,slc_top,route,-272.3,-287.8,16.2,,53,631,,,,single-width spine: pins 512 to 542 ps SS and 445 to 475 FF; FF hold -50.2 ps; extraction kept 152 shorts; routed before the overflow check
+103,slc_top,grt,,,,,148,,,,,top reserves and overflow check; overflow at u_bank0's pin field (gcell edges); not detailed-routed
+104,slc_top,grt,,,,,68,,,,,4 um cell-free strip along u_bank0's west edge (gcell edges); not detailed-routed
+105,slc_top,cts,-199.5,-100.3,0.8,,4,,,,,wide spine under the first rail: pins 322 to 332 ps SS and 207 to 215 FF (estimate); 4 gcell edges over; not detailed-routed
+106,slc_top,grt,,,,,9,,,,,padding the fullest top logic and lower M2 and M6 reserves: worse, taken back
+107,slc_top,grt,-199.5,-101.8,1.5,,4,,,,,make top-route from run 033's build in 7 min; stops at 4 gcell edges over
+034,slc_bank,place,-136.3,-150.7,2.6,,,,115582,,,main after the partition's scan stitching (make place NUM_CORES=4); bank-check passes
+034,slc_top,place,-162.5,-22.2,19.2,,,,65708,,,main with stitched chains and the partitions' scan ports released from setup in func; top-check passes
