@@ -393,8 +393,21 @@ module tb;
   int ack_port = -1;
   int ack_delay_max = 4;
   int snp_ready_percent = 100;
+  int pending_acks = 0;
+  int snoops_to_readers = 0;
+  int watch_ticket = -1;
+  logic [3:0] watch_agent = '0;
+  logic [33:0] watch_line = '0;
+
+  // Late responses of finished misses
+  bit return_watch = 1'b0;
+  longint return_bound = 0;
+  longint return_worst = 0;
+  int return_count = 0;
 
   // Port pacing
+  int port_pace [2] = '{0, 0};
+  longint last_present [2] = '{0, 0};
   int request_gap_percent = 0;
   int wd_gap_percent = 0;
   int retry_delay_max = 8;
@@ -405,6 +418,24 @@ module tb;
   int count_retry [4];
   int count_snoops [4];
   int count_reads [4];
+  int count_read_lookups [4];
+  int count_quick_data [4];
+  int count_read_retries [4];
+  int count_overlap_reads [4];
+
+  function automatic void zero_port_counts();
+    for (int bank = 0; bank < 4; bank++) begin
+      count_requests[bank] = 0;
+      count_data[bank] = 0;
+      count_retry[bank] = 0;
+      count_snoops[bank] = 0;
+      count_reads[bank] = 0;
+      count_read_lookups[bank] = 0;
+      count_quick_data[bank] = 0;
+      count_read_retries[bank] = 0;
+      count_overlap_reads[bank] = 0;
+    end
+  endfunction
 
   // Latency and completion records
   longint accept_log [int];
@@ -587,13 +618,7 @@ module tb;
     newest_version.delete();
     snoop_union.delete();
     acked_union.delete();
-    for (int bank = 0; bank < 4; bank++) begin
-      count_requests[bank] = 0;
-      count_data[bank] = 0;
-      count_retry[bank] = 0;
-      count_snoops[bank] = 0;
-      count_reads[bank] = 0;
-    end
+    zero_port_counts();
     drop_axi();
   endfunction
 
@@ -614,6 +639,7 @@ module tb;
   typedef struct {
     logic [7:0] id;
     logic [33:0] line;
+    logic [511:0] data;
     longint ready_cycle;
   } axi_response_t;
 
@@ -631,6 +657,13 @@ module tb;
   int axi_ready_percent = 100;
   int r_valid_percent = 100;
   int write_count = 0;
+  int aw_count [logic [33:0]];
+  int overlapping_writes = 0;
+  longint aw_cycle [logic [33:0]];
+  longint b_cycle [logic [33:0]];
+  longint fill_cycle [logic [33:0]];
+  longint b_hold_until = 0;
+  logic [33:0] b_hold_line = '0;
 
   function automatic void drop_axi();
     axi_reads.delete();
@@ -639,6 +672,7 @@ module tb;
     axi_beat_count = 0;
     axi_responses.delete();
     write_pending.delete();
+    b_hold_until = 0;
     for (int id = 0; id < 256; id++) read_id_busy[id] = 0;
     r_current = -1;
     b_current = -1;
@@ -752,9 +786,14 @@ module tb;
     if (!requests.exists(ticket)) return;
     requests[ticket].state = RQ_ACCEPTED;
     requests[ticket].accept_cycle = cycle;
+    requests[ticket].first_beat_cycle = 0;
     accept_log[ticket] = cycle;
     requests[ticket].attempts++;
     count_requests[bank_of(requests[ticket].line)]++;
+    if (requests[ticket].opcode == OP_RD_SHARED || requests[ticket].opcode == OP_RD_UNIQUE) begin
+      count_read_lookups[bank_of(requests[ticket].line)]++;
+      if (line_outstanding(requests[ticket].line, ticket)) count_overlap_reads[bank_of(requests[ticket].line)]++;
+    end
     if (requests[ticket].opcode == OP_SNP_ACK) begin
       logic [33:0] line = requests[ticket].line;
       snoop_busy[requests[ticket].snoop_id] = 1'b0;
@@ -764,6 +803,16 @@ module tb;
     end else begin
       outstanding[port][requests[ticket].id] = ticket;
     end
+  endfunction
+
+  // Another accepted request of the line still waits for its response
+  function automatic bit line_outstanding(logic [33:0] line, int self);
+    foreach (requests[other]) begin
+      if (other != self && requests[other].state == RQ_ACCEPTED && requests[other].opcode != OP_SNP_ACK &&
+          requests[other].line == line)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void present_requests(bit port);
@@ -777,9 +826,11 @@ module tb;
       return;
     end
     if (requests[ticket].not_before > cycle) return;
+    if (port_pace[port] > 0 && cycle < last_present[port] + port_pace[port]) return;
     if (request_gap_percent > 0 && chance(request_gap_percent)) return;
     void'(port_queue[port].pop_front());
     presented[port] = ticket;
+    last_present[port] = cycle;
     requests[ticket].state = RQ_PRESENTED;
     req_valid[port] <= 1'b1;
     req_payload[port] <= request_payload(ticket);
@@ -864,6 +915,8 @@ module tb;
       beat_pending[port] = 1'b1;
       beat_ticket[port] = ticket;
       count_data[bank_of(requests[ticket].line)]++;
+      if (cycle - requests[ticket].accept_cycle <= HIT_LATENCY_LIMIT) count_quick_data[bank_of(requests[ticket].line)]++;
+      if (return_watch && fill_cycle.exists(requests[ticket].line)) check_return_delay(ticket);
       if (stream_window) stream_beats[port]++;
       return;
     end
@@ -872,6 +925,8 @@ module tb;
     requests[ticket].first_beat_cycle = cycle;
     if (response == RSP_RETRY) begin
       count_retry[bank_of(requests[ticket].line)]++;
+      if (requests[ticket].opcode == OP_RD_SHARED || requests[ticket].opcode == OP_RD_UNIQUE)
+        count_read_retries[bank_of(requests[ticket].line)]++;
       if (requests[ticket].abandon_on_retry) begin
         complete_request(ticket);
         return;
@@ -940,6 +995,38 @@ module tb;
     end
   endfunction
 
+  // A read of the line by the agent has been accepted and not answered
+  function automatic int read_outstanding(logic [3:0] agent, logic [33:0] line);
+    foreach (requests[ticket]) begin
+      if (requests[ticket].state == RQ_ACCEPTED && requests[ticket].agent == agent && requests[ticket].line == line &&
+          (requests[ticket].opcode == OP_RD_SHARED || requests[ticket].opcode == OP_RD_UNIQUE))
+        return ticket;
+    end
+    return -1;
+  endfunction
+
+  // Count snoops that meet a pending read, and check the watched read's data went out first
+  function automatic void check_snoop_order(logic [33:0] line, logic [15:0] targets);
+    for (int agent = 0; agent < AGENTS; agent++) begin
+      if (targets[agent] && read_outstanding(agent[3:0], line) >= 0) snoops_to_readers++;
+    end
+    if (watch_ticket < 0 || line != watch_line || !targets[watch_agent] || !requests.exists(watch_ticket)) return;
+    if (requests[watch_ticket].attempts != 1 || requests[watch_ticket].state != RQ_ACCEPTED) return;
+    if (requests[watch_ticket].first_beat_cycle == 0 || requests[watch_ticket].first_beat_cycle >= cycle)
+      fail($sformatf("back-invalidation of line %h to agent %0d leaves before the data of its read (port %0d id %0d)",
+                     line, watch_agent, requests[watch_ticket].port, requests[watch_ticket].id));
+  endfunction
+
+  // A finished miss returns within the bound of the RETURN slot rule
+  function automatic void check_return_delay(int ticket);
+    longint delay = cycle - fill_cycle[requests[ticket].line];
+    return_count++;
+    if (delay > return_worst) return_worst = delay;
+    if (delay > return_bound)
+      fail($sformatf("port %0d id %0d line %h returns %0d cycles after its fill data, above %0d", requests[ticket].port,
+                     requests[ticket].id, requests[ticket].line, delay, return_bound));
+  endfunction
+
   // Back-invalidations
   function automatic void handle_snoop();
     logic [33:0] line;
@@ -977,6 +1064,7 @@ module tb;
       fail($sformatf("snoop of line %h targets %h, agents that never received it", line, targets));
     if (!snoop_union.exists(line)) snoop_union[line] = '0;
     snoop_union[line] |= targets;
+    check_snoop_order(line, targets);
 
     // Answer for every target
     for (int agent = 0; agent < AGENTS; agent++) begin
@@ -991,6 +1079,7 @@ module tb;
         set_state(agent[3:0], line, ST_I);
       end else if (state == ST_WB) begin
         pending = 1;
+        pending_acks++;
         if (!source_set) source = agent[3:0];
         source_set = 1;
       end else begin
@@ -1051,7 +1140,11 @@ module tb;
       write.line = line;
       axi_writes.push_back(write);
       if (!write_pending.exists(line)) write_pending[line] = 0;
+      if (write_pending[line] > 0) overlapping_writes++;
       write_pending[line]++;
+      if (!aw_count.exists(line)) aw_count[line] = 0;
+      aw_count[line]++;
+      aw_cycle[line] = cycle;
     end
     if (axi_wvalid === 1'b1 && axi_wready) begin
       if (axi_wstrb !== '1) fail("W beat without full strobes");
@@ -1064,9 +1157,9 @@ module tb;
       axi_write_t write = axi_writes.pop_front();
       logic [255:0] low = axi_beats.pop_front();
       logic [255:0] high = axi_beats.pop_front();
-      dram[write.line] = {high, low};
       response.id = write.id;
       response.line = write.line;
+      response.data = {high, low};
       response.ready_cycle = dram_delay();
       axi_responses.push_back(response);
       write_count++;
@@ -1076,6 +1169,7 @@ module tb;
     if (axi_rvalid && axi_rready === 1'b1) begin
       axi_reads[r_current].beat++;
       if (axi_reads[r_current].beat == 2) begin
+        fill_cycle[axi_reads[r_current].line] = cycle;
         read_id_busy[axi_reads[r_current].id] = 1'b0;
         axi_reads.delete(r_current);
       end
@@ -1098,8 +1192,11 @@ module tb;
     end
 
     // Write responses, in order within an id
+    // A write reaches DRAM with its B response, so writes of different ids complete in any order.
     if (axi_bvalid && axi_bready === 1'b1) begin
       line = axi_responses[b_current].line;
+      dram[line] = axi_responses[b_current].data;
+      b_cycle[line] = cycle;
       write_pending[line]--;
       axi_responses.delete(b_current);
       b_current = -1;
@@ -1110,7 +1207,9 @@ module tb;
       axi_bvalid <= 1'b0;
       for (int id = 0; id < 256; id++) seen[id] = 0;
       foreach (axi_responses[index]) begin
-        if (!seen[axi_responses[index].id] && axi_responses[index].ready_cycle <= cycle) eligible.push_back(index);
+        if (!seen[axi_responses[index].id] && axi_responses[index].ready_cycle <= cycle &&
+            !(cycle < b_hold_until && axi_responses[index].line == b_hold_line))
+          eligible.push_back(index);
         seen[axi_responses[index].id] = 1;
       end
       if (eligible.size() > 0) begin
@@ -1393,13 +1492,7 @@ module tb;
     wait_quiet();
     apb_write_ok(REG_CONTROL, 32'h3);
     clocks(8);
-    for (int bank = 0; bank < 4; bank++) begin
-      count_requests[bank] = 0;
-      count_data[bank] = 0;
-      count_retry[bank] = 0;
-      count_snoops[bank] = 0;
-      count_reads[bank] = 0;
-    end
+    zero_port_counts();
   endtask
 
   task automatic check_counter(int bank, int counter, int expected, string what);
@@ -1421,13 +1514,40 @@ module tb;
     apb_expect(REG_ECC_LOG, 32'h8000_0000, 32'h0, "ECC_LOG valid bit");
   endtask
 
-  // Counters for read-only traffic without same-line overlap, where hits and misses are exact
+  // Bound hits and misses by the port events
+  // Every read lookup is a hit or a miss, and a replay after a refetch may count a second time.
+  // A retried read, or one that meets another request of its line, counts a miss at each lookup,
+  // so misses lie between the DRAM reads and the DRAM reads plus those lookups.
   task automatic check_read_counters();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] refetches;
     check_port_counters();
     for (int bank = 0; bank < 4; bank++) begin
-      check_counter(bank, CNT_MISS, count_reads[bank], "miss");
-      check_counter(bank, CNT_HIT, count_data[bank] - count_reads[bank], "hit");
+      read_counter(bank, CNT_HIT, hits);
+      read_counter(bank, CNT_MISS, misses);
+      read_counter(bank, CNT_REFETCH, refetches);
+      progress($sformatf("bank %0d: %0d read lookups, %0d hits, %0d misses, %0d DRAM reads, %0d retried, %0d overlapping",
+                         bank, count_read_lookups[bank], hits, misses, count_reads[bank], count_read_retries[bank],
+                         count_overlap_reads[bank]));
+      if (hits + misses < count_read_lookups[bank] || hits + misses > count_read_lookups[bank] + refetches)
+        fail($sformatf("bank %0d hits %0d and misses %0d do not add up to its %0d read lookups (%0d refetches)", bank, hits,
+                       misses, count_read_lookups[bank], refetches));
+      if (misses < count_reads[bank])
+        fail($sformatf("bank %0d miss counter reads %0d, below its %0d DRAM reads", bank, misses, count_reads[bank]));
+      if (misses > count_reads[bank] + count_read_retries[bank] + count_overlap_reads[bank] + refetches)
+        fail($sformatf("bank %0d miss counter reads %0d, above %0d DRAM reads, %0d retried and %0d overlapping reads", bank,
+                       misses, count_reads[bank], count_read_retries[bank], count_overlap_reads[bank]));
+      if (hits < count_quick_data[bank])
+        fail($sformatf("bank %0d hit counter reads %0d, below its %0d DATA responses within the hit latency", bank, hits,
+                       count_quick_data[bank]));
     end
+  endtask
+
+  // Read hit and miss counters of one bank
+  task automatic read_hits_misses(int bank, output logic [31:0] hits, output logic [31:0] misses);
+    read_counter(bank, CNT_HIT, hits);
+    read_counter(bank, CNT_MISS, misses);
   endtask
 
   // Latency probe: one request alone in the cluster
@@ -1484,13 +1604,7 @@ module tb;
       snoop_busy[id] = 0;
       read_id_busy[id] = 0;
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      count_requests[bank] = 0;
-      count_data[bank] = 0;
-      count_retry[bank] = 0;
-      count_snoops[bank] = 0;
-      count_reads[bank] = 0;
-    end
+    zero_port_counts();
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1357_9BDF);

@@ -157,6 +157,9 @@
     logic [33:0] summary_miss [4];
     real rate [2];
     real figure;
+    logic [31:0] hits_before [4];
+    logic [31:0] misses_before [4];
+    int stream_reads [4];
 
     start();
     check_register_access();
@@ -209,6 +212,11 @@
 
     // Stream RD_SHARED hits from both ports
     progress($sformatf("stream of %0d reads per port", stream_length));
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      read_hits_misses(bank, hits_before[bank], misses_before[bank]);
+      stream_reads[bank] = 0;
+    end
     for (int index = 0; index < 256; index++) set_state(index % 16, make_line(index % 4, index / 4, 24'h000040), ST_I);
     for (int port = 0; port < 2; port++) begin
       issued[port] = 0;
@@ -228,6 +236,7 @@
           requests[ticket].stream = 1'b1;
           requests[ticket].allowed = ALLOW_DATA;
           issued[port]++;
+          stream_reads[bank]++;
         end
       end
       if (!stream_window && stream_done[0] >= 16 && stream_done[1] >= 16 && issued[0] < stream_length) begin
@@ -255,9 +264,19 @@
       fail($sformatf("lookup snapshot %0d is outside the %0d to %0d lookups of its access", apb_accesses[snapshot].rdata,
                      snapshot_low, count_requests[0]));
 
-    // Counters against the port events
+    // Counters against the port events, exact for the stream of hits
     progress("counters after the stream");
     check_read_counters();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] hits;
+      logic [31:0] misses;
+      read_hits_misses(bank, hits, misses);
+      if (misses != misses_before[bank])
+        fail($sformatf("bank %0d miss counter moved from %0d to %0d during a stream of hits", bank, misses_before[bank], misses));
+      if (hits - hits_before[bank] != stream_reads[bank])
+        fail($sformatf("bank %0d hit counter moved by %0d during a stream of %0d hits", bank, hits - hits_before[bank],
+                       stream_reads[bank]));
+    end
     for (int bank = 0; bank < 4; bank++) begin
       read_counter(bank, CNT_SPILL, value);
       if (value == 0) fail($sformatf("bank %0d spill counter is 0 after nine records in one set", bank));
@@ -313,6 +332,82 @@
     access(OP_RD_SHARED, 8, line, 0);
   endtask
 
+  // Read fresh lines of the same cache set until the line has had the given number of victim writes
+  task automatic evict_line(logic [33:0] line, int writes, inout int filler);
+    int count = 0;
+    while (count < 12 && !(aw_count.exists(line) && aw_count[line] >= writes)) begin
+      logic [33:0] other = make_line(line[1:0], line[9:2] ^ 8'h80, 24'h006100 + filler);
+      filler++;
+      count++;
+      access(OP_RD_SHARED, 4, other, filler % 2);
+      access(OP_EVICT, 4, other, filler % 2);
+    end
+  endtask
+
+  // Two victim writes of one line, the first one's B response held back
+  // The memory applies a write with its B response and orders B only within an id, so DRAM keeps
+  // the older line if the two writes carry different ids. Reads of the cache set share the write
+  // id and wait for that B response, so the second eviction is made by writebacks of other lines.
+  task automatic victim_write_pair(int bank, int directory_set);
+    logic [33:0] line = make_line(bank, directory_set, 24'h006000);
+    logic [33:0] others [8];
+    logic [31:0] second_version;
+    int filler = 0;
+    int overlaps = overlapping_writes;
+    int index = 0;
+    int waited = 0;
+    longint first_b;
+
+    // Lines of the same cache set, held modified by agents 5 to 12
+    foreach (others[other]) begin
+      others[other] = make_line(bank, directory_set ^ 8'h80, 24'h006200 + other);
+      access(OP_RD_UNIQUE, 5 + other, others[other], other % 2);
+      void'(modify_new(5 + other, others[other]));
+    end
+
+    // Make the line dirty in the cache and give it to agent 2
+    access(OP_RD_UNIQUE, 1, line, 0);
+    void'(modify_new(1, line));
+    access(OP_WR_BACK, 1, line, 0);
+    access(OP_RD_UNIQUE, 2, line, 1);
+    wait_quiet();
+
+    // Evict it by fills, holding the B response of its first write
+    b_hold_line = line;
+    b_hold_until = cycle + 4000;
+    evict_line(line, 1, filler);
+    if (!aw_count.exists(line)) fail($sformatf("line %h was not written to DRAM after 12 fills of its set", line));
+
+    // Write it back and evict it again by writebacks of the other lines
+    second_version = modify_new(2, line);
+    access(OP_WR_BACK, 2, line, 1);
+    while (index < 8 && aw_count[line] < 2 && cycle < b_hold_until) begin
+      access(OP_WR_BACK, 5 + index, others[index], index % 2);
+      index++;
+    end
+    progress($sformatf("bank %0d line %h: %0d victim writes on AXI with the first B held, %0d overlapping, %0d writebacks",
+                       bank, line, aw_count[line], overlapping_writes - overlaps, index));
+    b_hold_until = 0;
+    first_b = -1;
+    while (first_b < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      if (b_cycle.exists(line)) first_b = b_cycle[line];
+    end
+    wait_quiet();
+    if (aw_count[line] >= 2) begin
+      progress($sformatf("second write of line %h issued %0d cycles after the first one's B response", line,
+                         aw_cycle[line] - first_b));
+    end else begin
+      progress($sformatf("line %h still cached after the writebacks, evicted again by fills", line));
+      evict_line(line, 2, filler);
+    end
+    if (aw_count[line] < 2) fail($sformatf("line %h had only %0d victim writes", line, aw_count[line]));
+    if (dram_line(line) !== pattern_line(line, second_version))
+      fail($sformatf("DRAM holds an older value of line %h after its two victim writes", line));
+    access(OP_RD_SHARED, 3, line, 0);
+  endtask
+
   task automatic test_same_line();
     start();
     quick_delays();
@@ -345,12 +440,77 @@
                        distance_seen[1], distance_seen[2], distance_seen[3]));
     for (int distance = 1; distance < 4; distance++)
       if (distance_seen[distance] == 0) fail($sformatf("no same-line pair was accepted %0d cycles apart", distance));
+
+    progress("two victim writes of one line");
+    for (int bank = 0; bank < 4; bank++) victim_write_pair(bank, 70 + bank);
+  endtask
+
+  // Read data of a line leaves before a later back-invalidation of it to the same agent
+  task automatic data_before_snoop();
+    progress("read data ahead of a later back-invalidation");
+    for (int variant = 0; variant < 16; variant++) begin
+      int bank = variant % 4;
+      logic [33:0] line = fresh_line(bank);
+      bit port = variant % 2;
+      logic [2:0] first_op = (variant / 8) ? OP_RD_SHARED : OP_RD_UNIQUE;
+      if ((variant / 4) % 2) begin
+        access(OP_RD_SHARED, 5, line, 0);
+        access(OP_EVICT, 5, line, 0);
+      end
+      wait_quiet();
+      watch_agent = 1;
+      watch_line = line;
+      watch_ticket = issue(first_op, 1, line, port, 2);
+      void'(issue(OP_RD_UNIQUE, 2, line, port, 3 + variant % 3));
+      wait_quiet();
+      watch_ticket = -1;
+      if (!union_of(line)[1]) fail($sformatf("variant %0d: the second read did not back-invalidate the first reader", variant));
+      snoop_union.delete();
+    end
+  endtask
+
+  // RD_UNIQUE from a shared holder queued behind another agent's RD_UNIQUE of the line
+  task automatic upgrade_behind_unique();
+    int exercised = snoops_to_readers;
+    progress("RD_UNIQUE from a shared holder behind another RD_UNIQUE");
+    for (int variant = 0; variant < 8; variant++) begin
+      int bank = variant % 4;
+      logic [33:0] line = fresh_line(bank);
+      int waited = 0;
+      access(OP_RD_SHARED, 1, line, 0);
+      access(OP_RD_SHARED, 3, line, 1);
+      wait_quiet();
+      hold_acks = variant >= 4;
+      void'(issue(OP_RD_UNIQUE, 2, line, variant % 2, 2));
+      void'(issue(OP_RD_UNIQUE, 1, line, (variant / 2) % 2, 3 + variant % 3));
+      if (hold_acks) begin
+        while (waited < 4000 && !union_of(line)[1]) begin
+          @(posedge clk);
+          waited++;
+        end
+        clocks(16);
+        hold_acks = 0;
+        release_acks(0);
+      end
+      wait_quiet();
+      if (variant % 2 == (variant / 2) % 2 && state_of(1, line) != ST_U)
+        fail($sformatf("variant %0d: agent 1 does not end with line %h unique after the older RD_UNIQUE", variant, line));
+      if ((state_of(1, line) == ST_U) == (state_of(2, line) == ST_U))
+        fail($sformatf("variant %0d: agents 1 and 2 end in states %0d and %0d", variant, state_of(1, line), state_of(2, line)));
+      snoop_union.delete();
+      acked_union.delete();
+    end
+    exercised = snoops_to_readers - exercised;
+    progress($sformatf("%0d back-invalidations met a pending read of their target", exercised));
+    if (exercised < 4) fail($sformatf("only %0d back-invalidations met the holder's pending RD_UNIQUE", exercised));
   endtask
 
   // WR_BACK crossing a back-invalidation of the same line
   task automatic test_crossing();
+    int pending_start;
     start();
     quick_delays();
+    pending_start = pending_acks;
     for (int variant = 0; variant < 24; variant++) begin
       int bank = variant % 4;
       logic [33:0] line = fresh_line(bank);
@@ -400,7 +560,10 @@
       acked_union.delete();
       access(OP_RD_SHARED, 14, line, variant % 2);
     end
-    progress("crossings done");
+    progress($sformatf("crossings done, %0d SNP_ACKs without data carried the pending bit", pending_acks - pending_start));
+    if (pending_acks - pending_start < 24) fail("fewer than 24 crossings answered with the pending bit");
+    data_before_snoop();
+    upgrade_behind_unique();
 
     // Crossings under random timing
     progress("random crossings");
@@ -501,6 +664,81 @@
     release_acks(0);
     wait_quiet();
     check_port_counters();
+    retry_livelock();
+    check_port_counters();
+  endtask
+
+  // Start misses of one bank with their fill data held until the table is full
+  task automatic held_misses(int bank, int reads, int retries, inout int tickets [$]);
+    int reads_start = count_reads[bank];
+    int retries_start = count_retry[bank];
+    int waited = 0;
+    r_valid_percent = 0;
+    for (int index = 0; index < reads; index++) tickets.push_back(issue(OP_RD_SHARED, index % 16, fresh_line(bank), 0, 0));
+    while (waited < 4000 && (count_reads[bank] - reads_start < TRANSACTION_ENTRIES - 1 ||
+                             count_retry[bank] - retries_start < retries)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("only %0d DRAM reads and %0d retries with fill data held", count_reads[bank] - reads_start,
+                                       count_retry[bank] - retries_start));
+    progress($sformatf("%0d misses wait for fill data, %0d retries", count_reads[bank] - reads_start,
+                       count_retry[bank] - retries_start));
+  endtask
+
+  // Finished misses return while retried reads take every issue slot of their bank
+  // The bank's own pace of late responses is measured first without other traffic. Under the
+  // retries a RETURN gets at least every fourth issue slot, and a read slot is two cycles, so each
+  // late response may come at most eight cycles later for every response ahead of it.
+  task automatic retry_livelock();
+    int bank = 0;
+    int reads = 48;
+    int tickets [$];
+    int retries_start;
+    int waited = 0;
+    int left;
+    longint alone_worst;
+    wait_quiet();
+    progress("finished misses alone");
+    return_bound = 1000000;
+    return_worst = 0;
+    return_count = 0;
+    held_misses(bank, TRANSACTION_ENTRIES - 1, 0, tickets);
+    return_watch = 1;
+    r_valid_percent = 100;
+    wait_quiet();
+    return_watch = 0;
+    alone_worst = return_worst;
+    progress($sformatf("%0d late responses alone, the last %0d cycles after its fill data", return_count, alone_worst));
+
+    progress("finished misses against a port full of retried reads");
+    tickets.delete();
+    retries_start = count_retry[bank];
+    retry_delay_max = 0;
+    port_pace[0] = 2;
+    return_bound = alone_worst + 8 * (TRANSACTION_ENTRIES - 1);
+    return_worst = 0;
+    return_count = 0;
+    held_misses(bank, reads, 32, tickets);
+    return_watch = 1;
+    r_valid_percent = 100;
+
+    // Wait for every read
+    left = reads;
+    while (left > 0 && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (tickets[index]) if (requests.exists(tickets[index])) left++;
+    end
+    return_watch = 0;
+    if (left > 0) fail($sformatf("%0d of %0d retried reads are still waiting after 8000 cycles", left, reads));
+    progress($sformatf("%0d late responses under retries, worst %0d cycles after their fill data (bound %0d), %0d retries",
+                       return_count, return_worst, return_bound, count_retry[bank] - retries_start));
+    if (return_count < TRANSACTION_ENTRIES - 1) fail($sformatf("only %0d late responses were timed", return_count));
+    port_pace[0] = 0;
+    quick_delays();
+    wait_quiet();
   endtask
 
   function automatic int outstanding_on(bit port);
@@ -518,6 +756,98 @@
         fail($sformatf("%s: line %h was back-invalidated at %h, its holders are %h", what, lines[index],
                        union_of(lines[index]), holders[index]));
     end
+  endtask
+
+  // Agents that hold the line, as the bench sees them
+  function automatic logic [15:0] holders_of(logic [33:0] line);
+    logic [15:0] holders = '0;
+    for (int agent = 0; agent < AGENTS; agent++) holders[agent] = state_of(agent[3:0], line) != ST_I;
+    return holders;
+  endfunction
+
+  // Spill-engine back-invalidations of one bank that wait for their SNP_ACK
+  function automatic int spill_snoops_waiting(int bank);
+    int count = 0;
+    for (int slot = SPILL_SLOT_BASE; slot < 64; slot++) count += snoop_busy[{bank[1:0], slot[5:0]}];
+    return count;
+  endfunction
+
+  // Reads that must displace a directory victim while every spill tracker waits for a SNP_ACK
+  task automatic spill_engine_full();
+    int bank = 2;
+    logic [33:0] lines [$];
+    logic [15:0] holders [$];
+    logic [33:0] cached [4];
+    int tickets [$];
+    int retried = 0;
+    int granted = 0;
+    int filler = 0;
+    int waited = 0;
+    progress("reads that need a victim while the spill engine is full");
+    snoop_union.delete();
+
+    // Two directory sets with sixteen holders each, so that their spill lines are full
+    for (int set = 20; set < 22; set++) begin
+      for (int index = 0; index < 16; index++) begin
+        logic [33:0] line = make_line(bank, set, 24'h007000 + index);
+        lines.push_back(line);
+        access(OP_RD_SHARED, index, line, index % 2);
+      end
+    end
+
+    // Four full directory sets, each with a cached line that has no record
+    for (int set = 0; set < 4; set++) begin
+      for (int index = 0; index < 8; index++) begin
+        lines.push_back(make_line(bank, 30 + set, 24'h007100 + index));
+        access(OP_RD_SHARED, index, lines[lines.size() - 1], index % 2);
+      end
+      cached[set] = make_line(bank, 30 + set, 24'h007180);
+      lines.push_back(cached[set]);
+      access(OP_RD_SHARED, 15, cached[set], 0);
+      access(OP_EVICT, 15, cached[set], 0);
+      lines.push_back(make_line(bank, 30 + set, 24'h007108));
+      access(OP_RD_SHARED, 8, lines[lines.size() - 1], 1);
+    end
+    wait_quiet();
+
+    // Evict the spill lines with every SNP_ACK held
+    hold_acks = 1;
+    while (spill_snoops_waiting(bank) < SPILL_TRACKERS && filler < 20) begin
+      int ticket = issue(OP_RD_SHARED, 13, make_line(bank, (filler < 10 ? 20 : 21) + 128, 24'h007200 + filler), filler % 2, 0);
+      filler++;
+      waited = 0;
+      while (waited < 400 && requests.exists(ticket) && spill_snoops_waiting(bank) < SPILL_TRACKERS) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    clocks(40);
+    progress($sformatf("%0d spill-engine back-invalidations wait after %0d fills", spill_snoops_waiting(bank), filler));
+    if (spill_snoops_waiting(bank) < SPILL_TRACKERS) fail("the spill engine never had every tracker waiting");
+
+    // Reads of the cached lines, each of which needs a victim
+    foreach (cached[set]) begin
+      int ticket = issue(set % 2 ? OP_RD_UNIQUE : OP_RD_SHARED, 14, cached[set], set % 2, 0);
+      requests[ticket].abandon_on_retry = 1'b1;
+      tickets.push_back(ticket);
+    end
+    clocks(200);
+    foreach (tickets[index]) begin
+      if (requests.exists(tickets[index])) continue;
+      if (response_kind_log[tickets[index]] == RSP_RETRY) retried++;
+      else granted++;
+    end
+    progress($sformatf("%0d reads retried and %0d granted while %0d spill trackers waited", retried, granted,
+                       spill_snoops_waiting(bank)));
+    if (retried == 0) fail("no read that needs a victim was retried while the spill engine was full");
+    hold_acks = 0;
+    release_acks(0);
+    wait_quiet();
+
+    // Every true holder is back-invalidated by a later RD_UNIQUE
+    snoop_union.delete();
+    foreach (lines[index]) holders.push_back(holders_of(lines[index]) & ~16'h1000);
+    take_and_check(lines, holders, 12, "spill engine full");
   endtask
 
   // Directory spill, refetch, full spill lines, false summary matches and spill-line evictions
@@ -607,6 +937,7 @@
     release_acks(0);
     wait_quiet();
     take_and_check(lines, holders, 13, "spill-line eviction");
+    spill_engine_full();
     check_port_counters();
   endtask
 
