@@ -6,7 +6,7 @@ the requirements and the plan alone, in three passes: normal operation, limits
 with errors and mode changes, and the budgets. Each pass worked concrete cases
 through the plan and kept only faults that it could show with a failing case.
 Rows 1 to 13 are those findings. Rows 14 to 19 came from a second reading of
-the fixed plan, and rows 20 to 22 from the first synthesis, placement and model runs, and where it settled a rule, that rule is now in
+the fixed plan, rows 20 to 22 from the first synthesis, placement and model runs, and row 23 from the testbench. Where a row settled a rule, that rule is now in
 doc/interface.rst.
 
 A row is closed when its test or run has passed, and runs/ records which have.
@@ -158,8 +158,9 @@ not been written yet.
      - A bank with late responses waiting gets a RETURN slot at least every
        fourth issue slot. Fairness of RETRY itself is not guaranteed, and
        doc/interface.rst says so.
-     - testbench case of retried reads filling a port while misses of the same
-       bank finish
+     - testbench table_full run: finished misses of bank 0 while port 0 sends a
+       retried read every two cycles, each within the bank's time alone plus
+       8 cycles per response ahead
    * - 15
      - Two victim writes of one line wait in the writeback buffer at once. If
        they carry different AXI ids, the memory controller may complete them
@@ -167,8 +168,9 @@ not been written yet.
      - breaks data
      - A write id is ``{2'b11, line[5:0]}``, so writes to one line share an id
        and AXI keeps them in order.
-     - testbench case of two victim writes of one line against a memory model
-       that reorders across ids
+     - testbench same_line run: two victim writes of one line in every bank, the
+       first one's B response held, against a memory that applies a write with
+       its B response and reorders B across ids
    * - 16
      - A target answers SNP_ACK without data both when it held the line clean
        and when its WR_BACK is on the way. The bank cannot tell whether to
@@ -178,15 +180,16 @@ not been written yet.
      - The pending bit of SNP_ACK (payload bit 58) says that a WR_BACK of the
        line from a target is outstanding. The waiting request completes only
        once that WR_BACK has arrived.
-     - message model, testbench crossing case with and without the pending
-       bit
+     - message model, testbench crossing run: 24 SNP_ACKs without data and
+       with the pending bit, the WR_BACK sent before or after the SNP_ACK
    * - 17
      - A directory miss in a full set needs a victim while the spill engine
        has no room for it. Without back-pressure the victim record is lost and
        its holders go untracked.
      - breaks coherence
      - The request completes with RETRY, and the directory is left unchanged.
-     - message model, testbench case with the spill engine full
+     - message model, testbench spill run: reads that need a victim while all
+       eight spill trackers wait, then a RD_UNIQUE of every line of the sets
    * - 18
      - Agent A's read of X and a later back-invalidation of X are not ordered.
        If the back-invalidation overtakes the read data, A either answers and
@@ -197,8 +200,9 @@ not been written yet.
        back-invalidation of that line, the interconnect delivers both to an
        agent in that order, and agents answer without waiting for their own
        pending reads.
-     - message model, testbench case of a back-invalidation in the cycle after
-       read data
+     - message model, testbench crossing run: a RD_UNIQUE 1 to 3 cycles after
+       another agent's read of the line, and a shared holder's RD_UNIQUE queued
+       behind another RD_UNIQUE
    * - 19
      - The top's locked ``[power]`` table lists only its register files. The
        top's IR check therefore draws none of the banks' current through the
@@ -245,6 +249,17 @@ not been written yet.
        doc/interface.rst and doc/protocol_models.rst.
      - message and pipeline models (fault targets late-join,
        miss-past-victim, drain-under-lookup)
+   * - 23
+     - The testbench counted a miss as a read that goes to DRAM. The bank counts
+       every lookup of a read whose line is not installed, so retried reads and
+       reads behind a pending fill count again, and bank 0 read 320 misses for
+       74 DRAM reads in the workload.
+     - breaks the counter check
+     - doc/interface.rst now defines a miss per lookup. The testbench bounds
+       misses by the DRAM reads below and by the DRAM reads plus retried and
+       overlapping reads above, and checks hits and misses exactly over a
+       stream of hits.
+     - testbench workload run
 
 No model here checks the fairness of RETRY under sustained contention. A
 change to the architecture is reviewed in the same way, and its findings are
