@@ -23,22 +23,22 @@ all.
 Results
 -------
 
-===============================  =========  =================================================
-case                             run        result
-===============================  =========  =================================================
-finished misses against retries  table_full passes: 11 late responses alone take up to 205
-                                            cycles from their fill data, 48 under 442 retries
-                                            at most 225, against a bound of 293
-two victim writes of one line    same_line  passes: DRAM ends with the newer line in every bank,
-                                            but the second eviction came only after the first
-                                            B response (below)
-SNP_ACK with the pending bit     crossing   passes: 24 SNP_ACKs without data and with the
-                                            pending bit, WR_BACK before or after them
-spill engine full                spill      passes: 8 spill trackers waiting, 4 of 4 reads that
-                                            needed a victim retried, every holder found later
-read data before back-invalid.   crossing   passes: 16 pairs in order, 8 of 8 back-invalidations
-                                            met the holder's pending RD_UNIQUE, no deadlock
-===============================  =========  =================================================
+===============================  ==========  ====================================================
+case                             run         result
+===============================  ==========  ====================================================
+finished misses against retries  table_full  passes: 11 late responses alone take up to 205
+                                             cycles from their fill data, 48 under 442 retries
+                                             at most 225, against a bound of 293
+two victim writes of one line    same_line   passes: DRAM ends with the newer line in every bank,
+                                             but the second eviction came only after the first
+                                             B response (below)
+SNP_ACK with the pending bit     crossing    passes: 24 SNP_ACKs without data and with the
+                                             pending bit, WR_BACK before or after them
+spill engine full                spill       passes: 8 spill trackers waiting, 4 of 4 reads that
+                                             needed a victim retried, every holder found later
+read data before snoop           crossing    passes: 16 pairs in order, 8 of 8 back-invalidations
+                                             met the holder's pending RD_UNIQUE, no deadlock
+===============================  ==========  ====================================================
 
 The twelve runs take 20.9 s one after another (spill 4.1 s, same_line 2.1 s,
 every other run under 2 s).
