@@ -3,7 +3,8 @@
 
 The top-level testbench was run on the RTL of commit 703f3eb with the counter
 check changed and five cases added, all inside the twelve runs. Every figure
-below comes from one Verilator build of commit aa2c8c0 (``--x-initial unique
+below comes from Verilator builds of commits aa2c8c0 and, for the two-port
+phase of table_full and the run times, of the commit after this record (``--x-initial unique
 --x-assign unique --assert``, seed 1 unless given).
 
 Counter check
@@ -28,7 +29,8 @@ case                             run         result
 ===============================  ==========  ====================================================
 finished misses against retries  table_full  passes: 11 late responses alone take up to 205
                                              cycles from their fill data, 48 under 442 retries
-                                             at most 225, against a bound of 293
+                                             on port 0 at most 225, 48 under reads on both
+                                             ports in every cycle at most 227, bound 293
 two victim writes of one line    same_line   passes: DRAM ends with the newer line in every bank,
                                              but the second eviction came only after the first
                                              B response (below)
@@ -40,8 +42,16 @@ read data before snoop           crossing    passes: 16 pairs in order, 8 of 8 b
                                              met the holder's pending RD_UNIQUE, no deadlock
 ===============================  ==========  ====================================================
 
-The twelve runs take 20.9 s one after another (spill 4.1 s, same_line 2.1 s,
-every other run under 2 s).
+The twelve runs take 21.3 s one after another (spill 4.1 s, same_line 2.1 s,
+reset_handshake 2.2 s, every other run under 2 s).
+
+Two faults were put into a copy of the RTL outside the repository. With the
+scheduler's port and bank yield removed, table_full passed with the same
+figures, so the livelock case does not reach the every-fourth-slot rule: RETURN
+slots still find cycles without an eligible read head, and retries reached
+about one every three cycles. With the lookup's spill-tracker check removed,
+the spill run stopped on the RTL's assertion at rtl/slc_spill_engine.sv:242
+before the bench's own check.
 
 With the first write's B response held, reads of the line's cache set wait for
 it, because they share its AXI write id, and eight WR_BACKs of other lines of

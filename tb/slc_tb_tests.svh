@@ -669,12 +669,13 @@
   endtask
 
   // Start misses of one bank with their fill data held until the table is full
-  task automatic held_misses(int bank, int reads, int retries, inout int tickets [$]);
+  task automatic held_misses(int bank, int reads, int ports, int retries, inout int tickets [$]);
     int reads_start = count_reads[bank];
     int retries_start = count_retry[bank];
     int waited = 0;
     r_valid_percent = 0;
-    for (int index = 0; index < reads; index++) tickets.push_back(issue(OP_RD_SHARED, index % 16, fresh_line(bank), 0, 0));
+    for (int index = 0; index < reads; index++)
+      tickets.push_back(issue(OP_RD_SHARED, index % 16, fresh_line(bank), index % ports, 0));
     while (waited < 4000 && (count_reads[bank] - reads_start < TRANSACTION_ENTRIES - 1 ||
                              count_retry[bank] - retries_start < retries)) begin
       @(posedge clk);
@@ -686,40 +687,21 @@
                        count_retry[bank] - retries_start));
   endtask
 
-  // Finished misses return while retried reads take every issue slot of their bank
-  // The bank's own pace of late responses is measured first without other traffic. Under the
-  // retries a RETURN gets at least every fourth issue slot, and a read slot is two cycles, so each
-  // late response may come at most eight cycles later for every response ahead of it.
-  task automatic retry_livelock();
-    int bank = 0;
+  // Release held misses among retried reads sent every pace cycles on each port
+  task automatic misses_under_retries(int bank, int pace, int ports, longint bound);
     int reads = 48;
     int tickets [$];
-    int retries_start;
+    int retries_start = count_retry[bank];
     int waited = 0;
     int left;
-    longint alone_worst;
-    wait_quiet();
-    progress("finished misses alone");
-    return_bound = 1000000;
-    return_worst = 0;
-    return_count = 0;
-    held_misses(bank, TRANSACTION_ENTRIES - 1, 0, tickets);
-    return_watch = 1;
-    r_valid_percent = 100;
-    wait_quiet();
-    return_watch = 0;
-    alone_worst = return_worst;
-    progress($sformatf("%0d late responses alone, the last %0d cycles after its fill data", return_count, alone_worst));
-
-    progress("finished misses against a port full of retried reads");
-    tickets.delete();
-    retries_start = count_retry[bank];
+    progress($sformatf("finished misses against retried reads every %0d cycles on %0d ports", pace, ports));
     retry_delay_max = 0;
-    port_pace[0] = 2;
-    return_bound = alone_worst + 8 * (TRANSACTION_ENTRIES - 1);
+    port_pace[0] = pace;
+    port_pace[1] = pace;
+    return_bound = bound;
     return_worst = 0;
     return_count = 0;
-    held_misses(bank, reads, 32, tickets);
+    held_misses(bank, reads, ports, 32, tickets);
     return_watch = 1;
     r_valid_percent = 100;
 
@@ -737,8 +719,33 @@
                        return_count, return_worst, return_bound, count_retry[bank] - retries_start));
     if (return_count < TRANSACTION_ENTRIES - 1) fail($sformatf("only %0d late responses were timed", return_count));
     port_pace[0] = 0;
+    port_pace[1] = 0;
     quick_delays();
     wait_quiet();
+  endtask
+
+  // Finished misses return while retried reads take every issue slot of their bank
+  // The bank's own pace of late responses is measured first without other traffic. Under the
+  // retries a RETURN gets at least every fourth issue slot, and a read slot is two cycles, so each
+  // late response may come at most eight cycles later for every response ahead of it.
+  task automatic retry_livelock();
+    int bank = 0;
+    int tickets [$];
+    longint bound;
+    wait_quiet();
+    progress("finished misses alone");
+    return_bound = 1000000;
+    return_worst = 0;
+    return_count = 0;
+    held_misses(bank, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    return_watch = 1;
+    r_valid_percent = 100;
+    wait_quiet();
+    return_watch = 0;
+    progress($sformatf("%0d late responses alone, the last %0d cycles after its fill data", return_count, return_worst));
+    bound = return_worst + 8 * (TRANSACTION_ENTRIES - 1);
+    misses_under_retries(bank, 2, 1, bound);
+    misses_under_retries(bank, 1, 2, bound);
   endtask
 
   function automatic int outstanding_on(bit port);
