@@ -158,9 +158,10 @@ not been written yet.
      - A bank with late responses waiting gets a RETURN slot at least every
        fourth issue slot. Fairness of RETRY itself is not guaranteed, and
        doc/interface.rst says so.
-     - testbench table_full run: finished misses of bank 0 while port 0 sends a
-       retried read every two cycles, each within the bank's time alone plus
-       8 cycles per response ahead
+     - testbench table_full run: finished misses of bank 0 under retried reads,
+       each within the bank's time alone plus 8 cycles per response ahead. A
+       copy of the RTL without the yield passes too, so the rule itself is not
+       reached yet (run 130)
    * - 15
      - Two victim writes of one line wait in the writeback buffer at once. If
        they carry different AXI ids, the memory controller may complete them
@@ -170,7 +171,9 @@ not been written yet.
        and AXI keeps them in order.
      - testbench same_line run: two victim writes of one line in every bank, the
        first one's B response held, against a memory that applies a write with
-       its B response and reorders B across ids
+       its B response and reorders B across ids. The second eviction came only
+       after the first B response, so two writes were never outstanding at once
+       (run 130)
    * - 16
      - A target answers SNP_ACK without data both when it held the line clean
        and when its WR_BACK is on the way. The bank cannot tell whether to

@@ -3,8 +3,8 @@
 
 The top-level testbench was run on the RTL of commit 703f3eb with the counter
 check changed and five cases added, all inside the twelve runs. Every figure
-below comes from Verilator builds of commits aa2c8c0 and, for the two-port
-phase of table_full and the run times, of the commit after this record (``--x-initial unique
+below comes from Verilator builds of commit aa2c8c0 and, for the two-port
+phase of table_full and the run times, of commit ed2f69e (``--x-initial unique
 --x-assign unique --assert``, seed 1 unless given).
 
 Counter check
