@@ -43,7 +43,11 @@ read data before snoop           crossing    passes: 16 pairs in order, 8 of 8 b
 ===============================  ==========  ====================================================
 
 The twelve runs take 21.3 s one after another (spill 4.1 s, same_line 2.1 s,
-reset_handshake 2.2 s, every other run under 2 s).
+reset_handshake 2.2 s, every other run under 2 s). ``signoff run
+signoff/slc_top.toml --only bench -j 4`` on commit 38ef3ad passed all twelve
+runs in 27.5 s of simulation (figure ``rtl_simulation_s``), with
+``bench_hit_latency_cycles`` 12 and ``bench_read_beats_per_port_cycle`` 1.0.
+It failed only on the three pending rows of bench runs that now pass.
 
 Two faults were put into a copy of the RTL outside the repository. With the
 scheduler's port and bank yield removed, table_full passed with the same
