@@ -90,3 +90,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 107,slc_top,grt,-199.5,-101.8,1.5,,4,,,,,make top-route from run 033's build in 7 min; stops at 4 gcell edges over
 034,slc_bank,place,-136.3,-150.7,2.6,,,,115582,,,main after the partition's scan stitching (make place NUM_CORES=4); bank-check passes
 034,slc_top,place,-162.5,-22.2,19.2,,,,65708,,,main with stitched chains and the partitions' scan ports released from setup in func; top-check passes
+130,slc_top,bench,,,,,,,,,,12 runs pass on the 703f3eb RTL with the new cases: livelock; victim writes; spill trackers; snoop order; 21.3 s serial and 27.5 s in signoff
+130,slc_top,mutants,,,,,,,,,,no mutant judged: 7 runs fail on the RTL as Yosys reads it inside slc_bank; 10 min 20 s top and 2 min 50 s bank
