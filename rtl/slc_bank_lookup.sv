@@ -158,6 +158,17 @@ module slc_bank_lookup
   output logic [10:0] ecc_record
 );
 
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, because a random start state is no state of the design
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   typedef struct packed {
     logic [PARTIAL_TAG_BITS-1:0] summary_tag;
     logic summary_valid;
@@ -654,7 +665,9 @@ module slc_bank_lookup
   end
 
   // A line has at most one record in a set
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s3.valid |-> $onehot0(record_hit));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) s3.valid |-> $onehot0(record_hit));
+`endif
 
   always_comb begin
     record_hit_way = '0;
@@ -917,7 +930,9 @@ module slc_bank_lookup
   assign commit_write = write_record && !retry && !lane_refetch;
 
   // Replays never meet the write of the lookup one ahead
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s3.valid && s3.replay |-> !conflict);
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) s3.valid && s3.replay |-> !conflict);
+`endif
 
   // Entry allocation and replay results, applied from S4
   logic next_allocate_valid;
@@ -1247,7 +1262,9 @@ module slc_bank_lookup
   assign plru_touch_way = s3_hit_way;
 
   // A command after a read is at most a SNP_ACK, so the two beats never overlap
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((|hit_first_ways) && (|hit_second_ways)));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !((|hit_first_ways) && (|hit_second_ways)));
+`endif
 
   // Response registers
   logic s4_second_beat;
@@ -1338,7 +1355,9 @@ module slc_bank_lookup
   end
 
   // A slot never starts while beat 1 of the slot before is on the lane
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat0_valid && s4_second_beat));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(beat0_valid && s4_second_beat));
+`endif
 
   // Lookup credits
   logic [4:0] credits_due;

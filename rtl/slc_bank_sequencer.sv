@@ -97,6 +97,17 @@ module slc_bank_sequencer
   input  logic ecc_taken
 );
 
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, because a random start state is no state of the design
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   localparam int VICTIM_SLOTS = WRITEBACK_CREDITS;
   localparam int VICTIM_SLOT_BASE = SPILL_SLOT_BASE - VICTIM_SLOTS;
   localparam int QUEUE_DEPTH = ENTRIES + SPILL_TRACKERS;
@@ -165,7 +176,9 @@ module slc_bank_sequencer
   );
 
   // At most one requester is taken in a cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(entry_onehot) && $onehot0(tracker_onehot));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(entry_onehot) && $onehot0(tracker_onehot));
+`endif
   assign tracker_accept = tracker_onehot;
   assign entry_accept = tracker_found ? '0 : entry_onehot;
 

@@ -26,6 +26,17 @@ module slc_dir_write_buffer
   output logic replay_retired
 );
 
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, because a random start state is no state of the design
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0] valid;
@@ -132,6 +143,8 @@ module slc_dir_write_buffer
   end
 
   // The credit count bounds the buffer, so a push never meets a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> !(|(valid & at_tail)) || pop && (read_pointer == write_pointer));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) push_valid |-> !(|(valid & at_tail)) || pop && (read_pointer == write_pointer));
+`endif
 
 endmodule

@@ -61,6 +61,17 @@ module slc_spill_engine
   input  logic [ENTRIES-1:0] probe_match
 );
 
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, because a random start state is no state of the design
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // The probe is made two cycles before its assignment arrives
   logic [ENTRIES-1:0] probe_first;
   logic [ENTRIES-1:0] assign_deps;
@@ -239,6 +250,8 @@ module slc_spill_engine
   end
 
   // A tracker is never given a victim while busy
-  assert property (@(posedge clk) disable iff (!rst_n) spill_valid |-> !busy[candidate]);
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) spill_valid |-> !busy[candidate]);
+`endif
 
 endmodule

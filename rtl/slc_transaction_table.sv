@@ -137,6 +137,17 @@ module slc_transaction_table
   input  logic mem_request_taken
 );
 
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, because a random start state is no state of the design
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   localparam logic [1:0] OP_FETCH = 2'd0;
   localparam logic [1:0] OP_INSTALL = 2'd1;
   localparam logic [1:0] OP_READ_SPILL = 2'd2;
@@ -844,9 +855,11 @@ module slc_transaction_table
   end
 
   // An entry is never allocated twice
+`ifndef SYNTHESIS
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                      allocate_valid && !allocate_replay && (allocate_entry == 6'(e)) |-> !valid[e]);
   end
+`endif
 
 endmodule
