@@ -120,17 +120,17 @@ def lane_ranges(band):
 
 
 def write_stations(path, band):
-    """Regions that hold each station next to the pins of its input lane."""
+    """Regions that hold each station in the strip of its input edge, level with its output lane."""
     x0, _, x1, _ = plan.bank_core()
     ranges = lane_ranges(band)
     west = (x0, x0 + plan.STRIP - plan.MACRO_HALO)
     east = (x1 - plan.STRIP + plan.MACRO_HALO, x1)
     lines = []
     for station in range(3):
-        lo, hi = ranges[station + 1][0][0], ranges[station + 1][1][1]
+        lo, hi = ranges[station][0][0], ranges[station][1][1]
         lines.append(f"keep_in_region u_east{station} {fmt(west[0])} {fmt(lo)} {fmt(west[1])} {fmt(hi)}")
     for station in range(3):
-        lo, hi = ranges[station][0][0], ranges[station][1][1]
+        lo, hi = ranges[station + 1][0][0], ranges[station + 1][1][1]
         lines.append(f"keep_in_region u_west{station} {fmt(east[0])} {fmt(lo)} {fmt(east[1])} {fmt(hi)}")
     body = "\n".join(lines)
     text = f"""# Bank station regions
@@ -139,8 +139,8 @@ def write_stations(path, band):
 source $::env(FLOW_SCRIPTS)/regions.tcl
 
 # Keep the eastbound stations in the west strip and the westbound ones in the east strip
-# Each register then sits by the pins of its input lane, and the lane crosses the partition
-# after it, as the hop budgets assume.
+# Each register sits at the height of the lane it drives, so the crossing after it is a straight
+# run of the partition width and the step of the lane rotation stays on the short input side.
 {body}
 """
     path.write_text(text)
