@@ -74,9 +74,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE
 FLOW_INPUTS := flow/common.mk $(TOOLS_DIR)/tools.mk
 BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl \
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl cell_choice.tcl \
   regions.tcl tapcell.tcl stage_report.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl cell_choice.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
@@ -85,6 +85,8 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORT
 
 BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
 BANK_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+# Placement also uses SLVT buffers and inverters (flow/slc_bank/config.mk).
+BANK_PLACE_LEFS := $(BANK_SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_typ.lib
 TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_RESULTS)/slc_bank.lef
 
@@ -159,12 +161,12 @@ do-bank-place:
 	@grep -E "^stage report" $(BANK_DIR)/place_report.log
 	@$(PYTHON) scripts/endpoint_groups.py $(BANK_DIR)/reports/3_place.endpoints.tsv \
 	  --output $(BANK_DIR)/reports/3_place.endpoint_groups.rst | grep -E "^endpoint groups"
-	@$(call picture,$(BANK_SYNTH_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
+	@$(call picture,$(BANK_PLACE_LEFS),$(BANK_RESULTS)/3_place.def,$(BANK_DIR)/reports/slc_bank_place.png,1400) \
 	  > $(BANK_DIR)/picture.log 2>&1 || { tail -20 $(BANK_DIR)/picture.log; exit 1; }
 
 bank-check:
 	@$(PYTHON) scripts/check_floorplan.py --level slc_bank --def $(BANK_RESULTS)/3_place.def \
-	  --lef $(BANK_SYNTH_LEFS) --config flow/slc_bank/config.mk $(if $(findstring stub,$(BANK_RTL)),--stub)
+	  --lef $(BANK_PLACE_LEFS) --config flow/slc_bank/config.mk $(if $(findstring stub,$(BANK_RTL)),--stub)
 	@$(PYTHON) scripts/check_vt_share.py $(BANK_RESULTS)/3_place.def
 
 top-place: top-floorplan

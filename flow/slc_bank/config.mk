@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/cell_choice.tcl
 export PORT_LIMITS = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_bank.tcl
 # Soft keep-out around each macro for pin access and the hold buffers at the macro inputs;
@@ -25,6 +26,14 @@ export ROW_MIN_WIDTH = 4
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Free SLVT for buffers and inverters alone, which make up the lane crossings and the long
+# nets of the lookup logic. SLVT for every cell took 31% of the cells (run 025).
+export ASAP7_USE_VT = LVT RVT SLVT
+override DONT_USE_CELLS += A*_ASAP7_75t_SL C*_ASAP7_75t_SL D*_ASAP7_75t_SL F*_ASAP7_75t_SL H*_ASAP7_75t_SL \
+  M*_ASAP7_75t_SL N*_ASAP7_75t_SL O*_ASAP7_75t_SL S*_ASAP7_75t_SL T*_ASAP7_75t_SL X*_ASAP7_75t_SL
+# Price area low in setup repair, which reported 22,000 um2 free and stopped short of the lanes
+export PNR_AREA_PER_PERIOD = 10
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/cell_choice.tcl
 
 # Routing: signals up to M6, which also holds the supply pins
 export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,6 @@
+# Cell choice hook
+
+# Apply the level's don't-use list in the steps whose stock scripts size cells without it: the
+# timing repair at the end of the floorplan and the setup repair after placement. Without it
+# they also took weak xp cells and SLVT logic, which every other step keeps out.
+set_dont_use $::env(DONT_USE_CELLS)
