@@ -76,7 +76,7 @@ BANK_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_bank/config.mk
 TOP_FLOW_INPUTS := $(FLOW_INPUTS) flow/slc_top/config.mk
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,macro_place.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl port_limits.tcl cell_choice.tcl \
   regions.tcl tapcell.tcl stage_report.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl cell_choice.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl cell_choice.tcl lane_repeaters.tcl stage_report.tcl picture.tcl) scripts/endpoint_groups.py
 
 # Synthesis
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \

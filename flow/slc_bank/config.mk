@@ -31,6 +31,11 @@ export PLACE_DENSITY = 0.62
 export ASAP7_USE_VT = LVT RVT SLVT
 override DONT_USE_CELLS += A*_ASAP7_75t_SL C*_ASAP7_75t_SL D*_ASAP7_75t_SL F*_ASAP7_75t_SL H*_ASAP7_75t_SL \
   M*_ASAP7_75t_SL N*_ASAP7_75t_SL O*_ASAP7_75t_SL S*_ASAP7_75t_SL T*_ASAP7_75t_SL X*_ASAP7_75t_SL
+# Plan the station crossings as chains of SLVT inverters about 60 um apart, before repair
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/lane_repeaters.tcl
+export LANE_REPEATER_PORTS = eo_l0_* eo_l1_* eo_l2_* wo_l1_* wo_l2_* wo_l3_*
+export LANE_REPEATER_CELL = INVx6_ASAP7_75t_SL
+export LANE_REPEATER_SPACING = 60
 # Price area low in setup repair, which reported 22,000 um2 free and stopped short of the lanes
 export PNR_AREA_PER_PERIOD = 10
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/cell_choice.tcl
