@@ -372,6 +372,12 @@ have no reset and sit behind ``slc_clock_gate``, whose enable includes the
 local reset and whose test enable is ``scan_en``. ``scan_out`` is tied low and
 ``scan_in`` is unused, because scan is stitched in the layout.
 
+The local reset reaches banks 2 and 3 only after the lane stations in front of them,
+so the bank's assertions are disabled until a reset cycle has been seen. Each unit
+with assertions keeps a flag for this outside synthesis (``reset_seen``), and you can
+start the testbench from random register values (``+verilator+rand+reset+2``)
+without a bank assertion firing.
+
 What was run
 ------------
 
@@ -420,7 +426,16 @@ about 15 ps from run to run. With the own lane's input delay raised from 40% to
 The layout estimate at 0.714 ns still reports a miss of 24 ps, on
 ``eo_l0_cmd_valid`` and the other pins of ``u_east0``. These pins come straight
 from a station register, and the estimate puts its clock tree before the
-register but not before the pin budget. Placement of this RTL has not been run.
+register but not before the pin budget.
+
+From a random start state, with ``+verilator+rand+reset+2`` and Verilator seeds 1
+to 8 on same_line and seed 1 on random and reset_clk, no bank assertion fires, and
+those runs pass. Assertions of the top's units still fire there.
+
+Placed at the slow corner (run 046), the partition misses by 97 ps. No lane output
+misses any more. The worst paths run from ``wi_l0_cmd_valid`` into ``credits_due``
+(10 cells) and into the directory addresses, and from the sequencer's cache set into
+``set_plru`` (10 cells).
 
 Not implemented yet
 -------------------

@@ -80,10 +80,23 @@ logic in their 30.24 um channel, and the four fill-buffer macros as two facing p
 with 15.12 um channels. A channel is wide enough when the macro pins facing into it
 take no more than about 70% of its vertical tracks (about 49 a micron on M3 and M5).
 
-Each station is held by a region in the strip beside the pins of its input lane:
-``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to ``u_west2`` in the
-east strip. Every lane then crosses the partition after its register, as the hop
-budgets assume.
+Each station is held by a region in the strip of its input edge, at the height of
+the lane it drives: ``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to
+``u_west2`` in the east strip. Every lane then crosses the partition after its
+register, as the hop budgets assume, on a straight run of the partition width. The
+step between the input and the output lane, up to 158 um from lane 2 to lane 1, stays
+on the short input side. Stations placed level with their input lanes put that step
+into the crossing, which then ran diagonally through the band for up to 456 um (run
+041).
+
+Before the resize step of placement, every crossing from a station register to its
+output pin is rebuilt as a chain of INVx6 SLVT inverters about 60 um apart
+(``flow/scripts/lane_repeaters.tcl``). Over the macro rows the inverters are moved into
+the pair channels. Later repairs keep the chain and may only buffer the wires between
+its inverters, because setup repair otherwise left the crossings at 850 to 1,100 ps/mm
+against about 340 ps/mm for the best repeated wire (run 046). The estimate prices these
+wires at the platform's average. Holding them to M4 to M6 for a cheaper estimate made
+the global router detour them more, so that range is not used (run 041).
 
 Every macro has a soft keep-out of 4 um, which global placement respects and
 repair buffers may use. Rows are cut 2 um from every macro edge.
@@ -228,8 +241,9 @@ small generated bank outline whose ``eo_l1_cmd_valid`` pin is moved by two track
 (``tests/cases/bank_lane_pin_moved.def``) and passes only if the check fails there.
 
 The same targets run ``scripts/check_vt_share.py``, which fails when more than 28% of
-the placed cells are SLVT. Placement uses LVT and RVT only (run 025), so the share is
-0% today. ``make check-vt-fails`` shows the check failing at 30%.
+the placed cells are SLVT. The partition uses SLVT for buffers and inverters alone,
+which came to 18.3% of its cells (run 046), and the top uses LVT and RVT only.
+``make check-vt-fails`` shows the check failing at 30%.
 
 Timing reports
 --------------
@@ -254,21 +268,24 @@ were not run. runs/runs.csv lists every run, and the records in runs/ explain th
 ones that changed the floorplan.
 
 =====================  ===============  ===============
-figure                 slc_bank (031)   slc_top (031)
+figure                 slc_bank (046)   slc_top (031)
 =====================  ===============  ===============
-cells after synthesis  80,817           54,314
-placed cells           114,392          67,327
-placed utilization     62.48%           (partitions)
-setup WNS (ps)         -183             -301
-setup TNS (ns)         -170             -211
-hold WNS (ps)          1.6              29.8
-global route overflow  209,716          32,349
+cells after synthesis  81,645           54,314
+placed cells           109,843          67,327
+placed utilization     61.90%           (partitions)
+setup WNS (ps)         -97              -301
+setup TNS (ns)         -7.4             -211
+hold WNS (ps)          37.8             29.8
+global route overflow  65,758           32,349
 =====================  ===============  ===============
 
-The partition does not yet route. Its overflow moves between 145,000 and 210,000
-tracks as the RTL changes, with M6 at 77 to 85% of its capacity, and is worst where
-the macro rows and the band macros stand at the same x (run 020). Most timing misses
-at both levels are the hop into the next copy's own lane (run 031).
+The partition does not yet route. Its overflow was 145,000 to 215,000 tracks while
+the crossings ran diagonally and through small repeaters (runs 020 to 040), and is
+65,758 tracks with straight, planned crossings (run 046), with M6 at 78% of its
+capacity. 56% of the gcells still ask for more than detailed routing can fill. The
+partition's worst paths are now the own lane's receiving side and lookup logic of 10
+to 14 cells (run 046), and the top's worst is the hop into the next copy's own lane
+(run 031, on an older partition abstract).
 
 You can time the flow with ``make clean-bank clean-top`` and ``make place``. From a
 clean build folder on 8 threads it took 188 s for both levels (run 029): partition
@@ -276,11 +293,12 @@ synthesis 9 s, floorplan 14 s, placement 61 s, abstract 5 s, then top synthesis
 11 s, floorplan 13 s and placement 74 s. The congestion probes add 21 s and 14 s of
 global routing.
 
-.. figure:: images/slc_bank_place_run031.png
+.. figure:: images/slc_bank_place_run046.png
 
-   The placed partition of run 031: directory and data macros in two rows of facing
+   The placed partition of run 046: directory and data macros in two rows of facing
    pairs, the south row flipped, tags and fill buffer in the middle band, lane pins on
-   the side edges and the clock and scan pins on the south edge.
+   the side edges with the station registers beside them, and the clock and scan pins
+   on the south edge.
 
 .. figure:: images/slc_top_place_run031.png
 
