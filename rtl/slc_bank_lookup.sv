@@ -1364,7 +1364,16 @@ module slc_bank_lookup
   logic credit_now;
   logic credit_later;
 
-  assign credit_later = dir_write_retired;
+  // Register a retired directory write before it is counted, because a drain depends on the
+  // own lane's command of the same cycle. Its credit returns a cycle later, within the spare
+  // credit of the loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_later <= 1'b0;
+    end else begin
+      credit_later <= dir_write_retired;
+    end
+  end
 
   logic replay_done_empty;
 
