@@ -20,8 +20,9 @@ foreach inst [$::lane_block getInsts] {
   lappend ::lane_blocked [list [expr { [$box xMin] - $clear }] [$box yMin] [expr { [$box xMax] + $clear }] [$box yMax]]
 }
 
-# Move a point off the macros along x, to the nearer end of the blocked stretch it is in
-proc lane_free_x { x y } {
+# Move a point off the macros along x into the nearer free stretch, spread over its width by
+# the share given, so that the repeaters of a lane do not pile up at the macro edges
+proc lane_free_x { x y share } {
   set spans {}
   foreach box $::lane_blocked {
     lassign $box x0 y0 x1 y1
@@ -36,9 +37,17 @@ proc lane_free_x { x y } {
       lappend merged $span
     }
   }
-  foreach span $merged {
-    lassign $span x0 x1
-    if { $x > $x0 && $x < $x1 } { return [expr { $x - $x0 < $x1 - $x ? $x0 : $x1 }] }
+  set core [$::lane_block getCoreArea]
+  set edges [concat [list [list [$core xMin] [$core xMin]]] $merged [list [list [$core xMax] [$core xMax]]]]
+  for { set i 1 } { $i < [llength $edges] - 1 } { incr i } {
+    lassign [lindex $edges $i] x0 x1
+    if { $x <= $x0 || $x >= $x1 } { continue }
+    if { $x - $x0 < $x1 - $x } {
+      set far [lindex $edges [expr { $i - 1 }] 1]
+      return [expr { round($x0 - $share * ($x0 - $far)) }]
+    }
+    set far [lindex $edges [expr { $i + 1 }] 0]
+    return [expr { round($x1 + $share * ($far - $x1)) }]
   }
   return $x
 }
@@ -111,7 +120,7 @@ proc lane_rebuild { bterm } {
     set t [expr { ($lead + $k * ($length - $lead) / double($count)) / $length }]
     set x [expr { round($start_x + $t * ($end_x - $start_x)) }]
     set y [expr { round($start_y + $t * ($end_y - $start_y)) }]
-    set x [lane_free_x $x $y]
+    set x [lane_free_x $x $y [expr { 0.1 + 0.8 * fmod($::lane_serial * 0.618034, 1.0) }]]
     set name "lane_repeater_[incr ::lane_serial]"
     set inst [odb::dbInst_create $::lane_block $::lane_master $name]
     $inst setLocation $x $y
