@@ -124,8 +124,10 @@ Lookup credits
 ~~~~~~~~~~~~~~
 
 Every command except RETURN and VICTIM holds one of the top's 12 credits. The
-credit returns on ``wo_l0_credit`` when the lookup's directory write leaves the
-buffer, or one cycle after S3 when the lookup writes nothing. Replays hold no
+credit returns on ``wo_l0_credit`` one cycle after the lookup's directory write
+leaves the buffer, or one cycle after S3 when the lookup writes nothing. The retire
+is registered before it is counted, because a drain depends on the own lane's
+command of the same cycle. Replays hold no
 top credit. One replay at a time runs under the bank's own replay token, which
 is released when its write leaves the buffer or when it writes nothing. The
 buffer therefore holds at most 13 writes. Holding top credits for replays
@@ -432,10 +434,12 @@ From a random start state, with ``+verilator+rand+reset+2`` and Verilator seeds 
 to 8 on same_line and seed 1 on random and reset_clk, no bank assertion fires, and
 those runs pass. Assertions of the top's units still fire there.
 
-Placed at the slow corner (run 046), the partition misses by 97 ps. No lane output
-misses any more. The worst paths run from ``wi_l0_cmd_valid`` into ``credits_due``
-(10 cells) and into the directory addresses, and from the sequencer's cache set into
-``set_plru`` (10 cells).
+Placed at the slow corner (run 048), the partition misses by 51 ps. No lane output
+misses any more. The worst paths are lookup and table logic of 9 to 16 cells
+(``current`` into ``join_trackers`` and ``join_entries``, ``targets`` into
+``queue_count``), and from one placement to the next the lookup's ``s3_joinable`` and
+``s3_compare`` and the own lane's paths into the tag and directory macros take their
+turn.
 
 Not implemented yet
 -------------------

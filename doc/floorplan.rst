@@ -94,7 +94,9 @@ output pin is rebuilt as a chain of INVx6 SLVT inverters about 60 um apart
 (``flow/scripts/lane_repeaters.tcl``). Over the macro rows the inverters are moved into
 the pair channels. Later repairs keep the chain and may only buffer the wires between
 its inverters, because setup repair otherwise left the crossings at 850 to 1,100 ps/mm
-against about 340 ps/mm for the best repeated wire (run 046). The estimate prices these
+against about 340 ps/mm for the best repeated wire (run 046). The inverters are spread
+over the width of the channel, so that a lane's repeaters do not stand in one column
+(run 048). The estimate prices these
 wires at the platform's average. Holding them to M4 to M6 for a cheaper estimate made
 the global router detour them more, so that range is not used (run 041).
 
@@ -242,7 +244,7 @@ small generated bank outline whose ``eo_l1_cmd_valid`` pin is moved by two track
 
 The same targets run ``scripts/check_vt_share.py``, which fails when more than 28% of
 the placed cells are SLVT. The partition uses SLVT for buffers and inverters alone,
-which came to 18.3% of its cells (run 046), and the top uses LVT and RVT only.
+which came to 18.5% of its cells (run 048), and the top uses LVT and RVT only.
 ``make check-vt-fails`` shows the check failing at 30%.
 
 Timing reports
@@ -268,24 +270,24 @@ were not run. runs/runs.csv lists every run, and the records in runs/ explain th
 ones that changed the floorplan.
 
 =====================  ===============  ===============
-figure                 slc_bank (046)   slc_top (031)
+figure                 slc_bank (048)   slc_top (031)
 =====================  ===============  ===============
-cells after synthesis  81,645           54,314
-placed cells           109,843          67,327
+cells after synthesis  82,302           54,314
+placed cells           109,373          67,327
 placed utilization     61.90%           (partitions)
-setup WNS (ps)         -97              -301
-setup TNS (ns)         -7.4             -211
-hold WNS (ps)          37.8             29.8
-global route overflow  65,758           32,349
+setup WNS (ps)         -51              -301
+setup TNS (ns)         -2.9             -211
+hold WNS (ps)          35.4             29.8
+global route overflow  188,595          32,349
 =====================  ===============  ===============
 
-The partition does not yet route. Its overflow was 145,000 to 215,000 tracks while
-the crossings ran diagonally and through small repeaters (runs 020 to 040), and is
-65,758 tracks with straight, planned crossings (run 046), with M6 at 78% of its
-capacity. 56% of the gcells still ask for more than detailed routing can fill. The
-partition's worst paths are now the own lane's receiving side and lookup logic of 10
-to 14 cells (run 046), and the top's worst is the hop into the next copy's own lane
-(run 031, on an older partition abstract).
+The partition does not yet route. Its overflow was 145,000 to 215,000 tracks in runs
+020 to 040 and 66,000 to 189,000 in runs 046 to 048, with M6 at 78 to 84% of its
+capacity. The probe's figure moves that much between placements of nearly the same
+netlist (run 047), and more than half of the gcells still ask for more than detailed
+routing can fill. The partition's worst paths are lookup and table logic of 9 to 16
+cells (run 048), and the top's worst is the hop into the next copy's own lane (run 031,
+on an older partition abstract).
 
 You can time the flow with ``make clean-bank clean-top`` and ``make place``. From a
 clean build folder on 8 threads it took 188 s for both levels (run 029): partition
@@ -293,9 +295,9 @@ synthesis 9 s, floorplan 14 s, placement 61 s, abstract 5 s, then top synthesis
 11 s, floorplan 13 s and placement 74 s. The congestion probes add 21 s and 14 s of
 global routing.
 
-.. figure:: images/slc_bank_place_run046.png
+.. figure:: images/slc_bank_place_run048.png
 
-   The placed partition of run 046: directory and data macros in two rows of facing
+   The placed partition of run 048: directory and data macros in two rows of facing
    pairs, the south row flipped, tags and fill buffer in the middle band, lane pins on
    the side edges with the station registers beside them, and the clock and scan pins
    on the south edge.

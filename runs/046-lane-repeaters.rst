@@ -49,7 +49,8 @@ Timed on the global routes of the congestion probe, the crossings keep a mean sl
 of -17 to +118 ps by lane, where run 040 had -95 to -197 ps. The congestion probe's
 tightest spot moved from the fill-buffer end of the south row (204% at 238, 75 um) to
 the west edge at lane 2 (151% at 1, 196 um), and 56% of the die is still above what
-detailed routing can fill.
+detailed routing can fill. The overflow of run 046 did not hold in runs 047 and 048
+(178,000 to 189,000 tracks), so it is not a result of the repeaters.
 
 What is left
 ------------
