@@ -51,6 +51,10 @@ south row at lane 1 (176% at 187, 54 um), and 64% of the die asks for more than
 detailed routing can fill. Spreading the repeaters moved the tightest spot off the
 channel edges but did not lower the overflow.
 
+Run 049 is the flow of commit 8bcdc23 from a clean build folder (``make clean-bank``,
+``make bank-place``, 129 s on 4 threads). It repeated run 048 in every figure above,
+the overflow included, and passed ``make bank-check``.
+
 Not checked
 -----------
 
