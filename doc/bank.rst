@@ -124,8 +124,10 @@ Lookup credits
 ~~~~~~~~~~~~~~
 
 Every command except RETURN and VICTIM holds one of the top's 12 credits. The
-credit returns on ``wo_l0_credit`` when the lookup's directory write leaves the
-buffer, or one cycle after S3 when the lookup writes nothing. Replays hold no
+credit returns on ``wo_l0_credit`` one cycle after the lookup's directory write
+leaves the buffer, or one cycle after S3 when the lookup writes nothing. The retire
+is registered before it is counted, because a drain depends on the own lane's
+command of the same cycle. Replays hold no
 top credit. One replay at a time runs under the bank's own replay token, which
 is released when its write leaves the buffer or when it writes nothing. The
 buffer therefore holds at most 13 writes. Holding top credits for replays
@@ -372,6 +374,12 @@ have no reset and sit behind ``slc_clock_gate``, whose enable includes the
 local reset and whose test enable is ``scan_en``. ``scan_out`` is tied low and
 ``scan_in`` is unused, because scan is stitched in the layout.
 
+The local reset reaches banks 2 and 3 only after the lane stations in front of them,
+so the bank's assertions are disabled until a reset cycle has been seen. Each unit
+with assertions keeps a flag for this outside synthesis (``reset_seen``), and you can
+start the testbench from random register values (``+verilator+rand+reset+2``)
+without a bank assertion firing.
+
 What was run
 ------------
 
@@ -420,7 +428,18 @@ about 15 ps from run to run. With the own lane's input delay raised from 40% to
 The layout estimate at 0.714 ns still reports a miss of 24 ps, on
 ``eo_l0_cmd_valid`` and the other pins of ``u_east0``. These pins come straight
 from a station register, and the estimate puts its clock tree before the
-register but not before the pin budget. Placement of this RTL has not been run.
+register but not before the pin budget.
+
+From a random start state, with ``+verilator+rand+reset+2`` and Verilator seeds 1
+to 8 on same_line and seed 1 on random and reset_clk, no bank assertion fires, and
+those runs pass. Assertions of the top's units still fire there.
+
+Placed at the slow corner (run 048), the partition misses by 51 ps. No lane output
+misses any more. The worst paths are lookup and table logic of 9 to 16 cells
+(``current`` into ``join_trackers`` and ``join_entries``, ``targets`` into
+``queue_count``), and from one placement to the next the lookup's ``s3_joinable`` and
+``s3_compare`` and the own lane's paths into the tag and directory macros take their
+turn.
 
 Not implemented yet
 -------------------

@@ -80,10 +80,25 @@ logic in their 30.24 um channel, and the four fill-buffer macros as two facing p
 with 15.12 um channels. A channel is wide enough when the macro pins facing into it
 take no more than about 70% of its vertical tracks (about 49 a micron on M3 and M5).
 
-Each station is held by a region in the strip beside the pins of its input lane:
-``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to ``u_west2`` in the
-east strip. Every lane then crosses the partition after its register, as the hop
-budgets assume.
+Each station is held by a region in the strip of its input edge, at the height of
+the lane it drives: ``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to
+``u_west2`` in the east strip. Every lane then crosses the partition after its
+register, as the hop budgets assume, on a straight run of the partition width. The
+step between the input and the output lane, up to 158 um from lane 2 to lane 1, stays
+on the short input side. Stations placed level with their input lanes put that step
+into the crossing, which then ran diagonally through the band for up to 456 um (run
+041).
+
+Before the resize step of placement, every crossing from a station register to its
+output pin is rebuilt as a chain of INVx6 SLVT inverters about 60 um apart
+(``flow/scripts/lane_repeaters.tcl``). Over the macro rows the inverters are moved into
+the pair channels. Later repairs keep the chain and may only buffer the wires between
+its inverters, because setup repair otherwise left the crossings at 850 to 1,100 ps/mm
+against about 340 ps/mm for the best repeated wire (run 046). The inverters are spread
+over the width of the channel, so that a lane's repeaters do not stand in one column
+(run 048). The estimate prices these
+wires at the platform's average. Holding them to M4 to M6 for a cheaper estimate made
+the global router detour them more, so that range is not used (run 041).
 
 Every macro has a soft keep-out of 4 um, which global placement respects and
 repair buffers may use. Rows are cut 2 um from every macro edge.
@@ -228,8 +243,9 @@ small generated bank outline whose ``eo_l1_cmd_valid`` pin is moved by two track
 (``tests/cases/bank_lane_pin_moved.def``) and passes only if the check fails there.
 
 The same targets run ``scripts/check_vt_share.py``, which fails when more than 28% of
-the placed cells are SLVT. Placement uses LVT and RVT only (run 025), so the share is
-0% today. ``make check-vt-fails`` shows the check failing at 30%.
+the placed cells are SLVT. The partition uses SLVT for buffers and inverters alone,
+which came to 18.5% of its cells (run 048), and the top uses LVT and RVT only.
+``make check-vt-fails`` shows the check failing at 30%.
 
 Timing reports
 --------------
@@ -254,21 +270,24 @@ were not run. runs/runs.csv lists every run, and the records in runs/ explain th
 ones that changed the floorplan.
 
 =====================  ===============  ===============
-figure                 slc_bank (031)   slc_top (031)
+figure                 slc_bank (048)   slc_top (031)
 =====================  ===============  ===============
-cells after synthesis  80,817           54,314
-placed cells           114,392          67,327
-placed utilization     62.48%           (partitions)
-setup WNS (ps)         -183             -301
-setup TNS (ns)         -170             -211
-hold WNS (ps)          1.6              29.8
-global route overflow  209,716          32,349
+cells after synthesis  82,302           54,314
+placed cells           109,373          67,327
+placed utilization     61.90%           (partitions)
+setup WNS (ps)         -51              -301
+setup TNS (ns)         -2.9             -211
+hold WNS (ps)          35.4             29.8
+global route overflow  188,595          32,349
 =====================  ===============  ===============
 
-The partition does not yet route. Its overflow moves between 145,000 and 210,000
-tracks as the RTL changes, with M6 at 77 to 85% of its capacity, and is worst where
-the macro rows and the band macros stand at the same x (run 020). Most timing misses
-at both levels are the hop into the next copy's own lane (run 031).
+The partition does not yet route. Its overflow was 145,000 to 215,000 tracks in runs
+020 to 040 and 66,000 to 189,000 in runs 046 to 048, with M6 at 78 to 84% of its
+capacity. The probe's figure moves that much between placements of nearly the same
+netlist (run 047), and more than half of the gcells still ask for more than detailed
+routing can fill. The partition's worst paths are lookup and table logic of 9 to 16
+cells (run 048), and the top's worst is the hop into the next copy's own lane (run 031,
+on an older partition abstract).
 
 You can time the flow with ``make clean-bank clean-top`` and ``make place``. From a
 clean build folder on 8 threads it took 188 s for both levels (run 029): partition
@@ -276,11 +295,12 @@ synthesis 9 s, floorplan 14 s, placement 61 s, abstract 5 s, then top synthesis
 11 s, floorplan 13 s and placement 74 s. The congestion probes add 21 s and 14 s of
 global routing.
 
-.. figure:: images/slc_bank_place_run031.png
+.. figure:: images/slc_bank_place_run048.png
 
-   The placed partition of run 031: directory and data macros in two rows of facing
+   The placed partition of run 048: directory and data macros in two rows of facing
    pairs, the south row flipped, tags and fill buffer in the middle band, lane pins on
-   the side edges and the clock and scan pins on the south edge.
+   the side edges with the station registers beside them, and the clock and scan pins
+   on the south edge.
 
 .. figure:: images/slc_top_place_run031.png
 
