@@ -92,3 +92,13 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 034,slc_top,place,-162.5,-22.2,19.2,,,,65708,,,main with stitched chains and the partitions' scan ports released from setup in func; top-check passes
 130,slc_top,bench,,,,,,,,,,12 runs pass on the 703f3eb RTL with the new cases: livelock; victim writes; spill trackers; snoop order; 21.3 s serial and 27.5 s in signoff
 130,slc_top,mutants,,,,,,,,,,no mutant judged: 7 runs fail on the RTL as Yosys reads it inside slc_bank; 10 min 20 s top and 2 min 50 s bank
+040,slc_bank,place,-140.1,-146.9,2.5,,215071,,115836,,62.62,flow of 703f3eb from a clean build; repeats 033 (overflow probed on a copy of its placement)
+041,slc_bank,place,-79.9,-17.5,37.7,,96279,,109323,,61.34,stations level with their output lanes; crossings held to M4-M6, dropped (routed 1.56x their length)
+042,slc_bank,place,-8.9,-0.02,25.5,,,,108867,,61.23,SLVT buffers and inverters and area price 10; SLVT logic leaked through two stock sizing steps (26.2% SLVT); not a result
+043,slc_bank,place,-46.7,-12.1,33.4,,,,111417,,,don't-use hook after placement: 233 SLVT logic cells left from the floorplan repair
+044,slc_bank,place,-54.9,-8.2,33.3,,,,107581,,61.03,don't-use hook in the floorplan too: 15.4% SLVT and buffers and inverters only (M4-M6 range still on)
+045,slc_bank,place,-115.9,-39.7,38.3,,,,114222,,62.12,044 without the M4-M6 range (ab8ba36)
+046,slc_bank,place,-97.0,-7.4,37.8,,65758,,109843,,61.90,planned SLVT inverter chains on the 2172 station crossings; no lane output misses
+047,slc_bank,place,-65.9,-4.4,36.2,,178217,,111676,,62.06,retired directory writes registered before the credit count (bd69a1b)
+048,slc_bank,place,-51.2,-2.9,35.4,,188595,,109373,,61.90,lane repeaters spread over their channels (8bcdc23)
+049,slc_bank,place,-51.2,-2.9,35.4,,188595,,109373,,61.90,clean rebuild of 8bcdc23: repeats 048
