@@ -926,6 +926,11 @@ module slc_bank_lookup
   assign retry = no_entry || no_tracker;
   assign data_fixed = s3.lane && is_read && !needs_entry && !retry;
 
+  // A joining writeback needs only its held slot and never a tracker, so its retry is
+  // that of a missing slot alone. This keeps the entry search off the join registers.
+  logic join_retry;
+  assign join_retry = s3.lane && !s3.held;
+
   logic commit_write;
   assign commit_write = write_record && !retry && !lane_refetch;
 
@@ -992,8 +997,8 @@ module slc_bank_lookup
     end else begin
       allocate_valid <= next_allocate_valid;
       // A writeback satisfies every entry and tracker waiting for it on its line
-      join_entries <= (joined && !retry) ? join_match[ENTRIES-1:0] : '0;
-      join_trackers <= (joined && !retry) ? join_match[DEP_BITS-1:ENTRIES] : '0;
+      join_entries <= (joined && !join_retry) ? join_match[ENTRIES-1:0] : '0;
+      join_trackers <= (joined && !join_retry) ? join_match[DEP_BITS-1:ENTRIES] : '0;
       release_valid <= s3.lane && s3.held && !(next_allocate_valid && !s3.replay);
       spill_valid <= commit_write && spill_wanted;
     end

@@ -102,3 +102,6 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 047,slc_bank,place,-65.9,-4.4,36.2,,178217,,111676,,62.06,retired directory writes registered before the credit count (bd69a1b)
 048,slc_bank,place,-51.2,-2.9,35.4,,188595,,109373,,61.90,lane repeaters spread over their channels (8bcdc23)
 049,slc_bank,place,-51.2,-2.9,35.4,,188595,,109373,,61.90,clean rebuild of 8bcdc23: repeats 048
+035,slc_bank,place,-48.2,-3.9,32.0,,,,110293,,61.97,main after merging the partition's station and crossing work (make place NUM_CORES=8); 19.6% SLVT; bank-check passes
+035,slc_top,place,-4.3,-0.015,20.1,,,,65096,,90.84,abstract of 035: the own-lane hops now miss by 4 ps at most; 6.8% SLVT; top-check passes
+036,slc_bank,place,-45.2,-2.3,33.5,,,,,,,writeback join qualified by its held slot alone (make bank-place NUM_CORES=6); worst now u_sequencer push_slot and set_plru; all 12 bench runs pass
