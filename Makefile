@@ -512,9 +512,14 @@ SCAN_OUTPUTS := scan_out
 BANK_SWAP := wo_l0_rsp_valid eo_l0_cmd_valid
 TOP_SWAP := up0_rd_valid axi_arvalid
 
-bank_equiv = $(EQUIV_CMD) --name $(1) --top slc_bank --sources "$(BANK_RTL)" --libs "$(BANK_SYNTH_LIBS)" \
+# Placement and repair take SLVT buffers and inverters, so the netlists after synthesis need
+# those libraries too.
+SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+bank_equiv = $(EQUIV_CMD) --name $(1) --top slc_bank --sources "$(BANK_RTL)" --libs "$(SLVT_LIBS) $(BANK_SYNTH_LIBS)" \
   --stages $(BANK_DIR)/synth/stages --clocks "$(BANK_CLOCKS)" --out $(EQUIV_DIR)/$(1) --netlist $(2) $(3)
-top_equiv = $(EQUIV_CMD) --name $(1) --top slc_top --sources "$(TOP_RTL)" --libs "$(TOP_SYNTH_LIBS)" --blackboxes slc_bank \
+top_equiv = $(EQUIV_CMD) --name $(1) --top slc_top --sources "$(TOP_RTL)" --libs "$(SLVT_LIBS) $(TOP_SYNTH_LIBS)" --blackboxes slc_bank \
   --stages $(TOP_DIR)/synth/stages --clocks "$(TOP_CLOCKS)" --out $(EQUIV_DIR)/$(1) --netlist $(2) $(3)
 scan_equiv = --constants "$(SCAN_HOLD)" --scan-outputs "$(SCAN_OUTPUTS)"
 placed_netlist = mkdir -p $(EQUIV_DIR) && NETLIST_ODB=$(1) NETLIST_FILE=$(EQUIV_DIR)/$(2).v \

@@ -74,6 +74,9 @@ step place flow place
 step bank-early early slc_bank
 step top-early early slc_top
 step floorplan flow bank-check top-check
+step equivalence flow bank-equiv-place top-equiv-place
+step reset flow reset-sim reset-sim-fails
+step self-tests flow hit-latency-fails ir-sum-fails
 
 echo
 echo "ci: step times"
