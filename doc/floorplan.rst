@@ -302,11 +302,11 @@ global routing.
    the side edges with the station registers beside them, and the clock and scan pins
    on the south edge.
 
-.. figure:: images/slc_top_place_run031.png
+.. figure:: images/slc_top_place_run035.png
 
-   The placed top of run 031: the four partitions on the spine channel, with the
+   The placed top of run 035: the four partitions on the spine channel, with the
    top logic and the writeback buffer at the west end.
 
-.. figure:: images/slc_top_place_west_run031.png
+.. figure:: images/slc_top_place_west_run035.png
 
-   The west end of run 031 at a larger scale, where the top logic's cells show.
+   The west end of run 035 at a larger scale, where the top logic's cells show.
