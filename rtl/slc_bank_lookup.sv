@@ -158,16 +158,16 @@ module slc_bank_lookup
   output logic [10:0] ecc_record
 );
 
-`ifndef SYNTHESIS
   // Check only once a reset has acted, because a random start state is no state of the design
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   typedef struct packed {
     logic [PARTIAL_TAG_BITS-1:0] summary_tag;

@@ -97,16 +97,16 @@ module slc_bank_sequencer
   input  logic ecc_taken
 );
 
-`ifndef SYNTHESIS
   // Check only once a reset has acted, because a random start state is no state of the design
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   localparam int VICTIM_SLOTS = WRITEBACK_CREDITS;
   localparam int VICTIM_SLOT_BASE = SPILL_SLOT_BASE - VICTIM_SLOTS;

@@ -26,16 +26,16 @@ module slc_dir_write_buffer
   output logic replay_retired
 );
 
-`ifndef SYNTHESIS
   // Check only once a reset has acted, because a random start state is no state of the design
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 

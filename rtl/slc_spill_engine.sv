@@ -61,16 +61,16 @@ module slc_spill_engine
   input  logic [ENTRIES-1:0] probe_match
 );
 
-`ifndef SYNTHESIS
   // Check only once a reset has acted, because a random start state is no state of the design
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // The probe is made two cycles before its assignment arrives
   logic [ENTRIES-1:0] probe_first;

@@ -137,16 +137,16 @@ module slc_transaction_table
   input  logic mem_request_taken
 );
 
-`ifndef SYNTHESIS
   // Check only once a reset has acted, because a random start state is no state of the design
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   localparam logic [1:0] OP_FETCH = 2'd0;
   localparam logic [1:0] OP_INSTALL = 2'd1;
