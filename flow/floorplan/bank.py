@@ -35,20 +35,21 @@ def macro_slots():
     band_lo = south_y + ram_h
     band_hi = north_y
     tag_w, tag_h = plan.TAG
-    tag_y = plan.snap((band_lo + band_hi - tag_h) / 2, plan.MACRO_Y_GRID)
+    tag_y = plan.snap_down(band_hi - plan.BAND_MACRO_CLEARANCE - tag_h, plan.MACRO_Y_GRID)
     tag_x = left + plan.LOOKUP_WIDTH
     tags = [
         (plan.snap(tag_x, plan.MACRO_X_GRID), tag_y, "MY"),
         (plan.snap(tag_x + tag_w + plan.TAG_CHANNEL, plan.MACRO_X_GRID), tag_y, "R0"),
     ]
     rf_w, rf_h = plan.REGFILE
-    rf_y = plan.snap((band_lo + band_hi - rf_h) / 2, plan.MACRO_Y_GRID)
-    fill_x = tag_x + 2 * tag_w + plan.TAG_CHANNEL + plan.FILL_OFFSET
+    rf_y = plan.snap_down(band_hi - plan.BAND_MACRO_CLEARANCE - rf_h, plan.MACRO_Y_GRID)
+    north = rows["north"]
     fill = []
-    for pair in range(2):
-        base = fill_x + pair * (2 * rf_w + plan.FILL_CHANNEL + plan.FILL_GAP)
-        fill.append((plan.snap(base, plan.MACRO_X_GRID), rf_y, "MY"))
-        fill.append((plan.snap(base + rf_w + plan.FILL_CHANNEL, plan.MACRO_X_GRID), rf_y, "R0"))
+    for pair in plan.FILL_PAIRS_UNDER:
+        centre = (north[2 * pair][0] + ram_w + north[2 * pair + 1][0]) / 2
+        west = plan.snap(centre - plan.FILL_CHANNEL / 2 - rf_w, plan.MACRO_X_GRID)
+        fill.append((west, rf_y, "MY"))
+        fill.append((plan.snap(west + rf_w + plan.FILL_CHANNEL, plan.MACRO_X_GRID), rf_y, "R0"))
     return rows, tags, fill, channel, (band_lo, band_hi)
 
 

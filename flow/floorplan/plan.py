@@ -57,8 +57,11 @@ MACRO_HALO = 2.0           # rows kept off every macro edge
 LOOKUP_WIDTH = 30.0        # lookup logic between the west strip and the tags
 TAG_CHANNEL = 30.24
 FILL_CHANNEL = 15.12
-FILL_OFFSET = 30.0         # from the east tag to the fill buffer
-FILL_GAP = 20.0
+# The tags and the fill pairs stand against the north row, so that M2 and M4 run unbroken
+# along the lower half of the band. Each fill pair is centred under a pair channel of the
+# row (ways 2 and 3), since pairs side by side drew the sequencer into one spot.
+FILL_PAIRS_UNDER = (3, 4)
+BAND_MACRO_CLEARANCE = 4.0
 # Lane slots on the side edges: lanes 1 and 2 partly over the macro rows, lanes 0 and 3 inside
 # the band, each centred this far from the nearer band edge (negative is outside the band)
 LANE_SLOT = 30.0
