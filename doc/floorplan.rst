@@ -77,8 +77,11 @@ ways 0 to 3, and the south row holds directory macros 2 and 3 and the data ways 
 to 7, so way *w* stands above way *w* + 4. The middle band (86.18 to 183.6 um) holds
 the two tag macros as a facing pair 30 um east of the west strip, with the tag compare
 logic in their 30.24 um channel, and the four fill-buffer macros as two facing pairs
-with 15.12 um channels. A channel is wide enough when the macro pins facing into it
-take no more than about 70% of its vertical tracks (about 49 a micron on M3 and M5).
+with 15.12 um channels, each pair centred under the pair channel of way 2 or way 3
+of the north row. The tags and the fill buffer stand 4 um below the north row, so
+that M2 and M4 run unbroken along the lower 41 um of the band. A channel is wide enough
+when the macro pins facing into it take no more than about 70% of its vertical tracks
+(about 49 a micron on M3 and M5).
 
 Each station is held by a region in the strip beside the pins of its input lane:
 ``u_east0`` to ``u_east2`` in the west strip and ``u_west0`` to ``u_west2`` in the
@@ -87,6 +90,49 @@ budgets assume.
 
 Every macro has a soft keep-out of 4 um, which global placement respects and
 repair buffers may use. Rows are cut 2 um from every macro edge.
+
+Horizontal routing
+------------------
+
+Every east-west wire crosses each vertical cut of the partition, so the cuts through
+the band macros limit the crossing. The macros block M1 to M4 (the register files leave
+only 0.1 um of M4 at each side), and over a macro row or a band macro M6 is the only
+horizontal layer. With the reserves of global routing, one rail in 15 M2 tracks and the
+M6 straps, a cut offers these tracks:
+
+=============  =============  ==============  ===============
+layer          tracks per um  band (97.4 um)  each row (84 um)
+=============  =============  ==============  ===============
+M2             25.9           1,894
+M4             20.8           1,725
+M6             15.0           1,240           1,069
+=============  =============  ==============  ===============
+
+An open cut has 6,998 tracks, a cut through a fill macro 5,750 and one through a tag
+5,260. About 2,170 lane wires cross every cut. The buses of the data macros add up to
+2,750 more, because they gather at the sequencer, which the placer puts between the fill
+buffer and the data macros. In run 095, with the fill buffer in the middle of the band's
+east half, the cuts from x = 185 to 235 um carried 7,250 to 7,380 tracks. Standing the
+band macros against the north row keeps their cuts, but it gives the wires below them
+one unbroken corridor in place of two strips, and it took the overflow from 179,966 to
+85,322 tracks (runs 153 and 154). Moving the fill buffer west, or both of its pairs side
+by side in the east, draws the sequencer and its buses after it (runs 150, 155 and 156).
+
+What is left stands at the west fill pair, in the corridor below the tags and at the
+lane pin columns of the west edge, so ``make bank-grt`` still fails. Those cuts need
+fewer wires through them, such as a sequencer data path split per way pair, or a second
+horizontal layer above M6 (runs 090 to 092).
+
+.. figure:: images/slc_bank_congestion_run154.png
+   :width: 600
+
+   Overflow of the global route of run 154, horizontal in red and vertical in blue,
+   over the macros in green, north up.
+
+The partition's aspect gives no more band. The die must stay about 4.5 to 1 with the
+four partitions in a row, and the macro rows already take 292 um of the 295 um core
+width (ten macros, five channels of 19.3 um and the two strips). A taller partition would
+need narrower channels, where the data pins already rise on M3 and M5.
 
 Partition pins
 --------------
@@ -98,7 +144,7 @@ on the same track and layer. The rotation then takes place inside the partition,
 where M5 carries the vertical step.
 
 Over the macro rows, M6 is the only horizontal layer, and in the band the tags and
-the fill buffer leave M2 and M4 only above and below them. The lanes are therefore
+the fill buffer leave M2 and M4 only below them. The lanes are therefore
 split between the two. Lanes 1 and 2 are centred 30 um outside the band, half over a
 macro row, and lanes 0 and 3 20 um inside it. Each through lane runs between a row
 and the band, and the own lane arrives next to the lookup logic (run 020).
