@@ -105,3 +105,13 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 035,slc_bank,place,-48.2,-3.9,32.0,,,,110293,,61.97,main after merging the partition's station and crossing work (make place NUM_CORES=8); 19.6% SLVT; bank-check passes
 035,slc_top,place,-4.3,-0.015,20.1,,,,65096,,90.84,abstract of 035: the own-lane hops now miss by 4 ps at most; 6.8% SLVT; top-check passes
 036,slc_bank,place,-45.2,-2.3,33.5,,,,,,,writeback join qualified by its held slot alone (make bank-place NUM_CORES=6); worst now u_sequencer push_slot and set_plru; all 12 bench runs pass
+150,slc_bank,grt,,,,,179200,,115541,,,probe: fill buffer 26 um west; lanes 2 and 3 swapped; 40 um slots; placed -257.1 ps; taken back
+151,slc_bank,grt,,,,,169223,,116351,,,probe: lanes in y order with 40 um slots; vertical overflow down; placed -223.6 ps; taken back
+152,slc_bank,place,-136.3,-150.7,2.6,,,,115582,,62.61,floorplan of 094 again on 4 threads: same figures as on 6
+153,slc_bank,grt,,,,,122291,,113815,,,probe: fill pairs against the north row under the channels of ways 2 and 3; placed -189.5 ps
+154,slc_bank,grt,,,,,85322,,109507,,61.74,tags and fill pairs against the north row; M6 at 77.7%; placed -133.5 ps -117.6 ns
+155,slc_bank,grt,,,,,126190,,114873,,,probe: fill pairs side by side in the east; taken back
+156,slc_bank,grt,,,,,104232,,114980,,,probe: west fill pair beside the tags; placed TNS -174.2 ns; taken back
+157,slc_bank,grt,,,,,85322,,109507,,61.74,floorplan of 154 again; bank-check passes; stops on overflow
+037,slc_bank,place,-39.7,-1.28,16.1,,,,108249,,,main 0b59692 with the north-row floorplan of 154 (make bank-place NUM_CORES=6); 19.6% SLVT; bank-check passes
+037,slc_bank,grt,,,,,78995,,117363,,,global route after the clock tree of 037: M6 at 81.4%; stops on overflow
