@@ -228,19 +228,25 @@ not been written yet.
      - ``TRANSACTION_ENTRIES`` set to 12 (nearest the 290,000 cells). The die
        is sized from the netlists at 4.5 to 1 by making it taller as well as
        longer (1,286.4 x 285.9 um, partitions 296.3 x 270 um), which widens
-       the band between the macro rows. Overflow is still 209,716 (run 031),
-       so this row stays open.
-     - runs 031 and 032, global-route probe of the partition
+       the band between the macro rows. The tags and fill buffer now stand
+       against the north row, which leaves the lower band one corridor with
+       M2 and M4 unbroken, but global routing after the clock tree still
+       overflows by 78,995 tracks (run 037), so this row stays open.
+     - runs 031, 095, 154 and 037, global routing of the partition
    * - 21
      - ``eo_l0_*`` feeds the next copy's own lane, so it gets the own lane's
        40% launch budget (264.6 ps after uncertainty) for a whole partition
        crossing of about 290 um plus clock to output. Placed, it arrived 334
        to 472 ps after the clock.
      - breaks partition timing
-     - None yet. Either that hop takes the 65/35 split with an input register
-       at ``wi_l0_`` (the hit latency is already 12 cycles at the ports, so the
-       register must come out of the bank pipeline), or the station moves.
-     - placed timing of ``slc_bank`` (run 031)
+     - The 40/60 split is kept, because the own lane's receiving side into
+       the tag and directory macros needs its 60% (runs 046 to 048). Each
+       station stands level with the lane that it drives, so every crossing
+       is a straight 296 um run, and the crossings are planned as chains of
+       SLVT inverters about 60 um apart before repair. No lane output misses
+       since run 046, and the top's hop misses by 4 ps at most (run 035).
+     - placed timing of ``slc_bank`` (runs 031, 046 to 048, 037) and of
+       ``slc_top`` through the placed abstract (run 035)
    * - 22
      - A WR_BACK queued behind the spill engine deadlocks when the spill engine
        later back-invalidates its agent. A read miss can reach DRAM while the
