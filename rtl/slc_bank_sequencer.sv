@@ -475,12 +475,22 @@ module slc_bank_sequencer
       INVALIDATE: begin
         tag_valid = !proceed;
         tag_write = 1'b1;
-        tag_data[32*way +: 32] = 32'd0;
+        // Write slots through constant slices, because Yosys turns a part-select at a
+        // variable base into a shift with a negative offset, which Verilator reads as zero.
+        for (int w = 0; w < 8; w++) begin
+          if (way == 3'(w)) begin
+            tag_data[32*w +: 32] = 32'd0;
+          end
+        end
       end
       TAG_WRITE: begin
         tag_valid = !proceed;
         tag_write = 1'b1;
-        tag_data[32*way +: 32] = new_entry;
+        for (int w = 0; w < 8; w++) begin
+          if (way == 3'(w)) begin
+            tag_data[32*w +: 32] = new_entry;
+          end
+        end
       end
       COPY_READ, EVICT_READ: begin
         data_valid = !proceed;
@@ -512,7 +522,11 @@ module slc_bank_sequencer
         data_write_low = !record_way[1];
         data_write_high = record_way[1];
         data_write_data = hold;
-        data_write_data[64*record_way[1:0] +: 64] = encoded_record;
+        for (int w = 0; w < 4; w++) begin
+          if (record_way[1:0] == 2'(w)) begin
+            data_write_data[64*w +: 64] = encoded_record;
+          end
+        end
       end
       default: begin
       end
@@ -721,7 +735,11 @@ module slc_bank_sequencer
         // Evicted spill line, every record back-invalidated
         EVICT_READ: begin
           if (proceed) begin
-            spill_words[256*beat +: 256] <= data_read_data;
+            for (int b = 0; b < 2; b++) begin
+              if (beat == 1'(b)) begin
+                spill_words[256*b +: 256] <= data_read_data;
+              end
+            end
             beat <= 1'b1;
             scan <= '0;
             decode_wait <= 2'd2;
@@ -750,7 +768,11 @@ module slc_bank_sequencer
         // Old line leaves the tags before its data is overwritten
         INVALIDATE: begin
           if (proceed) begin
-            tags[32*way +: 32] <= 32'd0;
+            for (int w = 0; w < 8; w++) begin
+              if (way == 3'(w)) begin
+                tags[32*w +: 32] <= 32'd0;
+              end
+            end
             settle_count <= '0;
             state <= SETTLE;
           end
@@ -793,7 +815,11 @@ module slc_bank_sequencer
 
         TAG_WRITE: begin
           if (proceed) begin
-            tags[32*way +: 32] <= new_entry;
+            for (int w = 0; w < 8; w++) begin
+              if (way == 3'(w)) begin
+                tags[32*w +: 32] <= new_entry;
+              end
+            end
             if (new_is_spill) begin
               hold <= '0;
               state <= WORD_WRITE;
@@ -807,7 +833,11 @@ module slc_bank_sequencer
         WORD_READ: begin
           if (proceed) begin
             hold <= data_read_data;
-            spill_words[256*record_way[2] +: 256] <= data_read_data;
+            for (int b = 0; b < 2; b++) begin
+              if (record_way[2] == 1'(b)) begin
+                spill_words[256*b +: 256] <= data_read_data;
+              end
+            end
             decode_wait <= 2'd2;
             state <= WORD_DECODE;
           end
