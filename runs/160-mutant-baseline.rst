@@ -55,6 +55,38 @@ The check therefore still judges no mutant (631 s for the top, 158 s for the ban
 It will judge them once the workload run passes, which is a change to the bench or
 to the specification of the counter and not to this construct.
 
+Mutants without the workload run
+--------------------------------
+
+To see how far the bench reaches once the workload run passes, the bank's check was
+also run on a copy of the tree whose ``designs/slc_bank.json`` leaves out
+``+test=workload``, so its figures are lower bounds and not sign-off figures. It took
+1002 s and judged every mutant:
+
+==========  =======  ====  ======
+draw        caught   bar   result
+==========  =======  ====  ======
+all         24/30    26    fail
+control     14/20    14    pass
+==========  =======  ====  ======
+
+The twelve survivors, by place and change:
+
+* ``slc_transaction_table.sv:210``, ``valid[2]`` stuck at 1 in ``valid[e] && refetch[e]``
+* ``slc_sram_64x256.sv:12``, ``u_tags.g_macro[1].u_sram.ce`` stuck at 1
+* ``slc_transaction_table.sv:324``, ``highest_onehot_q[2]`` stuck at 0
+* ``slc_transaction_table.sv:238``, ``full[t] && (full_line[t] == address)`` stuck at 0
+  (replay trackers)
+* ``slc_bank_sequencer.sv``, bit 5 of the constant written into ``dirty`` inverted
+* ``slc_bank_lookup.sv:971``, ``rst_n`` stuck at 0 in the reset of ``join_trackers``
+* ``slc_bank_sequencer.sv:499``, ``proceed`` stuck at 0 in ``fill_write = !proceed``
+* ``slc_bank_sequencer.sv:574``, ``rst_n`` stuck at 1 in the reset of ``tracker_reserve``
+* ``slc_bank_sequencer.sv:904``, ``rst_n`` stuck at 0 in ``dirty[s] <= '0``
+* ``slc_transaction_table.sv:723``, ``allocate_valid && allocate_onehot[e]`` stuck at 1
+  (``deferred``)
+* ``slc_bank_lookup.sv:1147``, ``others_here != '0`` stuck at 1 (``evict_candidate``)
+* ``slc_bank_sequencer.sv:910``, ``install_touch`` inverted in ``install_touch || spill_touch``
+
 Not checked
 -----------
 
