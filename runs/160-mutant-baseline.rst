@@ -87,6 +87,14 @@ The twelve survivors, by place and change:
 * ``slc_bank_lookup.sv:1147``, ``others_here != '0`` stuck at 1 (``evict_candidate``)
 * ``slc_bank_sequencer.sv:910``, ``install_touch`` inverted in ``install_touch || spill_touch``
 
+The top's check on the same copy (``designs/slc_top.json`` without the workload run)
+took 1362 s and caught 22 of 30 drawn mutants (bar 26) and 12 of 20 control mutants
+(bar 14), so both fail there. Its survivors are listed in
+``mutants/mutants.csv`` of that run, numbers 2, 9, 13, 19, 21, 23, 26 and 28 (drawn)
+and 90, 95, 96, 100, 103, 106, 108 and 109 (control). Survivor 100 is
+``way == 3'(w)`` stuck at 1 in the new loop that writes ``tags`` in ``TAG_WRITE``
+(``u_bank3``), so no run checks the other ways' tags after a tag write.
+
 Not checked
 -----------
 
