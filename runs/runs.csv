@@ -115,3 +115,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 157,slc_bank,grt,,,,,85322,,109507,,61.74,floorplan of 154 again; bank-check passes; stops on overflow
 037,slc_bank,place,-39.7,-1.28,16.1,,,,108249,,,main 0b59692 with the north-row floorplan of 154 (make bank-place NUM_CORES=6); 19.6% SLVT; bank-check passes
 037,slc_bank,grt,,,,,78995,,117363,,,global route after the clock tree of 037: M6 at 81.4%; stops on overflow
+160,slc_top,mutants,,,,,,,,,,no-mutant baseline passes 11 of 12 runs as Yosys reads it (was 5) after the sequencer's variable-base slot writes became constant slices; workload failed on the older bench; no mutant judged (631 s)
+160,slc_bank,mutants,,,,,,,,,,same baseline for the partition: 11 of 12 runs pass (was 5); hit latency 12 cycles in both readings; no mutant judged (158 s)
+161,slc_bank,mutants-noworkload,,,,,,,,,,without the workload run 24 of 30 drawn and 14 of 20 control mutants caught; 12 survivors (1002 s)
+161,slc_top,mutants-noworkload,,,,,,,,,,without the workload run 22 of 30 drawn and 12 of 20 control mutants caught; 16 survivors (1362 s)

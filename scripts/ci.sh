@@ -67,6 +67,21 @@ early() {
   signoff run "signoff/$level.toml" --early "$placed" -j "$cores" --out "build/signoff_${level}_early"
 }
 
+# Mutants of both levels side by side, each on its own threads
+mutants() {
+  local status=0
+  signoff run signoff/slc_bank.toml --only mutants -j "$cores" --out build/signoff_slc_bank_mutants \
+    > build/mutants_slc_bank.log 2>&1 &
+  local bank=$!
+  signoff run signoff/slc_top.toml --only mutants -j "$cores" --out build/signoff_slc_top_mutants \
+    > build/mutants_slc_top.log 2>&1 &
+  local top=$!
+  wait "$bank" || status=1
+  wait "$top" || status=1
+  grep -hE "mutants|SIGNOFF" build/mutants_slc_bank.log build/mutants_slc_top.log
+  return "$status"
+}
+
 step model model_tests
 step top-sources sources slc_top
 step bank-sources sources slc_bank
@@ -77,6 +92,7 @@ step floorplan flow bank-check top-check
 step equivalence flow bank-equiv-place top-equiv-place
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
+step mutants mutants
 
 echo
 echo "ci: step times"
