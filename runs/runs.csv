@@ -121,3 +121,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 161,slc_top,mutants-noworkload,,,,,,,,,,without the workload run 22 of 30 drawn and 12 of 20 control mutants caught; 16 survivors (1362 s)
 038,slc_bank,place,-39.7,-1.28,16.1,,,,108249,,61.81,CI from a clean clone of 5513bc1 (make place 260 s for both levels); 19.6% SLVT; repeats 037
 038,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,CI from a clean clone of 5513bc1; abstract of 038; setup met at SS; 7.6% SLVT
+039,slc_bank,mutants,,,,,,,,,,CI from a clean clone of 5513bc1 with the workload run in: 26 of 30 drawn and 14 of 20 control mutants caught; passes (935 s)
+039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
