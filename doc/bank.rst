@@ -261,7 +261,11 @@ answer lands in fill-buffer slots 56 to 63 and is installed as a dirty line.
 Tracker addresses are matched like table entries.
 
 A refetch reads the record of its slot into the entry, then replays the lookup
-through S0 in a cycle without a lane command. At S3 the replay swaps the record
+through S0 in a cycle without a lane command. The directory macros read the set of
+the replay that the table offers in every such cycle, and the replay enters S0 only
+if its entry still has no dependency, so the dependency logic stays off the macro
+inputs. A read that is not taken only keeps the write buffer from draining in that
+cycle. At S3 the replay swaps the record
 into its way if the summary still names it. The displaced record goes back into
 the slot, and the entry writes it through the sequencer.
 

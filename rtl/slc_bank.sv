@@ -358,6 +358,7 @@ module slc_bank
 
   // Lookup pipeline and table connections
   logic replay_valid;
+  logic replay_offered;
   logic [SPILL_TRACKERS-1:0] replay_trackers;
   logic [5:0] replay_entry;
   logic [LOCAL_LINE_BITS-1:0] replay_line;
@@ -477,6 +478,7 @@ module slc_bank
     .cmd_valid(wi_l0_cmd_valid),
     .cmd(wi_l0_cmd),
     .replay_valid(replay_valid),
+    .replay_offered(replay_offered),
     .replay_trackers(replay_trackers),
     .replay_entry(replay_entry),
     .replay_line(replay_line),
@@ -713,6 +715,7 @@ module slc_bank
     .allocate_write_spill(allocate_write_spill),
     .allocate_spill_record(allocate_spill_record),
     .replay_valid(replay_valid),
+    .replay_offered(replay_offered),
     .replay_trackers(replay_trackers),
     .replay_entry(replay_entry),
     .replay_line(replay_line),

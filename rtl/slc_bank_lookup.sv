@@ -16,6 +16,7 @@ module slc_bank_lookup
 
   // Refetch replays
   input  logic replay_valid,
+  input  logic replay_offered,
   input  logic [SPILL_TRACKERS-1:0] replay_trackers,
   input  logic [5:0] replay_entry,
   input  logic [LOCAL_LINE_BITS-1:0] replay_line,
@@ -233,6 +234,7 @@ module slc_bank_lookup
   logic lane_return;
   logic lane_victim;
   logic replay_go;
+  logic replay_try;
   logic replay_clash;
   logic s0_tag_read;
   logic s1_tag_read;
@@ -288,7 +290,8 @@ module slc_bank_lookup
   // never meets the write of the lookup one stage ahead at S3.
   logic replay_busy;
   assign replay_clash = s1.valid && s1.dir_read && (s1.line[DIR_SET_BITS-1:0] == replay_line[DIR_SET_BITS-1:0]);
-  assign replay_go = replay_valid && !cmd_valid && ready && !replay_taken && !replay_busy && !replay_clash;
+  assign replay_try = replay_offered && !cmd_valid && ready && !replay_taken && !replay_busy && !replay_clash;
+  assign replay_go = replay_try && replay_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,9 +331,13 @@ module slc_bank_lookup
     end
   end
 
-  assign dir_read_valid = s0.dir_read;
-  assign dir_read_set = s0.line[DIR_SET_BITS-1:0];
-  assign s0_tag_read = !replay_go && lane_valid && ((lane_op == CMD_RD_SHARED) || (lane_op == CMD_RD_UNIQUE));
+  // The directory reads an offered replay's set in every idle lane cycle, before the table
+  // has decided whether the entry still wants it, and only replay_go enters the pipeline.
+  // That keeps the table's dependency logic off the macro inputs. A read that is not taken
+  // costs no more than a write-buffer drain in that cycle.
+  assign dir_read_valid = replay_try || (lane_valid && (lane_op <= CMD_EVICT));
+  assign dir_read_set = replay_try ? replay_line[DIR_SET_BITS-1:0] : lane_line[DIR_SET_BITS-1:0];
+  assign s0_tag_read = lane_valid && ((lane_op == CMD_RD_SHARED) || (lane_op == CMD_RD_UNIQUE));
   assign tag_lookup_valid = s0_tag_read;
   assign tag_lookup_set = s0.line[CACHE_SET_BITS-1:0];
   assign match_line = s1.line;

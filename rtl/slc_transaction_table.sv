@@ -84,6 +84,7 @@ module slc_transaction_table
 
   // Refetch replays
   output logic replay_valid,
+  output logic replay_offered,
   output logic [SPILL_TRACKERS-1:0] replay_trackers,
   output logic [5:0] replay_entry,
   output logic [LOCAL_LINE_BITS-1:0] replay_line,
@@ -483,6 +484,7 @@ module slc_transaction_table
   end
 
   assign replay_valid = replay_latched && replay_still_wanted;
+  assign replay_offered = replay_latched;
   assign replay_trackers = trackers_covering(replay_line, tracker_valid, tracker_line,
                                              tracker_partial_valid, tracker_set, tracker_partial) & ~tracker_freed;
 

@@ -123,3 +123,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 038,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,CI from a clean clone of 5513bc1; abstract of 038; setup met at SS; 7.6% SLVT
 039,slc_bank,mutants,,,,,,,,,,CI from a clean clone of 5513bc1 with the workload run in: 26 of 30 drawn and 14 of 20 control mutants caught; passes (935 s)
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
+240,slc_bank,place,-32.1,-1.53,17.2,,,,107773,,61.71,the directory reads an offered replay's set before the table confirms it; the dependency logic leaves the macro inputs; 19.2% SLVT; bank-check passes
+241,slc_bank,place,-67.2,-5.45,34.5,,,,111079,,62.14,probe: read data gated by column and chained along the band with kept wires; peak cut demand 6481 -> 6097 nets but worse timing; taken back
