@@ -229,14 +229,23 @@ do-bank-cts:
 	@grep -E "^stage report" $(BANK_DIR)/cts_report.log
 
 # Global routing, which stops on any overflow, then repair on its wires
+# BANK_ROUTE_OVERFLOW=allow routes on past overflow and caps detailed routing at
+# BANK_ROUTE_ITERATIONS, for a first pass whose GDS, parasitics and views are known to be
+# dirty. Nothing in CI sets it.
+BANK_ROUTE_OVERFLOW ?= stop
+BANK_ROUTE_ITERATIONS ?= 3
+BANK_ROUTE_DIRTY := $(if $(filter allow,$(BANK_ROUTE_OVERFLOW)),\
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose" \
+  DETAILED_ROUTE_END_ITERATION=$(BANK_ROUTE_ITERATIONS))
+
 .PHONY: bank-grt do-bank-grt
 bank-grt: bank-cts
 	@$(STAGE) --name bank-grt --stamp $(BANK_DIR)/stamps/grt.json \
-	  --inputs $(BANK_RESULTS)/4_cts.odb $(BANK_FLOW_INPUTS) $(BANK_ROUTE_SCRIPTS) \
+	  --inputs $(BANK_RESULTS)/4_cts.odb $(BANK_FLOW_INPUTS) $(BANK_ROUTE_SCRIPTS) --values $(BANK_ROUTE_OVERFLOW) $(BANK_ROUTE_ITERATIONS) \
 	  --outputs $(BANK_RESULTS)/5_1_grt.odb -- $(MAKE) --no-print-directory do-bank-grt
 
 do-bank-grt:
-	@$(call orfs,slc_bank) $(LATE_CORNERS) do-grt > $(BANK_DIR)/grt.log 2>&1 \
+	@$(call orfs,slc_bank) $(LATE_CORNERS) $(BANK_ROUTE_DIRTY) do-grt > $(BANK_DIR)/grt.log 2>&1 \
 	  || { grep -E "GRT-0(096|101|103|116|118)|overflow|Overflow" $(BANK_DIR)/grt.log | tail -12; exit 1; }
 	@grep -E "GRT-9038|GRT-0018" $(BANK_DIR)/grt.log | tail -3
 	@$(call late_report,5_1_grt) > $(BANK_DIR)/grt_report.log 2>&1 || { tail -30 $(BANK_DIR)/grt_report.log; exit 1; }
@@ -246,11 +255,11 @@ do-bank-grt:
 .PHONY: bank-route do-bank-route bank-final do-bank-final
 bank-route: bank-grt
 	@$(STAGE) --name bank-route --stamp $(BANK_DIR)/stamps/route.json \
-	  --inputs $(BANK_RESULTS)/5_1_grt.odb $(BANK_FLOW_INPUTS) \
+	  --inputs $(BANK_RESULTS)/5_1_grt.odb $(BANK_FLOW_INPUTS) --values $(BANK_ROUTE_OVERFLOW) $(BANK_ROUTE_ITERATIONS) \
 	  --outputs $(BANK_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-bank-route
 
 do-bank-route:
-	@$(call orfs,slc_bank) $(LATE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(call orfs,slc_bank) $(LATE_CORNERS) $(BANK_ROUTE_DIRTY) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(BANK_DIR)/route.log 2>&1 || { tail -40 $(BANK_DIR)/route.log; exit 1; }
 	@grep -E "DRT-0199|DRT-0198|violations" $(BANK_DIR)/route.log | tail -3
 
