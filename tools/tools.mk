@@ -22,6 +22,11 @@ export POPPY
 SIM_RUN := $(TOOLS_DIR)/sim_run.sh
 SIM_TOOL_INPUTS := $(SIM_RUN) $(TOOLS_DIR)/tools.mk
 
+# Netlist simulation
+# The hook takes a file list, a top and a thread count, and runs the cells without their
+# specify blocks.
+NETLIST_SIM_RUN := $(TOOLS_DIR)/netlist_sim_run.sh
+
 # Versions for run records
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
 
