@@ -556,6 +556,39 @@ top-equiv-place-fails: | $(BUILD)
 	@$(call placed_netlist,$(EQUIV_TOP_ODB),slc_top_placed)
 	@$(call top_equiv,top-place-fails,$(EQUIV_DIR)/slc_top_placed.v,$(scan_equiv) --swap "$(TOP_SWAP)")
 
+# Scan shift through every chain of both levels
+# Each netlist is written from its level's placed database unless SCAN_BANK_NETLIST or
+# SCAN_TOP_NETLIST names another, such as 6_final.v. The top links the partition's netlist.
+# The -fails twin cuts two of the partition's chains in a copy and passes only when both fail.
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+ifndef SCAN_BANK_NETLIST
+SCAN_BANK_NETLIST := $(SCAN_SIM_DIR)/slc_bank_placed.v
+SCAN_BANK_ODB := $(BANK_RESULTS)/3_place.odb
+endif
+ifndef SCAN_TOP_NETLIST
+SCAN_TOP_NETLIST := $(SCAN_SIM_DIR)/slc_top_placed.v
+SCAN_TOP_ODB := $(TOP_RESULTS)/3_place.odb
+endif
+scan_sim = $(PYTHON) scripts/scan_sim.py --simulator $(NETLIST_SIM_RUN) --threads $(CHECK_THREADS) \
+  --kit $(PLATFORM_DIR)/verilog
+scan_netlist = mkdir -p $(SCAN_SIM_DIR) && NETLIST_ODB=$(1) NETLIST_FILE=$(2) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/placed_netlist.tcl > $(2:.v=.log) 2>&1 \
+  || { tail -20 $(2:.v=.log); exit 1; }; grep "^netlist:" $(2:.v=.log)
+
+.PHONY: scan-sim scan-sim-fails
+scan-sim: | $(BUILD)
+	@$(if $(SCAN_BANK_ODB),$(call scan_netlist,$(SCAN_BANK_ODB),$(SCAN_BANK_NETLIST)))
+	@$(if $(SCAN_TOP_ODB),$(call scan_netlist,$(SCAN_TOP_ODB),$(SCAN_TOP_NETLIST)))
+	@status=0; \
+	$(scan_sim) --top slc_bank --netlist $(SCAN_BANK_NETLIST) --out $(SCAN_SIM_DIR)/slc_bank || status=1; \
+	$(scan_sim) --top slc_top --netlist $(SCAN_TOP_NETLIST) --bank-netlist $(SCAN_BANK_NETLIST) \
+	  --out $(SCAN_SIM_DIR)/slc_top || status=1; \
+	exit $$status
+
+scan-sim-fails: | $(BUILD)
+	@$(if $(SCAN_BANK_ODB),$(call scan_netlist,$(SCAN_BANK_ODB),$(SCAN_BANK_NETLIST)))
+	@$(scan_sim) --fails --top slc_bank --netlist $(SCAN_BANK_NETLIST) --out $(SCAN_SIM_DIR)/slc_bank_fails
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 CI_TARGETS += check-scan-fails
