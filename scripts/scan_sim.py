@@ -266,6 +266,8 @@ class Chain:
         self.segments = []
         self.length = 0
         self.inversions = 0
+        self.buffers = 0
+        self.inverters = 0
         self.clocks = set()
         self.failure = None
 
@@ -367,8 +369,10 @@ class Level:
                     chain.clocks.add(root)
                     net = pins.get("SI", "")
                 elif BUFFER.match(master):
+                    chain.buffers += 1
                     net = pins.get("A", "")
                 elif INVERTER.match(master):
+                    chain.inverters += 1
                     chain.inversions += 1
                     net = pins.get("A", "")
                 elif master in sub_chains and SCAN_PORT.match(pin):
@@ -384,6 +388,8 @@ class Level:
                     chain.segments.append((name, number, inner.length))
                     chain.length += inner.length
                     chain.inversions += inner.inversions
+                    chain.buffers += inner.buffers
+                    chain.inverters += inner.inverters
                     inner_clock = next(iter(inner.clocks))
                     chain.clocks.add(self.clock_root(pins.get(inner_clock, "")))
                     net = pins.get(f"scan_in[{number}]", "")
@@ -426,7 +432,8 @@ def report_trace(top, level, chains, failures):
         if chain.failure:
             report(f"chain {index}: not traced, {chain.failure}")
         else:
-            report(f"chain {index} on {clock}: {chain.length} flops{inside}, {parity}")
+            report(f"chain {index} on {clock}: {chain.length} flops{inside}, {chain.buffers} buffers, "
+                   f"{chain.inverters} inverters, {parity}")
     if failures:
         report(f"{top}: {len(failures)} structure failures, listed at the end")
 
