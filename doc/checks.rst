@@ -3,7 +3,7 @@ Project checks
 
 Caracara-SLC is signed off level by level. The sign-off command judges
 ``slc_bank`` and ``slc_top`` each on its own layout, and times the top with the
-partition's Liberty view. Five targets of the specification reach across both
+partition's Liberty view. Six targets of the specification reach across both
 levels or lie outside what the command measures, and the project checks them
 with its own scripts in ``scripts/``:
 
@@ -21,6 +21,9 @@ make target         what it measures                     limit                sc
 ``flat-timing``     setup and hold of the flat design,   no negative slack    ``scripts/flat_timing.tcl``
                     both modes at SS and FF, and hold
                     across every station hop
+``scan-sim``        shift through every scan chain of    exact length and     ``scripts/scan_sim.py``
+                    both levels, from the netlists       pattern at
+                                                         ``scan_out``
 ==================  ===================================  ===================  ===================================
 
 Every target has a twin that ends in ``-fails`` and shows the check failing on
@@ -303,6 +306,135 @@ bits 27 to 36, ``s4_refetched`` bits 14 to 23, ``s1[83]`` and
 It merged none and kept none as its complement. The placed netlists add 13,044
 and 7,098 tap cells, which the checker drops.
 
+Scan shift
+----------
+
+The scan chains of each level are stitched by location after global placement
+(``flow/scripts/scan_stitch.tcl``). The partition has 4 chains on ``clk``. The
+top has 19: chain ``4N + j`` (0 to 15) runs from the top's ``scan_in`` through
+chain ``j`` of ``u_bankN`` to the top's ``scan_out``, chains 16 and 17 hold the
+top's own ``clk`` flops, and chain 18 holds its ``apb_pclk`` flops. ASAP7's scan
+flop has only a ``QN`` output, so each flop inverts, and a chain inverts its
+data when its flops and inverters together are odd in number.
+
+Tracing
+~~~~~~~
+
+``scripts/scan_sim.py`` reads the netlist and follows each chain from ``scan_out[k]`` back
+to ``scan_in[k]``, from each scan flop's ``QN`` to its ``SI`` and through
+buffers and inverters. It counts the flops and the inversions, and follows
+each flop's ``CLK`` back through buffers, inverters and clock gates to a clock
+port. The expected length and polarity of a chain are taken from this trace,
+never from a fixed number. At the top, a chain that leaves ``u_bankN`` at its
+``scan_out[j]`` pin goes on through the partition's chain ``j`` as traced in the
+partition's netlist and comes out at the instance's ``scan_in[j]`` pin.
+
+Shifting
+~~~~~~~~
+
+The testbench ties ``scan_en`` and ``test_mode`` to 1 and every other input to
+0, and runs one phase for each clock port, in which only that clock pulses.
+The ``clk`` phase runs first and the ``apb_pclk`` phase after it, so chain 18
+must shift on ``apb_pclk`` and stand still on ``clk``. Every chain shifts in the
+same 194-bit pattern, apart from its tail:
+
+==========  =====================================================
+bits        pattern
+==========  =====================================================
+0 to 31     alternating, ``0101...``
+32 to 63    pairs, ``0011...``
+64 to 96    a single 1 between 16 zeros on each side
+97 to 129   a single 0 between 16 ones on each side
+130 to 193  a 7-bit LFSR sequence seeded by the chain's number
+==========  =====================================================
+
+``scan_out`` is sampled before each rising edge of the phase's clock, and cycle
+0 is the sample before the first edge. A chain
+of L flops passes when its output is X up to cycle L - 1 and carries the
+pattern, inverted if the chain inverts, in cycles L to L + 193. A known bit
+before cycle L fails the chain as too short, and a wrong bit from cycle L on as
+too long, broken or swapped with another chain. The X check holds because the
+simulator starts every flop at X. It also holds chain 18 to its clock, since a
+chain that moved during the ``clk`` phase would be full of known bits when its
+own phase starts.
+
+The simulator runs the netlist in four states without the cells' specify
+blocks, with the kit's cell models read from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. The kit has models of the RVT
+cells only, so the script writes copies for LVT and SLVT under the run folder,
+with only the cell names changed. The kit's ``ICGx*`` models serve as the clock
+gates. The memory macros are empty shells, since no chain passes through them,
+and their outputs stay X. At the top, the partition's netlist is linked under
+all four instances, so chains 0 to 15 shift through the partitions' own flops
+and not through a model of them.
+
+Running it
+~~~~~~~~~~
+
+You run ``make scan-sim`` after ``make place``. It writes each level's netlist
+from its ``3_place.odb`` into ``build/scan_sim``, as ``make bank-equiv-place``
+does, and checks the partition and then the top. To check other netlists, such
+as the routed ``6_final.v``, you set ``SCAN_BANK_NETLIST`` and
+``SCAN_TOP_NETLIST``, and then nothing is written. ``CHECK_THREADS`` pins the
+simulator's threads.
+
+Each level fails when its netlist is missing or cannot be read, when a chain
+cannot be traced (a net without a driver or with two, a cell that is neither a
+scan flop, a buffer nor an inverter, another chain's ``scan_in``, a flop met
+twice, or flops of more than one clock), when a scan flop or a partition chain
+is on no chain, when a cell has no model, when the simulator exits non-zero or
+runs past 900 s, when a line of the testbench is not understood or a cycle is
+missing, and when a chain misses its length or its pattern.
+
+``make scan-sim-fails`` cuts two chains in a copy of the partition's netlist.
+A flop in the middle of chain 1 takes its ``SI`` from its own ``QN``, which the
+trace must find, and a flop in the middle of chain 2 has its ``SE`` held at 0,
+which only the simulation can find. The twin passes only when the check fails,
+names chain 1 as not traced and chain 2 as shifting wrong, and passes chains 0
+and 3.
+
+Runs on the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 180 checked the placed netlists of a ``make place NUM_CORES=4`` on commit
+fc79502, whose placement repeats run 038 (108,249 and 65,033 cells), with the
+script of commit 8d833d3. Every chain of both levels shifted its pattern at its
+traced length:
+
+=========  ======================  =========  =========  ==========  ==========  ===========
+level      chains                  flops      buffers    inverters   inverting   first bit
+                                                                                 out (cycle)
+=========  ======================  =========  =========  ==========  ==========  ===========
+slc_bank   0                       5,235      8          34          yes         5,235
+slc_bank   1                       5,236      62         94          no          5,236
+slc_bank   2                       5,235      88         304         yes         5,235
+slc_bank   3                       5,236      59         118         no          5,236
+slc_top    0 to 15 (``u_bankN``)   as ``j``   11 to 116  34 to 304   as ``j``    as ``j``
+slc_top    16 and 17 (``clk``)     9,258      70 and 53  0           no          9,258
+slc_top    18 (``apb_pclk``)       50         7          0           no          50
+=========  ======================  =========  =========  ==========  ==========  ===========
+
+Chain ``4N + j`` of the top has the flops and inverters of the partition's
+chain ``j`` and 3 to 28 more buffers between the top's pins and ``u_bankN``.
+The buffer counts include the one that drives each ``scan_out``. The
+inverters come in pairs, so each chain's polarity is that of its flops, but the
+script would follow an odd count. The partition's lengths agree with
+``scripts/check_scan_chains.py``. ``make scan-sim`` took 32 s on 4 threads on a
+loaded machine: about 1 s to write each netlist, 8 s and 12 s to read and trace
+the levels, and 2 s and 7 s in the simulator for the partition (5,430 cycles)
+and for the top with four partitions linked (9,696 cycles in two phases). The
+largest process held 1.1 GB.
+
+Run 181 (``make scan-sim-fails``, 22 s) passed. The cut of chain 1 left 2,618
+flops on no chain, and the flop without ``scan_en`` in chain 2 put a known bit
+at ``scan_out[2]`` in cycle 4,577, 658 cycles early.
+
+Run 182 checked the partition's netlist after its clock tree (``make bank-cts``,
+130,341 instances), alone and linked under the placed top, through
+``SCAN_BANK_NETLIST`` and ``SCAN_TOP_NETLIST``. Both levels passed with the same
+lengths. Hold repair had put 337 to 1,794 buffers on each partition chain, and
+the trace followed the tree's buffers and clock gates back to ``clk``.
+
 What is not run
 ---------------
 
@@ -314,3 +446,12 @@ What is not run
   design's final figures.
 * The reset simulation with the outside's readies high, or with the resets apart
   or overlapping. The testbench's reset runs cover those in two states.
+* ``scan-sim`` on routed netlists, which do not exist yet, and on the top after
+  ``make top-cts``, whose clock stage stitches the top's own chains a second
+  time. The check covers the chains as stitched at placement.
+* Capture. The scan shift holds ``scan_en`` at 1 throughout, so no flop loads
+  its ``D`` input and the clock gates' functional enables are never used.
+* Shift timing. The simulation has zero delay, so hold in shift is left to the
+  ``shift`` mode of ``flat-timing``.
+* ``scan-sim-fails`` at the top. Only the partition's netlist is cut, so the
+  top's tracing through the partitions is not seen failing.
