@@ -123,3 +123,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 038,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,CI from a clean clone of 5513bc1; abstract of 038; setup met at SS; 7.6% SLVT
 039,slc_bank,mutants,,,,,,,,,,CI from a clean clone of 5513bc1 with the workload run in: 26 of 30 drawn and 14 of 20 control mutants caught; passes (935 s)
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
+180,slc_bank,scan-sim,,,,,,,108249,,61.81,make scan-sim on the placed netlist of make place NUM_CORES=4 on fc79502 (repeats 038): 4 of 4 chains shift 194 bits at their traced lengths (5235 and 5236); 2 s in the simulator
+180,slc_top,scan-sim,,,,,,,65033,,90.85,same run with the partition linked: 19 of 19 chains shift (16 through the partitions; 9258 flops on clk twice; 50 on apb_pclk); 32 s for both levels
+181,slc_bank,scan-sim-fails,,,,,,,,,,chain 1 cut at one flop's SI and one flop of chain 2 without scan_en: the trace fails chain 1 and the shift chain 2 (known bit 658 cycles early); the twin passes (22 s)
+182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes with 337 to 1794 hold buffers on it (43 s)
