@@ -559,7 +559,7 @@ top-equiv-place-fails: | $(BUILD)
 # Scan shift through every chain of both levels
 # Each netlist is written from its level's placed database unless SCAN_BANK_NETLIST or
 # SCAN_TOP_NETLIST names another, such as 6_final.v. The top links the partition's netlist.
-# The -fails twin cuts two of the partition's chains in a copy and passes only when both fail.
+# The -fails twin cuts two chains of each level in copies and passes only when both fail.
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 ifndef SCAN_BANK_NETLIST
 SCAN_BANK_NETLIST := $(SCAN_SIM_DIR)/slc_bank_placed.v
@@ -587,7 +587,12 @@ scan-sim: | $(BUILD)
 
 scan-sim-fails: | $(BUILD)
 	@$(if $(SCAN_BANK_ODB),$(call scan_netlist,$(SCAN_BANK_ODB),$(SCAN_BANK_NETLIST)))
-	@$(scan_sim) --fails --top slc_bank --netlist $(SCAN_BANK_NETLIST) --out $(SCAN_SIM_DIR)/slc_bank_fails
+	@$(if $(SCAN_TOP_ODB),$(call scan_netlist,$(SCAN_TOP_ODB),$(SCAN_TOP_NETLIST)))
+	@status=0; \
+	$(scan_sim) --fails --top slc_bank --netlist $(SCAN_BANK_NETLIST) --out $(SCAN_SIM_DIR)/slc_bank_fails || status=1; \
+	$(scan_sim) --fails --top slc_top --netlist $(SCAN_TOP_NETLIST) --bank-netlist $(SCAN_BANK_NETLIST) \
+	  --out $(SCAN_SIM_DIR)/slc_top_fails || status=1; \
+	exit $$status
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails

@@ -713,61 +713,75 @@ def finish(top, passed, total, failures):
     return 0
 
 
-# Cut two chains in a copy of the netlist
-# A flop in the middle of chain 1 takes its scan input from its own output, which the trace
-# must find. One in the middle of chain 2 keeps its place but loses scan_en, which only the
-# simulation can find.
-def cut_netlist(source, target, level, chains):
-    text = Path(source).read_text()
-    cuts = []
-    for index, pin in ((1, "SI"), (2, "SE")):
-        chain = chains.get(index)
-        if chain is None or chain.failure or not chain.flops:
-            raise ValueError(f"chain {index} is not traced, so it cannot be cut")
-        flop = chain.flops[len(chain.flops) // 2]
-        if re.fullmatch(r"[A-Za-z_]\w*", flop):
-            name = r"\s" + re.escape(flop) + r"\s*\("
-        else:
-            name = r"\\" + re.escape(flop) + r"\s+\("
-        match = re.search(name, text)
-        if match is None:
-            raise ValueError(f"{flop} not found in {source}")
-        end = text.index(";", match.end())
-        statement = text[match.end():end]
-        if pin == "SI":
-            output = re.search(r"\.QN\s*\(([^()]*)\)", statement)
-            if output is None:
-                raise ValueError(f"{flop} has no QN pin to loop back")
-            changed = re.sub(r"\.SI\s*\([^()]*\)", f".SI({output.group(1)})", statement)
-        else:
-            changed = re.sub(r"\.SE\s*\([^()]*\)", ".SE(1'b0)", statement)
-        if changed == statement:
-            raise ValueError(f"{flop} has no {pin} pin to cut")
-        text = text[:match.end()] + changed + text[end:]
-        cuts.append((index, pin, flop))
-    Path(target).write_text(text)
-    return cuts
+# Cut one flop's pin in a copy of a netlist
+def cut_flop(text, flop, pin):
+    if re.fullmatch(r"[A-Za-z_]\w*", flop):
+        name = r"\s" + re.escape(flop) + r"\s*\("
+    else:
+        name = r"\\" + re.escape(flop) + r"\s+\("
+    match = re.search(name, text)
+    if match is None:
+        raise ValueError(f"{flop} not found")
+    end = text.index(";", match.end())
+    statement = text[match.end():end]
+    if pin == "SI":
+        output = re.search(r"\.QN\s*\(([^()]*)\)", statement)
+        if output is None:
+            raise ValueError(f"{flop} has no QN pin to loop back")
+        changed = re.sub(r"\.SI\s*\([^()]*\)", f".SI({output.group(1)})", statement)
+    else:
+        changed = re.sub(r"\.SE\s*\([^()]*\)", ".SE(1'b0)", statement)
+    if changed == statement:
+        raise ValueError(f"{flop} has no {pin} pin to cut")
+    report(f"cut {flop}: {pin} " + ("from its own QN" if pin == "SI" else "held at 0"))
+    return text[:match.end()] + changed + text[end:]
 
 
+def middle_flop(chains, index):
+    chain = chains.get(index)
+    if chain is None or chain.failure or not chain.flops:
+        raise ValueError(f"chain {index} is not traced, so it cannot be cut")
+    return chain.flops[len(chain.flops) // 2]
+
+
+# Cut two chains in copies of the netlists
+# One flop takes its scan input from its own output, which the trace must find, and another
+# keeps its place but loses scan_en, which only the simulation can find. At the top the first
+# cut is in chain 16 and the second in the partition's chain 2, so the top's chains 2, 6, 10
+# and 14 must all fail their shift.
 def run_fails(args):
     folder = args.out
     folder.mkdir(parents=True, exist_ok=True)
-    if not Path(args.netlist).is_file():
-        report(f"-fails FAILED: no netlist at {args.netlist}")
-        return 1
+    for path in [args.netlist] + ([args.bank_netlist] if args.bank_netlist else []):
+        if not Path(path).is_file():
+            report(f"-fails FAILED: no netlist at {path}")
+            return 1
+    command = [sys.executable, str(Path(__file__).resolve()), "--top", args.top, "--out", str(folder / "run"),
+               "--simulator", args.simulator, "--threads", str(args.threads), "--kit", str(args.kit)]
     try:
-        modules, level, chains, failures = trace_level(args.netlist, args.top, {}, {})
-        cut = folder / f"{args.top}_cut.v"
-        cuts = cut_netlist(args.netlist, cut, level, chains)
+        if args.top == "slc_bank":
+            modules, level, chains, failures = trace_level(args.netlist, "slc_bank", {}, {})
+            text = Path(args.netlist).read_text()
+            text = cut_flop(text, middle_flop(chains, 1), "SI")
+            text = cut_flop(text, middle_flop(chains, 2), "SE")
+            cut = folder / "slc_bank_cut.v"
+            cut.write_text(text)
+            command += ["--netlist", str(cut)]
+            untraced, wrong = [1], [2]
+        else:
+            bank_modules, bank_level, bank_chains, failures = trace_level(args.bank_netlist, "slc_bank", {}, {})
+            modules, level, chains, failures = trace_level(args.netlist, "slc_top", {"slc_bank": bank_chains},
+                                                           {"slc_bank": bank_modules["slc_bank"]})
+            top_cut = folder / "slc_top_cut.v"
+            top_cut.write_text(cut_flop(Path(args.netlist).read_text(), middle_flop(chains, 16), "SI"))
+            bank_cut = folder / "slc_bank_cut.v"
+            bank_cut.write_text(cut_flop(Path(args.bank_netlist).read_text(), middle_flop(bank_chains, 2), "SE"))
+            command += ["--netlist", str(top_cut), "--bank-netlist", str(bank_cut)]
+            untraced, wrong = [16], [2, 6, 10, 14]
     except (ValueError, OSError) as error:
         report(f"-fails FAILED: the netlist was not cut: {error}")
         return 1
-    for index, pin, flop in cuts:
-        report(f"cut chain {index} at {flop}: {pin} " + ("tied to its own QN" if pin == "SI" else "held at 0"))
 
-    command = [sys.executable, str(Path(__file__).resolve()), "--top", args.top, "--netlist", str(cut),
-               "--out", str(folder / "run"), "--simulator", args.simulator, "--threads", str(args.threads),
-               "--kit", str(args.kit)]
     lines = []
     with open(folder / "run.log", "w") as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -776,17 +790,17 @@ def run_fails(args):
             lines.append(line.rstrip())
             print(f"  {line.rstrip()}", flush=True)
         process.wait()
-    traced = any(re.search(r"FAIL chain 1: not traced", line) for line in lines)
-    simulated = any(re.search(r"FAIL chain 2 on \S+: ", line) for line in lines)
-    others = [index for index in chains if index not in (1, 2)]
-    others_pass = all(any(re.search(rf"chain {index} on \S+: pass", line) for line in lines) for index in others)
-    if process.returncode != 0 and traced and simulated and others_pass:
-        report("-fails passed: the cut chain fails its trace, the flop without scan_en fails the shift, "
-               "and the other chains pass")
+    found_untraced = [index for index in untraced if any(f"FAIL chain {index}: not traced" in line for line in lines)]
+    found_wrong = [index for index in wrong if any(f"FAIL chain {index} on " in line for line in lines)]
+    others = [index for index in chains if index not in untraced + wrong]
+    passing = [index for index in others if any(re.search(rf"chain {index} on \S+: pass", line) for line in lines)]
+    if process.returncode != 0 and found_untraced == untraced and found_wrong == wrong and passing == others:
+        shifted = f"chains {', '.join(map(str, wrong))} fail" if len(wrong) > 1 else f"chain {wrong[0]} fails"
+        report(f"-fails passed: chain {', '.join(map(str, untraced))} fails its trace, {shifted} the shift, "
+               f"and the other {len(others)} pass")
         return 0
-    report(f"-fails FAILED: exit {process.returncode}, chain 1 trace failure {'found' if traced else 'missing'}, "
-           f"chain 2 shift failure {'found' if simulated else 'missing'}, other chains "
-           f"{'pass' if others_pass else 'do not all pass'}")
+    report(f"-fails FAILED: exit {process.returncode}, trace failures found for chains {found_untraced} of "
+           f"{untraced}, shift failures for {found_wrong} of {wrong}, {len(passing)} of {len(others)} others pass")
     return 1
 
 
@@ -802,7 +816,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--kit", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms" / "asap7" / "verilog")
-    parser.add_argument("--fails", action="store_true", help="cut two chains in a copy and expect a failure")
+    parser.add_argument("--fails", action="store_true", help="cut two chains in copies and expect the check to fail")
     args = parser.parse_args()
     if not args.simulator:
         report("FAIL no simulator command (--simulator or NETLIST_SIM_RUN)")
