@@ -435,7 +435,7 @@ def report_trace(top, level, chains, failures):
             report(f"chain {index} on {clock}: {chain.length} flops{inside}, {chain.buffers} buffers, "
                    f"{chain.inverters} inverters, {parity}")
     if failures:
-        report(f"{top}: {len(failures)} structure failures, listed at the end")
+        report(f"{top}: {len(failures)} structure failure{'s' if len(failures) != 1 else ''}, listed at the end")
 
 
 # Simulation inputs
@@ -707,7 +707,8 @@ def finish(top, passed, total, failures):
     for failure in failures:
         report(f"FAIL {failure}")
     if failures:
-        report(f"{top}: {passed} of {total} chains shift, failed {len(failures)} checks")
+        report(f"{top}: {passed} of {total} chains shift, failed {len(failures)} "
+               f"check{'s' if len(failures) != 1 else ''}")
         return 1
     report(f"{top}: pass, all {total} chains shift their pattern at their traced length")
     return 0
