@@ -386,12 +386,21 @@ is on no chain, when a cell has no model, when the simulator exits non-zero or
 runs past 900 s, when a line of the testbench is not understood or a cycle is
 missing, and when a chain misses its length or its pattern.
 
-``make scan-sim-fails`` cuts two chains in a copy of the partition's netlist.
-A flop in the middle of chain 1 takes its ``SI`` from its own ``QN``, which the
-trace must find, and a flop in the middle of chain 2 has its ``SE`` held at 0,
-which only the simulation can find. The twin passes only when the check fails,
-names chain 1 as not traced and chain 2 as shifting wrong, and passes chains 0
-and 3.
+``make scan-sim-fails`` cuts two chains of each level in copies of the
+netlists. One flop in the middle of a chain takes its ``SI`` from its own
+``QN``, which the trace must find, and one in the middle of another chain has
+its ``SE`` held at 0, which only the simulation can find. The twin passes only
+when the check fails on exactly the cut chains and passes all the others:
+
+=========  ========================  ==============================  ================
+level      ``SI`` from own ``QN``    ``SE`` held at 0                must fail
+=========  ========================  ==============================  ================
+slc_bank   chain 1                   chain 2                         1 (trace),
+                                                                     2 (shift)
+slc_top    chain 16                  chain 2 of the linked           16 (trace),
+                                     partition netlist               2, 6, 10 and 14
+                                                                     (shift)
+=========  ========================  ==============================  ================
 
 Runs on the placed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,14 +434,18 @@ the levels, and 2 s and 7 s in the simulator for the partition (5,430 cycles)
 and for the top with four partitions linked (9,696 cycles in two phases). The
 largest process held 1.1 GB.
 
-Run 181 (``make scan-sim-fails``, 22 s) passed. The cut of chain 1 left 2,618
-flops on no chain, and the flop without ``scan_en`` in chain 2 put a known bit
-at ``scan_out[2]`` in cycle 4,577, 658 cycles early.
+Run 181 (``make scan-sim-fails`` with the script of commit 1135538, 55 s)
+passed at both levels. The loop in the partition's chain 1 left 2,618 flops on
+no chain, and the one in the top's chain 16 left 4,629. The flop without
+``scan_en`` put a known bit at the partition's ``scan_out[2]`` in cycle 4,577,
+658 cycles early, and at the top's ``scan_out`` 2, 6, 10 and 14 in the same
+cycle.
 
 Run 182 checked the partition's netlist after its clock tree (``make bank-cts``,
 130,341 instances), alone and linked under the placed top, through
 ``SCAN_BANK_NETLIST`` and ``SCAN_TOP_NETLIST``. Both levels passed with the same
-lengths. Hold repair had put 337 to 1,794 buffers on each partition chain, and
+lengths. Each partition chain now passes through 337 to 1,794 buffers, most of them
+hold buffers, and
 the trace followed the tree's buffers and clock gates back to ``clk``.
 
 What is not run
@@ -453,5 +466,9 @@ What is not run
   its ``D`` input and the clock gates' functional enables are never used.
 * Shift timing. The simulation has zero delay, so hold in shift is left to the
   ``shift`` mode of ``flat-timing``.
-* ``scan-sim-fails`` at the top. Only the partition's netlist is cut, so the
-  top's tracing through the partitions is not seen failing.
+* A chain that shifts on another clock than the traced one, seen failing. The
+  X check should find it, but no such netlist was made. The trace's own rule
+  was seen failing in run 183, where one flop of chain 18 had been moved to
+  ``clk`` by hand::
+
+      scan_sim: FAIL chain 18: not traced, its flops are clocked from apb_pclk, clk, not one clock port

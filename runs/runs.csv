@@ -125,5 +125,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
 180,slc_bank,scan-sim,,,,,,,108249,,61.81,make scan-sim on the placed netlist of make place NUM_CORES=4 on fc79502 (repeats 038): 4 of 4 chains shift 194 bits at their traced lengths (5235 and 5236); 2 s in the simulator
 180,slc_top,scan-sim,,,,,,,65033,,90.85,same run with the partition linked: 19 of 19 chains shift (16 through the partitions; 9258 flops on clk twice; 50 on apb_pclk); 32 s for both levels
-181,slc_bank,scan-sim-fails,,,,,,,,,,chain 1 cut at one flop's SI and one flop of chain 2 without scan_en: the trace fails chain 1 and the shift chain 2 (known bit 658 cycles early); the twin passes (22 s)
-182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes with 337 to 1794 hold buffers on it (43 s)
+181,slc_bank,scan-sim-fails,,,,,,,,,,one flop's SI looped on its own QN in chain 1 and SE held at 0 in chain 2: the trace fails chain 1 and the shift chain 2 (known bit 658 cycles early); the twin passes
+181,slc_top,scan-sim-fails,,,,,,,,,,same run at the top: loop in chain 16 and SE held in the linked partition's chain 2; chain 16 fails its trace and chains 2 6 10 14 their shift; 14 pass; 55 s for both levels
+182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes through 337 to 1794 buffers, mostly hold buffers (43 s)
+183,slc_top,scan-sim,,,,,,,,,,by hand: one flop of chain 18 moved to clk in a copy of the top netlist; the trace refuses chain 18 as clocked from apb_pclk and clk
