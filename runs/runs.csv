@@ -125,3 +125,9 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
 240,slc_bank,place,-32.1,-1.53,17.2,,,,107773,,61.71,the directory reads an offered replay's set before the table confirms it; the dependency logic leaves the macro inputs; 19.2% SLVT; bank-check passes
 241,slc_bank,place,-67.2,-5.45,34.5,,,,111079,,62.14,probe: read data gated by column and chained along the band with kept wires; peak cut demand 6481 -> 6097 nets but worse timing; taken back
+180,slc_bank,scan-sim,,,,,,,108249,,61.81,make scan-sim on the placed netlist of make place NUM_CORES=4 on fc79502 (repeats 038): 4 of 4 chains shift 194 bits at their traced lengths (5235 and 5236); 2 s in the simulator
+180,slc_top,scan-sim,,,,,,,65033,,90.85,same run with the partition linked: 19 of 19 chains shift (16 through the partitions; 9258 flops on clk twice; 50 on apb_pclk); 32 s for both levels
+181,slc_bank,scan-sim-fails,,,,,,,,,,one flop's SI looped on its own QN in chain 1 and SE held at 0 in chain 2: the trace fails chain 1 and the shift chain 2 (known bit 658 cycles early); the twin passes
+181,slc_top,scan-sim-fails,,,,,,,,,,same run at the top: loop in chain 16 and SE held in the linked partition's chain 2; chain 16 fails its trace and chains 2 6 10 14 their shift; 14 pass; 55 s for both levels
+182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes through 337 to 1794 buffers, mostly hold buffers (43 s)
+183,slc_top,scan-sim,,,,,,,,,,by hand: one flop of chain 18 moved to clk in a copy of the top netlist; the trace refuses chain 18 as clocked from apb_pclk and clk
