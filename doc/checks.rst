@@ -29,7 +29,9 @@ make target         what it measures                     limit                sc
 Every target has a twin that ends in ``-fails`` and shows the check failing on
 a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
-time-out is never a pass. None of these targets is in CI yet.
+time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
+netlists, with their twins and those of ``hit-latency`` and ``ir-sum``. The other
+targets wait for routed layouts.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
 timer, so that runs repeat.

@@ -90,6 +90,7 @@ step bank-early early slc_bank
 step top-early early slc_top
 step floorplan flow bank-check top-check
 step equivalence flow bank-equiv-place top-equiv-place
+step scan flow scan-sim scan-sim-fails
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
 step mutants mutants
