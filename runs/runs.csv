@@ -131,3 +131,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 181,slc_top,scan-sim-fails,,,,,,,,,,same run at the top: loop in chain 16 and SE held in the linked partition's chain 2; chain 16 fails its trace and chains 2 6 10 14 their shift; 14 pass; 55 s for both levels
 182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes through 337 to 1794 buffers, mostly hold buffers (43 s)
 183,slc_top,scan-sim,,,,,,,,,,by hand: one flop of chain 18 moved to clk in a copy of the top netlist; the trace refuses chain 18 as clocked from apb_pclk and clk
+242,slc_top,place,-4.1,-0.012,18.6,,,,65463,,90.85,placed on the abstract of run 240 (make top-place NUM_CORES=6); 6.6% SLVT; top-check passes
+243,slc_bank,cts,-75.6,-4.52,2.1,,,,117301,,,make bank-cts on run 240: latency 265.9 to 362.5 ps SS and 161.2 to 217.3 FF; 954 clock and 8606 hold buffers; hold +20.6 SS +2.1 FF
