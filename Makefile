@@ -236,7 +236,7 @@ BANK_ROUTE_OVERFLOW ?= stop
 BANK_ROUTE_ITERATIONS ?= 3
 BANK_ROUTE_DIRTY := $(if $(filter allow,$(BANK_ROUTE_OVERFLOW)),\
   GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose" \
-  DETAILED_ROUTE_END_ITERATION=$(BANK_ROUTE_ITERATIONS))
+  DETAILED_ROUTE_END_ITERATION=$(BANK_ROUTE_ITERATIONS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_keep.tcl)
 
 .PHONY: bank-grt do-bank-grt
 bank-grt: bank-cts
@@ -255,12 +255,15 @@ do-bank-grt:
 .PHONY: bank-route do-bank-route bank-final do-bank-final
 bank-route: bank-grt
 	@$(STAGE) --name bank-route --stamp $(BANK_DIR)/stamps/route.json \
-	  --inputs $(BANK_RESULTS)/5_1_grt.odb $(BANK_FLOW_INPUTS) --values $(BANK_ROUTE_OVERFLOW) $(BANK_ROUTE_ITERATIONS) \
-	  --outputs $(BANK_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-bank-route
+	  --inputs $(BANK_RESULTS)/5_1_grt.odb $(BANK_FLOW_INPUTS) flow/scripts/route_keep.tcl \
+	  --values $(BANK_ROUTE_OVERFLOW) $(BANK_ROUTE_ITERATIONS) --outputs $(BANK_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-bank-route
 
 do-bank-route:
-	@$(call orfs,slc_bank) $(LATE_CORNERS) $(BANK_ROUTE_DIRTY) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	  > $(BANK_DIR)/route.log 2>&1 || { tail -40 $(BANK_DIR)/route.log; exit 1; }
+	@$(call orfs,slc_bank) $(LATE_CORNERS) $(BANK_ROUTE_DIRTY) do-5_2_route > $(BANK_DIR)/route.log 2>&1 \
+	  || $(if $(BANK_ROUTE_DIRTY),echo "bank route: the route is left with violations or open nets and goes on dirty",\
+	  { tail -40 $(BANK_DIR)/route.log; exit 1; })
+	@$(call orfs,slc_bank) $(LATE_CORNERS) $(BANK_ROUTE_DIRTY) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  >> $(BANK_DIR)/route.log 2>&1 || { tail -40 $(BANK_DIR)/route.log; exit 1; }
 	@grep -E "DRT-0199|DRT-0198|violations" $(BANK_DIR)/route.log | tail -3
 
 bank-final: bank-route
@@ -297,6 +300,18 @@ do-bank-views:
 	@$(foreach corner,WC TC BC,$(call views,$(corner)) > $(BANK_DIR)/views_$(corner).log 2>&1 \
 	  || { tail -30 $(BANK_DIR)/views_$(corner).log; exit 1; }; grep -E "^views:" $(BANK_DIR)/views_$(corner).log;)
 	@$(PYTHON) scripts/check_scan_chains.py $(BANK_VIEW_DIR)/slc_bank.v | grep -E "chain [0-9]:|chains,"
+
+# Lane buses of the partition: layers, repeaters and the worst stage of each lane's worst bit
+BUS_PLAN_BUSES := wi_l0_ wi_l1_ wi_l2_ wi_l3_ eo_l0_ eo_l1_ eo_l2_ eo_l0_data eo_l1_data eo_l2_data \
+  ei_l0_ ei_l1_ ei_l2_ wo_l0_ wo_l1_ wo_l2_ wo_l3_ wo_l1_rsp_data wo_l2_rsp_data wo_l3_rsp_data
+BUS_PLAN_STAGE ?= 6_final
+
+.PHONY: bank-bus-plan
+bank-bus-plan:
+	@$(call orfs,slc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bus_plan.tcl REPORT_STAGE=$(BUS_PLAN_STAGE) CORNERS=slow \
+	  BUS_PLAN_BUSES="$(BUS_PLAN_BUSES)" BUS_PLAN_REPORT=$(CURDIR)/$(BANK_DIR)/reports/bus_plan.tsv \
+	  RUN_LOG_NAME_STEM=bus_plan > $(BANK_DIR)/bus_plan.log 2>&1 || { tail -20 $(BANK_DIR)/bus_plan.log; exit 1; }
+	@grep -E "^bus plan:" $(BANK_DIR)/bus_plan.log
 
 # Scan chains of the routed netlist, and the check on a cut chain
 .PHONY: bank-scan-check check-scan-fails

@@ -133,3 +133,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 183,slc_top,scan-sim,,,,,,,,,,by hand: one flop of chain 18 moved to clk in a copy of the top netlist; the trace refuses chain 18 as clocked from apb_pclk and clk
 242,slc_top,place,-4.1,-0.012,18.6,,,,65463,,90.85,placed on the abstract of run 240 (make top-place NUM_CORES=6); 6.6% SLVT; top-check passes
 243,slc_bank,cts,-75.6,-4.52,2.1,,,,117301,,,make bank-cts on run 240: latency 265.9 to 362.5 ps SS and 161.2 to 217.3 FF; 954 clock and 8606 hold buffers; hold +20.6 SS +2.1 FF
+244,slc_bank,grt,-321.6,-395.8,-6.6,,57602,,129013,,,make bank-grt BANK_ROUTE_OVERFLOW=allow on run 243: 57602 tracks over (M6 81.1%) with at most 7 tracks on any gcell edge; setup and hold on global routes, SS setup and FF hold; clock latency 344.5 to 526.0 ps SS; 14934 hold buffers
