@@ -289,10 +289,15 @@ do-bank-views:
 	  || { tail -30 $(BANK_DIR)/views_$(corner).log; exit 1; }; grep -E "^views:" $(BANK_DIR)/views_$(corner).log;)
 	@$(PYTHON) scripts/check_scan_chains.py $(BANK_VIEW_DIR)/slc_bank.v | grep -E "chain [0-9]:|chains,"
 
-# Scan chains of the routed netlist, and the check on a cut chain
-.PHONY: bank-scan-check check-scan-fails
+# Scan chains of the routed netlists, and the check on a cut chain
+# The top traces its own chains alone, since the partitions' chains pass through their boxes.
+TOP_CHAINS := 16 17 18
+.PHONY: bank-scan-check top-scan-check check-scan-fails
 bank-scan-check:
 	@$(PYTHON) scripts/check_scan_chains.py $(BANK_RESULTS)/6_final.v
+
+top-scan-check:
+	@$(PYTHON) scripts/check_scan_chains.py $(TOP_RESULTS)/6_final.v --chains $(TOP_CHAINS)
 
 check-scan-fails:
 	@$(PYTHON) scripts/check_scan_chains.py --self-test
@@ -314,7 +319,7 @@ TOP_LATE_INPUTS = TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
   TOP_LATE_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)" \
   ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)"
 TOP_LATE = CORNERS="ss ff" $(TOP_LATE_INPUTS)
-TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_tie_pins.tcl top_scan_stitch.tcl clock_spine.tcl top_tap_pad.tcl \
+TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_tie_pins.tcl clock_spine.tcl top_tap_pad.tcl \
   clock_arrivals.tcl bank_clock_view.py)
 TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_route_layers.tcl top_timing.tcl clock_arrivals.tcl)
 
@@ -328,7 +333,7 @@ do-top-cts:
 	@$(PYTHON) flow/scripts/bank_clock_view.py $(BANK_RESULTS)/slc_bank_WC.lib $(TOP_BANK_VIEW)
 	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts $(TOP_LATE) \
 	  > $(TOP_DIR)/cts.log 2>&1 || { tail -40 $(TOP_DIR)/cts.log; exit 1; }
-	@grep -E "^(partition ties|top scan|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
+	@grep -E "^(partition ties|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
 
 # Global routing must end without overflow, or detailed routing does not start.
 top-route: top-cts

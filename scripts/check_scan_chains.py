@@ -92,10 +92,16 @@ def trace(instances, assigns, ports, excluded):
     return chains, failures
 
 
-def check(path, excluded):
+def check(path, excluded, only=None):
     instances, assigns = read_netlist(path)
     ports = sorted({int(index) for index in re.findall(r"scan_out\[(\d+)\]", " ".join(
         pins.get("Y", "") for master, pins in instances.values()) + " " + " ".join(assigns))})
+    if only:
+        absent = sorted(set(only) - set(ports))
+        if absent:
+            print(f"check_scan_chains: FAIL scan_out {absent} not driven by a chain cell in {path}")
+            return 1
+        ports = sorted(only)
     if not ports:
         print(f"check_scan_chains: no scan_out port is driven in {path}")
         return 1
@@ -137,8 +143,10 @@ def self_test():
         write_case(bad, True)
         passed = check(good, []) == 0
         failed = check(bad, []) == 1
-    if passed and failed:
-        print("check_scan_chains: self-test passed: whole chains pass and a cut chain fails")
+        named = check(good, [], [0, 1]) == 0 and check(bad, [], [0, 1]) == 1 and check(good, [], [0, 1, 2]) == 1
+    if passed and failed and named:
+        print("check_scan_chains: self-test passed: whole chains pass, and a cut chain or a named chain without "
+              "a driver fails")
         return 0
     print("check_scan_chains: self-test FAILED")
     return 1
@@ -148,13 +156,15 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist from scan_out to scan_in.")
     parser.add_argument("netlist", nargs="?")
     parser.add_argument("--exclude", nargs="*", default=["*sync_stage*"])
+    parser.add_argument("--chains", nargs="*", type=int,
+                        help="trace only these chains, such as the top's own beside the partitions'")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     if not args.netlist:
         parser.error("a netlist is needed")
-    return check(args.netlist, args.exclude)
+    return check(args.netlist, args.exclude, args.chains)
 
 
 if __name__ == "__main__":

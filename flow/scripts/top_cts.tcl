@@ -26,9 +26,6 @@ set_wire_rc -clock -layer M5
 # Tie the partitions' unused inputs from the ends of the channels
 source $::env(FLOW_SCRIPTS)/top_tie_pins.tcl
 
-# Stitch the top's chains
-source $::env(FLOW_SCRIPTS)/top_scan_stitch.tcl
-
 # Lay the spine and the partition taps
 source $::env(FLOW_SCRIPTS)/clock_spine.tcl
 
