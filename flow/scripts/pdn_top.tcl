@@ -15,7 +15,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Keep the rail stacks to two cuts, with their M3 to M6 landings on tracks. A stack stands
+# on every rail under each M7 strap, and at the strap's full width the stacks took the
+# global router's M3 and M5 capacity in every strap column, where all the top's overflow
+# stood (run 203).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the M8 to M9 cuts, which the deck's wire check fails at the default pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -49,6 +49,11 @@ export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
 
 # Routing
+# Global routing repairs nothing. Its wire estimate prices the spine's 0.16 um M6 as a wire of
+# the default width, which put every partition pin about 280 ps late at FF and had hold repair
+# pad the partitions' inputs with 2,091 buffers (run 202). The routed top is timed on its
+# extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -critical_nets_percentage 0 -verbose
 # Keep vias on M4 pins inside them. The writeback register files' pins stand 24 nm from their
