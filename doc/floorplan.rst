@@ -231,7 +231,14 @@ port prefix      edge               layers
 ===============  =================  ========
 
 The writeback buffer's four macros stand as two facing pairs near the south-east
-corner of the top logic, between the AXI pins and the partitions' west lanes.
+corner of the top logic, between the AXI pins and the partitions' west lanes. Their
+pins are 24 nm squares on the M4 tracks, 24 nm from the ends of the macro's M4 supply
+rails. The western copies (MY) stand on the macro grid, which puts their pin edge
+4 nm west of an M5 track. The eastern copies (R0) stand off the grid at x = 32.128 um, 0.16 um
+east of their grid point, so that their pin edge stands 4 nm east of an M5 track in the
+same way.
+On the grid their pins lay on M5 tracks, and the router dropped vias into them whose
+M4 met the rail ends (run 102).
 
 Power grid
 ----------
@@ -254,7 +261,13 @@ top        M5, M6        0.12, 0.288  2.7, 5.4     local straps over the writeba
 The partition's M6 straps are narrow and 10.8 um apart, because M6 is the only
 horizontal layer over the macro rows and the lanes need its tracks (runs 013 and 020).
 The top's M7 straps feed them at the same pitch, and no M5 strap runs further than
-5.4 um to an M6 strap. The drop of this grid has not been measured. The M6 to M7 vias (at
+5.4 um to an M6 strap. The drop of this grid has not been measured.
+
+A stack of vias joins each rail to every M7 strap that crosses it, so in the top logic a
+stack stands every 0.54 um under each strap. The stacks have two cuts, and their M3 to
+M6 landings lie on tracks. Stacks of the strap's full width took the vertical tracks of
+every strap column, where all of the top's global routing overflow stood (runs 202 to
+209). The M6 to M7 vias (at
 the partitions and the writeback macros, and in the rail stacks) use a cut pitch of
 0.078 um, and the M8 to M9 vias 0.114 um, because the
 default via arrays break the kit's spacing rules there. The top gives M8 and M9 the

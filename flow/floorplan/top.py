@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Top floorplan"""
 
+import math
 import sys
 from pathlib import Path
 
@@ -16,10 +17,28 @@ PORT_GROUPS = (("req", 130), ("rd", 268), ("wd", 258))
 BUFFER_CHANNEL = 10.8
 BUFFER_X = 12.96
 BUFFER_Y = (19.44, 62.64)
+# M5 tracks lie at this offset from the die's west edge
+M5_TRACK_OFFSET = 0.012
+# Gap between an M5 track and the pin edge of a register file, as the MY copies stand
+PIN_EDGE_OFF_TRACK = 0.004
 
 
 def bank_slots():
     return [(plan.bank_x(index), plan.SOUTH_CHANNEL, "R0") for index in range(4)]
+
+
+def east_copy_x(planned):
+    """West edge of an R0 copy, moved east from the plan until it stands just east of an M5 track.
+
+    The pins of the register file are 24 nm squares on its pin edge, 24 nm from the ends of its
+    M4 supply rails. The MY copies' pin edge lies 4 nm west of an M5 track, and they routed
+    clean. The R0 copies on the macro grid had their pins on M5 tracks, where the router put
+    vias whose M4 met the rails (run 102), and their pin column stood in a gcell that was nearly
+    all macro, which global routing could not enter (run 210).
+    """
+    step = plan.M5_PITCH
+    tracks = math.ceil((planned - M5_TRACK_OFFSET - PIN_EDGE_OFF_TRACK) / step - 1e-9)
+    return round(M5_TRACK_OFFSET + PIN_EDGE_OFF_TRACK + tracks * step, 3)
 
 
 def buffer_slots():
@@ -27,7 +46,7 @@ def buffer_slots():
     slots = []
     for y in BUFFER_Y:
         slots.append((BUFFER_X, y, "MY"))
-        slots.append((plan.snap(BUFFER_X + rf_w + BUFFER_CHANNEL, plan.MACRO_X_GRID), y, "R0"))
+        slots.append((east_copy_x(BUFFER_X + rf_w + BUFFER_CHANNEL), y, "R0"))
     return slots
 
 
