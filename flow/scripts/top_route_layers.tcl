@@ -8,5 +8,7 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.15
+# Over the writeback register files M6 is the only horizontal layer, and their own M6 straps
+# take an eighth of it. The last edges over capacity crossed the R0 copies there (run 211).
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.05
