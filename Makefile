@@ -341,11 +341,18 @@ top-route: top-cts
 	  --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_INPUTS) $(TOP_ROUTE_SCRIPTS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- $(MAKE) --no-print-directory do-top-route
 
+# The router writes a congestion report only when some edge is over, so the old reports go
+# first, and the final table of the full route must be in the log and show none.
+TOP_REPORTS := $(TOP_DIR)/reports/asap7/slc_top/base
 do-top-route:
+	@rm -f $(TOP_REPORTS)/congestion*.rpt
 	@$(call orfs,slc_top) do-5_1_grt $(TOP_LATE) > $(TOP_DIR)/grt.log 2>&1 || { tail -40 $(TOP_DIR)/grt.log; exit 1; }
-	@grep -E "GRT-9038" $(TOP_DIR)/grt.log | tail -1
+	@total=$$(grep -A12 "GRT-0096" $(TOP_DIR)/grt.log | awk '$$1 == "Total" { print $$NF; exit }'); \
+	  if [ -z "$$total" ]; then echo "top route: no final congestion table in $(TOP_DIR)/grt.log"; exit 1; fi; \
+	  echo "top route: global route, $$total gcell edges over capacity"; \
+	  if [ "$$total" -gt 0 ]; then echo "top route: global routing overflows, detailed routing not started"; exit 1; fi
 	@for report in congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power; do \
-	  count=$$(grep -c "violation type" $(TOP_DIR)/reports/asap7/slc_top/base/$$report.rpt 2>/dev/null); \
+	  count=$$(grep -c "violation type" $(TOP_REPORTS)/$$report.rpt 2>/dev/null); \
 	  echo "top route: $$report, $${count:-0} gcell edges over capacity"; \
 	  if [ "$${count:-0}" -gt 0 ]; then echo "top route: global routing overflows, detailed routing not started"; exit 1; fi; \
 	done
@@ -369,6 +376,11 @@ do-top-final:
 	@$(call orfs,slc_top) do-gds $(TOP_LATE) $(if $(wildcard $(BANK_GDS)),ADDITIONAL_GDS=$(abspath $(BANK_GDS)),GDS_ALLOW_EMPTY="fake.*|slc_bank") \
 	  > $(TOP_DIR)/gds.log 2>&1 || { tail -40 $(TOP_DIR)/gds.log; exit 1; }
 	@ls -l $(TOP_RESULTS)/6_final.gds
+	@$(PYTHON) scripts/check_scan_chains.py $(TOP_RESULTS)/6_final.v --chains $(TOP_CHAINS) | grep -E "chain [0-9]+:|chains,|FAIL"
+	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_DIR)/reports/slc_top_route.png,2400) \
+	  > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
+	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_DIR)/reports/slc_top_route_west.png,800,0 0 120 $(DIE_HEIGHT)) \
+	  >> $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
 
 # Partition abstract for the top, from the placed database: the outline and a Liberty view
 # for each corner. Each view is written in a session with only its corner loaded, since with
