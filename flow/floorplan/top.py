@@ -17,6 +17,12 @@ PORT_GROUPS = (("req", 130), ("rd", 268), ("wd", 258))
 BUFFER_CHANNEL = 10.8
 BUFFER_X = 12.96
 BUFFER_Y = (19.44, 62.64)
+# Band for the clock spine between the south edge and the first row
+# The spine and its pad runs are 0.16 um M6, which does not fit between the grid's rail stacks,
+# and up to five of them run side by side between nodes 3 and 4. With the core's usual margin
+# the band held two, and the router took the others round in jogs and detours (run 215).
+SPINE_BAND = 6 * plan.ROW
+
 # M5 tracks lie at this offset from the die's west edge
 M5_TRACK_OFFSET = 0.012
 # Gap between an M5 track and the pin edge of a register file, as the MY copies stand
@@ -160,7 +166,7 @@ def write_make(path):
     core_x1 = plan.snap_down(width - margin, plan.SITE)
     text = f"""# Top outline, written by flow/floorplan/top.py
 export DIE_AREA = 0 0 {fmt(width)} {fmt(plan.DIE_HEIGHT)}
-export CORE_AREA = {fmt(margin)} {fmt(margin)} {fmt(core_x1)} {fmt(plan.DIE_HEIGHT - margin)}
+export CORE_AREA = {fmt(margin)} {fmt(SPINE_BAND)} {fmt(core_x1)} {fmt(plan.DIE_HEIGHT - margin)}
 """
     path.write_text(text)
 
