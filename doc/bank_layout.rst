@@ -67,7 +67,9 @@ chain    flops   wire at stitch  first flop
 is cut, if a flop is on two chains or on none, or if a chain holds a synchronizer
 stage. ``make bank-views`` runs it on the netlist it writes, and ``make
 check-scan-fails`` (in CI) builds a netlist with a cut chain and passes only if the
-check fails there. In run 096 the four chains of the netlist after the clock tree
+check fails there, also when the chains to trace are named. ``--chains`` names them,
+which the top needs, since the partitions' chains pass through their boxes (``make
+top-scan-check``). In run 096 the four chains of the netlist after the clock tree
 held all 20,941 scan flops.
 
 Clock tree

@@ -334,7 +334,10 @@ node 152 um west of ``u_bank0``'s pin. Each stage is a ``CKINVDCx16`` clock
 inverter (LVT) that drives one node spacing of M6 at 0.16 um width and double
 spacing. The stages stand in the lowest row, and the wide wire runs in the band
 under the first rail, because the supply grid's via stacks leave no room for
-it higher up in the channel.
+it higher up in the channel. The top's core starts 1.62 um above the south edge,
+so that the band holds six wide wires. Up to five run side by side, the spine and
+the pad runs of ``u_bank0`` and ``u_bank1`` out and back, and with the core's usual
+0.54 um margin the router jogged and detoured them (run 215).
 
 Every partition pin hangs off its node through a tap inverter. The nearer
 partitions get pad stages of the same inverter and wire length, which run east
@@ -368,22 +371,28 @@ after repair.
 Scan chains
 ~~~~~~~~~~~
 
-The top stitches its own chains at the start of ``make top-cts``, by location
-on the placed cells. Synchronizer stages are not scan flops, so no chain ends
-on one, and the stitch stops with an error if it finds one among the flops.
+The top's chains are stitched once, by location, after global placement
+(``flow/scripts/scan_stitch.tcl``, the same hook as the partition's). The
+clock stage keeps them. Synchronizer stages are not scan flops, so no chain
+ends on one, and the stitch stops with an error if it finds one among the
+flops.
 
 =====  ============  ====================================================
 chain  clock         flops
 =====  ============  ====================================================
-16     ``clk``       the southern half of the top's ``clk`` scan flops
-17     ``clk``       the northern half
+16     ``clk``       the western half of the top's ``clk`` scan flops
+17     ``clk``       the eastern half
 18     ``apb_pclk``  every ``apb_pclk`` scan flop
 =====  ============  ====================================================
 
-Each chain runs up the west half of its group and back down the east half,
-in bands of eight rows, and its scan output takes the place of the tie cell
-that the RTL leaves on it. The partitions keep their own four chains, which
-the RTL joins to ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Each chain runs north through the west half of its stripe and back south
+through the east half, in bands of 16 rows, and its scan output is driven by a
+buffer in place of the tie cell that the RTL leaves on it. The partitions keep
+their own four chains, which the RTL joins to ``scan_in[15:0]`` and
+``scan_out[15:0]``. ``make top-final`` traces chains 16 to 18 in the final
+netlist from each scan output back to its scan input
+(``make top-scan-check`` alone), and fails if a flop is left off, a chain is
+cut or a chain ends on a synchronizer stage.
 
 Ties and routing
 ~~~~~~~~~~~~~~~~
@@ -398,11 +407,24 @@ those nets dont_touch, and removes the old ties and buffers. It also keeps a
 its 2,896 lane pins.
 
 The top routes signals on M2 to M7 and leaves M8 and M9 to the supply grid.
-Global routing reserves 25% of M2, 10% of M3, 15% of M4 and M6, 5% of M5 and
+Global routing reserves 25% of M2, 10% of M3 and M6, 15% of M4, 5% of M5 and
 5% of M7 (``flow/scripts/top_route_layers.tcl``), and weighs no net by its slack,
-which leaves less overflow in the top logic. ``make top-route`` stops
-before detailed routing if any of the global router's congestion reports
-lists a gcell edge over capacity.
+which leaves less overflow in the top logic. M6 keeps less than the other
+horizontal layers, because over the writeback register files it is the only one.
+The grid's rail stacks have two cuts with their landings on tracks, since stacks
+as wide as the M7 straps took the vertical tracks of every strap column (runs 202
+to 210). ``make top-route`` removes the old congestion reports, because the router
+writes one only when an edge is over capacity. It stops before detailed routing
+if the final congestion table in the log is missing or shows an edge over, or if
+any new report lists one.
+
+Global routing repairs nothing at the top. Its estimate prices the spine's wide
+M6 as a wire of default width, which puts every partition pin about 280 ps late
+at FF, and hold repair on that estimate padded the partitions' inputs with 2,091
+buffers (run 202). The top is repaired at the clock stage and timed at the
+finish on extracted wires. Detailed routing keeps vias on M4 pins inside them
+(``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER``), for the writeback
+register files' 24 nm pins.
 
 ``make top-final`` writes the final database and DEF, times the routed top
 at SS and at FF, one corner a session, and merges the GDS. The merge takes
@@ -413,15 +435,40 @@ for all four copies. Until that file exists, the top's GDS leaves
 Status
 ~~~~~~
 
-The spine has been detailed-routed once, in its single-width form (run 102).
-The routed partition pins then arrived 512 to 542 ps after the port at SS and
-445 to 475 ps at FF, 30 ps apart, which misses the 340 ps budget. The wide
-spine under the first rail is estimated at 322 to 332 ps at SS and 207 to
-215 ps at FF, 11 ps apart (run 105), but it has not been routed, because
-global routing still leaves 4 to 10 gcell edges one track over the reserve in
-the top logic next to ``u_bank0``. Run 102 also left 628 M4 violations at the
-west pins of the two writeback register files in R0, which face their supply
-rails 24 nm away. The figures of each run are in runs/.
+The top is routed with the committed flow (run 216). Global routing ends with no
+gcell edge over capacity, and detailed routing with no violation after nine
+iterations. Against the partition's placed abstract the routed timing is:
+
+==========================  ======================  ======================
+figure                      SS                      FF
+==========================  ======================  ======================
+partition pins after port   348.7 to 366.8 ps       249.5 to 267.6 ps
+spread of the four pins     18.0 ps                 18.1 ps
+top registers, mean         353.0 ps                216.0 ps
+setup WNS, TNS              -65.2 ps, -0.66 ns      -56.3 ps, -0.39 ns
+hold WNS, TNS               +3.1 ps, 0              -33.2 ps, -0.10 ns
+==========================  ======================  ======================
+
+The pins miss the 340 ps budget by 27 ps at SS. The worst setup path is the
+own-lane hop from ``u_bank0`` into ``u_bank1``. Hold misses at FF at
+``u_bank0``'s inputs from ``scan_in`` and the top's lanes, because at FF the top's
+registers arrive 34 to 52 ps before the partition pins. The figures of each run
+are in runs/, and runs/200-top-route.rst records how the top came to route.
+
+.. figure:: images/slc_top_route_run216.png
+   :width: 600
+
+   The routed top of run 216, with the partitions' abstracts, the lane wires
+   across the channels and the spine in the south channel. ``make top-final``
+   draws it and the picture below with ``flow/scripts/picture.tcl`` into
+   ``build/slc_top/reports``.
+
+.. figure:: images/slc_top_route_west_run216.png
+   :width: 300
+
+   The west end of run 216, where the top logic and the writeback register files
+   stand, at a larger scale.
+
 
 Verification status
 -------------------
