@@ -123,3 +123,23 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 038,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,CI from a clean clone of 5513bc1; abstract of 038; setup met at SS; 7.6% SLVT
 039,slc_bank,mutants,,,,,,,,,,CI from a clean clone of 5513bc1 with the workload run in: 26 of 30 drawn and 14 of 20 control mutants caught; passes (935 s)
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
+200,slc_bank,place,-39.7,-1.28,16.1,,,,108249,,61.81,make place NUM_CORES=4 on fc79502 (717 s for both levels); repeats 038
+200,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,same run; repeats 038
+201,slc_top,cts,-33.7,-0.125,5.0,,,,,,,chains stitched once at placement and kept; pins 321.5 to 332.4 ps SS and 206.5 to 215.0 FF (estimate); top registers mean 339.2 SS; 4099 hold buffers (285 s)
+202,slc_top,grt,-211.9,-173.8,,,210,,,,,210 gcell edges over in the top logic; repair on global-route wires priced the wide spine as a default M6 wire and added 2091 hold buffers at the partition inputs; stopped by hand
+203,slc_top,grt,,,,,210,,,,,probe on 201: alike with and without the via-in-pin rule; every reported edge lies in a gcell under an M7 strap
+204,slc_top,grt,,,,,81,,,,,probe: rail stacks of two cuts; vertical overflow gone
+205,slc_top,grt,,,,,191,,,,,probe: rail stack landings on tracks alone
+206,slc_top,grt,,,,,73,,,,,probe: stacks of two cuts on tracks; all left horizontal under straps
+207,slc_top,grt,,,,,72,,,,,probe: 206 with M6 reserve 0.10 on the old placement; taken back
+208,slc_top,grt,,,,,51,,,,,probe: 206 with M4 and M6 reserve 0.10; taken back
+209,slc_top,grt,,,,,3,,,,,probe: no rail stacks at all (not a usable grid); bounds what the stacks cost
+210,slc_top,grt,-33.7,-0.121,5.5,,1,,65383,,90.84,floorplan to clock stage with the narrow stacks; one edge at the R0 register files' pin column; top registers mean 370.5 ps SS
+211,slc_top,grt,-33.7,-0.125,6.1,,3,,65546,,90.85,R0 register files at x 32.128; three edges one track over on M6 across them
+212,slc_top,grt,,,,,0,,,,,probe on 211: M6 reserve 0.10 ends with none; M6 buffer straps of 0.144 left 3 (taken back)
+213,slc_top,grt,,,,,0,,,,,make top-route with M6 at 0.10 stopped on run 211's congestion report; a clean route writes none
+214,slc_top,route,,,,,0,0,,,,make top-route on 211's clock stage: detailed routing 0 violations after 15 iterations (181 s)
+215,slc_top,final,-138.3,-6.81,20.2,,,,,,,pins 386.6 to 476.5 ps SS (spread 89.9) and 286.2 to 375.9 FF; spine jogged through M5 and pads detoured below the first rail; FF setup -131.1 and hold -49.3 (-4.33 ns)
+216,slc_top,route,,,,,0,0,65471,,91.20,core 1.62 um above the south edge for the spine band; floorplan 32 s, placement 234 s, clock stage 285 s, routing 143 s; detailed routing 0 violations after 9 iterations (114 s)
+216,slc_top,final,-65.2,-0.657,3.1,,,,,,,SS; pins 348.7 to 366.8 ps (spread 18.0); top registers mean 353.0; worst u_bank0 to u_bank1; scan chains 16 to 18 traced (128 s)
+216,slc_top,final-ff,-56.3,-0.390,-33.2,,,,,,,FF; pins 249.5 to 267.6 ps (spread 18.1); top registers mean 216.0; hold TNS -0.104 ns at u_bank0 inputs from scan_in and the top's lanes
