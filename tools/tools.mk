@@ -10,6 +10,9 @@ EQCHECK ?= $(shell command -v eqcheck)
 # The stock flow runs unchanged on the router, which takes OpenROAD's command line and Tcl.
 export OPENROAD_EXE := $(LAYPNR)
 
+# Layer range of single nets, for the clock spine
+export NET_LAYERS_TCL := $(abspath $(TOOLS_DIR)/net_layers.tcl)
+
 # Synthesis
 # The script reads its settings from the environment that the Makefile sets per level.
 SYNTH_SCRIPT_FILE := $(TOOLS_DIR)/synth.tcl
