@@ -320,7 +320,7 @@ TOP_LATE_INPUTS = TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
   ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)"
 TOP_LATE = CORNERS="ss ff" $(TOP_LATE_INPUTS)
 TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_tie_pins.tcl clock_spine.tcl top_tap_pad.tcl \
-  clock_arrivals.tcl bank_clock_view.py)
+  clock_arrivals.tcl bank_clock_view.py) $(NET_LAYERS_TCL)
 TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_route_layers.tcl top_timing.tcl clock_arrivals.tcl)
 
 .PHONY: top-cts do-top-cts top-route do-top-route top-final do-top-final

@@ -117,12 +117,14 @@ foreach inst $::clock_spine_insts { $inst setPlacementStatus FIRM }
 # 0.16 um is the narrowest of M6's wide widths that the kit allows. The estimates price the
 # spine by its layer, so M6 takes a fifth of the platform's resistance and half as much again
 # of its capacitance here, and only the spine is on M6 before routing.
+# The router's own hook (NET_LAYERS_TCL) gives keep_net_layers, which holds a net to the layers.
 create_ndr -name clock_spine -width {M6 0.16} -spacing {M6 0.064}
 set_layer_rc -layer M6 -resistance 2.372e-03 -capacitance 2.642e-01
+source $::env(NET_LAYERS_TCL)
 foreach net $::clock_spine_nets {
   if { [$net getName] eq "clk_tap_top" } { continue }
   assign_ndr -ndr clock_spine -net [$net getName]
-  set_net_routing -layers M5-M6 [get_nets [$net getName]]
+  keep_net_layers M5-M6 [get_nets [$net getName]]
 }
 
 # Keep the top's tap free until it is padded, and its net free for the tree below it

@@ -36,7 +36,7 @@ if { $need > $stage } {
     set buffer [stage_buffer clk_pad_top_$pad [lindex $nodes 0] $input]
     set input [stage_net clk_pad_top_$pad $buffer]
     assign_ndr -ndr clock_spine -net clk_pad_top_$pad
-    set_net_routing -layers M5-M6 [get_nets clk_pad_top_$pad]
+    keep_net_layers M5-M6 [get_nets clk_pad_top_$pad]
   }
   $tap_input disconnect
   $tap_input connect $input
