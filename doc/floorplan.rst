@@ -239,8 +239,8 @@ rails. The western copies (MY) stand on the macro grid, which puts their pin edg
 4 nm west of an M5 track. The eastern copies (R0) stand off the grid at x = 32.128 um, 0.16 um
 east of their grid point, so that their pin edge stands 4 nm east of an M5 track in the
 same way.
-On the grid their pins lay on M5 tracks, and the router dropped vias into them whose
-M4 met the rail ends (run 102).
+On the grid their pins lay on M5 tracks, and the router's M4 met the rail ends there,
+644 times even with vias kept inside M4 pins (runs 102 and 217).
 
 Power grid
 ----------

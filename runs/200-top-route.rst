@@ -1,12 +1,15 @@
-200 to 216: Routed top
+200 to 218: Routed top
 ======================
 
-Runs 200 to 216 take ``slc_top`` from placement through its clock stage, routing and
+Runs 200 to 218 take ``slc_top`` from placement through its clock stage, routing and
 finish, against the partition's placed abstract. Run 200 is ``make place NUM_CORES=4``
 on commit fc79502 and repeats run 038 at both levels (top WNS +4.0 ps, 65,033 cells).
 Every later run used 4 threads. Runs 203 to 209 and 212 are probes of global routing
-alone, each on the clock stage of the run before, and changed nothing in the flow. Run
-216 is the committed flow from the floorplan to the finish. The partition has no routed
+alone, each on the clock stage of the run before, and run 217 is a probe in a copy of
+the flow. None of them changed the flow. Run 216 is the flow from the floorplan to the
+finish, and run 218 is ``make top-final NUM_CORES=4`` from synthesis on commit d219da0,
+which holds the spine's nets to their layers through the router's hook
+(``NET_LAYERS_TCL``). It gave every figure of run 216 again. The partition has no routed
 GDS yet, so the top's GDS leaves ``slc_bank`` empty.
 
 Scan chains
@@ -72,6 +75,19 @@ In run 216 the count fell from 10,936 after the first iteration to 0 after the n
 and the report (``5_route_drc.rpt``) is empty. The faults of the middle iterations at
 the R0 pins (x = 32.11 um, M5 and V4 in run 214) were cleared by the router.
 
+Run 217 tells the two apart. In a copy of the flow at commit 28aa73e with only the R0
+copies back on the macro grid, global routing left 2 edges over at their pin column,
+and detailed routing, run anyway, ended after eight iterations with 653 violations, 644
+of them at those pins (362 M4 spacing, 156 M4 shorts, 102 M4 end-of-line keep-outs),
+with the via-in-pin rule in force::
+
+    violation type: Short
+        srcs: net:_028889_ net:VSS
+        bbox = (32.0160, 19.4880) - (32.0410, 19.5120) on Layer M4
+
+The rule alone therefore does not keep the router's M4 off the rail ends, and the
+moved copies do.
+
 Clock spine
 -----------
 
@@ -109,16 +125,20 @@ arrivals of run 216 are 388 to 407 ps at SS. The worst setup path runs from
 partition pins, because the top's tree is made of cells and the spine mostly of wire,
 and hold into the partitions misses by up to 33 ps.
 
-==========================  ========
-stage (run 216)             time (s)
-==========================  ========
-top floorplan               32
-top placement               234
-top clock stage             285
-global routing              22
-detailed routing            114
-finish, timing and GDS      128
-==========================  ========
+==========================  ===============  ===============
+stage                       run 216 (s)      run 218 (s)
+==========================  ===============  ===============
+partition, to its abstract  41, rest kept    385
+top synthesis               kept             38
+top floorplan               32               40
+top placement               234              323
+top clock stage             285              301
+top routing                 143              167
+of which detailed routing   114              136
+finish, timing and GDS      128              112
+==========================  ===============  ===============
+
+Run 218 took 22 min 51 s in all, beside the probe of run 217 on the same machine.
 
 What was not checked
 --------------------
@@ -129,10 +149,8 @@ What was not checked
   through M5 in run 216 (``clk_spine_1`` four times).
 * Timing rests on the partition's placed abstract, whose clock pin stands for one buffer
   and whose registers have no tree, and on extraction at one RC corner.
-* Which of the via-in-pin rule and the moved R0 copies cleared the faults of run 102
-  is separated only by run 217 below.
 * No signoff check ran on this layout. The top's GDS has no partition, and KLayout's DRC
   and LVS were not run.
-* ``set_net_routing`` in ``clock_spine.tcl`` and ``top_tap_pad.tcl`` is a command of the
-  router, not of OpenROAD.
+* The spine's layer range has no OpenROAD command. With OpenROAD in place of the router,
+  ``NET_LAYERS_TCL`` would need a ``keep_net_layers`` of its own.
 * The IR drop of the grid with two-cut rail stacks was not computed.

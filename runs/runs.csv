@@ -143,3 +143,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 216,slc_top,route,,,,,0,0,65471,,91.20,core 1.62 um above the south edge for the spine band; floorplan 32 s, placement 234 s, clock stage 285 s, routing 143 s; detailed routing 0 violations after 9 iterations (114 s)
 216,slc_top,final,-65.2,-0.657,3.1,,,,,,,SS; pins 348.7 to 366.8 ps (spread 18.0); top registers mean 353.0; worst u_bank0 to u_bank1; scan chains 16 to 18 traced (128 s)
 216,slc_top,final-ff,-56.3,-0.390,-33.2,,,,,,,FF; pins 249.5 to 267.6 ps (spread 18.1); top registers mean 216.0; hold TNS -0.104 ns at u_bank0 inputs from scan_in and the top's lanes
+217,slc_top,route,,,,,2,653,65366,,91.21,probe in a copy of 28aa73e with the R0 register files back on the macro grid: 2 edges over at their pin column; routed anyway 644 of the 653 violations at their pins (M4 spacing and shorts to the rail ends) despite the via-in-pin rule
+218,slc_top,final,-65.2,-0.657,3.1,,0,0,65471,,91.20,make top-final NUM_CORES=4 on d219da0 from synthesis (1371 s); the spine's layer range through the router's hook; every figure as 216 at SS and FF
