@@ -75,7 +75,7 @@ In run 216 the count fell from 10,936 after the first iteration to 0 after the n
 and the report (``5_route_drc.rpt``) is empty. The faults of the middle iterations at
 the R0 pins (x = 32.11 um, M5 and V4 in run 214) were cleared by the router.
 
-Run 217 tells the two apart. In a copy of the flow at commit 28aa73e with only the R0
+Run 217 separates the rule from the move. In a copy of the flow at commit 28aa73e with only the R0
 copies back on the macro grid, global routing left 2 edges over at their pin column,
 and detailed routing, run anyway, ended after eight iterations with 653 violations, 644
 of them at those pins (362 M4 spacing, 156 M4 shorts, 102 M4 end-of-line keep-outs),
