@@ -273,10 +273,24 @@ bank-final: bank-route
 	  -- $(MAKE) --no-print-directory do-bank-final
 
 do-bank-final:
-	@$(call orfs,slc_bank) $(LATE_CORNERS) do-finish > $(BANK_DIR)/final.log 2>&1 || { tail -40 $(BANK_DIR)/final.log; exit 1; }
+	@$(call orfs,slc_bank) $(LATE_CORNERS) do-finish > $(BANK_DIR)/final.log 2>&1 \
+	  || $(if $(BANK_ROUTE_DIRTY),{ grep -q RCX-0577 $(BANK_DIR)/final.log && $(MAKE) --no-print-directory bank-extract; },\
+	  { tail -40 $(BANK_DIR)/final.log; exit 1; })
 	@$(call orfs,slc_bank) do-gds > $(BANK_DIR)/gds.log 2>&1 || { tail -30 $(BANK_DIR)/gds.log; exit 1; }
 	@$(call late_report,6_final) > $(BANK_DIR)/final_report.log 2>&1 || { tail -30 $(BANK_DIR)/final_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/final_report.log
+
+# Parasitics of a dirty route
+# The finish's extraction refuses a layout with shorts (RCX-0577), so for a route taken past
+# overflow OpenROAD's own extraction writes 6_final.spef from the final DEF.
+.PHONY: bank-extract
+bank-extract:
+	@mkdir -p $(BANK_DIR)/extract
+	@echo "bank final: the finish kept no parasitics of the dirty route; OpenROAD's extraction stands in"
+	@EXTRACT_LEFS="$(BANK_PLACE_LEFS)" EXTRACT_DEF=$(BANK_RESULTS)/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(BANK_RESULTS)/6_final.spef $(OPENROAD_VIEWER) -exit -no_splash -threads $(or $(NUM_CORES),8) \
+	  flow/scripts/extract_spef.tcl > $(BANK_DIR)/extract/extract.log 2>&1 || { tail -20 $(BANK_DIR)/extract/extract.log; exit 1; }
+	@grep -E "^extract:" $(BANK_DIR)/extract/extract.log
 
 # Hand-off views: LEF, a Liberty view for each corner, netlist, SPEF and SDC
 # Each corner's view is written in a session with that corner alone, since with several

@@ -1,0 +1,11 @@
+# Parasitics of a routed layout
+
+# Read the layout as DEF
+foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
+read_def $::env(EXTRACT_DEF)
+
+# Extract and write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
+puts "extract: wrote $::env(EXTRACT_SPEF)"
