@@ -664,6 +664,7 @@ module tb;
   longint fill_cycle [logic [33:0]];
   longint b_hold_until = 0;
   logic [33:0] b_hold_line = '0;
+  int b_hold_pass = 0;
 
   function automatic void drop_axi();
     axi_reads.delete();
@@ -673,6 +674,7 @@ module tb;
     axi_responses.delete();
     write_pending.delete();
     b_hold_until = 0;
+    b_hold_pass = 0;
     for (int id = 0; id < 256; id++) read_id_busy[id] = 0;
     r_current = -1;
     b_current = -1;
@@ -1195,6 +1197,7 @@ module tb;
     // A write reaches DRAM with its B response, so writes of different ids complete in any order.
     if (axi_bvalid && axi_bready === 1'b1) begin
       line = axi_responses[b_current].line;
+      if (line == b_hold_line && b_hold_pass > 0) b_hold_pass--;
       dram[line] = axi_responses[b_current].data;
       b_cycle[line] = cycle;
       write_pending[line]--;
@@ -1208,7 +1211,7 @@ module tb;
       for (int id = 0; id < 256; id++) seen[id] = 0;
       foreach (axi_responses[index]) begin
         if (!seen[axi_responses[index].id] && axi_responses[index].ready_cycle <= cycle &&
-            !(cycle < b_hold_until && axi_responses[index].line == b_hold_line))
+            !(cycle < b_hold_until && axi_responses[index].line == b_hold_line && b_hold_pass == 0))
           eligible.push_back(index);
         seen[axi_responses[index].id] = 1;
       end

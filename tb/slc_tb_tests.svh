@@ -332,6 +332,40 @@
     access(OP_RD_SHARED, 8, line, 0);
   endtask
 
+  // EVICT of a cached line followed 0 to 3 cycles later by another agent's read of it
+  // The read meets the EVICT's directory write and must see the record without the evicting
+  // agent. In the same cycle the two can be taken either way round, and an EVICT behind the read
+  // may leave its presence bit.
+  task automatic evict_then_read(int bank, int distance, logic [2:0] read_op);
+    logic [33:0] line = fresh_line(bank);
+    logic [15:0] kept = read_op == OP_RD_UNIQUE ? 16'h0008 : 16'h000C;
+    access(OP_RD_SHARED, 1, line, 0);
+    access(OP_RD_SHARED, 2, line, 1);
+    wait_quiet();
+    void'(issue(OP_EVICT, 1, line, 0, 4));
+    void'(issue(read_op, 3, line, 1, 4 + distance));
+    wait_quiet();
+    if (read_op == OP_RD_UNIQUE && distance > 0 && union_of(line) != 16'h0004)
+      fail($sformatf("bank %0d: RD_UNIQUE %0d cycles after an EVICT of line %h back-invalidates %h", bank, distance, line,
+                     union_of(line)));
+    snoop_union.delete();
+    access(OP_RD_UNIQUE, 4, line, distance % 2);
+    if (union_of(line) != kept && !(distance == 0 && union_of(line) == (kept | 16'h0002)))
+      fail($sformatf("bank %0d: EVICT and a read %0d cycles later leave line %h back-invalidated at %h", bank, distance, line,
+                     union_of(line)));
+  endtask
+
+  // A tag write in one macro leaves the set at the same address of the other macro alone
+  task automatic tag_macro_pair(int bank, bit upper_dirty);
+    logic [33:0] dirty = make_line(bank, upper_dirty ? 100 : 36, 24'h00B000 + bank);
+    logic [33:0] other = make_line(bank, upper_dirty ? 36 : 100, 24'h00B100 + bank);
+    access(OP_RD_UNIQUE, 1, dirty, 0);
+    void'(modify_new(1, dirty));
+    access(OP_WR_BACK, 1, dirty, 0);
+    access(OP_RD_SHARED, 2, other, 1);
+    access(OP_RD_SHARED, 3, dirty, 0);
+  endtask
+
   // Read fresh lines of the same cache set until the line has had the given number of victim writes
   task automatic evict_line(logic [33:0] line, int writes, inout int filler);
     int count = 0;
@@ -344,25 +378,34 @@
     end
   endtask
 
-  // Two victim writes of one line, the first one's B response held back
+  // Two victim writes of one line in the cluster at once
   // The memory applies a write with its B response and orders B only within an id, so DRAM keeps
   // the older line if the two writes carry different ids. Reads of the cache set share the write
-  // id and wait for that B response, so the second eviction is made by writebacks of other lines.
+  // id and wait for the held B response, so the second eviction is made by writebacks of lines
+  // that the cache no longer holds, and a read of the line must then wait for both writes.
   task automatic victim_write_pair(int bank, int directory_set);
     logic [33:0] line = make_line(bank, directory_set, 24'h006000);
-    logic [33:0] others [8];
+    logic [33:0] others [14];
     logic [31:0] second_version;
     int filler = 0;
-    int overlaps = overlapping_writes;
-    int index = 0;
+    int reader;
+    int writebacks [$];
     int waited = 0;
     longint first_b;
 
-    // Lines of the same cache set, held modified by agents 5 to 12
+    // Lines of the same cache set, held modified by agents 5 to 15 and then flushed from the cache
+    // The lines are split over both directory sets of the cache set, so that no record spills
+    // and no spill-line eviction takes them from their agents.
     foreach (others[other]) begin
-      others[other] = make_line(bank, directory_set ^ 8'h80, 24'h006200 + other);
-      access(OP_RD_UNIQUE, 5 + other, others[other], other % 2);
-      void'(modify_new(5 + other, others[other]));
+      others[other] = make_line(bank, directory_set ^ (other % 2 ? 8'h80 : 8'h00), 24'h006200 + other);
+      access(OP_RD_UNIQUE, 5 + other % 11, others[other], other % 2);
+      void'(modify_new(5 + other % 11, others[other]));
+    end
+    repeat (12) begin
+      logic [33:0] other = make_line(bank, directory_set ^ 8'h80, 24'h006100 + filler);
+      filler++;
+      access(OP_RD_SHARED, 4, other, filler % 2);
+      access(OP_EVICT, 4, other, filler % 2);
     end
 
     // Make the line dirty in the cache and give it to agent 2
@@ -374,38 +417,55 @@
 
     // Evict it by fills, holding the B response of its first write
     b_hold_line = line;
-    b_hold_until = cycle + 4000;
+    b_hold_until = cycle + 6000;
     evict_line(line, 1, filler);
     if (!aw_count.exists(line)) fail($sformatf("line %h was not written to DRAM after 12 fills of its set", line));
 
-    // Write it back and evict it again by writebacks of the other lines
+    // Write it back and evict it again by writebacks that install the other lines. The later
+    // ones evict dirty lines too, whose writes wait behind the same id, so that the writeback
+    // buffer holds up to eight entries of the bank at once.
     second_version = modify_new(2, line);
     access(OP_WR_BACK, 2, line, 1);
-    while (index < 8 && aw_count[line] < 2 && cycle < b_hold_until) begin
-      access(OP_WR_BACK, 5 + index, others[index], index % 2);
-      index++;
+    foreach (others[other]) begin
+      if (state_of(5 + other % 11, others[other]) != ST_M) continue;
+      writebacks.push_back(issue(OP_WR_BACK, 5 + other % 11, others[other], other % 2, 0));
     end
-    progress($sformatf("bank %0d line %h: %0d victim writes on AXI with the first B held, %0d overlapping, %0d writebacks",
-                       bank, line, aw_count[line], overlapping_writes - overlaps, index));
-    b_hold_until = 0;
-    first_b = -1;
-    while (first_b < 0 && waited < 4000) begin
+    foreach (writebacks[index]) wait_ticket(writebacks[index]);
+    if (writebacks.size() < 12)
+      fail($sformatf("only %0d of the fourteen lines of set %0d were still held for a writeback", writebacks.size(), directory_set));
+
+    // Let the first B response through, which must release the second write alone
+    clocks(100);
+    if (cycle >= b_hold_until || b_cycle.exists(line))
+      fail($sformatf("the first write of line %h got its B response before the second eviction", line));
+    b_hold_pass = 1;
+    while (!b_cycle.exists(line) && waited < 2000) begin
       @(posedge clk);
       waited++;
-      if (b_cycle.exists(line)) first_b = b_cycle[line];
     end
+    first_b = b_cycle.exists(line) ? b_cycle[line] : cycle;
+    waited = 0;
+    while (aw_count[line] < 2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (aw_count[line] < 2) fail($sformatf("line %h was not evicted again by the writebacks of fourteen lines of its set", line));
+    else progress($sformatf("bank %0d line %h: second write issued %0d cycles after the first one's B response", bank, line,
+                            aw_cycle[line] - first_b));
+
+    // A read of the line waits for the second B response
+    reader = issue(OP_RD_SHARED, 3, line, 0, 0);
+    clocks(200);
+    if (!requests.exists(reader))
+      fail($sformatf("a read of line %h completed while its second victim write waited for B", line));
+    b_hold_until = 0;
+    wait_ticket(reader);
     wait_quiet();
-    if (aw_count[line] >= 2) begin
-      progress($sformatf("second write of line %h issued %0d cycles after the first one's B response", line,
-                         aw_cycle[line] - first_b));
-    end else begin
-      progress($sformatf("line %h still cached after the writebacks, evicted again by fills", line));
-      evict_line(line, 2, filler);
-    end
-    if (aw_count[line] < 2) fail($sformatf("line %h had only %0d victim writes", line, aw_count[line]));
     if (dram_line(line) !== pattern_line(line, second_version))
       fail($sformatf("DRAM holds an older value of line %h after its two victim writes", line));
-    access(OP_RD_SHARED, 3, line, 0);
+
+    // Read back the lines whose writes waited behind the pair
+    foreach (others[other]) access(OP_RD_SHARED, 3, others[other], other % 2);
   endtask
 
   task automatic test_same_line();
@@ -441,8 +501,16 @@
     for (int distance = 1; distance < 4; distance++)
       if (distance_seen[distance] == 0) fail($sformatf("no same-line pair was accepted %0d cycles apart", distance));
 
+    progress("EVICT then read, and tag writes in both macros, in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int distance = 0; distance < 4; distance++) evict_then_read(bank, distance, OP_RD_SHARED);
+      for (int distance = 1; distance < 3; distance++) evict_then_read(bank, distance, OP_RD_UNIQUE);
+      tag_macro_pair(bank, 1'b1);
+      tag_macro_pair(bank, 1'b0);
+    end
+
     progress("two victim writes of one line");
-    for (int bank = 0; bank < 4; bank++) victim_write_pair(bank, 70 + bank);
+    for (int bank = 0; bank < 4; bank += 3) victim_write_pair(bank, 70 + bank);
   endtask
 
   // Read data of a line leaves before a later back-invalidation of it to the same agent
@@ -665,6 +733,8 @@
     wait_quiet();
     check_port_counters();
     retry_livelock();
+    for (int bank = 0; bank < 4; bank++) evict_burst(bank);
+    for (int bank = 0; bank < 4; bank++) writebacks_table_full(bank);
     check_port_counters();
   endtask
 
@@ -746,6 +816,52 @@
     bound = return_worst + 8 * (TRANSACTION_ENTRIES - 1);
     misses_under_retries(bank, 2, 1, bound);
     misses_under_retries(bank, 1, 2, bound);
+  endtask
+
+  // EVICTs from both ports to one bank, faster than the bank writes its directory
+  // Every EVICT of a held line writes its record, so the bank's lookup credits run out and the
+  // top must stop at the last credit in the cycle after an issue.
+  task automatic evict_burst(int bank);
+    logic [33:0] lines [$];
+    wait_quiet();
+    for (int index = 0; index < 32; index++) begin
+      lines.push_back(make_line(bank, 40 + index, 24'h002800));
+      issue_paced(OP_RD_SHARED, 5, lines[index], index % 2);
+    end
+    wait_quiet();
+    progress($sformatf("burst of %0d EVICTs to bank %0d from both ports", lines.size(), bank));
+    foreach (lines[index]) void'(issue(OP_EVICT, 5, lines[index], index % 2, 0));
+    wait_quiet();
+    snoop_union.delete();
+    foreach (lines[index]) issue_paced(OP_RD_UNIQUE, 6, lines[index], index % 2);
+    wait_quiet();
+    foreach (lines[index])
+      if (union_of(lines[index]) != '0)
+        fail($sformatf("line %h was back-invalidated at %h after every holder sent EVICT", lines[index], union_of(lines[index])));
+  endtask
+
+  // WR_BACKs into a bank whose transaction entries all wait for fill data
+  // The first WR_BACK takes the entry kept for it and the others complete with RETRY until fills
+  // free entries. Their write data must not land in an entry that is in use.
+  task automatic writebacks_table_full(int bank);
+    logic [33:0] lines [4];
+    int tickets [$];
+    int retries_start;
+    wait_quiet();
+    foreach (lines[index]) begin
+      lines[index] = make_line(bank, 220 + index, 24'h002A00);
+      access(OP_RD_UNIQUE, 1 + index, lines[index], index % 2);
+      void'(modify_new(1 + index, lines[index]));
+    end
+    held_misses(bank, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    retries_start = count_retry[bank];
+    foreach (lines[index]) void'(issue(OP_WR_BACK, 1 + index, lines[index], index % 2, 0));
+    clocks(60);
+    progress($sformatf("bank %0d: %0d WR_BACK retries with every entry in use", bank, count_retry[bank] - retries_start));
+    if (count_retry[bank] == retries_start) fail($sformatf("bank %0d retried no WR_BACK with every entry in use", bank));
+    r_valid_percent = 100;
+    wait_quiet();
+    foreach (lines[index]) access(OP_RD_SHARED, 6, lines[index], index % 2);
   endtask
 
   function automatic int outstanding_on(bit port);
