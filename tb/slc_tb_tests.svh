@@ -389,7 +389,7 @@
     logic [31:0] second_version;
     int filler = 0;
     int reader;
-    int writebacks [$];
+    int installs = 0;
     int waited = 0;
     longint first_b;
 
@@ -428,11 +428,10 @@
     access(OP_WR_BACK, 2, line, 1);
     foreach (others[other]) begin
       if (state_of(5 + other % 11, others[other]) != ST_M) continue;
-      writebacks.push_back(issue(OP_WR_BACK, 5 + other % 11, others[other], other % 2, 0));
+      access(OP_WR_BACK, 5 + other % 11, others[other], other % 2);
+      installs++;
     end
-    foreach (writebacks[index]) wait_ticket(writebacks[index]);
-    if (writebacks.size() < 12)
-      fail($sformatf("only %0d of the fourteen lines of set %0d were still held for a writeback", writebacks.size(), directory_set));
+    if (installs < 12) fail($sformatf("only %0d of the fourteen lines of set %0d were still held for a writeback", installs, directory_set));
 
     // Let the first B response through, which must release the second write alone
     clocks(100);
