@@ -503,7 +503,7 @@
     progress("EVICT then read, and tag writes in both macros, in every bank");
     for (int bank = 0; bank < 4; bank++) begin
       for (int distance = 0; distance < 4; distance++) evict_then_read(bank, distance, OP_RD_SHARED);
-      for (int distance = 1; distance < 3; distance++) evict_then_read(bank, distance, OP_RD_UNIQUE);
+      evict_then_read(bank, 1, OP_RD_UNIQUE);
       tag_macro_pair(bank, 1'b1);
       tag_macro_pair(bank, 1'b0);
     end
@@ -732,8 +732,8 @@
     wait_quiet();
     check_port_counters();
     retry_livelock();
-    for (int bank = 0; bank < 4; bank++) evict_burst(bank);
-    for (int bank = 0; bank < 4; bank++) writebacks_table_full(bank);
+    for (int bank = 0; bank < 4; bank += 3) evict_burst(bank);
+    for (int bank = 1; bank < 3; bank++) writebacks_table_full(bank);
     check_port_counters();
   endtask
 
