@@ -123,3 +123,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 038,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,CI from a clean clone of 5513bc1; abstract of 038; setup met at SS; 7.6% SLVT
 039,slc_bank,mutants,,,,,,,,,,CI from a clean clone of 5513bc1 with the workload run in: 26 of 30 drawn and 14 of 20 control mutants caught; passes (935 s)
 039,slc_top,mutants,,,,,,,,,,same run: 22 of 30 drawn and 12 of 20 control caught; below the bars (1401 s)
+170,slc_top,mutants,,,,,,,,,,baseline on fc79502: 22 of 30 drawn and 12 of 20 control caught; both proofs stopped at 15 min; 16 survivors (1687 s)
+171,slc_top,bench-fault,,,,,,,,,,copy of the RTL whose writeback buffer clears an id's tail on any B of the id: same_line of fc79502 passes; the new victim pair fails (read of the line never answered)
+172,slc_top,bench-fault,,,,,,,,,,RETURN-yield trials in table_full on copies without the port or bank yield: worst late response 122 to 123 cycles (alone 121 to 124) with or without the yield; not kept
+173,slc_top,mutants-repeat,,,,,,,,,,survivors 9 23 26 28 96 repeated alone on the mutated netlist with the new bench: all caught; no-mutant case passes same_line and table_full
+174,slc_top,bench,,,,,,,,,,af5baf2: design and bench pass; 12 runs in 39.4 s of simulation; hit latency 12 cycles; 1.000 read beats per port cycle
+175,slc_bank,bench,,,,,,,,,,af5baf2: design and bench pass; 43 s of simulation beside both mutant checks (note only)
+176,slc_top,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn (bar 26) and 13 of 20 control (bar 14) caught; 11 survivors (1662 s)
+177,slc_bank,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn and 14 of 20 control caught; passes (1456 s)
+178,slc_top,bench-time,,,,,,,,,,12 runs one after another on a loaded machine: 38.2 s on af5baf2 against 35.1 s on fc79502 (same_line +0.9 s and table_full +0.4 s)
