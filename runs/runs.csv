@@ -156,3 +156,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 216,slc_top,final-ff,-56.3,-0.390,-33.2,,,,,,,FF; pins 249.5 to 267.6 ps (spread 18.1); top registers mean 216.0; hold TNS -0.104 ns at u_bank0 inputs from scan_in and the top's lanes
 217,slc_top,route,,,,,2,653,65366,,91.21,probe in a copy of 28aa73e with the R0 register files back on the macro grid: 2 edges over at their pin column; routed anyway 644 of the 653 violations at their pins (M4 spacing and shorts to the rail ends) despite the via-in-pin rule
 218,slc_top,final,-65.2,-0.657,3.1,,0,0,65471,,91.20,make top-final NUM_CORES=4 on d219da0 from synthesis (1371 s); the spine's layer range through the router's hook; every figure as 216 at SS and FF
+170,slc_top,mutants,,,,,,,,,,baseline on fc79502: 22 of 30 drawn and 12 of 20 control caught; both proofs stopped at 15 min; 16 survivors (1687 s)
+171,slc_top,bench-fault,,,,,,,,,,copy of the RTL whose writeback buffer clears an id's tail on any B of the id: same_line of fc79502 passes; the new victim pair fails (read of the line never answered)
+172,slc_top,bench-fault,,,,,,,,,,RETURN-yield trials in table_full on copies without the port or bank yield: worst late response 122 to 123 cycles (alone 121 to 124) with or without the yield; not kept
+173,slc_top,mutants-repeat,,,,,,,,,,survivors 9 23 26 28 96 repeated alone on the mutated netlist with the new bench: all caught; no-mutant case passes same_line and table_full
+174,slc_top,bench,,,,,,,,,,af5baf2: design and bench pass; 12 runs in 39.4 s of simulation; hit latency 12 cycles; 1.000 read beats per port cycle
+175,slc_bank,bench,,,,,,,,,,af5baf2: design and bench pass; 43 s of simulation beside both mutant checks (note only)
+176,slc_top,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn (bar 26) and 13 of 20 control (bar 14) caught; 11 survivors (1662 s)
+177,slc_bank,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn and 14 of 20 control caught; passes (1456 s)
+178,slc_top,bench-time,,,,,,,,,,12 runs one after another on a loaded machine: 38.2 s on af5baf2 against 35.1 s on fc79502 (same_line +0.9 s and table_full +0.4 s)
