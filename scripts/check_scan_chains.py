@@ -9,8 +9,9 @@ import tempfile
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(L|R|SL)$")
-# Cells that a chain may pass through: repair and hold buffers, and inverters
-REPEATER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(L|R|SL)$")
+# Cells that a chain may pass through: repair and hold buffers, and inverters, among them
+# the clock inverters that setup repair also uses as data repeaters
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
