@@ -397,6 +397,10 @@ do-top-route:
 	@$(call orfs,slc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_LATE) \
 	  > $(TOP_DIR)/route.log 2>&1 || { tail -40 $(TOP_DIR)/route.log; exit 1; }
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(TOP_DIR)/route.log | tail -4
+	@count=$$(grep -E "DRT-0199" $(TOP_DIR)/route.log | tail -1 | awk '{ gsub(/[^0-9]/, "", $$NF); print $$NF }'); \
+	  if [ -z "$$count" ]; then echo "top route: no violation count in $(TOP_DIR)/route.log"; exit 1; fi; \
+	  echo "top route: $$count router violations"; \
+	  if [ "$$count" -gt 0 ]; then echo "top route: the router left violations"; exit 1; fi
 
 top-final: top-route
 	@$(STAGE) --name top-final --stamp $(TOP_DIR)/stamps/final.json \

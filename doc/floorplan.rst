@@ -134,7 +134,10 @@ one unbroken corridor in place of two strips, and it took the overflow from 179,
 by side in the east, draws the sequencer and its buses after it (runs 150, 155 and 156).
 
 What is left stands at the west fill pair, in the corridor below the tags and at the
-lane pin columns of the west edge, so ``make bank-grt`` still fails. Those cuts need
+lane pin columns of the west edge, so ``make bank-grt`` still fails. On the placement
+of run 240 the overflow after the clock tree is 57,602 tracks, spread thin (at most 7
+tracks on any gcell edge), and a route taken past it on purpose left 24,027 router
+violations (runs 244 and 245, runs/245-first-route.rst). Those cuts need
 fewer wires through them, such as a sequencer data path split per way pair, or a second
 horizontal layer above M6 (runs 090 to 092).
 

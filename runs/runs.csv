@@ -165,3 +165,6 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 176,slc_top,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn (bar 26) and 13 of 20 control (bar 14) caught; 11 survivors (1662 s)
 177,slc_bank,mutants,,,,,,,,,,af5baf2: 26 of 30 drawn and 14 of 20 control caught; passes (1456 s)
 178,slc_top,bench-time,,,,,,,,,,12 runs one after another on a loaded machine: 38.2 s on af5baf2 against 35.1 s on fc79502 (same_line +0.9 s and table_full +0.4 s)
+245,slc_bank,route,-244.8,-156.26,-12.4,,57602,24027,129013,,,first route of the partition taken past overflow (make do-bank-route BANK_ROUTE_OVERFLOW=allow BANK_ROUTE_ITERATIONS=24; the router stopped itself in 35 min): 8297 shorts and 2 opens among the violations; finish extraction refused (RCX-0577) so OpenROAD's extraction stands in; SS setup and FF hold on extracted wires; latency 324.3 to 467.2 ps SS
+247,slc_bank,scan-sim,,,,,,,129013,,,make scan-sim on the routed partition netlist of run 245 (views/slc_bank.v) under the placed top: 4 and 19 chains pass; 64 s
+248,slc_bank,bus-plan,,,,,,,,,,make bank-bus-plan on run 245 at SS with extracted wires: crossings of lanes 1 and 2 hold as much M5 as M6; worst stages 80 to 140 ps start at repair buffers; doc/bus_plan.rst

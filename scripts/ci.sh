@@ -67,6 +67,24 @@ early() {
   signoff run "signoff/$level.toml" --early "$placed" -j "$cores" --out "build/signoff_${level}_early"
 }
 
+# Partition through the clock tree and global routing
+# Global routing stops on overflow, so that no detailed routing starts from it. That stop
+# passes only while signoff/pending lists the overflow as bank_congestion.
+bank_route() {
+  local status=0
+  make bank-grt || status=$?
+  if [ "$status" -eq 0 ]; then
+    make bank-route bank-final
+    return
+  fi
+  if grep -Eq "GRT-01(15|16)|finished with congestion" build/slc_bank/grt.log \
+    && grep -q "^bank_congestion " signoff/pending; then
+    echo "ci: the partition's global routing overflows, as signoff/pending lists under bank_congestion; its flow ends there"
+    return 0
+  fi
+  return "$status"
+}
+
 # Mutants of both levels side by side, each on its own threads
 mutants() {
   local status=0
@@ -91,6 +109,9 @@ step top-early early slc_top
 step floorplan flow bank-check top-check
 step equivalence flow bank-equiv-place top-equiv-place
 step scan flow scan-sim scan-sim-fails
+step top-route flow top-final top-scan-check
+step top-equivalence make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
+step bank-route bank_route
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
 step mutants mutants
