@@ -279,6 +279,8 @@ do-bank-final:
 	@$(call orfs,slc_bank) do-gds > $(BANK_DIR)/gds.log 2>&1 || { tail -30 $(BANK_DIR)/gds.log; exit 1; }
 	@$(call late_report,6_final) > $(BANK_DIR)/final_report.log 2>&1 || { tail -30 $(BANK_DIR)/final_report.log; exit 1; }
 	@grep -E "^stage report" $(BANK_DIR)/final_report.log
+	@$(call picture,$(BANK_PLACE_LEFS),$(BANK_RESULTS)/6_final.def,$(BANK_DIR)/reports/slc_bank_route.png,700) \
+	  > $(BANK_DIR)/picture_route.log 2>&1 || { tail -20 $(BANK_DIR)/picture_route.log; exit 1; }
 
 # Parasitics of a dirty route
 # The finish's extraction refuses a layout with shorts (RCX-0577), so for a route taken past
