@@ -168,3 +168,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 245,slc_bank,route,-244.8,-156.26,-12.4,,57602,24027,129013,,,first route of the partition taken past overflow (make do-bank-route BANK_ROUTE_OVERFLOW=allow BANK_ROUTE_ITERATIONS=24; the router stopped itself in 35 min): 8297 shorts and 2 opens among the violations; finish extraction refused (RCX-0577) so OpenROAD's extraction stands in; SS setup and FF hold on extracted wires; latency 324.3 to 467.2 ps SS
 247,slc_bank,scan-sim,,,,,,,129013,,,make scan-sim on the routed partition netlist of run 245 (views/slc_bank.v) under the placed top: 4 and 19 chains pass; 64 s
 248,slc_bank,bus-plan,,,,,,,,,,make bank-bus-plan on run 245 at SS with extracted wires: crossings of lanes 1 and 2 hold as much M5 as M6; worst stages 80 to 140 ps start at repair buffers; doc/bus_plan.rst
+249,slc_top,grt,,,,,1,,,,,make top-final NUM_CORES=6 from a clean build of 2a33f1b (partition of run 240): one M5 gcell edge over by a track at (31.9 80.9) beside an R0 register file's west pins; the flow stops before detailed routing
+250,slc_top,route,-92.5,-13.94,-52.0,,0,0,,,,249 with no M5 reserve at the top: 0 edges over and 0 router violations (route and finish 4 min); SS setup and FF hold on the placed partition abstract; partition pins 377 to 402 ps SS (spread 25.4); final netlist proved equal to the RTL in 28 s

@@ -7,7 +7,10 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.05
+# M5 keeps no reserve: the one edge left over capacity was a single M5 track beside the west
+# pins of an R0 register file (run 249), where M5 is the vertical layer of the pin access,
+# while M5 is a fifth used over the whole top.
+set_global_routing_layer_adjustment M5 0.0
 # Over the writeback register files M6 is the only horizontal layer, and their own M6 straps
 # take an eighth of it. The last edges over capacity crossed the R0 copies there (run 211).
 set_global_routing_layer_adjustment M6 0.10
