@@ -53,6 +53,9 @@ foreach vt {LVT RVT} {
   flat_read "Liberty SEQ_$vt $corner" [list read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 
+# Read the SLVT buffers and inverters, the only SLVT cells that either level may use
+flat_read "Liberty INVBUF_SLVT $corner" [list read_liberty $library_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz]
+
 # Read the memories
 # Their Liberty has one view for every corner, and the constraints derate the regfile for it.
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
@@ -60,7 +63,7 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
 }
 
 # Read the technology and cell views, which the database needs to link
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x128
+foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128
              fakeram7_64x256 fakeregfile_128x64} {
   flat_read "LEF $lef" [list read_lef $platform_dir/lef/$lef.lef]
 }
