@@ -1,5 +1,5 @@
 245: First route of the partition, taken past overflow
-=====================================================
+======================================================
 
 The partition's global routing has never ended without overflow, so nothing after it
 had run: no detailed route, GDS, parasitics, routed views or whole sign-off run. Runs
@@ -61,14 +61,14 @@ of open nets. The finish then refused to extract a layout with 9,439 faults
 that tools/README.rst names, and the GDS (355 MB) was merged from the final DEF.
 Routed wire came to 3,082 mm (M5 872 mm and M6 847 mm). With extracted wires:
 
-=========================  ==========  ==========
-figure                     SS          FF
-=========================  ==========  ==========
-setup WNS (ps)             -244.8      -46.4
-setup TNS (ns)             -156.26     -0.30
-hold WNS (ps)              +5.5        -12.4
-clock latency (ps)         324.3-467.2 194.9-294.8
-=========================  ==========  ==========
+=========================  ==============  ==============
+figure                     SS              FF
+=========================  ==============  ==============
+setup WNS (ps)             -244.8          -46.4
+setup TNS (ns)             -156.26         -0.30
+hold WNS (ps)              +5.5            -12.4
+clock latency (ps)         324.3 to 467.2  194.9 to 294.8
+=========================  ==============  ==============
 
 Views, scan and buses
 ---------------------

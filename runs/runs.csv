@@ -172,3 +172,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 250,slc_top,route,-92.5,-13.94,-52.0,,0,0,,,,249 with no M5 reserve at the top: 0 edges over and 0 router violations (route and finish 4 min); SS setup and FF hold on the placed partition abstract; partition pins 377 to 402 ps SS (spread 25.4); final netlist proved equal to the RTL in 28 s
 251,both,clock-report,,,,,,,,,,make clock-report on the routed top of run 250 and the routed partition of run 245 (views netlist and stand-in SPEF): insertion to 889.0 ps SS 722.7 TT 632.8 FF; skew 550.7 ps SS 427.6 ps FF; partition sinks 762 to 889 ps SS against top registers 338 to 373 ps; 68175 clock pins reached
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
+246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
