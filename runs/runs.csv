@@ -173,3 +173,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 251,both,clock-report,,,,,,,,,,make clock-report on the routed top of run 250 and the routed partition of run 245 (views netlist and stand-in SPEF): insertion to 889.0 ps SS 722.7 TT 632.8 FF; skew 550.7 ps SS 427.6 ps FF; partition sinks 762 to 889 ps SS against top registers 338 to 373 ps; 68175 clock pins reached
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
 246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
+253,both,ci,,,,,,,,,,CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control
