@@ -14,6 +14,7 @@ module tb;
   localparam int RESET_CLK_CYCLES = 32;
   localparam int RESET_PCLK_CYCLES = 4;
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int BANK_WRITEBACK_CREDITS = 16;
   localparam logic [31:0] ID_VALUE = 32'h534C_4301;
 
   // Bench limits
@@ -665,6 +666,8 @@ module tb;
   longint b_hold_until = 0;
   logic [33:0] b_hold_line = '0;
   int b_hold_pass = 0;
+  bit b_hold_all = 1'b0;
+  int writes_waiting [4] = '{0, 0, 0, 0};
 
   function automatic void drop_axi();
     axi_reads.delete();
@@ -675,6 +678,8 @@ module tb;
     write_pending.delete();
     b_hold_until = 0;
     b_hold_pass = 0;
+    b_hold_all = 0;
+    for (int bank = 0; bank < 4; bank++) writes_waiting[bank] = 0;
     for (int id = 0; id < 256; id++) read_id_busy[id] = 0;
     r_current = -1;
     b_current = -1;
@@ -1147,6 +1152,10 @@ module tb;
       if (!aw_count.exists(line)) aw_count[line] = 0;
       aw_count[line]++;
       aw_cycle[line] = cycle;
+      writes_waiting[bank_of(line)]++;
+      if (writes_waiting[bank_of(line)] > BANK_WRITEBACK_CREDITS)
+        fail($sformatf("bank %0d has %0d victim writes waiting for B, above its %0d writeback credits", bank_of(line),
+                       writes_waiting[bank_of(line)], BANK_WRITEBACK_CREDITS));
     end
     if (axi_wvalid === 1'b1 && axi_wready) begin
       if (axi_wstrb !== '1) fail("W beat without full strobes");
@@ -1201,6 +1210,7 @@ module tb;
       dram[line] = axi_responses[b_current].data;
       b_cycle[line] = cycle;
       write_pending[line]--;
+      writes_waiting[bank_of(line)]--;
       axi_responses.delete(b_current);
       b_current = -1;
     end
@@ -1210,7 +1220,7 @@ module tb;
       axi_bvalid <= 1'b0;
       for (int id = 0; id < 256; id++) seen[id] = 0;
       foreach (axi_responses[index]) begin
-        if (!seen[axi_responses[index].id] && axi_responses[index].ready_cycle <= cycle &&
+        if (!seen[axi_responses[index].id] && axi_responses[index].ready_cycle <= cycle && !b_hold_all &&
             !(cycle < b_hold_until && axi_responses[index].line == b_hold_line && b_hold_pass == 0))
           eligible.push_back(index);
         seen[axi_responses[index].id] = 1;

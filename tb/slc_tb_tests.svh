@@ -467,6 +467,47 @@
     foreach (others[other]) access(OP_RD_SHARED, 3, others[other], other % 2);
   endtask
 
+  // The line hit last in a cache set is not the next one replaced
+  // Replacement is a tree per cache set, touched by hits and installs. A dirty line is installed
+  // first, seven clean lines fill the other ways, and the dirty line is hit last. Hits of eight
+  // lines of another set follow, which must leave this set alone, so the next fill evicts a clean
+  // line and writes nothing to DRAM.
+  task automatic replacement_after_hit(int bank, int set, int other_set);
+    logic [33:0] hit = make_line(bank, set, 24'h00D000);
+    logic [33:0] others [8];
+    int writes;
+    access(OP_RD_UNIQUE, 1, hit, 0);
+    void'(modify_new(1, hit));
+    access(OP_WR_BACK, 1, hit, 0);
+    for (int way = 1; way < 8; way++) begin
+      logic [33:0] line = make_line(bank, set, 24'h00D000 + way);
+      access(OP_RD_SHARED, 2, line, way % 2);
+      access(OP_EVICT, 2, line, way % 2);
+    end
+    foreach (others[way]) begin
+      others[way] = make_line(bank, other_set, 24'h00D100 + way);
+      access(OP_RD_SHARED, 4, others[way], way % 2);
+      access(OP_EVICT, 4, others[way], way % 2);
+    end
+
+    // Hit the dirty line, then every line of the other set
+    access(OP_RD_SHARED, 9, hit, 1);
+    access(OP_EVICT, 9, hit, 1);
+    foreach (others[way]) begin
+      access(OP_RD_SHARED, 6, others[way], way % 2);
+      access(OP_EVICT, 6, others[way], way % 2);
+    end
+
+    // Fill the set once more
+    writes = aw_count.exists(hit) ? aw_count[hit] : 0;
+    access(OP_RD_SHARED, 10, make_line(bank, set, 24'h00D008), 0);
+    wait_quiet();
+    if ((aw_count.exists(hit) ? aw_count[hit] : 0) != writes)
+      fail($sformatf("bank %0d: line %h, hit last in cache set %0d, was evicted by the next fill of the set", bank, hit,
+                     set % 128));
+    access(OP_RD_SHARED, 11, hit, 0);
+  endtask
+
   task automatic test_same_line();
     start();
     quick_delays();
@@ -507,6 +548,10 @@
       tag_macro_pair(bank, 1'b1);
       tag_macro_pair(bank, 1'b0);
     end
+
+    progress("replacement after a hit in banks 0 and 3");
+    replacement_after_hit(0, 90, 122);
+    replacement_after_hit(3, 22, 120);
 
     progress("two victim writes of one line");
     for (int bank = 0; bank < 4; bank += 3) victim_write_pair(bank, 70 + bank);
@@ -732,8 +777,10 @@
     wait_quiet();
     check_port_counters();
     retry_livelock();
-    for (int bank = 0; bank < 4; bank += 3) evict_burst(bank);
+    for (int bank = 0; bank < 4; bank += 3) evict_burst(bank, 1'b0);
+    evict_burst(1, 1'b1);
     for (int bank = 1; bank < 3; bank++) writebacks_table_full(bank);
+    victims_without_credits(2);
     check_port_counters();
   endtask
 
@@ -819,16 +866,17 @@
 
   // EVICTs from both ports to one bank, faster than the bank writes its directory
   // Every EVICT of a held line writes its record, so the bank's lookup credits run out and the
-  // top must stop at the last credit in the cycle after an issue.
-  task automatic evict_burst(int bank);
+  // top must stop at the last credit in the cycle after an issue. With paired lines, two lines
+  // share each directory set, so an EVICT often meets the write of the EVICT just ahead of it.
+  task automatic evict_burst(int bank, bit paired);
     logic [33:0] lines [$];
     wait_quiet();
     for (int index = 0; index < 32; index++) begin
-      lines.push_back(make_line(bank, 40 + index, 24'h002800));
+      lines.push_back(paired ? make_line(bank, 40 + index / 2, 24'h002900 + index % 2) : make_line(bank, 40 + index, 24'h002800));
       issue_paced(OP_RD_SHARED, 5, lines[index], index % 2);
     end
     wait_quiet();
-    progress($sformatf("burst of %0d EVICTs to bank %0d from both ports", lines.size(), bank));
+    progress($sformatf("burst of %0d EVICTs to bank %0d from both ports%s", lines.size(), bank, paired ? ", two lines a set" : ""));
     foreach (lines[index]) void'(issue(OP_EVICT, 5, lines[index], index % 2, 0));
     wait_quiet();
     snoop_union.delete();
@@ -861,6 +909,60 @@
     r_valid_percent = 100;
     wait_quiet();
     foreach (lines[index]) access(OP_RD_SHARED, 6, lines[index], index % 2);
+  endtask
+
+  // Dirty victims of one bank while every B response is held
+  // A bank has 16 writeback credits, and a credit comes back only with a B response. Five cache
+  // sets of eight dirty lines give 40 victims, so that after the first 16 the victims wait in the
+  // bank's 16 victim slots, and the last installs wait for a slot. The victims are read back
+  // from DRAM once B responses flow again.
+  task automatic victims_without_credits(int bank);
+    logic [33:0] cached [$];
+    logic [33:0] evicting [$];
+    int writes_start;
+    int written = 0;
+    int waited = 0;
+    wait_quiet();
+    progress($sformatf("bank %0d: dirty victims of five cache sets with every B response held", bank));
+
+    // Lines held modified by agents 0 to 7, then pushed out of the cache by dirty lines of the
+    // other directory set of the same cache set
+    for (int set = 0; set < 5; set++) begin
+      for (int way = 0; way < 8; way++) begin
+        evicting.push_back(make_line(bank, 80 + set, 24'h002C00 + way));
+        cached.push_back(make_line(bank, 208 + set, 24'h002C10 + way));
+      end
+    end
+    foreach (evicting[index]) issue_paced(OP_RD_UNIQUE, index % 8, evicting[index], index % 2);
+    wait_quiet();
+    foreach (evicting[index]) void'(modify_new(index % 8, evicting[index]));
+    foreach (cached[index]) issue_paced(OP_RD_UNIQUE, 8 + index % 8, cached[index], index % 2);
+    wait_quiet();
+    foreach (cached[index]) begin
+      void'(modify_new(8 + index % 8, cached[index]));
+      issue_paced(OP_WR_BACK, 8 + index % 8, cached[index], index % 2);
+    end
+    wait_quiet();
+
+    // Install the held lines, each over a dirty line
+    b_hold_all = 1'b1;
+    writes_start = write_count;
+    foreach (evicting[index]) issue_paced(OP_WR_BACK, index % 8, evicting[index], index % 2);
+    while (requests.num() > 0 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(600);
+    progress($sformatf("bank %0d: %0d victim writes out while B is held", bank, write_count - writes_start));
+    b_hold_all = 1'b0;
+
+    // Read the victims back from DRAM
+    foreach (cached[index]) issue_paced(OP_RD_SHARED, 3, cached[index], index % 2);
+    wait_quiet();
+    foreach (cached[index]) written += aw_count.exists(cached[index]);
+    progress($sformatf("bank %0d: %0d of %0d dirty lines written to DRAM", bank, written, cached.size()));
+    if (written < cached.size())
+      fail($sformatf("bank %0d: only %0d of %0d dirty lines were evicted by the installs", bank, written, cached.size()));
   endtask
 
   function automatic int outstanding_on(bit port);
