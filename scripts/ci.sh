@@ -85,6 +85,21 @@ bank_route() {
   return "$status"
 }
 
+# Coverage of both levels side by side, on two threads each
+coverage() {
+  local status=0
+  signoff run signoff/slc_bank.toml --only coverage -j 2 --out build/signoff_slc_bank_coverage \
+    > build/coverage_slc_bank.log 2>&1 &
+  local bank=$!
+  signoff run signoff/slc_top.toml --only coverage -j 2 --out build/signoff_slc_top_coverage \
+    > build/coverage_slc_top.log 2>&1 &
+  local top=$!
+  wait "$bank" || status=1
+  wait "$top" || status=1
+  grep -hE "coverage|SIGNOFF" build/coverage_slc_bank.log build/coverage_slc_top.log
+  return "$status"
+}
+
 # Mutants of both levels side by side, each on its own threads
 mutants() {
   local status=0
@@ -114,6 +129,7 @@ step top-equivalence make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/as
 step bank-route bank_route
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
+step coverage coverage
 step mutants mutants
 
 echo
