@@ -174,3 +174,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
 246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
 253,both,ci,,,,,,,,,,CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control
+260,slc_bank,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 97.89% (1483 of 1515) and branches 96.70% (645 of 667) above the bar of 90; fails only on the pending row; 175 s wall and 2.4 GB
+261,slc_top,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 98.22% (2375 of 2418) and branches 97.07% (992 of 1022); fails only on the pending row; 183 s wall and 2.4 GB
+262,slc_top,bench,,,,,,,,,,4212c68: design and bench pass; 12 runs in 42 s on a loaded machine (40 s note); 178 us simulated
+263,slc_top,bench,,,,,,,,,,d0de54f: design and bench pass with victims without writeback credits and paired EVICTs in table_full and the fill after a hit in same_line; 39.0 s of simulation; 186 us simulated
+264,slc_bank,bench,,,,,,,,,,d0de54f: design and bench pass; 47 s of simulation beside a simulator build (note only)
+265,slc_top,bench-fault,,,,,,,,,,copy of the RTL with the replacement touch of set 22 on every hit (as survivor 106) or a stale victim slot index in every bank: same_line and table_full fail; the copy without either change passes table_full
+266,slc_top,mutants,,,,,,,,,,74458a7 -j 2: 26 of 30 drawn (bar 26) and 14 of 20 control (bar 14) caught; 106 caught by same_line; 10 survivors; both proofs stopped at 15 min (2517 s; 14.2 GB)
+267,both,coverage,,,,,,,,,,CI coverage step on the tree of cd11b2e with the pending row still listed: both levels fail on that row; step exit 1 after 271 s
+268,both,coverage,,,,,,,,,,CI coverage step on cd11b2e with the row removed: slc_bank lines 99.33% branches 98.17%; slc_top lines 99.50% branches 98.40%; 21 points left out as unreachable ECC handling; step passes in 299 s
