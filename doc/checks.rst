@@ -450,6 +450,25 @@ lengths. Each partition chain now passes through 337 to 1,794 buffers, most of t
 hold buffers, and
 the trace followed the tree's buffers and clock gates back to ``clk``.
 
+Coverage
+--------
+
+Sign-off's ``coverage`` check needs only the RTL and the testbench, so CI runs
+it at both levels as its own step (``signoff run signoff/LEVEL.toml --only
+coverage``, both levels side by side on two threads each, with their logs in
+``build/coverage_LEVEL.log``). The twelve bench runs together must reach 90% of
+the RTL's lines and of its branches, and the step fails when either level falls
+short. The partition is measured through the top's testbench, with its four
+instances counted as one.
+
+Code that no input can reach is left out by ``[[coverage.exclude]]`` entries in
+``signoff/slc_bank.toml`` and ``signoff/slc_top.toml``, each with its reason.
+The only such code is the handling of directory records with bad check bits and
+the ECC log that it fills, because ``rst_n`` clears every record and every write
+is encoded. In run 268 the partition reached 99.3% of its lines and 98.2% of its
+branches, and the top 99.5% and 98.4%. runs/260-coverage.rst lists what is
+still not reached.
+
 What is not run
 ---------------
 
