@@ -54,7 +54,21 @@ BANK_DIR := $(BUILD)/slc_bank
 TOP_DIR := $(BUILD)/slc_top
 BANK_RESULTS := $(BANK_DIR)/results/asap7/slc_bank/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/slc_top/base
+
+# Partition views that the top is built on
+# routed takes the hand-off views of the routed partition (make bank-views), with a Liberty
+# view for each corner. placed takes the abstract of its placement, for a top that starts
+# before the partition is routed, and times both corners on its slow view.
+TOP_BANK_VIEWS ?= routed
+ifeq ($(TOP_BANK_VIEWS),routed)
+BANK_ABSTRACT := $(CURDIR)/$(BANK_DIR)/views
+TOP_BANK_SOURCE := bank-views
+else ifeq ($(TOP_BANK_VIEWS),placed)
 BANK_ABSTRACT := $(CURDIR)/$(BANK_RESULTS)
+TOP_BANK_SOURCE := bank-abstract
+else
+$(error TOP_BANK_VIEWS must be routed or placed, not $(TOP_BANK_VIEWS))
+endif
 
 # The stock flow, one level at a time
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -87,8 +101,8 @@ BANK_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(BANK_MACROS),$(LIB_DIR)/$(m).lib)
 BANK_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 # Placement also uses SLVT buffers and inverters (flow/slc_bank/config.mk).
 BANK_PLACE_LEFS := $(BANK_SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_RESULTS)/slc_bank_WC.lib
-TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_RESULTS)/slc_bank.lef
+TOP_SYNTH_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(BANK_ABSTRACT)/slc_bank_WC.lib
+TOP_SYNTH_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_ABSTRACT)/slc_bank.lef
 # The top's placement may add SLVT cells, which its picture and check must know
 TOP_LAYOUT_LEFS := $(TOP_SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -105,7 +119,7 @@ do-bank-synth:
 	@grep -E "FLOW-04[0-2]|^cells|^area" $(BANK_DIR)/synth.log
 	@$(call orfs,slc_bank) do-yosys do-1_synth > $(BANK_DIR)/synth_odb.log 2>&1 || { tail -30 $(BANK_DIR)/synth_odb.log; exit 1; }
 
-top-synth: bank-abstract | $(BUILD)
+top-synth: $(TOP_BANK_SOURCE) | $(BUILD)
 	@$(STAGE) --name top-synth --stamp $(TOP_DIR)/stamps/synth.json \
 	  --inputs $(TOP_RTL) $(TOP_SDC) $(SYNTH_TOOL_INPUTS) $(TOP_SYNTH_LIBS) flow/slc_top/config.mk \
 	  --values "$(SYNTH_DONT_USE)" --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_DIR)/synth/stages/hints.lec -- $(MAKE) --no-print-directory do-top-synth
@@ -350,14 +364,26 @@ bank-congestion-map:
 	  --png $(BANK_DIR)/reports/slc_bank_congestion.png --bin 15
 
 # Top clock tree, routing and finish
-# Until the partition is routed, the top works from its placed abstract, whose clock pin is
-# replaced by one tree buffer's load (flow/scripts/bank_clock_view.py). The GDS merge takes the
-# partition's own GDS for all four copies once it exists.
-TOP_BANK_VIEW := $(TOP_DIR)/views/slc_bank_typ.lib
+# On the routed partition's views, the slow corner reads its slow view and the fast corner its
+# fast one, and the top's registers are padded to the partition registers' mean clock arrival
+# that its slow view records. On the placed abstract, whose clock pin is replaced by one tree
+# buffer's load (flow/scripts/bank_clock_view.py), both corners read the slow view and the
+# partition's registers count as clocked at its pin. The GDS merge takes the partition's own
+# GDS for all four copies once it exists.
 BANK_GDS := $(BANK_RESULTS)/6_final.gds
+ifeq ($(TOP_BANK_VIEWS),routed)
+TOP_BANK_SLOW := $(BANK_ABSTRACT)/slc_bank_WC.lib
+TOP_BANK_FAST := $(BANK_ABSTRACT)/slc_bank_BC.lib
+TOP_BANK_LATENCY = $$(cat $(BANK_ABSTRACT)/slc_bank_WC.latency)
+else
+TOP_BANK_SLOW := $(CURDIR)/$(TOP_DIR)/views/slc_bank_typ.lib
+TOP_BANK_FAST := $(TOP_BANK_SLOW)
+TOP_BANK_LATENCY = 0
+endif
 TOP_LATE_INPUTS = TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
-  TOP_LATE_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)" \
-  ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(CURDIR)/$(TOP_BANK_VIEW)"
+  TOP_SLOW_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_SLOW)" \
+  TOP_FAST_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_FAST)" \
+  ADDITIONAL_LIBS="$(LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_SLOW)"
 TOP_LATE = CORNERS="ss ff" $(TOP_LATE_INPUTS)
 TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_cts.tcl top_tie_pins.tcl clock_spine.tcl top_tap_pad.tcl \
   clock_arrivals.tcl bank_clock_view.py) $(NET_LAYERS_TCL)
@@ -366,12 +392,13 @@ TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_route_layers.tcl top_timing.t
 .PHONY: top-cts do-top-cts top-route do-top-route top-final do-top-final
 top-cts: top-place
 	@$(STAGE) --name top-cts --stamp $(TOP_DIR)/stamps/cts.json \
-	  --inputs $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(TOP_CTS_SCRIPTS) $(BANK_RESULTS)/slc_bank_WC.lib \
+	  --inputs $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_INPUTS) $(TOP_CTS_SCRIPTS) $(BANK_ABSTRACT)/slc_bank_WC.lib \
 	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-top-cts
 
 do-top-cts:
-	@$(PYTHON) flow/scripts/bank_clock_view.py $(BANK_RESULTS)/slc_bank_WC.lib $(TOP_BANK_VIEW)
+	@$(if $(filter placed,$(TOP_BANK_VIEWS)),$(PYTHON) flow/scripts/bank_clock_view.py $(BANK_RESULTS)/slc_bank_WC.lib $(TOP_BANK_SLOW))
 	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts $(TOP_LATE) \
+	  BANK_CLOCK_LATENCY=$(TOP_BANK_LATENCY) \
 	  > $(TOP_DIR)/cts.log 2>&1 || { tail -40 $(TOP_DIR)/cts.log; exit 1; }
 	@grep -E "^(partition ties|clock spine|top tap pad|clock arrivals|top clock stage):" $(TOP_DIR)/cts.log
 
@@ -449,6 +476,19 @@ do-bank-abstract:
 	    || { tail -30 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
 	  grep -E "^bank views:" $(BANK_DIR)/abstract_$$corner.log; \
 	done
+
+# Routed slack and router violations, which must stand in signoff/pending when they are not 0
+.PHONY: bank-routed-check top-routed-check check-routed-fails
+bank-routed-check:
+	@$(PYTHON) scripts/check_routed.py --level slc_bank --report $(BANK_DIR)/reports/6_final.json \
+	  --route-log $(BANK_DIR)/route.log
+
+top-routed-check:
+	@$(PYTHON) scripts/check_routed.py --level slc_top --log $(TOP_DIR)/timing_ss.log --log $(TOP_DIR)/timing_ff.log \
+	  --route-log $(TOP_DIR)/route.log
+
+check-routed-fails:
+	@$(PYTHON) scripts/check_routed.py --self-test
 
 # Floorplan and SLVT checks on bad inputs
 .PHONY: check-floorplan-fails check-vt-fails
@@ -657,7 +697,7 @@ scan-sim-fails: | $(BUILD)
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
-CI_TARGETS += check-scan-fails
+CI_TARGETS += check-scan-fails check-routed-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 # Protocol models, outside CI
 .PHONY: model

@@ -17,11 +17,11 @@ sdc = ["constraints/slc_top.shift.sdc"]
 # Hardened partition, the same routed layout and views for all four copies
 [[macro]]
 name = "slc_bank"
-lef = "build/slc_bank/results/asap7/slc_bank/base/slc_bank.lef"
+lef = "build/slc_bank/views/slc_bank.lef"
 gds = "build/slc_bank/results/asap7/slc_bank/base/6_final.gds"
 netlist = "build/slc_bank/results/asap7/slc_bank/base/6_final.v"
 report = "build/signoff/slc_bank/report.json"
-lib = { slow = "build/slc_bank/results/asap7/slc_bank/base/slc_bank_WC.lib", typical = "build/slc_bank/results/asap7/slc_bank/base/slc_bank_TC.lib", fast = "build/slc_bank/results/asap7/slc_bank/base/slc_bank_BC.lib" }
+lib = { slow = "build/slc_bank/views/slc_bank_WC.lib", typical = "build/slc_bank/views/slc_bank_TC.lib", fast = "build/slc_bank/views/slc_bank_BC.lib" }
 model = [
   "rtl/slc_pkg.sv",
   "rtl/slc_clock_gate.sv",

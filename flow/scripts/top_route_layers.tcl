@@ -4,7 +4,9 @@
 # and u_bank0's west pins, while M7 stays under 5% used. Detailed routing cleared the same
 # area with 53 gcell edges over the partition's reserves (run 102), so the top reserves less
 # of the vertical layers.
-set_global_routing_layer_adjustment M2 0.25
+# M2 reserves a fifth: on the routed partition's views the one edge left over capacity was
+# a single M2 track 8 um west of u_bank0's pins (run 256), while M2 is a ninth used.
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.15
 # M5 keeps no reserve: the one edge left over capacity was a single M5 track beside the west

@@ -27,6 +27,16 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIG
 puts "views: $::env(DESIGN_NAME)_$corner.lib from $stage, setup WNS [format %.1f [worst_slack -max]],\
   hold WNS [format %.1f [worst_slack -min]] (ps)"
 
+# Record where the registers take the clock, which the top pads its own registers to meet
+set latency [mean_clock_arrival clk]
+if { $latency <= 0 } {
+  error "views: no register clock arrival at $corner"
+}
+set file [open $views/$::env(DESIGN_NAME)_$corner.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts "views: registers take clk at a mean of [format %.1f $latency] ps ($corner)"
+
 # Write the corner-free views once
 if { $corner eq "WC" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -39,14 +39,14 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 5
 # The top's registers are padded to meet the partition's registers, which lie this far (ps)
-# behind its clock pin. The placed abstract has an ideal clock, so it is 0 until the routed
-# partition's views come.
+# behind its clock pin. The Makefile takes it from the routed partition's slow view, and the
+# placed abstract has an ideal clock, which gives 0.
 export BANK_CLOCK_LATENCY = 0
 
 # Corners from the clock tree on
-# Hold is repaired at FF as well as SS. The partition has one placed view, which serves both.
-export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
-export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LATE_LIBS)
+# Hold is repaired at FF as well as SS, each corner on its own partition view.
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLOW_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_LIBS)
 
 # Routing
 # Global routing repairs nothing. Its wire estimate prices the spine's 0.16 um M6 as a wire of
