@@ -5,7 +5,7 @@ Caracara-SLC is signed off level by level. The sign-off command judges
 ``slc_bank`` and ``slc_top`` each on its own layout, and times the top with the
 partition's Liberty view. Six targets of the specification reach across both
 levels or lie outside what the command measures, and the project checks them
-with its own scripts in ``scripts/``:
+with its own scripts in ``scripts/``, as it checks the routed layouts in CI:
 
 ==================  ===================================  ===================  ===================================
 make target         what it measures                     limit                script
@@ -24,17 +24,34 @@ make target         what it measures                     limit                sc
 ``scan-sim``        shift through every scan chain of    exact length and     ``scripts/scan_sim.py``
                     both levels, from the netlists       pattern at
                                                          ``scan_out``
+``bank-routed-``    the router's last violation count    0, or listed in      ``scripts/check_routed.py``
+``check``,          and the routed setup and hold WNS    signoff/pending
+``top-routed-``     of each level at SS and FF
+``check``
 ==================  ===================================  ===================  ===================================
 
 Every target has a twin that ends in ``-fails`` and shows the check failing on
 a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
 time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
-netlists, with their twins and those of ``hit-latency`` and ``ir-sum``. The other
-targets wait for routed layouts.
+netlists and both routed checks on the routed levels, with their twins and those of
+``hit-latency`` and ``ir-sum``. The other targets wait for the sign-off runs.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
 timer, so that runs repeat.
+
+Routed slack and router violations
+----------------------------------
+
+CI takes both levels through detailed routing. ``make bank-routed-check`` reads the
+partition's final stage report (``build/slc_bank/reports/6_final.json``) and the
+router's log, and ``make top-routed-check`` reads the top's routed timing at SS and
+FF and its router log. Each fails when the router's last count of violations is not
+0 and signoff/pending has no ``LEVEL:routing`` row, or when a setup or hold WNS is
+negative and there is no ``LEVEL:slack`` row. A missing report, a log without a
+violation count and a timing line it cannot parse fail as well. ``make
+check-routed-fails`` runs it on written inputs of each kind and passes only when
+each bad one fails.
 
 Reset from X
 ------------

@@ -67,35 +67,41 @@ early() {
   signoff run "signoff/$level.toml" --early "$placed" -j "$cores" --out "build/signoff_${level}_early"
 }
 
-# Partition through the clock tree and global routing
-# Global routing stops on overflow, so that no detailed routing starts from it. That stop
-# passes only while signoff/pending lists the overflow as bank_congestion.
+# Partition through detailed routing, its finish and views
+# While signoff/pending lists the global route's overflow as bank_congestion, the route goes
+# on past it, and the router's violations and the slack must then stand in signoff/pending
+# too (make bank-routed-check). Later steps keep the setting, so that the top's flow finds the
+# partition's stages done.
 bank_route() {
-  local status=0
-  make bank-grt || status=$?
-  if [ "$status" -eq 0 ]; then
-    make bank-route bank-final
-    return
+  local overflow=stop
+  if grep -q "^bank_congestion " signoff/pending; then
+    overflow=allow
+    echo "ci: signoff/pending lists the partition's overflow as bank_congestion, so its route goes on past it"
   fi
-  if grep -Eq "GRT-01(15|16)|finished with congestion" build/slc_bank/grt.log \
-    && grep -q "^bank_congestion " signoff/pending; then
-    echo "ci: the partition's global routing overflows, as signoff/pending lists under bank_congestion; its flow ends there"
-    return 0
+  export BANK_ROUTE_OVERFLOW=$overflow
+  make bank-views
+  if [ "$overflow" = allow ] && ! grep -Eq "GRT-01(15|16)|finished with congestion" build/slc_bank/grt.log; then
+    echo "ci: the partition's global routing ended without overflow; remove bank_congestion from signoff/pending"
+    return 1
   fi
-  return "$status"
+  make bank-routed-check
 }
 
-# Mutants of both levels side by side, each on its own threads
-mutants() {
-  local status=0
+# Mutants of both levels side by side, each on its own threads, beside the flow
+mutants_start() {
   signoff run signoff/slc_bank.toml --only mutants -j "$cores" --out build/signoff_slc_bank_mutants \
     > build/mutants_slc_bank.log 2>&1 &
-  local bank=$!
+  bank_mutants=$!
   signoff run signoff/slc_top.toml --only mutants -j "$cores" --out build/signoff_slc_top_mutants \
     > build/mutants_slc_top.log 2>&1 &
-  local top=$!
-  wait "$bank" || status=1
-  wait "$top" || status=1
+  top_mutants=$!
+  echo "ci: mutants of both levels started beside the flow"
+}
+
+mutants_wait() {
+  local status=0
+  wait "$bank_mutants" || status=1
+  wait "$top_mutants" || status=1
   grep -hE "mutants|SIGNOFF" build/mutants_slc_bank.log build/mutants_slc_top.log
   return "$status"
 }
@@ -103,18 +109,23 @@ mutants() {
 step model model_tests
 step top-sources sources slc_top
 step bank-sources sources slc_bank
-step place flow place
+mutants_start
+step bank-place flow bank-place
 step bank-early early slc_bank
-step top-early early slc_top
-step floorplan flow bank-check top-check
-step equivalence flow bank-equiv-place top-equiv-place
-step scan flow scan-sim scan-sim-fails
-step top-route flow top-final top-scan-check
-step top-equivalence make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
+step bank-check flow bank-check
+step bank-equivalence flow bank-equiv-place
 step bank-route bank_route
+step bank-final-equiv make bank-equiv-place EQUIV_BANK_ODB=build/slc_bank/results/asap7/slc_bank/base/6_final.odb
+step top-place flow top-place
+step top-early early slc_top
+step top-check flow top-check
+step top-equivalence flow top-equiv-place
+step scan flow scan-sim scan-sim-fails
+step top-route flow top-final top-scan-check top-routed-check
+step top-final-equiv make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
-step mutants mutants
+step mutants mutants_wait
 
 echo
 echo "ci: step times"
