@@ -132,8 +132,10 @@ if { [llength $unread] > 0 } {
 puts "$::flat_tag: every loaded net has parasitics ($partial drivers reach loads of another level through its SPEF)"
 
 # Read the constraints of the mode
-# SIGNOFF_MODE holds the test controls low in func, as sign-off does.
+# SIGNOFF_MODE holds the test controls low in func, as sign-off does. The tree is built, so
+# the port budgets count from the registers' mean clock arrival, as in the routed top.
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 flat_read "constraints $sdc" [list read_sdc $sdc]
 if { [llength [get_clocks -quiet clk]] != 1 } {
   flat_fail "$sdc creates no clock clk"
