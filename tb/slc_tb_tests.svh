@@ -652,6 +652,7 @@
     int waited;
     start();
     quick_delays();
+    misses_under_streams();
 
     // Lines held unique, and lines to hit
     for (int index = 0; index < lines; index++) begin
@@ -815,6 +816,97 @@
     bound = return_worst + 8 * (TRANSACTION_ENTRIES - 1);
     misses_under_retries(bank, 2, 1, bound);
     misses_under_retries(bank, 1, 2, bound);
+  endtask
+
+  // Keep two requests queued on each port, RD_SHARED hits of the port's lines and, where
+  // asked, a WR_BACK by an agent that holds none of them after every hit
+  function automatic void feed_stream(logic [33:0] lines [2][$], bit writes [2], inout int next [2]);
+    for (int port = 0; port < 2; port++) begin
+      logic [33:0] line;
+      int ticket;
+      if (lines[port].size() == 0 || port_queue[port].size() >= 2) continue;
+      line = lines[port][next[port] % lines[port].size()];
+      if (writes[port] && next[port] % 2 == 1) begin
+        ticket = issue(OP_WR_BACK, 12, line, port, 0);
+        requests[ticket].allowed = ALLOW_ERROR;
+      end else begin
+        ticket = issue(OP_RD_SHARED, 8 + next[port] % 4, line, port, 0);
+        requests[ticket].allowed = ALLOW_DATA;
+        requests[ticket].stream = 1'b1;
+      end
+      next[port]++;
+    end
+  endfunction
+
+  // Release held misses of bank 0 on port 0 while a stream keeps the ports busy, and time
+  // each late response against the bound, after which the stream stops
+  task automatic misses_among_stream(logic [33:0] lines [2][$], bit writes [2], longint bound, string what);
+    int tickets [$];
+    int next [2] = '{0, 0};
+    int waited = 0;
+    int left;
+    return_bound = bound;
+    return_worst = 0;
+    return_count = 0;
+    held_misses(0, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    progress($sformatf("finished misses of bank 0 among %s", what));
+    return_watch = 1;
+    r_valid_percent = 100;
+
+    // Keep the stream going until every miss has returned
+    left = tickets.size();
+    while (left > 0 && waited < bound) begin
+      feed_stream(lines, writes, next);
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (tickets[index]) if (requests.exists(tickets[index])) left++;
+    end
+    return_watch = 0;
+    progress($sformatf("%0d late responses among %0d stream requests, worst %0d cycles after their fill data (bound %0d)",
+                       return_count, next[0] + next[1], return_worst, bound));
+    if (left > 0)
+      fail($sformatf("%0d of %0d finished misses have not returned after %0d cycles among %s", left, tickets.size(),
+                     waited, what));
+    wait_quiet();
+  endtask
+
+  // Cache lines for a stream, and keep them out of the timing of late responses
+  task automatic cache_stream_lines(inout logic [33:0] lines [$], input bit other_banks, input int count, input int tag,
+                                    input bit port);
+    for (int index = 0; index < count; index++) begin
+      logic [33:0] line = make_line(other_banks ? 1 + index % 3 : 0, 200 + index, tag);
+      lines.push_back(line);
+      access(OP_RD_SHARED, 15, line, port);
+      fill_cycle.delete(line);
+    end
+  endtask
+
+  // Finished misses of bank 0 among streams that the bank and port 0 must serve
+  // Bank 0 is still empty here, so every line cached first in a set takes way 0, and so does
+  // every miss. The stream reads way 0 of bank 0 and holds the way pair that the installs need.
+  task automatic misses_under_streams();
+    logic [33:0] way_zero [2][$];
+    bit no_writes [2] = '{0, 0};
+    int tickets [$];
+    longint bound;
+    cache_stream_lines(way_zero[1], 0, 8, 24'h002300, 1);
+
+    // Measure the bank's own pace
+    progress("finished misses of bank 0 alone");
+    return_bound = 1000000;
+    return_worst = 0;
+    return_count = 0;
+    held_misses(0, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    return_watch = 1;
+    r_valid_percent = 100;
+    wait_quiet();
+    return_watch = 0;
+    progress($sformatf("%0d late responses alone, the last %0d cycles after its fill data", return_count, return_worst));
+    bound = return_worst + 8 * (TRANSACTION_ENTRIES - 1);
+
+    // Ask only for progress among hits, which slow the bank's own pace
+    misses_among_stream(way_zero, no_writes, 2 * bound, "RD_SHARED hits of way 0 on port 1");
   endtask
 
   // EVICTs from both ports to one bank, faster than the bank writes its directory
