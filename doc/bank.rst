@@ -134,6 +134,19 @@ buffer therefore holds at most 13 writes. Holding top credits for replays
 instead deadlocks: entries waiting for a crossing writeback can hold every
 credit, and the writeback then never issues.
 
+Fixed-slot reads own the data macros of their way in both beats, so reads of one
+way in every read slot would keep the sequencer off that way for ever, and the
+misses that wait for their installs would never answer. When a sequencer access to
+the data macros has been refused for eight cycles, the lookup therefore keeps its
+credits back until that operation finishes. The top runs out of credits for the
+bank and the way falls free. Each install among such reads then takes about 40
+cycles, against about 19 alone, and the port of the reads loses up to 22 cycles of
+``upN_req_ready`` for each. In the table_full run 11 finished misses came back
+within 413 cycles of their fill data among such reads, against 202 cycles alone
+(run 272). Holding the credits until the whole queue was
+done brought the misses back sooner but held ``up1_req_ready`` low for 202 cycles,
+so it was not kept.
+
 Directory records and tags
 --------------------------
 
@@ -351,7 +364,8 @@ miss read of a line whose victim waits      the miss read waits until the victim
 spill line evicted while in use             only with all trackers free, a later refetch finds no
                                             spill line and continues as a miss
 sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle, a
-                                            read behind an older request reads no beat 1
+                                            read behind an older request reads no beat 1, and after
+                                            eight refused cycles the lookup keeps its credits back
 sequencer against lane beats                lane beats own the fill-buffer write port
 ==========================================  ==========================================================
 

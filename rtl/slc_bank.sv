@@ -465,6 +465,7 @@ module slc_bank
   logic [5:0] mem_request_slot;
   logic mem_request_taken;
   logic miss_blocked;
+  logic array_starved;
   logic spill_ecc_valid;
   logic spill_ecc_uncorrectable;
   logic [10:0] spill_ecc_record;
@@ -597,6 +598,7 @@ module slc_bank
     .mem_line(wo_l0_mem_line),
     .mem_slot(wo_l0_mem_slot),
     .credit(wo_l0_credit),
+    .credit_hold(array_starved),
     .event_pulse(lookup_events),
     .ecc_record(wo_l0_ecc_record)
   );
@@ -901,6 +903,7 @@ module slc_bank
     .victim_request(wo_l0_victim_request),
     .miss_line(mem_request_line),
     .miss_blocked(miss_blocked),
+    .array_starved(array_starved),
     .ecc_valid(spill_ecc_valid),
     .ecc_uncorrectable(spill_ecc_uncorrectable),
     .ecc_record(spill_ecc_record),

@@ -155,6 +155,7 @@ module slc_bank_lookup
   output logic [LOCAL_LINE_BITS-1:0] mem_line,
   output logic [5:0] mem_slot,
   output logic credit,
+  input  logic credit_hold,
   output logic [EVENT_BITS-1:0] event_pulse,
   output logic [10:0] ecc_record
 );
@@ -1410,8 +1411,9 @@ module slc_bank_lookup
       credit_now <= 1'b0;
     end else begin
       credit_now <= s3.valid && s3.lane && !commit_write;
-      credits_due <= credits_due + 5'(credit_now) + 5'(credit_later) - 5'(credits_due != '0);
-      credit <= credits_due != '0;
+      // Keep credits back while the sequencer waits for the data macros
+      credits_due <= credits_due + 5'(credit_now) + 5'(credit_later) - 5'((credits_due != '0) && !credit_hold);
+      credit <= (credits_due != '0) && !credit_hold;
     end
   end
 

@@ -90,6 +90,9 @@ module slc_bank_sequencer
   input  logic [LOCAL_LINE_BITS-1:0] miss_line,
   output logic miss_blocked,
 
+  // Data array access refused for a while
+  output logic array_starved,
+
   // Errors in spilled records
   output logic ecc_valid,
   output logic ecc_uncorrectable,
@@ -580,6 +583,29 @@ module slc_bank_sequencer
     assign_line <= record_line;
     assign_targets <= record_targets;
     assign_tracker <= (state == EVICT_ASSIGN) ? scan : slot[2:0];
+  end
+
+  // Reads of one way in every read slot hold its macros in every cycle and would refuse
+  // the sequencer for ever. After eight refused cycles the lookup keeps its credits back
+  // until the operation is done, so the top runs dry and leaves the way free.
+  logic [2:0] array_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      array_wait <= '0;
+      array_starved <= 1'b0;
+    end else begin
+      if (data_valid && issued && !data_granted) begin
+        array_wait <= array_wait + 3'(array_wait != 3'd7);
+      end else begin
+        array_wait <= '0;
+      end
+      if (state == FINISH) begin
+        array_starved <= 1'b0;
+      end else if (array_wait == 3'd7) begin
+        array_starved <= 1'b1;
+      end
+    end
   end
 
   // Sequencer state machine
