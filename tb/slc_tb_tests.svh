@@ -884,10 +884,15 @@
 
   // Finished misses of bank 0 among streams that the bank and port 0 must serve
   // Bank 0 is still empty here, so every line cached first in a set takes way 0, and so does
-  // every miss. The stream reads way 0 of bank 0 and holds the way pair that the installs need.
+  // every miss. The first stream reads way 0 of bank 0 and holds the way pair that the
+  // installs need. The second reads way 1 of bank 0 on port 1, while port 0 reads banks 1 to 3
+  // with a WR_BACK between reads. Port 0 and bank 0 then have a read or WR_BACK that could go
+  // in nearly every cycle, and a RETURN slot for port 0 waits until the port and bank yield.
   task automatic misses_under_streams();
     logic [33:0] way_zero [2][$];
+    logic [33:0] mixed [2][$];
     bit no_writes [2] = '{0, 0};
+    bit port_writes [2] = '{1, 0};
     int tickets [$];
     longint bound;
     cache_stream_lines(way_zero[1], 0, 8, 24'h002300, 1);
@@ -907,6 +912,11 @@
 
     // Ask only for progress among hits, which slow the bank's own pace
     misses_among_stream(way_zero, no_writes, 2 * bound, "RD_SHARED hits of way 0 on port 1");
+
+    // Hold RETURN slots of port 0 and bank 0 off until they yield
+    cache_stream_lines(mixed[1], 0, 8, 24'h002301, 1);
+    cache_stream_lines(mixed[0], 1, 9, 24'h002300, 0);
+    misses_among_stream(mixed, port_writes, bound, "hits of way 1 on port 1 and of banks 1 to 3 with WR_BACKs on port 0");
   endtask
 
   // EVICTs from both ports to one bank, faster than the bank writes its directory
