@@ -174,3 +174,11 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
 246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
 253,both,ci,,,,,,,,,,CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control
+270,slc_bank,trace,,,,,,,,,,probe of u_bank0 in the simulator on 4212c68 with the new table_full case: the sequencer sits in ARRAY_WRITE of an install to way 0 from cycle 1783 with data_grant low in every cycle while hit_first_ways and hit_second_ways take way 0 in turn; 11 late responses wait for their installs and return_request stays 0
+271,slc_top,bench-case,,,,,,,,,,table_full on b75cf1a in the simulator (seed 1): 11 of 11 finished misses of bank 0 not returned after 580 cycles among RD_SHARED hits of way 0 on port 1 (295 hits); 11 alone took 202 cycles
+272,slc_bank,bench-case,,,,,,,,,,table_full on cc7110a: credit hold per sequencer operation; 11 of 11 back within 413 cycles of their fill data (limit 580) among 160 hits; up1_req_ready low at most 22 cycles; seeds 2 to 4 give 415 415 423; a hold until the queue is empty gave 228 but held up1_req_ready low 202 cycles (not kept)
+273,both,bench,,,,,,,,,,f3e351c: all twelve bench runs pass in the four-state simulator
+274,slc_top,bench-fault,,,,,,,,,,table_full on f3e351c with a probe: port and bank yield of port 0 and bank 0 raised 21 cycles; longest RETURN wait 4 cycles; worst miss 220 (bound 290); a copy without the yield waits up to 14 cycles and passes with 239
+275,slc_bank,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 36.9 s of simulation; hit latency 12 cycles; 1.0 read beats per port cycle
+276,slc_top,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 33.8 s of simulation (table_full 2.3 s); hit latency 12 cycles; 1.0 read beats per port cycle
+277,slc_bank,lint,,,,,,,,,,verilator --lint-only -Wall of slc_bank on 4212c68 and f3e351c: the same 20 warnings about unused package parameters
