@@ -98,6 +98,25 @@ mutants_start() {
   echo "ci: mutants of both levels started beside the flow"
 }
 
+# Coverage of both levels side by side, beside the flow
+coverage_start() {
+  signoff run signoff/slc_bank.toml --only coverage -j 2 --out build/signoff_slc_bank_coverage \
+    > build/coverage_slc_bank.log 2>&1 &
+  bank_coverage=$!
+  signoff run signoff/slc_top.toml --only coverage -j 2 --out build/signoff_slc_top_coverage \
+    > build/coverage_slc_top.log 2>&1 &
+  top_coverage=$!
+  echo "ci: coverage of both levels started beside the flow"
+}
+
+coverage_wait() {
+  local status=0
+  wait "$bank_coverage" || status=1
+  wait "$top_coverage" || status=1
+  grep -hE "coverage|SIGNOFF" build/coverage_slc_bank.log build/coverage_slc_top.log
+  return "$status"
+}
+
 mutants_wait() {
   local status=0
   wait "$bank_mutants" || status=1
@@ -110,6 +129,7 @@ step model model_tests
 step top-sources sources slc_top
 step bank-sources sources slc_bank
 mutants_start
+coverage_start
 step bank-place flow bank-place
 step bank-early early slc_bank
 step bank-check flow bank-check
@@ -125,6 +145,7 @@ step top-route flow top-final top-scan-check top-routed-check
 step top-final-equiv make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
+step coverage coverage_wait
 step mutants mutants_wait
 
 echo
