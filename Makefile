@@ -482,6 +482,12 @@ do-bank-abstract:
 	  grep -E "^bank views:" $(BANK_DIR)/abstract_$$corner.log; \
 	done
 
+# Die outline that 62% partition utilization gives for the placed netlists
+.PHONY: derive-outline
+derive-outline:
+	@cd flow/floorplan && $(PYTHON) derive_outline.py $(CURDIR)/$(BANK_DIR)/reports/3_place.json \
+	  $(CURDIR)/$(TOP_DIR)/reports/3_place.json
+
 # Routed slack and router violations, which must stand in signoff/pending when they are not 0
 .PHONY: bank-routed-check top-routed-check check-routed-fails
 bank-routed-check:
