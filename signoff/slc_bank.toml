@@ -1,5 +1,7 @@
 include = "signoff/slc_bank.limits.toml"
 design = "designs/slc_bank.json"
+# Give every tool twice its time-out on a level of about 130,000 cells
+patience = 2
 
 [files]
 synth = "build/slc_bank/synth/slc_bank.v"

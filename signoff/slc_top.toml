@@ -1,5 +1,7 @@
 include = "signoff/slc_top.limits.toml"
 design = "designs/slc_top.json"
+# Give every tool three times its time-out, since the top's GDS holds four copies of the partition
+patience = 3
 
 [files]
 synth = "build/slc_top/synth/slc_top.v"
