@@ -182,3 +182,17 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 275,slc_bank,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 36.9 s of simulation; hit latency 12 cycles; 1.0 read beats per port cycle
 276,slc_top,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 33.8 s of simulation (table_full 2.3 s); hit latency 12 cycles; 1.0 read beats per port cycle
 277,slc_bank,lint,,,,,,,,,,verilator --lint-only -Wall of slc_bank on 4212c68 and f3e351c: the same 20 warnings about unused package parameters
+254,slc_bank,signoff,,,,,,,,,,whole signoff run (-j 4) on the dirty route of run 245 (RTL of 4212c68): lock size placement design structure grid crossings bench pass; lvs open (1862 shorts and 2 opens); stopped after 55 min when the return-pace fix changed the partition's RTL
+255,slc_bank,views,,,,,,,,,,make do-bank-views on 6_final of run 245: one session a corner; the registers take clk at a mean of 332.9 ps at WC 258.6 at TC and 216.1 at BC (now written beside each view)
+256,slc_top,cts,-133.3,-5.17,19.6,,1,,64740,,91.14,top on the routed partition's views (WC at SS and BC at FF) with its registers padded to the partition's 332.9 ps: placed WNS -133.3 at the partition hops; tree pins 349.5 to 360.6 ps SS (spread 11.1); global route left 1 M2 edge over 8 um west of u_bank0
+257,slc_bank,equivalence,,,,,,,,,,make bank-equiv-place on 6_final.odb of run 245: equivalent in 55 s (1.8 GB)
+258,slc_top,route,-358.5,-300.68,-71.2,,0,0,,,,256 with M2 reserving 20%: no overflow and 0 router violations; SS setup -358.5 hold -13.9; FF setup -27.7 hold -71.2; routed partition pins 333.1 to 416.3 ps SS (spread 83.2) and 225.6 to 309.2 FF (83.6); spine nets jog between M6 tracks (clk_spine_3 151 M5 pieces)
+259,both,clock-report,,,,,,,,,,make clock-report on run 258 and the partition of run 245: insertion to 895.3 ps SS 720.3 TT 627.2 FF; skew 191.8 SS 175.6 TT 167.2 FF; 67809 clock pins
+260,both,flat-timing,-753.8,,-688.8,,,,,,,make flat-timing on the same views: worst paths are top ports timed from the ideal clock (up0_rd_data setup; up0_wd_data hold)
+261,both,flat-timing,-243.7,,-73.2,,,,,,,260 with port budgets counted from the built tree: func SS setup -243.7 (u_bank1 west station to u_bank0) hold -26.9; FF setup +45.0 hold -73.2 (u_bank0 lookup to the top's capture registers); all 24 station hop checks pass (worst 3.3 ps FF)
+262,slc_top,route,,,,,2,,,,,trial spine band of twelve rows: CTS pins spread 11.1 ps SS; global route 2 M6 edges one track over in the strap column 10.5 um west of u_bank0
+263,slc_top,route,,,,,2,,,,,262 with M6 reserving 5%: the same 2 edges (capacity unchanged there)
+264,slc_top,route,,,,,1,,,,,262 with M4 reserving 10%: 1 edge left in the same column
+265,slc_top,route,-358.5,-336.40,-24.7,,2,0,,,,262 routed from 2 tracks over: 0 router violations; SS setup -358.5 hold -2.8; FF setup -26.9 hold -24.7; pins spread 97.3 ps SS and 96.5 FF with spine nets still jogging (up to 276 M5 pieces) so the twelve-row band is not kept
+266,slc_bank,coverage,,,,,,,,,,signoff --only coverage on cb82dec (return-pace cases in): 98.0% lines 97.2% branches: pass (202 s)
+267,slc_top,coverage,,,,,,,,,,signoff --only coverage on cb82dec: 98.3% lines 97.4% branches: pass (232 s)
