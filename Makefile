@@ -245,9 +245,11 @@ do-bank-cts:
 # Global routing, which stops on any overflow, then repair on its wires
 # BANK_ROUTE_OVERFLOW=allow routes on past overflow and caps detailed routing at
 # BANK_ROUTE_ITERATIONS, for a first pass whose GDS, parasitics and views are known to be
-# dirty. Nothing in CI sets it.
+# dirty. CI sets it while signoff/pending lists the overflow. At 3 iterations the router
+# left 603,433 violations after 2 minutes; at 24 it stops itself once the count falls too
+# slowly, which left 24,027 after 35 minutes (run 245).
 BANK_ROUTE_OVERFLOW ?= stop
-BANK_ROUTE_ITERATIONS ?= 3
+BANK_ROUTE_ITERATIONS ?= 24
 BANK_ROUTE_DIRTY := $(if $(filter allow,$(BANK_ROUTE_OVERFLOW)),\
   GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose" \
   DETAILED_ROUTE_END_ITERATION=$(BANK_ROUTE_ITERATIONS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_keep.tcl)

@@ -48,7 +48,9 @@ partition's final stage report (``build/slc_bank/reports/6_final.json``) and the
 router's log, and ``make top-routed-check`` reads the top's routed timing at SS and
 FF and its router log. Each fails when the router's last count of violations is not
 0 and signoff/pending has no ``LEVEL:routing`` row, or when a setup or hold WNS is
-negative and there is no ``LEVEL:slack`` row. A missing report, a log without a
+negative and there is no ``LEVEL:slack`` row. Where the row gives a count ("N router
+violations"), a route that leaves more than half as many again fails as well, since
+that is a broken route and not the one listed. A missing report, a log without a
 violation count and a timing line it cannot parse fail as well. ``make
 check-routed-fails`` runs it on written inputs of each kind and passes only when
 each bad one fails.

@@ -54,13 +54,20 @@ def router_violations(path):
     return counts[-1]
 
 
-def listed(pending, level, check_name):
-    keys = []
-    for line in Path(pending).read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            keys.append(line.split()[0])
+LISTED_COUNT = re.compile(r"(\d[\d,]*) router violations")
+LISTED_MARGIN = 1.5
+
+
+def pending_row(pending, level, check_name):
     wanted = {f"{level}:{check_name}", f"slc_*:{check_name}", f"*:{check_name}"}
-    return any(key in wanted for key in keys)
+    for line in Path(pending).read_text().splitlines():
+        if line.strip() and not line.startswith("#") and line.split()[0] in wanted:
+            return line
+    return None
+
+
+def listed(pending, level, check_name):
+    return pending_row(pending, level, check_name) is not None
 
 
 def check_route(level, route_logs, pending):
@@ -70,7 +77,16 @@ def check_route(level, route_logs, pending):
         if count == 0:
             print(f"check_routed: {level} router left no violation ({path})")
         elif listed(pending, level, "routing"):
-            print(f"check_routed: {level} router left {count} violations, listed under {level}:routing in {pending}")
+            # The row gives the count of one route. Another netlist moves it a little, and a route
+            # that leaves half as many again as listed is a broken one.
+            row = pending_row(pending, level, "routing")
+            figures = [int(text.replace(",", "")) for text in LISTED_COUNT.findall(row)]
+            if figures and count > LISTED_MARGIN * max(figures):
+                print(f"check_routed: FAIL {level} router left {count} violations, more than {LISTED_MARGIN} times "
+                      f"the {max(figures)} that {pending} lists")
+                passed = False
+            else:
+                print(f"check_routed: {level} router left {count} violations, listed under {level}:routing in {pending}")
         else:
             print(f"check_routed: FAIL {level} router left {count} violations, and {pending} lists no {level}:routing row")
             passed = False
@@ -114,6 +130,7 @@ def self_test():
         listing = folder / "pending_listed"
         listing.write_text("slc_bank:slack  routed setup misses\nslc_top:slack  routed setup misses\n")
         (folder / "pending_route").write_text("slc_bank:routing  violations\n")
+        (folder / "pending_fewer").write_text("slc_*:routing  slc_bank: 4 router violations (run 1)\n")
 
         route = folder / "route.log"
         route.write_text("[INFO DRT-0199]   Number of violations = 40.\n[INFO DRT-0199]   Number of violations = 7.\n")
@@ -123,6 +140,7 @@ def self_test():
             ("router violations with no row", lambda: check_route("slc_bank", [route], empty), False),
             ("router violations with their row", lambda: check_route("slc_bank", [route], folder / "pending_route"), True),
             ("route log without a count", lambda: check_route("slc_bank", [no_count], listing), False),
+            ("half as many router violations again as listed", lambda: check_route("slc_bank", [route], folder / "pending_fewer"), False),
             ("negative slack with no row", lambda: check("slc_bank", [report], [], empty), False),
             ("negative slack with its row", lambda: check("slc_bank", [report], [], listing), True),
             ("top log with no row", lambda: check("slc_top", [], [log], empty), False),
@@ -141,8 +159,8 @@ def self_test():
                 failed += 1
         if failed:
             return 1
-    print("check_routed: self-test passed: negative slack or router violations without their pending row, an unparsed line, "
-          "a log without a count and a missing report fail")
+    print("check_routed: self-test passed: negative slack or router violations without their pending row, half "
+          "as many again as the row lists, an unparsed line, a log without a count and a missing report fail")
     return 0
 
 
