@@ -174,12 +174,34 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
 246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
 253,both,ci,,,,,,,,,,CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control
-260,slc_bank,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 97.89% (1483 of 1515) and branches 96.70% (645 of 667) above the bar of 90; fails only on the pending row; 175 s wall and 2.4 GB
-261,slc_top,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 98.22% (2375 of 2418) and branches 97.07% (992 of 1022); fails only on the pending row; 183 s wall and 2.4 GB
-262,slc_top,bench,,,,,,,,,,4212c68: design and bench pass; 12 runs in 42 s on a loaded machine (40 s note); 178 us simulated
-263,slc_top,bench,,,,,,,,,,d0de54f: design and bench pass with victims without writeback credits and paired EVICTs in table_full and the fill after a hit in same_line; 39.0 s of simulation; 186 us simulated
-264,slc_bank,bench,,,,,,,,,,d0de54f: design and bench pass; 47 s of simulation beside a simulator build (note only)
-265,slc_top,bench-fault,,,,,,,,,,copy of the RTL with the replacement touch of set 22 on every hit (as survivor 106) or a stale victim slot index in every bank: same_line and table_full fail; the copy without either change passes table_full
-266,slc_top,mutants,,,,,,,,,,74458a7 -j 2: 26 of 30 drawn (bar 26) and 14 of 20 control (bar 14) caught; 106 caught by same_line; 10 survivors; both proofs stopped at 15 min (2517 s; 14.2 GB)
-267,both,coverage,,,,,,,,,,CI coverage step on the tree of cd11b2e with the pending row still listed: both levels fail on that row; step exit 1 after 271 s
-268,both,coverage,,,,,,,,,,CI coverage step on cd11b2e with the row removed: slc_bank lines 99.33% branches 98.17%; slc_top lines 99.50% branches 98.40%; 21 points left out as unreachable ECC handling; step passes in 299 s
+270,slc_bank,trace,,,,,,,,,,probe of u_bank0 in the simulator on 4212c68 with the new table_full case: the sequencer sits in ARRAY_WRITE of an install to way 0 from cycle 1783 with data_grant low in every cycle while hit_first_ways and hit_second_ways take way 0 in turn; 11 late responses wait for their installs and return_request stays 0
+271,slc_top,bench-case,,,,,,,,,,table_full on b75cf1a in the simulator (seed 1): 11 of 11 finished misses of bank 0 not returned after 580 cycles among RD_SHARED hits of way 0 on port 1 (295 hits); 11 alone took 202 cycles
+272,slc_bank,bench-case,,,,,,,,,,table_full on cc7110a: credit hold per sequencer operation; 11 of 11 back within 413 cycles of their fill data (limit 580) among 160 hits; up1_req_ready low at most 22 cycles; seeds 2 to 4 give 415 415 423; a hold until the queue is empty gave 228 but held up1_req_ready low 202 cycles (not kept)
+273,both,bench,,,,,,,,,,f3e351c: all twelve bench runs pass in the four-state simulator
+274,slc_top,bench-fault,,,,,,,,,,table_full on f3e351c with a probe: port and bank yield of port 0 and bank 0 raised 21 cycles; longest RETURN wait 4 cycles; worst miss 220 (bound 290); a copy without the yield waits up to 14 cycles and passes with 239
+275,slc_bank,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 36.9 s of simulation; hit latency 12 cycles; 1.0 read beats per port cycle
+276,slc_top,bench,,,,,,,,,,f3e351c: signoff --only design bench pass; 12 runs in 33.8 s of simulation (table_full 2.3 s); hit latency 12 cycles; 1.0 read beats per port cycle
+277,slc_bank,lint,,,,,,,,,,verilator --lint-only -Wall of slc_bank on 4212c68 and f3e351c: the same 20 warnings about unused package parameters
+254,slc_bank,signoff,,,,,,,,,,whole signoff run (-j 4) on the dirty route of run 245 (RTL of 4212c68): lock size placement design structure grid crossings bench pass; lvs open (1862 shorts and 2 opens); stopped after 55 min when the return-pace fix changed the partition's RTL
+255,slc_bank,views,,,,,,,,,,make do-bank-views on 6_final of run 245: one session a corner; the registers take clk at a mean of 332.9 ps at WC 258.6 at TC and 216.1 at BC (now written beside each view)
+256,slc_top,cts,-133.3,-5.17,19.6,,1,,64740,,91.14,top on the routed partition's views (WC at SS and BC at FF) with its registers padded to the partition's 332.9 ps: placed WNS -133.3 at the partition hops; tree pins 349.5 to 360.6 ps SS (spread 11.1); global route left 1 M2 edge over 8 um west of u_bank0
+257,slc_bank,equivalence,,,,,,,,,,make bank-equiv-place on 6_final.odb of run 245: equivalent in 55 s (1.8 GB)
+258,slc_top,route,-358.5,-300.68,-71.2,,0,0,,,,256 with M2 reserving 20%: no overflow and 0 router violations; SS setup -358.5 hold -13.9; FF setup -27.7 hold -71.2; routed partition pins 333.1 to 416.3 ps SS (spread 83.2) and 225.6 to 309.2 FF (83.6); spine nets jog between M6 tracks (clk_spine_3 151 M5 pieces)
+259,both,clock-report,,,,,,,,,,make clock-report on run 258 and the partition of run 245: insertion to 895.3 ps SS 720.3 TT 627.2 FF; skew 191.8 SS 175.6 TT 167.2 FF; 67809 clock pins
+260,both,flat-timing,-753.8,,-688.8,,,,,,,make flat-timing on the same views: worst paths are top ports timed from the ideal clock (up0_rd_data setup; up0_wd_data hold)
+261,both,flat-timing,-243.7,,-73.2,,,,,,,260 with port budgets counted from the built tree: func SS setup -243.7 (u_bank1 west station to u_bank0) hold -26.9; FF setup +45.0 hold -73.2 (u_bank0 lookup to the top's capture registers); all 24 station hop checks pass (worst 3.3 ps FF)
+262,slc_top,route,,,,,2,,,,,trial spine band of twelve rows: CTS pins spread 11.1 ps SS; global route 2 M6 edges one track over in the strap column 10.5 um west of u_bank0
+263,slc_top,route,,,,,2,,,,,262 with M6 reserving 5%: the same 2 edges (capacity unchanged there)
+264,slc_top,route,,,,,1,,,,,262 with M4 reserving 10%: 1 edge left in the same column
+265,slc_top,route,-358.5,-336.40,-24.7,,2,0,,,,262 routed from 2 tracks over: 0 router violations; SS setup -358.5 hold -2.8; FF setup -26.9 hold -24.7; pins spread 97.3 ps SS and 96.5 FF with spine nets still jogging (up to 276 M5 pieces) so the twelve-row band is not kept
+266,slc_bank,coverage,,,,,,,,,,signoff --only coverage on cb82dec (return-pace cases in): 98.0% lines 97.2% branches: pass (202 s)
+267,slc_top,coverage,,,,,,,,,,signoff --only coverage on cb82dec: 98.3% lines 97.4% branches: pass (232 s)
+290,slc_bank,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 97.89% (1483 of 1515) and branches 96.70% (645 of 667) above the bar of 90; fails only on the pending row; 175 s wall and 2.4 GB
+291,slc_top,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 98.22% (2375 of 2418) and branches 97.07% (992 of 1022); fails only on the pending row; 183 s wall and 2.4 GB
+292,slc_top,bench,,,,,,,,,,4212c68: design and bench pass; 12 runs in 42 s on a loaded machine (40 s note); 178 us simulated
+293,slc_top,bench,,,,,,,,,,d0de54f: design and bench pass with victims without writeback credits and paired EVICTs in table_full and the fill after a hit in same_line; 39.0 s of simulation; 186 us simulated
+294,slc_bank,bench,,,,,,,,,,d0de54f: design and bench pass; 47 s of simulation beside a simulator build (note only)
+295,slc_top,bench-fault,,,,,,,,,,copy of the RTL with the replacement touch of set 22 on every hit (as survivor 106) or a stale victim slot index in every bank: same_line and table_full fail; the copy without either change passes table_full
+296,slc_top,mutants,,,,,,,,,,74458a7 -j 2: 26 of 30 drawn (bar 26) and 14 of 20 control (bar 14) caught; 106 caught by same_line; 10 survivors; both proofs stopped at 15 min (2517 s; 14.2 GB)
+297,both,coverage,,,,,,,,,,CI coverage step on the tree of cd11b2e with the pending row still listed: both levels fail on that row; step exit 1 after 271 s
+298,both,coverage,,,,,,,,,,CI coverage step on cd11b2e with the row removed: slc_bank lines 99.33% branches 98.17%; slc_top lines 99.50% branches 98.40%; 21 points left out as unreachable ECC handling; step passes in 299 s

@@ -1,14 +1,14 @@
-260: Coverage of both levels
+290: Coverage of both levels
 ============================
 
-Runs 260 to 268 measure sign-off's coverage check at both levels, add bench
-cases for what the twelve runs did not reach, and put the check into CI. Run 266
+Runs 290 to 298 measure sign-off's coverage check at both levels, add bench
+cases for what the twelve runs did not reach, and put the check into CI. Run 296
 is the top's mutant check on the same bench.
 
 Starting point
 --------------
 
-Runs 260 and 261 ran ``signoff run signoff/LEVEL.toml --only coverage -j 4`` on
+Runs 290 and 291 ran ``signoff run signoff/LEVEL.toml --only coverage -j 4`` on
 commit 4212c68. Both levels were already above the bar of 90%, and each failed
 only on the ``slc_*:coverage`` row of signoff/pending, under which nothing
 failed::
@@ -54,50 +54,50 @@ of directory records with bad check bits in ``slc_bank_lookup`` and
 ``slc_bank_sequencer``, and, at the top, the ECC log of ``slc_registers`` that
 only such records fill. ``rst_n`` clears every record to the all-zero codeword,
 every write is encoded and the macro models return what was written, so no
-input produces a bad record. Each entry matched its points in run 267 (6 in
+input produces a bad record. Each entry matched its points in run 297 (6 in
 each bank unit and 9 in the registers).
 
 Results
 -------
 
-Run 268 is the new CI step alone on commit cd11b2e with the pending row
+Run 298 is the new CI step alone on commit cd11b2e with the pending row
 removed: both levels side by side, two threads each.
 
 =========  ======================  ======================  ==================
 level      lines                   branches                run
 =========  ======================  ======================  ==================
-slc_bank   97.89% (1483 of 1515)   96.70% (645 of 667)     260, before
-slc_bank   99.33% (1486 of 1496)   98.17% (644 of 656)     268
-slc_top    98.22% (2375 of 2418)   97.07% (992 of 1022)    261, before
-slc_top    99.50% (2375 of 2387)   98.40% (986 of 1002)    268
+slc_bank   97.89% (1483 of 1515)   96.70% (645 of 667)     290, before
+slc_bank   99.33% (1486 of 1496)   98.17% (644 of 656)     298
+slc_top    98.22% (2375 of 2418)   97.07% (992 of 1022)    291, before
+slc_top    99.50% (2375 of 2387)   98.40% (986 of 1002)    298
 =========  ======================  ======================  ==================
 
 The step took 299 s (296 s for the partition and 249 s for the top, each
-beside the other). Run 267, the same step before the pending row was removed,
+beside the other). Run 297, the same step before the pending row was removed,
 failed at both levels on that row and ended with exit 1 after 271 s, which
 shows that the step fails when either level fails.
 
-The bench check passes at both levels with the new cases (runs 263 and 264).
+The bench check passes at both levels with the new cases (runs 293 and 294).
 The twelve runs of the top took 39.0 s of simulation against 42 s on commit
-4212c68 (run 262), on a machine under different load. Simulated time grew from
+4212c68 (run 292), on a machine under different load. Simulated time grew from
 178 to 186 us: table_full from 11 to 16 us and same_line from 23 to 26 us. The
-partition's run (264) took 47 s beside a simulator build and reported the 40 s
+partition's run (294) took 47 s beside a simulator build and reported the 40 s
 note.
 
 Mutants
 -------
 
 The two survivors were first tried on a copy of the RTL outside the repository
-(run 265), with each change applied in every bank. Survivor 106 failed same_line::
+(run 295), with each change applied in every bank. Survivor 106 failed same_line::
 
     BENCH FAIL cycle 25263: bank 3: line 00340005b, hit last in cache set 22, was evicted by the next fill of the set
 
 A change of the victim slot index failed table_full on stale lines read back
 from DRAM. The draw's survivor 95 turned out to be another change, though: run
-266 names it as ``chosen_spill`` inverted as the condition that picks the
+296 names it as ``chosen_spill`` inverted as the condition that picks the
 victim slot, and it survives the new case.
 
-Run 266 (``signoff run signoff/slc_top.toml --only mutants -j 2``, 42 min, at
+Run 296 (``signoff run signoff/slc_top.toml --only mutants -j 2``, 42 min, at
 most 14.2 GB) caught survivor 106 in same_line and left the ten others of run
 176. The top now catches 26 of 30 drawn and 14 of 20 control mutants, which
 meets both bars, so the ``slc_top:mutants`` row is removed from signoff/pending.
