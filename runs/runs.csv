@@ -196,3 +196,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 265,slc_top,route,-358.5,-336.40,-24.7,,2,0,,,,262 routed from 2 tracks over: 0 router violations; SS setup -358.5 hold -2.8; FF setup -26.9 hold -24.7; pins spread 97.3 ps SS and 96.5 FF with spine nets still jogging (up to 276 M5 pieces) so the twelve-row band is not kept
 266,slc_bank,coverage,,,,,,,,,,signoff --only coverage on cb82dec (return-pace cases in): 98.0% lines 97.2% branches: pass (202 s)
 267,slc_top,coverage,,,,,,,,,,signoff --only coverage on cb82dec: 98.3% lines 97.4% branches: pass (232 s)
+290,slc_bank,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 97.89% (1483 of 1515) and branches 96.70% (645 of 667) above the bar of 90; fails only on the pending row; 175 s wall and 2.4 GB
+291,slc_top,coverage,,,,,,,,,,4212c68 --only coverage -j 4: lines 98.22% (2375 of 2418) and branches 97.07% (992 of 1022); fails only on the pending row; 183 s wall and 2.4 GB
+292,slc_top,bench,,,,,,,,,,4212c68: design and bench pass; 12 runs in 42 s on a loaded machine (40 s note); 178 us simulated
+293,slc_top,bench,,,,,,,,,,d0de54f: design and bench pass with victims without writeback credits and paired EVICTs in table_full and the fill after a hit in same_line; 39.0 s of simulation; 186 us simulated
+294,slc_bank,bench,,,,,,,,,,d0de54f: design and bench pass; 47 s of simulation beside a simulator build (note only)
+295,slc_top,bench-fault,,,,,,,,,,copy of the RTL with the replacement touch of set 22 on every hit (as survivor 106) or a stale victim slot index in every bank: same_line and table_full fail; the copy without either change passes table_full
+296,slc_top,mutants,,,,,,,,,,74458a7 -j 2: 26 of 30 drawn (bar 26) and 14 of 20 control (bar 14) caught; 106 caught by same_line; 10 survivors; both proofs stopped at 15 min (2517 s; 14.2 GB)
+297,both,coverage,,,,,,,,,,CI coverage step on the tree of cd11b2e with the pending row still listed: both levels fail on that row; step exit 1 after 271 s
+298,both,coverage,,,,,,,,,,CI coverage step on cd11b2e with the row removed: slc_bank lines 99.33% branches 98.17%; slc_top lines 99.50% branches 98.40%; 21 points left out as unreachable ECC handling; step passes in 299 s
