@@ -42,74 +42,91 @@ and M6 in the middle band.
 Routed figures
 --------------
 
-The table below is ``make bank-bus-plan`` on the first routed partition (run
-245). For every bus it sums the routed wire of all its bits by layer, follows
-the worst bit's path at SS with extracted parasitics, counts the repeaters on
-it, and gives the slowest stage between two cell inputs on that path. A stage
-that starts at a register includes its clock-to-output delay. The slack is the
-worst bit's against the port budgets of doc/plan.rst.
+The table below is ``make bank-bus-plan`` on the partition of CI run 280 (run 288,
+commit 1a86e1c, the frozen RTL). For every bus it sums the routed wire of all its
+bits by layer, follows the worst bit's path at SS with extracted parasitics, counts
+the repeaters on it, and gives the slowest stage between two cell inputs on that
+path. A stage that starts at a register includes its clock-to-output delay. The
+slack is the worst bit's against the port budgets of doc/plan.rst.
 
-Note that this route is not clean. It was taken past 57,602 tracks of global
-overflow and left 24,027 router violations, among them 8,297 shorts, and the
-finish refused to extract it. Its parasitics come from the stand-in extraction
-described in tools/README.rst, so the delays are estimates of a layout that
-will change, and the wire lengths include the detours that the congestion
-forced.
+Note that this route is not clean. It was taken past 115,094 tracks of global
+overflow and left 148,541 router violations, and the finish refused to extract it.
+Its parasitics come from the stand-in extraction described in tools/README.rst, so
+the delays are estimates of a layout that will change, and the wire lengths include
+the detours that the congestion forced. The first version of this table, on the
+route of run 245 with 24,027 violations, gave worst stages of 46.5 to 139.8 ps and
+worst slacks of -39.1 to -244.8 ps.
 
 =================  ============================================  =========  ==========  ==========
 bus                routed wire by layer (um)                     repeaters  worst       worst bit
                                                                             stage (ps)  slack (ps)
 =================  ============================================  =========  ==========  ==========
-``wi_l0_``         M2 20,093, M3 10,133, M4 22,937, M5 7,670,    0          52.6        -108.8
-                   M6 8,720
-``wi_l1_``         M2 1,088, M3 5,111, M4 1,695, M5 5,029,       0          107.9       -185.0
-                   M6 1,950
-``wi_l2_``         M2 827, M3 5,780, M4 2,140, M5 8,825,         0          139.8       -188.8
-                   M6 2,723
-``wi_l3_``         M2 619, M3 2,617, M4 1,789, M5 3,603,         0          129.2       -107.2
-                   M6 1,667
-``eo_l0_``         M2 1,196, M3 1,513, M4 27,983, M5 6,565,      5          46.5        -62.5
-                   M6 66,649
-``eo_l1_``         M2 1,527, M3 11,842, M4 10,883, M5 69,907,    5          107.4       -200.7
-                   M6 81,644
-``eo_l2_``         M2 1,367, M3 12,319, M4 11,806, M5 58,344,    5          110.5       -217.4
-                   M6 79,869
-``ei_l0_``         M2 1,131, M3 6,135, M4 2,550, M5 5,217,       0          119.5       -90.7
-                   M6 2,026
-``ei_l1_``         M2 1,284, M3 14,044, M4 3,807, M5 21,306,     0          102.1       -157.4
-                   M6 5,780
-``ei_l2_``         M2 1,499, M3 5,801, M4 2,952, M5 7,572,       0          80.6        -139.4
-                   M6 3,532
-``wo_l0_``         M2 14,820, M3 8,649, M4 24,516, M5 14,149,    0          94.7        -71.2
-                   M6 28,091
-``wo_l1_``         M2 2,124, M3 9,573, M4 14,158, M5 61,107,     5          102.7       -114.7
-                   M6 89,666
-``wo_l2_``         M2 1,598, M3 12,001, M4 11,854, M5 80,939,    5          117.8       -244.8
-                   M6 97,354
-``wo_l3_``         M2 5,036, M3 4,601, M4 29,516, M5 39,675,     5          94.0        -39.1
-                   M6 78,797
+``wi_l0_``         M2 16,525, M3 8,861, M4 32,111, M5 14,768,    0          50.4        -154.3
+                   M6 15,908
+``wi_l1_``         M2 3,840, M3 14,609, M4 3,976, M5 11,908,     0          100.7       -118.0
+                   M6 3,655
+``wi_l2_``         M2 1,621, M3 16,161, M4 4,880, M5 29,694,     0          69.2        -141.1
+                   M6 5,928
+``wi_l3_``         M2 1,378, M3 4,953, M4 1,857, M5 3,230,       0          141.0       -103.0
+                   M6 1,308
+``eo_l0_``         M2 2,603, M3 2,122, M4 29,547, M5 9,288,      5          48.3        -70.7
+                   M6 63,812
+``eo_l1_``         M2 2,254, M3 12,653, M4 12,995, M5 67,064,    5          98.9        -213.9
+                   M6 75,721
+``eo_l2_``         M2 1,577, M3 6,994, M4 10,344, M5 44,705,     5          128.2       -272.7
+                   M6 58,470
+``ei_l0_``         M2 1,507, M3 6,386, M4 2,086, M5 4,471,       0          59.9        -32.1
+                   M6 1,758
+``ei_l1_``         M2 1,674, M3 18,269, M4 4,739, M5 24,719,     0          46.9        -102.1
+                   M6 6,557
+``ei_l2_``         M2 1,547, M3 4,050, M4 2,075, M5 4,769,       0          118.3       -121.4
+                   M6 2,439
+``wo_l0_``         M2 10,614, M3 6,932, M4 26,043, M5 15,905,    0          81.7        -73.1
+                   M6 34,411
+``wo_l1_``         M2 2,698, M3 7,507, M4 16,387, M5 59,784,     5          83.6        -172.7
+                   M6 86,625
+``wo_l2_``         M2 2,325, M3 11,240, M4 15,423, M5 77,968,    5          100.6       -223.1
+                   M6 89,334
+``wo_l3_``         M2 5,687, M3 4,817, M4 28,200, M5 37,982,     5          61.0        -76.5
+                   M6 79,117
 =================  ============================================  =========  ==========  ==========
 
 A straight crossing of 334 bits over the 296 um partition is 98.9 mm of wire.
-The crossings of lanes 1 and 2 in both directions hold 58 to 81 mm of M5 beside
-80 to 97 mm of M6, so about as much vertical wire as horizontal. That is the
+The crossings of lanes 1 and 2 in both directions hold 45 to 78 mm of M5 beside
+58 to 89 mm of M6, so nearly as much vertical wire as horizontal. That is the
 step between the station's height and the output pins' slot, which the
 placement put into the crossing, together with the detours around the congested
 band below the west fill pair (doc/floorplan.rst). Lane 0 east (``eo_l0_``),
-whose station is level with its slot, holds 6.6 mm of M5. Every stage over 80
-ps starts at a buffer that a repair added (``load_slew``, ``rebuffer``,
-``hold`` or ``max_cap``), on the wire from the input pins to a station register
-or between two of a crossing's repeaters where the route detoured. Only the
-crossing of lane 0 east keeps its worst stage under 50 ps.
+whose station is level with its slot, holds 9.3 mm of M5 and is the only crossing
+whose worst stage stays under 50 ps. In the first route the stages over 80 ps all
+started at buffers that a repair added (``load_slew``, ``rebuffer``, ``hold`` or
+``max_cap``), on the wire from the input pins to a station register or between two
+of a crossing's repeaters where the route detoured.
 
 Hops between partitions
 -----------------------
 
-A hop from one copy's ``eo_`` or ``wo_`` pins to its neighbor's ``wi_`` or
-``ei_`` pins crosses an 8.064 um channel at the top. Its setup and its hold
-under OCV are judged by ``make flat-timing`` with every copy's parasitics read
-at its instance path. That has not yet run on routed partitions, because the
-partition's route is not clean. On the routed top with the placed partition's
-abstract (run 216), the worst setup path is the own-lane hop from ``u_bank0`` to
-``u_bank1`` (-65.2 ps at SS), and hold into ``u_bank0`` misses by 33.2 ps at FF
-(doc/top.rst).
+A hop from one copy's ``eo_`` or ``wo_`` pins to its neighbor's ``wi_`` or ``ei_``
+pins crosses an 8.064 um channel at the top on M4 and M6, with no cell in the
+channel, so the hop's stage is the output crossing's last repeater driving the
+channel and the next copy's input wire. ``make flat-timing`` judges its setup, and
+its hold under OCV, with every copy's parasitics read at its instance path. On the
+routed top of run 282 and the partition of CI run 280 (run 284):
+
+==============================  =================  =================
+hop                             hold at SS (ps)    hold at FF (ps)
+==============================  =================  =================
+``u_bank0`` eo to ``u_bank1``   +219.2             +108.2
+``u_bank1`` eo to ``u_bank2``   +227.3             +118.5
+``u_bank2`` eo to ``u_bank3``   +204.5             +92.6
+``u_bank1`` wo to ``u_bank0``   +31.8              -37.2
+``u_bank2`` wo to ``u_bank1``   +86.8              +7.7
+``u_bank3`` wo to ``u_bank2``   +134.8             +52.4
+==============================  =================  =================
+
+The one miss is the snoop slot of lane 1 from ``u_bank1``'s table into
+``u_bank0``'s west station, where ``u_bank0``'s clock pin comes 37 ps after
+``u_bank1``'s. The spine's wide wires jog between M6 tracks unevenly, so the pins
+stand 48 to 51 ps apart (signoff/pending, ``slc_top:clocks``). Setup across the hops
+misses at SS by up to 275 ps, because the dirty route makes the partitions' outputs
+late (``eo_l2_`` -272.7 ps and ``wo_l2_`` -223.1 ps inside the partition alone).

@@ -273,7 +273,9 @@ partition           296.256 x 270.0               flow/floorplan/plan.py
 channels            8.064                         flow/floorplan/plan.py
 ==================  ============================  ======================
 
-doc/floorplan.rst derives these numbers. The outline is fixed at RTL freeze.
+doc/floorplan.rst derives these numbers from the first placement of the 12-entry
+netlist (run 018). The outline is fixed at RTL freeze (see `Die outline at RTL
+freeze`_).
 
 Every copy is placed in the same orientation (R0). A mirrored copy would put
 its west pins on the east edge, which breaks the lane rotation.
@@ -490,6 +492,48 @@ The placed counts come from a run of CI from a clean clone of commit ce2f2d5
      -
      - 374,961
      - 532,433
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cb82dec, which merged the last change that the runs
+called for: the partition holds its lookup credits back while hits keep its
+sequencer off the data macros, so that finished misses return under a stream of
+hits to one way (runs 270 to 277). Every later change under rtl/ needs a reason from
+a report, a review or a failing test, written in its commit.
+
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL gives the outline below when the partition is sized so that its
+cells, taps and macros fill exactly 62% of its core. The inputs are the placed
+cell areas of both levels in CI run 280 (a clean clone of commit 1a86e1c, whose RTL
+is the frozen one), and ``make derive-outline`` repeats the steps of
+``flow/floorplan/plan.py``: the partition height is chosen between 800 and 1,200
+rows so that the die comes nearest 4.5 to 1, and the top logic keeps 70% density
+around the writeback buffer.
+
+=========================================  ==================  ==================
+item                                       derived at 62%      built (plan.py)
+=========================================  ==================  ==================
+partition cells and taps, placed           16,502.4 um²        16,502.4 um²
+partition macros                           32,325.4 um²        32,325.4 um²
+partition core                             78,754.5 um²        79,375.5 um²
+partition utilization                      62.0%               61.99%
+partition (rows)                           295.296 x 268.92    296.256 x 270.0
+                                           um (992)            um (996)
+top logic, from 11,126.8 um² of cells      65.28 um wide       67.008 um wide
+die width                                  1,280.832 um        1,286.4 um
+die height                                 284.85 um           285.93 um
+die area                                   364,845 um²         367,820 um²
+aspect                                     4.50 to 1           4.50 to 1
+=========================================  ==================  ==================
+
+The built outline was sized from the first placement (run 018) and is 0.8% larger in
+die area than the derived one. Its partition placed at 61.99%, so the outline is kept,
+and the floorplan scripts, pins and power grid stay as they are. A smaller outline
+would also take horizontal tracks from a partition whose global routing already
+overflows (signoff/pending, ``bank_congestion``).
 
 Verification
 ------------

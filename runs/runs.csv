@@ -205,3 +205,10 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 296,slc_top,mutants,,,,,,,,,,74458a7 -j 2: 26 of 30 drawn (bar 26) and 14 of 20 control (bar 14) caught; 106 caught by same_line; 10 survivors; both proofs stopped at 15 min (2517 s; 14.2 GB)
 297,both,coverage,,,,,,,,,,CI coverage step on the tree of cd11b2e with the pending row still listed: both levels fail on that row; step exit 1 after 271 s
 298,both,coverage,,,,,,,,,,CI coverage step on cd11b2e with the row removed: slc_bank lines 99.33% branches 98.17%; slc_top lines 99.50% branches 98.40%; 21 points left out as unreachable ECC handling; step passes in 299 s
+280,both,ci,-272.7,-234.31,-61.3,,115094,148541,128868,,61.99,CI from a clean clone of 1a86e1c (frozen RTL): all steps pass up to the partition's route in 65 min (mutants: partition pass; top 13 of 20 control as listed; coverage pass); partition placed WNS -46.3 (110473 cells); global route 115094 tracks over; router stopped itself at 148541 violations after 16 min; final SS setup -272.7 hold -42.1 FF setup -36.7 hold -61.3; make bank-routed-check failed on more than 1.5 times the listed 24027
+282,slc_top,route,-400.8,-439.63,-63.2,,0,0,64940,,91.14,the remaining CI steps in the clone of run 280 after the pending row gave its count: top placed WNS -161.0 on the partition's routed views; global route 0 over; router 0 violations; SS setup -400.8 hold -26.0; FF setup -16.0 hold -63.2; pins 383.1 to 434.3 ps SS (spread 51.2) and 283.2 to 331.4 FF (48.2); scan shift and both final netlists proved; reset check passes
+284,both,flat-timing,-275.3,,-95.3,,,,,,,make flat-timing on runs 280 and 282: func SS setup -275.3 hold -69.7; FF setup +3.8 hold -95.3; shift setup met; station hops hold 11 of 12 a mode (u_bank1 wo to u_bank0 ei -37.2 ps at FF)
+285,both,clock-report,,,,,,,,,,make clock-report on the same layouts: insertion to 961.8 ps SS 785.8 TT 697.4 FF; skew 151.6 SS 137.7 TT 134.8 FF; 66940 clock pins
+286,both,scan-sim,,,,,,,,,,make scan-sim on the final netlists of runs 280 and 282: all 4 partition chains and all 19 top chains shift their pattern at their traced lengths
+288,slc_bank,bus-plan,,,,,,,,,,make bank-bus-plan on the partition of run 280: worst stages 46.9 to 141.0 ps; worst bit slacks -32.1 (ei_l0_) to -272.7 ps (eo_l2_)
+299,slc_top,mutants,,,,,,,,,,signoff --only mutants -j 2 on the merge of main and the bench cases of runs 290 to 298: 26 of 30 drawn and 14 of 20 control caught (both bars met); bench and coverage of both levels pass on the same tree
