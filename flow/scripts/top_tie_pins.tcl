@@ -87,7 +87,7 @@ dict for { key pins } $groups {
 }
 
 # Keep repairs from buffering the shared ties again
-set_dont_touch [get_nets *_tie?_net]
+set_dont_touch [get_nets *_tie?]
 
 # Remove the old ties and buffers that now drive nothing
 set removed 0
