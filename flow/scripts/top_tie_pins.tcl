@@ -75,8 +75,7 @@ dict for { key pins } $groups {
   set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  # The net takes a name of its own, since a net named as its cell is not legal Verilog
-  set tie_net [odb::dbNet_create $block ${name}_net]
+  set tie_net [odb::dbNet_create $block $name]
   [$tie findITerm [expr { $value ? "H" : "L" }]] connect $tie_net
   foreach pin $pins {
     $pin disconnect
