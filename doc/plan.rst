@@ -556,11 +556,12 @@ check and what they leave out is in doc/protocol_models.rst, and every
 counterexample becomes a testbench case.
 
 Sign-off is the installed command ``signoff``, configured in signoff/ for
-``slc_bank`` and ``slc_top``. CI runs ``signoff run --only lock,design,bench``
-and ``signoff run --early`` on each level, and the flow at full size through
-detailed routing, followed by an equivalence proof of its last netlist. ``make
-signoff`` rebuilds every level from a clean checkout to GDS and runs the full
-command. Until every level gives SIGNOFF PASS, each miss is listed in
+``slc_bank`` and ``slc_top``. CI runs ``signoff run --only lock,design,bench``,
+the coverage and mutant checks and ``signoff run --early`` on each level, and the
+flow at full size through detailed routing, followed by an equivalence proof of
+its last netlist. The whole runs, ``signoff run signoff/slc_bank.toml`` and then
+``signoff run signoff/slc_top.toml``, take the layouts that such a build leaves
+in build/. Until every level gives SIGNOFF PASS, each miss is listed in
 signoff/pending with its figure.
 
 The project's own scripts cover what the command does not measure:

@@ -212,3 +212,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 286,both,scan-sim,,,,,,,,,,make scan-sim on the final netlists of runs 280 and 282: all 4 partition chains and all 19 top chains shift their pattern at their traced lengths
 288,slc_bank,bus-plan,,,,,,,,,,make bank-bus-plan on the partition of run 280: worst stages 46.9 to 141.0 ps; worst bit slacks -32.1 (ei_l0_) to -272.7 ps (eo_l2_)
 299,slc_top,mutants,,,,,,,,,,signoff --only mutants -j 2 on the merge of main and the bench cases of runs 290 to 298: 26 of 30 drawn and 14 of 20 control caught (both bars met); bench and coverage of both levels pass on the same tree
+281,slc_bank,signoff,,,,,,148541,,,,whole signoff run on the layout of CI run 280 (-j 4): SIGNOFF FAIL only on the stale parasitics row; lvs electrical slack ir routing drc clocks record open as listed; the rest pass (gatesim and mutants included)
+283,slc_top,signoff,,,,,,,,,,whole signoff run on run 282 stopped: gatesim and ir could not flatten the netlist (tie net named as its tie cell); lvs does not take the dirty partition GDS as drawn
