@@ -75,7 +75,8 @@ dict for { key pins } $groups {
   set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  set tie_net [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since a net named as its cell is not legal Verilog
+  set tie_net [odb::dbNet_create $block ${name}_net]
   [$tie findITerm [expr { $value ? "H" : "L" }]] connect $tie_net
   foreach pin $pins {
     $pin disconnect
@@ -86,7 +87,7 @@ dict for { key pins } $groups {
 }
 
 # Keep repairs from buffering the shared ties again
-set_dont_touch [get_nets *_tie?]
+set_dont_touch [get_nets *_tie?_net]
 
 # Remove the old ties and buffers that now drive nothing
 set removed 0
