@@ -535,6 +535,51 @@ and the floorplan scripts, pins and power grid stay as they are. A smaller outli
 would also take horizontal tracks from a partition whose global routing already
 overflows (signoff/pending, ``bank_congestion``).
 
+Partition routing on M1 to M6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's partition does not route. It has 62% utilization, 26 macros in two rows
+and a middle band, and about 2,170 lane wires that cross it from edge to edge, and
+it may route signals only on M1 to M6. The reports that show it:
+
+=====  ==========================================================================
+run    result
+=====  ==========================================================================
+087    no layer reserve, M2 to M6, on the floorplan before run 154: 5,075 tracks
+       over the raw capacity
+090    the same with M7 and M8 for signals: 1,494 tracks over; 154 in run 092
+154    the tags and fill pairs stood against the north row, the best floorplan
+       found: 85,322 tracks over with the flow's reserves
+280    the frozen RTL on that floorplan, with the flow's reserves (25% of M2 and M3,
+       15% of M4 to M6): 115,094 tracks over after the tree, 68.4% of the
+       partition over what detailed routing can fill, and the router stopped
+       itself at 148,541 violations
+301    the tree of run 280 routed again with no reserve at all: 2,471 tracks over
+       the raw capacity, M6 at 67.0% and M3 at 59.3% of all their tracks, and
+       68.9% of the partition still over what the router reckons detailed
+       routing can fill, up to 200% at the west fill pair (213 um, 162 um)
+=====  ==========================================================================
+
+With no reserve the wires need about as many tracks as M2 to M6 have at the worst
+cuts, where detailed routing needs room to spare for vias and pin access. The floorplan
+runs 150 to 157 and the column read chain of run 241 moved the peak from one cut to
+the next without lowering it enough (runs/150-bank-band-macros.rst and
+runs/240-replay-offer.rst).
+Only a second horizontal layer above M6 brought the overflow down to a few hundred
+tracks (runs 090 to 092). A pass that routes clean needs one of these, each a change
+to the requirements or the plan:
+
+* signals on M7 in the partition, with the top's M7 straps over the partitions drawn
+  in the partition's own grid (the requirements keep partitions to M1 to M6),
+* fewer lane wires through each partition, for example lanes of half the width at
+  two beats a transfer, which lengthens the round trip that the fixed hit latency
+  allows for,
+* a larger partition at a lower utilization than 62%.
+
+Until one of them is taken, every routed figure of the partition, and the top's and
+the flat figures that rest on its views, come from a route with shorts and opens, and
+are marked so where they are used.
+
 Verification
 ------------
 
