@@ -60,9 +60,11 @@ proc stage_buffer { name x input { master "" } } {
   return $inst
 }
 
+# Each stage's output net takes the stage's name with _net, since a net named as its cell is
+# not legal in the written Verilog.
 proc stage_net { name driver } {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   lappend ::clock_spine_nets $net
@@ -107,7 +109,7 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect $top_net
   incr moved
 }
-puts "clock spine: [llength $::clock_spine_insts] stages of $stage_cell at nodes [lmap x $nodes { format %.1f [expr { $x / double($dbu) }] }] um, $moved top sinks on clk_tap_top"
+puts "clock spine: [llength $::clock_spine_insts] stages of $stage_cell at nodes [lmap x $nodes { format %.1f [expr { $x / double($dbu) }] }] um, $moved top sinks on clk_tap_top_net"
 
 # Legalize the stages among the taps and cells, and hold them there
 detailed_placement
@@ -122,11 +124,11 @@ create_ndr -name clock_spine -width {M6 0.16} -spacing {M6 0.064}
 set_layer_rc -layer M6 -resistance 2.372e-03 -capacitance 2.642e-01
 source $::env(NET_LAYERS_TCL)
 foreach net $::clock_spine_nets {
-  if { [$net getName] eq "clk_tap_top" } { continue }
+  if { [$net getName] eq "clk_tap_top_net" } { continue }
   assign_ndr -ndr clock_spine -net [$net getName]
   keep_net_layers M5-M6 [get_nets [$net getName]]
 }
 
 # Keep the top's tap free until it is padded, and its net free for the tree below it
 set_dont_touch [get_cells [lmap inst $::clock_spine_insts { if { [$inst getName] eq "clk_tap_top" } continue; $inst getName }]]
-set_dont_touch [get_nets [lmap net $::clock_spine_nets { if { [$net getName] eq "clk_tap_top" } continue; $net getName }]]
+set_dont_touch [get_nets [lmap net $::clock_spine_nets { if { [$net getName] eq "clk_tap_top_net" } continue; $net getName }]]

@@ -40,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cts_args [list -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none]
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
-clock_tree_synthesis -clk_nets {clk_tap_top apb_pclk} {*}$cts_args
+clock_tree_synthesis -clk_nets {clk_tap_top_net apb_pclk} {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 # Top tap padding
 
-# The top's registers sit a tree below clk_tap_top, which the clk port feeds at the first
+# The top's registers sit a tree below clk_tap_top_net, which the clk port feeds at the first
 # node. Pad stages of the spine's inverter go in between until the registers' mean arrival
 # meets bank 3's registers at the slow corner, which lie BANK_CLOCK_LATENCY behind its pin.
 # The pad runs east from the first node and back, in an even number of stages, and the length
@@ -35,8 +35,8 @@ if { $need > $stage } {
   for { set pad 0 } { $pad < $pads } { incr pad } {
     set buffer [stage_buffer clk_pad_top_$pad [lindex $nodes 0] $input]
     set input [stage_net clk_pad_top_$pad $buffer]
-    assign_ndr -ndr clock_spine -net clk_pad_top_$pad
-    keep_net_layers M5-M6 [get_nets clk_pad_top_$pad]
+    assign_ndr -ndr clock_spine -net clk_pad_top_${pad}_net
+    keep_net_layers M5-M6 [get_nets clk_pad_top_${pad}_net]
   }
   $tap_input disconnect
   $tap_input connect $input
@@ -60,6 +60,6 @@ if { $need > $stage } {
   detailed_placement
   foreach buffer [lrange $::clock_spine_insts end-[expr { $pads - 1 }] end] { $buffer setPlacementStatus FIRM }
   set_dont_touch [get_cells clk_pad_top_*]
-  set_dont_touch [get_nets clk_pad_top_*]
+  set_dont_touch [get_nets clk_pad_top_*_net]
 }
 set_dont_touch [get_cells clk_tap_top]

@@ -25,7 +25,7 @@ source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 report_clock_arrivals routed
 
 set corner [string tolower $::env(CORNERS)]
-report_net clk_spine_3
+report_net clk_spine_3_net
 set reports $::env(LEVEL_BUILD)/reports
 file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -digits 1 > $reports/6_final.$corner.setup.rpt
