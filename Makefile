@@ -503,6 +503,17 @@ top-routed-check:
 check-routed-fails:
 	@$(PYTHON) scripts/check_routed.py --self-test
 
+# Cells named as nets of their module, which the sign-off's netlist readers refuse
+.PHONY: bank-names-check top-names-check check-names-fails
+bank-names-check:
+	@$(PYTHON) scripts/check_netlist_names.py $(BANK_RESULTS)/6_final.v $(BANK_VIEW_DIR)/slc_bank.v
+
+top-names-check:
+	@$(PYTHON) scripts/check_netlist_names.py $(TOP_RESULTS)/6_final.v
+
+check-names-fails:
+	@$(PYTHON) scripts/check_netlist_names.py --self-test
+
 # Floorplan and SLVT checks on bad inputs
 .PHONY: check-floorplan-fails check-vt-fails
 check-floorplan-fails:
@@ -710,7 +721,7 @@ scan-sim-fails: | $(BUILD)
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
-CI_TARGETS += check-scan-fails check-routed-fails
+CI_TARGETS += check-scan-fails check-routed-fails check-names-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 # Protocol models, outside CI
 .PHONY: model

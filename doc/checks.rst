@@ -28,13 +28,17 @@ make target         what it measures                     limit                sc
 ``check``,          and the routed setup and hold WNS    signoff/pending
 ``top-routed-``     of each level at SS and FF
 ``check``
+``bank-names-``     cells named as a net of their        none                 ``scripts/check_netlist_names.py``
+``check``,          module in the written netlists
+``top-names-``
+``check``
 ==================  ===================================  ===================  ===================================
 
 Every target has a twin that ends in ``-fails`` and shows the check failing on
 a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
 time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
-netlists and both routed checks on the routed levels, with their twins and those of
+netlists and the routed and name checks on the routed levels, with their twins and those of
 ``hit-latency`` and ``ir-sum``. The other targets wait for the sign-off runs.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
@@ -54,6 +58,21 @@ that is a broken route and not the one listed. A missing report, a log without a
 violation count and a timing line it cannot parse fail as well. ``make
 check-routed-fails`` runs it on written inputs of each kind and passes only when
 each bad one fails.
+
+Names in the written netlists
+-----------------------------
+
+A Verilog reader that builds the netlist refuses a module in which a cell and a net
+have the same name, and the sign-off's gate-level flattening stopped on two such
+kinds in the first whole runs of the top: the partition tie nets and the clock
+spine's stage nets had been named as their cells. ``make bank-names-check`` reads
+the partition's final netlist and the netlist of its views, and ``make
+top-names-check`` the top's final netlist. Each fails on any such clash, on a
+statement it cannot read and on a netlist without modules or instances; CI runs
+both after the routes. ``make check-names-fails`` runs it on written netlists with
+a plain and an escaped clash, an unread statement and no module, and passes only
+when each fails. On the top netlist of run 282 it lists 43 clashes (the 9 tie nets
+and 34 spine nets), and 34 on that of run 300.
 
 Reset from X
 ------------
