@@ -158,6 +158,14 @@ scheme = "qualified"
 from = ["u_registers/response_rdata*", "u_registers/response_error*"]
 reason = "the response is held in clk from the edge that raises the acknowledge, and apb_pclk reads it only once the acknowledge is synchronized"
 
+# The partitions' scan chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_in[0] to scan_in[15] feed the partitions' chains, which move only while scan_en is high; func holds scan_en at 0, so every scan mux in the partitions holds its functional input, and the partition's equivalence proof with scan_en at 0 shows that these pins reach no register. The SDC frees them from setup for that reason, which makes them asynchronous here"
+
 # Resets
 [[crossing]]
 scheme = "reset"
