@@ -35,15 +35,15 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 030,slc_bank,place,-373.0,-290.7,13.5,,,,115839,,62.30,lane output nets held to M4 to M6 for placement: worse; taken back
 031,slc_bank,place,-183.1,-169.7,1.6,,209716,,114392,16887.2,62.48,committed flow on the RTL of the day
 031,slc_top,place,-301.0,-211.3,29.8,,32349,,67327,11444.8,90.88,committed flow; abstract of 031
-032,slc_bank,place,-207.5,-208.7,0.9,,,,116704,,62.74,CI from a clean clone of ce2f2d5 (make place, 226 s for both levels)
+032,slc_bank,place,-207.5,-208.7,0.9,,,,116704,,62.74,"CI from a clean clone of ce2f2d5 (make place, 226 s for both levels)"
 032,slc_top,place,-316.5,-144.2,28.0,,,,65617,,90.83,CI from a clean clone of ce2f2d5; abstract of 032
-033,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,restored bank commits and the top's issue registers from clean (make place, 188 s for both levels)
+033,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,"restored bank commits and the top's issue registers from clean (make place, 188 s for both levels)"
 033,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,abstract of 033; worst the bank-to-bank own-lane arcs and the read merge
 120,slc_top,reset-sim,,,,,,,,,,four-state reset from X at minimum reset lengths on 703f3eb: axi_wlast X after reset; 16 of 17 control outputs known
 121,slc_top,hit-latency,,,,,,,,,,workload run in Verilator on 703f3eb: 12 cycles in every bank and probe; run ends in BENCH FAIL on the miss counters
 122,slc_bank,place,-140.1,-146.9,2.5,,,,115836,,62.62,make place NUM_CORES=2 on 703f3eb
 122,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,make place NUM_CORES=2 on 703f3eb; abstract of 122
-123,flat,place,-161.4,,-3.1,,,,588167,,,flat timing of run 122's placed views with ideal clocks; setup at SS, hold at FF; clock report fails with no tree
+123,flat,place,-161.4,,-3.1,,,,588167,,,"flat timing of run 122's placed views with ideal clocks; setup at SS, hold at FF; clock report fails with no tree"
 124,slc_bank,ir,,,,,,,,,,signoff --only ir: no 6_final.def; on a placed copy the power check's workload build was stopped
 060,slc_top,place,-161.8,-77.4,33.5,,,,65437,,90.88,partition views per corner in a session each without driving cells; WC equals the old view at ideal clocks
 061,slc_top,place,-161.8,-32.8,33.9,,,,66616,,90.91,read data zeroed after its register; reads from the pins counted from their registered grant; own worst -78.6
@@ -55,7 +55,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 067,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,setup repair closes reachable ends; own worst +13.4; 7.6% SLVT; all 528 misses are partition hops
 068,slc_top,place,-161.8,-23.9,25.6,,,,65234,11319.2,90.85,clean build of both levels (make top-place 357 s); same as 067; top-check passes
 125,slc_top,reset-sim,,,,,,,,,,four-state reset from X after axi_wlast took the reset: all 17 control outputs known for 400 cycles
-080,slc_bank,cts,-178.4,-312.6,0.8,,,,133541,,,4 scan chains of 5235 flops stitched; tree with macro clock pins hung on the nearest leaf, gated ones too
+080,slc_bank,cts,-178.4,-312.6,0.8,,,,133541,,,"4 scan chains of 5235 flops stitched; tree with macro clock pins hung on the nearest leaf, gated ones too"
 081,slc_bank,grt,,,,,180970,,,,,global route of 080
 082,slc_bank,cts,-178.4,-312.6,0.8,,,,132855,,,hold margin 5 ps: 15813 hold buffers against 16499; taken back
 083,slc_bank,cts,-209.8,-326.7,-31.1,,,,143010,,,-clone_clock_gates -max_slew 50: 26033 hold buffers; taken back
@@ -76,8 +76,8 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 098,slc_top,place,-666.4,-84.5,18.9,,,,65525,,90.81,own chains 16-17 on clk and 18 on apb_pclk; bank scan pins now timed
 140,slc_bank,equiv-synth,,,,,,,81645,,,synthesized netlist of run 033 equal to the RTL in 16 s on 4 threads (1.7 GB)
 141,slc_top,equiv-synth,,,,,,,52600,,,synthesized top of run 033 equal to the RTL with slc_bank as a box in 12 s
-142,slc_bank,equiv-place,,,,,,,115836,,,placed netlist of run 033 with scan flops equal to the RTL (scan_en at 0, scan_out left out) in 20 s
-143,slc_top,equiv-place,,,,,,,65437,,,placed top of run 033 equal to the RTL (scan_en at 0, scan_out left out) in 13 s
+142,slc_bank,equiv-place,,,,,,,115836,,,"placed netlist of run 033 with scan flops equal to the RTL (scan_en at 0, scan_out left out) in 20 s"
+143,slc_top,equiv-place,,,,,,,65437,,,"placed top of run 033 equal to the RTL (scan_en at 0, scan_out left out) in 13 s"
 144,slc_bank,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (191 s and 147 s)
 144,slc_top,equiv-fails,,,,,,,,,,swapped outputs found in the synthesized and placed copies (76 s and 62 s)
 100,slc_top,grt,,,,,17466,,,,,placed lane ties and their buffers in the north margin; stopped at global routing
@@ -86,14 +86,14 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 103,slc_top,grt,,,,,148,,,,,top reserves and overflow check; overflow at u_bank0's pin field (gcell edges); not detailed-routed
 104,slc_top,grt,,,,,68,,,,,4 um cell-free strip along u_bank0's west edge (gcell edges); not detailed-routed
 105,slc_top,cts,-199.5,-100.3,0.8,,4,,,,,wide spine under the first rail: pins 322 to 332 ps SS and 207 to 215 FF (estimate); 4 gcell edges over; not detailed-routed
-106,slc_top,grt,,,,,9,,,,,padding the fullest top logic and lower M2 and M6 reserves: worse, taken back
+106,slc_top,grt,,,,,9,,,,,"padding the fullest top logic and lower M2 and M6 reserves: worse, taken back"
 107,slc_top,grt,-199.5,-101.8,1.5,,4,,,,,make top-route from run 033's build in 7 min; stops at 4 gcell edges over
 034,slc_bank,place,-136.3,-150.7,2.6,,,,115582,,,main after the partition's scan stitching (make place NUM_CORES=4); bank-check passes
 034,slc_top,place,-162.5,-22.2,19.2,,,,65708,,,main with stitched chains and the partitions' scan ports released from setup in func; top-check passes
 130,slc_top,bench,,,,,,,,,,12 runs pass on the 703f3eb RTL with the new cases: livelock; victim writes; spill trackers; snoop order; 21.3 s serial and 27.5 s in signoff
 130,slc_top,mutants,,,,,,,,,,no mutant judged: 7 runs fail on the RTL as Yosys reads it inside slc_bank; 10 min 20 s top and 2 min 50 s bank
 040,slc_bank,place,-140.1,-146.9,2.5,,215071,,115836,,62.62,flow of 703f3eb from a clean build; repeats 033 (overflow probed on a copy of its placement)
-041,slc_bank,place,-79.9,-17.5,37.7,,96279,,109323,,61.34,stations level with their output lanes; crossings held to M4-M6, dropped (routed 1.56x their length)
+041,slc_bank,place,-79.9,-17.5,37.7,,96279,,109323,,61.34,"stations level with their output lanes; crossings held to M4-M6, dropped (routed 1.56x their length)"
 042,slc_bank,place,-8.9,-0.02,25.5,,,,108867,,61.23,SLVT buffers and inverters and area price 10; SLVT logic leaked through two stock sizing steps (26.2% SLVT); not a result
 043,slc_bank,place,-46.7,-12.1,33.4,,,,111417,,,don't-use hook after placement: 233 SLVT logic cells left from the floorplan repair
 044,slc_bank,place,-54.9,-8.2,33.3,,,,107581,,61.03,don't-use hook in the floorplan too: 15.4% SLVT and buffers and inverters only (M4-M6 range still on)
@@ -129,11 +129,11 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 180,slc_top,scan-sim,,,,,,,65033,,90.85,same run with the partition linked: 19 of 19 chains shift (16 through the partitions; 9258 flops on clk twice; 50 on apb_pclk); 32 s for both levels
 181,slc_bank,scan-sim-fails,,,,,,,,,,one flop's SI looped on its own QN in chain 1 and SE held at 0 in chain 2: the trace fails chain 1 and the shift chain 2 (known bit 658 cycles early); the twin passes
 181,slc_top,scan-sim-fails,,,,,,,,,,same run at the top: loop in chain 16 and SE held in the linked partition's chain 2; chain 16 fails its trace and chains 2 6 10 14 their shift; 14 pass; 55 s for both levels
-182,slc_bank,scan-sim,,,,,,,,,,partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes through 337 to 1794 buffers, mostly hold buffers (43 s)
+182,slc_bank,scan-sim,,,,,,,,,,"partition netlist after make bank-cts (130341 instances) alone and under the placed top: every chain passes through 337 to 1794 buffers, mostly hold buffers (43 s)"
 183,slc_top,scan-sim,,,,,,,,,,by hand: one flop of chain 18 moved to clk in a copy of the top netlist; the trace refuses chain 18 as clocked from apb_pclk and clk
 242,slc_top,place,-4.1,-0.012,18.6,,,,65463,,90.85,placed on the abstract of run 240 (make top-place NUM_CORES=6); 6.6% SLVT; top-check passes
 243,slc_bank,cts,-75.6,-4.52,2.1,,,,117301,,,make bank-cts on run 240: latency 265.9 to 362.5 ps SS and 161.2 to 217.3 FF; 954 clock and 8606 hold buffers; hold +20.6 SS +2.1 FF
-244,slc_bank,grt,-321.6,-395.8,-6.6,,57602,,129013,,,make bank-grt BANK_ROUTE_OVERFLOW=allow on run 243: 57602 tracks over (M6 81.1%) with at most 7 tracks on any gcell edge; setup and hold on global routes, SS setup and FF hold; clock latency 344.5 to 526.0 ps SS; 14934 hold buffers
+244,slc_bank,grt,-321.6,-395.8,-6.6,,57602,,129013,,,"make bank-grt BANK_ROUTE_OVERFLOW=allow on run 243: 57602 tracks over (M6 81.1%) with at most 7 tracks on any gcell edge; setup and hold on global routes, SS setup and FF hold; clock latency 344.5 to 526.0 ps SS; 14934 hold buffers"
 200,slc_bank,place,-39.7,-1.28,16.1,,,,108249,,61.81,make place NUM_CORES=4 on fc79502 (717 s for both levels); repeats 038
 200,slc_top,place,4.0,0.0,18.5,,,,65033,,90.85,same run; repeats 038
 201,slc_top,cts,-33.7,-0.125,5.0,,,,,,,chains stitched once at placement and kept; pins 321.5 to 332.4 ps SS and 206.5 to 215.0 FF (estimate); top registers mean 339.2 SS; 4099 hold buffers (285 s)
@@ -151,7 +151,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 213,slc_top,grt,,,,,0,,,,,make top-route with M6 at 0.10 stopped on run 211's congestion report; a clean route writes none
 214,slc_top,route,,,,,0,0,,,,make top-route on 211's clock stage: detailed routing 0 violations after 15 iterations (181 s)
 215,slc_top,final,-138.3,-6.81,20.2,,,,,,,pins 386.6 to 476.5 ps SS (spread 89.9) and 286.2 to 375.9 FF; spine jogged through M5 and pads detoured below the first rail; FF setup -131.1 and hold -49.3 (-4.33 ns)
-216,slc_top,route,,,,,0,0,65471,,91.20,core 1.62 um above the south edge for the spine band; floorplan 32 s, placement 234 s, clock stage 285 s, routing 143 s; detailed routing 0 violations after 9 iterations (114 s)
+216,slc_top,route,,,,,0,0,65471,,91.20,"core 1.62 um above the south edge for the spine band; floorplan 32 s, placement 234 s, clock stage 285 s, routing 143 s; detailed routing 0 violations after 9 iterations (114 s)"
 216,slc_top,final,-65.2,-0.657,3.1,,,,,,,SS; pins 348.7 to 366.8 ps (spread 18.0); top registers mean 353.0; worst u_bank0 to u_bank1; scan chains 16 to 18 traced (128 s)
 216,slc_top,final-ff,-56.3,-0.390,-33.2,,,,,,,FF; pins 249.5 to 267.6 ps (spread 18.1); top registers mean 216.0; hold TNS -0.104 ns at u_bank0 inputs from scan_in and the top's lanes
 217,slc_top,route,,,,,2,653,65366,,91.21,probe in a copy of 28aa73e with the R0 register files back on the macro grid: 2 edges over at their pin column; routed anyway 644 of the 653 violations at their pins (M4 spacing and shorts to the rail ends) despite the via-in-pin rule
@@ -173,7 +173,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 251,both,clock-report,,,,,,,,,,make clock-report on the routed top of run 250 and the routed partition of run 245 (views netlist and stand-in SPEF): insertion to 889.0 ps SS 722.7 TT 632.8 FF; skew 550.7 ps SS 427.6 ps FF; partition sinks 762 to 889 ps SS against top registers 338 to 373 ps; 68175 clock pins reached
 252,both,flat-timing,-629.3,,-562.3,,,,,,,make flat-timing on the same views: func SS setup -629.3 hold -562.3 ps; FF setup -232.1 hold -435.4 ps; shift setup met; station hops hold 11 of 12 at FF (u_bank1 wo to u_bank0 ei -17.6 ps) and 6 of 6 at SS
 246,slc_bank,signoff,-224.6,-149.3,-17.3,,,24027,,,,whole signoff run on the dirty route of run 245 (-j 4): 14 checks reported (lock size design bench pass; antenna placement structure grid crossings corners equiv macros rtl power pass but for stale pending rows; lvs electrical parasitics slack open) before the run was killed out of memory with CI beside it; VDD IR 3.10% at 248 mW from its log
-253,both,ci,,,,,,,,,,CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control
+253,both,ci,,,,,,,,,,"CI from a clean clone of 1fbbc47: every step passes in 4855 s (81 min with package installation), beside the sign-off run 246 until it was killed; top routed clean and its final netlist proved; partition stops at global routing on the listed overflow; mutants: partition passes, top OPEN at 13 of 20 control"
 270,slc_bank,trace,,,,,,,,,,probe of u_bank0 in the simulator on 4212c68 with the new table_full case: the sequencer sits in ARRAY_WRITE of an install to way 0 from cycle 1783 with data_grant low in every cycle while hit_first_ways and hit_second_ways take way 0 in turn; 11 late responses wait for their installs and return_request stays 0
 271,slc_top,bench-case,,,,,,,,,,table_full on b75cf1a in the simulator (seed 1): 11 of 11 finished misses of bank 0 not returned after 580 cycles among RD_SHARED hits of way 0 on port 1 (295 hits); 11 alone took 202 cycles
 272,slc_bank,bench-case,,,,,,,,,,table_full on cc7110a: credit hold per sequencer operation; 11 of 11 back within 413 cycles of their fill data (limit 580) among 160 hits; up1_req_ready low at most 22 cycles; seeds 2 to 4 give 415 415 423; a hold until the queue is empty gave 228 but held up1_req_ready low 202 cycles (not kept)
@@ -214,3 +214,12 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 299,slc_top,mutants,,,,,,,,,,signoff --only mutants -j 2 on the merge of main and the bench cases of runs 290 to 298: 26 of 30 drawn and 14 of 20 control caught (both bars met); bench and coverage of both levels pass on the same tree
 281,slc_bank,signoff,,,,,,148541,,,,whole signoff run on the layout of CI run 280 (-j 4): SIGNOFF FAIL only on the stale parasitics row; lvs electrical slack ir routing drc clocks record open as listed; the rest pass (gatesim and mutants included)
 283,slc_top,signoff,,,,,,,,,,whole signoff run on run 282 stopped: gatesim and ir could not flatten the netlist (tie net named as its tie cell); lvs does not take the dirty partition GDS as drawn
+300,slc_top,route,-400.8,-439.63,-63.2,,0,0,,,,top of run 282 from the clock tree on with the tie nets renamed (*_tie?_net) and their dont_touch following: routed timing equal to run 282; final netlist holds the 3192 renamed tie wires
+301,slc_bank,grt-probe,,,,,2471,,,,,global route of the tree of CI run 280 with every layer reserve at 0: 2471 tracks over the raw capacity of M2 to M6; M6 67.0%; 68.9% of the partition over what detailed routing can fill (200% at 213.2 161.9 um)
+302,slc_top,spine-probe,,,,,,,,,,routed spine of run 282 read net by net: 0.6 to 31 um of each stage's wire jogs onto M5 at the M7 straps' rail stacks; bank 0's path 105 um of M5 against bank 3's 62; stage into bank 0's tap 64.6 ps against 28.6
+303,slc_top,signoff,,,,,,,,,,whole run on run 300 stopped at once: the netlist reader refuses clk_pad_bank0_0 (spine nets named as their stage cells)
+304,slc_top,route,-411.0,-688.37,-261.7,,1,0,64994,,92.01,spine band of 16 rows (4.32 um) below the core: the spine still jogs round scan and AXI nets taken into the band; pins spread 110.1 ps SS and 108.5 FF; top registers 247 ps after their estimate; taken back
+305,slc_top,route,-400.8,-439.63,-63.2,,0,0,,,,top of run 282 from the clock tree on with the spine nets renamed (*_net): routed timing equal to run 282; make top-names-check finds no clash
+306,slc_top,signoff,,,,,,,,,,whole run on run 305 stopped after crossings failed on 16 unlisted crossings (scan_in[0] to [15] into u_bank*.scan_in); listed as static in func
+307,slc_top,signoff,-433.2,,-96.9,,,,,,,whole run on run 305 (-j 8) stopped in drc after 99 of 749 windows in 54 min; pass: placement size structure design grid crossings equiv bench parasitics corners coverage macros routing gatesim power; open: electrical slack lvs ir; rtl read timed out at 45 min
+308,slc_top,rtl-read,,,,,,,,,,the rtl check's read of the top's RTL alone with its own script: 8 min 15 s and 32.9 GB peak
