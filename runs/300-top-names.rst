@@ -128,5 +128,17 @@ worst drops of the two runs, which stand at different places, the sum is at most
 CI and the rest of the top's checks
 -----------------------------------
 
-Run 309 is CI from a clean clone of commit 082d006. Run 310 runs the checks that run
-307 did not reach, except drc, with ``--only`` in a folder of its own.
+Run 309 is CI from a clean clone of commit 082d006, which holds every flow and check
+change above. All steps passed in 6,589 s (110 minutes with the package installation),
+part of it beside run 310 on the same machine. The partition's route gave the figures
+of run 280 again to the count (148,541 router violations; SS -272.7 ps, hold -42.1 ps;
+FF -36.7 ps, hold -61.3 ps), the top's route 0 overflow and 0 violations, and
+``make top-names-check`` found no clash in the top's 68,150 instances. The longest
+steps were the partition's route (2,896 s), its early sign-off run (1,138 s) and the
+top's route (600 s).
+
+Run 310 runs the checks that run 307 did not reach (clocks, sdc, constrained,
+exceptions, levels, goals, faults, record), without drc and mutants, with ``--only`` in
+a folder of its own. A first start beside CI was stopped when the two filled the
+memory; the second had not reported when this record was written. The top's mutants
+pass in CI (run 309, and run 299).
