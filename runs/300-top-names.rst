@@ -140,5 +140,8 @@ top's route (600 s).
 Run 310 runs the checks that run 307 did not reach (clocks, sdc, constrained,
 exceptions, levels, goals, faults, record), without drc and mutants, with ``--only`` in
 a folder of its own. A first start beside CI was stopped when the two filled the
-memory; the second had not reported when this record was written. The top's mutants
-pass in CI (run 309, and run 299).
+memory; the second was stopped after 78 minutes, still in the timing audit of func at
+SS (the audit of run 307 had also run over 50 minutes without ending), and reported
+nothing. clocks, sdc, constrained, exceptions, levels, goals, faults and record of the
+top are therefore not judged in this pass; levels cannot pass while the partition has
+no passing run. The top's mutants pass in CI (run 309, and run 299).

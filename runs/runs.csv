@@ -224,4 +224,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 307,slc_top,signoff,-433.2,,-96.9,,,,,,,whole run on run 305 (-j 8) stopped in drc after 99 of 749 windows in 54 min; pass: placement size structure design grid crossings equiv bench parasitics corners coverage macros routing gatesim power; open: electrical slack lvs ir; rtl read timed out at 45 min
 308,slc_top,rtl-read,,,,,,,,,,the rtl check's read of the top's RTL alone with its own script: 8 min 15 s and 32.9 GB peak
 309,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,CI from a clean clone of 082d006: all steps pass in 6589 s (110 min with installs); partition route figures equal to run 280; top route 0 over and 0 violations; no cell named as a net in either level's netlists
-310,slc_top,signoff,,,,,,,,,,--only clocks sdc constrained exceptions levels goals faults record on the layout of run 305; not reported when this row was written
+310,slc_top,signoff,,,,,,,,,,--only clocks sdc constrained exceptions levels goals faults record on the layout of run 305: stopped after 78 min in the func SS timing audit; nothing reported
