@@ -1,7 +1,8 @@
 include = "signoff/slc_top.limits.toml"
 design = "designs/slc_top.json"
-# Give every tool three times its time-out, since the top's GDS holds four copies of the partition
-patience = 3
+# Give every tool six times its time-out, since the top holds four copies of the partition
+# and its RTL read alone takes 8 minutes and 33 GB
+patience = 6
 
 [files]
 synth = "build/slc_top/synth/slc_top.v"
