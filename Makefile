@@ -438,13 +438,26 @@ do-top-route:
 	  echo "top route: $$count router violations"; \
 	  if [ "$$count" -gt 0 ]; then echo "top route: the router left violations"; exit 1; fi
 
+# Routed clock and hold ECO on the top, ahead of the final report and GDS
+# It reads and writes 6_1_fill.odb, which the flow copies from the route when it adds no fill.
+TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/clock_arrivals.tcl
+.PHONY: do-top-eco
+do-top-eco:
+	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco $(TOP_LATE) \
+	  TOP_BANK_LATENCY_FILES="$(BANK_ABSTRACT)/slc_bank_WC.latency $(BANK_ABSTRACT)/slc_bank_BC.latency" \
+	  > $(TOP_DIR)/eco.log 2>&1 || { tail -40 $(TOP_DIR)/eco.log; exit 1; }
+	@grep -E "^top eco:|^clock arrivals:" $(TOP_DIR)/eco.log
+
 top-final: top-route
 	@$(STAGE) --name top-final --stamp $(TOP_DIR)/stamps/final.json \
-	  --inputs $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_INPUTS) $(TOP_ROUTE_SCRIPTS) $(wildcard $(BANK_GDS)) \
+	  --inputs $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_INPUTS) $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS) $(wildcard $(BANK_GDS)) \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- $(MAKE) --no-print-directory do-top-final
 
 do-top-final:
-	@$(call orfs,slc_top) do-finish $(TOP_LATE) > $(TOP_DIR)/final.log 2>&1 || { tail -40 $(TOP_DIR)/final.log; exit 1; }
+	@$(call orfs,slc_top) do-6_1_fill $(TOP_LATE) > $(TOP_DIR)/final.log 2>&1 || { tail -40 $(TOP_DIR)/final.log; exit 1; }
+	@$(MAKE) --no-print-directory do-top-eco
+	@$(call orfs,slc_top) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed $(TOP_LATE) >> $(TOP_DIR)/final.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/final.log; exit 1; }
 	@for corner in ss ff; do \
 	  $(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$corner \
 	    CORNERS=$$corner $(TOP_LATE_INPUTS) > $(TOP_DIR)/timing_$$corner.log 2>&1 || { tail -40 $(TOP_DIR)/timing_$$corner.log; exit 1; }; \
@@ -498,7 +511,7 @@ bank-routed-check:
 
 top-routed-check:
 	@$(PYTHON) scripts/check_routed.py --level slc_top --log $(TOP_DIR)/timing_ss.log --log $(TOP_DIR)/timing_ff.log \
-	  --route-log $(TOP_DIR)/route.log
+	  --route-log $(TOP_DIR)/route.log --route-log $(TOP_DIR)/eco.log
 
 check-routed-fails:
 	@$(PYTHON) scripts/check_routed.py --self-test
