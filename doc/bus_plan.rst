@@ -111,22 +111,26 @@ pins crosses an 8.064 um channel at the top on M4 and M6, with no cell in the
 channel, so the hop's stage is the output crossing's last repeater driving the
 channel and the next copy's input wire. ``make flat-timing`` judges its setup, and
 its hold under OCV, with every copy's parasitics read at its instance path. On the
-routed top of run 282 and the partition of CI run 280 (run 284):
+routed top after its clock ECO (run 312) and the partition of CI run 280, against the
+top of run 282 (run 284):
 
-==============================  =================  =================
-hop                             hold at SS (ps)    hold at FF (ps)
-==============================  =================  =================
-``u_bank0`` eo to ``u_bank1``   +219.2             +108.2
-``u_bank1`` eo to ``u_bank2``   +227.3             +118.5
-``u_bank2`` eo to ``u_bank3``   +204.5             +92.6
-``u_bank1`` wo to ``u_bank0``   +31.8              -37.2
-``u_bank2`` wo to ``u_bank1``   +86.8              +7.7
-``u_bank3`` wo to ``u_bank2``   +134.8             +52.4
-==============================  =================  =================
+==============================  =============  =============  =============  =============
+hop                             SS, run 284    FF, run 284    SS, run 312    FF, run 312
+==============================  =============  =============  =============  =============
+``u_bank0`` eo to ``u_bank1``   +219.2         +108.2         +195.4         +63.9
+``u_bank1`` eo to ``u_bank2``   +227.3         +118.5         +181.9         +105.9
+``u_bank2`` eo to ``u_bank3``   +204.5         +92.6          +228.0         +101.8
+``u_bank1`` wo to ``u_bank0``   +31.8          -37.2          +67.9          +19.6
+``u_bank2`` wo to ``u_bank1``   +86.8          +7.7           +128.7         +19.9
+``u_bank3`` wo to ``u_bank2``   +134.8         +52.4          +103.6         +41.4
+==============================  =============  =============  =============  =============
 
-The one miss is the snoop slot of lane 1 from ``u_bank1``'s table into
-``u_bank0``'s west station, where ``u_bank0``'s clock pin comes 37 ps after
-``u_bank1``'s. The spine's wide wires jog between M6 tracks unevenly, so the pins
-stand 48 to 51 ps apart (signoff/pending, ``slc_top:clocks``). Setup across the hops
-misses at SS by up to 275 ps, because the dirty route makes the partitions' outputs
-late (``eo_l2_`` -272.7 ps and ``wo_l2_`` -223.1 ps inside the partition alone).
+(hold slack in ps, func and shift alike.)
+
+The westward hops are the tight ones, because their data leaves a table register
+and reaches the neighbor's west station with little logic between. Before the ECO,
+``u_bank0``'s clock pin came 33 ps after ``u_bank1``'s at FF and the snoop slot of
+lane 1 missed by 37.2 ps. The ECO (doc/top.rst) puts each pin a little ahead of its
+east neighbor at FF, and every hop now holds. Flat setup at SS misses by up to 262.6 ps,
+because the dirty route makes the partitions' outputs late
+(``eo_l2_`` -272.7 ps and ``wo_l2_`` -223.1 ps inside the partition alone).

@@ -359,14 +359,55 @@ hang off ``clk_tap_top``, a buffer at the first node. The tree builder makes
 the trees behind the 80 clock gates first and then the tree below
 ``clk_tap_top``, which is balanced against them, and the ``apb_pclk`` tree.
 ``flow/scripts/top_tap_pad.tcl`` then adds pad stages in front of the tap
-until the top's registers meet bank 3's registers at SS. With the placed
-abstract that target is bank 3's pin, which the top's tree alone already
-passes, so the current build has no top pad.
+until the top's registers meet bank 3's registers at SS. On the routed views
+that target is bank 3's pin plus the partition's insertion from its slow view
+(381.8 ps), and run 305 took ten pad stages. With the placed abstract it is
+bank 3's pin, which the top's tree alone already passes.
 
 The spine, pads and taps are marked dont_touch and held in place, so that
 later repairs leave them alone. ``make top-cts`` prints the arrival of each
 partition pin and of the top's registers at SS and FF after the tree and
 after repair.
+
+Routed clock ECO
+~~~~~~~~~~~~~~~~
+
+The pads are set from estimated wires, but the router takes part of each wide
+wire onto M5 round the supply's via stacks, and unevenly (runs 302 and 304). The
+routed pins therefore drift apart, and the top's registers come late against
+bank 3's. ``make top-final`` runs ``flow/scripts/top_eco.tcl`` between the route
+and the final report to correct this on the routed database.
+
+The ECO extracts the routed wires and measures each partition pin and the top's
+registers at SS and FF. For each path it tries two changes that need little new
+wire. The turnaround pair of a pad chain (its two farthest stages) can be cut,
+so that the stage after them takes the net before them at the same node. Any of
+the remaining stages can take the RVT or SLVT flavor of the same inverter, which
+has the same footprint and keeps its wires. For the partition pins it keeps every
+pin within 25 ps of bank 3's at both corners, 5 ps inside the 30 ps limit, and
+among those choices takes the one that puts each pin furthest ahead of its east
+neighbor at FF, because the westward hops between partitions hold on that lead
+(doc/bus_plan.rst). For the top's tap it takes the choice whose registers come
+nearest bank 3's registers. Hold repair then places only new and resized cells,
+the nets whose cells changed are routed again, and the flavors are trimmed once
+more on the new wires.
+
+On the route of run 305 (runs 312 and 313):
+
+==========  =======================  ======================  ======================
+path        change                   SS pin, before / after  FF pin, before / after
+==========  =======================  ======================  ======================
+u_bank0     pair cut, 4 stages RVT   434.3 / 384.8 ps        331.4 / 275.4 ps
+u_bank1     5 stages SLVT            396.8 / 376.8 ps        298.4 / 292.1 ps
+u_bank2     3 stages RVT             383.1 / 406.4 ps        283.2 / 289.9 ps
+u_bank3     none (the reference)     402.7 / 399.6 ps        301.8 / 298.7 ps
+top tap     pair cut, 6 stages RVT   registers 856.5 /       registers 614.6 /
+                                     789.6 ps (mean)         529.6 ps (mean)
+==========  =======================  ======================  ======================
+
+The hold repair adds about 3,500 buffers, mostly on inputs, and the ECO's route
+leaves no violation. ``make top-routed-check`` reads the ECO's router log as well
+as the route's.
 
 Scan chains
 ~~~~~~~~~~~
