@@ -50,7 +50,7 @@ Routed slack and router violations
 CI takes both levels through detailed routing. ``make bank-routed-check`` reads the
 partition's final stage report (``build/slc_bank/reports/6_final.json``) and the
 router's log, and ``make top-routed-check`` reads the top's routed timing at SS and
-FF and its router log. Each fails when the router's last count of violations is not
+FF and the logs of its route and of its ECO's route. Each fails when the router's last count of violations is not
 0 and signoff/pending has no ``LEVEL:routing`` row, or when a setup or hold WNS is
 negative and there is no ``LEVEL:slack`` row. Where the row gives a count ("N router
 violations"), a route that leaves more than half as many again fails as well, since
