@@ -171,15 +171,9 @@ when the rails disagree with the check's ``ir_drop_pct``. ``make ir-sum-fails``
 writes reports for a sum of 3.23%, a missing report, a check that did not run, a
 missing rail, unparsed text and swapped levels.
 
-No ``ir`` report has been read yet. Run 124 asked for the partition's ``ir``
-check alone, ``signoff run signoff/slc_bank.toml --only ir --out
-build/so_ir_bank``, which failed at once because ``6_final.def`` does not exist.
-A copy of that configuration in the build folder, pointed at ``3_place.def``,
-went on to the power check's gate-level workload. That build had compiled 8 of
-its 792 files after 10 minutes on 2 threads and was stopped. The parser follows
-the report structure of the first run and the figures that the command
-documents. Its reading of an item's text is a guess, and the first real report
-will fail as not understood if the guess is wrong.
+Run 317 read real reports: the partition's whole run 281 and the top's ``--only ir``
+run 316 on the layout after its clock ECO. It summed 7.061% on VDD and 5.785% on VSS
+and failed, as it should, with each level over its share.
 
 Flat clock and timing
 ---------------------
@@ -510,17 +504,11 @@ still not reached.
 What is not run
 ---------------
 
-* ``ir-sum`` on real reports, since neither level is routed.
-* The equivalence checks on a routed netlist, or on a placed one with stitched
-  chains.
-* ``clock-report`` and ``flat-timing`` on routed netlists and extracted SPEFs.
-  The placed runs show that the scripts read and time both levels, not the
-  design's final figures.
 * The reset simulation with the outside's readies high, or with the resets apart
   or overlapping. The testbench's reset runs cover those in two states.
-* ``scan-sim`` on routed netlists, which do not exist yet, and on the top after
-  ``make top-cts``, whose clock stage stitches the top's own chains a second
-  time. The check covers the chains as stitched at placement.
+* ``scan-sim`` on the top after its routed ECO. It ran on the routed netlists of
+  CI run 280 and run 282 (run 286); the ECO adds hold buffers and changes clock
+  stages only, and ``make top-final`` traces the chains of its netlist.
 * Capture. The scan shift holds ``scan_en`` at 1 throughout, so no flop loads
   its ``D`` input and the clock gates' functional enables are never used.
 * Shift timing. The simulation has zero delay, so hold in shift is left to the

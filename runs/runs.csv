@@ -229,3 +229,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 312,slc_top,eco,-364.7,-534.58,0.8,,,0,,,,"routed clock and hold ECO on run 305 (3 threads): bank 0 pad pair cut, flavors trimmed, top tap pad pair cut, 3496 hold buffers, 0 router violations; pins within 23.3 ps of bank 3 at SS and FF; flow SS setup -364.7 hold +20.2, FF setup -24.6 hold +0.8; flat func SS -262.6/+5.3, FF -3.7/-52.5, hops 12 of 12 (worst +19.6 at FF); insertion 923.2/738.9/646.5, skew 118.6/89.7/92.2; final netlist proved equal to the RTL"
 313,slc_top,eco,-364.7,-534.58,0.8,,,0,,,,"make do-top-final with the committed ECO at 8 threads: the same choices and figures as run 312"
 314,slc_top,signoff,-364.3,,-32.1,,,,,,,"whole run on run 313 (-j 14) ended after 22 min by the out-of-memory killer; reported: setup SS -364.3 TT -144.8 FF -56.8, hold SS met TT -1.1 FF -32.1; electrical: lane-tie slew as before and 5 hold buffers over their capacitance limit (29.3 fF); rtl read killed; no verdict"
+316,slc_top,signoff,,,,,,,,,,"--only ir on the ECO layout of run 313: VDD 3.962%, VSS 2.693% at the writeback buffer register files, as in run 307"
+317,both,ir-sum,,,,,,,,,,"make ir-sum on runs 281 and 316: VDD 7.061%, VSS 5.785% against 3% per rail; FAIL as expected"
