@@ -506,9 +506,6 @@ What is not run
 
 * The reset simulation with the outside's readies high, or with the resets apart
   or overlapping. The testbench's reset runs cover those in two states.
-* ``scan-sim`` on the top after its routed ECO. It ran on the routed netlists of
-  CI run 280 and run 282 (run 286); the ECO adds hold buffers and changes clock
-  stages only, and ``make top-final`` traces the chains of its netlist.
 * Capture. The scan shift holds ``scan_en`` at 1 throughout, so no flop loads
   its ``D`` input and the clock gates' functional enables are never used.
 * Shift timing. The simulation has zero delay, so hold in shift is left to the

@@ -231,3 +231,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 314,slc_top,signoff,-364.3,,-32.1,,,,,,,"whole run on run 313 (-j 14) ended after 22 min by the out-of-memory killer; reported: setup SS -364.3 TT -144.8 FF -56.8, hold SS met TT -1.1 FF -32.1; electrical: lane-tie slew as before and 5 hold buffers over their capacitance limit (29.3 fF); rtl read killed; no verdict"
 316,slc_top,signoff,,,,,,,,,,"--only ir on the ECO layout of run 313: VDD 3.962%, VSS 2.693% at the writeback buffer register files, as in run 307"
 317,both,ir-sum,,,,,,,,,,"make ir-sum on runs 281 and 316: VDD 7.061%, VSS 5.785% against 3% per rail; FAIL as expected"
+318,both,scan-sim,,,,,,,,,,"make scan-sim on the final netlists of CI run 280 and the ECO top of run 313: all 4 partition chains and all 19 top chains shift their pattern at their traced lengths"
