@@ -125,3 +125,11 @@ The top's drc alone takes about 2.7 hours at -j 14 (749 windows of about 2.3 min
 each, run 307), and the timing audits of func and shift had run 59 minutes in run 311
 without ending, so a whole run does not fit in the time left to this pass; no whole top
 run has reached its verdict.
+
+CI
+--
+
+Run 315 is CI from a clean clone of commit 809a3af, which added the ECO. Every step
+passed in 6,386 s (107 minutes with the package installation). The top's route step,
+now with the ECO, took 1,052 s; the ECO made the same choices as runs 312 and 313 and
+its route left no violation, and the final netlist was proved equal to the RTL.
