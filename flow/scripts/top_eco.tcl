@@ -1,10 +1,6 @@
 # Top clock and hold ECO
 
-# The spine's pads were set from estimated wires. Routed, the wide M6 jogs onto M5 at the
-# straps' via stacks, so each pad chain comes out late by the length of M5 that it took. This
-# stage measures the routed arrivals, cuts a pad chain's turnaround pair where that serves,
-# trims the remaining stages between the LVT, RVT and SLVT flavors of the same inverter, repairs
-# the hold misses that remain, and routes the changed nets again.
+# Read the routed top against the committed constraints
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -83,7 +79,7 @@ proc set_flavor { inst flavor } {
   $inst swapMaster [[ord::get_db] findMaster $name]
 }
 
-# Flavor lists to try: the first k stages in RVT or in SLVT, the rest in LVT
+# List the flavor choices, the first k stages in RVT or in SLVT and the rest in LVT
 proc flavor_options { count } {
   set options [list [lrepeat $count L]]
   foreach flavor { R SL } {
