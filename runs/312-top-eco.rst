@@ -133,3 +133,16 @@ Run 315 is CI from a clean clone of commit 809a3af, which added the ECO. Every s
 passed in 6,386 s (107 minutes with the package installation). The top's route step,
 now with the ECO, took 1,052 s; the ECO made the same choices as runs 312 and 313 and
 its route left no violation, and the final netlist was proved equal to the RTL.
+
+The top's rtl check alone
+-------------------------
+
+Run 319 ran ``signoff run signoff/slc_top.toml --only rtl`` alone on the ECO layout
+(-j 4). Its read of the RTL rose to 42 GB and the check took 3,683 s in all, and it
+passed every item of its own; it failed only on its pending row, which is removed::
+
+    FAIL  rtl          6 of 7 items passed, 3683 s
+            fail pending/*: nothing fails under the pending row slc_top:rtl: remove the row
+
+In a whole run this check shares the 47 GB with the command's own process and the
+mutants' proofs, and it was killed there (runs 311 and 314).

@@ -233,3 +233,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 317,both,ir-sum,,,,,,,,,,"make ir-sum on runs 281 and 316: VDD 7.061%, VSS 5.785% against 3% per rail; FAIL as expected"
 318,both,scan-sim,,,,,,,,,,"make scan-sim on the final netlists of CI run 280 and the ECO top of run 313: all 4 partition chains and all 19 top chains shift their pattern at their traced lengths"
 315,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 809a3af (the ECO): all steps pass in 6386 s (107 min with installs); partition route as run 280; the top ECO made the choices and figures of run 313 (0 router violations; SS -364.7 hold +20.2; FF -24.6 hold +0.8); final netlists proved"
+319,slc_top,signoff,,,,,,,,,,"--only rtl alone on the ECO layout of run 313 (-j 4): every item of the check passes in 3683 s, up to 42 GB; only the stale pending row failed, now removed"
