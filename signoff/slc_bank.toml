@@ -1,7 +1,8 @@
 include = "signoff/slc_bank.limits.toml"
 design = "designs/slc_bank.json"
-# Give every tool twice its time-out on a level of about 130,000 cells
-patience = 2
+# Give every tool six times its time-out on a level of about 130,000 cells: the timing audit
+# walks the paths of each of its 5,000 ports twice, which took over 120 minutes in run 281
+patience = 6
 
 [files]
 synth = "build/slc_bank/synth/slc_bank.v"
