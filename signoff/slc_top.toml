@@ -17,12 +17,12 @@ sdc = ["constraints/slc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/slc_top.shift.sdc"]
 
-# Hardened partition, the same routed layout and views for all four copies
+# Hardened partition, the same routed layout and views for all four copies. Its drawing is
+# judged by its own whole run (report), which the levels check reads too.
 [[macro]]
 name = "slc_bank"
 lef = "build/slc_bank/views/slc_bank.lef"
 gds = "build/slc_bank/results/asap7/slc_bank/base/6_final.gds"
-netlist = "build/slc_bank/results/asap7/slc_bank/base/6_final.v"
 report = "build/signoff/slc_bank/report.json"
 lib = { slow = "build/slc_bank/views/slc_bank_WC.lib", typical = "build/slc_bank/views/slc_bank_TC.lib", fast = "build/slc_bank/views/slc_bank_BC.lib" }
 model = [
