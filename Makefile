@@ -440,7 +440,35 @@ do-top-route:
 
 # Routed clock and hold ECO on the top, ahead of the final report and GDS
 # It reads and writes 6_1_fill.odb, which the flow copies from the route when it adds no fill.
-TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/clock_arrivals.tcl
+TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/clock_arrivals.tcl flow/scripts/gds_merge.py
+# GDS of the top
+# The merge reads the kit's cell GDS and then the partition's, and KLayout adds a later cell's
+# shapes to the cell of the same name: the partition's own copies of the kit's cells drew them
+# twice, and its via cells joined the top's of the same names. The partition's GDS therefore
+# goes in with the kit's cells left empty and its own cells renamed, and the merged GDS is
+# checked against both sources (flow/scripts/gds_merge.py).
+TOP_MERGE_KIT := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_MERGE_GDS := $(TOP_RESULTS)/slc_bank_merge.gds
+GDS_MERGE = $(or $(KLAYOUT_CMD),klayout) -zz -r flow/scripts/gds_merge.py -rd partition=$(BANK_GDS) -rd cell=slc_bank \
+  -rd kit="$(TOP_MERGE_KIT)"
+
+.PHONY: do-top-gds
+do-top-gds:
+ifeq ($(wildcard $(BANK_GDS)),)
+	@echo "top final: no partition GDS at $(BANK_GDS), so the top's GDS leaves slc_bank empty"
+	@$(call orfs,slc_top) do-gds $(TOP_LATE) GDS_ALLOW_EMPTY="fake.*|slc_bank" > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/gds.log; exit 1; }
+else
+	@$(GDS_MERGE) -rd mode=prepare -rd out=$(BANK_MERGE_GDS) > $(TOP_DIR)/gds_merge.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds_merge.log; exit 1; }
+	@$(call orfs,slc_top) do-gds $(TOP_LATE) ADDITIONAL_GDS=$(abspath $(BANK_MERGE_GDS)) > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/gds.log; exit 1; }
+	@$(GDS_MERGE) -rd mode=check -rd merged=$(TOP_RESULTS)/6_final.gds >> $(TOP_DIR)/gds_merge.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds_merge.log; exit 1; }
+	@grep -E "^gds merge:" $(TOP_DIR)/gds_merge.log
+endif
+	@ls -l $(TOP_RESULTS)/6_final.gds
+
 .PHONY: do-top-eco
 do-top-eco:
 	@$(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco $(TOP_LATE) \
@@ -463,10 +491,7 @@ do-top-final:
 	    CORNERS=$$corner $(TOP_LATE_INPUTS) > $(TOP_DIR)/timing_$$corner.log 2>&1 || { tail -40 $(TOP_DIR)/timing_$$corner.log; exit 1; }; \
 	  grep -E "^(clock arrivals|top timing):" $(TOP_DIR)/timing_$$corner.log; \
 	done
-	@$(if $(wildcard $(BANK_GDS)),,echo "top final: no partition GDS at $(BANK_GDS), so the top's GDS leaves slc_bank empty")
-	@$(call orfs,slc_top) do-gds $(TOP_LATE) $(if $(wildcard $(BANK_GDS)),ADDITIONAL_GDS=$(abspath $(BANK_GDS)),GDS_ALLOW_EMPTY="fake.*|slc_bank") \
-	  > $(TOP_DIR)/gds.log 2>&1 || { tail -40 $(TOP_DIR)/gds.log; exit 1; }
-	@ls -l $(TOP_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory do-top-gds
 	@$(PYTHON) scripts/check_scan_chains.py $(TOP_RESULTS)/6_final.v --chains $(TOP_CHAINS) | grep -E "chain [0-9]+:|chains,|FAIL"
 	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_DIR)/reports/slc_top_route.png,2400) \
 	  > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
@@ -526,6 +551,11 @@ top-names-check:
 
 check-names-fails:
 	@$(PYTHON) scripts/check_netlist_names.py --self-test
+
+# The GDS merge check on written layouts
+.PHONY: check-gds-merge-fails
+check-gds-merge-fails:
+	@$(or $(KLAYOUT_CMD),klayout) -zz -r flow/scripts/gds_merge.py -rd mode=self-test
 
 # Floorplan and SLVT checks on bad inputs
 .PHONY: check-floorplan-fails check-vt-fails
@@ -734,7 +764,7 @@ scan-sim-fails: | $(BUILD)
 
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
-CI_TARGETS += check-scan-fails check-routed-fails check-names-fails
+CI_TARGETS += check-scan-fails check-routed-fails check-names-fails check-gds-merge-fails
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 # Protocol models, outside CI
 .PHONY: model

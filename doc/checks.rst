@@ -74,6 +74,30 @@ a plain and an escaped clash, an unread statement and no module, and passes only
 when each fails. On the top netlist of run 282 it lists 43 clashes (the 9 tie nets
 and 34 spine nets), and 34 on that of run 300.
 
+The top's GDS merge
+-------------------
+
+The GDS merge reads the kit's cell GDS and then the partition's GDS, and KLayout adds
+the shapes of a cell read later to the cell of the same name. The partition's GDS
+holds its own copies of the kit's standard cells and of via cells whose names the top
+uses too, so in the top's GDS of CI run 315 every standard cell was drawn twice and
+six via cells held both levels' vias at once. Sign-off's whole run 320 then found the
+partition "not drawn as in its library" (gds/cells in drc and lvs) and 76,993
+markers of three M4 rules (M4.AUX.3, M4.S.1 and M4.W.3) inside the four copies, rules
+that the partition's own run 281 did not break.
+
+``make top-final`` therefore gives the merge a copy of the partition's GDS with the
+kit's cells left empty and its other drawn cells renamed ``slc_bank_*``
+(``flow/scripts/gds_merge.py``, mode ``prepare``), and then checks the merged GDS: the
+partition's cell must hold, layer by layer through its hierarchy, as many shapes as in
+the partition's own GDS, and each kit cell in it as many as in the kit's GDS. The check
+fails on any difference, on a file it cannot read and on a GDS without the partition's
+cell or any kit cell. On the top GDS of CI run 315 it fails on 4,451 layers; on the
+GDS merged the new way from the same layouts (run 324) it passes. ``make
+check-gds-merge-fails`` runs it on written layouts (a kit cell drawn twice, a via
+joined with another of its name, no partition cell, no file) and passes only when each
+of those fails and the good one passes; CI runs it.
+
 Reset from X
 ------------
 
