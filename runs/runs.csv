@@ -234,3 +234,8 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 318,both,scan-sim,,,,,,,,,,"make scan-sim on the final netlists of CI run 280 and the ECO top of run 313: all 4 partition chains and all 19 top chains shift their pattern at their traced lengths"
 315,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 809a3af (the ECO): all steps pass in 6386 s (107 min with installs); partition route as run 280; the top ECO made the choices and figures of run 313 (0 router violations; SS -364.7 hold +20.2; FF -24.6 hold +0.8); final netlists proved"
 319,slc_top,signoff,,,,,,,,,,"--only rtl alone on the ECO layout of run 313 (-j 4): every item of the check passes in 3683 s, up to 42 GB; only the stale pending row failed, now removed"
+320,slc_top,signoff,-364.3,,-32.1,,,,,,,"first whole run of the top (-j 14, 8821 s, with 48 GB of swap added; up to 83.7 GB used) on the ECO layout of run 313: SIGNOFF FAIL only on the stale pending rows of clocks (every item passes) and levels (the partition's Verilog netlist under [[macro]] netlist hid the hardened block); rtl passes beside the other checks; open: electrical, slack (SS setup -364.3, FF hold -32.1), lvs and drc (gds/cells: the merge drew kit cells twice), ir 3.96%, record"
+321,slc_top,signoff,,,,,,,,,,"--only levels without the netlist key: OPEN, the partition's run 281 says FAIL"
+322,slc_top,signoff,,,,,,,,,,"--only lvs,drc on the old GDS, stopped after a minute for the GDS merge fix"
+323,slc_top,signoff,,,,,,,,,,"--only lvs,drc on the GDS of run 324 (-j 14): ended by the out-of-memory killer after 255 of 749 drc windows (the command's own process at 45 GB, swap full); in those windows M4.AUX.3, M4.S.1 and M4.W.3 fell from 4438 markers to 0, the partition's rules unchanged"
+324,slc_top,gds,,,,,,,,,,"make do-top-gds on the layouts of run 313: partition GDS prepared (265 kit cells emptied, 22 cells renamed), merged and checked: passes; the check fails on the GDS of CI run 315 (4451 layers)"
