@@ -87,11 +87,21 @@ run           result
 Sign-off
 --------
 
-The partition's whole run 281 on the layout of CI run 280 ended in SIGNOFF FAIL, and
-only on a stale row: parasitics passed, so its pending row had to go (it is removed
-now). Passed: size, placement, design, structure, grid, equiv, crossings, coverage,
-macros, bench, rtl, power, corners, gatesim, mutants. Open, as listed: lvs,
-electrical, slack, ir, routing, drc, clocks, record. The top's whole run (run 283)
+The partition's whole run 281 on the layout of CI run 280 (-j 4) ended in SIGNOFF
+FAIL on four checks. Parasitics passed, so its pending row failed as stale (it is
+removed now); sdc, constrained and exceptions could not be judged, because the timing
+audit that they read had not ended after 120 minutes (they are listed as not judged
+now, and the partition's tools have six times their time-out). Passed: size,
+placement, design, structure, grid, equiv, crossings, coverage, macros, bench, rtl,
+power, corners, gatesim, mutants. Open, as listed: lvs, electrical, slack, ir,
+routing, drc, clocks, record. The verdict::
+
+    SIGNOFF FAIL slc_bank (not signed off): 15 passed; failed: parasitics, sdc,
+    constrained, exceptions; open: routing, ir, drc, lvs, slack, clocks, electrical,
+    record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+(lock was not applicable because that run started from a clone without the locked
+limits beside it.) The top's whole run (run 283)
 was stopped: the written top netlist names each partition tie net as its tie cell,
 which the gate-level flattening refuses (u_bank1_wi_l3_tie0), so its gatesim and
 ir checks cannot run, and the partition's GDS is not taken as drawn at the top while

@@ -60,6 +60,18 @@ goals        PASS    0
 record       OPEN    0        no row in runs/signoff.csv until a whole run passes
 ===========  ======  =======  ===============================================================
 
+The verdict and the first lines of slack and drc::
+
+    fail setup/func/SS: -0.36434 ns (at least 0), u_bank1/wo_l2_rsp_data[110] to
+      u_bank0/ei_l2_rsp_data[110]; 6028 of 44026 endpoints miss, by 691.6 ns in all
+    fail hold/func/FF: -0.032079 ns (at least 0), axi_rdata[172] to
+      u_memory_queue/r_stage_data[172]$_DFFE_PP_/D; 1296 of 44037 endpoints miss
+    fail gds/cells: 1 cells differ between the GDS and the database: slc_bank is not
+      drawn as in its library
+    note: the deck ran on 749 of the die's 3741 windows; --seed draws others
+    SIGNOFF FAIL slc_top (not signed off): 22 passed; failed: clocks, levels; open: ir,
+    drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
 The verdict's two failures are stale pending rows, not new misses. The clock check
 judged the top for the first time and passes every item: insertion of the top's own
 registers 848.6 / 704.1 / 621.8 ps at SS / TT / FF (mean), skew 39.9 ps, port skew 23.7
