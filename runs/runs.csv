@@ -239,3 +239,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 322,slc_top,signoff,,,,,,,,,,"--only lvs,drc on the old GDS, stopped after a minute for the GDS merge fix"
 323,slc_top,signoff,,,,,,,,,,"--only lvs,drc on the GDS of run 324 (-j 14): ended by the out-of-memory killer after 255 of 749 drc windows (the command's own process at 45 GB, swap full); in those windows M4.AUX.3, M4.S.1 and M4.W.3 fell from 4438 markers to 0, the partition's rules unchanged"
 324,slc_top,gds,,,,,,,,,,"make do-top-gds on the layouts of run 313: partition GDS prepared (265 kit cells emptied, 22 cells renamed), merged and checked: passes; the check fails on the GDS of CI run 315 (4451 layers)"
+325,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 74ce57b (the checked GDS merge): all steps pass in 7188 s (120 min with installs); the ECO made the choices and figures of run 313 (SS -364.7 hold +20.2; FF -24.6 hold +0.8); the merged top GDS passes its check; final netlists proved"
