@@ -365,6 +365,21 @@ bank-congestion-map:
 	  --def $(BANK_RESULTS)/3_place.def --lef $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
 	  --png $(BANK_DIR)/reports/slc_bank_congestion.png --bin 15
 
+# What-if builds of the partition up to global routing after the clock tree
+# A patch in flow/whatif applies to a copy of the RTL, and the copy is built in a folder of
+# its own with the flow's reserves, past any overflow, so that its congestion can be read.
+WHATIF ?= shared_buses
+WHATIF_DIR := $(BUILD)/whatif/$(WHATIF)
+whatif_make = $(MAKE) --no-print-directory BUILD=$(WHATIF_DIR)/build \
+  BANK_RTL="$(patsubst rtl/%,$(WHATIF_DIR)/rtl/%,$(BANK_RTL))" BANK_ROUTE_OVERFLOW=allow
+.PHONY: bank-whatif
+bank-whatif: | $(BUILD)
+	@rm -rf $(WHATIF_DIR)/rtl && mkdir -p $(WHATIF_DIR)/rtl $(WHATIF_DIR)/build
+	@cp rtl/*.sv $(WHATIF_DIR)/rtl/
+	@cd $(WHATIF_DIR)/rtl && patch -s -p1 < $(CURDIR)/flow/whatif/$(WHATIF).patch
+	@$(whatif_make) bank-grt
+	@$(whatif_make) bank-congestion-map
+
 # Top clock tree, routing and finish
 # On the routed partition's views, the slow corner reads its slow view and the fast corner its
 # fast one, and the top's registers are padded to the partition registers' mean clock arrival
