@@ -777,6 +777,17 @@ scan-sim-fails: | $(BUILD)
 	  --out $(SCAN_SIM_DIR)/slc_top_fails || status=1; \
 	exit $$status
 
+# Whole sign-off runs, one level at a time
+# The top's run adds a swap file of SIGNOFF_TOP_SWAP_GB for its length and removes it after.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_TOP_SWAP_GB ?= 48
+.PHONY: signoff-bank signoff-top
+signoff-bank:
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SWAP_GB=0 bash scripts/signoff_level.sh slc_bank
+
+signoff-top:
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SWAP_GB=$(SIGNOFF_TOP_SWAP_GB) bash scripts/signoff_level.sh slc_top
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 CI_TARGETS += check-scan-fails check-routed-fails check-names-fails check-gds-merge-fails

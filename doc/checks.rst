@@ -44,6 +44,23 @@ netlists and the routed and name checks on the routed levels, with their twins a
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
 timer, so that runs repeat.
 
+Whole sign-off runs
+-------------------
+
+``make signoff-bank`` and ``make signoff-top`` start a whole sign-off run of one
+level through ``scripts/signoff_level.sh``, with ``SIGNOFF_JOBS`` threads
+(default 8), into ``build/signoff/LEVEL`` and its log beside it, and print the
+verdict line. Run one level at a time, because each run takes most of the
+machine.
+
+The top's run needs more memory than the machine has. At ``-j 14`` it held up
+to 83.7 GB with swap files added by hand (run 320), against 47 GB of memory, and
+two earlier runs were ended by the out-of-memory killer without a verdict. So
+``make signoff-top`` first adds a swap file of ``SIGNOFF_TOP_SWAP_GB`` (default
+48 GB) in the build folder, and removes it when the run ends, whether it passes,
+fails or is stopped. It refuses to start unless the disk holds the file and
+10 GB beside it. The partition's run adds none.
+
 Routed slack and router violations
 ----------------------------------
 
