@@ -133,14 +133,17 @@ do-top-synth:
 
 # Floorplan: outline, macros, taps, grid, pins and the scan flop swap
 .PHONY: bank-floorplan do-bank-floorplan top-floorplan do-top-floorplan
+# BANK_DATA_LAYOUT=rows puts the low half of every data way in the north row and the high half
+# in the south row (flow/floorplan/bank.py); pairs keeps both halves of a way side by side.
+BANK_DATA_LAYOUT ?= pairs
 bank-floorplan: bank-synth
 	@$(STAGE) --name bank-floorplan --stamp $(BANK_DIR)/stamps/floorplan.json \
 	  --inputs $(BANK_RESULTS)/1_synth.odb $(BANK_SDC) flow/floorplan $(BANK_FLOW_INPUTS) \
-	  $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_bank.tcl \
+	  $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_bank.tcl --values $(BANK_DATA_LAYOUT) \
 	  --outputs $(BANK_RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory do-bank-floorplan
 
 do-bank-floorplan:
-	@$(PYTHON) flow/floorplan/bank.py $(BANK_DIR)/floorplan
+	@BANK_DATA_LAYOUT=$(BANK_DATA_LAYOUT) $(PYTHON) flow/floorplan/bank.py $(BANK_DIR)/floorplan
 	@$(call orfs,slc_bank) do-floorplan > $(BANK_DIR)/floorplan.log 2>&1 || { tail -40 $(BANK_DIR)/floorplan.log; exit 1; }
 	@grep -E "^(scan swap|pin placement|macro placement):" $(BANK_DIR)/floorplan.log
 	@$(call report,slc_bank,2_floorplan) > $(BANK_DIR)/floorplan_report.log 2>&1 || { tail -30 $(BANK_DIR)/floorplan_report.log; exit 1; }
@@ -369,8 +372,8 @@ bank-congestion-map:
 # A patch in flow/whatif applies to a copy of the RTL, and the copy is built in a folder of
 # its own with the flow's reserves, past any overflow, so that its congestion can be read.
 WHATIF ?= shared_buses
-WHATIF_DIR := $(BUILD)/whatif/$(WHATIF)
-whatif_make = $(MAKE) --no-print-directory BUILD=$(WHATIF_DIR)/build \
+WHATIF_DIR := $(BUILD)/whatif/$(WHATIF)$(if $(filter rows,$(BANK_DATA_LAYOUT)),_rows)
+whatif_make = $(MAKE) --no-print-directory BUILD=$(WHATIF_DIR)/build BANK_DATA_LAYOUT=$(BANK_DATA_LAYOUT) \
   BANK_RTL="$(patsubst rtl/%,$(WHATIF_DIR)/rtl/%,$(BANK_RTL))" BANK_ROUTE_OVERFLOW=allow
 .PHONY: bank-whatif
 bank-whatif: | $(BUILD)

@@ -240,3 +240,6 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 323,slc_top,signoff,,,,,,,,,,"--only lvs,drc on the GDS of run 324 (-j 14): ended by the out-of-memory killer after 255 of 749 drc windows (the command's own process at 45 GB, swap full); in those windows M4.AUX.3, M4.S.1 and M4.W.3 fell from 4438 markers to 0, the partition's rules unchanged"
 324,slc_top,gds,,,,,,,,,,"make do-top-gds on the layouts of run 313: partition GDS prepared (265 kit cells emptied, 22 cells renamed), merged and checked: passes; the check fails on the GDS of CI run 315 (4451 layers)"
 325,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 74ce57b (the checked GDS merge): all steps pass in 7188 s (120 min with installs); the ECO made the choices and figures of run 313 (SS -364.7 hold +20.2; FF -24.6 hold +0.8); the merged top GDS passes its check; final netlists proved"
+326,slc_bank,whatif-grt,-47.7,,,,12456,,104010,,61.00,"make bank-whatif on the frozen RTL with the lane bits that shared buses remove tied off (1407 wires through the partition): global route after the tree 12456 tracks over (M6 68.5%; 30.3% of the die over what routing fills; 145% at the west strip); 89% less than run 280"
+327,slc_bank,whatif-grt,-78.2,,,,44905,,104976,,,"as 326 with the data array split by row and both fill buffer halves stacked under one pair channel: 44905 tracks over; taken back"
+328,slc_bank,whatif-grt,-155.1,,,,28009,,102450,,60.80,"as 326 with the data array split by row and each fill half against its own row under its own pair channel: 28009 tracks over and placed WNS -155.1; taken back"

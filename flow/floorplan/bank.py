@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
 """Bank partition floorplan"""
 
+import os
 import sys
 from pathlib import Path
 
 import plan
 from plan import fmt
+
+# Data array layout: "pairs" keeps both halves of a way side by side in one row, "rows" puts
+# the low halves in the north row and the high halves in the south row
+DATA_LAYOUT = os.environ.get("BANK_DATA_LAYOUT", "pairs")
+if DATA_LAYOUT not in ("pairs", "rows"):
+    sys.exit(f"bank floorplan: BANK_DATA_LAYOUT must be pairs or rows, not {DATA_LAYOUT}")
 
 # Share of a lane slot taken by the eastbound group (334 of 724 pins)
 EASTBOUND_SHARE = 334 / 724
@@ -45,11 +52,21 @@ def macro_slots():
     rf_y = plan.snap_down(band_hi - plan.BAND_MACRO_CLEARANCE - rf_h, plan.MACRO_Y_GRID)
     north = rows["north"]
     fill = []
-    for pair in plan.FILL_PAIRS_UNDER:
-        centre = (north[2 * pair][0] + ram_w + north[2 * pair + 1][0]) / 2
-        west = plan.snap(centre - plan.FILL_CHANNEL / 2 - rf_w, plan.MACRO_X_GRID)
-        fill.append((west, rf_y, "MY"))
-        fill.append((plan.snap(west + rf_w + plan.FILL_CHANNEL, plan.MACRO_X_GRID), rf_y, "R0"))
+    if DATA_LAYOUT == "rows":
+        # Hold the low half of the fill buffer against the north row and the high half against
+        # the south row, each pair centred on its own pair channel as before
+        south_rf_y = plan.snap_up(band_lo + plan.BAND_MACRO_CLEARANCE, plan.MACRO_Y_GRID)
+        for pair, y in zip(plan.FILL_PAIRS_UNDER, (rf_y, south_rf_y)):
+            centre = (north[2 * pair][0] + ram_w + north[2 * pair + 1][0]) / 2
+            west = plan.snap(centre - plan.FILL_CHANNEL / 2 - rf_w, plan.MACRO_X_GRID)
+            fill.append((west, y, "MY"))
+            fill.append((plan.snap(west + rf_w + plan.FILL_CHANNEL, plan.MACRO_X_GRID), y, "R0"))
+    else:
+        for pair in plan.FILL_PAIRS_UNDER:
+            centre = (north[2 * pair][0] + ram_w + north[2 * pair + 1][0]) / 2
+            west = plan.snap(centre - plan.FILL_CHANNEL / 2 - rf_w, plan.MACRO_X_GRID)
+            fill.append((west, rf_y, "MY"))
+            fill.append((plan.snap(west + rf_w + plan.FILL_CHANNEL, plan.MACRO_X_GRID), rf_y, "R0"))
     return rows, tags, fill, channel, (band_lo, band_hi)
 
 
@@ -58,6 +75,41 @@ def slot_list(slots):
 
 
 def write_macros(path, rows, tags, fill):
+    if DATA_LAYOUT == "rows":
+        data_rows = f"""# Split the data array by row: the low half of every way in the north row, the high half
+# in the south row, so that each row's write data and read multiplexer stay in its half of
+# the band. The sorted names alternate u_high and u_low of each way.
+set low {{}}
+set high {{}}
+foreach {{upper lower}} $data {{
+  lappend high $upper
+  lappend low $lower
+}}
+
+# Place the north row, west to east: directory 0 and 1, then the low halves of ways 0 to 7
+place_in_slots [concat [lrange $directory 0 1] $low] {{
+{slot_list(rows["north"])}
+}}
+
+# Place the south row: directory 2 and 3, then the high halves of ways 0 to 7
+# Flipped in y, these macros have their data pins at the band and their address pins at the
+# south edge, as the north row has.
+place_in_slots [concat [lrange $directory 2 3] $high] {{
+{slot_list(rows["south"])}
+}}"""
+    else:
+        data_rows = f"""# Place the north row, west to east: directory 0 and 1, then ways 0 to 3
+# Each pair faces a shared logic channel with its pin edges.
+place_in_slots [concat [lrange $directory 0 1] [lrange $data 0 7]] {{
+{slot_list(rows["north"])}
+}}
+
+# Place the south row: directory 2 and 3, then ways 4 to 7
+# Flipped in y, these macros have their data pins at the band and their address pins at the
+# south edge, as the north row has.
+place_in_slots [concat [lrange $directory 2 3] [lrange $data 8 15]] {{
+{slot_list(rows["south"])}
+}}"""
     text = f"""# Bank macro placement
 # Written by flow/floorplan/bank.py from flow/floorplan/plan.py.
 
@@ -76,18 +128,7 @@ expect_count directory $directory 4
 expect_count tags $tags 2
 expect_count fill $fill 4
 
-# Place the north row, west to east: directory 0 and 1, then ways 0 to 3
-# Each pair faces a shared logic channel with its pin edges.
-place_in_slots [concat [lrange $directory 0 1] [lrange $data 0 7]] {{
-{slot_list(rows["north"])}
-}}
-
-# Place the south row: directory 2 and 3, then ways 4 to 7
-# Flipped in y, these macros have their data pins at the band and their address pins at the
-# south edge, as the north row has.
-place_in_slots [concat [lrange $directory 2 3] [lrange $data 8 15]] {{
-{slot_list(rows["south"])}
-}}
+{data_rows}
 
 # Place the tags beside the lookup logic, facing each other
 place_in_slots $tags {{
