@@ -116,41 +116,30 @@ module slc_dir_write_buffer
     end
   end
 
-  // Store entries behind clock gates of their own, one for each record
-  // The records of an entry lie beside the directory macros of both rows, so one gate for the
-  // whole entry drove 520 registers over the partition's full height from a single spot.
+  // Store entries behind their own clock gates
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic load;
-    logic [7:0] record_clk;
+    logic entry_clk;
 
     assign load = (push_valid && at_tail[i]) || !rst_n;
 
-    for (genvar r = 0; r < 8; r++) begin : g_record
-      slc_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(scan_en),
-        .gated_clk(record_clk[r])
-      );
-    end
+    slc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
 
     logic [DIR_SET_BITS-1:0] stored_set;
+    logic [8*RECORD_BITS-1:0] stored_data;
 
-    always_ff @(posedge record_clk[0]) begin
+    always_ff @(posedge entry_clk) begin
       stored_set <= push_set;
-    end
-
-    for (genvar r = 0; r < 8; r++) begin : g_store
-      logic [RECORD_BITS-1:0] stored_record;
-
-      always_ff @(posedge record_clk[r]) begin
-        stored_record <= push_data[RECORD_BITS*r +: RECORD_BITS];
-      end
-
-      assign data_of[i][RECORD_BITS*r +: RECORD_BITS] = stored_record;
+      stored_data <= push_data;
     end
 
     assign set_of[i] = stored_set;
+    assign data_of[i] = stored_data;
   end
 
   // The credit count bounds the buffer, so a push never meets a full buffer
