@@ -83,3 +83,20 @@ congestion map (``make bank-whatif``, with ``BANK_DATA_LAYOUT=rows`` for runs 32
 and 328). Global routing was taken past its overflow, so no route and no timing
 after the route were judged. The global-route timing of run 326 (-454.6 ps at SS)
 rests on the congested wires.
+
+Later what-if runs
+------------------
+
+Run 329 repeated run 326 on commit b222792, which gives each directory record of a
+write-buffer entry a clock gate of its own. One gate had driven an entry's 520
+registers, which stand beside the directory macros of both rows, and 8,095 of the
+13,341 hold-buffer chains of run 326 started at directory registers. With a gate a
+record, hold buffers at global route fell to 6,418 and the tree's slow latency after
+its build to 256.0 to 336.7 ps. The overflow rose to 32,542 tracks, and with the
+lane repeaters 120 um apart in place of 60 (run 331) it was 35,730. Small netlist
+changes move the placement and its congestion this much, so a what-if figure is
+read as a trend across runs, not to the last thousand tracks.
+
+CI run 330 on b222792 passed every step up to the top's routed ECO. On the partition
+views that the gates gave, the ECO's route left 85 violations and the final report
+stopped on 39 shorts, so commit 5dcf7d3 takes the gates back on this design.

@@ -243,3 +243,6 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 326,slc_bank,whatif-grt,-47.7,,,,12456,,104010,,61.00,"make bank-whatif on the frozen RTL with the lane bits that shared buses remove tied off (1407 wires through the partition): global route after the tree 12456 tracks over (M6 68.5%; 30.3% of the die over what routing fills; 145% at the west strip); 89% less than run 280"
 327,slc_bank,whatif-grt,-78.2,,,,44905,,104976,,,"as 326 with the data array split by row and both fill buffer halves stacked under one pair channel: 44905 tracks over; taken back"
 328,slc_bank,whatif-grt,-155.1,,,,28009,,102450,,60.80,"as 326 with the data array split by row and each fill half against its own row under its own pair channel: 28009 tracks over and placed WNS -155.1; taken back"
+329,slc_bank,whatif-grt,-48.7,,,,32542,,106151,,61.22,"as 326 on b222792 (a clock gate for each directory record of a write-buffer entry): hold buffers at global route 6418 against 13341, slow tree latency 256.0-336.7 ps against 272.5-360.3; overflow 32542, the placement having moved"
+330,both,ci,,,,,,,,,,"CI from a clean clone of b222792: every step passes up to the top's ECO, whose route left 85 violations; the final report stopped on 39 shorts (RCX-0577), so CI failed; the partition route left 201176 violations (setup SS -272.9 ps); the gates are taken back in 5dcf7d3"
+331,slc_bank,whatif-grt,-48.8,,,,35730,,103021,,60.78,"as 329 with lane repeaters 120 um apart: 6517 repeaters against 8565, placed slack unchanged, overflow 35730; not taken"
