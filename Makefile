@@ -791,6 +791,44 @@ signoff-bank:
 signoff-top:
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_SWAP_GB=$(SIGNOFF_TOP_SWAP_GB) bash scripts/signoff_level.sh slc_top
 
+# Hand-off of the cluster to the SoC
+# The router writes the top's abstract and one Liberty view a corner from the final database,
+# each corner in a session of its own with the partition's view of that corner, and extracts
+# the wires of any corner that the flow did not time. The views are timed with the functional
+# SDC without its set_driving_cell lines, as the partition's are. scripts/handoff.py then
+# collects every view into build/handoff, traces the scan chains, reads the supplies and the
+# clock report, and writes MANIFEST.json. It fails on a missing, empty or foreign view.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_views
+HANDOFF_CORNERS := SS TT FF
+handoff_bank_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
+handoff_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(BANK_ABSTRACT)/slc_bank_$(call handoff_bank_corner,$(1)).lib
+handoff_spef = $(firstword $(wildcard $(TOP_RESULTS)/6_final.$(subst F,f,$(subst T,t,$(subst S,s,$(1)))).spef) \
+  $(HANDOFF_WORK)/slc_top_$(1).spef)
+handoff_session = HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+  HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/slc_top.views.sdc HANDOFF_RC=flow/scripts/rc_top.tcl \
+  HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+  HANDOFF_LEF=$(if $(filter SS,$(1)),$(HANDOFF_WORK)/slc_top.lef) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1).log 2>&1
+handoff_collect = $(PYTHON) scripts/handoff.py --top-results $(TOP_RESULTS) --bank-results $(BANK_RESULTS) \
+  --bank-views $(BANK_ABSTRACT) --work $(HANDOFF_WORK) --constraints constraints --signoff $(BUILD)/signoff \
+  --clock-report $(BUILD)/clock_report --out $(HANDOFF_DIR)
+
+.PHONY: handoff handoff-fails
+handoff: | $(BUILD)
+	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
+	@grep -v "^set_driving_cell" $(TOP_SDC) > $(HANDOFF_WORK)/slc_top.views.sdc
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS),echo "handoff: views of slc_top at $(corner), log $(HANDOFF_WORK)/$(corner).log"; \
+	  $(call handoff_session,$(corner)) || { tail -20 $(HANDOFF_WORK)/$(corner).log; status=1; }; \
+	  grep -E "^handoff views:" $(HANDOFF_WORK)/$(corner).log;) \
+	$(handoff_collect) || status=1; exit $$status
+
+handoff-fails: | $(BUILD)
+	@$(handoff_collect) --fails
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 CI_TARGETS += check-scan-fails check-routed-fails check-names-fails check-gds-merge-fails
