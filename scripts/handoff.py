@@ -316,7 +316,7 @@ def supplies(lef, signoff_dir, top_results, bank_results, copies):
 
 
 # Clock insertion and skew from the clock report
-REPORT_INPUT = re.compile(r"^clock_report: (top netlist|bank netlist) (\S+)$")
+REPORT_INPUT = re.compile(r"^clock_report: (top netlist|bank netlist|top SPEF|bank SPEF) (\S+)$")
 REPORT_LEVEL = re.compile(r"^clock_report: (SS|TT|FF) (\S+)\s+(\d+) clock pins, insertion\s+([-\d.]+) to\s+([-\d.]+) ps")
 REPORT_INSERTION = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) insertion ([-\d.]+) ps, limit ([\d.]+) ps$")
 REPORT_SKEW = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) skew ([-\d.]+) ps over (\d+) clock pins, limit ([\d.]+) ps$")
@@ -349,11 +349,17 @@ def clock_figures(folder, netlists):
                 elif kind == "skew" and match.group(2) == corner:
                     skew = (match.group(1), float(match.group(3)), int(match.group(4)), float(match.group(5)))
                 break
-        stale = [f"{kind} {path}" for kind, path in inputs.items()
-                 if (ROOT / path).resolve() != Path(netlists[kind]).resolve()]
-        if stale or len(inputs) != 2:
+        other = [f"{kind} {path}" for kind, path in inputs.items()
+                 if kind in netlists and (ROOT / path).resolve() != Path(netlists[kind]).resolve()]
+        if other or len(inputs) != 4:
             missing.append(f"clk insertion and skew at {corner}: {log} times other netlists "
-                           f"({', '.join(stale) or 'none named'})")
+                           f"({', '.join(other) or 'not all four inputs named'})")
+            continue
+        # A report older than what it read may have timed an earlier layout at the same path.
+        newer = [path for path in inputs.values()
+                 if not (ROOT / path).exists() or (ROOT / path).stat().st_mtime > log.stat().st_mtime]
+        if newer:
+            missing.append(f"clk insertion and skew at {corner}: {log} is older than {', '.join(newer)}")
             continue
         if not levels or insertion is None or skew is None:
             missing.append(f"clk insertion and skew at {corner}: {log} has no verdict lines")
@@ -527,7 +533,7 @@ def run_fails(args):
     folders = {"top_results": args.top_results, "bank_results": args.bank_results, "work": args.work,
                "constraints": args.constraints}
 
-    def mirror(spoil):
+    def mirror(spoil, clock_report=args.clock_report):
         case = scratch / spoil[0]
         paths = {}
         for key, folder in folders.items():
@@ -543,7 +549,7 @@ def run_fails(args):
         command = [sys.executable, str(Path(__file__).resolve()), "--top-results", str(paths["top_results"]),
                    "--bank-results", str(paths["bank_results"]), "--work", str(paths["work"]),
                    "--constraints", str(paths["constraints"]), "--signoff", str(spoil[2]),
-                   "--clock-report", str(args.clock_report), "--out", str(case / "handoff"), "--link"]
+                   "--clock-report", str(clock_report), "--out", str(case / "handoff"), "--link"]
         print(f"handoff: -fails case {spoil[0]}", flush=True)
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in result.stdout.splitlines():
@@ -597,19 +603,26 @@ def run_fails(args):
         print(f"handoff: -fails case {name}: exit {status}, {'names' if found else 'does not name'} the bad view",
               flush=True)
 
-    # Leave out the sign-off reports, which must mark the rails not measured
-    status, output = mirror(("no_signoff", lambda paths: None, scratch / "no_signoff_reports"))
+    # Leave out the sign-off reports and age the clock report, which must mark the rails and the
+    # clock not measured
+    aged = scratch / "aged_clock_report"
+    aged.mkdir()
+    for log in sorted(Path(args.clock_report).glob("*.log")):
+        shutil.copyfile(log, aged / log.name)
+        os.utime(aged / log.name, (0, 0))
+    status, output = mirror(("no_signoff", lambda paths: None, scratch / "no_signoff_reports"), aged)
     manifest_path = scratch / "no_signoff" / "handoff" / "MANIFEST.json"
     manifest = json.loads(manifest_path.read_text()) if manifest_path.is_file() else {}
-    marked = manifest.get("status") == "incomplete" and any("current and drop" in item
-                                                           for item in manifest.get("not_measured", []))
+    items = manifest.get("not_measured", [])
+    marked = (manifest.get("status") == "incomplete" and any("current and drop" in item for item in items)
+              and sum("clk insertion and skew" in item for item in items) == len(CORNERS))
     print(f"handoff: -fails case no_signoff: exit {status}, manifest {manifest.get('status', 'not written')}, "
-          f"{'marks' if marked else 'does not mark'} the rails not measured", flush=True)
+          f"{'marks' if marked else 'does not mark'} the rails and the clock not measured", flush=True)
     outcomes.append(marked and "INCOMPLETE" in output)
     shutil.rmtree(scratch, ignore_errors=True)
     if all(outcomes):
         report("-fails passed: an empty, missing, foreign or cut view fails the collection, and a build without "
-               "sign-off reports gives a manifest marked incomplete")
+               "sign-off reports and with an aged clock report gives a manifest marked incomplete")
         return 0
     report(f"-fails FAILED: {outcomes.count(False)} of {len(outcomes)} cases did not fail as they must")
     return 1
