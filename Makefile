@@ -829,6 +829,21 @@ handoff: | $(BUILD)
 handoff-fails: | $(BUILD)
 	@$(handoff_collect) --fails
 
+# Hit latency and read rate on the routed netlists
+# The workload runs on the top's final netlist with the partition's under all four copies, the
+# kit's cell models and the macro models of rtl/macros, in the netlist simulation hook unless
+# ROUTED_LATENCY_SIM=verilator. ROUTED_LATENCY_LOG judges the log of an earlier run.
+ROUTED_LATENCY_SIM ?= $(NETLIST_SIM_RUN)
+.PHONY: routed-latency routed-latency-fails
+routed-latency: | $(BUILD)
+	@$(PYTHON) scripts/routed_latency.py --top-netlist $(TOP_RESULTS)/6_final.v --bank-netlist $(BANK_RESULTS)/6_final.v \
+	  --kit $(PLATFORM_DIR)/verilog --out $(BUILD)/routed_latency --threads $(CHECK_THREADS) \
+	  --simulator "$(ROUTED_LATENCY_SIM)" $(if $(ROUTED_LATENCY_LOG),--log $(ROUTED_LATENCY_LOG))
+
+routed-latency-fails: | $(BUILD)
+	@$(PYTHON) scripts/routed_latency.py --self-test --top-netlist $(TOP_RESULTS)/6_final.v \
+	  --bank-netlist $(BANK_RESULTS)/6_final.v --kit $(PLATFORM_DIR)/verilog
+
 # Checks that CI runs; the model, testbench and signoff folders add theirs to CI_TARGETS
 CI_TARGETS += check-floorplan-fails check-vt-fails
 CI_TARGETS += check-scan-fails check-routed-fails check-names-fails check-gds-merge-fails

@@ -14,6 +14,9 @@ make target         what it measures                     limit                sc
                     after both resets, from all X                             ``tb/slc_reset_tb.sv``
 ``hit-latency``     hit latency of each bank in the      12 cycles            ``scripts/hit_latency.py``
                     testbench's workload run
+``routed-latency``  hit latency of each bank and read    12 cycles, 0.98      ``scripts/routed_latency.py``
+                    beats per cycle of each port in the  beats per cycle
+                    workload run on the routed netlists
 ``ir-sum``          worst static drop of the partition   3% per rail          ``scripts/ir_sum.py``
                     plus that of the top, per rail
 ``clock-report``    clock insertion and skew of ``clk``  650 ps, 120 ps       ``scripts/clock_report.tcl``
