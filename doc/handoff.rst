@@ -1,0 +1,298 @@
+Integration notes for the SoC
+=============================
+
+Caracara-SLC reaches the SoC as one hard macro, ``slc_top``, of 1286.4 um by
+285.93 um. It contains the four copies of the partition ``slc_bank``
+(``u_bank0`` to ``u_bank3`` from west to east) and the top logic, which stands in
+a column 67 um wide at the west end. Every signal pin lies on the west edge or on
+the south and north edges over that column, and the supply pins run the full
+height of the die on M9.
+
+Unless a figure names another run, it comes from ``make handoff`` on the top of
+run 313 (the routed ECO layout) with the partition of CI run 280. Sign-off runs 320
+and 281 judged these layouts.
+
+Files
+-----
+
+``make handoff`` collects the views into ``build/handoff``:
+
+=========================  =============================================================
+file                       what it is
+=========================  =============================================================
+``slc_top.gds``            the top's final GDS, with the partition's own GDS merged in
+                           for all four copies
+``slc_top.lef``            abstract of the top, written by the router from its final
+                           database
+``slc_top_SS.lib``,        timing view of the top at one corner each (below)
+``slc_top_TT.lib``,
+``slc_top_FF.lib``
+``slc_top.v``              final netlist of the top, with ``slc_bank`` as a cell
+``slc_bank.v``             final netlist of the partition, the same for all four copies
+``slc_top_SS.spef``,       parasitics of the top at each corner
+``slc_top_TT.spef``,
+``slc_top_FF.spef``
+``slc_bank.spef``          parasitics of the partition, for every corner and copy
+``slc_top.func.sdc``,      constraints of the functional and the scan shift mode, as
+``slc_top.shift.sdc``      committed in ``constraints/``
+``scan_chains.tsv``        ports, clock and length of every scan chain
+``supplies.tsv``           supply pins with their current and static drop
+``clock.tsv``              insertion and skew of ``clk`` at each corner
+``MANIFEST.json``          size, SHA-256 and source of every file, the figures above
+                           and what is not measured
+=========================  =============================================================
+
+The kit has one set of extraction rules, so the parasitics are the same at every
+corner. The flow writes the top's SPEF at SS and FF, where it times the top, and
+the hand-off extracts the TT one in the same way. It equals the flow's SS SPEF but
+for rounding in the last digit of some values. The partition's flow writes one
+SPEF for all corners.
+
+You make the hand-off after ``make top-final``, ``make bank-views`` and ``make
+clock-report``. The current and drop come from the sign-off reports in
+``build/signoff``, which a whole run of each level writes. The target fails if any
+view is missing, empty, cut short or of another design, and then copies nothing. A
+figure that it cannot read is written as "not measured", and the manifest's
+``status`` then reads ``incomplete`` and lists it. A figure made on another layout
+is not measured either. The sign-off figures are taken only if that run read the DEF
+that is handed off, and the clock figures only if the clock report is newer than the
+netlists and SPEF that it read. On 3 threads ``make handoff`` took 2 min 35 s, and
+its largest process held 1.3 GB. ``make handoff-fails`` shows the target failing on
+an empty, a missing, a foreign and a cut view, and shows the manifest marked
+incomplete when the sign-off reports are left out and the clock report is older than
+its inputs.
+
+Timing views
+------------
+
+Each Liberty view is written by ``flow/scripts/handoff_views.tcl`` in a session of
+its own, with only that corner's libraries loaded. With several corners loaded, the
+fast view would take the slow corner's clock-to-output and hide hold misses. The
+partition copies are timed by the partition's own view of the same corner.
+
+======  =============================  ==================  =====================
+view    cells                          partition view      SPEF
+======  =============================  ==================  =====================
+SS      kit SS, 0.63 V, 100 C          ``slc_bank_WC``     ``slc_top_SS.spef``
+TT      kit TT, 0.70 V, 25 C           ``slc_bank_TC``     ``slc_top_TT.spef``
+FF      kit FF, 0.77 V, 0 C            ``slc_bank_BC``     ``slc_top_FF.spef``
+======  =============================  ==================  =====================
+
+The views are timed with ``slc_top.func.sdc`` without its ``set_driving_cell``
+lines, because the model would otherwise count the clock port's driver into every
+arc. The clocks are propagated, so every arc already holds the clock tree's
+insertion. You therefore time the cluster's ``clk`` and ``apb_pclk`` pins as the
+ends of your own tree and add no latency for the inside.
+
+The SDC is read as the flow reads it, with ``scan_en`` and ``test_mode`` free.
+The router's timing model leaves out every exception given with ``-through`` or
+``-to``, so these paths are timed as plain single-cycle paths in the views:
+
+* the setup of ``scan_out[15:0]``, which the SDC releases because the partition
+  chains move only in shift,
+* the inputs ``scan_en`` and ``test_mode``, which the SDC gives 14 ``clk``
+  periods, because both are static outside test.
+
+In functional timing you hold ``scan_en`` and ``test_mode`` at 0 and release the
+setup of ``scan_out[15:0]``, as sign-off does.
+
+Each view records a minimum period for its clock pins:
+
+======  ======================  ===========================
+view    ``clk`` (ps)            ``apb_pclk`` (ps)
+======  ======================  ===========================
+SS      1079.1                  671.3
+TT      819.1                   450.8
+FF      673.3                   328.1
+======  ======================  ===========================
+
+``clk`` runs at 714 ps, so in this build the cluster meets its clock at FF only.
+The sessions that wrote the views read a setup WNS of -363.6 ps at SS, -114.9 ps
+at TT and -10.7 ps at FF, and a hold WNS of -11.4 ps at FF. Sign-off's figures are
+under the open items below.
+
+Pins
+----
+
+The pins are placed by ``flow/floorplan/top.py``. The positions below are pin
+centres along each edge, measured from the south-west corner, as read from
+``slc_top.lef``. The east edge has no pins.
+
+=====  ===========================================  ===============  ============
+edge   ports                                        position (um)    layers
+=====  ===========================================  ===============  ============
+west   ``up0_wd_*``                                 1.2 to 52.8      M4, M6
+west   ``up0_rd_*``                                 53.7 to 107.3    M4, M6
+west   ``up0_req_*``                                108.3 to 134.2   M4, M6
+west   ``up1_req_*``                                135.7 to 161.3   M4, M6
+west   ``up1_rd_*``                                 162.3 to 215.9   M4, M6
+west   ``up1_wd_*``                                 216.9 to 268.6   M4, M6
+west   ``snp_*``                                    270.1 to 284.8   M4, M6
+south  ``clk``                                      1.2              M5
+south  ``rst_n``                                    1.8              M5
+south  ``test_mode``, ``scan_en``                   2.4, 3.0         M5
+south  ``scan_in[18:0]``, ``scan_out[18:0]``        3.0 to 8.9       M5, M7
+south  ``axi_*``                                    9.6 to 66.4      M5, M7
+north  ``apb_*``, with ``apb_pclk`` and             1.7 to 65.4      M5, M7
+       ``apb_presetn``
+=====  ===========================================  ===============  ============
+
+The two ports' requests meet in the middle of the west edge, where the top decides
+the reads it takes at the pins, with the read data and then the write data further
+out. You should bring the upstream interconnect to the west edge and the memory
+controller to the south edge at the west end.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.4 GHz (714 ps) and ``apb_pclk`` at 100 MHz. The two are
+asynchronous, and the cluster synchronizes every crossing itself. ``clk`` enters
+at the south-west corner, where the top's clock spine starts.
+
+================  =====================  ============================================
+reset             minimum length         effect
+================  =====================  ============================================
+``rst_n``         32 ``clk`` cycles      resets all ``clk`` logic and every transfer
+                                         on the upstream, snoop and AXI ports
+``apb_presetn``   4 ``apb_pclk`` cycles  resets the APB side of the register
+                                         handshake
+================  =====================  ============================================
+
+The resets need no order. Either may be asserted alone at any time, and both may be
+asserted together or overlapping, which the testbench's ``reset_min`` run covers.
+Each is asserted asynchronously and released inside the cluster two edges of its
+clock after it rises. After ``rst_n`` rises, the banks clear their tags and
+directory, and ``upN_req_ready`` stays low until they are done. The specification
+gives 300 cycles for this, and the gate-level run below took 270. ``rst_n`` is also
+the reset of the AXI interface, so your memory controller must reset with it
+(doc/interface.rst).
+
+Clock latency
+-------------
+
+``make clock-report`` times ``clk`` from the pin to every register of both levels
+on the final netlists and SPEF. In this build (made for the hand-off, with the
+figures of run 312):
+
+======  ==========  ======================  ==========  =========================
+corner  registers   insertion (ps)          skew (ps)   limit
+======  ==========  ======================  ==========  =========================
+SS      66,940      804.6 to 923.2          118.6       insertion over 650 ps
+TT      66,940      649.2 to 738.9          89.7        insertion over 650 ps
+FF      66,940      554.3 to 646.5          92.2        met
+======  ==========  ======================  ==========  =========================
+
+If your tree balances the cluster against other sinks, take the insertion of the
+corner that you balance at. The partition's registers are the latest at every
+corner, and the top's own registers lie inside their range.
+
+Test mode and scan
+------------------
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. In shift both are
+1, and the clock gates then pass the clock. ``slc_top.shift.sdc`` times shift at
+100 MHz on both clocks. In test mode the resets bypass their synchronizers, so the
+tester drives them directly.
+
+The 19 chains are traced by ``make handoff`` from the final netlists, through the
+partitions' chains (``scan_chains.tsv``). Chain ``4b + k`` runs through chain
+``k`` of ``u_bankb``, and each flop inverts, since the kit's scan flop has only an
+inverted output:
+
+=============  ============  ========  ========================  ==========
+chains         clock         flops     through                   inverting
+=============  ============  ========  ========================  ==========
+0, 4, 8, 12    ``clk``       5,236     chain 0 of each copy      no
+1, 5, 9, 13    ``clk``       5,237     chain 1 of each copy      yes
+2, 6, 10, 14   ``clk``       5,236     chain 2 of each copy      no
+3, 7, 11, 15   ``clk``       5,237     chain 3 of each copy      yes
+16, 17         ``clk``       9,258     the top alone             no
+18             ``apb_pclk``  50        the top alone             no
+=============  ============  ========  ========================  ==========
+
+Chain 18 shifts on ``apb_pclk`` and must stand still while ``clk`` shifts. ``make
+scan-sim`` shifted a pattern through every chain of these netlists at its traced
+length (run 318). Capture has not been simulated.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on M9. Each net has straps 1.6 um wide at a
+20 um pitch, which run from 1.611 um to 285.399 um, 64 for ``VDD`` and 65 for
+``VSS``. Below them the grid has straps on M8 (1.6 um at 20 um) and M7 (0.544 um
+at 10.8 um), which reach the partitions' M6 pins and the rails
+(``flow/scripts/pdn_top.tcl``).
+
+``supplies.tsv`` gives each rail's current and static drop from the sign-off runs at
+TT on the workload. The top's run counts each partition copy at its view's power,
+which is none, so the cluster's current adds four times the partition's own:
+
+========  ===========  ===============  ============  ==============  ===========
+rail      top (mA)     partition (mA)   cluster (mA)  drop, top (%)   drop, sum
+                                                                      (%)
+========  ===========  ===============  ============  ==============  ===========
+VDD       98.4         355.7            1,521.3       3.96            7.06
+VSS       98.4         355.7            1,521.3       2.69            5.78
+========  ===========  ===============  ============  ==============  ===========
+
+The top's current comes from 68.9 mW of workload power at 0.70 V in run 320, and
+the partition's from 249.0 mW in run 281. The drop of each level is static, with
+every M9 pin shape held at the supply, and the sum adds the partition's own drop
+(3.10% and 3.09%) to the top's as ``make ir-sum`` does. Both levels are over their
+shares of the 3% per rail, at the writeback buffer's register files in the top and
+the fill buffer's in the partition. Your own grid and bumps come on top of this
+drop.
+
+Routing over the cluster
+------------------------
+
+No SoC wire may cross the cluster. The abstract blocks M1 to M9 over the whole
+outline, because the top uses all of them. Inside, the partition routes its signals
+on M2 to M6 with its supply pins on M6, and the top routes on M2 to M7
+(``flow/slc_top/config.mk``), with its supply grid on M7 to M9. M8 and M9 carry the
+grid alone, but an abstract that left their free tracks open has not been written
+or checked.
+
+Latency and throughput at the pins
+----------------------------------
+
+``make routed-latency`` runs the testbench's workload on ``slc_top.v`` with
+``slc_bank.v`` under all four copies, the kit's cell models and the macro models of
+``rtl/macros``, in four states from X. On these netlists every bank returns a hit
+12 cycles after it accepts the request, at the limit of 12, and both ports read
+1.000 beat per cycle against the limit of 0.98. The run took 34 s and 2.2 GB in the
+netlist simulation hook on 3 threads.
+
+Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``), the testbench on these
+netlists does not fit the 30 minutes and 20 GB allowed for its build. Verilator's
+elaboration alone ran for more than 35 minutes on one thread and held 11 GB, before
+any C++ was compiled. The script stops a build at those limits, and judges a log
+from either simulator with ``ROUTED_LATENCY_LOG``.
+
+Open items of this build
+------------------------
+
+The hand-off of this build is for floorplanning and early timing at the SoC. It
+cannot be signed off, for these reasons:
+
+* The partition's route of CI run 280 was taken past its overflow and left
+  148,541 router violations, so its GDS, SPEF and views describe a dirty layout.
+  The top's route has none.
+* Setup misses 714 ps by 364.3 ps at SS, 144.8 ps at TT and 56.8 ps at FF, and hold
+  misses by 32.1 ps at FF (sign-off run 320). The worst setup paths are the hops
+  between partitions, which the dirty partition route makes late, and the worst
+  hold paths run from ``axi_rdata`` into the memory queue.
+* The static drop is over 3% on both rails (above), and ``clk``'s insertion is over
+  650 ps at SS and TT.
+* The merged GDS passes the project's merge check (run 324), but no sign-off run has
+  finished DRC and LVS on it.
+* After both figures, the workload on the netlists reads X on ``upN_rd_valid`` and
+  ``snp_valid`` from cycle 13,197 of the mixed traffic. The top's netlist with the
+  partition's RTL runs the whole workload clean, and so does the RTL in four
+  states, so the X starts in the partition's netlist. A monitor of the partition
+  pins, kept outside the repository, saw the first X leave ``u_bank0`` on its own
+  westbound response (``wo_l0_rsp_valid``) in cycle 13,196, from where it spreads.
+  Its source inside the partition has not been traced.
+* The mode SDCs source ``/opt/signoff/sdc.tcl``, which counts the port budgets
+  from the registers' mean clock arrival. Outside this machine you need that file
+  or the same budgets counted from the clock.
