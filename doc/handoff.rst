@@ -263,10 +263,12 @@ Latency and throughput at the pins
 1.000 beat per cycle against the limit of 0.98. The run took 34 s and 2.2 GB in the
 netlist simulation hook on 3 threads.
 
-Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``), the testbench on these
-netlists does not fit the 30 minutes and 20 GB allowed for its build. Verilator's
-elaboration alone ran for more than 35 minutes on one thread and held 11 GB, before
-any C++ was compiled. The script stops a build at those limits, and judges a log
+Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``, 4 build threads), the
+testbench on these netlists does not fit the 30 minutes and 20 GB allowed for its
+build. Verilator's elaboration ran on one thread for 41 minutes and grew to 11.1 GB
+without reaching the C++ compile. The machine's out-of-memory killer then ended it,
+since other runs beside it had taken the rest of the memory, so its full build time
+and memory are not known. The script stops a build at those limits, and judges a log
 from either simulator with ``ROUTED_LATENCY_LOG``.
 
 Open items of this build
@@ -289,10 +291,11 @@ cannot be signed off, for these reasons:
 * After both figures, the workload on the netlists reads X on ``upN_rd_valid`` and
   ``snp_valid`` from cycle 13,197 of the mixed traffic. The top's netlist with the
   partition's RTL runs the whole workload clean, and so does the RTL in four
-  states, so the X starts in the partition's netlist. A monitor of the partition
-  pins, kept outside the repository, saw the first X leave ``u_bank0`` on its own
-  westbound response (``wo_l0_rsp_valid``) in cycle 13,196, from where it spreads.
-  Its source inside the partition has not been traced.
+  states, so the X starts in the partition's netlist. Monitors of the partition's
+  pins and flops, kept outside the repository, found the first control flop to turn
+  X in ``u_bank0``'s transaction table (``u_table/valid[0]``, cycle 13,177), and the
+  first X leaving ``u_bank0`` on its own westbound response (``wo_l0_rsp_valid``,
+  cycle 13,196). Why that entry's valid bit turns X has not been traced.
 * The mode SDCs source ``/opt/signoff/sdc.tcl``, which counts the port budgets
   from the registers' mean clock arrival. Outside this machine you need that file
   or the same budgets counted from the clock.
