@@ -37,8 +37,8 @@ class View:
         self.corners = list(corners)
 
 
-# Content checks
-# Each reads only the head and tail of a text view, enough to tell a cut or foreign file.
+# Check what a view holds
+# Each check reads only the head and tail of a text view, enough to tell a cut or foreign file.
 def text_ends(path, size=65536):
     with open(path, "rb") as file:
         head = file.read(size).decode(errors="replace")
@@ -86,7 +86,7 @@ def spef_check(design):
     return check_text([r"^\*SPEF", rf'^\*DESIGN "{design}"'], [r"\S"])
 
 
-# Views of a layout
+# List the views of a layout
 def spef_views(level, results, work):
     flow = {corner: results / f"6_final.{corner.lower()}.spef" for corner in CORNERS}
     written = {corner: path for corner, path in flow.items() if path.exists()}
@@ -155,7 +155,7 @@ def check_views(views, modes):
     return failures
 
 
-# Scan chains, traced from the netlists
+# Trace the scan chains from the netlists
 def scan_chains(top_netlist, bank_netlist):
     started = time.monotonic()
     failures = []
@@ -192,7 +192,7 @@ def scan_chains(top_netlist, bank_netlist):
     return rows, failures
 
 
-# Supply pins and their sign-off figures
+# Read the supply pins and their sign-off figures
 def supply_pins(lef):
     pins = {}
     name = None
@@ -315,7 +315,7 @@ def supplies(lef, signoff_dir, top_results, bank_results, copies):
     return rows, missing, list(pins)
 
 
-# Clock insertion and skew from the clock report
+# Read the clock report's insertion and skew
 REPORT_INPUT = re.compile(r"^clock_report: (top netlist|bank netlist|top SPEF|bank SPEF) (\S+)$")
 REPORT_LEVEL = re.compile(r"^clock_report: (SS|TT|FF) (\S+)\s+(\d+) clock pins, insertion\s+([-\d.]+) to\s+([-\d.]+) ps")
 REPORT_INSERTION = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) insertion ([-\d.]+) ps, limit ([\d.]+) ps$")
@@ -418,7 +418,7 @@ def collect(args):
         if old.is_file() or old.is_symlink():
             old.unlink()
 
-    # Copy the views and sum them
+    # Copy the views and hash them
     files = []
     hashes = {}
     for view in views:
@@ -526,7 +526,7 @@ def fmt(value):
     return f"{value:.2f}" if isinstance(value, float) else str(value)
 
 
-# Spoil copies of the inputs and expect the collection to fail
+# Spoil copies of the inputs and expect failures
 def run_fails(args):
     views, modes = plan(args)
     scratch = Path(tempfile.mkdtemp(prefix="handoff_fails_", dir=args.out.parent if args.out.parent.exists() else None))

@@ -139,7 +139,7 @@ def judge(log_path, banks, ports, latency_limit, rate_limit, seed=None):
     return 1 if failures else 0
 
 
-# Partition copies and upstream ports of the RTL, for a log judged alone
+# Count the partition copies and ports of the RTL
 def rtl_counts():
     design = json.loads((ROOT / "designs" / "slc_top.json").read_text())
     text = next((ROOT / name).read_text() for name in design["files"] if name.endswith(f"/{design['top']}.sv"))
@@ -148,7 +148,7 @@ def rtl_counts():
     return banks, ports
 
 
-# Inputs of the netlist run
+# Gather the inputs of the netlist run
 def netlist_modules(path, module):
     text = Path(path).read_text(errors="replace")
     if not re.search(rf"^module {module}\b", text, re.M):
@@ -193,7 +193,7 @@ def file_list(args, folder):
     return path, includes, design["bench"]["top"], copies, ports
 
 
-# Run a command with its time and the peak memory of its whole process tree
+# Run a command and measure its time and peak memory
 def measured(command, log_path, time_limit, memory_limit_gb, cwd=ROOT, echo=None):
     started = time.monotonic()
     peak = [0]
@@ -302,7 +302,7 @@ def run(args):
     return result
 
 
-# Bad logs and netlists, each of which must fail
+# Judge bad logs and netlists, each of which must fail
 def self_test(args):
     folder = Path(tempfile.mkdtemp(prefix="routed_latency_"))
     banks, ports = rtl_counts()
