@@ -295,7 +295,12 @@ cannot be signed off, for these reasons:
   pins and flops, kept outside the repository, found the first control flop to turn
   X in ``u_bank0``'s transaction table (``u_table/valid[0]``, cycle 13,177), and the
   first X leaving ``u_bank0`` on its own westbound response (``wo_l0_rsp_valid``,
-  cycle 13,196). Why that entry's valid bit turns X has not been traced.
+  cycle 13,196). The input cone of ``valid[0]`` in the netlist reads entry 0's
+  other fields (``deps``, ``targets``, ``refetch`` and more), which are X from
+  reset on, since the RTL resets only ``valid``, ``held`` and ``op_pending``. An
+  ``if`` in the RTL takes an X condition as false, where the gates pass the X on, so
+  this may be pessimism of the netlist simulation rather than a fault. That has not
+  been shown.
 * The mode SDCs source ``/opt/signoff/sdc.tcl``, which counts the port budgets
   from the registers' mean clock arrival. Outside this machine you need that file
   or the same budgets counted from the clock.
