@@ -258,9 +258,11 @@ Latency and throughput at the pins
 
 ``make routed-latency`` runs the testbench's workload on ``slc_top.v`` with
 ``slc_bank.v`` under all four copies, the kit's cell models and the macro models of
-``rtl/macros``, in four states from X. On these netlists every bank returns a hit
-12 cycles after it accepts the request, at the limit of 12, and both ports read
-1.000 beat per cycle against the limit of 0.98. The run took 34 s and 2.2 GB in the
+``rtl/macros``, in four states from X. Linked, they hold 587,114 instances as ``make
+clock-report`` counts them, which are the top's 71,634 cells, four copies of the
+partition's 128,842 and the macros. On these netlists every bank returns a hit 12
+cycles after it accepts the request, at the limit of 12, and both ports read 1.000
+beat per cycle against the limit of 0.98. The run took 34 s and 2.2 GB in the
 netlist simulation hook on 3 threads.
 
 Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``, 4 build threads), the
