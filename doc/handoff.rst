@@ -56,7 +56,7 @@ figure that it cannot read is written as "not measured", and the manifest's
 ``status`` then reads ``incomplete`` and lists it. A figure made on another layout
 is not measured either. The sign-off figures are taken only if that run read the DEF
 that is handed off, and the clock figures only if the clock report is newer than the
-netlists and SPEF that it read. On 3 threads ``make handoff`` took 2 min 35 s, and
+netlists and SPEF that it read. On 4 threads ``make handoff`` took 1 min 50 s, and
 its largest process held 1.3 GB. ``make handoff-fails`` shows the target failing on
 an empty, a missing, a foreign and a cut view, and shows the manifest marked
 incomplete when the sign-off reports are left out and the clock report is older than
