@@ -262,16 +262,17 @@ Latency and throughput at the pins
 clock-report`` counts them, which are the top's 71,634 cells, four copies of the
 partition's 128,842 and the macros. On these netlists every bank returns a hit 12
 cycles after it accepts the request, at the limit of 12, and both ports read 1.000
-beat per cycle against the limit of 0.98. The run took 34 s and 2.2 GB in the
+beat per cycle against the limit of 0.98. The run took 33 s and 2.4 GB in the
 netlist simulation hook on 3 threads.
 
 Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``, 4 build threads), the
 testbench on these netlists does not fit the 30 minutes and 20 GB allowed for its
-build. Verilator's elaboration ran on one thread for 41 minutes and grew to 11.1 GB
-without reaching the C++ compile. The machine's out-of-memory killer then ended it,
-since other runs beside it had taken the rest of the memory, so its full build time
-and memory are not known. The script stops a build at those limits, and judges a log
-from either simulator with ``ROUTED_LATENCY_LOG``.
+build. Verilator's elaboration runs on one thread, and it had not reached the C++
+compile after 47 minutes, holding 11.1 GB. Its full build time and memory are not
+known. The first build was ended by the machine's out-of-memory killer after 41
+minutes, while other runs took the rest of the memory, and the second was stopped at
+47 minutes before that could happen again. The script stops a build at the limits,
+and judges a log from either simulator with ``ROUTED_LATENCY_LOG``.
 
 Open items of this build
 ------------------------

@@ -212,7 +212,7 @@ def measured(command, log_path, time_limit, memory_limit_gb, cwd=ROOT, echo=None
                     except psutil.Error:
                         pass
                 peak[0] = max(peak[0], total)
-                if total > memory_limit_gb * 2**30 and not over:
+                if total > memory_limit_gb * 1e9 and not over:
                     over.append(total)
                     kill_tree(root)
                 if time.monotonic() - started > time_limit and not over:
@@ -234,7 +234,7 @@ def measured(command, log_path, time_limit, memory_limit_gb, cwd=ROOT, echo=None
         verdict = f"ran past {time_limit} s"
     elif over:
         verdict = f"went over {memory_limit_gb:g} GB"
-    return process.returncode, seconds, peak[0] / 2**30, verdict
+    return process.returncode, seconds, peak[0] / 1e9, verdict
 
 
 def kill_tree(root):
