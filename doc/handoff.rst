@@ -283,8 +283,8 @@ cannot be signed off, for these reasons:
 * The partition's route of CI run 280 was taken past its overflow and left
   148,541 router violations, so its GDS, SPEF and views describe a dirty layout.
   The top's route has none.
-* Setup misses 714 ps by 364.3 ps at SS, 144.8 ps at TT and 56.8 ps at FF, and hold
-  misses by 32.1 ps at FF (sign-off run 320). The worst setup paths are the hops
+* Setup misses the 714 ps clock by 364.3 ps at SS, 144.8 ps at TT and 56.8 ps at FF,
+  and hold misses by 32.1 ps at FF (sign-off run 320). The worst setup paths are the hops
   between partitions, which the dirty partition route makes late, and the worst
   hold paths run from ``axi_rdata`` into the memory queue.
 * The static drop is over 3% on both rails (above), and ``clk``'s insertion is over
