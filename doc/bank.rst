@@ -124,10 +124,11 @@ Lookup credits
 ~~~~~~~~~~~~~~
 
 Every command except RETURN and VICTIM holds one of the top's 12 credits. The
-credit returns on ``wo_l0_credit`` one cycle after the lookup's directory write
-leaves the buffer, or one cycle after S3 when the lookup writes nothing. The retire
-is registered before it is counted, because a drain depends on the own lane's
-command of the same cycle. Replays hold no
+credit returns on ``wo_l0_credit`` in the cycle after S3 when the lookup writes
+nothing, or two cycles after the lookup's directory write leaves the buffer. The
+retire is registered before it is counted, because a drain depends on the own
+lane's command of the same cycle. The verdict of S3 arrives late, so it only
+chooses between credit counts prepared from registers. Replays hold no
 top credit. One replay at a time runs under the bank's own replay token, which
 is released when its write leaves the buffer or when it writes nothing. The
 buffer therefore holds at most 13 writes. Holding top credits for replays

@@ -69,11 +69,12 @@ not been written yet.
        false summary match
    * - 5
      - Almost every lookup writes its directory set, and the single-port
-       macros drain writes only in cycles without a lookup. With an 11-cycle
+       macros drain writes only in cycles without a lookup. With a 12-cycle
        credit loop, a small write buffer holds a bank far below one lookup a
        cycle.
      - misses one lookup a cycle as first planned
-     - 12 lookup credits and a 12-entry directory write buffer. Dirty and
+     - 12 lookup credits and a 13-entry directory write buffer, one entry
+       for each credit and one for the bank's replay. Dirty and
        replacement state are kept in flops, so lookups never write the tags.
        doc/interface.rst states the sustained rate of writing lookups, one
        every two cycles.

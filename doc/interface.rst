@@ -514,8 +514,10 @@ on ``wo_l0_rsp_*`` in cycle *c* + 4 (beat 0) and *c* + 5 (beat 1). A RETURN
 or VICTIM command is answered in the same slot. Every command but RETURN and
 VICTIM takes one of the top's 12 lookup credits for the bank, which comes back
 on ``credit`` once the command's directory write has drained or it is known to
-write nothing. The top must hold a credit before it issues, and issues at most
-one command a cycle to a bank.
+write nothing. A command on ``wi_l0_cmd`` in cycle *c* that writes nothing
+returns its credit in cycle *c* + 4, or later while other credits are due or the
+bank holds its credits back. The top must hold a credit before it issues, and
+issues at most one command a cycle to a bank.
 
 The top reserves the bank's westbound bus for the fixed slot of every command
 it issues: two cycles for RD_SHARED, RD_UNIQUE, RETURN and VICTIM, one cycle for

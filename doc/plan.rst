@@ -207,15 +207,36 @@ lookups that all write the directory        1/2 a cycle                 2x
 A port's read bus carries one DATA response every two cycles. The port
 itself therefore sets the rate of the stream and has no spare slot.
 
-Each command except RETURN and VICTIM takes one of 12 lookup credits that the
-top holds for each bank. The loop from issue to the credit's return is
-11 cycles for every bank, because the command path is padded, so 12 credits
-keep one lookup a cycle going with one to spare. A credit comes back once the
-lookup's directory write has drained or the lookup is known to write nothing.
+Each command except RETURN and VICTIM takes one of 12 lookup credits
+(``LOOKUP_CREDITS``) that the top holds for each bank. A credit comes back once
+the lookup's directory write has drained or the lookup is known to write
+nothing. For a lookup that writes nothing, the loop from the grant to the next
+grant of the same credit is counted in cycles below.
+
+======  =====  =======  =========  ====  =========  =======  =====
+bank    issue  padding  eastbound  bank  westbound  capture  total
+======  =====  =======  =========  ====  =========  =======  =====
+0       1      6        0          4     0          1        12
+1       1      4        1          4     1          1        12
+2       1      2        2          4     2          1        12
+3       1      0        3          4     3          1        12
+======  =====  =======  =========  ====  =========  =======  =====
+
+The issue registers are loaded at the edge after the grant, and the padding and
+the eastbound stations bring the command onto the bank's own lane. The bank
+decides at S3 that the lookup writes nothing and loads its ``credit`` register
+at the end of S3, four cycles after the command was on its lane. The credit
+then crosses the westbound stations into the top's capture register at the
+partition edge, and the scheduler grants it again in the cycle in which that
+register holds it. The padding makes the loop the same 12 cycles in every
+bank, so 12 credits keep one lookup a cycle going with none to spare. Any
+register added to this loop lowers the rate to 12 lookups in 13 cycles.
+
 A write drains only in a cycle without a lookup, so when every lookup writes,
 lookups and drains alternate and a bank takes one lookup every two cycles. The
-directory write buffer has 12 entries, one for each credit, and cannot
-overflow.
+credit of a write comes back two cycles after the write leaves the buffer. The
+directory write buffer has 13 entries, one for each credit and one for the
+bank's replay (doc/bank.rst), and cannot overflow.
 
 A stream of RD_SHARED hits from agents that do not yet hold the line writes
 every lookup, and still has twice the rate it needs. A stream with one EVICT

@@ -263,7 +263,7 @@ Left out
 * Replays of waiting entries and the directory writes that entries make when
   they finish are not modelled. The model assumes that a transaction's
   directory record is written by the lookup that takes its entry.
-* The credit loop is one cycle instead of eleven, and the stations of banks 1
+* The credit loop is one cycle instead of twelve, and the stations of banks 1
   to 3 are left out, since they only delay the lookup and its credit.
 * The pipeline follows the four edges of the plan. The RTL pipeline in
   doc/bank.rst (S0 to S6, with the push to the write buffer in S5 and

@@ -201,7 +201,9 @@ The top counts lookup credits itself. The bank counts the other three, and the
 top's queues are sized so that a bank holding a credit always finds room. The
 lookup credits, late responses and victims that the scheduler counts take each
 grant one cycle late, from a register, and a count of one that the last grant
-has used is read as zero.
+has used is read as zero. A lookup credit can be granted in the cycle in which
+its capture register holds it, before the count takes it, which keeps the
+credit loop at 12 cycles (doc/plan.rst).
 
 Memory side
 -----------

@@ -1374,12 +1374,12 @@ module slc_bank_lookup
 
   // Lookup credits
   logic [4:0] credits_due;
+  logic [4:0] credits_queued;
   logic credit_now;
   logic credit_later;
 
   // Register a retired directory write before it is counted, because a drain depends on the
-  // own lane's command of the same cycle. Its credit returns a cycle later, within the spare
-  // credit of the loop.
+  // own lane's command of the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_later <= 1'b0;
@@ -1404,16 +1404,25 @@ module slc_bank_lookup
     end
   end
 
+  // Return the credit of a lookup that writes nothing straight from S3. The verdict comes late
+  // in the cycle, so it only selects between counts prepared from registers.
+  assign credit_now = s3.valid && s3.lane && !commit_write;
+  assign credits_queued = credits_due + 5'(credit_later);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_due <= '0;
       credit <= 1'b0;
-      credit_now <= 1'b0;
     end else begin
-      credit_now <= s3.valid && s3.lane && !commit_write;
       // Keep credits back while the sequencer waits for the data macros
-      credits_due <= credits_due + 5'(credit_now) + 5'(credit_later) - 5'((credits_due != '0) && !credit_hold);
-      credit <= (credits_due != '0) && !credit_hold;
+      if (credit_hold) begin
+        credits_due <= credit_now ? credits_queued + 5'd1 : credits_queued;
+      end else if (credit_now) begin
+        credits_due <= credits_queued;
+      end else begin
+        credits_due <= (credits_queued == '0) ? '0 : credits_queued - 5'd1;
+      end
+      credit <= !credit_hold && (credit_now || credit_later || (credits_due != '0));
     end
   end
 

@@ -477,7 +477,10 @@ module slc_lane_scheduler
 
   // Count lookup credits, late responses and victims. Each count takes this
   // cycle's grants one cycle late, so that no adder follows the grant logic,
-  // and the count of one that a grant has just used is read as zero.
+  // and the count of one that a grant has just used is read as zero. A lookup
+  // credit that arrives in this cycle can be granted at once, from its capture
+  // register, because the loop needs every cycle for 12 credits to keep one
+  // lookup a cycle going.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issued_q <= '0;
@@ -492,7 +495,7 @@ module slc_lane_scheduler
 
   for (genvar b = 0; b < 4; b++) begin : g_count
     assign credit_count_next[b] = credit_count[b] + 4'(bank_credit[b]) - 4'(issued_last[b]);
-    assign credit_ok[b] = !credit_zero[b] && !(credit_one[b] && issued_last[b]);
+    assign credit_ok[b] = (!credit_zero[b] && !(credit_one[b] && issued_last[b])) || bank_credit[b];
     assign victim_pending[b] = (victim_count[b] != 5'd0) && !(victim_taken_q[b] && (victim_count[b] == 5'd1));
     for (genvar p = 0; p < 2; p++) begin : g_port
       assign return_pending[p][b] = (return_count[b][p] != 6'd0)
