@@ -35,7 +35,10 @@ module                       contents
 ===========================  ========================================================================
 
 The only parameter is ``TRANSACTION_ENTRIES``, with its default from
-``slc_pkg``. The RTL is checked at 12, 32 and 40.
+``slc_pkg``. It can be set from 12 to 39, because the table's extra entry for
+writebacks must stay below the victim slots of the fill buffer. Verilator lint
+(``--lint-only -Wall``) warns only of unused ``slc_pkg`` parameters at 12, 32
+and 39.
 
 Lookup pipeline
 ---------------
@@ -204,13 +207,15 @@ An entry is allocated at S3 by a lookup that cannot finish in its fixed slot.
   one to three cycles ahead. Its fixed slot is cancelled.
 * Every accepted WR_BACK, to hold its line until it is in the data array.
 
-A WR_BACK writes its two beats, through a lane register, into the fill-buffer
-slot of the lowest free entry. That entry is held until S3, then allocated or
-released at S4. Other allocations take the highest free entry, and only while at
-least two entries are free, because the last one is kept for a writeback. A
-lookup that needs an entry and finds none answers RETRY. EVICT and SNP_ACK
-never take an entry. An EVICT of a line with a pending entry, tracker or
-same-line lookup ahead changes nothing and completes with DONE.
+The table has one entry more than ``TRANSACTION_ENTRIES``, and only WR_BACK
+takes that entry (doc/interface.rst gives the reason). Reads take the highest
+free entry below it. A WR_BACK writes its two beats, through a lane register,
+into the fill-buffer slot of its entry, which is the extra one when that is
+free and else the lowest free entry. That entry is held until S3, then
+allocated or released at S4. A lookup that needs an entry and finds none
+answers RETRY. EVICT and SNP_ACK never take an entry. An EVICT of a line with a
+pending entry, tracker or same-line lookup ahead changes nothing and completes
+with DONE.
 
 The directory is updated eagerly at S3, in pipeline order. An entry then waits
 for every older entry and tracker of its line (a dependency vector that clears
@@ -333,7 +338,7 @@ DRAM is never read before the victim's write.
 ================  =================================================
 fill-buffer slot  use
 ================  =================================================
-0 to E - 1        transaction entries (E = ``TRANSACTION_ENTRIES``)
+0 to E            transaction entries (E = ``TRANSACTION_ENTRIES``)
 40 to 55          victim lines
 56 to 63          spill trackers
 ================  =================================================
@@ -358,7 +363,7 @@ outcome of an older entry still to come     younger reads defer, writebacks go f
 record displaced from its spill slot        tracker covers the line by set and partial tag until
                                             the slot is read
 stale or duplicate summaries                repair on replay, then the next way
-entries all waiting for writebacks          the last free entry is kept for a writeback
+entries all waiting for writebacks          the table's extra entry takes writebacks alone
 refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
 refetched slot changed before the replay    the slot is read again once the change is done
 miss read of a line whose victim waits      the miss read waits until the victim has left

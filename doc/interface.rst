@@ -202,11 +202,12 @@ SNP_ACK     Answers one back-invalidation, named by its snoop id. It always     
 
 Any request except SNP_ACK and EVICT can complete with RETRY when its bank has
 no free transaction entry or fill-buffer slot for it, or when its directory set
-is full and the spill engine has no room to take the victim record. A read
-that would take a bank's last free entry completes with RETRY, because the last
-entry is kept for WR_BACK. Without it, reads waiting for crossing writebacks
-could fill the table and the WR_BACK that they wait for would be retried
-forever. A RETRY
+is full and the spill engine has no room to take the victim record. A bank
+holds at most 12 waiting reads (``TRANSACTION_ENTRIES``), and a read that needs
+an entry while all 12 are taken completes with RETRY. The bank has one entry
+more, which only WR_BACK takes, and a second waiting WR_BACK takes one of the
+12. Without the extra entry, reads waiting for crossing writebacks could fill
+the table and the WR_BACK that they wait for would be retried forever. A RETRY
 changes nothing, so you send the request again unchanged. Write data of a
 retried WR_BACK is discarded, and the agent sends both beats again with the
 repeated request.

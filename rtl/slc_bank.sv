@@ -231,7 +231,8 @@ module slc_bank
   input logic [10:0] ei_l2_ecc_record
 );
 
-  localparam int ENTRIES = TRANSACTION_ENTRIES;
+  // Keep one table entry beyond the sizing for WR_BACK, so that reads can hold all of the others
+  localparam int ENTRIES = TRANSACTION_ENTRIES + 1;
   localparam int DEP_BITS = ENTRIES + SPILL_TRACKERS;
 
   // Scan is stitched in the layout

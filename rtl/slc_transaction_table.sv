@@ -281,11 +281,15 @@ module slc_transaction_table
                          (!ack_seen[e] || ack_had_pending[e]);
   end
 
-  // Allocation candidates, the lowest free entry for writebacks and the highest for the rest
+  // Allocation candidates, the reserve or else the lowest free entry for writebacks, and the
+  // highest free entry below the reserve for reads
+  localparam int READ_ENTRIES = ENTRIES - 1;
+  localparam int RESERVE = ENTRIES - 1;
+
   logic [ENTRIES-1:0] free_now;
-  logic [ENTRIES-1:0] free_reversed;
-  logic [ENTRIES-1:0] lowest_onehot;
-  logic [ENTRIES-1:0] highest_reversed;
+  logic [READ_ENTRIES-1:0] free_reversed;
+  logic [READ_ENTRIES-1:0] lowest_onehot;
+  logic [READ_ENTRIES-1:0] highest_reversed;
   logic [5:0] lowest_index;
   logic [5:0] highest_reversed_index;
   logic lowest_found;
@@ -297,52 +301,62 @@ module slc_transaction_table
 
   // Candidates leave out the entry being allocated now, which is still free in the registers
   logic [ENTRIES-1:0] free_next;
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_reverse
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free
     assign free_now[e] = !valid[e] && !held[e];
     assign free_next[e] = free_now[e] && !(allocate_valid && !allocate_replay && allocate_onehot[e]);
-    assign free_reversed[e] = free_next[ENTRIES - 1 - e];
   end
 
-  slc_find_first #(.WIDTH(ENTRIES)) u_lowest (
-    .request(free_next),
+  for (genvar e = 0; e < READ_ENTRIES; e++) begin : g_reverse
+    assign free_reversed[e] = free_next[READ_ENTRIES - 1 - e];
+  end
+
+  slc_find_first #(.WIDTH(READ_ENTRIES)) u_lowest (
+    .request(free_next[READ_ENTRIES-1:0]),
     .found(lowest_found),
     .onehot(lowest_onehot),
     .index(lowest_index)
   );
 
-  slc_find_first #(.WIDTH(ENTRIES)) u_highest (
+  slc_find_first #(.WIDTH(READ_ENTRIES)) u_highest (
     .request(free_reversed),
     .found(highest_found),
     .onehot(highest_reversed),
     .index(highest_reversed_index)
   );
 
+  // Offer a writeback its reserved entry first, then the lowest free one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lowest_found_q <= 1'b0;
       highest_found_q <= 1'b0;
     end else begin
-      lowest_found_q <= lowest_found;
+      lowest_found_q <= lowest_found || free_next[RESERVE];
       highest_found_q <= highest_found;
     end
-    lowest_q <= lowest_index;
-    highest_q <= 6'(ENTRIES - 1) - highest_reversed_index;
+    lowest_q <= free_next[RESERVE] ? 6'(RESERVE) : lowest_index;
+    highest_q <= 6'(READ_ENTRIES - 1) - highest_reversed_index;
   end
 
   logic [ENTRIES-1:0] lowest_onehot_q;
   logic [ENTRIES-1:0] highest_onehot_q;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_unreverse
+  always_ff @(posedge clk) begin
+    lowest_onehot_q <= free_next[RESERVE] ? (ENTRIES'(1) << RESERVE) : {1'b0, lowest_onehot};
+  end
+
+  for (genvar e = 0; e < READ_ENTRIES; e++) begin : g_unreverse
     always_ff @(posedge clk) begin
-      lowest_onehot_q[e] <= lowest_onehot[e];
-      highest_onehot_q[e] <= highest_reversed[ENTRIES - 1 - e];
+      highest_onehot_q[e] <= highest_reversed[READ_ENTRIES - 1 - e];
     end
   end
 
-  // The last free entry is kept for a writeback. Entries waiting for a crossing
-  // writeback could otherwise fill the table and turn that writeback away for ever.
+  assign highest_onehot_q[RESERVE] = 1'b0;
+
+  // Reads take the highest free entry below the reserve. The reserve is kept for a writeback,
+  // because entries waiting for a crossing writeback could otherwise fill the table and turn
+  // that writeback away for ever.
   assign allocate_candidate = highest_q;
-  assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q) && (lowest_q != highest_q);
+  assign allocate_candidate_valid = highest_found_q && |(free_now & highest_onehot_q);
   assign hold_candidate = lowest_q;
   assign hold_candidate_valid = lowest_found_q && |(free_now & lowest_onehot_q) &&
                                 !(allocate_valid && !allocate_replay && (allocate_entry == lowest_q));
