@@ -218,8 +218,9 @@ the own lane, without the stations.
 The directory holds 2 sets and 3 lines (two lines share set 0). Set contents
 are tracked as their age against the newest write of the set. The transaction
 table has 2 entries, and any entry may finish in any cycle. The top has 6
-credits and the write buffer 6 entries, since the plan sets both to the same
-number (12). A credit comes back one cycle after the lookup turns out to
+credits and the write buffer 6 entries, because the plan gives the buffer one
+entry for each of its 12 credits. The plan's thirteenth entry serves the
+replays, which the model leaves out. A credit comes back one cycle after the lookup turns out to
 write nothing, or after its write drains. A write drains, oldest first, in a
 cycle without a lookup. A drain may also be skipped, because refetch swaps use
 the same idle cycles of the directory port.
