@@ -697,6 +697,7 @@
     int waited;
     start();
     quick_delays();
+    lookup_rates();
     misses_under_streams();
 
     // Lines held unique, and lines to hit
@@ -987,6 +988,49 @@
     foreach (lines[index])
       if (union_of(lines[index]) != '0)
         fail($sformatf("line %h was back-invalidated at %h after every holder sent EVICT", lines[index], union_of(lines[index])));
+  endtask
+
+  // Both ports full of EVICTs to one bank, of lines that no agent holds
+  // No EVICT finds a record, so no lookup writes the directory and the bank must take one a
+  // cycle. The window opens once the lookup credits have gone round several times.
+  localparam int RATE_WARMUP_CYCLES = 88;
+  localparam int RATE_WINDOW_CYCLES = 512;
+
+  task automatic lookup_rate(int bank, output real rate);
+    int sent = 0;
+    int lookups_start = 0;
+    int lookups;
+    int stalled [2] = '{0, 0};
+    wait_quiet();
+    for (int step = 0; step < RATE_WARMUP_CYCLES + RATE_WINDOW_CYCLES; step++) begin
+      for (int port = 0; port < 2; port++) begin
+        while (queued(port) < 4) begin
+          void'(issue(OP_EVICT, sent % AGENTS, make_line(bank, sent % 256, 24'h002E00 + sent / 256), port, 0));
+          sent++;
+        end
+        if (step >= RATE_WARMUP_CYCLES && req_valid[port] && req_ready[port] !== 1'b1) stalled[port]++;
+      end
+      if (step == RATE_WARMUP_CYCLES) lookups_start = count_requests[bank];
+      @(posedge clk);
+    end
+    lookups = count_requests[bank] - lookups_start;
+    rate = real'(lookups) / real'(RATE_WINDOW_CYCLES);
+    progress($sformatf("bank %0d: %0d lookups in %0d cycles (%0.3f a cycle), ready low in %0d and %0d cycles of ports 0 and 1",
+                       bank, lookups, RATE_WINDOW_CYCLES, rate, stalled[0], stalled[1]));
+    if (lookups < RATE_WINDOW_CYCLES)
+      fail($sformatf("bank %0d takes %0.3f lookups a cycle with no directory write, below one", bank, rate));
+    wait_quiet();
+  endtask
+
+  task automatic lookup_rates();
+    real lowest = 2.0;
+    progress("EVICTs of lines that no agent holds, both ports full, one bank at a time");
+    for (int bank = 0; bank < 4; bank++) begin
+      real rate;
+      lookup_rate(bank, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE lookups_per_bank_cycle %0.3f", lowest);
   endtask
 
   // WR_BACKs into a bank whose transaction entries all wait for fill data
