@@ -698,6 +698,7 @@
     start();
     quick_delays();
     lookup_rates();
+    misses_in_flight(3);
     misses_under_streams();
 
     // Lines held unique, and lines to hit
@@ -1031,6 +1032,41 @@
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE lookups_per_bank_cycle %0.3f", lowest);
+  endtask
+
+  // Read misses of one bank to different directory sets, against a memory that answers after
+  // 200 cycles, so that every transaction entry waits for DRAM at once
+  task automatic misses_in_flight(int bank);
+    int most = 0;
+    int waited = 0;
+    int retries_start;
+    wait_quiet();
+    retries_start = count_retry[bank];
+    progress($sformatf("bank %0d: three rounds of 36 read misses against a memory 200 cycles away", bank));
+    dram_delay_min = 200;
+    dram_delay_max = 200;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 36; index++)
+        void'(issue(OP_RD_SHARED, index % AGENTS, make_line(bank, 36 * round + index, 24'h002F00), index % 2, 0));
+
+      // Count the bank's reads between AR and the last R beat
+      while (!quiet() && waited < 12000) begin
+        int reads = 0;
+        foreach (axi_reads[index]) reads += axi_reads[index].line[1:0] == bank[1:0];
+        if (reads > most) most = reads;
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (waited >= 12000) fail($sformatf("bank %0d: read misses still waiting after %0d cycles", bank, waited));
+    progress($sformatf("bank %0d: at most %0d AXI reads in flight with %0d transaction entries, %0d retries", bank, most,
+                       TRANSACTION_ENTRIES, count_retry[bank] - retries_start));
+    $display("FIGURE misses_in_flight %0d", most);
+    if (most < TRANSACTION_ENTRIES)
+      fail($sformatf("bank %0d holds at most %0d misses in flight, below its %0d transaction entries", bank, most,
+                     TRANSACTION_ENTRIES));
+    quick_delays();
+    wait_quiet();
   endtask
 
   // WR_BACKs into a bank whose transaction entries all wait for fill data
