@@ -791,12 +791,12 @@
   task automatic held_misses(int bank, int reads, int ports, int retries, inout int tickets [$]);
     int reads_start = count_reads[bank];
     int retries_start = count_retry[bank];
+    int held = reads < TRANSACTION_ENTRIES ? reads : TRANSACTION_ENTRIES;
     int waited = 0;
     r_valid_percent = 0;
     for (int index = 0; index < reads; index++)
       tickets.push_back(issue(OP_RD_SHARED, index % 16, fresh_line(bank), index % ports, 0));
-    while (waited < 4000 && (count_reads[bank] - reads_start < TRANSACTION_ENTRIES - 1 ||
-                             count_retry[bank] - retries_start < retries)) begin
+    while (waited < 4000 && (count_reads[bank] - reads_start < held || count_retry[bank] - retries_start < retries)) begin
       @(posedge clk);
       waited++;
     end
@@ -836,7 +836,7 @@
     if (left > 0) fail($sformatf("%0d of %0d retried reads are still waiting after 8000 cycles", left, reads));
     progress($sformatf("%0d late responses under retries, worst %0d cycles after their fill data (bound %0d), %0d retries",
                        return_count, return_worst, return_bound, count_retry[bank] - retries_start));
-    if (return_count < TRANSACTION_ENTRIES - 1) fail($sformatf("only %0d late responses were timed", return_count));
+    if (return_count < TRANSACTION_ENTRIES) fail($sformatf("only %0d late responses were timed", return_count));
     port_pace[0] = 0;
     port_pace[1] = 0;
     quick_delays();
@@ -856,7 +856,7 @@
     return_bound = 1000000;
     return_worst = 0;
     return_count = 0;
-    held_misses(bank, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    held_misses(bank, TRANSACTION_ENTRIES, 1, 0, tickets);
     return_watch = 1;
     r_valid_percent = 100;
     wait_quiet();
@@ -897,7 +897,7 @@
     return_bound = bound;
     return_worst = 0;
     return_count = 0;
-    held_misses(0, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    held_misses(0, TRANSACTION_ENTRIES, 1, 0, tickets);
     progress($sformatf("finished misses of bank 0 among %s", what));
     return_watch = 1;
     r_valid_percent = 100;
@@ -951,7 +951,7 @@
     return_bound = 1000000;
     return_worst = 0;
     return_count = 0;
-    held_misses(0, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    held_misses(0, TRANSACTION_ENTRIES, 1, 0, tickets);
     return_watch = 1;
     r_valid_percent = 100;
     wait_quiet();
@@ -1082,7 +1082,7 @@
       access(OP_RD_UNIQUE, 1 + index, lines[index], index % 2);
       void'(modify_new(1 + index, lines[index]));
     end
-    held_misses(bank, TRANSACTION_ENTRIES - 1, 1, 0, tickets);
+    held_misses(bank, TRANSACTION_ENTRIES, 1, 0, tickets);
     retries_start = count_retry[bank];
     foreach (lines[index]) void'(issue(OP_WR_BACK, 1 + index, lines[index], index % 2, 0));
     clocks(60);
