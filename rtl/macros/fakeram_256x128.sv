@@ -1,5 +1,48 @@
 // Single-port SRAM model, 256 x 128
 
+// Testbench access to the stored words
+// A testbench names one instance by the end of its path, as the RTL spells it. A netlist
+// joins its flattened levels with '/', which the match reads as '.'.
+package fakeram_256x128_backdoor;
+
+  string target = "";
+  logic [7:0] address = '0;
+  logic [127:0] flip_mask = '0;
+  int unsigned flips = 0;
+  int unsigned peeks = 0;
+  int unsigned peeks_answered = 0;
+  logic [127:0] peek_word = '0;
+
+  function automatic bit names(string path);
+    string plain = "";
+    int start;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") plain = {plain, "."};
+      else if (path[i] != "\\" && path[i] != " ") plain = {plain, path.substr(i, i)};
+    end
+    start = plain.len() - target.len();
+    if (target.len() == 0 || start < 0) return 1'b0;
+    if (plain.substr(start, plain.len() - 1) != target) return 1'b0;
+    return start == 0 || plain[start - 1] == ".";
+  endfunction
+
+  // Invert the bits of mask in one word
+  function automatic void flip(string macro, logic [7:0] word, logic [127:0] mask);
+    target = macro;
+    address = word;
+    flip_mask = mask;
+    flips++;
+  endfunction
+
+  // Copy one word into peek_word, and count the answer in peeks_answered
+  function automatic void peek(string macro, logic [7:0] word);
+    target = macro;
+    address = word;
+    peeks++;
+  endfunction
+
+endpackage
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -10,6 +53,8 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
+  int unsigned flips_seen = 0;
+  int unsigned peeks_seen = 0;
 
   // Read the old word, then write
   always_ff @(posedge clk) begin
@@ -17,6 +62,25 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
+      end
+    end
+
+    // Apply a flip asked of this instance
+    if (fakeram_256x128_backdoor::flips != flips_seen) begin
+      flips_seen <= fakeram_256x128_backdoor::flips;
+      if (fakeram_256x128_backdoor::names($sformatf("%m"))) begin
+        mem[fakeram_256x128_backdoor::address] <= mem[fakeram_256x128_backdoor::address] ^ fakeram_256x128_backdoor::flip_mask;
+      end
+    end
+  end
+
+  // Answer a peek asked of this instance
+  always @(posedge clk) begin
+    if (fakeram_256x128_backdoor::peeks != peeks_seen) begin
+      peeks_seen = fakeram_256x128_backdoor::peeks;
+      if (fakeram_256x128_backdoor::names($sformatf("%m"))) begin
+        fakeram_256x128_backdoor::peek_word = mem[fakeram_256x128_backdoor::address];
+        fakeram_256x128_backdoor::peeks_answered = fakeram_256x128_backdoor::peeks;
       end
     end
   end
