@@ -1399,10 +1399,311 @@
     check_port_counters();
   endtask
 
+  // Directory errors
+  // Stored records are read and corrupted through the backdoor of the macro models.
+  typedef struct {
+    bit found;
+    string macro;
+    logic [7:0] address;
+    int offset;
+    int position;
+    logic [63:0] value;
+    int line_index;
+  } record_place_t;
+
+  function automatic string directory_macro(int bank, int way);
+    return $sformatf("u_bank%0d.u_directory.g_macro[%0d].u_sram.u_macro", bank, way / 2);
+  endfunction
+
+  function automatic string data_macro(int bank, int way, bit high);
+    if (high) return $sformatf("u_bank%0d.u_data.g_pair[%0d].u_high.u_macro", bank, way);
+    return $sformatf("u_bank%0d.u_data.g_pair[%0d].u_low.u_macro", bank, way);
+  endfunction
+
+  task automatic peek_word(string macro, logic [7:0] address, output logic [127:0] word);
+    int unsigned number;
+    fakeram_256x128_backdoor::peek(macro, address);
+    number = fakeram_256x128_backdoor::peeks;
+    for (int waited = 0; waited < 4 && fakeram_256x128_backdoor::peeks_answered != number; waited++) @(posedge clk);
+    if (fakeram_256x128_backdoor::peeks_answered != number) fail($sformatf("no macro model answers as %s", macro));
+    word = fakeram_256x128_backdoor::peek_word;
+  endtask
+
+  function automatic bit record_of(logic [63:0] record, logic [33:0] line);
+    return record[RECORD_TAG_LSB +: DIR_TAG_BITS] === line[33:10] && record[RECORD_STATE_LSB +: 2] !== STATE_INVALID;
+  endfunction
+
+  // Find the record of a line among the eight of its directory set
+  task automatic find_record(int bank, logic [33:0] line, output record_place_t place);
+    logic [127:0] word;
+    place.found = 0;
+    for (int way = 0; way < 8; way++) begin
+      peek_word(directory_macro(bank, way), line[9:2], word);
+      if (record_of(word[64 * (way % 2) +: 64], line)) begin
+        place.found = 1;
+        place.macro = directory_macro(bank, way);
+        place.address = line[9:2];
+        place.offset = 64 * (way % 2);
+        place.position = way;
+        place.value = word[64 * (way % 2) +: 64];
+        place.line_index = 0;
+      end
+    end
+    if (!place.found) fail($sformatf("bank %0d holds no record of line %h in directory set %0d", bank, line, line[9:2]));
+  endtask
+
+  // Find the spilled records of the lines in the spill line of their directory set
+  task automatic find_spilled(int bank, logic [33:0] lines [$], output record_place_t places [$]);
+    logic [7:0] set = lines[0][9:2];
+    logic [127:0] word;
+    record_place_t place;
+    places.delete();
+    for (int way = 0; way < 8; way++) begin
+      for (int slot = 0; slot < 8; slot += 2) begin
+        peek_word(data_macro(bank, way, slot[1]), {set[6:0], slot[2]}, word);
+        for (int half = 0; half < 2; half++) begin
+          foreach (lines[index]) begin
+            if (record_of(word[64 * half +: 64], lines[index])) begin
+              place.found = 1;
+              place.macro = data_macro(bank, way, slot[1]);
+              place.address = {set[6:0], slot[2]};
+              place.offset = 64 * half;
+              place.position = slot + half;
+              place.value = word[64 * half +: 64];
+              place.line_index = index;
+              places.push_back(place);
+            end
+          end
+        end
+      end
+    end
+    places.sort() with (item.position);
+    if (places.size() == 0) fail($sformatf("bank %0d holds no spilled record of directory set %0d", bank, set));
+  endtask
+
+  // Invert record bits and check that the stored word changed by exactly them
+  task automatic flip_record(record_place_t place, int bits [$]);
+    logic [127:0] mask = '0;
+    logic [127:0] stored;
+    logic [127:0] flipped;
+    foreach (bits[index]) mask[place.offset + bits[index]] = 1'b1;
+    peek_word(place.macro, place.address, stored);
+    fakeram_256x128_backdoor::flip(place.macro, place.address, mask);
+    clocks(2);
+    peek_word(place.macro, place.address, flipped);
+    if (flipped !== (stored ^ mask)) fail($sformatf("the backdoor of %s did not invert %h at word %0d", place.macro, mask, place.address));
+  endtask
+
+  function automatic logic [31:0] log_value(bit uncorrectable, int bank, logic [7:0] set, int position);
+    return {1'b1, uncorrectable, 16'd0, 2'(bank), 1'b0, set, 3'(position)};
+  endfunction
+
+  task automatic expect_log(logic [31:0] value, string what);
+    apb_expect(REG_ECC_LOG, 32'hC000_37FF, value, $sformatf("ECC_LOG after %s", what));
+  endtask
+
+  task automatic clear_log();
+    apb_write_ok(REG_ECC_CLEAR, 32'h0);
+    apb_expect(REG_ECC_LOG, 32'hFFFF_FFFF, 32'h0, "ECC_LOG after ECC_CLEAR");
+  endtask
+
+  // Read a line and check the agents that its record made the cluster back-invalidate
+  task automatic read_expecting(logic [3:0] agent, logic [33:0] line, logic [15:0] targets, string what);
+    snoop_union.delete();
+    access(OP_RD_SHARED, agent, line, agent[0]);
+    if (union_of(line) != targets)
+      fail($sformatf("%s: a read of line %h by agent %0d back-invalidated %h, expected %h", what, line, agent,
+                     union_of(line), targets));
+  endtask
+
+  // Fill a directory set until records spill
+  task automatic spill_records(int bank, int set, int tag, int count, inout logic [33:0] lines [$],
+                               inout logic [15:0] holders [$]);
+    for (int index = 0; index < count; index++) begin
+      lines.push_back(make_line(bank, set, tag + index));
+      holders.push_back(16'h1 << index);
+      access(OP_RD_SHARED, index, lines[index], index % 2);
+    end
+    wait_quiet();
+    clocks(40);
+  endtask
+
+  task automatic directory_errors();
+    logic [33:0] lines [$];
+    logic [15:0] holders [$];
+    record_place_t place;
+    record_place_t other;
+    record_place_t places [$];
+    logic [63:0] original;
+    logic [31:0] first_log;
+    int corrected = 0;
+    int fills;
+    progress("directory errors");
+    clk_reset(RESET_CLK_CYCLES);
+    dram.delete();
+    wait_ready();
+    clear_counters();
+
+    // A single error is corrected, counted, logged and written back with the next write of the set
+    progress("single error in a directory record");
+    lines = '{make_line(0, 60, 24'h009000), make_line(0, 60, 24'h009001)};
+    holders = '{16'h000A, 16'h0014};
+    access(OP_RD_SHARED, 1, lines[0], 0);
+    access(OP_RD_SHARED, 2, lines[1], 1);
+    wait_quiet();
+    find_record(0, lines[1], place);
+    original = place.value;
+    flip_record(place, '{RECORD_PRESENCE_LSB + 7});
+    read_expecting(3, lines[0], 16'h0, "single error");
+    corrected++;
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error");
+    first_log = log_value(0, 0, 60, place.position);
+    expect_log(first_log, "a single error");
+    clocks(16);
+    find_record(0, lines[1], other);
+    if (other.value !== original)
+      fail($sformatf("the record of line %h reads %h after the next write of its set, expected %h", lines[1], other.value,
+                     original));
+    read_expecting(4, lines[1], 16'h0, "single error written back");
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after the write-back");
+    snoop_union.delete();
+    take_and_check(lines, holders, 5, "single error");
+
+    // Two corrected records in one read count once, and the log keeps the first error
+    progress("two single errors in one read");
+    lines = '{make_line(0, 61, 24'h009100), make_line(0, 61, 24'h009101), make_line(0, 61, 24'h009102)};
+    holders = '{16'h0002, 16'h0014, 16'h0008};
+    foreach (lines[index]) access(OP_RD_SHARED, index + 1, lines[index], index % 2);
+    wait_quiet();
+    find_record(0, lines[0], place);
+    flip_record(place, '{RECORD_TAG_LSB + 3});
+    find_record(0, lines[2], place);
+    flip_record(place, '{RECORD_CHECK_LSB + 2});
+    read_expecting(4, lines[1], 16'h0, "two single errors");
+    corrected++;
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after two in one read");
+    expect_log(first_log, "a second error");
+    clear_log();
+    snoop_union.delete();
+    take_and_check(lines, holders, 5, "two single errors");
+
+    // A double error makes the next request back-invalidate every other agent
+    progress("double error in a directory record");
+    lines = '{make_line(0, 62, 24'h009200), make_line(0, 62, 24'h009201)};
+    holders = '{16'h0002, 16'h0008};
+    access(OP_RD_SHARED, 1, lines[0], 0);
+    access(OP_RD_SHARED, 2, lines[1], 1);
+    wait_quiet();
+    find_record(0, lines[1], place);
+    flip_record(place, '{RECORD_PRESENCE_LSB + 8, RECORD_PRESENCE_LSB + 9});
+    ever_held[lines[1]] = 16'hFFFF;
+    read_expecting(3, lines[1], 16'hFFF7, "double error");
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after a double error");
+    expect_log(log_value(1, 0, 62, place.position), "a double error");
+    clear_log();
+    snoop_union.delete();
+    take_and_check(lines, holders, 4, "double error");
+
+    // A spilled record is corrected when it is refetched
+    progress("single error in a spilled record");
+    lines.delete();
+    holders.delete();
+    spill_records(0, 63, 24'h009300, 9, lines, holders);
+    find_spilled(0, lines, places);
+    place = places[0];
+    flip_record(place, '{RECORD_PRESENCE_LSB + 12});
+    read_expecting(9, lines[place.line_index], 16'h0, "spilled single error");
+    corrected++;
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after a refetch");
+    expect_log(log_value(0, 0, 63, place.position), "a spilled single error");
+    clear_log();
+    holders[place.line_index] |= 16'h0200;
+    snoop_union.delete();
+    take_and_check(lines, holders, 10, "spilled single error");
+
+    // A spilled double error makes the refetching request back-invalidate every other agent
+    progress("double error in a spilled record");
+    lines.delete();
+    holders.delete();
+    spill_records(0, 64, 24'h009400, 9, lines, holders);
+    find_spilled(0, lines, places);
+    place = places[0];
+    flip_record(place, '{RECORD_PRESENCE_LSB + 12, RECORD_PRESENCE_LSB + 13});
+    ever_held[lines[place.line_index]] = 16'hFFFF;
+    read_expecting(9, lines[place.line_index], 16'hFDFF, "spilled double error");
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after a spilled double error");
+    expect_log(log_value(1, 0, 64, place.position), "a spilled double error");
+    clear_log();
+    holders[place.line_index] = 16'h0200;
+    snoop_union.delete();
+    take_and_check(lines, holders, 10, "spilled double error");
+
+    // An evicted spill line corrects one record and takes the other as held by every agent
+    progress("single and double error in an evicted spill line");
+    lines.delete();
+    holders.delete();
+    spill_records(0, 65, 24'h009600, 10, lines, holders);
+    find_spilled(0, lines, places);
+    if (places.size() != 2) begin
+      fail($sformatf("ten records of directory set 65 left %0d in its spill line, expected 2", places.size()));
+    end else begin
+      place = places[0];
+      other = places[1];
+      flip_record(place, '{RECORD_PRESENCE_LSB + 12});
+      flip_record(other, '{RECORD_PRESENCE_LSB + 12, RECORD_PRESENCE_LSB + 13});
+      ever_held[lines[other.line_index]] = 16'hFFFF;
+      snoop_union.delete();
+      fills = 0;
+      while (fills < 16 && union_of(lines[other.line_index]) == '0) begin
+        access(OP_RD_SHARED, 14, make_line(0, 193, 24'h009680 + fills), fills % 2);
+        access(OP_EVICT, 14, make_line(0, 193, 24'h009680 + fills), fills % 2);
+        fills++;
+      end
+      wait_quiet();
+      progress($sformatf("spill line of directory set 65 evicted after %0d fills, slots %0d and %0d in error", fills,
+                         place.position, other.position));
+      if (union_of(lines[place.line_index]) != holders[place.line_index])
+        fail($sformatf("spill-line eviction: line %h with a single error was back-invalidated at %h, its holders are %h",
+                       lines[place.line_index], union_of(lines[place.line_index]), holders[place.line_index]));
+      if (union_of(lines[other.line_index]) != 16'hFFFF)
+        fail($sformatf("spill-line eviction: line %h with a double error was back-invalidated at %h, expected ffff",
+                       lines[other.line_index], union_of(lines[other.line_index])));
+      corrected++;
+      check_counter(0, CNT_CORRECTED, corrected, "corrected error after a spill-line eviction");
+      expect_log(log_value(0, 0, 65, place.position), "errors in an evicted spill line");
+      clear_log();
+      holders[place.line_index] = '0;
+      holders[other.line_index] = '0;
+      snoop_union.delete();
+      take_and_check(lines, holders, 10, "evicted spill line");
+    end
+
+    // The log names the bank and the lowest record in error
+    progress("single errors in bank 3");
+    lines = '{make_line(3, 70, 24'h009500), make_line(3, 70, 24'h009501), make_line(3, 70, 24'h009502)};
+    foreach (lines[index]) access(OP_RD_SHARED, index + 1, lines[index], index % 2);
+    wait_quiet();
+    find_record(3, lines[2], place);
+    flip_record(place, '{RECORD_SUMMARY_TAG_LSB + 1});
+    find_record(3, lines[1], other);
+    flip_record(other, '{RECORD_STATE_LSB});
+    read_expecting(4, lines[0], 16'h0, "bank 3");
+    check_counter(3, CNT_CORRECTED, 1, "corrected error");
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error of bank 0 after errors in bank 3");
+    expect_log(log_value(0, 3, 70, (place.position < other.position) ? place.position : other.position), "errors in bank 3");
+    clear_log();
+    wait_quiet();
+  endtask
+
   task automatic test_cases();
     string only;
-    if ($value$plusargs("case=%s", only)) run_case(only);
-    else foreach (case_files[index]) run_case(case_files[index]);
+    if ($value$plusargs("case=%s", only)) begin
+      if (only == "directory_errors") directory_errors();
+      else run_case(only);
+    end else begin
+      foreach (case_files[index]) run_case(case_files[index]);
+      directory_errors();
+    end
     progress($sformatf("%0d case checks", case_checks));
   endtask
 
