@@ -537,13 +537,23 @@ the RTL's lines and of its branches, and the step fails when either level falls
 short. The partition is measured through the top's testbench, with its four
 instances counted as one.
 
-Code that no input can reach is left out by ``[[coverage.exclude]]`` entries in
-``signoff/slc_bank.toml`` and ``signoff/slc_top.toml``, each with its reason.
-The only such code is the handling of directory records with bad check bits and
-the ECC log that it fills, because ``rst_n`` clears every record and every write
-is encoded. In run 298 the partition reached 99.3% of its lines and 98.2% of its
-branches, and the top 99.5% and 98.4%. runs/260-coverage.rst lists what is
-still not reached.
+Neither configuration leaves any code out. No port sequence gives a directory
+record with bad check bits, so the bench reaches the handling of such records,
+and the ECC log that they fill, by flipping stored bits through the backdoor of
+the macro model (the directory errors of tb/README.rst).
+
+=========  =======================  =====================  ==========================
+level      lines                    branches               measured
+=========  =======================  =====================  ==========================
+slc_bank   99.33% (1486 of 1496)    98.17% (644 of 656)    run 298, with exclusions
+slc_bank   99.35% (1518 of 1528)    98.22% (662 of 674)    bench of commit 75d651f
+slc_top    99.50% (2375 of 2387)    98.40% (986 of 1002)   run 298, with exclusions
+slc_top    99.51% (2419 of 2431)    98.45% (1013 of 1029)  bench of commit 75d651f
+=========  =======================  =====================  ==========================
+
+Every line and branch that the exclusions held is now reached: 32 lines and 18
+branches of the lookup and the sequencer, and at the top 12 lines and 9
+branches of the ECC log. runs/290-coverage.rst lists what is still not reached.
 
 What is not run
 ---------------

@@ -83,23 +83,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# Coverage
-[[coverage.exclude]]
-module = "slc_bank_lookup"
-text = [
-  "function automatic record_t make_record(",
-  "if (ecc_seen[w]) begin",
-  "if (lookup_ecc) begin",
-  "end else if (spill_ecc_valid) begin",
-]
-reason = "directory error handling: rst_n clears every record to the all-zero codeword, every write is encoded, and the macro models return what was written, so no input produces a record with bad check bits"
-
-[[coverage.exclude]]
-module = "slc_bank_sequencer"
-text = [
-  "assign record_targets = record_bad ? 16'hffff",
-  "if (ecc_taken) begin",
-  "if (ecc_event && !ecc_valid) begin",
-]
-reason = "directory error handling of spilled records, which no input reaches for the same reason as in the lookup"

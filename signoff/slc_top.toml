@@ -179,33 +179,3 @@ scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "test mode takes both resets past their synchronizers, straight from the tester"
-
-# Coverage
-[[coverage.exclude]]
-module = "slc_bank_lookup"
-text = [
-  "function automatic record_t make_record(",
-  "if (ecc_seen[w]) begin",
-  "if (lookup_ecc) begin",
-  "end else if (spill_ecc_valid) begin",
-]
-reason = "directory error handling: rst_n clears every record to the all-zero codeword, every write is encoded, and the macro models return what was written, so no input produces a record with bad check bits"
-
-[[coverage.exclude]]
-module = "slc_bank_sequencer"
-text = [
-  "assign record_targets = record_bad ? 16'hffff",
-  "if (ecc_taken) begin",
-  "if (ecc_event && !ecc_valid) begin",
-]
-reason = "directory error handling of spilled records, which no input reaches for the same reason as in the lookup"
-
-[[coverage.exclude]]
-module = "slc_registers"
-text = [
-  "12'h010: read_value = log_valid ?",
-  "if (bank_event[b][EVENT_ECC_CORRECTED] || bank_event[b][EVENT_ECC_UNCORRECTABLE]) begin",
-  "end else if (clear_log || !log_valid) begin",
-  "if ((clear_log || !log_valid) && capture) begin",
-]
-reason = "the ECC log is filled only by a bank's corrected or uncorrectable event, which no input produces (see slc_bank_lookup)"
