@@ -324,19 +324,21 @@ Registers live in ``clk``. Every APB access is carried into ``clk`` by a
 request and acknowledge handshake with held data, and a counter is read from a
 snapshot taken when the access arrives in ``clk``. Writes to read-only
 registers and accesses to unused addresses complete with ``apb_pslverr`` high
-and change nothing.
+and change nothing. An access whose ``apb_paddr[1:0]`` is not zero is an access
+to an unused address.
 
 ===============  =========  ======  ======================================================
 address          name       access  description
 ===============  =========  ======  ======================================================
 0x000            ID         RO      0x534C_4301
 0x004            CONTROL    RW      bit 0 counters enable (reset 1), bit 1 clear counters
-                                    (reads 0, clears all counters when written 1)
+                                    (reads 0, clears all counters when written 1), bits
+                                    [31:2] read 0 and are ignored on writes
 0x008            STATUS     RO      bits [3:0] bank ready (tags and directory cleared)
 0x010            ECC_LOG    RO      bit 31 valid, bit 30 uncorrectable, [13:12] bank,
                                     [10:3] directory set, [2:0] way; the first error
                                     since the last clear
-0x014            ECC_CLEAR  WO      writing any value clears ECC_LOG
+0x014            ECC_CLEAR  WO      writing any value clears ECC_LOG, reads 0
 0x100 + 0x20*b   counters   RO      bank *b*: +0x00 lookups, +0x04 hits, +0x08 misses,
                                     +0x0C retries, +0x10 back-invalidations, +0x14 spills,
                                     +0x18 refetches, +0x1C corrected ECC errors
