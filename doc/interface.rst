@@ -72,18 +72,21 @@ port                       dir    width   description
 
 Request payload fields:
 
-=========  =======  =====================================================
+=========  =======  ==========================================================================
 bits       field    description
-=========  =======  =====================================================
+=========  =======  ==========================================================================
 [2:0]      opcode   0 RD_SHARED, 1 RD_UNIQUE, 2 WR_BACK, 3 EVICT, 4 SNP_ACK
-[6:3]      source   requesting agent, 0 to 15, its bit in the presence vector
-[14:7]     id       transaction id, returned on ``upN_rd_id``
+[6:3]      source   requesting agent, 0 to 15, its bit in the presence vector, ignored on
+                    SNP_ACK
+[14:7]     id       transaction id, returned on ``upN_rd_id``, ignored on SNP_ACK
 [48:15]    line     line address, address bits [39:6]
-[56:49]    snoop    SNP_ACK only: the snoop id being answered
-[57]       data     SNP_ACK only: two write-data beats carry the dirty line
-[58]       pending  SNP_ACK only: a WR_BACK of this line from a target is outstanding
+[56:49]    snoop    SNP_ACK only: the snoop id being answered, ignored on other requests
+[57]       data     SNP_ACK only: two write-data beats carry the dirty line, ignored on other
+                    requests
+[58]       pending  SNP_ACK only: a WR_BACK of this line from a target is outstanding, ignored
+                    on other requests
 [127:59]   zero     must be zero
-=========  =======  =====================================================
+=========  =======  ==========================================================================
 
 Opcodes 5 to 7 are reserved. A request with a reserved opcode completes with
 ERROR from the top and changes nothing. Payload bits [127:59] are not checked.
