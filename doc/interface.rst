@@ -138,8 +138,9 @@ APB port
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr`` follow APB3. Registers are 32 bits at word addresses. Every
-access takes a handshake into ``clk`` and back, so ``apb_pready`` rises at
-least four ``apb_pclk`` cycles after the access phase begins.
+access takes a handshake into ``clk`` and back, so ``apb_pready`` is high no
+earlier than the fourth rising edge of ``apb_pclk`` after the edge that starts
+the access phase.
 
 Upstream protocol
 -----------------
