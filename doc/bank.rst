@@ -172,10 +172,10 @@ non-zero             even             uncorrectable
 ===================  ===============  ===============================================
 
 An uncorrectable record is taken as unique to all 16 agents. Its tag and spill
-summary are kept as read and its summary is marked valid, so the next matching
-request back-invalidates every agent, and the spill slot stays tracked. An
-all-zero record is a valid codeword with state invalid, which is what clearing
-writes.
+summary are kept as read and its summary is marked valid, so a matching read
+back-invalidates every agent other than the requester, and the spill slot stays
+tracked. An all-zero record is a valid codeword with state invalid, which is
+what clearing writes.
 
 A tag entry is 32 bits: tag [24:0], valid [25], spill [26], even parity over the
 whole entry [27], zero [31:28]. A way with a parity error counts as invalid.

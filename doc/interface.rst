@@ -376,10 +376,12 @@ Directory errors
 Each directory record carries seven check bits of an extended Hamming code
 over its 57 data bits (Ugryumov, Digital Circuit Design, 3rd ed., section
 2.7). A single-bit error is corrected, written back on the next write of the
-set, and counted. A double-bit error cannot be corrected: the record is taken
-as held unique by every agent, so the next request to it back-invalidates all
-16 agents before it proceeds, and the error is logged. Spilled records carry
-the same code and are treated alike when they are refetched.
+set, and counted. A double-bit error cannot be corrected and is logged. The
+record is then taken as held unique by every agent, so a read that finds it
+back-invalidates every agent other than the requester before it proceeds, and
+a WR_BACK or EVICT of the line has its usual outcome for that state.
+Spilled records carry the same code and are treated alike when they are
+refetched.
 
 Resets
 ------
