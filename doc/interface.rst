@@ -402,11 +402,17 @@ reset              minimum length      what it does
 controller as AXI requires, and of the interconnect's side of the upstream and
 snoop ports. A reset of ``clk`` alone therefore drops every outstanding
 transfer on both sides of those ports, and the interconnect and the memory
-controller reset with it. During a reset of ``clk`` alone an APB access
-waits with ``apb_pready`` low, and completes normally once ``rst_n`` has risen
-(a write that was in flight when the reset began is then applied again). A
-reset of ``apb_pclk`` alone leaves the cache, the counters and every ``clk``
-port running.
+controller reset with it. A reset of ``apb_pclk`` alone leaves the cache, the
+counters and every ``clk`` port running.
+
+During a reset of ``clk`` alone, an APB access that the ``clk`` side
+acknowledged before the second ``clk`` edge after ``rst_n`` fell can still
+complete, with ``apb_pready`` high no later than the third rising edge of
+``apb_pclk`` after the fall. Any other access waits with ``apb_pready`` low and
+completes once ``rst_n`` has risen. A CONTROL write whose ``apb_pready`` the
+master takes more than three ``clk`` cycles after ``rst_n`` falls is applied
+again after the reset, one taken more than one ``clk`` cycle before the fall is
+cleared by the reset, and either can happen in between.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its tags and directory. The first request accepted after the clearing ends is

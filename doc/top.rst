@@ -278,11 +278,10 @@ CONTROL write until the request falls. The flag stops following the request at
 the third ``clk`` edge after ``rst_n`` falls, where the synchronized request
 shows the APB side one edge after the reset began. If the request was still up
 then, the write is applied again in the first two cycles after the reset, and
-accesses wait for those two cycles. A master that takes ``apb_pready`` on the
-edge where ``rst_n`` falls has completed its write, which is then not applied
-again. The flag is cleared only by ``apb_presetn``, which reaches ``clk``
-through a reset synchronizer of its own. Writes of bit 1 and of ECC_CLEAR need
-no replay, because the reset clears the counters and the log anyway.
+accesses wait for those two cycles. The flag is cleared only by
+``apb_presetn``, which reaches ``clk`` through a reset synchronizer of its own.
+Writes of bit 1 and of ECC_CLEAR need no replay, because the reset clears the
+counters and the log anyway.
 
 Each bank has eight 32-bit counters, fed by the lanes' ``event`` bits 0 to 7,
 which are registered at the partition edge. A counter is two 16-bit halves,
