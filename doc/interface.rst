@@ -464,7 +464,9 @@ signal                 width  description
 ``credit_memory``      1      returns one memory-read credit to the bank
 ``credit_snoop``       1      returns one snoop credit
 ``credit_writeback``   1      returns one writeback-buffer credit
-``rst_n``              1      the lane's reset, registered at every station
+``rst_n``              1      the lane's reset, registered at every station before it is
+                              used, so the lane takes nothing in the first cycle in which
+                              its ``rst_n`` is high
 =====================  =====  =============================================================
 
 =========  =======  ===================================================
