@@ -197,7 +197,7 @@ Static IR drop of both levels
 -----------------------------
 
 The drops of the two levels add, so the limit of 3% per rail is shared out as
-1% inside a partition and 2% at the top (doc/plan.rst). Each share is the
+2% inside a partition and 1% at the top (doc/plan.rst). Each share is the
 ``ir_drop_pct`` limit of its level's sign-off run. The script reads the
 ``report.json`` that each level's sign-off run writes, takes the worst drop of
 ``VDD`` and ``VSS`` from its ``ir`` check, and holds each sum to 3%. A level

@@ -210,7 +210,7 @@ not been written yet.
    * - 19
      - The top's locked ``[power]`` table lists only its register files. The
        top's IR check therefore draws none of the banks' current through the
-       top grid and passes a grid whose real drop can exceed 2%.
+       top grid and passes a grid whose real drop can exceed its 1% share.
      - misses the IR target unseen
      - None in the limits, which are locked and cannot be changed here. The
        fault is kept open in signoff/pending, and the project's IR script sums

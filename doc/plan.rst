@@ -358,7 +358,7 @@ its grid on M7, M8 and M9, fed from the SoC's bumps, which are taken as VDD and
 VSS on a 40 um pitch per rail.
 
 Static IR drop is at most 3% per rail. Because the drops of the two levels add,
-the limit is shared out as 1% inside a partition and 2% at the top. The drop
+the limit is shared out as 2% inside a partition and 1% at the top. The drop
 is computed with the macro power that the requirements assume.
 
 =========================================  ===========
