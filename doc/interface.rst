@@ -302,8 +302,12 @@ counterexamples behind them):
   grants a shared copy, even when no other agent holds the line.
 
 Fairness of RETRY is not guaranteed. A bank that has late responses waiting
-gets a return slot at least every fourth issue slot, so a finished miss
-returns within a bounded time even while retried reads fill the port.
+gets a return slot at least every fourth issue slot, so retried reads that fill
+the port cannot hold a finished miss back for ever. The time from a miss's fill
+data to its first response beat has no bound in cycles. Fill data gives way to
+write data on the lanes, and the line's install waits behind the bank's other
+array operations, where an install that evicts a dirty line waits for a free
+victim slot and so for B responses.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
