@@ -322,8 +322,8 @@ their responses come back in cycles that no fixed slot holds.
 
 Each bank takes one lookup per cycle while lookups write nothing to the
 directory, and one lookup every two cycles when every lookup writes. A stream
-of RD_SHARED hits spread over the banks returns one read beat per cycle on each
-port.
+of RD_SHARED hits in which no bank receives more than one read every two cycles
+returns one read beat per cycle on each port.
 
 Registers
 ---------
