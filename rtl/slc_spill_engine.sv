@@ -152,8 +152,9 @@ module slc_spill_engine
   assign tracker_candidate = candidate;
 
   // A tracker taken in the cycle before is still the candidate, so check it is free.
-  // A victim still on its way in blocks the next one for a cycle.
-  assign tracker_available = |(candidate_onehot & ~busy) && !reserve && !spill_valid;
+  // A victim or an assignment still on its way in blocks the next victim for a cycle,
+  // because either can make the candidate busy at the end of this cycle.
+  assign tracker_available = |(candidate_onehot & ~busy) && !reserve && !spill_valid && !assign_valid;
 
   // Parameters of the operation the sequencer is starting
   assign query_install = install[query_tracker];
