@@ -473,6 +473,16 @@ module slc_bank
   logic spill_ecc_taken;
   logic [EVENT_BITS-1:0] lookup_events;
 
+  // Tracker assignments, of this cycle and the next
+  logic assign_valid;
+  logic [2:0] assign_tracker;
+  logic [LOCAL_LINE_BITS-1:0] assign_line;
+  logic [15:0] assign_targets;
+  logic assign_next_valid;
+  logic [2:0] assign_next_tracker;
+  logic [LOCAL_LINE_BITS-1:0] assign_next_line;
+  logic [15:0] assign_next_targets;
+
   slc_bank_lookup #(.ENTRIES(ENTRIES)) u_lookup (
     .clk(clk),
     .rst_n(rst_n),
@@ -577,6 +587,14 @@ module slc_bank
     .spill_occupied(spill_occupied),
     .spill_partial(spill_partial),
     .tracker_candidate(tracker_candidate),
+    .assign_valid(assign_valid),
+    .assign_tracker(assign_tracker),
+    .assign_line(assign_line),
+    .assign_targets(assign_targets),
+    .assign_next_valid(assign_next_valid),
+    .assign_next_tracker(assign_next_tracker),
+    .assign_next_line(assign_next_line),
+    .assign_next_targets(assign_next_targets),
     .victim_pop(victim_pop),
     .victim_slot(victim_slot),
     .victim_line(victim_line),
@@ -641,10 +659,6 @@ module slc_bank
   logic [ENTRIES-1:0] probe_match;
   logic trackers_free;
   logic tracker_reserve;
-  logic assign_valid;
-  logic [2:0] assign_tracker;
-  logic [LOCAL_LINE_BITS-1:0] assign_line;
-  logic [15:0] assign_targets;
   logic fill_valid;
   logic lane_write_q;
   logic lane_fill_q;
@@ -870,6 +884,10 @@ module slc_bank
     .assign_tracker(assign_tracker),
     .assign_line(assign_line),
     .assign_targets(assign_targets),
+    .assign_next_valid(assign_next_valid),
+    .assign_next_tracker(assign_next_tracker),
+    .assign_next_line(assign_next_line),
+    .assign_next_targets(assign_next_targets),
     .tag_valid(sequencer_tag_valid),
     .tag_write(sequencer_tag_write),
     .tag_set(sequencer_tag_set),

@@ -125,6 +125,14 @@ module slc_bank_lookup
   output logic spill_occupied,
   output logic [PARTIAL_TAG_BITS-1:0] spill_partial,
   input  logic [2:0] tracker_candidate,
+  input  logic assign_valid,
+  input  logic [2:0] assign_tracker,
+  input  logic [LOCAL_LINE_BITS-1:0] assign_line,
+  input  logic [15:0] assign_targets,
+  input  logic assign_next_valid,
+  input  logic [2:0] assign_next_tracker,
+  input  logic [LOCAL_LINE_BITS-1:0] assign_next_line,
+  input  logic [15:0] assign_next_targets,
 
   // Victim queue
   output logic victim_pop,
@@ -367,6 +375,14 @@ module slc_bank_lookup
     return (address[DIR_SET_BITS-1:0] == set) && (address[DIR_SET_BITS +: PARTIAL_TAG_BITS] == partial);
   endfunction
 
+  // Trackers that the sequencer gives a line in this cycle or the next are not yet in
+  // the address match, so each stage adds them for its own line
+  function automatic logic [SPILL_TRACKERS-1:0] assigned(input logic valid, input logic [2:0] tracker,
+                                                       input logic [LOCAL_LINE_BITS-1:0] assigned_line,
+                                                       input logic [LOCAL_LINE_BITS-1:0] line);
+    return (valid && (assigned_line == line)) ? (SPILL_TRACKERS'(1) << tracker) : '0;
+  endfunction
+
   // Allocation of the cycle before
   logic previous_allocate_valid;
   logic [5:0] previous_allocate_entry;
@@ -440,7 +456,8 @@ module slc_bank_lookup
       s2_victim <= s1_victim;
     end
     s2_deps <= s1_deps | ((s4_line == s1.line) ? allocated_onehot : '0) |
-               (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
+               (covers(spill_set, spill_partial, s1.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0) |
+               {assigned(assign_valid, assign_tracker, assign_line, s1.line), {ENTRIES{1'b0}}};
     for (int w = 0; w < 8; w++) begin
       s2_tags[w] <= tag_read_data[32*w +: 27];
     end
@@ -570,6 +587,16 @@ module slc_bank_lookup
     end
   end
 
+  // Trackers given this line now or in the next cycle, and those a writeback may join
+  logic [SPILL_TRACKERS-1:0] s2_assigned;
+  logic [SPILL_TRACKERS-1:0] s2_assigned_join;
+
+  assign s2_assigned = assigned(assign_valid, assign_tracker, assign_line, s2.line) |
+                       assigned(assign_next_valid, assign_next_tracker, assign_next_line, s2.line);
+  assign s2_assigned_join = (assign_targets[s2.source] ? assigned(assign_valid, assign_tracker, assign_line, s2.line) : '0) |
+                            (assign_next_targets[s2.source] ?
+                             assigned(assign_next_valid, assign_next_tracker, assign_next_line, s2.line) : '0);
+
   // The lookup one ahead is in S3 and may spill the record of a way into its slot,
   // displacing the record that the slot's summary names
   record_t current [8];
@@ -595,6 +622,8 @@ module slc_bank_lookup
   logic same_line_two;
   logic [7:0] displaced_match;
   logic [DEP_BITS-1:0] s3_joinable;
+  logic [SPILL_TRACKERS-1:0] s3_assigned_join;
+  logic [SPILL_TRACKERS-1:0] s3_displaced_join;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -607,7 +636,11 @@ module slc_bank_lookup
       s3_victim <= s2_victim;
     end
     s3_deps <= ((table_match | s2_deps) & ~entry_freed) | ((s4_line == s2.line) ? allocated_onehot : '0) |
-               (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0);
+               (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0) |
+               {s2_assigned, {ENTRIES{1'b0}}};
+    s3_assigned_join <= s2_assigned_join;
+    s3_displaced_join <= covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ?
+                         displaced_onehot[DEP_BITS-1:ENTRIES] : '0;
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
     s3_way_hit <= way_hit;
@@ -835,7 +868,9 @@ module slc_bank_lookup
     end
   end
 
-  assign join_match = s3_joinable | {{SPILL_TRACKERS{1'b0}}, late_joinable};
+  // Trackers taken by the spill of the lookup two ahead, or given this line since S2,
+  // were not yet in the registered join match
+  assign join_match = s3_joinable | {s3_assigned_join | s3_displaced_join, late_joinable};
 
   always_comb begin
     write_record = 1'b0;

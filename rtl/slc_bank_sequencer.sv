@@ -45,6 +45,10 @@ module slc_bank_sequencer
   output logic [2:0] assign_tracker,
   output logic [LOCAL_LINE_BITS-1:0] assign_line,
   output logic [15:0] assign_targets,
+  output logic assign_next_valid,
+  output logic [2:0] assign_next_tracker,
+  output logic [LOCAL_LINE_BITS-1:0] assign_next_line,
+  output logic [15:0] assign_next_targets,
 
   // Tag macros
   output logic tag_valid,
@@ -578,12 +582,18 @@ module slc_bank_sequencer
       for (int t = 0; t < SPILL_TRACKERS; t++) begin
         done_trackers[t] <= (state == FINISH) && (slot == 6'(SPILL_SLOT_BASE + t));
       end
-      assign_valid <= ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
+      assign_valid <= assign_next_valid;
     end
     assign_line <= record_line;
     assign_targets <= record_targets;
-    assign_tracker <= (state == EVICT_ASSIGN) ? scan : slot[2:0];
+    assign_tracker <= assign_next_tracker;
   end
+
+  // The assignment of the next cycle, for lookups already past the address match
+  assign assign_next_valid = ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
+  assign assign_next_tracker = (state == EVICT_ASSIGN) ? scan : slot[2:0];
+  assign assign_next_line = record_line;
+  assign assign_next_targets = record_targets;
 
   // Reads of one way in every read slot hold its macros in every cycle and would refuse
   // the sequencer for ever. After eight refused cycles the lookup keeps its credits back
