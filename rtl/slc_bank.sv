@@ -482,6 +482,10 @@ module slc_bank
   logic [2:0] assign_next_tracker;
   logic [LOCAL_LINE_BITS-1:0] assign_next_line;
   logic [15:0] assign_next_targets;
+  logic spill_evicting;
+  logic [DIR_SET_BITS-1:0] evict_set;
+  logic [2:0] evict_slot;
+  logic slot_superseded;
 
   slc_bank_lookup #(.ENTRIES(ENTRIES)) u_lookup (
     .clk(clk),
@@ -595,6 +599,8 @@ module slc_bank
     .assign_next_tracker(assign_next_tracker),
     .assign_next_line(assign_next_line),
     .assign_next_targets(assign_next_targets),
+    .spill_evicting(spill_evicting),
+    .evict_set(evict_set),
     .victim_pop(victim_pop),
     .victim_slot(victim_slot),
     .victim_line(victim_line),
@@ -762,6 +768,9 @@ module slc_bank
     .probe_tracker(probe_tracker),
     .probe_line(probe_line),
     .probe_match(probe_match),
+    .evict_set(evict_set),
+    .evict_slot(evict_slot),
+    .slot_superseded(slot_superseded),
     .tracker_snoop_request(tracker_snoop_request),
     .tracker_targets(tracker_targets),
     .tracker_snoop_sent(tracker_snoop_sent),
@@ -888,6 +897,10 @@ module slc_bank
     .assign_next_tracker(assign_next_tracker),
     .assign_next_line(assign_next_line),
     .assign_next_targets(assign_next_targets),
+    .spill_evicting(spill_evicting),
+    .evict_set(evict_set),
+    .evict_slot(evict_slot),
+    .slot_superseded(slot_superseded),
     .tag_valid(sequencer_tag_valid),
     .tag_write(sequencer_tag_write),
     .tag_set(sequencer_tag_set),

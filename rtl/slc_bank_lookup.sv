@@ -133,6 +133,8 @@ module slc_bank_lookup
   input  logic [2:0] assign_next_tracker,
   input  logic [LOCAL_LINE_BITS-1:0] assign_next_line,
   input  logic [15:0] assign_next_targets,
+  input  logic spill_evicting,
+  input  logic [DIR_SET_BITS-1:0] evict_set,
 
   // Victim queue
   output logic victim_pop,
@@ -624,6 +626,7 @@ module slc_bank_lookup
   logic [DEP_BITS-1:0] s3_joinable;
   logic [SPILL_TRACKERS-1:0] s3_assigned_join;
   logic [SPILL_TRACKERS-1:0] s3_displaced_join;
+  logic s3_evicting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -639,6 +642,7 @@ module slc_bank_lookup
                (covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ? displaced_onehot : '0) |
                {s2_assigned, {ENTRIES{1'b0}}};
     s3_assigned_join <= s2_assigned_join;
+    s3_evicting <= spill_evicting && (evict_set == s2.line[DIR_SET_BITS-1:0]);
     s3_displaced_join <= covers(spill_set, spill_partial, s2.line[DIR_SET_BITS+PARTIAL_TAG_BITS-1:0]) ?
                          displaced_onehot[DEP_BITS-1:ENTRIES] : '0;
     s3_hit <= s2_hit;
@@ -808,10 +812,12 @@ module slc_bank_lookup
   logic displaced_here;
   assign displaced_here = displacing && displaced_match[spill_way];
 
-  // A replay of a line that a tracker covers waits for it and reads the spill line again
+  // A replay of a line that a tracker covers waits for it and reads the spill line again.
+  // So does every replay of a set whose spill line is being evicted, because the eviction
+  // has read the slots and may give a tracker the record that the replay carries.
   logic replay_blocked;
-  assign replay_blocked = s3.replay && !is_writeback &&
-                          ((|s3_deps[DEP_BITS-1:ENTRIES]) || displaced_here);
+  assign replay_blocked = s3.replay && ((!is_writeback && ((|s3_deps[DEP_BITS-1:ENTRIES]) || displaced_here)) ||
+                                        s3_evicting);
 
   assign stale_record = s3.replay && !replay_blocked && !s3.replay_deferred && !any_record_hit && !swap;
   assign false_match = stale_record && summary_hit[s3.replay_way];
@@ -907,8 +913,11 @@ module slc_bank_lookup
       end
     end else if (is_writeback && !lane_refetch) begin
       first_valid = 1'b1;
+      // A writeback joins every waiting back-invalidation of its line to its agent, also
+      // when it is accepted from its record
       if (found_valid && (found_state == STATE_UNIQUE) && present) begin
         accepted_writeback = 1'b1;
+        joined = |join_match;
         write_record = 1'b1;
         presence_select = PRESENCE_OTHERS;
         new_state = others_any ? STATE_UNIQUE : STATE_INVALID;

@@ -49,6 +49,10 @@ module slc_bank_sequencer
   output logic [2:0] assign_next_tracker,
   output logic [LOCAL_LINE_BITS-1:0] assign_next_line,
   output logic [15:0] assign_next_targets,
+  output logic spill_evicting,
+  output logic [DIR_SET_BITS-1:0] evict_set,
+  output logic [2:0] evict_slot,
+  input  logic slot_superseded,
 
   // Tag macros
   output logic tag_valid,
@@ -278,6 +282,7 @@ module slc_bank_sequencer
   logic spill_used;
 
   logic [CACHE_SET_BITS-1:0] cache_set;
+  logic slot_skipped;
 
   // Tag compare on the registered set
   logic [7:0] way_valid;
@@ -430,8 +435,12 @@ module slc_bank_sequencer
   assign record_targets = record_bad ? 16'hffff : plain_record[RECORD_PRESENCE_LSB +: AGENTS];
   assign record_holds = record_bad || (plain_record[RECORD_STATE_LSB +: 2] != STATE_INVALID);
   assign probe_line = record_line;
-  assign probe_valid = (decode_wait == '0) && ((state == EVICT_SCAN) || ((state == WORD_DECODE) && (kind == KIND_SPILL)));
+  // An eviction leaves alone a slot whose record a refetch has swapped into a way. That
+  // record is live, and the entry writes the displaced record into a new spill line later.
+  assign probe_valid = (decode_wait == '0) && (((state == EVICT_SCAN) && !slot_superseded) ||
+                                               ((state == WORD_DECODE) && (kind == KIND_SPILL)));
   assign probe_tracker = (state == EVICT_SCAN) ? scan : slot[2:0];
+  assign evict_slot = scan;
 
   logic ecc_event;
   assign ecc_event = (decode_wait == '0) && (((state == WORD_DECODE) && (kind != KIND_WRITE_SPILL)) || (state == EVICT_SCAN)) &&
@@ -590,7 +599,7 @@ module slc_bank_sequencer
   end
 
   // The assignment of the next cycle, for lookups already past the address match
-  assign assign_next_valid = ((state == EVICT_ASSIGN) || (state == WORD_ASSIGN)) && record_holds;
+  assign assign_next_valid = (((state == EVICT_ASSIGN) && !slot_skipped) || (state == WORD_ASSIGN)) && record_holds;
   assign assign_next_tracker = (state == EVICT_ASSIGN) ? scan : slot[2:0];
   assign assign_next_line = record_line;
   assign assign_next_targets = record_targets;
@@ -623,6 +632,7 @@ module slc_bank_sequencer
     if (!rst_n) begin
       state <= IDLE;
       tracker_reserve <= 1'b0;
+      spill_evicting <= 1'b0;
       ecc_valid <= 1'b0;
       issued <= 1'b0;
       decode_wait <= '0;
@@ -713,6 +723,8 @@ module slc_bank_sequencer
                   state <= FILL_READ;
                 end else if (chosen_spill) begin
                   tracker_reserve <= 1'b1;
+                  spill_evicting <= 1'b1;
+                  evict_set <= {tags[32*chosen_way], cache_set};
                   state <= EVICT_READ;
                 end else if (chosen_dirty) begin
                   // Wait here for a victim slot
@@ -797,6 +809,7 @@ module slc_bank_sequencer
         end
 
         EVICT_SCAN: begin
+          slot_skipped <= slot_superseded;
           if ((decode_wait == '0) && !(ecc_event && ecc_valid)) begin
             state <= EVICT_ASSIGN;
           end
@@ -830,6 +843,7 @@ module slc_bank_sequencer
         SETTLE: begin
           settle_count <= settle_count + 1'b1;
           if (settle_count == 2'd1) begin
+            spill_evicting <= 1'b0;
             state <= new_is_spill ? ZERO : FILL_READ;
           end
         end

@@ -118,6 +118,9 @@ module slc_transaction_table
   input  logic [2:0] probe_tracker,
   input  logic [LOCAL_LINE_BITS-1:0] probe_line,
   output logic [ENTRIES-1:0] probe_match,
+  input  logic [DIR_SET_BITS-1:0] evict_set,
+  input  logic [2:0] evict_slot,
+  output logic slot_superseded,
 
   // Back-invalidations
   input  logic [SPILL_TRACKERS-1:0] tracker_snoop_request,
@@ -519,6 +522,19 @@ module slc_transaction_table
       replay_remaining <= replay_select_remaining;
       replay_deferred <= replay_select_deferred;
     end
+  end
+
+  // Slots of an evicted spill line whose record a refetch has swapped out, with the
+  // displaced record still to be written
+  logic [ENTRIES-1:0] slot_rewrite;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_rewrite
+    assign slot_rewrite[e] = valid[e] && write_spill[e] && (line[e][DIR_SET_BITS-1:0] == evict_set) &&
+                             (refetch_way[e] == evict_slot);
+  end
+
+  always_ff @(posedge clk) begin
+    slot_superseded <= |slot_rewrite;
   end
 
   // Snoop arbitration, spill trackers first
