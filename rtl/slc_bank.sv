@@ -486,6 +486,7 @@ module slc_bank
   logic [DIR_SET_BITS-1:0] evict_set;
   logic [2:0] evict_slot;
   logic slot_superseded;
+  logic [SPILL_TRACKERS-1:0] tracker_partial_valid;
 
   slc_bank_lookup #(.ENTRIES(ENTRIES)) u_lookup (
     .clk(clk),
@@ -601,6 +602,7 @@ module slc_bank
     .assign_next_targets(assign_next_targets),
     .spill_evicting(spill_evicting),
     .evict_set(evict_set),
+    .tracker_partial_valid(tracker_partial_valid),
     .victim_pop(victim_pop),
     .victim_slot(victim_slot),
     .victim_line(victim_line),
@@ -632,7 +634,6 @@ module slc_bank
   logic [SPILL_TRACKERS-1:0] tracker_valid;
   logic [LOCAL_LINE_BITS-1:0] tracker_line [SPILL_TRACKERS];
   logic [SPILL_TRACKERS-1:0] tracker_freed;
-  logic [SPILL_TRACKERS-1:0] tracker_partial_valid;
   logic [DIR_SET_BITS-1:0] tracker_partial_set [SPILL_TRACKERS];
   logic [PARTIAL_TAG_BITS-1:0] tracker_partial [SPILL_TRACKERS];
   logic probe_valid;

@@ -135,6 +135,7 @@ module slc_bank_lookup
   input  logic [15:0] assign_next_targets,
   input  logic spill_evicting,
   input  logic [DIR_SET_BITS-1:0] evict_set,
+  input  logic [SPILL_TRACKERS-1:0] tracker_partial_valid,
 
   // Victim queue
   output logic victim_pop,
@@ -627,6 +628,7 @@ module slc_bank_lookup
   logic [SPILL_TRACKERS-1:0] s3_assigned_join;
   logic [SPILL_TRACKERS-1:0] s3_displaced_join;
   logic s3_evicting;
+  logic [SPILL_TRACKERS-1:0] s3_partial_join;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -660,6 +662,7 @@ module slc_bank_lookup
     same_line_two <= s2_same_line_two;
     displaced_match <= s2_displaced_match;
     s3_joinable <= joinable;
+    s3_partial_join <= joinable[DEP_BITS-1:ENTRIES] & tracker_partial_valid;
     s3_fill_read <= s2_fill_read;
     s3_return_present <= s2_return_present;
     s3_return_entry <= s2_return_entry;
@@ -805,7 +808,12 @@ module slc_bank_lookup
   logic deferred_refetch;
   logic writeback_held;
   assign defer = s3.lane && is_read && ((|(verdict_pending & s3_deps[ENTRIES-1:0])) || held_back);
-  assign writeback_held = s3.lane && is_writeback && held_back;
+  // A writeback that could join a tracker still knowing its line only by set and partial
+  // tag waits until the tracker has read the slot, since only then is it known whether
+  // the agent holds the line. It replays until then, because the tracker never waits for it.
+  logic join_unknown;
+  assign join_unknown = |(s3_partial_join | s3_displaced_join);
+  assign writeback_held = is_writeback && ((s3.lane && held_back) || join_unknown);
   assign deferred_refetch = s3.replay && s3.replay_deferred && !any_record_hit && (|summary_hit);
 
   // A line whose record the spill of the lookup one ahead displaces is covered by its tracker
@@ -1014,7 +1022,7 @@ module slc_bank_lookup
     next_allocate_write_spill = swap;
     if (s3.replay) begin
       next_allocate_valid = 1'b1;
-      if (refetch_again || replay_blocked) begin
+      if (refetch_again || replay_blocked || writeback_held) begin
         next_allocate_targets = '0;
         next_allocate_write_spill = 1'b0;
       end else if (no_tracker) begin
