@@ -2,8 +2,9 @@
 
 module slc_bank
   import slc_pkg::SPILL_TRACKERS, slc_pkg::SPILL_SLOT_BASE, slc_pkg::LOCAL_LINE_BITS, slc_pkg::CACHE_SET_BITS,
-         slc_pkg::DIR_SET_BITS, slc_pkg::PARTIAL_TAG_BITS, slc_pkg::RECORD_BITS, slc_pkg::RECORD_DATA_BITS, slc_pkg::EVENT_BITS,
-         slc_pkg::EVENT_BACK_INVALIDATE, slc_pkg::CMD_OP_LSB, slc_pkg::CMD_WR_BACK;
+         slc_pkg::DIR_SET_BITS, slc_pkg::DIR_TAG_BITS, slc_pkg::PARTIAL_TAG_BITS, slc_pkg::RECORD_BITS,
+         slc_pkg::RECORD_DATA_BITS, slc_pkg::EVENT_BITS, slc_pkg::EVENT_BACK_INVALIDATE, slc_pkg::CMD_OP_LSB,
+         slc_pkg::CMD_WR_BACK;
 #(
   parameter int TRANSACTION_ENTRIES = slc_pkg::TRANSACTION_ENTRIES
 ) (
@@ -487,6 +488,11 @@ module slc_bank
   logic [2:0] evict_slot;
   logic slot_superseded;
   logic [SPILL_TRACKERS-1:0] tracker_partial_valid;
+  logic [SPILL_TRACKERS-1:0] tracker_busy;
+  logic [DIR_SET_BITS-1:0] tracker_moving_set [SPILL_TRACKERS];
+  logic [DIR_SET_BITS-1:0] victim_set;
+  logic [DIR_TAG_BITS-1:0] victim_tags [8];
+  logic [7:0] victim_pending;
 
   slc_bank_lookup #(.ENTRIES(ENTRIES)) u_lookup (
     .clk(clk),
@@ -603,6 +609,11 @@ module slc_bank
     .spill_evicting(spill_evicting),
     .evict_set(evict_set),
     .tracker_partial_valid(tracker_partial_valid),
+    .tracker_busy(tracker_busy),
+    .tracker_moving_set(tracker_moving_set),
+    .victim_set(victim_set),
+    .victim_tags(victim_tags),
+    .victim_pending(victim_pending),
     .victim_pop(victim_pop),
     .victim_slot(victim_slot),
     .victim_line(victim_line),
@@ -772,6 +783,9 @@ module slc_bank
     .evict_set(evict_set),
     .evict_slot(evict_slot),
     .slot_superseded(slot_superseded),
+    .victim_set(victim_set),
+    .victim_tags(victim_tags),
+    .victim_pending(victim_pending),
     .tracker_snoop_request(tracker_snoop_request),
     .tracker_targets(tracker_targets),
     .tracker_snoop_sent(tracker_snoop_sent),
@@ -805,6 +819,8 @@ module slc_bank
     .tracker_set(tracker_partial_set),
     .tracker_partial(tracker_partial),
     .tracker_freed(tracker_freed),
+    .tracker_busy(tracker_busy),
+    .tracker_moving_set(tracker_moving_set),
     .entry_freed(entry_freed[ENTRIES-1:0]),
     .join_source(join_source),
     .join_line(join_line),

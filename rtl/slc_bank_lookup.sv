@@ -136,6 +136,11 @@ module slc_bank_lookup
   input  logic spill_evicting,
   input  logic [DIR_SET_BITS-1:0] evict_set,
   input  logic [SPILL_TRACKERS-1:0] tracker_partial_valid,
+  input  logic [SPILL_TRACKERS-1:0] tracker_busy,
+  input  logic [DIR_SET_BITS-1:0] tracker_moving_set [SPILL_TRACKERS],
+  output logic [DIR_SET_BITS-1:0] victim_set,
+  output logic [DIR_TAG_BITS-1:0] victim_tags [8],
+  input  logic [7:0] victim_pending,
 
   // Victim queue
   output logic victim_pop,
@@ -600,6 +605,18 @@ module slc_bank_lookup
                             (assign_next_targets[s2.source] ?
                              assigned(assign_next_valid, assign_next_tracker, assign_next_line, s2.line) : '0);
 
+  // A tracker moves a record of this set, or is about to take one
+  logic s2_set_moving;
+
+  always_comb begin
+    s2_set_moving = (spill_valid && (spill_set == s2.line[DIR_SET_BITS-1:0])) ||
+                    (assign_valid && (assign_line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0])) ||
+                    (assign_next_valid && (assign_next_line[DIR_SET_BITS-1:0] == s2.line[DIR_SET_BITS-1:0]));
+    for (int t = 0; t < SPILL_TRACKERS; t++) begin
+      s2_set_moving = s2_set_moving || (tracker_busy[t] && (tracker_moving_set[t] == s2.line[DIR_SET_BITS-1:0]));
+    end
+  end
+
   // The lookup one ahead is in S3 and may spill the record of a way into its slot,
   // displacing the record that the slot's summary names
   record_t current [8];
@@ -629,6 +646,7 @@ module slc_bank_lookup
   logic [SPILL_TRACKERS-1:0] s3_displaced_join;
   logic s3_evicting;
   logic [SPILL_TRACKERS-1:0] s3_partial_join;
+  logic s3_set_moving;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -663,6 +681,7 @@ module slc_bank_lookup
     displaced_match <= s2_displaced_match;
     s3_joinable <= joinable;
     s3_partial_join <= joinable[DEP_BITS-1:ENTRIES] & tracker_partial_valid;
+    s3_set_moving <= s2_set_moving;
     s3_fill_read <= s2_fill_read;
     s3_return_present <= s2_return_present;
     s3_return_entry <= s2_return_entry;
@@ -983,7 +1002,21 @@ module slc_bank_lookup
                                     (!allocate_candidate_valid ||
                                      (allocate_valid && !allocate_replay && (allocate_entry == allocate_candidate))));
   assign no_tracker = spill_wanted && !tracker_available;
-  assign retry = no_entry || no_tracker;
+
+  // A record is displaced only when no request of its line is pending and no tracker
+  // moves a record of the set, so a line never has two records. This holds for the victim
+  // of an allocation and for the record that a swap writes back into the slot.
+  logic displace_retry;
+
+  assign victim_set = s3.line[DIR_SET_BITS-1:0];
+  for (genvar w = 0; w < 8; w++) begin : g_victim_tag
+    assign victim_tags[w] = current[w].tag;
+  end
+
+  assign displace_retry = (spill_wanted && (s3_set_moving || victim_pending[victim_way])) ||
+                          (swap && (current[s3.replay_way].state != STATE_INVALID) &&
+                           (s3_set_moving || victim_pending[s3.replay_way]));
+  assign retry = no_entry || no_tracker || displace_retry;
   assign data_fixed = s3.lane && is_read && !needs_entry && !retry;
 
   // A joining writeback needs only its held slot and never a tracker, so its retry is
@@ -1009,6 +1042,9 @@ module slc_bank_lookup
   logic [15:0] next_allocate_targets;
   logic [DEP_BITS-1:0] allocate_deps_q;
   logic [5:0] next_allocate_entry;
+  logic [ENTRIES-1:0] join_entries_q;
+  logic [SPILL_TRACKERS-1:0] join_trackers_q;
+  logic join_cancel;
 
   assign next_allocate_entry = s3.replay ? s3.replay_entry : (is_writeback ? s3.held_slot : allocate_candidate);
 
@@ -1025,7 +1061,7 @@ module slc_bank_lookup
       if (refetch_again || replay_blocked || writeback_held) begin
         next_allocate_targets = '0;
         next_allocate_write_spill = 1'b0;
-      end else if (no_tracker) begin
+      end else if (no_tracker || displace_retry) begin
         next_allocate_kind = RSP_RETRY;
         next_allocate_targets = '0;
         next_allocate_write_spill = 1'b0;
@@ -1050,15 +1086,17 @@ module slc_bank_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_valid <= 1'b0;
-      join_entries <= '0;
-      join_trackers <= '0;
+      join_entries_q <= '0;
+      join_trackers_q <= '0;
+      join_cancel <= 1'b0;
       release_valid <= 1'b0;
       spill_valid <= 1'b0;
     end else begin
       allocate_valid <= next_allocate_valid;
       // A writeback satisfies every entry and tracker waiting for it on its line
-      join_entries <= (joined && !join_retry) ? join_match[ENTRIES-1:0] : '0;
-      join_trackers <= (joined && !join_retry) ? join_match[DEP_BITS-1:ENTRIES] : '0;
+      join_entries_q <= (joined && !join_retry) ? join_match[ENTRIES-1:0] : '0;
+      join_trackers_q <= (joined && !join_retry) ? join_match[DEP_BITS-1:ENTRIES] : '0;
+      join_cancel <= displace_retry;
       release_valid <= s3.lane && s3.held && !(next_allocate_valid && !s3.replay);
       spill_valid <= commit_write && spill_wanted;
     end
@@ -1101,6 +1139,11 @@ module slc_bank_lookup
   end
 
   assign allocate_deps = allocate_deps_q & ~entry_freed;
+
+  // A replay that swaps and is retried joins nothing. That is applied after the join
+  // registers, to keep the victim compare off their inputs.
+  assign join_entries = join_cancel ? '0 : join_entries_q;
+  assign join_trackers = join_cancel ? '0 : join_trackers_q;
 
   // S3 to S4: the recipe of the new set
   logic s4_replay;

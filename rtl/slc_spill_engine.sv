@@ -25,6 +25,8 @@ module slc_spill_engine
   output logic [DIR_SET_BITS-1:0] tracker_set [SPILL_TRACKERS],
   output logic [PARTIAL_TAG_BITS-1:0] tracker_partial [SPILL_TRACKERS],
   output logic [SPILL_TRACKERS-1:0] tracker_freed,
+  output logic [SPILL_TRACKERS-1:0] tracker_busy,
+  output logic [DIR_SET_BITS-1:0] tracker_moving_set [SPILL_TRACKERS],
   input  logic [ENTRIES-1:0] entry_freed,
   input  logic [3:0] join_source,
   input  logic [LOCAL_LINE_BITS-1:0] join_line,
@@ -107,6 +109,7 @@ module slc_spill_engine
     assign tracker_valid[t] = busy[t] && addressed[t];
     assign tracker_partial_valid[t] = busy[t] && spilling[t] && occupied[t] && !addressed[t];
     assign tracker_set[t] = set_of[t];
+    assign tracker_moving_set[t] = addressed[t] ? line_of[t][DIR_SET_BITS-1:0] : set_of[t];
     assign tracker_partial[t] = partial_of[t];
     assign snoop_request[t] = busy[t] && addressed[t] && deps_clear && !sent[t] && !spilling[t];
     assign snoop_targets[t] = targets_of[t];
@@ -124,6 +127,7 @@ module slc_spill_engine
   end
 
   assign tracker_freed = retire;
+  assign tracker_busy = busy;
   assign all_free = (busy == '0) && !spill_valid;
 
   // Free tracker for the next victim

@@ -122,6 +122,11 @@ module slc_transaction_table
   input  logic [2:0] evict_slot,
   output logic slot_superseded,
 
+  // Lines of the directory ways at S3 that have an entry
+  input  logic [DIR_SET_BITS-1:0] victim_set,
+  input  logic [DIR_TAG_BITS-1:0] victim_tags [8],
+  output logic [7:0] victim_pending,
+
   // Back-invalidations
   input  logic [SPILL_TRACKERS-1:0] tracker_snoop_request,
   input  logic [15:0] tracker_targets [SPILL_TRACKERS],
@@ -521,6 +526,26 @@ module slc_transaction_table
       replay_way <= replay_select_way;
       replay_remaining <= replay_select_remaining;
       replay_deferred <= replay_select_deferred;
+    end
+  end
+
+  // Entries of each way's line, including the one allocated now
+  logic [ENTRIES-1:0] same_set;
+  logic allocate_same_set;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_same_set
+    assign same_set[e] = valid[e] && (line[e][DIR_SET_BITS-1:0] == victim_set);
+  end
+
+  assign allocate_same_set = allocate_valid && !allocate_replay && (allocate_line[DIR_SET_BITS-1:0] == victim_set);
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      victim_pending[w] = allocate_same_set && (allocate_line[LOCAL_LINE_BITS-1:DIR_SET_BITS] == victim_tags[w]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        victim_pending[w] = victim_pending[w] ||
+                            (same_set[e] && (line[e][LOCAL_LINE_BITS-1:DIR_SET_BITS] == victim_tags[w]));
+      end
     end
   end
 
