@@ -197,6 +197,14 @@ first way whose spill slot is free, or else a rotating way. The victim record is
 handed to the spill engine, and the new record's summary names it. A lookup whose
 victim finds no free tracker answers RETRY and writes nothing.
 
+A lookup that must displace a record also answers RETRY and writes nothing while a
+table entry of the displaced record's line is valid, or while a tracker holds a
+record of the directory set. This covers the victim of an allocation and the
+record that a refetch replay swaps out of its way, so a line has one record at a
+time and only its holders are back-invalidated. The check compares the eight
+ways' tags at S3 with the lines of the table entries, including the entry
+allocated in that cycle. A retried replay sends RETRY as its late response.
+
 Transaction table
 -----------------
 
@@ -226,11 +234,12 @@ such an entry is deferred, so outcomes are applied in serial order. It changes
 nothing at S3, takes an entry, and replays once its dependencies clear. A
 deferred replay that finds only a summary match starts a real refetch.
 
-Writebacks wait for nothing, because other entries and trackers may be waiting
-for them to join. Instead, older entries of the line whose outcome is still to
-come wait for the writeback's install, so an accepted writeback is ordered
-first. A writeback's replay takes no tracker dependency either, since a tracker
-may wait for an entry that waits for the writeback to join.
+Writebacks wait for no entry or tracker to finish, because other entries and
+trackers may be waiting for them to join. Instead, older entries of the line
+whose outcome is still to come wait for the writeback's install, so an accepted
+writeback is ordered first. A writeback's replay takes no tracker dependency
+either, since a tracker may wait for an entry that waits for the writeback to
+join.
 
 ================  ===============================================================
 entry flag        meaning
@@ -252,9 +261,11 @@ late DATA response is always read from the fill buffer. An entry is freed once
 its response has left and its install has finished.
 
 A WR_BACK from an agent that is a target of a waiting entry or tracker of the
-same line joins it, whether the back-invalidation has been sent or not. The
-match is by line, and it includes entries allocated in the two cycles before
-the WR_BACK reaches S3. The WR_BACK is accepted with DONE and installs its
+same line joins it, whether the back-invalidation has been sent or not, and
+whether the WR_BACK is accepted from its own record or by the join alone. The
+match is by line. It includes entries allocated in the two cycles before the
+WR_BACK reaches S3, and trackers that the sequencer gives the line while the
+WR_BACK is at S2 or S3. The WR_BACK is accepted with DONE and installs its
 line. The waiting entry or tracker adds it to its dependencies and completes
 after the install.
 
@@ -269,15 +280,41 @@ A tracker is taken at S3 for each victim record. It holds the directory set, the
 slot and the record, and asks the sequencer to spill it. If the slot's summary
 was valid, the victim displaces another record. The displaced line is known
 only by set and partial tag until the sequencer reads the slot. Until then, the
-tracker covers every line with that set and partial tag. Younger lookups and
-refetching entries of such a line wait for it, and a writeback of such a line
-joins it. The sequencer then reads the old record, loads its line and presence
-into the tracker's address register, and writes the victim in its place. The
-tracker waits for older entries of that line that do not wait for it, and
-sends its back-invalidation with snoop slot 56 + *t*. When a spill line is evicted, all
-eight trackers are reserved and each valid record gets one. Dirty data from an
-answer lands in fill-buffer slots 56 to 63 and is installed as a dirty line.
-Tracker addresses are matched like table entries.
+tracker covers every line with that set and partial tag, and younger lookups and
+refetching entries of such a line wait for it. The sequencer then reads the old
+record, loads its line and presence into the tracker's address register, and
+writes the victim in its place. The tracker waits for older entries of that line
+that do not wait for it, and sends its back-invalidation with snoop slot 56 +
+*t*. When a spill line is evicted, all eight trackers are reserved and each valid
+record gets one. Dirty data from an answer lands in fill-buffer slots 56 to 63
+and is installed as a dirty line. Tracker addresses are matched like table
+entries.
+
+A writeback of a line that a tracker covers only by set and partial tag is not
+decided at S3, because whether its agent holds the line is known only once the
+tracker has read the slot. It takes its entry, as a writeback behind the write
+of the lookup one ahead does, and replays until no such tracker covers it. The
+replay then joins the tracker if the line and the agent match, and otherwise
+completes from the directory, with ERROR for an agent that holds nothing. The
+tracker never waits for the writeback before it has read the slot, so the
+replays end.
+
+A tracker turns busy at the end of the cycle in which it is taken or assigned,
+so a lookup at S3 takes a victim tracker only while no victim and no assignment
+from the sequencer is on its way in that cycle. A lookup that passed the table
+match before a tracker was taken or given its line sees it all the same. S1 adds
+the tracker that the sequencer assigns to its line in that cycle, S2 adds those
+assigned in that cycle and the next, and S3 adds the tracker taken by a
+displacing spill while the lookup was at S2.
+
+An eviction of a spill line reads all eight slots before it assigns them. From the
+cycle in which the sequencer chooses to evict a spill line until its last
+assignment has settled, every replay of that directory set goes back to
+refetching, because the eviction may give a tracker the record that the replay
+carries. The eviction skips a slot whose record a refetch swapped into a way
+before the eviction started and whose displaced record is still to be written.
+That record is live in its way, and the entry writes the displaced record into
+a new spill line afterwards.
 
 A refetch reads the record of its slot into the entry, then replays the lookup
 through S0 in a cycle without a lane command. The directory macros read the set of
@@ -361,7 +398,13 @@ hit on a line whose way is being replaced   tag invalidated first, data written 
 WR_BACK crossing a back-invalidation        joinable entries and trackers, see above
 outcome of an older entry still to come     younger reads defer, writebacks go first
 record displaced from its spill slot        tracker covers the line by set and partial tag until
-                                            the slot is read
+                                            the slot is read, a writeback replays until then
+record displaced from a directory way       RETRY while its line has an entry or a tracker holds a
+                                            record of the set
+tracker taken or assigned after the match   added at S1 to S3 from the spill and assignment of the
+                                            cycle, and from the sequencer's next assignment
+replay during a spill-line eviction         goes back to refetching, slots swapped out before the
+                                            eviction are skipped
 stale or duplicate summaries                repair on replay, then the next way
 entries all waiting for writebacks          the table's extra entry takes writebacks alone
 refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
@@ -470,12 +513,6 @@ Not implemented yet
 
 * An EVICT of a line whose record is spilled completes with DONE and leaves the
   spilled presence bit, which only costs a later back-invalidation.
-* A writeback that joins a tracker while the tracker knows the line only by
-  partial tag is accepted even if its agent was not a holder, because that is
-  known only later.
-* A request whose record must displace a directory victim does not get RETRY
-  while the victim's line has a pending request or a tracker moves a record of
-  that set, as doc/interface.rst asks.
 * Under heavy contention on a few lines, most requests are answered RETRY, nearly
   always for want of an entry, and more so now that late responses wait for
   their installs.
