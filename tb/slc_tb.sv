@@ -1575,6 +1575,7 @@ module tb;
   endtask
 
   `include "slc_tb_case.svh"
+  `include "slc_tb_races.svh"
   `include "slc_tb_tests.svh"
 
   // Clock generation

@@ -1920,6 +1920,10 @@
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "reset_handshake": test_reset_handshake();
+      "assign_race": test_assign_race();
+      "displaced_writeback": test_displaced_writeback();
+      "victim_pending": test_victim_pending();
+      "alias_writeback": test_alias_writeback();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
