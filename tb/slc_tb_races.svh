@@ -100,13 +100,9 @@
     take_and_check(lines, holders, 13, "evicted spill line");
   endtask
 
-  task automatic test_assign_race();
+  task automatic assign_race();
     int bank = 0;
     int racing_set = 30;
-    start();
-    quick_delays();
-    dram_delay_min = 8;
-    dram_delay_max = 8;
     progress("spill line evicted while a read needs a tracker");
     for (int index = 0; index < 8; index++) access(OP_RD_SHARED, 4'(index + 8), race_line(bank, racing_set), index % 2);
     for (int phase = 0; phase < 3; phase++) assign_race_attempt(bank, 40 + 2 * phase, racing_set, 2 + phase, phase == 2);
@@ -118,17 +114,13 @@
   // The first attempt meets the race, and the other two are a cycle to either side.
   localparam int DISPLACING_WRITEBACK_DELAY = 19;
 
-  task automatic test_displaced_writeback();
+  task automatic displaced_writeback();
     int bank = 0;
     int slot;
     int delay;
     int ticket;
     logic [33:0] lines [$];
     logic [33:0] line;
-    start();
-    quick_delays();
-    dram_delay_min = 8;
-    dram_delay_max = 8;
     progress("WR_BACK behind the spill that displaces its record");
     for (int attempt = 0; attempt < 3; attempt++) begin
       delay = DISPLACING_WRITEBACK_DELAY + (attempt == 2 ? 1 : -attempt);
@@ -159,16 +151,12 @@
   // WR_BACK of a line that shares only a partial tag with a displaced record
   // The eight spilled records all carry one partial tag, so whichever of them the read
   // displaces, its tracker covers the line of agent 9's WR_BACK until the slot is read.
-  task automatic test_alias_writeback();
+  task automatic alias_writeback();
     int bank = 0;
     int set = 80;
     int ticket;
     logic [33:0] base;
     logic [33:0] stranger;
-    start();
-    quick_delays();
-    dram_delay_min = 8;
-    dram_delay_max = 8;
     progress("WR_BACK of a line that a tracker knows only by partial tag");
     base = race_line(bank, set);
     for (int index = 0; index < 16; index++) begin
@@ -191,15 +179,13 @@
   // Read whose directory victim is the record of a line with a pending request
   // The first line read into an empty directory set takes way 0, and a full set without
   // spilled records gives way 0 up as the victim.
-  task automatic test_victim_pending();
+  task automatic victim_pending();
     int bank = 3;
-    int set = 100;
+    int set = 150;
     int ticket;
     logic [33:0] lines [$];
     logic [15:0] holders [$];
     logic [33:0] reader;
-    start();
-    quick_delays();
     progress("read whose victim's line has a pending request");
     for (int index = 0; index < 8; index++) begin
       lines.push_back(race_line(bank, set));
@@ -227,4 +213,15 @@
     snoop_union.delete();
     foreach (lines[index]) holders.push_back(holders_of(lines[index]));
     take_and_check(lines, holders, 12, "displaced record of a pending line");
+  endtask
+
+  // Every race, at the end of the spill run or alone
+  task automatic spill_races(string only);
+    quick_delays();
+    dram_delay_min = 8;
+    dram_delay_max = 8;
+    if (only == "" || only == "assign_race") assign_race();
+    if (only == "" || only == "displaced_writeback") displaced_writeback();
+    if (only == "" || only == "victim_pending") victim_pending();
+    if (only == "" || only == "alias_writeback") alias_writeback();
   endtask

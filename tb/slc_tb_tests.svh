@@ -1345,6 +1345,7 @@
     take_and_check(lines, holders, 13, "spill-line eviction");
     spill_engine_full();
     check_port_counters();
+    spill_races("");
   endtask
 
   // Random traffic with counter checks
@@ -1920,10 +1921,10 @@
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "reset_handshake": test_reset_handshake();
-      "assign_race": test_assign_race();
-      "displaced_writeback": test_displaced_writeback();
-      "victim_pending": test_victim_pending();
-      "alias_writeback": test_alias_writeback();
+      "assign_race", "displaced_writeback", "victim_pending", "alias_writeback": begin
+        start();
+        spill_races(test_name);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
