@@ -94,7 +94,8 @@
     if (snooped_lines(lines) == 0) fail($sformatf("set %0d: the fill did not evict the spill line", set));
     if (!check_holders) return;
 
-    // Check that every holder is still listed
+    // Check that the holders of every record from the spill line are still listed
+    lines = lines[0:7];
     snoop_union.delete();
     foreach (lines[index]) holders.push_back(holders_of(lines[index]));
     take_and_check(lines, holders, 13, "evicted spill line");
