@@ -198,7 +198,8 @@ Static IR drop of both levels
 
 The drops of the two levels add, so the limit of 3% per rail is shared out as
 2% inside a partition and 1% at the top (doc/plan.rst). Each share is the
-``ir_drop_pct`` limit of its level's sign-off run. The script reads the
+``ir_drop_pct`` limit of its level's locked limits file
+(``signoff/LEVEL.limits.toml``), which the script reads. It then reads the
 ``report.json`` that each level's sign-off run writes, takes the worst drop of
 ``VDD`` and ``VSS`` from its ``ir`` check, and holds each sum to 3%. A level
 over its own share is printed as a note, because its own run already fails on
@@ -208,12 +209,15 @@ that block's own run, so the top's report already carries the banks' current.
 You run it with ``make ir-sum``, which reads ``build/signoff/slc_bank`` and
 ``build/signoff/slc_top`` (the folders of whole runs), or with
 ``IR_BANK_REPORT`` and ``IR_TOP_REPORT`` set to other reports or folders. It
-fails when a report is missing or belongs to the other level, when its ``ir``
+fails when a limits file cannot be read or gives no share, when the shares add to
+more than 3%, when a report is missing or belongs to the other level, when its ``ir``
 check did not run or has an item in error, when a rail has neither a figure
 ``ir_drop_RAIL_pct`` nor an item named after it with exactly one percentage, and
 when the rails disagree with the check's ``ir_drop_pct``. ``make ir-sum-fails``
 writes reports for a sum of 3.23%, a missing report, a check that did not run, a
-missing rail, unparsed text and swapped levels.
+missing rail, unparsed text and swapped levels, and limits files that are missing,
+lack a share or give shares of 4% in all. Its good pair must note the top's 1.18%
+on ``VSS`` as over the top's share and the partition's 1.62% as within its own.
 
 Run 317 read real reports: the partition's whole run 281 and the top's ``--only ir``
 run 316 on the layout after its clock ECO. It summed 7.061% on VDD and 5.785% on VSS

@@ -6,12 +6,35 @@ import json
 import re
 import sys
 import tempfile
+import tomllib
 from pathlib import Path
 
 RAILS = ("VDD", "VSS")
+LEVELS = ("slc_bank", "slc_top")
 TOTAL_LIMIT = 3.0
-SHARES = {"slc_bank": 1.0, "slc_top": 2.0}
+LIMITS_DIR = Path(__file__).resolve().parent.parent / "signoff"
 PERCENT = re.compile(r"(\d+(?:\.\d+)?)\s*%")
+
+
+def read_shares(folder, failures):
+    """Each level's share is the ir_drop_pct of its locked limits file."""
+    shares = {}
+    for level in LEVELS:
+        path = Path(folder) / f"{level}.limits.toml"
+        try:
+            limits = tomllib.loads(path.read_text())
+        except (OSError, ValueError) as error:
+            failures.append(f"{level}: the limits {path} are not readable ({error})")
+            continue
+        share = limits.get("limits", {}).get("ir_drop_pct")
+        if not isinstance(share, (int, float)) or share <= 0:
+            failures.append(f"{level}: {path} gives no ir_drop_pct under [limits]")
+            continue
+        shares[level] = float(share)
+    if len(shares) == len(LEVELS):
+        print("ir_sum: shares from " + ", ".join(f"{level} {shares[level]:g}%" for level in LEVELS)
+              + f" in {folder}")
+    return shares
 
 
 def report_path(path):
@@ -76,26 +99,41 @@ def read_level(level, path, failures):
     return drops
 
 
-def run(bank_path, top_path, limit):
+def run(bank_path, top_path, limit, limits_dir=LIMITS_DIR, notes=None):
     failures = []
+    notes = [] if notes is None else notes
+    shares = read_shares(limits_dir, failures)
+    if len(shares) == len(LEVELS) and sum(shares.values()) > limit + 1e-9:
+        failures.append(f"the shares add to {sum(shares.values()):g}%, above the {limit:g}% per rail")
     levels = {"slc_bank": read_level("slc_bank", bank_path, failures),
               "slc_top": read_level("slc_top", top_path, failures)}
-    if all(levels.values()) and all(len(drops) == len(RAILS) for drops in levels.values()):
+    if len(shares) == len(LEVELS) and all(levels.values()) and all(len(drops) == len(RAILS) for drops in levels.values()):
         for rail in RAILS:
             total = levels["slc_bank"][rail] + levels["slc_top"][rail]
             verdict = "pass" if total <= limit else "FAIL"
-            shares = ", ".join(f"{level} {levels[level][rail]:.3f}% of {SHARES[level]:.0f}%" for level in SHARES)
-            print(f"ir_sum: {verdict} {rail} {total:.3f}% of {limit:.0f}% ({shares})")
+            parts = ", ".join(f"{level} {levels[level][rail]:.3f}% of {shares[level]:g}%" for level in LEVELS)
+            print(f"ir_sum: {verdict} {rail} {total:.3f}% of {limit:g}% ({parts})")
             if total > limit:
-                failures.append(f"{rail} drops {total:.3f}%, above {limit:.0f}%")
-            for level, share in SHARES.items():
-                if levels[level][rail] > share:
-                    print(f"ir_sum: note {level} {rail} takes {levels[level][rail]:.3f}%, above its {share:.0f}% share")
+                failures.append(f"{rail} drops {total:.3f}%, above {limit:g}%")
+            for level in LEVELS:
+                if levels[level][rail] > shares[level]:
+                    note = f"{level} {rail} takes {levels[level][rail]:.3f}%, above its {shares[level]:g}% share"
+                    notes.append(note)
+                    print(f"ir_sum: note {note}")
     for failure in failures:
         print(f"ir_sum: FAIL {failure}")
     if not failures:
         print("ir_sum: pass, both rails within the sum of the levels' shares")
     return 1 if failures else 0
+
+
+def write_limits(folder, name, shares):
+    path = Path(folder) / name
+    path.mkdir(parents=True, exist_ok=True)
+    for level, share in shares.items():
+        body = f'kind = "block"\n\n[limits]\nir_drop_pct = {share}\n' if share is not None else 'kind = "block"\n'
+        (path / f"{level}.limits.toml").write_text(body)
+    return path
 
 
 def write_report(folder, name, level, rails, status="pass", drop_item=None, text_form="{value:.3f}% of the supply"):
@@ -117,29 +155,43 @@ def write_report(folder, name, level, rails, status="pass", drop_item=None, text
 
 def self_test():
     folder = Path(tempfile.mkdtemp())
-    bank = write_report(folder, "bank", "slc_bank", {"VDD": 0.62, "VSS": 0.55})
-    top = write_report(folder, "top", "slc_top", {"VDD": 1.41, "VSS": 1.18})
+    limits = write_limits(folder, "limits", {"slc_bank": 2.0, "slc_top": 1.0})
+    bank = write_report(folder, "bank", "slc_bank", {"VDD": 1.62, "VSS": 1.55})
+    top = write_report(folder, "top", "slc_top", {"VDD": 0.81, "VSS": 1.18})
     cases = {
-        "good": (bank, top, 0),
-        "over": (write_report(folder, "bank_over", "slc_bank", {"VDD": 0.92, "VSS": 0.55}),
-                 write_report(folder, "top_over", "slc_top", {"VDD": 2.31, "VSS": 1.18}), 1),
-        "missing report": (folder / "none", top, 1),
-        "not run": (write_report(folder, "bank_error", "slc_bank", {"VDD": 0.0}, status="error"), top, 1),
-        "missing rail": (bank, write_report(folder, "top_no_vss", "slc_top", {"VDD": 1.41, "VSS": 1.18},
-                                            drop_item="VSS"), 1),
-        "unparsed text": (write_report(folder, "bank_words", "slc_bank", {"VDD": 0.62, "VSS": 0.55},
-                                       text_form="drop is small"), top, 1),
-        "swapped levels": (top, bank, 1),
+        "good": (bank, top, limits, 0),
+        "over": (write_report(folder, "bank_over", "slc_bank", {"VDD": 1.92, "VSS": 0.55}),
+                 write_report(folder, "top_over", "slc_top", {"VDD": 1.31, "VSS": 1.18}), limits, 1),
+        "missing report": (folder / "none", top, limits, 1),
+        "not run": (write_report(folder, "bank_error", "slc_bank", {"VDD": 0.0}, status="error"), top, limits, 1),
+        "missing rail": (bank, write_report(folder, "top_no_vss", "slc_top", {"VDD": 0.81, "VSS": 1.18},
+                                            drop_item="VSS"), limits, 1),
+        "unparsed text": (write_report(folder, "bank_words", "slc_bank", {"VDD": 1.62, "VSS": 1.55},
+                                       text_form="drop is small"), top, limits, 1),
+        "swapped levels": (top, bank, limits, 1),
+        "missing limits": (bank, top, folder / "no_limits", 1),
+        "limits without a share": (bank, top, write_limits(folder, "no_share", {"slc_bank": 2.0, "slc_top": None}), 1),
+        "shares over the total": (bank, top, write_limits(folder, "wide", {"slc_bank": 2.0, "slc_top": 2.0}), 1),
     }
     outcomes = {}
-    for name, (bank_path, top_path, _) in cases.items():
+    notes = {}
+    for name, (bank_path, top_path, limits_dir, _) in cases.items():
         print(f"ir_sum: self-test case {name}")
-        outcomes[name] = run(bank_path, top_path, TOTAL_LIMIT)
-    if all((outcomes[name] != 0) == bool(expected) for name, (_, _, expected) in cases.items()):
-        print("ir_sum: self-test passed: the good pair passes, and a sum over 3%, a missing report, a check that "
-              "did not run, a missing rail, unparsed text and swapped levels fail")
+        notes[name] = []
+        outcomes[name] = run(bank_path, top_path, TOTAL_LIMIT, limits_dir, notes[name])
+    failed = [name for name, (_, _, _, expected) in cases.items() if (outcomes[name] != 0) != bool(expected)]
+
+    # Judge each level against its own share: only the top's VSS lies over it in the good pair
+    wanted = ["slc_top VSS takes 1.180%, above its 1% share"]
+    if notes["good"] != wanted:
+        print(f"ir_sum: the good pair noted {notes['good']}, not {wanted}")
+        failed.append("shares")
+    if not failed:
+        print("ir_sum: self-test passed: the good pair passes and notes the top's VSS over its 1% share, and a "
+              "sum over 3%, a missing report, a check that did not run, a missing rail, unparsed text, swapped "
+              "levels, missing limits, a limits file without a share and shares over 3% fail")
         return 0
-    print("ir_sum: self-test FAILED")
+    print(f"ir_sum: self-test FAILED: {', '.join(failed)}")
     return 1
 
 
@@ -149,13 +201,14 @@ def main():
     parser.add_argument("--bank", help="the partition's sign-off report.json, or its folder")
     parser.add_argument("--top", help="the top's sign-off report.json, or its folder")
     parser.add_argument("--limit", type=float, default=TOTAL_LIMIT)
+    parser.add_argument("--limits-dir", default=LIMITS_DIR, help="the folder of the locked LEVEL.limits.toml files")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     if not (args.bank and args.top):
         parser.error("--bank and --top are needed")
-    return run(args.bank, args.top, args.limit)
+    return run(args.bank, args.top, args.limit, args.limits_dir)
 
 
 if __name__ == "__main__":
