@@ -74,10 +74,17 @@ FF and the logs of its route and of its ECO's route. Each fails when the router'
 0 and signoff/pending has no ``LEVEL:routing`` row, or when a setup or hold WNS is
 negative and there is no ``LEVEL:slack`` row. Where the row gives a count ("N router
 violations"), a route that leaves more than half as many again fails as well, since
-that is a broken route and not the one listed. A missing report, a log without a
-violation count and a timing line it cannot parse fail as well. ``make
-check-routed-fails`` runs it on written inputs of each kind and passes only when
-each bad one fails.
+that is a broken route and not the one listed.
+
+A negative WNS is held to the figure that the ``LEVEL:slack`` row gives for the same
+check and corner, written as "setup -272.7 ps at SS" or "hold met at SS" (the first
+such figure after the word setup or hold counts). The WNS may lie at most half as deep
+again as that figure, or 10 ps past it where that is further, so a listed -272.7 ps
+allows -409.1 ps and "met" allows -10 ps. A miss at a corner for which the row gives
+no figure fails. A missing report, a log without a violation count and a timing line
+it cannot parse fail as well. ``make check-routed-fails`` runs it on written inputs
+of each kind, a setup of -250 ps against a row of -10 ps among them, and passes only
+when each bad one fails.
 
 Names in the written netlists
 -----------------------------

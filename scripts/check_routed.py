@@ -93,6 +93,42 @@ def check_route(level, route_logs, pending):
     return passed
 
 
+# Slack figures of a pending row, such as "setup -272.7 ps at SS and -36.7 ps at FF, hold met at SS"
+SLACK_KIND = re.compile(r"\b(setup|hold)\b")
+SLACK_FIGURE = re.compile(r"(-\d+(?:\.\d+)?) ps at (SS|TT|FF)\b|\bmet at (SS|TT|FF)\b")
+CORNER_NAMES = {"slow": "SS", "ss": "SS", "typ": "TT", "tt": "TT", "fast": "FF", "ff": "FF"}
+SLACK_FACTOR = 1.5
+SLACK_FLOOR_PS = 10.0
+
+
+def listed_slacks(row):
+    """The first figure that the row gives for each check and corner, 0 where it says met."""
+    figures = {}
+    kind = None
+    position = 0
+    events = sorted([(match.start(), "kind", match) for match in SLACK_KIND.finditer(row)]
+                    + [(match.start(), "figure", match) for match in SLACK_FIGURE.finditer(row)],
+                    key=lambda event: event[0])
+    for position, what, match in events:
+        if what == "kind":
+            kind = match.group(1)
+            continue
+        if kind is None:
+            continue
+        if match.group(1) is not None:
+            key, value = (kind, match.group(2)), float(match.group(1))
+        else:
+            key, value = (kind, match.group(3)), 0.0
+        figures.setdefault(key, value)
+    return figures
+
+
+def slack_bound(figure):
+    # The row gives one route's figure. Another route moves it a little, and a miss half as
+    # deep again, or 10 ps past a figure near 0, is another fault.
+    return min(SLACK_FACTOR * figure, figure - SLACK_FLOOR_PS)
+
+
 def check(level, reports, logs, pending):
     slacks = {}
     for path in reports:
@@ -108,11 +144,27 @@ def check(level, reports, logs, pending):
         print(f"check_routed: {level} meets setup and hold at every corner read")
         return True
     worst = ", ".join(f"{kind} {value:.1f} ps at {corner}" for (corner, kind), value in sorted(misses.items()))
-    if listed(pending, level, "slack"):
-        print(f"check_routed: {level} misses {worst}, listed under {level}:slack in {pending}")
-        return True
-    print(f"check_routed: FAIL {level} misses {worst}, and {pending} lists no {level}:slack row")
-    return False
+    row = pending_row(pending, level, "slack")
+    if row is None:
+        print(f"check_routed: FAIL {level} misses {worst}, and {pending} lists no {level}:slack row")
+        return False
+    figures = listed_slacks(row)
+    passed = True
+    for (corner, kind), value in sorted(misses.items()):
+        name = CORNER_NAMES.get(corner.lower())
+        figure = figures.get((kind, name))
+        if figure is None:
+            print(f"check_routed: FAIL {level} {kind} {value:.1f} ps at {corner}, and the {level}:slack "
+                  f"row in {pending} gives no {kind} figure at {name or corner}")
+            passed = False
+        elif value < slack_bound(figure):
+            print(f"check_routed: FAIL {level} {kind} {value:.1f} ps at {corner}, beyond "
+                  f"{slack_bound(figure):.1f} ps, the bound of the {figure:.1f} ps that {pending} lists")
+            passed = False
+        else:
+            print(f"check_routed: {level} {kind} {value:.1f} ps at {corner}, within the "
+                  f"{slack_bound(figure):.1f} ps bound of the {figure:.1f} ps listed under {level}:slack")
+    return passed
 
 
 def self_test():
@@ -128,7 +180,16 @@ def self_test():
         empty = folder / "pending_empty"
         empty.write_text("slc_bank:lvs  shorts\n")
         listing = folder / "pending_listed"
-        listing.write_text("slc_bank:slack  routed setup misses\nslc_top:slack  routed setup misses\n")
+        listing.write_text("slc_bank:slack  routed setup -10.0 ps at SS and -2.0 ps at FF, hold met at SS (run 1)\n"
+                           "slc_top:slack  setup -4.0 ps at SS, hold met at SS and -1.0 ps at FF\n")
+        (folder / "pending_words").write_text("slc_bank:slack  routed setup misses\n")
+        (folder / "pending_shallow").write_text("slc_bank:slack  routed setup -1.0 ps at SS and -1.0 ps at FF\n")
+        far = folder / "6_final_far.json"
+        far.write_text(json.dumps({
+            "slow": {"wns_ps": -250.0, "hold_ps": 3.0}, "fast": {"wns_ps": 4.0, "hold_ps": 1.0}}))
+        hold_miss = folder / "6_final_hold.json"
+        hold_miss.write_text(json.dumps({
+            "slow": {"wns_ps": -12.0, "hold_ps": -30.0}, "fast": {"wns_ps": 4.0, "hold_ps": 1.0}}))
         (folder / "pending_route").write_text("slc_bank:routing  violations\n")
         (folder / "pending_fewer").write_text("slc_*:routing  slc_bank: 4 router violations (run 1)\n")
 
@@ -143,6 +204,11 @@ def self_test():
             ("half as many router violations again as listed", lambda: check_route("slc_bank", [route], folder / "pending_fewer"), False),
             ("negative slack with no row", lambda: check("slc_bank", [report], [], empty), False),
             ("negative slack with its row", lambda: check("slc_bank", [report], [], listing), True),
+            ("slack far beyond its row", lambda: check("slc_bank", [far], [], listing), False),
+            ("slack just beyond a row of small figures", lambda: check("slc_bank", [report], [], folder / "pending_shallow"), False),
+            ("hold miss where the row says met", lambda: check("slc_bank", [hold_miss], [], listing), False),
+            ("row without figures", lambda: check("slc_bank", [report], [], folder / "pending_words"), False),
+            ("top log within its row", lambda: check("slc_top", [], [log], listing), True),
             ("top log with no row", lambda: check("slc_top", [], [log], empty), False),
             ("unparsed top line", lambda: check("slc_top", [], [bad_log], listing), False),
             ("missing report", lambda: check("slc_bank", [folder / "none.json"], [], listing), False),
@@ -160,7 +226,8 @@ def self_test():
         if failed:
             return 1
     print("check_routed: self-test passed: negative slack or router violations without their pending row, half "
-          "as many again as the row lists, an unparsed line, a log without a count and a missing report fail")
+          "as many again as the row lists, a slack beyond its row's figure, a row without figures, an unparsed "
+          "line, a log without a count and a missing report fail")
     return 0
 
 
