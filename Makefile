@@ -559,6 +559,14 @@ top-routed-check:
 check-routed-fails:
 	@$(PYTHON) scripts/check_routed.py --self-test
 
+# SLVT share of the final layouts, after the clock tree, hold repair and the top's ECO
+.PHONY: bank-vt-check top-vt-check
+bank-vt-check:
+	@$(PYTHON) scripts/check_vt_share.py $(BANK_RESULTS)/6_final.def
+
+top-vt-check:
+	@$(PYTHON) scripts/check_vt_share.py $(TOP_RESULTS)/6_final.def
+
 # Cells named as nets of their module, which the sign-off's netlist readers refuse
 .PHONY: bank-names-check top-names-check check-names-fails
 bank-names-check:

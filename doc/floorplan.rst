@@ -308,8 +308,13 @@ small generated bank outline whose ``eo_l1_cmd_valid`` pin is moved by two track
 
 The same targets run ``scripts/check_vt_share.py``, which fails when more than 28% of
 the placed cells are SLVT. The partition uses SLVT for buffers and inverters alone,
-which came to 18.5% of its cells (run 048), and the top uses LVT and RVT only.
-``make check-vt-fails`` shows the check failing at 30%.
+which came to 18.5% of its cells (run 048), and the top may use SLVT for any cell
+(7.2% in run 064). The clock tree, hold repair and the top's ECO add cells after
+placement, so ``make bank-vt-check`` and ``make top-vt-check`` hold each level's
+``6_final.def`` to the same limit, and CI runs them after the routes. Fill, decap and
+tap cells are not counted. ``make check-vt-fails`` shows the check failing at 30%,
+also among the fill cells of a final layout, and on a DEF of fill cells alone or one
+that is missing.
 
 Timing reports
 --------------

@@ -86,6 +86,7 @@ bank_route() {
   fi
   make bank-routed-check
   make bank-names-check
+  make bank-vt-check
 }
 
 # Mutants of both levels side by side, each on its own threads, beside the flow
@@ -142,7 +143,7 @@ step top-early early slc_top
 step top-check flow top-check
 step top-equivalence flow top-equiv-place
 step scan flow scan-sim scan-sim-fails
-step top-route flow top-final top-scan-check top-routed-check top-names-check
+step top-route flow top-final top-scan-check top-routed-check top-names-check top-vt-check
 step top-final-equiv make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
 step reset flow reset-sim reset-sim-fails
 step self-tests flow hit-latency-fails ir-sum-fails
