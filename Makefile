@@ -641,8 +641,8 @@ flat_session = FLAT_TOP_NETLIST=$(1) FLAT_BANK_NETLIST=$(2) FLAT_TOP_SPEF=$(3) F
   FLAT_CORNER=$(5) FLAT_MODE=$(6) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
   $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(7).tcl > $(8) 2>&1
 
-# Each -fails twin spoils one input, a cut bank SPEF or the top's SPEF at the banks, and
-# passes only when the script fails and names that input.
+# Each -fails twin spoils one input and passes only when the script fails and names it: a cut
+# bank SPEF or the top's SPEF at the banks, and the Liberty of SLVT cells left out.
 .PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
 clock-report: | $(BUILD)
 	@mkdir -p $(BUILD)/clock_report
@@ -659,7 +659,13 @@ clock-report-fails: | $(BUILD)
 	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/cut.log
 	@grep -Eq "^clock_report: FAIL .*(bank SPEF|parasitics)" $(BUILD)/clock_report/cut.log \
 	  || { echo "clock_report: -fails FAILED: the failure does not name the bank SPEF"; exit 1; }
-	@echo "clock_report: -fails passed: a cut bank SPEF fails"
+	@echo "clock_report: -fails: a cut bank SPEF fails"
+	@if FLAT_VTS="LVT RVT" $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,clock_report,$(BUILD)/clock_report/no_slvt.log); then \
+	  echo "clock_report: -fails FAILED: the design passed without the Liberty of SLVT cells"; exit 1; fi
+	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/no_slvt.log
+	@grep -Eq "^clock_report: FAIL .*have no Liberty" $(BUILD)/clock_report/no_slvt.log \
+	  || { echo "clock_report: -fails FAILED: the failure does not name the cells without Liberty"; exit 1; }
+	@echo "clock_report: -fails passed: a cut bank SPEF and the SLVT Liberty left out fail"
 
 flat-timing: | $(BUILD)
 	@mkdir -p $(BUILD)/flat_timing
@@ -675,7 +681,13 @@ flat-timing-fails: | $(BUILD)
 	@grep -E "^flat_timing: FAIL" $(BUILD)/flat_timing/wrong_spef.log
 	@grep -Eq "^flat_timing: FAIL .*(bank SPEF|parasitics)" $(BUILD)/flat_timing/wrong_spef.log \
 	  || { echo "flat_timing: -fails FAILED: the failure does not name the bank SPEF"; exit 1; }
-	@echo "flat_timing: -fails passed: the top's SPEF read at the banks fails"
+	@echo "flat_timing: -fails: the top's SPEF read at the banks fails"
+	@if FLAT_VTS="LVT RVT" $(call flat_session,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,flat_timing,$(BUILD)/flat_timing/no_slvt.log); then \
+	  echo "flat_timing: -fails FAILED: the design passed without the Liberty of SLVT cells"; exit 1; fi
+	@grep -E "^flat_timing: FAIL" $(BUILD)/flat_timing/no_slvt.log
+	@grep -Eq "^flat_timing: FAIL .*have no Liberty" $(BUILD)/flat_timing/no_slvt.log \
+	  || { echo "flat_timing: -fails FAILED: the failure does not name the cells without Liberty"; exit 1; }
+	@echo "flat_timing: -fails passed: the top's SPEF read at the banks and the SLVT Liberty left out fail"
 
 # Placed netlists and estimated SPEFs, which stand in for the final views until routing
 PLACED_VIEWS := $(BUILD)/placed_views

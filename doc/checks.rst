@@ -236,12 +236,16 @@ Flat clock and timing
 Both Tcl scripts are written for OpenROAD's timer, run one session for each
 corner and mode, and share ``scripts/flat_design.tcl``, which loads the flat design:
 
-#. the ASAP7 cells of the corner (LVT and RVT) and the three memories, whose
-   single view serves every corner, with the technology and cell LEFs that the
-   database needs to link,
+#. every family of ASAP7 cells of the corner (AO, OA, SIMPLE, INVBUF and SEQ) in
+   LVT, RVT and SLVT, as the equivalence and hand-off targets read them, and the
+   three memories, whose single view serves every corner, with the technology
+   and cell LEFs that the database needs to link,
 #. the partition's netlist, then the top's, linked as ``slc_top`` with its
    hierarchy kept, with a check that ``u_bank0`` to ``u_bank3`` hold the
    partition's cells,
+#. a check that every cell with a signal pin has Liberty, since the link only
+   warns (ORD-2011) and the timer passes no path or clock through such a cell
+   (tap, fill and decap cells have none),
 #. the top's SPEF, then the partition's at each copy (``read_spef -path
    u_bankN``),
 #. a check that every net with a load has parasitics, where tie cells and
@@ -257,8 +261,8 @@ Every input defaults to the flow's final files (``6_final.v`` and
 routed, ``make placed-views`` writes such a folder (``build/placed_views``)
 from each level's ``3_place.odb``, with a SPEF estimated from the placement.
 
-A file that is missing or empty, a read that the timer refuses and a bank
-without cells each fail the session. Note that the nets that leave the top on
+A file that is missing or empty, a read that the timer refuses, a cell without
+Liberty and a bank without cells each fail the session. Note that the nets that leave the top on
 tie cells and buffered ties reach their loads inside the partitions through the
 partition's SPEF alone, and the timer counts them as partly annotated (2,172
 drivers in run 123). Each session writes its log to ``build/clock_report`` or
@@ -276,8 +280,9 @@ between such registers is printed after the verdict, and is not judged. The
 report gives each level alone too (the top's own registers and each copy), with
 its latest pin.
 
-``make clock-report-fails`` cuts the partition's SPEF at 4 MB and passes only
-when the check fails and names it.
+``make clock-report-fails`` spoils one input at a time and passes only when the
+check fails and names it: the partition's SPEF cut at 4 MB, and the Liberty of
+the SLVT cells left out (``FLAT_VTS="LVT RVT"``).
 
 Flat setup and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -298,7 +303,8 @@ A hop without a timed path fails, and so does any negative slack.
 ``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal, which only a placed design
 needs, because before the clock tree the ``clk`` net is one wire to every
 register. ``make flat-timing-fails`` reads the top's SPEF at the partitions in
-place of the partition's, and passes only when the check fails and names it.
+place of the partition's, and then leaves out the Liberty of the SLVT cells. It
+passes only when the check fails on each and names the cause.
 
 Runs on the placed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,17 +44,15 @@ foreach { what path } [list "top netlist" $top_netlist "bank netlist" $bank_netl
   puts "$::flat_tag: $what $path"
 }
 
-# Read the cells of the corner, LVT and RVT
-foreach family {AO_LVT AO_RVT OA_LVT OA_RVT SIMPLE_LVT SIMPLE_RVT} {
-  flat_read "Liberty $family $corner" [list read_liberty $library_dir/asap7sc7p5t_${family}_${corner}_nldm_211120.lib.gz]
+# Read every cell family of the corner in each flavor that the flow may place
+# The top may place SLVT logic, flops and clock gates (flow/slc_top/config.mk).
+set vts [flat_setting FLAT_VTS {LVT RVT SLVT}]
+foreach vt $vts {
+  foreach { family version } {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib} {
+    flat_read "Liberty ${family}_$vt $corner" \
+      [list read_liberty $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$version]
+  }
 }
-foreach vt {LVT RVT} {
-  flat_read "Liberty INVBUF_$vt $corner" [list read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  flat_read "Liberty SEQ_$vt $corner" [list read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
-
-# Read the SLVT buffers and inverters, the only SLVT cells that either level may use
-flat_read "Liberty INVBUF_SLVT $corner" [list read_liberty $library_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz]
 
 # Read the memories
 # Their Liberty has one view for every corner, and the constraints derate the regfile for it.
@@ -83,6 +81,35 @@ foreach bank $banks {
   }
 }
 puts "$::flat_tag: linked slc_top with [llength [get_cells -hierarchical *]] instances at $corner"
+
+# Fail on a cell without Liberty
+# The link only warns (ORD-2011), and the timer then passes no path or clock through the cell.
+# Tap, fill and decap cells have no signal pin and need none.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict incr masters [[$inst getMaster] getName]
+}
+set unread {}
+set unread_count 0
+dict for { master count } $masters {
+  if { [llength [get_lib_cells -quiet */$master]] > 0 } {
+    continue
+  }
+  set signal_pins 0
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      incr signal_pins
+    }
+  }
+  if { $signal_pins > 0 } {
+    lappend unread "$master ($count)"
+    incr unread_count $count
+  }
+}
+if { [llength $unread] > 0 } {
+  flat_fail "$unread_count instances of [llength $unread] masters have no Liberty at $corner, such as [join [lrange $unread 0 4] {, }]"
+}
+puts "$::flat_tag: every one of [dict size $masters] masters with signal pins has Liberty at $corner ([join $vts {, }])"
 
 # Read the parasitics, the bank's at each copy
 flat_read "top SPEF" [list read_spef $top_spef]
@@ -127,7 +154,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 if { [llength $unread] > 0 } {
-  flat_fail "[llength $unread] drivers with loads have no parasitics, such as [lrange $unread 0 4]"
+  flat_fail "[llength $unread] drivers with loads have no parasitics, such as [join [lrange $unread 0 4] {, }]"
 }
 puts "$::flat_tag: every loaded net has parasitics ($partial drivers reach loads of another level through its SPEF)"
 
