@@ -642,7 +642,8 @@ flat_session = FLAT_TOP_NETLIST=$(1) FLAT_BANK_NETLIST=$(2) FLAT_TOP_SPEF=$(3) F
   $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(7).tcl > $(8) 2>&1
 
 # Each -fails twin spoils one input and passes only when the script fails and names it: a cut
-# bank SPEF or the top's SPEF at the banks, and the Liberty of SLVT cells left out.
+# bank SPEF or the top's SPEF at the banks, the Liberty of SLVT cells left out, and a bank
+# netlist whose first clock gate takes 1'b0 for its clock.
 .PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
 clock-report: | $(BUILD)
 	@mkdir -p $(BUILD)/clock_report
@@ -665,7 +666,14 @@ clock-report-fails: | $(BUILD)
 	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/no_slvt.log
 	@grep -Eq "^clock_report: FAIL .*have no Liberty" $(BUILD)/clock_report/no_slvt.log \
 	  || { echo "clock_report: -fails FAILED: the failure does not name the cells without Liberty"; exit 1; }
-	@echo "clock_report: -fails passed: a cut bank SPEF and the SLVT Liberty left out fail"
+	@echo "clock_report: -fails: the design without the Liberty of SLVT cells fails"
+	@$(PYTHON) scripts/cut_clock_gate.py $(FLAT_BANK_NETLIST) $(BUILD)/clock_report/gate_cut.v
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(BUILD)/clock_report/gate_cut.v,$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,clock_report,$(BUILD)/clock_report/gate_cut.log); then \
+	  echo "clock_report: -fails FAILED: a clock gate tied low passed"; exit 1; fi
+	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/gate_cut.log
+	@grep -Eq "^clock_report: FAIL .*registers that no clock reaches" $(BUILD)/clock_report/gate_cut.log \
+	  || { echo "clock_report: -fails FAILED: the failure does not name the registers cut from the clock"; exit 1; }
+	@echo "clock_report: -fails passed: a cut bank SPEF, the SLVT Liberty left out and a clock gate tied low fail"
 
 flat-timing: | $(BUILD)
 	@mkdir -p $(BUILD)/flat_timing

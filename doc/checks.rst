@@ -280,9 +280,17 @@ between such registers is printed after the verdict, and is not judged. The
 report gives each level alone too (the top's own registers and each copy), with
 its latest pin.
 
+Each level's registers are counted as well, and every one must be reached by
+``clk`` or by another clock of the constraints (the top's ``apb_pclk``
+registers). A register that no clock reaches sits behind a cell that stops the
+clock, and would be left out of the insertion and skew, so the report fails on
+it and names a few. A clock pin of ``clk`` without an arrival fails as well.
+
 ``make clock-report-fails`` spoils one input at a time and passes only when the
-check fails and names it: the partition's SPEF cut at 4 MB, and the Liberty of
-the SLVT cells left out (``FLAT_VTS="LVT RVT"``).
+check fails and names it: the partition's SPEF cut at 4 MB, the Liberty of the
+SLVT cells left out (``FLAT_VTS="LVT RVT"``), and a copy of the partition's
+netlist in which the first clock gate takes ``1'b0`` for its clock
+(``scripts/cut_clock_gate.py``).
 
 Flat setup and hold
 ~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ foreach pin $clock_pins {
   }
   incr pins($level)
   set arrival [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $arrival] || $arrival >= 1e20 } {
+  if { ![string is double -strict $arrival] || abs($arrival) >= 1e20 } {
     incr unclocked($level)
     continue
   }
@@ -38,12 +38,84 @@ foreach pin $clock_pins {
   }
 }
 
+# Count each level's registers and those that any clock reaches
+# A register that no clock reaches sits behind a cell that stops the clock, and its arrival
+# would be missing from the insertion and skew below.
+foreach level [concat top $banks] {
+  set registers($level) 0
+  set reached($level) 0
+  set other($level) 0
+  set cut($level) {}
+}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  set level [lindex [split $name /] 0]
+  if { $level ni $banks } {
+    set level top
+  }
+  incr registers($level)
+  set register_level($name) $level
+}
+foreach pin $clock_pins {
+  set clocked([get_full_name [get_cells -of_objects $pin]]) clk
+}
+foreach clock [get_clocks -quiet *] {
+  if { [get_name $clock] eq "clk" } {
+    continue
+  }
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { ![info exists clocked($cell)] } {
+      set clocked($cell) [get_name $clock]
+    }
+  }
+}
+foreach { name level } [array get register_level] {
+  if { ![info exists clocked($name)] } {
+    lappend cut($level) $name
+  } elseif { $clocked($name) eq "clk" } {
+    incr reached($level)
+  } else {
+    incr other($level)
+  }
+}
+
+# Name the first cell ahead of a register's clock pin that is not a buffer or an inverter
+proc clock_driver { register } {
+  set pin [get_pins -quiet $register/CLK]
+  for { set depth 0 } { $depth < 64 && [llength $pin] == 1 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      return "no cell, from net [get_full_name $net]"
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      return "[get_full_name $cell] ($master)"
+    }
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+  }
+  return "a chain of buffers that could not be followed"
+}
+
 # Report each level, then both
 # Arrivals are the rising edge's latest, with the constraints' late derate, from the clk port.
 set failures 0
 set overall_min ""
 set overall_max ""
 foreach level [concat top $banks] {
+  set missing [llength $cut($level)]
+  puts [format "%s: %s %s %-7s %6d registers, %6d reached by clk, %4d by other clocks, %5d by none" $flat_tag \
+          [expr { $missing == 0 ? "pass" : "FAIL" }] $corner $level $registers($level) $reached($level) $other($level) $missing]
+  if { $missing > 0 } {
+    set examples [lrange [lsort $cut($level)] 0 2]
+    puts "$flat_tag: FAIL $corner $level has $missing registers that no clock reaches, such as [join $examples {, }]"
+    foreach register $examples {
+      puts "$flat_tag: note $corner $register takes its clock from [clock_driver $register]"
+    }
+    incr failures
+  }
   if { $pins($level) == 0 } {
     puts "$flat_tag: FAIL $corner $level has no register clocked by clk"
     incr failures
