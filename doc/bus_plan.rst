@@ -111,18 +111,19 @@ pins crosses an 8.064 um channel at the top on M4 and M6, with no cell in the
 channel, so the hop's stage is the output crossing's last repeater driving the
 channel and the next copy's input wire. ``make flat-timing`` judges its setup, and
 its hold under OCV, with every copy's parasitics read at its instance path. On the
-routed top after its clock ECO (run 312) and the partition of CI run 280, against the
-top of run 282 (run 284):
+routed top after its clock ECO and the partition of CI run 280, with every SLVT cell
+timed (run 345), against the top of run 282 with the SLVT clock gates and flops left
+untimed (run 284):
 
 ==============================  =============  =============  =============  =============
-hop                             SS, run 284    FF, run 284    SS, run 312    FF, run 312
+hop                             SS, run 284    FF, run 284    SS, run 345    FF, run 345
 ==============================  =============  =============  =============  =============
-``u_bank0`` eo to ``u_bank1``   +219.2         +108.2         +195.4         +63.9
-``u_bank1`` eo to ``u_bank2``   +227.3         +118.5         +181.9         +105.9
-``u_bank2`` eo to ``u_bank3``   +204.5         +92.6          +228.0         +101.8
-``u_bank1`` wo to ``u_bank0``   +31.8          -37.2          +67.9          +19.6
-``u_bank2`` wo to ``u_bank1``   +86.8          +7.7           +128.7         +19.9
-``u_bank3`` wo to ``u_bank2``   +134.8         +52.4          +103.6         +41.4
+``u_bank0`` eo to ``u_bank1``   +219.2         +108.2         +196.3         +66.0
+``u_bank1`` eo to ``u_bank2``   +227.3         +118.5         +182.7         +107.9
+``u_bank2`` eo to ``u_bank3``   +204.5         +92.6          +228.9         +103.8
+``u_bank1`` wo to ``u_bank0``   +31.8          -37.2          +72.8          +23.3
+``u_bank2`` wo to ``u_bank1``   +86.8          +7.7           +133.6         +23.7
+``u_bank3`` wo to ``u_bank2``   +134.8         +52.4          +108.5         +45.1
 ==============================  =============  =============  =============  =============
 
 (hold slack in ps, func and shift alike.)
@@ -131,6 +132,8 @@ The westward hops are the tight ones, because their data leaves a table register
 and reaches the neighbor's west station with little logic between. Before the ECO,
 ``u_bank0``'s clock pin came 33 ps after ``u_bank1``'s at FF and the snoop slot of
 lane 1 missed by 37.2 ps. The ECO (doc/top.rst) puts each pin a little ahead of its
-east neighbor at FF, and every hop now holds. Flat setup at SS misses by up to 262.6 ps,
-because the dirty route makes the partitions' outputs late
-(``eo_l2_`` -272.7 ps and ``wo_l2_`` -223.1 ps inside the partition alone).
+east neighbor at FF, and every hop now holds. Flat setup at SS misses by up to 363.1 ps
+(run 345), on the clock gating check of ``u_bank1/u_east1/u_data_gate``, whose enable
+comes from ``u_bank0/u_east2/out_data_valid`` across the hop. The dirty route makes the
+partitions' outputs late (``eo_l2_`` -272.7 ps and ``wo_l2_`` -223.1 ps inside the
+partition alone).

@@ -41,8 +41,8 @@ Every target has a twin that ends in ``-fails`` and shows the check failing on
 a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
 time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
-netlists and the routed and name checks on the routed levels, with their twins and those of
-``hit-latency`` and ``ir-sum``. The other targets wait for the sign-off runs.
+netlists and the routed, name and SLVT checks on the routed levels, with their twins and
+those of ``hit-latency`` and ``ir-sum``. The other targets wait for the sign-off runs.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
 timer, so that runs repeat.
@@ -284,7 +284,8 @@ Each level's registers are counted as well, and every one must be reached by
 ``clk`` or by another clock of the constraints (the top's ``apb_pclk``
 registers). A register that no clock reaches sits behind a cell that stops the
 clock, and would be left out of the insertion and skew, so the report fails on
-it and names a few. A clock pin of ``clk`` without an arrival fails as well.
+it and names a few, each with the first cell ahead of its clock pin that is not a
+buffer or an inverter. A clock pin of ``clk`` without an arrival fails as well.
 
 ``make clock-report-fails`` spoils one input at a time and passes only when the
 check fails and names it: the partition's SPEF cut at 4 MB, the Liberty of the
@@ -349,6 +350,43 @@ The clock report on the same views fails at every corner, with insertions of
 the script reaches all 102,406 register clock pins (18,538 at the top and 20,967
 in each copy). Both ``-fails`` twins passed: the timer stopped at the end of the cut SPEF and
 refused the top's SPEF at ``u_bank0`` (tools/log_excerpts.rst).
+
+Runs on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 345 ran both scripts on the partition of CI run 280 and the top after its ECO of
+run 313, rebuilt with ``NUM_CORES=4``. Each session took about 20 s on 4 threads.
+These layouts hold SLVT cells beyond buffers and inverters: the partition's 23 clock
+gates are ``ICGx8DC_ASAP7_75t_SL`` and ``ICGx3_ASAP7_75t_SL`` after the timing repair
+of its clock tree step, and the top has 246 SLVT flops. runs/345-restored-checks.rst
+gives the figures that the scripts gave before they read them.
+
+==============================  =======================================================
+figure                          run 345
+==============================  =======================================================
+registers of ``clk``            102,414 (18,526 at the top and 20,972 in each copy),
+                                and 54 of ``apb_pclk`` at the top
+insertion SS / TT / FF (ps)     958.2 / 778.4 / 686.9
+skew SS / TT / FF (ps)          150.6 / 129.2 / 134.2
+flat setup func SS / FF (ps)    -363.1 / -34.0
+flat hold func SS / FF (ps)     -36.2 / -61.3
+flat hold shift SS / FF (ps)    -36.2 / -61.3
+worst station hop hold (ps)     +23.3 at FF (``u_bank1`` wo to ``u_bank0`` ei)
+==============================  =======================================================
+
+The latest registers at every corner sit behind the partition's write-buffer gates
+(``u_directory/u_write_buffer/g_entry[12].stored_data``), so insertion misses 650 ps
+and skew misses 120 ps at every corner. The worst flat setup is the clock gating check
+of ``u_bank1/u_east1/u_data_gate``, whose enable comes from
+``u_bank0/u_east2/out_data_valid`` across the hop, and both hold misses lie inside
+the partition (``u_lookup/s2_syndrome[32]`` into the write buffer). All of these stand
+in signoff/pending. Every ``-fails`` twin passed: the cut SPEF and the top's SPEF at
+the banks were refused, the run without SLVT Liberty found 137,621 instances of 96
+masters without it, and the gate tied low left 520 registers of each copy to no
+clock::
+
+    clock_report: FAIL SS u_bank0 has 520 registers that no clock reaches, such as u_bank0/u_directory/u_write_buffer/g_entry[0].stored_data[0]$_DFF_P_, ...
+    clock_report: note SS u_bank0/u_directory/u_write_buffer/g_entry[0].stored_data[0]$_DFF_P_ takes its clock from u_bank0/u_directory/u_write_buffer/g_entry[0].u_gate/u_cell (ICGx8DC_ASAP7_75t_SL)
 
 Equivalence with the RTL
 ------------------------

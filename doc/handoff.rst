@@ -172,19 +172,20 @@ Clock latency
 
 ``make clock-report`` times ``clk`` from the pin to every register of both levels
 on the final netlists and SPEF. In this build (made for the hand-off, with the
-figures of run 312):
+figures of run 345):
 
-======  ==========  ======================  ==========  =========================
+======  ==========  ======================  ==========  =================================
 corner  registers   insertion (ps)          skew (ps)   limit
-======  ==========  ======================  ==========  =========================
-SS      66,940      804.6 to 923.2          118.6       insertion over 650 ps
-TT      66,940      649.2 to 738.9          89.7        insertion over 650 ps
-FF      66,940      554.3 to 646.5          92.2        met
-======  ==========  ======================  ==========  =========================
+======  ==========  ======================  ==========  =================================
+SS      102,414     807.7 to 958.2          150.6       insertion and skew over the limit
+TT      102,414     649.2 to 778.4          129.2       insertion and skew over the limit
+FF      102,414     552.7 to 686.9          134.2       insertion and skew over the limit
+======  ==========  ======================  ==========  =================================
 
 If your tree balances the cluster against other sinks, take the insertion of the
 corner that you balance at. The partition's registers are the latest at every
-corner, and the top's own registers lie inside their range.
+corner, the latest of all behind its write buffer's clock gates, and the top's own
+registers lie inside their range.
 
 Test mode and scan
 ------------------

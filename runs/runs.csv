@@ -247,3 +247,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 330,both,ci,,,,,,,,,,"CI from a clean clone of b222792: every step passes up to the top's ECO, whose route left 85 violations; the final report stopped on 39 shorts (RCX-0577), so CI failed; the partition route left 201176 violations (setup SS -272.9 ps); the gates are taken back in 5dcf7d3"
 331,slc_bank,whatif-grt,-48.8,,,,35730,,103021,,60.78,"as 329 with lane repeaters 120 um apart: 6517 repeaters against 8565, placed slack unchanged, overflow 35730; not taken"
 344,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 1973d32 (the per-bank design with the records, hand-off and sign-off targets of this round): all steps pass in 5175 s (86.5 min with installs); partition route 148541 violations as in run 280; top ECO SS setup -364.7 ps, FF setup -24.6 hold +0.8 ps"
+345,both,flat,-363.1,,-61.3,,,,,,,"make clock-report and make flat-timing with every SLVT family read, on a NUM_CORES=4 rebuild of a1fbed4 that repeats CI run 280 and the ECO of run 313: 102414 registers of clk against 66940 (the partition's 23 clock gates are SLVT after its tree step, the top has 246 SLVT flops); insertion SS/TT/FF 958.2/778.4/686.9 ps, skew 150.6/129.2/134.2 ps; flat func setup -363.1/-34.0, hold -36.2/-61.3; final SLVT 25.9% partition, 5.7% top"
