@@ -643,7 +643,7 @@ flat_session = FLAT_TOP_NETLIST=$(1) FLAT_BANK_NETLIST=$(2) FLAT_TOP_SPEF=$(3) F
 
 # Each -fails twin spoils one input and passes only when the script fails and names it: a cut
 # bank SPEF or the top's SPEF at the banks, the Liberty of SLVT cells left out, and a bank
-# netlist whose first clock gate takes 1'b0 for its clock.
+# netlist whose first clock gate takes 1'b0 for its clock or for both its enables.
 .PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
 clock-report: | $(BUILD)
 	@mkdir -p $(BUILD)/clock_report
@@ -673,7 +673,13 @@ clock-report-fails: | $(BUILD)
 	@grep -E "^clock_report: FAIL" $(BUILD)/clock_report/gate_cut.log
 	@grep -Eq "^clock_report: FAIL .*registers that no clock reaches" $(BUILD)/clock_report/gate_cut.log \
 	  || { echo "clock_report: -fails FAILED: the failure does not name the registers cut from the clock"; exit 1; }
-	@echo "clock_report: -fails passed: a cut bank SPEF, the SLVT Liberty left out and a clock gate tied low fail"
+	@echo "clock_report: -fails: a clock gate tied low fails"
+	@$(PYTHON) scripts/cut_clock_gate.py --enables $(FLAT_BANK_NETLIST) $(BUILD)/clock_report/gate_off.v
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(BUILD)/clock_report/gate_off.v,$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,clock_report,$(BUILD)/clock_report/gate_off.log); then \
+	  echo "clock_report: -fails FAILED: a clock gate held off passed"; exit 1; fi
+	@grep -Eq "^clock_report: FAIL .*clock pins with no arrival" $(BUILD)/clock_report/gate_off.log \
+	  || { echo "clock_report: -fails FAILED: the failure does not name the clock pins without an arrival"; exit 1; }
+	@echo "clock_report: -fails passed: a cut bank SPEF, the SLVT Liberty left out, a clock gate tied low and one held off fail"
 
 flat-timing: | $(BUILD)
 	@mkdir -p $(BUILD)/flat_timing
@@ -695,7 +701,20 @@ flat-timing-fails: | $(BUILD)
 	@grep -E "^flat_timing: FAIL" $(BUILD)/flat_timing/no_slvt.log
 	@grep -Eq "^flat_timing: FAIL .*have no Liberty" $(BUILD)/flat_timing/no_slvt.log \
 	  || { echo "flat_timing: -fails FAILED: the failure does not name the cells without Liberty"; exit 1; }
-	@echo "flat_timing: -fails passed: the top's SPEF read at the banks and the SLVT Liberty left out fail"
+	@echo "flat_timing: -fails: the design without the Liberty of SLVT cells fails"
+	@$(PYTHON) scripts/cut_clock_gate.py $(FLAT_BANK_NETLIST) $(BUILD)/flat_timing/gate_cut.v
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(BUILD)/flat_timing/gate_cut.v,$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,flat_timing,$(BUILD)/flat_timing/gate_cut.log); then \
+	  echo "flat_timing: -fails FAILED: a clock gate tied low passed"; exit 1; fi
+	@grep -E "^flat_timing: FAIL .*(registers|clock pins)" $(BUILD)/flat_timing/gate_cut.log
+	@grep -Eq "^flat_timing: FAIL .*registers are reached by no clock" $(BUILD)/flat_timing/gate_cut.log \
+	  || { echo "flat_timing: -fails FAILED: the failure does not name the registers cut from the clock"; exit 1; }
+	@echo "flat_timing: -fails: a clock gate tied low fails"
+	@$(PYTHON) scripts/cut_clock_gate.py --enables $(FLAT_BANK_NETLIST) $(BUILD)/flat_timing/gate_off.v
+	@if $(call flat_session,$(FLAT_TOP_NETLIST),$(BUILD)/flat_timing/gate_off.v,$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEF),SS,func,flat_timing,$(BUILD)/flat_timing/gate_off.log); then \
+	  echo "flat_timing: -fails FAILED: a clock gate held off passed"; exit 1; fi
+	@grep -Eq "^flat_timing: FAIL .*clock pins have no clock arrival" $(BUILD)/flat_timing/gate_off.log \
+	  || { echo "flat_timing: -fails FAILED: the failure does not name the clock pins without an arrival"; exit 1; }
+	@echo "flat_timing: -fails passed: the top's SPEF read at the banks, the SLVT Liberty left out, a clock gate tied low and one held off fail"
 
 # Placed netlists and estimated SPEFs, which stand in for the final views until routing
 PLACED_VIEWS := $(BUILD)/placed_views

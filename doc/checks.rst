@@ -289,15 +289,19 @@ buffer or an inverter. A clock pin of ``clk`` without an arrival fails as well.
 
 ``make clock-report-fails`` spoils one input at a time and passes only when the
 check fails and names it: the partition's SPEF cut at 4 MB, the Liberty of the
-SLVT cells left out (``FLAT_VTS="LVT RVT"``), and a copy of the partition's
-netlist in which the first clock gate takes ``1'b0`` for its clock
-(``scripts/cut_clock_gate.py``).
+SLVT cells left out (``FLAT_VTS="LVT RVT"``), and copies of the partition's
+netlist in which the first clock gate takes ``1'b0`` for its clock or for both
+its enables (``scripts/cut_clock_gate.py``).
 
 Flat setup and hold
 ~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` runs ``func`` and ``shift`` at SS and FF, each with the
-constraints' 5% on-chip variation. It reports the worst setup and hold slack of
+constraints' 5% on-chip variation. It first holds every register to a clock: a
+register that no clock reaches, or whose clock pin has no arrival, fails the
+session, since it has no checks at all. Note that OpenROAD's own timer gives no
+arrival behind a clock gate whose ``ENA`` or ``SE`` is held at 1, as ``SE`` is in
+``shift``, where the router's timer passes the clock. It then reports the worst setup and hold slack of
 the whole design, with the full path of a negative one, and the worst hold slack
 through each station hop between neighbouring partitions:
 
@@ -312,8 +316,9 @@ A hop without a timed path fails, and so does any negative slack.
 ``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal, which only a placed design
 needs, because before the clock tree the ``clk`` net is one wire to every
 register. ``make flat-timing-fails`` reads the top's SPEF at the partitions in
-place of the partition's, and then leaves out the Liberty of the SLVT cells. It
-passes only when the check fails on each and names the cause.
+place of the partition's, leaves out the Liberty of the SLVT cells, and ties the
+first clock gate of the partition's netlist low, at its clock and then at both
+enables. It passes only when the check fails on each and names the cause.
 
 Runs on the placed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,8 +387,8 @@ of ``u_bank1/u_east1/u_data_gate``, whose enable comes from
 the partition (``u_lookup/s2_syndrome[32]`` into the write buffer). All of these stand
 in signoff/pending. Every ``-fails`` twin passed: the cut SPEF and the top's SPEF at
 the banks were refused, the run without SLVT Liberty found 137,621 instances of 96
-masters without it, and the gate tied low left 520 registers of each copy to no
-clock::
+masters without it, the gate tied low at its clock left 520 registers of each
+copy to no clock, and the gate held off left their clock pins without an arrival::
 
     clock_report: FAIL SS u_bank0 has 520 registers that no clock reaches, such as u_bank0/u_directory/u_write_buffer/g_entry[0].stored_data[0]$_DFF_P_, ...
     clock_report: note SS u_bank0/u_directory/u_write_buffer/g_entry[0].stored_data[0]$_DFF_P_ takes its clock from u_bank0/u_directory/u_write_buffer/g_entry[0].u_gate/u_cell (ICGx8DC_ASAP7_75t_SL)

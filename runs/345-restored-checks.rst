@@ -85,9 +85,16 @@ check                            result
                                  -56.8 ps
 ===============================  ===========================================================
 
-Every ``-fails`` twin passed: ``clock-report-fails`` (cut SPEF, no SLVT Liberty, a
-gate tied low, 29 s), ``flat-timing-fails`` (the top's SPEF at the banks, no SLVT
-Liberty), ``check-routed-fails``, ``check-vt-fails`` and ``ir-sum-fails``.
+Every ``-fails`` twin passed: ``clock-report-fails`` and ``flat-timing-fails`` (a cut
+SPEF or the top's SPEF at the banks, no SLVT Liberty, the partition's first gate tied
+low at its clock and at both enables, about 65 s each on 3 threads),
+``check-routed-fails``, ``check-vt-fails`` and ``ir-sum-fails``.
+
+Flat timing now also holds every register to a clock (102,468 registers, 0 without an
+arrival in each mode and corner). A gate with ``ENA`` or ``SE`` held at 1 gave its
+register no arrival in OpenROAD 26Q2 in a small case, where the router's timer passed
+the clock, so a ``shift`` session in OpenROAD would have left every gated register
+untimed without a word.
 
 Not checked
 -----------

@@ -11,8 +11,32 @@ if { [flat_setting FLAT_IDEAL_CLOCKS 0] } {
   puts "$flat_tag: clocks ideal"
 }
 
-# Worst setup and hold of the whole
+# Fail on registers that no clock times
+# A register that no clock reaches has no checks at all, and OpenSTA gives no arrival behind a
+# clock gate whose enable or test enable is held at 1, as the test controls are in shift.
 set failures 0
+set registers [all_registers -cells]
+set clocked 0
+set untimed {}
+foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+  incr clocked
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) >= 1e20 } {
+    lappend untimed [get_full_name $pin]
+  }
+}
+set unclocked [expr { [llength $registers] - $clocked }]
+puts "$flat_tag: $mode $corner [llength $registers] registers, $clocked clock pins reached, [llength $untimed] of them without an arrival"
+if { $unclocked > 0 } {
+  puts "$flat_tag: FAIL $mode $corner $unclocked registers are reached by no clock"
+  incr failures
+}
+if { [llength $untimed] > 0 } {
+  puts "$flat_tag: FAIL $mode $corner [llength $untimed] register clock pins have no clock arrival, such as [join [lrange $untimed 0 2] {, }]"
+  incr failures
+}
+
+# Worst setup and hold of the whole
 foreach { check delay } {setup max hold min} {
   set slack [worst_slack -$delay]
   if { ![string is double -strict $slack] || abs($slack) >= 1e20 } {
