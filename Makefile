@@ -723,9 +723,9 @@ placed_views = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_ODB=$(1)/3_place.odb VIEWS_LIB
 .PHONY: placed-views
 placed-views: | $(BUILD)
 	@mkdir -p $(PLACED_VIEWS)
-	@$(call placed_views,$(BANK_RESULTS),$(BANK_SYNTH_LIBS),$(PLATFORM_DIR)/setRC.tcl,slc_bank) \
+	@$(call placed_views,$(BANK_RESULTS),$(SLVT_LIBS) $(BANK_SYNTH_LIBS),$(PLATFORM_DIR)/setRC.tcl,slc_bank) \
 	  > $(PLACED_VIEWS)/slc_bank.log 2>&1 || { tail -20 $(PLACED_VIEWS)/slc_bank.log; exit 1; }
-	@$(call placed_views,$(TOP_RESULTS),$(CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,flow/scripts/rc_top.tcl,slc_top) \
+	@$(call placed_views,$(TOP_RESULTS),$(SLVT_LIBS) $(CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,flow/scripts/rc_top.tcl,slc_top) \
 	  > $(PLACED_VIEWS)/slc_top.log 2>&1 || { tail -20 $(PLACED_VIEWS)/slc_top.log; exit 1; }
 	@grep -h "^placed views:" $(PLACED_VIEWS)/slc_bank.log $(PLACED_VIEWS)/slc_top.log
 

@@ -101,5 +101,6 @@ Not checked
 
 ``make ir-sum`` needs the ``ir`` reports of sign-off runs of both levels, and none was
 made on these layouts. ``FLAT_VTS`` in the twins leaves out every SLVT family, where the
-old reading lacked all but the buffers and inverters. ``make placed-views`` still writes
-the placed views with the LVT and RVT Liberty alone.
+old reading lacked all but the buffers and inverters. ``make placed-views`` now reads
+the SLVT Liberty too, and the clock report on its views of these placements reached all
+102,414 registers of ``clk`` at SS (its insertion has no meaning without a tree).
