@@ -71,7 +71,8 @@ early() {
 # While signoff/pending lists the global route's overflow as bank_congestion, the route goes
 # on past it, and the router's violations and the slack must then stand in signoff/pending
 # too (make bank-routed-check). Later steps keep the setting, so that the top's flow finds the
-# partition's stages done.
+# partition's stages done. step calls this function in a test, where set -e does not act, so
+# each command returns on its own failure.
 bank_route() {
   local overflow=stop
   if grep -q "^bank_congestion " signoff/pending; then
@@ -79,13 +80,13 @@ bank_route() {
     echo "ci: signoff/pending lists the partition's overflow as bank_congestion, so its route goes on past it"
   fi
   export BANK_ROUTE_OVERFLOW=$overflow
-  make bank-views
+  make bank-views || return 1
   if [ "$overflow" = allow ] && ! grep -Eq "GRT-01(15|16)|finished with congestion" build/slc_bank/grt.log; then
     echo "ci: the partition's global routing ended without overflow; remove bank_congestion from signoff/pending"
     return 1
   fi
-  make bank-routed-check
-  make bank-names-check
+  make bank-routed-check || return 1
+  make bank-names-check || return 1
   make bank-vt-check
 }
 
