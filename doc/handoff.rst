@@ -56,11 +56,12 @@ figure that it cannot read is written as "not measured", and the manifest's
 ``status`` then reads ``incomplete`` and lists it. A figure made on another layout
 is not measured either. The sign-off figures are taken only if that run read the DEF
 that is handed off, and the clock figures only if the clock report is newer than the
-netlists and SPEF that it read. On 4 threads ``make handoff`` took 1 min 50 s, and
-its largest process held 1.3 GB. ``make handoff-fails`` shows the target failing on
-an empty, a missing, a foreign and a cut view, and shows the manifest marked
-incomplete when the sign-off reports are left out and the clock report is older than
-its inputs.
+netlists and SPEF that it read and reached every register of both levels. On 4
+threads ``make handoff`` took 1 min 50 s, and its largest process held 1.3 GB. ``make
+handoff-fails`` shows the target failing on an empty, a missing, a foreign and a cut
+view, and shows the manifest marked incomplete when the sign-off reports are left out
+and the clock report is older than its inputs, and when the clock report leaves
+registers of one copy without a clock.
 
 Timing views
 ------------

@@ -320,6 +320,7 @@ REPORT_INPUT = re.compile(r"^clock_report: (top netlist|bank netlist|top SPEF|ba
 REPORT_LEVEL = re.compile(r"^clock_report: (SS|TT|FF) (\S+)\s+(\d+) clock pins, insertion\s+([-\d.]+) to\s+([-\d.]+) ps")
 REPORT_INSERTION = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) insertion ([-\d.]+) ps, limit ([\d.]+) ps$")
 REPORT_SKEW = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) skew ([-\d.]+) ps over (\d+) clock pins, limit ([\d.]+) ps$")
+REPORT_REGISTERS = re.compile(r"^clock_report: (pass|FAIL) (SS|TT|FF) (\S+)\s+(\d+) registers, .* (\d+) by none$")
 
 
 def clock_figures(folder, netlists):
@@ -333,14 +334,17 @@ def clock_figures(folder, netlists):
         levels = []
         insertion = skew = None
         inputs = {}
+        counts = {}
         for line in log.read_text(errors="replace").splitlines():
             line = line.strip()
             for pattern, kind in ((REPORT_INPUT, "input"), (REPORT_LEVEL, "level"), (REPORT_INSERTION, "insertion"),
-                                  (REPORT_SKEW, "skew")):
+                                  (REPORT_SKEW, "skew"), (REPORT_REGISTERS, "registers")):
                 match = pattern.match(line)
                 if not match:
                     continue
-                if kind == "input":
+                if kind == "registers" and match.group(2) == corner:
+                    counts[match.group(3)] = (match.group(1), int(match.group(5)))
+                elif kind == "input":
                     inputs[match.group(1)] = match.group(2)
                 elif kind == "level" and match.group(1) == corner:
                     levels.append((match.group(2), int(match.group(3)), float(match.group(4)), float(match.group(5))))
@@ -363,6 +367,13 @@ def clock_figures(folder, netlists):
             continue
         if not levels or insertion is None or skew is None:
             missing.append(f"clk insertion and skew at {corner}: {log} has no verdict lines")
+            continue
+        # Figures that leave registers out, or come from a report that did not count them, are not taken
+        cut = sum(count for verdict, count in counts.values())
+        uncounted = {level[0] for level in levels} - set(counts)
+        if uncounted or cut > 0 or any(verdict != "pass" for verdict, _ in counts.values()):
+            missing.append(f"clk insertion and skew at {corner}: {log} does not reach every register "
+                           f"({cut} reached by no clock, {len(counts)} levels counted)")
             continue
         earliest = min(level[2] for level in levels)
         rows.append({"corner": corner, "clock_pins": skew[2], "earliest_ps": earliest, "latest_ps": insertion[1],
@@ -619,10 +630,32 @@ def run_fails(args):
     print(f"handoff: -fails case no_signoff: exit {status}, manifest {manifest.get('status', 'not written')}, "
           f"{'marks' if marked else 'does not mark'} the rails and the clock not measured", flush=True)
     outcomes.append(marked and "INCOMPLETE" in output)
+
+    # Cut one copy's registers from the clock in the clock report, which must mark the clock not measured
+    cut_report = scratch / "cut_clock_report"
+    cut_report.mkdir()
+    for log in sorted(Path(args.clock_report).glob("*.log")):
+        lines = []
+        for line in log.read_text(errors="replace").splitlines():
+            match = REPORT_REGISTERS.match(line.strip())
+            if match and match.group(3) == "u_bank2":
+                line = re.sub(r"\d+ by none$", "520 by none", line.replace(": pass ", ": FAIL ", 1))
+            lines.append(line)
+        (cut_report / log.name).write_text("\n".join(lines) + "\n")
+        shutil.copystat(log, cut_report / log.name)
+    status, output = mirror(("cut_clock", lambda paths: None, args.signoff), cut_report)
+    manifest_path = scratch / "cut_clock" / "handoff" / "MANIFEST.json"
+    manifest = json.loads(manifest_path.read_text()) if manifest_path.is_file() else {}
+    items = manifest.get("not_measured", [])
+    marked = sum("does not reach every register" in item for item in items) == len(CORNERS)
+    print(f"handoff: -fails case cut_clock: exit {status}, manifest {manifest.get('status', 'not written')}, "
+          f"{'marks' if marked else 'does not mark'} the clock not measured", flush=True)
+    outcomes.append(marked)
     shutil.rmtree(scratch, ignore_errors=True)
     if all(outcomes):
-        report("-fails passed: an empty, missing, foreign or cut view fails the collection, and a build without "
-               "sign-off reports and with an aged clock report gives a manifest marked incomplete")
+        report("-fails passed: an empty, missing, foreign or cut view fails the collection, a build without "
+               "sign-off reports and with an aged clock report gives a manifest marked incomplete, and a clock "
+               "report that leaves registers without a clock is not taken")
         return 0
     report(f"-fails FAILED: {outcomes.count(False)} of {len(outcomes)} cases did not fail as they must")
     return 1
