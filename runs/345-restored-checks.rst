@@ -99,8 +99,18 @@ untimed without a word.
 Not checked
 -----------
 
-``make ir-sum`` needs the ``ir`` reports of sign-off runs of both levels, and none was
-made on these layouts. ``FLAT_VTS`` in the twins leaves out every SLVT family, where the
+``make ir-sum`` needs the ``ir`` reports of sign-off runs of both levels. The
+partition's ``--only ir`` run on these layouts (27 minutes on 2 threads) gave 3.098% on
+``VDD`` and 3.091% on ``VSS``, as whole run 281 did, and ``ir-sum`` now holds that
+against the partition's locked 2% share. The top's ``ir`` check took 62 minutes inside
+whole run 320 and was not run here, so ``make ir-sum`` fails on the missing top
+report::
+
+    ir_sum: shares from slc_bank 2%, slc_top 1% in signoff
+    ir_sum: slc_bank from build/signoff/slc_bank/report.json: VDD 3.098%, VSS 3.091%
+    ir_sum: FAIL slc_top: the report build/signoff/slc_top/report.json does not exist
+
+``FLAT_VTS`` in the twins leaves out every SLVT family, where the
 old reading lacked all but the buffers and inverters. ``make placed-views`` now reads
 the SLVT Liberty too, and the clock report on its views of these placements reached all
 102,414 registers of ``clk`` at SS (its insertion has no meaning without a tree).

@@ -12,7 +12,8 @@ from pathlib import Path
 RAILS = ("VDD", "VSS")
 LEVELS = ("slc_bank", "slc_top")
 TOTAL_LIMIT = 3.0
-LIMITS_DIR = Path(__file__).resolve().parent.parent / "signoff"
+ROOT = Path(__file__).resolve().parent.parent
+LIMITS_DIR = ROOT / "signoff"
 PERCENT = re.compile(r"(\d+(?:\.\d+)?)\s*%")
 
 
@@ -32,8 +33,9 @@ def read_shares(folder, failures):
             continue
         shares[level] = float(share)
     if len(shares) == len(LEVELS):
-        print("ir_sum: shares from " + ", ".join(f"{level} {shares[level]:g}%" for level in LEVELS)
-              + f" in {folder}")
+        shown = Path(folder).resolve()
+        shown = shown.relative_to(ROOT) if shown.is_relative_to(ROOT) else shown
+        print("ir_sum: shares from " + ", ".join(f"{level} {shares[level]:g}%" for level in LEVELS) + f" in {shown}")
     return shares
 
 
