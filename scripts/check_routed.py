@@ -105,11 +105,10 @@ def listed_slacks(row):
     """The first figure that the row gives for each check and corner, 0 where it says met."""
     figures = {}
     kind = None
-    position = 0
     events = sorted([(match.start(), "kind", match) for match in SLACK_KIND.finditer(row)]
                     + [(match.start(), "figure", match) for match in SLACK_FIGURE.finditer(row)],
                     key=lambda event: event[0])
-    for position, what, match in events:
+    for _, what, match in events:
         if what == "kind":
             kind = match.group(1)
             continue
