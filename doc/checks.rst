@@ -80,7 +80,7 @@ A negative WNS is held to the figure that the ``LEVEL:slack`` row gives for the 
 check and corner, written as "setup -272.7 ps at SS" or "hold met at SS" (the first
 such figure after the word setup or hold counts). The WNS may lie at most half as deep
 again as that figure, or 10 ps past it where that is further, so a listed -272.7 ps
-allows -409.1 ps and "met" allows -10 ps. A miss at a corner for which the row gives
+allows -409.0 ps and "met" allows -10 ps. A miss at a corner for which the row gives
 no figure fails. A missing report, a log without a violation count and a timing line
 it cannot parse fail as well. ``make check-routed-fails`` runs it on written inputs
 of each kind, a setup of -250 ps against a row of -10 ps among them, and passes only
