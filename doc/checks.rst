@@ -385,9 +385,11 @@ The latest registers at every corner sit behind the partition's write-buffer gat
 (``u_directory/u_write_buffer/g_entry[12].stored_data``), so insertion misses 650 ps
 and skew misses 120 ps at every corner. The worst flat setup is the clock gating check
 of ``u_bank1/u_east1/u_data_gate``, whose enable comes from
-``u_bank0/u_east2/out_data_valid`` across the hop, and both hold misses lie inside
-the partition (``u_lookup/s2_syndrome[32]`` into the write buffer). All of these stand
-in signoff/pending. Every ``-fails`` twin passed: the cut SPEF and the top's SPEF at
+``u_bank0/u_east2/out_data_valid`` across the hop. The worst hold misses lie inside
+the partition (``u_lookup/s2_syndrome[32]`` into the write buffer), and at FF the
+output budgets of ``scan_out[16]`` and of ``up0_rd_data`` and ``up1_rd_data`` bits miss
+by up to 54.1 ps, since they count from the mean clock arrival of all registers. All of
+these stand in signoff/pending. Every ``-fails`` twin passed: the cut SPEF and the top's SPEF at
 the banks were refused, the run without SLVT Liberty found 137,621 instances of 96
 masters without it, the gate tied low at its clock left 520 registers of each
 copy to no clock, and the gate held off left their clock pins without an arrival::

@@ -63,7 +63,9 @@ worst station hop hold (ps)     +19.6 at FF                     +23.3 at FF
 
 The before column equals run 312. Insertion now misses 650 ps and skew misses 120 ps
 at every corner, and the latest registers sit behind the partition's write-buffer
-gates. The worst flat setup is a clock gating check that the old reading could not
+gates. Below the partition's own hold misses, the output budgets at FF still miss
+(``scan_out[16]`` -54.1 ps, against -52.5 ps in run 312, and ``up1_rd_data[193]``
+-53.9 ps). The worst flat setup is a clock gating check that the old reading could not
 see::
 
     Startpoint: u_bank0/u_east2/out_data_valid$_DFF_P_
