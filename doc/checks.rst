@@ -264,10 +264,10 @@ routed, ``make placed-views`` writes such a folder (``build/placed_views``)
 from each level's ``3_place.odb``, with a SPEF estimated from the placement.
 
 A file that is missing or empty, a read that the timer refuses, a cell without
-Liberty and a bank without cells each fail the session. Note that the nets that leave the top on
-tie cells and buffered ties reach their loads inside the partitions through the
-partition's SPEF alone, and the timer counts them as partly annotated (2,172
-drivers in run 123). Each session writes its log to ``build/clock_report`` or
+Liberty and a bank without cells each fail the session. Note that the nets that
+leave the top on tie cells and buffered ties reach their loads inside the
+partitions through the partition's SPEF alone, and the timer counts them as partly
+annotated (2,172 drivers in run 123). Each session writes its log to ``build/clock_report`` or
 ``build/flat_timing``, and make prints its verdict lines.
 
 Clock insertion and skew
