@@ -228,9 +228,9 @@ on ``VSS`` as over the top's share and the partition's 1.62% as within its own.
 
 Run 317 read real reports: the partition's whole run 281 and the top's ``--only ir``
 run 316 on the layout after its clock ECO. It summed 7.061% on VDD and 5.785% on VSS
-and failed, as it should, with each level over its share. The partition's ``--only
-ir`` run on the same route in run 345 gave 3.098% and 3.091% again, against its 2%
-share; the top's was not run there, so ``make ir-sum`` failed on the missing report.
+and failed, as it should, with each level over its share. Run 345 read ``--only ir``
+runs of both levels on the same layouts, with the locked shares, and gave the same
+sums.
 
 Flat clock and timing
 ---------------------

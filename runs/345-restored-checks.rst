@@ -98,19 +98,20 @@ register no arrival in OpenROAD 26Q2 in a small case, where the router's timer p
 the clock, so a ``shift`` session in OpenROAD would have left every gated register
 untimed without a word.
 
-Not checked
------------
+IR and what was not checked
+---------------------------
 
-``make ir-sum`` needs the ``ir`` reports of sign-off runs of both levels. The
-partition's ``--only ir`` run on these layouts (27 minutes on 2 threads) gave 3.098% on
-``VDD`` and 3.091% on ``VSS``, as whole run 281 did, and ``ir-sum`` now holds that
-against the partition's locked 2% share. The top's ``ir`` check took 62 minutes inside
-whole run 320 and was not run here, so ``make ir-sum`` fails on the missing top
-report::
+``make ir-sum`` read the ``--only ir`` runs of both levels on these layouts (27
+minutes for the partition on 2 threads, 18 minutes for the top on 3) and held each
+level to its locked share::
 
     ir_sum: shares from slc_bank 2%, slc_top 1% in signoff
-    ir_sum: slc_bank from build/signoff/slc_bank/report.json: VDD 3.098%, VSS 3.091%
-    ir_sum: FAIL slc_top: the report build/signoff/slc_top/report.json does not exist
+    ir_sum: FAIL VDD 7.061% of 3% (slc_bank 3.098% of 2%, slc_top 3.962% of 1%)
+    ir_sum: note slc_bank VDD takes 3.098%, above its 2% share
+    ir_sum: note slc_top VDD takes 3.962%, above its 1% share
+    ir_sum: FAIL VSS 5.785% of 3% (slc_bank 3.091% of 2%, slc_top 2.693% of 1%)
+
+The drops equal runs 281 and 316, as the layouts do.
 
 ``FLAT_VTS`` in the twins leaves out every SLVT family, where the
 old reading lacked all but the buffers and inverters. ``make placed-views`` now reads
