@@ -216,6 +216,78 @@
     take_and_check(lines, holders, 12, "displaced record of a pending line");
   endtask
 
+  // Spill line evicted between a writeback's refetch and its replay
+  // The refetch read touches the spill line last, but a hit that reaches S3 in the cycle in
+  // which that read finishes takes the touch instead, so the next install still picks the
+  // spill line. The miss's install is queued just behind the refetch read, and EVICTs of the
+  // directory set keep the replay out of S0 until the eviction has read the record. The EVICTs
+  // may start 21 to 26 cycles after the WR_BACK, while the hit must be exact.
+  localparam int REFETCH_MISS_LEAD = 20;
+  localparam int REFETCH_HIT_DELAY = 21;
+  localparam int REFETCH_EVICT_DELAY = 23;
+  localparam int REFETCH_READ_BOUND = 2000;
+
+  task automatic refetch_eviction_attempt(int bank, int set, int hit_delay, output bit reached);
+    logic [33:0] lines [$];
+    logic [33:0] fillers [$];
+    logic [33:0] line;
+    int pending_before;
+    int writeback;
+    int reader;
+
+    // Agent 9 holds the eight spilled records, and six fillers share the cache set
+    fill_directory_set(bank, set, OP_RD_UNIQUE, 9, lines);
+    for (int index = 0; index < 6; index++) begin
+      fillers.push_back(race_line(bank, set ^ 128));
+      access(OP_RD_SHARED, 14, fillers[index], index % 2);
+    end
+    wait_quiet();
+
+    // Point the replacement tree at the spill line
+    // The spill line sits in way 0 and fillers 3, 1 and 2 in ways 1, 2 and 4.
+    access(OP_RD_SHARED, 8, fillers[2], 0);
+    access(OP_RD_SHARED, 9, fillers[0], 0);
+    access(OP_RD_SHARED, 10, fillers[1], 0);
+    wait_quiet();
+
+    // Miss of the cache set, WR_BACK, hit and EVICTs
+    line = lines[0];
+    void'(modify_new(9, line));
+    snoop_union.delete();
+    pending_before = pending_acks;
+    void'(issue(OP_RD_SHARED, 12, race_line(bank, set ^ 128), 0, 0));
+    writeback = issue(OP_WR_BACK, 9, line, 1, REFETCH_MISS_LEAD);
+    void'(issue(OP_RD_SHARED, 0, fillers[1], 0, REFETCH_MISS_LEAD + hit_delay));
+    for (int index = 0; index < 16; index++)
+      void'(issue(OP_EVICT, 15, race_line(bank, set), index % 2, REFETCH_MISS_LEAD + REFETCH_EVICT_DELAY + index));
+    wait_quiet(4000);
+
+    // Reached when the spill engine's back-invalidation met agent 9 still writing back
+    reached = union_of(line)[9] && pending_acks > pending_before;
+    progress($sformatf("set %0d, hit %0d cycles after the WR_BACK: response %0d, line %h back-invalidated at %h%s", set,
+                       hit_delay, response_kind_log[writeback], line, union_of(line),
+                       reached ? " while its WR_BACK waited" : ""));
+    if (!reached) return;
+
+    // Every later request of the line must complete
+    reader = issue(OP_RD_SHARED, 4, line, 0, 0);
+    for (int waited = 0; waited < REFETCH_READ_BOUND && requests.exists(reader); waited++) @(posedge clk);
+    if (requests.exists(reader)) begin
+      fail($sformatf("read of line %h has no response after %0d cycles, behind the spill line eviction that crossed its WR_BACK",
+                     line, REFETCH_READ_BOUND));
+      drop_stuck();
+    end
+  endtask
+
+  task automatic refetch_eviction();
+    int bank = 1;
+    bit reached = 0;
+    progress("spill line evicted between a WR_BACK's refetch and its replay");
+    for (int attempt = 0; attempt < 3 && !reached; attempt++)
+      refetch_eviction_attempt(bank, 96 + 2 * attempt, REFETCH_HIT_DELAY + (attempt == 2 ? 1 : -attempt), reached);
+    if (!reached) fail("no attempt evicted the spill line while the WR_BACK waited for its replay");
+  endtask
+
   // Every race, at the end of the spill run or alone
   task automatic spill_races(string only);
     quick_delays();
@@ -225,4 +297,5 @@
     if (only == "" || only == "displaced_writeback") displaced_writeback();
     if (only == "" || only == "victim_pending") victim_pending();
     if (only == "" || only == "alias_writeback") alias_writeback();
+    if (only == "" || only == "refetch_eviction") refetch_eviction();
   endtask

@@ -1921,7 +1921,7 @@
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "reset_handshake": test_reset_handshake();
-      "assign_race", "displaced_writeback", "victim_pending", "alias_writeback": begin
+      "assign_race", "displaced_writeback", "victim_pending", "alias_writeback", "refetch_eviction": begin
         start();
         spill_races(test_name);
       end
