@@ -205,7 +205,7 @@ Static IR drop of both levels
 
 The drops of the two levels add, so the limit of 3% per rail is shared out as
 2% inside a partition and 1% at the top (doc/plan.rst). Each share is the
-``ir_drop_pct`` limit of its level's locked limits file
+``ir_drop_pct`` limit of its level's limits file
 (``signoff/LEVEL.limits.toml``), which the script reads. It then reads the
 ``report.json`` that each level's sign-off run writes, takes the worst drop of
 ``VDD`` and ``VSS`` from its ``ir`` check, and holds each sum to 3%. A level
@@ -229,7 +229,7 @@ on ``VSS`` as over the top's share and the partition's 1.62% as within its own.
 Run 317 read real reports: the partition's whole run 281 and the top's ``--only ir``
 run 316 on the layout after its clock ECO. It summed 7.061% on VDD and 5.785% on VSS
 and failed, as it should, with each level over its share. Run 345 read ``--only ir``
-runs of both levels on the same layouts, with the locked shares, and gave the same
+runs of both levels on the same layouts, with the shares of the limits files, and gave the same
 sums.
 
 Flat clock and timing
