@@ -248,3 +248,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 331,slc_bank,whatif-grt,-48.8,,,,35730,,103021,,60.78,"as 329 with lane repeaters 120 um apart: 6517 repeaters against 8565, placed slack unchanged, overflow 35730; not taken"
 344,both,ci,-272.7,-234.31,-61.3,,115094,148541,,,61.99,"CI from a clean clone of 1973d32 (the per-bank design with the records, hand-off and sign-off targets of this round): all steps pass in 5175 s (86.5 min with installs); partition route 148541 violations as in run 280; top ECO SS setup -364.7 ps, FF setup -24.6 hold +0.8 ps"
 345,both,flat,-363.1,,-61.3,,,,,,,"make clock-report and make flat-timing with every SLVT family read, on a NUM_CORES=4 rebuild of a1fbed4 that repeats CI run 280 and the ECO of run 313: 102414 registers of clk against 66940 (the partition's 23 clock gates are SLVT after its tree step, the top has 246 SLVT flops); insertion SS/TT/FF 958.2/778.4/686.9 ps, skew 150.6/129.2/134.2 ps; flat func setup -363.1/-34.0, hold -36.2/-61.3; final SLVT 25.9% partition, 5.7% top"
+346,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"CI sequence from a clean clone of 9eb0b6c (the repaired RTL: spill-engine races, displacement RETRY, writeback joins, 12-cycle credit loop, 13th entry for WR_BACK): all steps pass in 3668 s; partition placed WNS -56.9 (114529 cells), overflow 92996 tracks (M6 81.2%), router 37634 violations, final SS -269.8 hold -45.9, FF -31.1 hold -47.6; top ECO SS -331.7 hold +19.1, FF -12.3 hold -2.3, router 0; mutants 26/30 and 14/20 partition, 26/30 and 15/20 top"
+349,both,flat,-331.9,,-47.1,,,,,,,"make clock-report and make flat-timing on the layouts of run 346: 103490 registers of clk reached; insertion 830.1/661.7/574.4 ps at SS/TT/FF, skew 116.0/102.1/99.3 ps; func setup -331.9 SS (hop u_bank0 to u_bank1) and -17.5 FF, hold -24.0 SS and -47.1 FF on the output budget of up1_rd_data[132]; station hops hold (worst +45.0 at FF)"
