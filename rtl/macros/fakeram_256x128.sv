@@ -13,16 +13,34 @@ package fakeram_256x128_backdoor;
   int unsigned peeks_answered = 0;
   logic [127:0] peek_word = '0;
 
-  function automatic bit names(string path);
+  // Drop escapes and spaces, read '/' as '.', and drop every "u_" that starts a level,
+  // since a flattened netlist can name an instance u_u_data where the RTL has u_data
+  function automatic string plain_path(string path);
     string plain = "";
-    int start;
-    for (int i = 0; i < path.len(); i++) begin
-      if (path[i] == "/") plain = {plain, "."};
-      else if (path[i] != "\\" && path[i] != " ") plain = {plain, path.substr(i, i)};
+    int i = 0;
+    while (i < path.len()) begin
+      if (path[i] == "/") begin
+        plain = {plain, "."};
+        i++;
+      end else if (path[i] == "\\" || path[i] == " ") begin
+        i++;
+      end else if ((plain.len() == 0 || plain[plain.len() - 1] == ".") && i + 1 < path.len() &&
+                   path[i] == "u" && path[i + 1] == "_") begin
+        i += 2;
+      end else begin
+        plain = {plain, path.substr(i, i)};
+        i++;
+      end
     end
-    start = plain.len() - target.len();
-    if (target.len() == 0 || start < 0) return 1'b0;
-    if (plain.substr(start, plain.len() - 1) != target) return 1'b0;
+    return plain;
+  endfunction
+
+  function automatic bit names(string path);
+    string plain = plain_path(path);
+    string wanted = plain_path(target);
+    int start = plain.len() - wanted.len();
+    if (wanted.len() == 0 || start < 0) return 1'b0;
+    if (plain.substr(start, plain.len() - 1) != wanted) return 1'b0;
     return start == 0 || plain[start - 1] == ".";
   endfunction
 
