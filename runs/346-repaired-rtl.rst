@@ -92,3 +92,27 @@ Not checked
 The bench of run 346 lacks the refetch race, which run 347 adds. No whole sign-off
 run of the top reads these layouts. The route of the partition is dirty, so every
 routed figure of the partition is an estimate.
+
+Sign-off (runs 348 and 350)
+---------------------------
+
+The partition's whole run 348 (-j 6, 7,993 s) on the layout of run 346 ended in
+SIGNOFF FAIL. Its timing audit ended this time, and sdc, constrained and exceptions
+passed every item, so their not-judged rows were stale. Two checks failed outside the
+list::
+
+    fail opens: 1 of 140492 signal nets open: net30000 (u_east0/out_cmd[9]$_DFF_P_/SE
+      on V1 at 5.157 92.835 um does not reach rebuffer30005/Y)
+    fail synth/test=cases: ... BENCH FAIL cycle 16100: no macro model answers as
+      u_bank0.u_directory.g_macro[0].u_sram.u_macro
+
+The first is the net that the router left unrouted, now listed. The second came from
+the flattened netlist, which names the macro ``u_u_directory.g_macro[0].u_sram.u_macro``.
+The model's backdoor now drops a ``u_`` that starts any level of either name, and the
+cases run passes on the gate bench of run 348 built again with it (seed 1). Slack
+stays open at setup -252.6 ps at SS and hold -40.0 ps at FF, IR at 3.10% on VDD.
+
+No whole run of the top reads these layouts. Run 350 ran its slack, electrical and
+clocks checks alone: clocks passed all 16 items, slack read setup -332.6 ps at SS and
+hold -33.6 ps at FF, and electrical the tied lane inputs' slew and 9 inputs without a
+buffer, as on the earlier RTL.

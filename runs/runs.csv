@@ -250,3 +250,6 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 345,both,flat,-363.1,,-61.3,,,,,,,"make clock-report and make flat-timing with every SLVT family read, on a NUM_CORES=4 rebuild of a1fbed4 that repeats CI run 280 and the ECO of run 313: 102414 registers of clk against 66940 (the partition's 23 clock gates are SLVT after its tree step, the top has 246 SLVT flops); insertion SS/TT/FF 958.2/778.4/686.9 ps, skew 150.6/129.2/134.2 ps; flat func setup -363.1/-34.0, hold -36.2/-61.3; final SLVT 25.9% partition, 5.7% top"
 346,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"CI sequence from a clean clone of 9eb0b6c (the repaired RTL: spill-engine races, displacement RETRY, writeback joins, 12-cycle credit loop, 13th entry for WR_BACK): all steps pass in 3668 s; partition placed WNS -56.9 (114529 cells), overflow 92996 tracks (M6 81.2%), router 37634 violations, final SS -269.8 hold -45.9, FF -31.1 hold -47.6; top ECO SS -331.7 hold +19.1, FF -12.3 hold -2.3, router 0; mutants 26/30 and 14/20 partition, 26/30 and 15/20 top"
 349,both,flat,-331.9,,-47.1,,,,,,,"make clock-report and make flat-timing on the layouts of run 346: 103490 registers of clk reached; insertion 830.1/661.7/574.4 ps at SS/TT/FF, skew 116.0/102.1/99.3 ps; func setup -331.9 SS (hop u_bank0 to u_bank1) and -17.5 FF, hold -24.0 SS and -47.1 FF on the output budget of up1_rd_data[132]; station hops hold (worst +45.0 at FF)"
+347,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 427e330 (restored checks, refetch race): flow stages kept; all steps pass in 1820 s; SLVT final 22.3% partition and 5.6% top; coverage 99.6/99.0% partition and 99.6/99.0% top; bench figures hit latency 12, 1.000 beats, 1.000 lookups a bank cycle, 12 misses in flight"
+348,slc_bank,signoff,-252.6,,-40.0,,,37634,,,,"whole run (-j 6, 7993 s) on the layout of run 346 (commit bdd36eb): SIGNOFF FAIL on gatesim (the macro backdoor's names in the flattened netlist, mended in 56108bb), parasitics (net30000 unrouted) and the stale not-judged rows of sdc, constrained and exceptions (the timing audit ended and passed); open as listed: routing, ir (3.10% VDD, 3.09% VSS), drc, lvs (2254 shorts, 1 open), slack (SS -252.6 TT -115.4 FF -56.0; hold SS -37.1 TT -34.7 FF -40.0), clocks (port skew 64.5 ps, clock slew 68.3 ps at TT), electrical, record"
+350,slc_top,signoff,-332.6,,-33.6,,,,,,,"--only slack,electrical,clocks (-j 3) on the ECO layout of run 346: clocks pass 16 of 16; slack open (SS -332.6 on u_bank1 eo to u_bank2 wi, TT -137.9, FF -44.9; hold TT -13.7, FF -33.6; the partitions' minimum period at SS and TT); electrical open (slew on 3141 to 3152 tied lane input pins, 9 unbuffered up0_wd_data inputs)"
