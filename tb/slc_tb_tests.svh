@@ -508,9 +508,91 @@
     access(OP_RD_SHARED, 11, hit, 0);
   endtask
 
+  // The line installed first in a full set is replaced first
+  // Eight installs in way order leave the tree pointing at way 0, where a dirty line sits. An install
+  // in an empty set of the same bank just before the fill takes way 0 there, and must leave this set's
+  // tree alone. The fill must then write the dirty line to DRAM.
+  task automatic replacement_in_install_order(int bank, int set, int other_set);
+    logic [33:0] first = make_line(bank, set, 24'h00E000);
+    logic [33:0] other = make_line(bank, other_set, 24'h00E100);
+    int writes;
+    access(OP_RD_UNIQUE, 1, first, 0);
+    void'(modify_new(1, first));
+    access(OP_WR_BACK, 1, first, 0);
+    for (int way = 1; way < 8; way++) begin
+      logic [33:0] line = make_line(bank, set, 24'h00E000 + way);
+      access(OP_RD_SHARED, 2, line, way % 2);
+      access(OP_EVICT, 2, line, way % 2);
+    end
+    access(OP_RD_SHARED, 3, other, 1);
+    access(OP_EVICT, 3, other, 1);
+    wait_quiet();
+
+    writes = aw_count.exists(first) ? aw_count[first] : 0;
+    access(OP_RD_SHARED, 4, make_line(bank, set, 24'h00E008), 0);
+    wait_quiet();
+    if ((aw_count.exists(first) ? aw_count[first] : 0) == writes)
+      fail($sformatf("bank %0d: dirty line %h, installed first in cache set %0d, was not written by the next fill",
+                     bank, first, set % 128));
+    access(OP_RD_SHARED, 5, first, 1);
+  endtask
+
+  // Clean lines replaced in one way are never written to DRAM
+  // Hits of ways 4, 7 and 0 point the tree at way 5, so the ninth fill replaces the clean line
+  // there and the tenth replaces the ninth.
+  task automatic clean_replacements(int bank, int set);
+    logic [33:0] lines [10];
+    int steer [3] = '{4, 7, 0};
+    foreach (lines[index]) lines[index] = make_line(bank, set, 24'h00E200 + index);
+    for (int index = 0; index < 10; index++) begin
+      if (index >= 8) begin
+        foreach (steer[step]) begin
+          access(OP_RD_SHARED, 6, lines[steer[step]], step % 2);
+          access(OP_EVICT, 6, lines[steer[step]], step % 2);
+        end
+      end
+      access(OP_RD_SHARED, 2, lines[index], index % 2);
+      access(OP_EVICT, 2, lines[index], index % 2);
+    end
+    wait_quiet();
+    foreach (lines[index])
+      if (aw_count.exists(lines[index]))
+        fail($sformatf("bank %0d: clean line %h of cache set %0d was written to DRAM", bank, lines[index], set % 128));
+  endtask
+
+  // EVICTs of the only holders of one directory set, sent from both ports at once
+  // Two EVICTs accepted in one cycle reach S3 one cycle apart, so the second is stacked on the
+  // directory write of the first. With pairs, every record must be freed, and eight new lines
+  // must then fit without a spill. With all eight at once, every record must be freed as well.
+  task automatic stacked_evicts(int bank, int set, int group);
+    logic [33:0] lines [16];
+    logic [31:0] spills_before;
+    logic [31:0] spills_after;
+    foreach (lines[index]) lines[index] = make_line(bank, set, 24'h00E300 + index);
+    for (int index = 0; index < 8; index++) access(OP_RD_SHARED, index, lines[index], index % 2);
+    wait_quiet();
+    read_counter(bank, CNT_SPILL, spills_before);
+    for (int first = 0; first < 8; first += group) begin
+      for (int index = first; index < first + group; index++) void'(issue(OP_EVICT, index, lines[index], index % 2, 4));
+      wait_quiet();
+    end
+    for (int index = 8; index < 16; index++) access(OP_RD_SHARED, index, lines[index], index % 2);
+    read_counter(bank, CNT_SPILL, spills_after);
+    if (spills_after != spills_before)
+      fail($sformatf("bank %0d: %0d spills after EVICTs in groups of %0d emptied directory set %0d and eight new lines came",
+                     bank, spills_after - spills_before, group, set));
+  endtask
+
   task automatic test_same_line();
     start();
     quick_delays();
+
+    // Bank 0 is still empty, so every way of these sets is known
+    progress("replacement order, dirty bits and stacked EVICTs in bank 0");
+    replacement_in_install_order(0, 87, 40);
+    clean_replacements(0, 65);
+    stacked_evicts(0, 30, 2);
+
     for (int index = 0; index < 4; index++) distance_seen[index] = 0;
     // The nearest and the farthest bank
     for (int bank = 0; bank < 4; bank += 3) begin
@@ -1921,6 +2003,11 @@
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "reset_handshake": test_reset_handshake();
+      "evict_burst": begin
+        start();
+        quick_delays();
+        stacked_evicts(0, 30, 8);
+      end
       "assign_race", "displaced_writeback", "victim_pending", "alias_writeback", "refetch_eviction": begin
         start();
         spill_races(test_name);
