@@ -589,7 +589,8 @@
 
     // Bank 0 is still empty, so every way of these sets is known
     progress("replacement order, dirty bits and stacked EVICTs in bank 0");
-    replacement_in_install_order(0, 87, 40);
+    replacement_in_install_order(0, 33, 40);
+    replacement_in_install_order(0, 87, 41);
     clean_replacements(0, 65);
     stacked_evicts(0, 30, 2);
 
