@@ -1722,6 +1722,40 @@
     snoop_union.delete();
     take_and_check(lines, holders, 10, "spilled double error");
 
+    // The same in bank 1, whose sequencer decodes the spilled record
+    progress("double error in a spilled record of bank 1");
+    lines.delete();
+    holders.delete();
+    spill_records(1, 64, 24'h009480, 9, lines, holders);
+    find_spilled(1, lines, places);
+    place = places[0];
+    flip_record(place, '{RECORD_PRESENCE_LSB + 12, RECORD_PRESENCE_LSB + 13});
+    ever_held[lines[place.line_index]] = 16'hFFFF;
+    read_expecting(9, lines[place.line_index], 16'hFDFF, "spilled double error in bank 1");
+    check_counter(1, CNT_CORRECTED, 0, "corrected error after a spilled double error");
+    expect_log(log_value(1, 1, 64, place.position), "a spilled double error in bank 1");
+    clear_log();
+    holders[place.line_index] = 16'h0200;
+    snoop_union.delete();
+    take_and_check(lines, holders, 10, "spilled double error in bank 1");
+
+    // A double error in way 7 of a full set, which has a checker of its own
+    progress("double error in way 7");
+    lines.delete();
+    holders.delete();
+    spill_records(0, 80, 24'h009500, 8, lines, holders);
+    find_record(0, lines[7], place);
+    if (place.position != 7) fail($sformatf("the eighth record of directory set 80 sits in way %0d", place.position));
+    flip_record(place, '{RECORD_PRESENCE_LSB + 12, RECORD_PRESENCE_LSB + 13});
+    ever_held[lines[7]] = 16'hFFFF;
+    read_expecting(9, lines[7], 16'hFDFF, "double error in way 7");
+    check_counter(0, CNT_CORRECTED, corrected, "corrected error after a double error in way 7");
+    expect_log(log_value(1, 0, 80, place.position), "a double error in way 7");
+    clear_log();
+    holders[7] = 16'h0200;
+    snoop_union.delete();
+    take_and_check(lines, holders, 10, "double error in way 7");
+
     // An evicted spill line corrects one record and takes the other as held by every agent
     progress("single and double error in an evicted spill line");
     lines.delete();
