@@ -253,3 +253,5 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 347,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 427e330 (restored checks, refetch race): flow stages kept; all steps pass in 1820 s; SLVT final 22.3% partition and 5.6% top; coverage 99.6/99.0% partition and 99.6/99.0% top; bench figures hit latency 12, 1.000 beats, 1.000 lookups a bank cycle, 12 misses in flight"
 348,slc_bank,signoff,-252.6,,-40.0,,,37634,,,,"whole run (-j 6, 7993 s) on the layout of run 346 (commit bdd36eb): SIGNOFF FAIL on gatesim (the macro backdoor's names in the flattened netlist, mended in 56108bb), parasitics (net30000 unrouted) and the stale not-judged rows of sdc, constrained and exceptions (the timing audit ended and passed); open as listed: routing, ir (3.10% VDD, 3.09% VSS), drc, lvs (2254 shorts, 1 open), slack (SS -252.6 TT -115.4 FF -56.0; hold SS -37.1 TT -34.7 FF -40.0), clocks (port skew 64.5 ps, clock slew 68.3 ps at TT), electrical, record"
 350,slc_top,signoff,-332.6,,-33.6,,,,,,,"--only slack,electrical,clocks (-j 3) on the ECO layout of run 346: clocks pass 16 of 16; slack open (SS -332.6 on u_bank1 eo to u_bank2 wi, TT -137.9, FF -44.9; hold TT -13.7, FF -33.6; the partitions' minimum period at SS and TT); electrical open (slew on 3141 to 3152 tied lane input pins, 9 unbuffered up0_wd_data inputs)"
+351,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 822bb1a (the macro model's backdoor names, pending rows of runs 346 to 349): flow stages kept; all steps pass in 2099 s"
+352,both,mutants,,,,,,,,,,"signoff --only mutants (-j 4) on the bench with the steps for surviving mutants (0621f5c): partition 27 of 30 and 17 of 20 in control (928 s), top 27 of 30 and 16 of 20 (1650 s); survivors left: partition 2, 4, 24, 92, 93, 98 (92 and 93 reasoned equivalent), top 3, 13, 21, 90, 98, 100, 102"
