@@ -255,3 +255,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 350,slc_top,signoff,-332.6,,-33.6,,,,,,,"--only slack,electrical,clocks (-j 3) on the ECO layout of run 346: clocks pass 16 of 16; slack open (SS -332.6 on u_bank1 eo to u_bank2 wi, TT -137.9, FF -44.9; hold TT -13.7, FF -33.6; the partitions' minimum period at SS and TT); electrical open (slew on 3141 to 3152 tied lane input pins, 9 unbuffered up0_wd_data inputs)"
 351,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 822bb1a (the macro model's backdoor names, pending rows of runs 346 to 349): flow stages kept; all steps pass in 2099 s"
 352,both,mutants,,,,,,,,,,"signoff --only mutants (-j 4) on the bench with the steps for surviving mutants (0621f5c): partition 27 of 30 and 17 of 20 in control (928 s), top 27 of 30 and 16 of 20 (1650 s); survivors left: partition 2, 4, 24, 92, 93, 98 (92 and 93 reasoned equivalent), top 3, 13, 21, 90, 98, 100, 102"
+353,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 4487788 (the bench steps for surviving mutants, the pending rows of runs 348 and 350): flow stages kept; all steps pass in 1692 s; mutants 27/30 and 17/20 partition, 27/30 and 16/20 top, as in run 352"
