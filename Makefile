@@ -623,6 +623,25 @@ ir-sum:
 ir-sum-fails:
 	@$(PYTHON) scripts/ir_sum.py --self-test
 
+# Static drop of the routed top with the partitions drawn as loads, their current drawn at
+# the centre of each supply pin as written and spread along the pins (doc/checks.rst).
+# TOP_IR_BANK_MW is the partition's power from its whole sign-off run.
+TOP_IR_BANK_MW ?= 248.5
+TOP_IR_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(BANK_ABSTRACT)/slc_bank_TC.lib
+.PHONY: top-ir-spread top-ir-spread-fails
+top-ir-spread:
+	@$(PYTHON) scripts/top_ir_spread.py --def $(TOP_RESULTS)/6_final.def \
+	  --lefs $(filter-out $(BANK_ABSTRACT)/slc_bank.lef,$(TOP_LAYOUT_LEFS)) --bank-lef $(BANK_ABSTRACT)/slc_bank.lef \
+	  --libs $(TOP_IR_LIBS) --sdc $(TOP_RESULTS)/6_final.sdc --spef $(TOP_RESULTS)/6_final.spef \
+	  --bank-mw $(TOP_IR_BANK_MW) --platform $(PLATFORM_DIR) --openroad $(OPENROAD_VIEWER) \
+	  --threads $(CHECK_THREADS) --out $(BUILD)/top_ir_spread
+
+top-ir-spread-fails:
+	@$(PYTHON) scripts/top_ir_spread.py --self-test
+
 # Flat views of both levels, the final ones unless FLAT_VIEWS names a folder of others
 ifdef FLAT_VIEWS
 FLAT_TOP_NETLIST := $(FLAT_VIEWS)/slc_top.v

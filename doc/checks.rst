@@ -3,7 +3,7 @@ Project checks
 
 Caracara-SLC is signed off level by level. The sign-off command judges
 ``slc_bank`` and ``slc_top`` each on its own layout, and times the top with the
-partition's Liberty view. Six targets of the specification reach across both
+partition's Liberty view. Seven targets of the specification reach across both
 levels or lie outside what the command measures, and the project checks them
 with its own scripts in ``scripts/``, as it checks the routed layouts in CI:
 
@@ -19,6 +19,9 @@ make target         what it measures                     limit                sc
                     workload run on the routed netlists
 ``ir-sum``          worst static drop of the partition   3% per rail          ``scripts/ir_sum.py``
                     plus that of the top, per rail
+``top-ir-spread``   worst static drop of the routed top  the top's share,     ``scripts/top_ir_spread.py``,
+                    with each partition drawn as a load  1% per rail          ``scripts/top_ir_spread.tcl``
+                    spread along its supply pins
 ``clock-report``    clock insertion and skew of ``clk``  650 ps, 120 ps       ``scripts/clock_report.tcl``
                     over both levels, at SS, TT and FF
 ``flat-timing``     setup and hold of the flat design,   no negative slack    ``scripts/flat_timing.tcl``
@@ -42,7 +45,8 @@ a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
 time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
 netlists and the routed, name and SLVT checks on the routed levels, with their twins and
-those of ``hit-latency`` and ``ir-sum``. The other targets wait for the sign-off runs.
+those of ``hit-latency``, ``ir-sum`` and ``top-ir-spread``. The other targets wait for the
+sign-off runs.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
 timer, so that runs repeat.
@@ -231,6 +235,44 @@ run 316 on the layout after its clock ECO. It summed 7.061% on VDD and 5.785% on
 and failed, as it should, with each level over its share. Run 345 read ``--only ir``
 runs of both levels on the same layouts, with the shares of the limits files, and gave the same
 sums.
+
+Drop at the top with the partitions spread
+------------------------------------------
+
+The sign-off command's drop analysis of the top counts each copy of the partition
+with the power of the partition's own run (248.5 mW in run 354) and draws that
+current at the centre of each of the partition's supply pin shapes. Those shapes are
+25 M6 straps a rail, 295 um long and 0.16 um wide, which the top's M7 straps meet
+every 10.8 um. Drawn at their centres, a partition's whole current runs along about
+2 um of each thin strap to one M7 strap, which is not how the partition draws it.
+
+``make top-ir-spread`` runs OpenROAD's drop analysis on the top's final DEF twice:
+once with the partition's abstract as written ("whole"), which repeats the command's
+way of drawing the current, and once with each M6 supply pin of a run-time copy of
+the abstract cut into 25 pieces of 11.8 um ("spread"), each of which spans at least
+one M7 strap, so that the current is drawn along the pins. Each partition draws
+``TOP_IR_BANK_MW`` (default 248.5 mW, the partition's power in its whole run 354).
+The top's own cells draw what the timer gives them from the typical Liberty, the
+final SPEF and the final SDC without its ``set_driving_cell`` lines, at the timer's
+default activity, which is not the sign-off command's simulated activity. Sources
+are the M9 straps over their full length, and the layer and via resistances are those
+of the flow (the platform's RC file, with M8 and M9 from the extraction rules). The
+check prints the worst drop of each rail over the top's own cells and over the
+partitions' nodes in both cases, and fails when the spread case is over the top's
+``ir_drop_pct``, when the analysis fails or passes its time-out, when a voltage file
+is missing or has a line that is not a voltage, when it lacks top cells or
+partition nodes, and when the abstract has no M6 supply pin or its pieces would be
+shorter than the M7 pitch and width. ``make top-ir-spread-fails`` feeds it such
+inputs, and checks that a top cell named ``u_bank3_ei_l1_tie0`` is not taken for a
+partition.
+
+Run 357 read the ECO layout of run 346: 16.97% on VDD and 15.82% on VSS at the
+partitions' nodes as written (the whole run 355 read 17.20% and 16.08%), and 0.61%
+and 0.65% spread. The top's own cells drop 4.64% on VDD and 4.97% on VSS in both
+cases, at a clock gate of the writeback buffer and at a counter of the register block,
+with the top's cells at 176 mW of default activity. The top is over its 1% share
+either way; the check shows that most of the command's figure comes from the way it
+draws the partitions' current, and the rest from the top's own grid.
 
 Flat clock and timing
 ---------------------

@@ -147,7 +147,7 @@ step scan flow scan-sim scan-sim-fails
 step top-route flow top-final top-scan-check top-routed-check top-names-check top-vt-check
 step top-final-equiv make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
 step reset flow reset-sim reset-sim-fails
-step self-tests flow hit-latency-fails ir-sum-fails
+step self-tests flow hit-latency-fails ir-sum-fails top-ir-spread-fails
 step coverage coverage_wait
 step mutants mutants_wait
 
