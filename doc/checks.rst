@@ -68,6 +68,13 @@ two earlier runs were ended by the out-of-memory killer without a verdict. So
 fails or is stopped. It refuses to start unless the disk holds the file and
 10 GB beside it. The partition's run adds none.
 
+Whole run 355 on the layouts of the repaired RTL ran out of memory even so. The
+rtl check's read of the RTL and the command's own process filled memory and the
+48 GB file, and 40 GB more swap added by hand during the run did not save it: the
+out-of-memory killer ended the command inside the lvs check, at 47.9 GB held and
+146 GB of address space, and the run left no verdict. The lvs check of the top has
+therefore not run to an end on this machine.
+
 Routed slack and router violations
 ----------------------------------
 

@@ -256,3 +256,7 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 351,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 822bb1a (the macro model's backdoor names, pending rows of runs 346 to 349): flow stages kept; all steps pass in 2099 s"
 352,both,mutants,,,,,,,,,,"signoff --only mutants (-j 4) on the bench with the steps for surviving mutants (0621f5c): partition 27 of 30 and 17 of 20 in control (928 s), top 27 of 30 and 16 of 20 (1650 s); survivors left: partition 2, 4, 24, 92, 93, 98 (92 and 93 reasoned equivalent), top 3, 13, 21, 90, 98, 100, 102"
 353,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on 4487788 (the bench steps for surviving mutants, the pending rows of runs 348 and 350): flow stages kept; all steps pass in 1692 s; mutants 27/30 and 17/20 partition, 27/30 and 16/20 top, as in run 352"
+354,slc_bank,signoff,-252.6,,-40.0,,,37634,,,,"whole run (-j 10, 7288 s, 40 GB swap file) on the layout of run 346 in its clone at commit 4487788: SIGNOFF OPEN, 18 passed (gatesim 24 of 24 with the macro model's backdoor names; sdc, constrained and exceptions every item); open as listed: routing, ir (3.10% VDD, 3.09% VSS), drc, lvs (2254 shorts, 1 open), parasitics (net30000), slack (SS -252.6 TT -115.4 FF -56.0; hold SS -37.1 TT -34.7 FF -40.0), clocks (port skew 64.5 ps, clock slew 68.3 ps at TT), electrical, record; every figure as in run 348"
+355,slc_top,signoff,-332.6,,-33.6,,,,,,,"whole run (-j 14, 48 GB swap file and 40 GB more added during the run) on the ECO layout of run 346 in its clone at commit 4487788, after run 354: ended by the out-of-memory killer in lvs after 6296 s, with no verdict and no report; levels and goals never ran; 21 checks passed (clocks 16 of 16, rtl, gatesim, routing, power, mutants, sdc, constrained, exceptions among them); open as listed: electrical (3141 to 3152 tied lane pins, 9 unbuffered inputs), slack (SS -332.6 TT -137.9 FF -44.9; hold TT -13.7 FF -33.6; partition min period SS -173.7 TT -10.7), ir (17.20% VDD at u_bank2, 16.08% VSS at u_bank0, the partitions drawn at their pins' centres), drc (7 rules, every marker inside a partition, the merge's M4 rules gone)"
+356,slc_top,signoff,,,,,,,,,,"--only levels,goals (-j 4) on the same layout: levels open (the partition's run 354 OPEN, as listed); goals gave errors, since an --only run measures no die area or bench figure"
+357,slc_top,ir,,,,,,,,,,"make top-ir-spread on the ECO layout of run 346 (4 threads, 522 s): partitions drawn at 248.5 mW each; whole pins 16.97% VDD and 15.82% VSS at the partitions' nodes; spread pins 0.61% and 0.65%; top cells 4.64% VDD (writeback buffer clock gate) and 4.97% VSS (register block counter) in both, top cells 176 mW at default activity; FAIL against the top's 1% share"
