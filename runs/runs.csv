@@ -260,3 +260,4 @@ run,level,stage,wns_ps,tns_ns,hold_ps,gpl_overflow,grt_overflow,drc,cells,cell_a
 355,slc_top,signoff,-332.6,,-33.6,,,,,,,"whole run (-j 14, 48 GB swap file and 40 GB more added during the run) on the ECO layout of run 346 in its clone at commit 4487788, after run 354: ended by the out-of-memory killer in lvs after 6296 s, with no verdict and no report; levels and goals never ran; 21 checks passed (clocks 16 of 16, rtl, gatesim, routing, power, mutants, sdc, constrained, exceptions among them); open as listed: electrical (3141 to 3152 tied lane pins, 9 unbuffered inputs), slack (SS -332.6 TT -137.9 FF -44.9; hold TT -13.7 FF -33.6; partition min period SS -173.7 TT -10.7), ir (17.20% VDD at u_bank2, 16.08% VSS at u_bank0, the partitions drawn at their pins' centres), drc (7 rules, every marker inside a partition, the merge's M4 rules gone)"
 356,slc_top,signoff,,,,,,,,,,"--only levels,goals (-j 4) on the same layout: levels open (the partition's run 354 OPEN, as listed); goals gave errors, since an --only run measures no die area or bench figure"
 357,slc_top,ir,,,,,,,,,,"make top-ir-spread on the ECO layout of run 346 (4 threads, 522 s): partitions drawn at 248.5 mW each; whole pins 16.97% VDD and 15.82% VSS at the partitions' nodes; spread pins 0.61% and 0.65%; top cells 4.64% VDD (writeback buffer clock gate) and 4.97% VSS (register block counter) in both, top cells 176 mW at default activity; FAIL against the top's 1% share"
+358,both,ci,-269.8,-160.44,-47.6,,92996,37634,134238,,62.70,"the CI sequence again in the clone of run 346 on febc9af (top-ir-spread and its twin in the self-tests step, pending rows of runs 354 to 357): flow stages kept; all steps pass in 1779 s"
