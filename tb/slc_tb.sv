@@ -1577,6 +1577,7 @@ module tb;
   `include "slc_tb_case.svh"
   `include "slc_tb_races.svh"
   `include "slc_tb_tests.svh"
+  `include "slc_tb_entries.svh"
 
   // Clock generation
   // The periods come from plusargs, so the delays are not constants.

@@ -2047,6 +2047,8 @@
         start();
         spill_races(test_name);
       end
+      "entry_claim": test_entry_claim();
+      "size_slots": test_size_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
