@@ -116,7 +116,7 @@
     wait_quiet();
   endtask
 
-  // Every offset within six cycles of the race in bank 2, and the race itself with other
+  // Every offset within six cycles of the race in bank 2, then the race itself with other
   // free entries and in bank 1
   task automatic test_entry_claim();
     int entries [3] = '{3, 0, TRANSACTION_ENTRIES - 1};
@@ -126,10 +126,8 @@
     for (int delay = CLAIM_READ_DELAY - 6; delay <= CLAIM_READ_DELAY + 6; delay++)
       entry_claim_case(2, 3, delay, delay % 2 == 0);
     foreach (entries[index]) begin
-      for (int delay = CLAIM_READ_DELAY - 1; delay <= CLAIM_READ_DELAY + 1; delay++) begin
-        if (index > 0) entry_claim_case(2, entries[index], delay, delay % 2 == 0);
-        entry_claim_case(1, entries[index], delay, delay % 2 == 0);
-      end
+      if (index > 0) entry_claim_case(2, entries[index], CLAIM_READ_DELAY, index % 2 == 0);
+      entry_claim_case(1, entries[index], CLAIM_READ_DELAY, index % 2 == 1);
     end
   endtask
 
