@@ -613,6 +613,27 @@ hit-latency: | $(BUILD)
 hit-latency-fails:
 	@$(PYTHON) scripts/hit_latency.py --self-test
 
+# Testbench runs at 12, 39 and 40 transaction entries
+.PHONY: bench-sizes bench-sizes-fails
+bench-sizes: | $(BUILD)
+	@$(PYTHON) scripts/bench_sizes.py --out $(BUILD)/bench_sizes --threads $(CHECK_THREADS)
+
+bench-sizes-fails: | $(BUILD)
+	@mkdir -p $(BUILD)/bench_sizes_fails
+	@sed 's/TRANSACTION_ENTRIES =/TRANSACTION_SLOTS =/' rtl/slc_pkg.sv > $(BUILD)/bench_sizes_fails/slc_pkg.sv
+	@if $(PYTHON) scripts/bench_sizes.py --out $(BUILD)/bench_sizes_fails --threads $(CHECK_THREADS) \
+	  --package $(BUILD)/bench_sizes_fails/slc_pkg.sv --run 12:size_slots:1 > $(BUILD)/bench_sizes_fails/package.log; then \
+	  echo "bench_sizes: -fails FAILED: a package without its size line passed"; exit 1; fi
+	@grep -q "^bench_sizes: FAIL .*has no TRANSACTION_ENTRIES line" $(BUILD)/bench_sizes_fails/package.log \
+	  || { echo "bench_sizes: -fails FAILED: the failure does not name the size line"; exit 1; }
+	@echo "bench_sizes: -fails: a package without its size line fails"
+	@if $(PYTHON) scripts/bench_sizes.py --out $(BUILD)/bench_sizes_fails --threads $(CHECK_THREADS) \
+	  --run 12:no_such_test:1 > $(BUILD)/bench_sizes_fails/unknown.log; then \
+	  echo "bench_sizes: -fails FAILED: an unknown test passed"; exit 1; fi
+	@grep -q "^bench_sizes: FAIL 12 entries +test=no_such_test .*unknown test" $(BUILD)/bench_sizes_fails/unknown.log \
+	  || { echo "bench_sizes: -fails FAILED: the failure does not name the unknown test"; exit 1; }
+	@echo "bench_sizes: -fails: an unknown test fails"
+
 # Static drop of both levels, from the sign-off runs' ir reports
 IR_BANK_REPORT ?= $(BUILD)/signoff/slc_bank/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/slc_top/report.json

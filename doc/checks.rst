@@ -30,6 +30,9 @@ make target         what it measures                     limit                sc
 ``scan-sim``        shift through every scan chain of    exact length and     ``scripts/scan_sim.py``
                     both levels, from the netlists       pattern at
                                                          ``scan_out``
+``bench-sizes``     the testbench runs of              ``BENCH PASS`` in    ``scripts/bench_sizes.py``
+                    ``tb/slc_tb_entries.svh`` at 12,   every run
+                    39 and 40 transaction entries
 ``bank-routed-``    the router's last violation count    0, or listed in      ``scripts/check_routed.py``
 ``check``,          and the routed setup and hold WNS    signoff/pending
 ``top-routed-``     of each level at SS and FF
@@ -210,6 +213,36 @@ Run 121 on commit 703f3eb measured 12 cycles in every bank, for each of the
 three probes. The run itself ended in ``BENCH FAIL`` on the miss counters, the
 open item that signoff/pending lists for the workload. The build took 5 minutes
 on 2 threads.
+
+Testbench at other table sizes
+------------------------------
+
+The requirements accept ``TRANSACTION_ENTRIES`` from 12 to 40, and the runs of
+``tb/slc_tb_entries.svh`` check the table and the fill-buffer slots at the
+sizes where entries and slots meet their limits. You run them with ``make
+bench-sizes``. The script copies ``rtl/slc_pkg.sv`` into
+``build/bench_sizes/N`` with the size line changed to N, builds the testbench
+there in Verilator as sign-off does, with the copy ahead of the other files,
+and runs each (size, test, seed) row of the list ``RUNS`` in the script:
+
+=====  ===============  ====
+size   test             seed
+=====  ===============  ====
+12     ``size_slots``   1
+39     ``size_slots``   1
+40     ``size_slots``   1
+12     ``entry_claim``  1
+40     ``entry_claim``  1
+=====  ===============  ====
+
+Each size is built once. The check passes only when every run prints ``BENCH
+PASS``, exits with 0 and prints no ``BENCH FAIL`` or assertion failure. A
+package without the size line, a failed build, a run that passes 300 s or ends
+without ``BENCH PASS``, and an unknown test each fail with a line that names the
+run. ``--run SIZE:TEST:SEED`` runs only the rows given. ``make
+bench-sizes-fails`` gives the script a copy of the package whose size line has
+another name, then a run of an unknown test at 12 entries, and passes only when
+both fail and name the cause.
 
 Static IR drop of both levels
 -----------------------------
