@@ -151,6 +151,17 @@ within 413 cycles of their fill data among such reads, against 202 cycles alone
 done brought the misses back sooner but held ``up1_req_ready`` low for 202 cycles,
 so it was not kept.
 
+A replay needs a cycle without a lane command in which the lookup at S1 does not
+read its directory set, and the write of the replay before must have left the
+buffer. Reads of the set in every read slot, EVICTs or WR_BACKs in every cycle, or
+directory reads that keep the buffer from draining would deny it that for as long
+as the top has credits. When the table has offered a replay for eight cycles
+without its being taken, the lookup therefore keeps its credits back until it is
+taken. The top then sends at most the 12 commands it still has credits for, and
+RETURN and VICTIM read no directory and leave the next cycle free, so an offered
+replay is taken within 70 cycles. Only an entry without dependencies is offered,
+so the hold never waits for a lane command.
+
 Directory records and tags
 --------------------------
 
@@ -415,6 +426,9 @@ spill line evicted while in use             only with all trackers free, a later
 sequencer against fixed-slot hits           hits own their way pair, the sequencer waits a cycle, a
                                             read behind an older request reads no beat 1, and after
                                             eight refused cycles the lookup keeps its credits back
+replay against lane commands                the replay waits while the lookup ahead reads its set,
+                                            after eight offered cycles the lookup keeps its credits
+                                            back
 sequencer against lane beats                lane beats own the fill-buffer write port
 ==========================================  ==========================================================
 

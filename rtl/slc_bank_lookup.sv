@@ -1499,6 +1499,33 @@ module slc_bank_lookup
     end
   end
 
+  // Keep the credits back once an offered replay has waited eight cycles, until it is taken.
+  // Lane commands can otherwise take or clash with every free cycle, or keep the write of
+  // the replay before in the buffer, for as long as the top has credits.
+  logic [2:0] replay_wait;
+  logic replay_starved;
+  logic hold_credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wait <= '0;
+      replay_starved <= 1'b0;
+    end else begin
+      if (replay_offered && !replay_taken) begin
+        replay_wait <= replay_wait + 3'(replay_wait != 3'd7);
+      end else begin
+        replay_wait <= '0;
+      end
+      if (replay_taken || !replay_offered) begin
+        replay_starved <= 1'b0;
+      end else if (replay_wait == 3'd7) begin
+        replay_starved <= 1'b1;
+      end
+    end
+  end
+
+  assign hold_credits = credit_hold || replay_starved;
+
   // Return the credit of a lookup that writes nothing straight from S3. The verdict comes late
   // in the cycle, so it only selects between counts prepared from registers.
   assign credit_now = s3.valid && s3.lane && !commit_write;
@@ -1509,15 +1536,15 @@ module slc_bank_lookup
       credits_due <= '0;
       credit <= 1'b0;
     end else begin
-      // Keep credits back while the sequencer waits for the data macros
-      if (credit_hold) begin
+      // Keep credits back while the sequencer waits for the data macros or a replay for the lane
+      if (hold_credits) begin
         credits_due <= credit_now ? credits_queued + 5'd1 : credits_queued;
       end else if (credit_now) begin
         credits_due <= credits_queued;
       end else begin
         credits_due <= (credits_queued == '0) ? '0 : credits_queued - 5'd1;
       end
-      credit <= !credit_hold && (credit_now || credit_later || (credits_due != '0));
+      credit <= !hold_credits && (credit_now || credit_later || (credits_due != '0));
     end
   end
 
