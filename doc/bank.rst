@@ -332,7 +332,10 @@ through S0 in a cycle without a lane command. The directory macros read the set 
 the replay that the table offers in every such cycle, and the replay enters S0 only
 if its entry still has no dependency, so the dependency logic stays off the macro
 inputs. A read that is not taken only keeps the write buffer from draining in that
-cycle. At S3 the replay swaps the record
+cycle. The table offers the entries that want a replay in turn, starting after the
+entry replayed last, so an entry that wants a replay is replayed after at most
+``TRANSACTION_ENTRIES`` others, so within ``TRANSACTION_ENTRIES`` + 1 times the wait of
+an offered replay (910 cycles at 12 entries). At S3 the replay swaps the record
 into its way if the summary still names it. The displaced record goes back into
 the slot, and the entry writes it through the sequencer.
 

@@ -484,12 +484,50 @@ module slc_transaction_table
     end
   end
 
+  // Rotate the pick to start after the entry taken last. Entries that come back for a
+  // replay again and again, or whose retried requests are taken again, then pass a
+  // waiting entry at most once, so it is picked within ENTRIES - 1 other replays.
+  logic [ENTRIES-1:0] replay_after;
+  logic [ENTRIES-1:0] replay_after_taken;
+  logic [ENTRIES-1:0] replay_rotate;
+  logic [ENTRIES-1:0] replay_onehot_first;
+  logic [ENTRIES-1:0] replay_onehot_after;
+  logic [5:0] replay_index_first;
+  logic [5:0] replay_index_after;
+  logic replay_found_after;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      replay_after_taken[e] = 6'(e) > replay_entry;
+    end
+  end
+
+  assign replay_rotate = replay_taken ? replay_after_taken : replay_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_after <= '1;
+    end else if (replay_taken) begin
+      replay_after <= replay_after_taken;
+    end
+  end
+
   slc_find_first #(.WIDTH(ENTRIES)) u_replay (
     .request(want_replay & ~replay_taken_onehot),
     .found(replay_found),
-    .onehot(replay_onehot),
-    .index(replay_index)
+    .onehot(replay_onehot_first),
+    .index(replay_index_first)
   );
+
+  slc_find_first #(.WIDTH(ENTRIES)) u_replay_after (
+    .request(want_replay & replay_rotate),
+    .found(replay_found_after),
+    .onehot(replay_onehot_after),
+    .index(replay_index_after)
+  );
+
+  assign replay_onehot = replay_found_after ? replay_onehot_after : replay_onehot_first;
+  assign replay_index = replay_found_after ? replay_index_after : replay_index_first;
 
   // A latched replay is offered only while its entry still wants it, since a
   // displacement can give the entry a new dependency after it was latched.
