@@ -231,10 +231,12 @@ takes that entry (doc/interface.rst gives the reason). Reads take the highest
 free entry below it. A WR_BACK writes its two beats, through a lane register,
 into the fill-buffer slot of its entry, which is the extra one when that is
 free and else the lowest free entry. That entry is held until S3, then
-allocated or released at S4. A lookup that needs an entry and finds none
-answers RETRY. EVICT and SNP_ACK never take an entry. An EVICT of a line with a
-pending entry, tracker or same-line lookup ahead changes nothing and completes
-with DONE.
+allocated or released at S4. While the extra entry is taken, the lowest free
+entry can be the one that a read at S3 takes in the same cycle. The WR_BACK is
+then not held and answers RETRY, because S0 cannot wait for the read's verdict.
+A lookup that needs an entry and finds none answers RETRY. EVICT and SNP_ACK
+never take an entry. An EVICT of a line with a pending entry, tracker or
+same-line lookup ahead changes nothing and completes with DONE.
 
 The directory is updated eagerly at S3, in pipeline order. An entry then waits
 for every older entry and tracker of its line (a dependency vector that clears
@@ -421,6 +423,8 @@ replay during a spill-line eviction         goes back to refetching, slots swapp
                                             eviction are skipped
 stale or duplicate summaries                repair on replay, then the next way
 entries all waiting for writebacks          the table's extra entry takes writebacks alone
+read at S3 and WR_BACK at S0 after the      the WR_BACK is not held and answers RETRY
+last free entry
 refetch against fill, eviction or spill     single sequencer in request order, fresh tag read
 refetched slot changed before the replay    the slot is read again once the change is done
 miss read of a line whose victim waits      the miss read waits until the victim has left

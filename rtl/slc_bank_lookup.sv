@@ -318,6 +318,13 @@ module slc_bank_lookup
     end
   end
 
+  // A lane read at S3 may take the last free read entry in this cycle, which is also the
+  // writeback's candidate while the extra entry is taken. The writeback then gets no hold
+  // and answers RETRY, because the read's need of an entry is known too late for S0.
+  logic hold_claimed;
+  assign hold_claimed = s3.valid && s3.lane && ((s3.op == CMD_RD_SHARED) || (s3.op == CMD_RD_UNIQUE)) &&
+                        allocate_candidate_valid && (allocate_candidate == hold_candidate);
+
   always_comb begin
     s0 = '0;
     if (replay_go) begin
@@ -343,7 +350,7 @@ module slc_bank_lookup
       s0.line = lane_line;
       s0.dir_read = s0.valid && (lane_op <= CMD_EVICT);
       s0.orders = s0.valid && (lane_op <= CMD_WR_BACK);
-      s0.held = s0.valid && (lane_op == CMD_WR_BACK) && hold_candidate_valid;
+      s0.held = s0.valid && (lane_op == CMD_WR_BACK) && hold_candidate_valid && !hold_claimed;
       s0.held_slot = hold_candidate;
     end
   end

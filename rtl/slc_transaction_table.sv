@@ -954,6 +954,16 @@ module slc_transaction_table
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check
     assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                      allocate_valid && !allocate_replay && (allocate_entry == 6'(e)) |-> !valid[e]);
+
+    // A read never takes a held entry, and a writeback takes the one it holds
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+                     allocate_valid && !allocate_replay && (allocate_entry == 6'(e)) |->
+                     (held[e] == (allocate_op == CMD_WR_BACK[1:0])));
+
+    // A hold names a free entry that no allocation of its cycle takes
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+                     hold_valid && (hold_candidate == 6'(e)) |->
+                     !valid[e] && !held[e] && !(allocate_valid && !allocate_replay && allocate_onehot[e]));
   end
 `endif
 
