@@ -35,10 +35,9 @@ module                       contents
 ===========================  ========================================================================
 
 The only parameter is ``TRANSACTION_ENTRIES``, with its default from
-``slc_pkg``. It can be set from 12 to 39, because the table's extra entry for
-writebacks must stay below the victim slots of the fill buffer. Verilator lint
-(``--lint-only -Wall``) warns only of unused ``slc_pkg`` parameters at 12, 32
-and 39.
+``slc_pkg``. It can be set from 12 to 40. Verilator lint
+(``--lint-only -Wall``) warns only of unused ``slc_pkg`` parameters at 12, 39
+and 40.
 
 Lookup pipeline
 ---------------
@@ -382,9 +381,12 @@ only when all eight trackers are free. Otherwise it takes the next way that is
 not a spill line. The replacement state is a tree pseudo-LRU per set, touched
 by hits, installs and every spill-line access.
 
-Victims wait in fill-buffer slots 40 to 55, one for each writeback credit. A
-victim is announced on ``victim_request`` when the bank holds a writeback
-credit, and sent in the next VICTIM slot with ``mem_write``. A miss read of a
+Victims wait in the fill-buffer slots between those of the entries and those of
+the trackers. Up to 39 entries, slots 40 to 55 give one victim slot for each
+writeback credit. At 40 entries the table's extra entry takes slot 40, which
+leaves the 15 victim slots 41 to 55. A victim is announced on
+``victim_request`` when the bank holds a writeback credit, and sent in the next
+VICTIM slot with ``mem_write``. A miss read of a
 line whose victim still waits here is held back until the victim has left, so
 DRAM is never read before the victim's write.
 
@@ -392,7 +394,7 @@ DRAM is never read before the victim's write.
 fill-buffer slot  use
 ================  =================================================
 0 to E            transaction entries (E = ``TRANSACTION_ENTRIES``)
-40 to 55          victim lines
+40 to 55          victim lines, 41 to 55 at E = 40
 56 to 63          spill trackers
 ================  =================================================
 

@@ -468,7 +468,7 @@ Sizing
 ------
 
 ``TRANSACTION_ENTRIES`` in rtl/slc_pkg.sv sets the size of a bank. It was 32
-as planned, and any value from 12 to 39 is accepted. It is now 12. Misses in flight per bank
+as planned, and any value from 12 to 40 is accepted. It is now 12. Misses in flight per bank
 equal the number of entries. The table holds one entry more, which only WR_BACK
 takes (doc/bank.rst). The first synthesis sets it to come nearest 290,000 placed cells. One sign-off
 level fits up to about 110,000 synthesized cells on ASAP7 on the build

@@ -119,7 +119,10 @@ module slc_bank_sequencer
     end
   end
 
-  localparam int VICTIM_SLOTS = WRITEBACK_CREDITS;
+  // Victim slots fill the fill buffer between the table's slots and the trackers' slots,
+  // one for each writeback credit while they fit. At 40 entries 15 slots remain.
+  localparam int VICTIM_SLOTS = (SPILL_SLOT_BASE - ENTRIES < WRITEBACK_CREDITS) ? SPILL_SLOT_BASE - ENTRIES :
+                                WRITEBACK_CREDITS;
   localparam int VICTIM_SLOT_BASE = SPILL_SLOT_BASE - VICTIM_SLOTS;
   localparam int QUEUE_DEPTH = ENTRIES + SPILL_TRACKERS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
@@ -1026,14 +1029,15 @@ module slc_bank_sequencer
       victim_unrequested <= victim_unrequested + 5'(victim_push) - 5'(victim_ask);
       writeback_credits <= writeback_credits - 5'(victim_ask) + 5'(credit_writeback);
       if (victim_push) begin
-        victim_tail <= victim_tail + 1'b1;
+        victim_tail <= (victim_tail == 4'(VICTIM_SLOTS - 1)) ? '0 : victim_tail + 1'b1;
       end
       if (victim_pop && (victim_count != '0)) begin
-        victim_head <= victim_head + 1'b1;
+        victim_head <= (victim_head == 4'(VICTIM_SLOTS - 1)) ? '0 : victim_head + 1'b1;
       end
       victim_count <= victim_count + 5'(victim_push) - 5'(victim_pop && (victim_count != '0));
-      victim_queued <= (victim_queued & ~((victim_pop && (victim_count != '0)) ? (16'd1 << victim_head) : '0)) |
-                       (victim_push ? (16'd1 << victim_tail) : '0);
+      victim_queued <= (victim_queued &
+                        ~((victim_pop && (victim_count != '0)) ? (VICTIM_SLOTS'(1) << victim_head) : '0)) |
+                       (victim_push ? (VICTIM_SLOTS'(1) << victim_tail) : '0);
 
       // Free a slot two cycles after its grant, once both beats are read
       release_next <= release_now;
