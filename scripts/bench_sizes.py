@@ -47,8 +47,11 @@ def build_bench(folder, size, threads, package):
     file_list = folder / "files.f"
     file_list.write_text("".join(f"{name}\n" for name in files))
     includes = [f"-I{name}" for name in design["bench"]["inc"]] + ["-Irtl"]
+    # Compile the model without optimisation: its largest generated file took over 17 minutes
+    # at the default -Os, and the runs are short.
     command = ["verilator", "--binary", "--timing", "--top-module", design["bench"]["top"], *includes,
-               "-f", str(file_list), "-Mdir", str(folder / "obj"), "-j", str(threads), "-Wno-fatal", "--assert"]
+               "-f", str(file_list), "-Mdir", str(folder / "obj"), "-j", str(threads), "-Wno-fatal", "--assert",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
     print(f"bench_sizes: building the testbench with {size} entries in {folder / 'obj'} on {threads} threads",
           flush=True)
     with open(folder / "build.log", "w") as log:
