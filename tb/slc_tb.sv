@@ -1578,6 +1578,7 @@ module tb;
   `include "slc_tb_races.svh"
   `include "slc_tb_tests.svh"
   `include "slc_tb_entries.svh"
+  `include "slc_tb_replays.svh"
 
   // Clock generation
   // The periods come from plusargs, so the delays are not constants.

@@ -2049,6 +2049,14 @@
       end
       "entry_claim": test_entry_claim();
       "size_slots": test_size_slots();
+      "replay_starve": begin
+        start();
+        replay_starve();
+      end
+      "replay_order": begin
+        start();
+        replay_order();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
