@@ -811,6 +811,7 @@ module slc_bank_lookup
   logic held_back;
 
   logic keeps_record;
+  logic [7:0] stacked_touched;
 
   assign conflict = s4_write && same_set_ahead && s3.dir_read;
   assign keeps_record = any_record_hit && !(|(record_hit & s4_touched));
@@ -1189,8 +1190,8 @@ module slc_bank_lookup
         rotate_way <= rotate_way + 1'b1;
       end
     end
-    s4_touched <= stacked ? '1 : (((first_valid ? 8'd1 : 8'd0) << write_way) |
-                                  ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
+    s4_touched <= stacked ? stacked_touched : (((first_valid ? 8'd1 : 8'd0) << write_way) |
+                                               ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
     s4_set <= s3.line[DIR_SET_BITS-1:0];
     s4_line <= s3.line;
     s4_replay <= s3.replay;
@@ -1294,6 +1295,19 @@ module slc_bank_lookup
   assign first_write = |here;
   assign victim = s4_current[s4_write_way];
   assign spill_record = victim;
+
+  // Ways that the lookup in S3 writes when it is stacked on this one. That is its own
+  // record if this write leaves it alone, and for an EVICT of the same line the way
+  // built here.
+  assign stacked_touched = (is_evict && same_line_ahead) ? here : (record_hit & ~s4_touched);
+
+  // The set that S3 decided on differs from the write ahead only in the ways it touches
+`ifndef SYNTHESIS
+  for (genvar w = 0; w < 8; w++) begin : g_stacked_view
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                     conflict && !s4_touched[w] |-> current[w] == s4_records[w]);
+  end
+`endif
 
   // Compare the set being built with the line at S2
   // The same way by way build, on compare results of the registers
