@@ -593,6 +593,7 @@
     replacement_in_install_order(0, 87, 41);
     clean_replacements(0, 65);
     stacked_evicts(0, 30, 2);
+    stacked_evicts(0, 31, 8);
 
     for (int index = 0; index < 4; index++) distance_seen[index] = 0;
     // The nearest and the farthest bank
