@@ -1190,8 +1190,8 @@ module slc_bank_lookup
         rotate_way <= rotate_way + 1'b1;
       end
     end
-    s4_touched <= stacked ? stacked_touched : (((first_valid ? 8'd1 : 8'd0) << write_way) |
-                                               ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
+    s4_touched <= (is_evict && conflict) ? stacked_touched : (((first_valid ? 8'd1 : 8'd0) << write_way) |
+                                                             ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
     s4_set <= s3.line[DIR_SET_BITS-1:0];
     s4_line <= s3.line;
     s4_replay <= s3.replay;
@@ -1296,10 +1296,11 @@ module slc_bank_lookup
   assign victim = s4_current[s4_write_way];
   assign spill_record = victim;
 
-  // Ways that the lookup in S3 writes when it is stacked on this one. That is its own
-  // record if this write leaves it alone, and for an EVICT of the same line the way
-  // built here.
-  assign stacked_touched = (is_evict && same_line_ahead) ? here : (record_hit & ~s4_touched);
+  // Ways that an EVICT in S3 writes when it is stacked on this one. That is its own record
+  // if this write leaves it alone, and for an EVICT of the same line the way built here.
+  // A stacked read or WR_BACK writes exactly its write_way, and every other lookup that
+  // meets this write writes nothing, so the select needs no verdict.
+  assign stacked_touched = same_line_ahead ? here : (record_hit & ~s4_touched);
 
   // The set that S3 decided on differs from the write ahead only in the ways it touches
 `ifndef SYNTHESIS
