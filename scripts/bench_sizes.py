@@ -20,6 +20,11 @@ RUNS = [
     (40, "size_slots", 1),
     (12, "entry_claim", 1),
     (40, "entry_claim", 1),
+    (12, "replay_starve", 1),
+    (40, "replay_starve", 1),
+    (12, "replay_order", 1),
+    (39, "replay_order", 1),
+    (40, "replay_order", 1),
 ]
 
 
