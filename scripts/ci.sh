@@ -131,6 +131,7 @@ mutants_wait() {
 step model model_tests
 step top-sources sources slc_top
 step bank-sources sources slc_bank
+step bench-sizes flow bench-sizes
 mutants_start
 coverage_start
 step bank-place flow bank-place
@@ -147,7 +148,7 @@ step scan flow scan-sim scan-sim-fails
 step top-route flow top-final top-scan-check top-routed-check top-names-check top-vt-check
 step top-final-equiv make top-equiv-place EQUIV_TOP_ODB=build/slc_top/results/asap7/slc_top/base/6_final.odb
 step reset flow reset-sim reset-sim-fails
-step self-tests flow hit-latency-fails ir-sum-fails top-ir-spread-fails
+step self-tests flow hit-latency-fails ir-sum-fails top-ir-spread-fails bench-sizes-fails
 step coverage coverage_wait
 step mutants mutants_wait
 

@@ -209,6 +209,9 @@
   // Every entry waits for a fill while trackers take spilled records of modified lines
   // Nine agents hold lines of each directory set modified, so one record of each set is
   // spilled, and the fills of the cache sets then evict the spill lines.
+  // The 120 reads drain in about 4,100 cycles at 12, 39 and 40 entries, their retries included
+  localparam int FILL_DRAIN_BOUND = 8000;
+
   task automatic fills_among_trackers(int bank, int first_set, int sets);
     logic [33:0] lines [$];
     int spill_start = spill_snoops;
@@ -220,7 +223,9 @@
       end
     end
     wait_quiet();
-    foreach (lines[index]) write_line(4'(index % 9), lines[index]);
+    // Write the lines still held, since fills of later sets can evict an earlier spill line
+    foreach (lines[index])
+      if (state_of(4'(index % 9), lines[index]) == ST_U) write_line(4'(index % 9), lines[index]);
 
     // Fill data held until the table is full
     hold_fills();
@@ -234,7 +239,7 @@
       fail($sformatf("bank %0d: only %0d of %0d entries wait for fills", bank, fills_waiting(bank), TRANSACTION_ENTRIES));
     quick_delays();
     release_fills(bank, -1);
-    wait_quiet(SLOT_ROUND_BOUND);
+    wait_quiet(FILL_DRAIN_BOUND);
     progress($sformatf("bank %0d: %0d spill-engine back-invalidations", bank, spill_snoops - spill_start));
     if (spill_snoops == spill_start) fail($sformatf("bank %0d: the fills evicted no spill line", bank));
     foreach (lines[index]) access(OP_RD_SHARED, 13, lines[index], index % 2);

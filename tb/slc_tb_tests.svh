@@ -583,6 +583,32 @@
                      bank, spills_after - spills_before, group, set));
   endtask
 
+  // Lines held by two agents each, and both EVICTs of every line in one burst
+  // The second EVICT of a line is stacked on the first, and must free the record that the
+  // first leaves with one holder.
+  task automatic stacked_evict_pairs(int bank, int set);
+    logic [33:0] lines [16];
+    logic [31:0] spills_before;
+    logic [31:0] spills_after;
+    foreach (lines[index]) lines[index] = make_line(bank, set, 24'h00E400 + index);
+    for (int index = 0; index < 8; index++) begin
+      access(OP_RD_SHARED, index, lines[index], 0);
+      access(OP_RD_SHARED, index + 8, lines[index], 1);
+    end
+    wait_quiet();
+    read_counter(bank, CNT_SPILL, spills_before);
+    for (int index = 0; index < 8; index++) begin
+      void'(issue(OP_EVICT, index, lines[index], 0, 4));
+      void'(issue(OP_EVICT, index + 8, lines[index], 1, 4));
+    end
+    wait_quiet();
+    for (int index = 8; index < 16; index++) access(OP_RD_SHARED, index - 8, lines[index], index % 2);
+    read_counter(bank, CNT_SPILL, spills_after);
+    if (spills_after != spills_before)
+      fail($sformatf("bank %0d: %0d spills after both holders of eight lines of directory set %0d sent EVICT and eight new lines came",
+                     bank, spills_after - spills_before, set));
+  endtask
+
   task automatic test_same_line();
     start();
     quick_delays();
@@ -594,6 +620,7 @@
     clean_replacements(0, 65);
     stacked_evicts(0, 30, 2);
     stacked_evicts(0, 31, 8);
+    stacked_evict_pairs(0, 29);
 
     for (int index = 0; index < 4; index++) distance_seen[index] = 0;
     // The nearest and the farthest bank
@@ -2043,6 +2070,7 @@
         start();
         quick_delays();
         stacked_evicts(0, 30, 8);
+        stacked_evict_pairs(0, 29);
       end
       "assign_race", "displaced_writeback", "victim_pending", "alias_writeback", "refetch_eviction": begin
         start();
