@@ -30,9 +30,9 @@ make target         what it measures                     limit                sc
 ``scan-sim``        shift through every scan chain of    exact length and     ``scripts/scan_sim.py``
                     both levels, from the netlists       pattern at
                                                          ``scan_out``
-``bench-sizes``     the testbench runs of              ``BENCH PASS`` in    ``scripts/bench_sizes.py``
-                    ``tb/slc_tb_entries.svh`` at 12,   every run
-                    39 and 40 transaction entries
+``bench-sizes``     the testbench runs of the table      ``BENCH PASS`` in    ``scripts/bench_sizes.py``
+                    and replay tests at 12, 39 and 40    every run
+                    transaction entries
 ``bank-routed-``    the router's last violation count    0, or listed in      ``scripts/check_routed.py``
 ``check``,          and the routed setup and hold WNS    signoff/pending
 ``top-routed-``     of each level at SS and FF
@@ -47,8 +47,9 @@ Every target has a twin that ends in ``-fails`` and shows the check failing on
 a bad input. A twin passes only when the check fails. A check that cannot run
 fails as well: a missing or unread file, an unparsed line, a crash or a
 time-out is never a pass. CI runs ``reset-sim`` and ``scan-sim`` on the placed
-netlists and the routed, name and SLVT checks on the routed levels, with their twins and
-those of ``hit-latency``, ``ir-sum`` and ``top-ir-spread``. The other targets wait for the
+netlists, ``bench-sizes`` on the sources, and the routed, name and SLVT checks on the
+routed levels, with their twins and those of ``hit-latency``, ``ir-sum`` and
+``top-ir-spread``. The other targets wait for the
 sign-off runs.
 
 ``CHECK_THREADS`` (default 4) pins the threads of the testbench build and of the
@@ -218,22 +219,28 @@ Testbench at other table sizes
 ------------------------------
 
 The requirements accept ``TRANSACTION_ENTRIES`` from 12 to 40, and the runs of
-``tb/slc_tb_entries.svh`` check the table and the fill-buffer slots at the
-sizes where entries and slots meet their limits. You run them with ``make
+``tb/slc_tb_entries.svh`` and ``tb/slc_tb_replays.svh`` check the table, the
+fill-buffer slots and the replays at the sizes where they meet their limits. You run them with ``make
 bench-sizes``. The script copies ``rtl/slc_pkg.sv`` into
 ``build/bench_sizes/N`` with the size line changed to N, builds the testbench
-there in Verilator as sign-off does, with the copy ahead of the other files,
+there in Verilator with assertions on and without C++ optimisation, with the
+copy ahead of the other files,
 and runs each (size, test, seed) row of the list ``RUNS`` in the script:
 
-=====  ===============  ====
-size   test             seed
-=====  ===============  ====
-12     ``size_slots``   1
-39     ``size_slots``   1
-40     ``size_slots``   1
-12     ``entry_claim``  1
-40     ``entry_claim``  1
-=====  ===============  ====
+=====  =================  ====
+size   test               seed
+=====  =================  ====
+12     ``size_slots``     1
+39     ``size_slots``     1
+40     ``size_slots``     1
+12     ``entry_claim``    1
+40     ``entry_claim``    1
+12     ``replay_starve``  1
+40     ``replay_starve``  1
+12     ``replay_order``   1
+39     ``replay_order``   1
+40     ``replay_order``   1
+=====  =================  ====
 
 Each size is built once. The check passes only when every run prints ``BENCH
 PASS``, exits with 0 and prints no ``BENCH FAIL`` or assertion failure. A
