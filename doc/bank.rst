@@ -35,9 +35,7 @@ module                       contents
 ===========================  ========================================================================
 
 The only parameter is ``TRANSACTION_ENTRIES``, with its default from
-``slc_pkg``. It can be set from 12 to 40. Verilator lint
-(``--lint-only -Wall``) warns only of unused ``slc_pkg`` parameters at 12, 39
-and 40.
+``slc_pkg``. It can be set from 12 to 40.
 
 Lookup pipeline
 ---------------
@@ -478,63 +476,22 @@ without a bank assertion firing.
 What was run
 ------------
 
-Verilator lint (``--lint-only -Wall``, with ``slc_pkg`` and the wrappers) is
-clean at 12, 32 and 40 entries, and so are the synthesis tool's lint with the
-chip rules and its elaboration.
+Verilator lint (``--lint-only -Wall``, the partition's files with the macro
+models) at 12, 39 and 40 entries reports nothing in the project's units. Its
+warnings are the unused parameters of ``slc_pkg`` and those of the macro models.
 
-The top-level testbench in tb/ runs in the simulator on this RTL. At 12 entries
-the runs same_line, crossing, table_full, spill, random, random_dense, cases,
-reset_clk and reset_min pass for seeds 1 to 8, and reset_apb and
-reset_handshake for seeds 1 to 4. The workload run reports a hit
-latency of 12 cycles and 1.000 read beats per port cycle. It then fails its miss
-counter check, because it counts one miss per DRAM read while the bank counts
-every RD lookup of a line that is not cached, retried ones included, as
-doc/interface.rst defines. With a copy of ``slc_pkg`` at 32 and 40 entries, the
-random, random_dense, spill, crossing and same_line runs pass for seeds 1 to 4.
-The table_full run expects hits to be answered in their fixed slot right after
-its preload, while at 32 and 40 entries the installs of the preload are still
-queued, so those reads wait for the entries of their lines.
+The top-level testbench in tb/ was run in Verilator with assertions on, on the
+RTL of commit 320e63a (run 360). At 12 entries the twelve runs pass with seed 1,
+and random, random_dense, spill, crossing and same_line pass with seeds 2 and 3.
+With a copy of ``slc_pkg`` at 39 and 40 entries, the same five runs pass with
+seeds 1 and 2. The table_full run does not fit those sizes, because it expects
+hits to be answered in their fixed slot right after its preload, while the
+installs of the preload are still queued. From a random start state
+(``+verilator+rand+reset+2``), same_line, random and reset_clk pass with seeds 1
+and 2, and no bank assertion fires. ``make bench-sizes`` passes its ten runs at
+12, 39 and 40 entries (run 359).
 
-A lane-level bench in the simulator, not committed, drives the partition's own
-lane with a model of the top (credits, slot reservation, RETURN and VICTIM
-slots), a memory and eight agents on sixteen lines in two directory sets, with
-tags that share partial tags. It checks every response against its fixed slot,
-every DATA against the newest value, that no other agent holds a line when it is
-handed out, that every lookup credit returns and that the lookup events match the
-lookups. Its directed part shows a hit answered four cycles after its command,
-200 EVICTs that write nothing issued in 200 cycles and 42 reads that each add a
-sharer issued in 83 cycles, all without waiting for a credit. Its random part
-passes seeds 1 to 8 at 12, 32 and 40 entries, with about 1,700 requests, 700
-back-invalidations and 8,000 retries in 20,000 cycles. Its run with seed 1
-fails when the hold-back on the lookup one ahead, the S2 forward from the lookup
-two ahead or the one from the lookup three ahead is removed.
-
-The project's synthesis script at the slow corner gives 81,422 cells (20,941
-registers) at 12 entries and 109,575 cells (25,988 registers) at 32. At 0.714 ns
-the synthesis tool builds every path to just meet the clock and trades the rest
-for area, so its margin shows only at a shorter clock. Synthesized at 0.664 ns
-with the port budgets of 0.714 ns, every path between registers meets on the
-layout estimate (worst +20 ps, from S3 into the response kind). Runs of the
-same kind on slightly earlier RTL gave +3 to +10 ps, so the figure moves by
-about 15 ps from run to run. With the own lane's input delay raised from 40% to
-60% of the period, the paths from ``wi_l0_`` still meet at 0.714 ns (worst
-+79 ps, into the tag macro address).
-
-The layout estimate at 0.714 ns still reports a miss of 24 ps, on
-``eo_l0_cmd_valid`` and the other pins of ``u_east0``. These pins come straight
-from a station register, and the estimate puts its clock tree before the
-register but not before the pin budget.
-
-From a random start state, with ``+verilator+rand+reset+2`` and Verilator seeds 1
-to 8 on same_line and seed 1 on random and reset_clk, no bank assertion fires, and
-those runs pass. Assertions of the top's units still fire there.
-
-Placed at the slow corner (run 048), the partition misses by 51 ps. No lane output
-misses any more. The worst paths are lookup and table logic of 9 to 16 cells
-(``current`` into ``join_trackers`` and ``join_entries``, ``targets`` into
-``queue_count``), and from one placement to the next the lookup's ``s3_joinable`` and
-``s3_compare`` and the own lane's paths into the tag and directory macros take their
-turn.
+SYNTH_PLACE_PARAGRAPH
 
 Not implemented yet
 -------------------
