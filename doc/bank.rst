@@ -491,7 +491,14 @@ installs of the preload are still queued. From a random start state
 and 2, and no bank assertion fires. ``make bench-sizes`` passes its ten runs at
 12, 39 and 40 entries (run 359).
 
-SYNTH_PLACE_PARAGRAPH
+The project's synthesis script at the slow corner gives 87,767 cells (21,232
+registers) at 12 entries. Its estimate of the layout misses the 714 ps clock by
+25 ps, on the path from the station register of ``u_east0`` to
+``eo_l0_cmd_valid``, which comes straight from that register. Placed at the slow
+corner (run 359), the partition has 114,973 cells at 62.74% of its core and
+misses by 43.2 ps. The worst paths run from the tag compare into S3, from the
+own lane into the enables and addresses of the tag and directory macros, and
+from the DRAM request into the table's memory credits.
 
 Not implemented yet
 -------------------
