@@ -8,9 +8,10 @@ a column 67 um wide at the west end. Every signal pin lies on the west edge or o
 the south and north edges over that column, and the supply pins run the full
 height of the die on M9.
 
-Unless a figure names another run, it comes from ``make handoff`` on the top of
-run 313 (the routed ECO layout) with the partition of CI run 280. Sign-off runs 320
-and 281 judged these layouts.
+Unless a figure names another run, it comes from ``make handoff`` (run 366) on the
+layouts of CI run 359: the partition's route and the top's routed ECO layout on the
+RTL of the second repairs. Sign-off run 362 judged the partition, and runs 363 and
+365 checks of the top.
 
 Files
 -----
@@ -57,7 +58,7 @@ figure that it cannot read is written as "not measured", and the manifest's
 is not measured either. The sign-off figures are taken only if that run read the DEF
 that is handed off, and the clock figures only if the clock report is newer than the
 netlists and SPEF that it read and reached every register of both levels. On 4
-threads ``make handoff`` took 1 min 50 s, and its largest process held 1.3 GB. ``make
+threads ``make handoff`` took 51 s (run 366). ``make
 handoff-fails`` shows the target failing on an empty, a missing, a foreign and a cut
 view, and shows the manifest marked incomplete when the sign-off reports are left out
 and the clock report is older than its inputs, and when the clock report leaves
@@ -102,14 +103,14 @@ Each view records a minimum period for its clock pins:
 ======  ======================  ===========================
 view    ``clk`` (ps)            ``apb_pclk`` (ps)
 ======  ======================  ===========================
-SS      1079.1                  671.3
-TT      819.1                   450.8
-FF      673.3                   328.1
+SS      1035.1                  551.6
+TT      807.5                   369.6
+FF      682.2                   271.2
 ======  ======================  ===========================
 
 ``clk`` runs at 714 ps, so in this build the cluster meets its clock at FF only.
-The sessions that wrote the views read a setup WNS of -363.6 ps at SS, -114.9 ps
-at TT and -10.7 ps at FF, and a hold WNS of -11.4 ps at FF. Sign-off's figures are
+The sessions that wrote the views read a setup WNS of -321.0 ps at SS, -95.0 ps
+at TT and -9.5 ps at FF, and a hold WNS of -4.8 ps at FF. Sign-off's figures are
 under the open items below.
 
 Pins
@@ -172,21 +173,19 @@ Clock latency
 -------------
 
 ``make clock-report`` times ``clk`` from the pin to every register of both levels
-on the final netlists and SPEF. In this build (made for the hand-off, with the
-figures of run 345):
+on the final netlists and SPEF. On the layouts of this build (run 361):
 
 ======  ==========  ======================  ==========  =================================
 corner  registers   insertion (ps)          skew (ps)   limit
 ======  ==========  ======================  ==========  =================================
-SS      102,414     807.7 to 958.2          150.6       insertion and skew over the limit
-TT      102,414     649.2 to 778.4          129.2       insertion and skew over the limit
-FF      102,414     552.7 to 686.9          134.2       insertion and skew over the limit
+SS      103,558     758.0 to 839.5          81.5        insertion over the limit
+TT      103,558     599.5 to 675.2          75.7        insertion over the limit
+FF      103,558     513.5 to 584.6          71.1        within the limits
 ======  ==========  ======================  ==========  =================================
 
 If your tree balances the cluster against other sinks, take the insertion of the
-corner that you balance at. The partition's registers are the latest at every
-corner, the latest of all behind its write buffer's clock gates, and the top's own
-registers lie inside their range.
+corner that you balance at. The partition's data macros are the latest sinks at
+every corner, and the top's own registers lie inside the range.
 
 Test mode and scan
 ------------------
@@ -204,17 +203,18 @@ inverted output:
 =============  ============  ========  ========================  ==========
 chains         clock         flops     through                   inverting
 =============  ============  ========  ========================  ==========
-0, 4, 8, 12    ``clk``       5,236     chain 0 of each copy      no
-1, 5, 9, 13    ``clk``       5,237     chain 1 of each copy      yes
-2, 6, 10, 14   ``clk``       5,236     chain 2 of each copy      no
-3, 7, 11, 15   ``clk``       5,237     chain 3 of each copy      yes
+0, 4, 8, 12    ``clk``       5,308     chain 0 of each copy      no
+1, 5, 9, 13    ``clk``       5,308     chain 1 of each copy      no
+2, 6, 10, 14   ``clk``       5,308     chain 2 of each copy      no
+3, 7, 11, 15   ``clk``       5,308     chain 3 of each copy      no
 16, 17         ``clk``       9,258     the top alone             no
 18             ``apb_pclk``  50        the top alone             no
 =============  ============  ========  ========================  ==========
 
-Chain 18 shifts on ``apb_pclk`` and must stand still while ``clk`` shifts. ``make
-scan-sim`` shifted a pattern through every chain of these netlists at its traced
-length (run 318). Capture has not been simulated.
+Chain 18 shifts on ``apb_pclk`` and must stand still while ``clk`` shifts. In CI
+run 359, ``make scan-sim`` shifted a pattern through every chain of the placed
+netlists of both levels at its traced length. The routed netlists of this build
+were not shifted, and capture has not been simulated.
 
 Power
 -----
@@ -260,20 +260,14 @@ Latency and throughput at the pins
 
 ``make routed-latency`` runs the testbench's workload on ``slc_top.v`` with
 ``slc_bank.v`` under all four copies, the kit's cell models and the macro models of
-``rtl/macros``, in four states from X. Linked, they hold 587,114 instances as ``make
-clock-report`` counts them, which are the top's 71,634 cells, four copies of the
-partition's 128,842 and the macros. On these netlists every bank returns a hit 12
-cycles after it accepts the request, at the limit of 12, and both ports read 1.000
-beat per cycle against the limit of 0.98. The run took 33 s and 2.4 GB in the
-netlist simulation hook on 3 threads.
+``rtl/macros``, in four states from X. On the netlists of this build (run 364) every
+bank returns a hit 12 cycles after it accepts the request, at the limit of 12, and
+both ports read 1.000 beat per cycle against the limit of 0.98. The run took 52 s
+in the netlist simulation hook on 3 threads.
 
-Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``, 4 build threads), the
-testbench on these netlists does not fit the 30 minutes and 20 GB allowed for its
-build. Verilator's elaboration runs on one thread, and it had not reached the C++
-compile after 47 minutes, holding 11.1 GB. Its full build time and memory are not
-known. The first build was ended by the machine's out-of-memory killer after 41
-minutes, while other runs took the rest of the memory, and the second was stopped at
-47 minutes before that could happen again. The script stops a build at the limits,
+Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``), the testbench on the
+netlists of an earlier build did not fit the 30 minutes and 20 GB allowed for its
+build, and it was not tried on this build. The script stops a build at the limits,
 and judges a log from either simulator with ``ROUTED_LATENCY_LOG``.
 
 Open items of this build
@@ -293,19 +287,14 @@ cannot be signed off, for these reasons:
   650 ps at SS and TT.
 * The merged GDS passes the project's merge check (run 324), but no sign-off run has
   finished DRC and LVS on it.
-* After both figures, the workload on the netlists reads X on ``upN_rd_valid`` and
-  ``snp_valid`` from cycle 13,197 of the mixed traffic. The top's netlist with the
-  partition's RTL runs the whole workload clean, and so does the RTL in four
-  states, so the X starts in the partition's netlist. Monitors of the partition's
-  pins and flops, kept outside the repository, found the first control flop to turn
-  X in ``u_bank0``'s transaction table (``u_table/valid[0]``, cycle 13,177), and the
-  first X leaving ``u_bank0`` on its own westbound response (``wo_l0_rsp_valid``,
-  cycle 13,196). The input cone of ``valid[0]`` in the netlist reads entry 0's
-  other fields (``deps``, ``targets``, ``refetch`` and more), which are X from
-  reset on, since the RTL resets only ``valid``, ``held`` and ``op_pending``. An
-  ``if`` in the RTL takes an X condition as false, where the gates pass the X on, so
-  this may be pessimism of the netlist simulation rather than a fault. That has not
-  been shown.
+* After both figures, the workload on the netlists reads X in the line of a
+  snoop at cycle 14,008 of the mixed traffic (run 364). The RTL runs the whole
+  workload clean in four states. On the netlists of an earlier build the first
+  control flop to turn X was entry 0's ``valid`` in ``u_bank0``'s transaction
+  table, whose input cone in the netlist reads entry 0's other fields, which the
+  RTL does not reset. An ``if`` in the RTL takes an X condition as false, where
+  the gates pass the X on, so this may be pessimism of the netlist simulation
+  rather than a fault. That has not been shown for either build.
 * The mode SDCs source ``/opt/signoff/sdc.tcl``, which counts the port budgets
   from the registers' mean clock arrival. Outside this machine you need that file
   or the same budgets counted from the clock.
