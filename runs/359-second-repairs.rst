@@ -142,4 +142,57 @@ partition (survivors 2, 4, 24, 92, 93 and 98), 27 of 30 and 15 of 20 at the top
 (survivors 3, 13, 21, 90, 95, 98, 100 and 102). Coverage is 99.6% of lines and 99.0%
 of branches at both levels.
 
-SIGNOFF_SECTION
+Sign-off (runs 362, 363, 365 and 367)
+-------------------------------------
+
+The partition's whole run 362 (-j 8) ran beside the top's run 363, and both were
+ended by the machine: memory and its commit limit filled with the top's rtl check
+(one Yosys process of 32 GB) and its mutant proof, and the disk filled
+with both runs' files, the two swap files and the scratch builds of the bench. Run
+362 stopped after 4,372 s, in its routing check::
+
+    OSError: [Errno 28] No space left on device
+
+Before that, 22 of its checks had reported. It passed size, placement, structure,
+design, crossings, grid, equiv, bench, coverage, corners, power, macros, rtl, gatesim
+and mutants, and left open, as listed, electrical, lvs, slack, ir and drc:
+
+==========  =================================================================
+check       partition, whole run 362 on the layout of run 359
+==========  =================================================================
+slack       setup -240.8 ps at SS (u_west0 to ``wo_l1_event[8]``), -98.6 ps at
+            TT, -61.5 ps at FF; hold -6.2 ps at TT and -18.8 ps at FF from
+            ``scan_in[0]``
+lvs         1,489 shorts, no open net (run 354: 2,254 shorts and one open)
+ir          3.10% on VDD, 3.09% on VSS, at the fill buffer's register files
+drc         7 rules on 162 of 810 windows, M4.S.2 with 6,401 markers (run 354:
+            1,871)
+electrical  slew over 320 ps on 98, 88 and 82 pins at SS, TT and FF
+==========  =================================================================
+
+It failed parasitics only on that check's pending row, under which nothing failed,
+since the router left no net unrouted this time. The row is removed. Whole run 367
+repeats the partition's run with only the top's run 365 beside it: RUN367_RESULT
+
+Run 363 ran the top's checks but lvs, levels and goals (-j 4) and was stopped by
+hand after 36 minutes, once the machine had run out of memory and disk. Its slack
+and electrical checks had reported:
+
+==========  =================================================================
+check       top, run 363 on the ECO layout of run 359
+==========  =================================================================
+slack       setup -346.3 ps at SS (the hop from ``u_bank1`` to ``u_bank0``),
+            -151.2 ps at TT, -62.2 ps at FF; hold -13.1 ps at TT and -48.6 ps at
+            FF into ``u_bank0``'s lane inputs; the partitions' minimum period
+            181.7 ps short at SS
+electrical  slew on 3,149 to 3,152 tied lane input pins (worst 4.15 ns), four
+            hold buffers over their capacitance limit
+==========  =================================================================
+
+It passed size, placement, structure, design, equiv, crossings, grid, parasitics and
+corners. Its bench, power, ir and coverage checks ended in errors of the full disk
+(the bench's precompiled header could not be written). Run 365 ran the top's ir,
+power, clocks, routing, macros and gatesim checks beside run 367: RUN365_RESULT
+
+The top's lvs, drc, rtl, mutants, sdc, constrained, exceptions, levels and goals
+have not run on these layouts.
