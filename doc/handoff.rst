@@ -225,25 +225,16 @@ The supply pins are ``VDD`` and ``VSS`` on M9. Each net has straps 1.6 um wide a
 at 10.8 um), which reach the partitions' M6 pins and the rails
 (``flow/scripts/pdn_top.tcl``).
 
-``supplies.tsv`` gives each rail's current and static drop from the sign-off runs at
-TT on the workload. The top's run counts each partition copy at its view's power,
-which is none, so the cluster's current adds four times the partition's own:
-
-========  ===========  ===============  ============  ==============  ===========
-rail      top (mA)     partition (mA)   cluster (mA)  drop, top (%)   drop, sum
-                                                                      (%)
-========  ===========  ===============  ============  ==============  ===========
-VDD       98.4         355.7            1,521.3       3.96            7.06
-VSS       98.4         355.7            1,521.3       2.69            5.78
-========  ===========  ===============  ============  ==============  ===========
-
-The top's current comes from 68.9 mW of workload power at 0.70 V in run 320, and
-the partition's from 249.0 mW in run 281. The drop of each level is static, with
-every M9 pin shape held at the supply, and the sum adds the partition's own drop
-(3.10% and 3.09%) to the top's as ``make ir-sum`` does. Both levels are over their
-shares of the 3% per rail, at the writeback buffer's register files in the top and
-the fill buffer's in the partition. Your own grid and bumps come on top of this
-drop.
+``supplies.tsv`` gives each rail's current and static drop from the whole sign-off
+runs of both levels at TT on the workload. This build has no whole run of the top,
+whose run needs more memory than the machine has, so the file marks the current
+and drop as not measured. The partition's whole run 362 reads a static drop of
+3.10% on VDD and 3.09% on VSS, at the fill buffer's register files. ``make
+top-ir-spread`` (run 368) counts each partition at the 248.5 mW of an earlier
+whole run, spread along its M6 supply pins, and reads 0.61% and 0.65% at the
+partitions and 4.22% and 3.77% at the top's own cells, at the timer's default
+activity. Both levels are over their shares of the 3% per rail. Your own grid and
+bumps come on top of this drop.
 
 Routing over the cluster
 ------------------------

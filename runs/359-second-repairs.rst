@@ -192,7 +192,10 @@ electrical  slew on 3,149 to 3,152 tied lane input pins (worst 4.15 ns), four
 It passed size, placement, structure, design, equiv, crossings, grid, parasitics and
 corners. Its bench, power, ir and coverage checks ended in errors of the full disk
 (the bench's precompiled header could not be written). Run 365 ran the top's ir,
-power, clocks, routing, macros and gatesim checks beside run 367: RUN365_RESULT
+power, clocks, routing, macros and gatesim checks beside run 367: it passed macros, routing, gatesim and clocks (all 16 items) in 3,763 s. Its power
+and ir checks read the power of the partition from the partition's whole-run report,
+which no run had written yet, and ended in an error and an open item without a
+figure (``macro.report: there is no file build/signoff/slc_bank/report.json``).
 
 The top's lvs, drc, rtl, mutants, sdc, constrained, exceptions, levels and goals
 have not run on these layouts.
