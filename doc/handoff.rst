@@ -267,17 +267,18 @@ Open items of this build
 The hand-off of this build is for floorplanning and early timing at the SoC. It
 cannot be signed off, for these reasons:
 
-* The partition's route of CI run 280 was taken past its overflow and left
-  148,541 router violations, so its GDS, SPEF and views describe a dirty layout.
+* The partition's route of CI run 359 was taken past its overflow and left
+  154,899 router violations, so its GDS, SPEF and views describe a dirty layout.
   The top's route has none.
-* Setup misses the 714 ps clock by 364.3 ps at SS, 144.8 ps at TT and 56.8 ps at FF,
-  and hold misses by 32.1 ps at FF (sign-off run 320). The worst setup paths are the hops
-  between partitions, which the dirty partition route makes late, and the worst
-  hold paths run from ``axi_rdata`` into the memory queue.
+* Setup misses the 714 ps clock by 346.3 ps at SS, 151.2 ps at TT and 62.2 ps at FF,
+  and hold misses by 13.1 ps at TT and 48.6 ps at FF (sign-off run 363). The worst
+  setup paths are the hops between partitions, which the dirty partition route
+  makes late, and the worst hold paths run from the lanes' registers into
+  ``u_bank0``'s lane inputs.
 * The static drop is over 3% on both rails (above), and ``clk``'s insertion is over
   650 ps at SS and TT.
-* The merged GDS passes the project's merge check (run 324), but no sign-off run has
-  finished DRC and LVS on it.
+* The merged GDS passes the project's merge check (CI run 359), but no sign-off run
+  has finished DRC and LVS on it.
 * After both figures, the workload on the netlists reads X in the line of a
   snoop at cycle 14,008 of the mixed traffic (run 364). The RTL runs the whole
   workload clean in four states. On the netlists of an earlier build the first
