@@ -10,8 +10,8 @@ height of the die on M9.
 
 Unless a figure names another run, it comes from ``make handoff`` (run 366) on the
 layouts of CI run 359: the partition's route and the top's routed ECO layout on the
-RTL of the second repairs. Sign-off run 362 judged the partition, and runs 363 and
-365 checks of the top.
+RTL of the second repairs. Sign-off runs 362 and 367 judged the partition, and runs
+363 and 365 checks of the top.
 
 Files
 -----

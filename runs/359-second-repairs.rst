@@ -21,8 +21,8 @@ signoff/pending listed from run 346. The listed count was brought to this route
 stages kept. The top's routed check then stopped on setup at FF (-30.9 ps against
 the listed -12.3 ps), which was listed too (ef67240), and every later step passed.
 Run 360 is the bench on the same RTL, run 361 the clock report and flat timing of
-these layouts, and run 364 the workload on their final netlists. Sign-off runs 362
-and 363 read them (below).
+these layouts, and run 364 the workload on their final netlists. Sign-off runs 362,
+363, 365 and 367 read them (below).
 
 Partition
 ---------
@@ -172,7 +172,21 @@ electrical  slew over 320 ps on 98, 88 and 82 pins at SS, TT and FF
 
 It failed parasitics only on that check's pending row, under which nothing failed,
 since the router left no net unrouted this time. The row is removed. Whole run 367
-repeats the partition's run with only the top's run 365 beside it: RUN367_RESULT
+repeats the partition's run with only the top's run 365 beside it: it ran
+for 7,195 s (-j 10) and ended in SIGNOFF OPEN, with 19 checks passed and every
+figure of run 362 repeated. The checks that run 362 had not reached gave these::
+
+    PASS  exceptions   3 of 3 items passed, 7087 s
+    OPEN  clocks       6 of 10 items passed, 7088 s
+    PASS  constrained  19 of 19 items passed, 7089 s
+    PASS  sdc          20 of 20 items passed, 7093 s
+    SIGNOFF OPEN slc_bank (not signed off): 19 passed; open: routing, ir, drc, lvs,
+      slack, clocks, electrical, record
+
+Routing counts 138,940 violations on 33 of its 37 items. Clocks misses port skew by
+3.6 ps at SS (39.3 ps against 35.7 ps, 77 of 3,047 port registers) and 1.3 ps at FF,
+and clock slew at TT on 7 pins (64.2 ps against 60 ps). The partition's power on
+the workload is 248.7 mW.
 
 Run 363 ran the top's checks but lvs, levels and goals (-j 4) and was stopped by
 hand after 36 minutes, once the machine had run out of memory and disk. Its slack
