@@ -211,5 +211,10 @@ and ir checks read the power of the partition from the partition's whole-run rep
 which no run had written yet, and ended in an error and an open item without a
 figure (``macro.report: there is no file build/signoff/slc_bank/report.json``).
 
+Run 369 (-j 8) ran the top's ir and power checks once run 367 had written its
+report: power passes at 1,064.9 mW, each partition at its 248.7 mW, and the static
+drop is 17.22% on VDD at ``u_bank2`` and 16.10% on VSS at ``u_bank0``, with each
+partition's current drawn at the centres of its supply straps.
+
 The top's lvs, drc, rtl, mutants, sdc, constrained, exceptions, levels and goals
 have not run on these layouts.
