@@ -805,7 +805,8 @@ module slc_bank_lookup
 
   // The write of the lookup one ahead is not in this lookup's set yet. A lookup whose
   // record that write leaves alone is stacked on it at S4, an EVICT always, and any
-  // other lookup is held back, because its verdict may be stale.
+  // other lookup is held back, because its verdict may be stale. A replay ahead that only
+  // repairs a way's summary leaves that way's record alone.
   logic conflict;
   logic stacked;
   logic held_back;
@@ -1190,8 +1191,7 @@ module slc_bank_lookup
         rotate_way <= rotate_way + 1'b1;
       end
     end
-    s4_touched <= (is_evict && conflict) ? stacked_touched : (((first_valid ? 8'd1 : 8'd0) << write_way) |
-                                                             ((repair_valid ? 8'd1 : 8'd0) << s3.replay_way));
+    s4_touched <= (is_evict && conflict) ? stacked_touched : ((first_valid ? 8'd1 : 8'd0) << write_way);
     s4_set <= s3.line[DIR_SET_BITS-1:0];
     s4_line <= s3.line;
     s4_replay <= s3.replay;
@@ -1302,11 +1302,18 @@ module slc_bank_lookup
   // meets this write writes nothing, so the select needs no verdict.
   assign stacked_touched = same_line_ahead ? here : (record_hit & ~s4_touched);
 
-  // The set that S3 decided on differs from the write ahead only in the ways it touches
+  // The set that S3 decided on differs from the write ahead only in the ways it touches,
+  // and in the summary that a replay ahead repairs
 `ifndef SYNTHESIS
   for (genvar w = 0; w < 8; w++) begin : g_stacked_view
+    logic repaired_here;
+    assign repaired_here = s4_repair_valid && (s4_replay_way == 3'(w));
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-                     conflict && !s4_touched[w] |-> current[w] == s4_records[w]);
+                     conflict && !s4_touched[w] && !repaired_here |-> current[w] == s4_records[w]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                     conflict && !s4_touched[w] |-> current[w].tag == s4_records[w].tag &&
+                                                    current[w].state == s4_records[w].state &&
+                                                    current[w].presence == s4_records[w].presence);
   end
 `endif
 
