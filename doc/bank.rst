@@ -115,10 +115,13 @@ Because the top issues nothing but a SNP_ACK in the cycle after a read, this
 only meets a read after a WR_BACK, an EVICT or a replay of the same directory
 set.
 
-Each lookup carries to S4 the ways that its write touches. A stacked lookup
-touches only its own record, and a stacked EVICT of the line ahead only the way
-that the lookup ahead wrote, so a lookup can be stacked on one that was itself
-stacked. An EVICT whose record the write ahead touches changes nothing.
+Each lookup carries to S4 the ways whose record its write changes or displaces.
+A stacked lookup touches only its own record, and a stacked EVICT of the line
+ahead only the way that the lookup ahead wrote, so a lookup can be stacked on one
+that was itself stacked. An EVICT whose record the write ahead displaces, as the
+victim of a new record or by a swap with a refetched one, changes nothing. A
+replay ahead that repairs only the summary of a way leaves its record in place,
+so a lookup of that record is stacked and builds on the repaired summary.
 
 Entry allocation, joins and spills decided at S3 are registered and applied at
 S4. The table match that a lookup makes at S1 sees every entry applied until
