@@ -1579,6 +1579,7 @@ module tb;
   `include "slc_tb_tests.svh"
   `include "slc_tb_entries.svh"
   `include "slc_tb_replays.svh"
+  `include "slc_tb_repairs.svh"
 
   // Clock generation
   // The periods come from plusargs, so the delays are not constants.

@@ -2086,6 +2086,10 @@
         start();
         replay_order();
       end
+      "repair_evict": begin
+        start();
+        repair_evict();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
