@@ -30,9 +30,9 @@ make target         what it measures                     limit                sc
 ``scan-sim``        shift through every scan chain of    exact length and     ``scripts/scan_sim.py``
                     both levels, from the netlists       pattern at
                                                          ``scan_out``
-``bench-sizes``     the testbench runs of the table      ``BENCH PASS`` in    ``scripts/bench_sizes.py``
-                    and replay tests at 12, 39 and 40    every run
-                    transaction entries
+``bench-sizes``     the testbench runs of the table,     ``BENCH PASS`` in    ``scripts/bench_sizes.py``
+                    replay and repair tests at 12, 39    every run
+                    and 40 transaction entries
 ``bank-routed-``    the router's last violation count    0, or listed in      ``scripts/check_routed.py``
 ``check``,          and the routed setup and hold WNS    signoff/pending
 ``top-routed-``     of each level at SS and FF
@@ -220,7 +220,9 @@ Testbench at other table sizes
 
 The requirements accept ``TRANSACTION_ENTRIES`` from 12 to 40, and the runs of
 ``tb/slc_tb_entries.svh`` and ``tb/slc_tb_replays.svh`` check the table, the
-fill-buffer slots and the replays at the sizes where they meet their limits. You run them with ``make
+fill-buffer slots and the replays at the sizes where they meet their limits.
+The run of ``tb/slc_tb_repairs.svh`` checks EVICTs against a replay that
+repairs a spill summary, at 12 entries. You run them with ``make
 bench-sizes``. The script copies ``rtl/slc_pkg.sv`` into
 ``build/bench_sizes/N`` with the size line changed to N, builds the testbench
 there in Verilator with assertions on and without C++ optimisation, with the
@@ -240,6 +242,7 @@ size   test               seed
 12     ``replay_order``   1
 39     ``replay_order``   1
 40     ``replay_order``   1
+12     ``repair_evict``   1
 =====  =================  ====
 
 Each size is built once. The check passes only when every run prints ``BENCH

@@ -25,6 +25,7 @@ RUNS = [
     (12, "replay_order", 1),
     (39, "replay_order", 1),
     (40, "replay_order", 1),
+    (12, "repair_evict", 1),
 ]
 
 
