@@ -491,11 +491,8 @@ seeds 1 and 2. The table_full run does not fit those sizes, because it expects
 hits to be answered in their fixed slot right after its preload, while the
 installs of the preload are still queued. From a random start state
 (``+verilator+rand+reset+2``), same_line, random and reset_clk pass with seeds 1
-and 2, and no bank assertion fires. ``make bench-sizes`` passed the ten runs that
-its table held in run 359, at 12, 39 and 40 entries. The run of
-``repair_evict`` at 12 entries, which the table has held since, has not been
-part of a numbered run. With ``rtl/slc_bank_lookup.sv`` of commit 8ae79c1, the
-eleven runs passed in 651 s on 3 threads, builds included.
+and 2, and no bank assertion fires. ``make bench-sizes`` passes its eleven runs at
+12, 39 and 40 entries (run 371, 726 s on 2 threads with its three builds).
 
 The project's synthesis script at the slow corner gives 87,767 cells (21,232
 registers) at 12 entries. Its estimate of the layout misses the 714 ps clock by
