@@ -194,7 +194,7 @@ The die is 1,059 rows high (285.93 um). The partitions stand on a 11.904 um chan
 along the south edge (62 steps of 0.192 um), which carries the clock spine, and
 leave 4.03 um at the north edge. They are 8.064 um apart, and the rows in those
 channels are removed (``ROW_MIN_WIDTH``), so that the lanes cross the channels on
-straight M4 and M6 wires. The top's core starts 1.62 um (six rows) above the south
+straight M4 and M6 wires. The top's core starts 3.24 um (twelve rows) above the south
 edge, not 0.54 um as on the other sides, so that the band below the first rail, which
 has no rail stacks, holds the spine's wide wires (doc/top.rst).
 

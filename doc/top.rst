@@ -335,10 +335,11 @@ node 152 um west of ``u_bank0``'s pin. Each stage is a ``CKINVDCx16`` clock
 inverter (LVT) that drives one node spacing of M6 at 0.16 um width and double
 spacing. The stages stand in the lowest row, and the wide wire runs in the band
 under the first rail, because the supply grid's via stacks leave no room for
-it higher up in the channel. The top's core starts 1.62 um above the south edge,
-so that the band holds six wide wires. Up to five run side by side, the spine and
-the pad runs of ``u_bank0`` and ``u_bank1`` out and back, and with the core's usual
-0.54 um margin the router jogged and detoured them (run 215).
+it higher up in the channel. The top's core starts 3.24 um above the south edge,
+so that the band holds thirteen wide wires. The most run side by side between the
+first two nodes, where the spine and the top tap's pad runs out and back make
+eleven with ten pad stages. With the band at 1.62 um (six wires) the router left
+254 violations there and at the stages' pins (run 370).
 
 Every partition pin hangs off its node through a tap inverter. The nearer
 partitions get pad stages of the same inverter and wire length, which run east

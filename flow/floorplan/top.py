@@ -18,10 +18,11 @@ BUFFER_CHANNEL = 10.8
 BUFFER_X = 12.96
 BUFFER_Y = (19.44, 62.64)
 # Band for the clock spine between the south edge and the first row
-# The spine and its pad runs are 0.16 um M6, which does not fit between the grid's rail stacks,
-# and up to five of them run side by side between nodes 3 and 4. With the core's usual margin
-# the band held two, and the router took the others round in jogs and detours (run 215).
-SPINE_BAND = 6 * plan.ROW
+# The spine and its pad runs are 0.16 um M6, which does not fit between the grid's rail stacks.
+# Between the first two nodes the top tap's pad runs go out and back beside the spine, eleven
+# wires with ten pad stages, and six rows held six: the router left violations there (run 370).
+# Twelve rows hold thirteen.
+SPINE_BAND = 12 * plan.ROW
 
 # M5 tracks lie at this offset from the die's west edge
 M5_TRACK_OFFSET = 0.012
