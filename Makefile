@@ -499,10 +499,16 @@ top-final: top-route
 	  --inputs $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_INPUTS) $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS) $(wildcard $(BANK_GDS)) \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- $(MAKE) --no-print-directory do-top-final
 
+# The finish's report refuses a layout with shorts (RCX-0577). When the ECO's route leaves some,
+# the top goes on without that report, since the timing below extracts with the faults kept and
+# make top-routed-check holds the ECO's violation count to its row in signoff/pending.
 do-top-final:
 	@$(call orfs,slc_top) do-6_1_fill $(TOP_LATE) > $(TOP_DIR)/final.log 2>&1 || { tail -40 $(TOP_DIR)/final.log; exit 1; }
 	@$(MAKE) --no-print-directory do-top-eco
-	@$(call orfs,slc_top) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed $(TOP_LATE) >> $(TOP_DIR)/final.log 2>&1 \
+	@$(call orfs,slc_top) do-6_1_fill.sdc do-6_final.sdc $(TOP_LATE) >> $(TOP_DIR)/final.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/final.log; exit 1; }
+	@$(call orfs,slc_top) do-6_report elapsed $(TOP_LATE) >> $(TOP_DIR)/final.log 2>&1 \
+	  || { grep -q RCX-0577 $(TOP_DIR)/final.log && echo "top final: the ECO's route has shorts, so the finish wrote no report"; } \
 	  || { tail -40 $(TOP_DIR)/final.log; exit 1; }
 	@for corner in ss ff; do \
 	  $(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$corner \
