@@ -313,16 +313,6 @@ bank-extract:
 	  flow/scripts/extract_spef.tcl > $(BANK_DIR)/extract/extract.log 2>&1 || { tail -20 $(BANK_DIR)/extract/extract.log; exit 1; }
 	@grep -E "^extract:" $(BANK_DIR)/extract/extract.log
 
-# The same for the top when its ECO route leaves shorts
-.PHONY: top-extract
-top-extract:
-	@mkdir -p $(TOP_DIR)/extract
-	@echo "top final: OpenROAD's extraction writes 6_final.spef of the ECO route"
-	@EXTRACT_LEFS="$(TOP_LAYOUT_LEFS)" EXTRACT_DEF=$(TOP_RESULTS)/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  EXTRACT_SPEF=$(TOP_RESULTS)/6_final.spef $(OPENROAD_VIEWER) -exit -no_splash -threads $(or $(NUM_CORES),8) \
-	  flow/scripts/extract_spef.tcl > $(TOP_DIR)/extract/extract.log 2>&1 || { tail -20 $(TOP_DIR)/extract/extract.log; exit 1; }
-	@grep -E "^extract:" $(TOP_DIR)/extract/extract.log
-
 # Hand-off views: LEF, a Liberty view for each corner, netlist, SPEF and SDC
 # Each corner's view is written in a session with that corner alone, since with several
 # loaded the fast view takes the slow clock-to-output. VIEW_SOURCE=4_cts gives views of the
@@ -519,13 +509,15 @@ do-top-final:
 	  || { tail -40 $(TOP_DIR)/final.log; exit 1; }
 	@$(call orfs,slc_top) do-6_report elapsed $(TOP_LATE) >> $(TOP_DIR)/final.log 2>&1 \
 	  || { grep -q RCX-0577 $(TOP_DIR)/final.log && echo "top final: the ECO's route has shorts, so the finish wrote no report" \
-	       && $(MAKE) --no-print-directory top-extract; } \
+	       && rm -f $(TOP_RESULTS)/6_final.spef; } \
 	  || { tail -40 $(TOP_DIR)/final.log; exit 1; }
 	@for corner in ss ff; do \
 	  $(call orfs,slc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$corner \
 	    CORNERS=$$corner $(TOP_LATE_INPUTS) > $(TOP_DIR)/timing_$$corner.log 2>&1 || { tail -40 $(TOP_DIR)/timing_$$corner.log; exit 1; }; \
 	  grep -E "^(clock arrivals|top timing):" $(TOP_DIR)/timing_$$corner.log; \
 	done
+	@test -s $(TOP_RESULTS)/6_final.spef || { cp $(TOP_RESULTS)/6_final.ss.spef $(TOP_RESULTS)/6_final.spef \
+	  && echo "top final: 6_final.spef is the slow timing's extraction, with the faults kept"; }
 	@$(MAKE) --no-print-directory do-top-gds
 	@$(PYTHON) scripts/check_scan_chains.py $(TOP_RESULTS)/6_final.v --chains $(TOP_CHAINS) | grep -E "chain [0-9]+:|chains,|FAIL"
 	@$(call picture,$(TOP_LAYOUT_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_DIR)/reports/slc_top_route.png,2400) \
