@@ -484,7 +484,8 @@ models) at 12, 39 and 40 entries reports nothing in the project's units. Its
 warnings are the unused parameters of ``slc_pkg`` and those of the macro models.
 
 The top-level testbench in tb/ was run in Verilator with assertions on, on the
-RTL of commit 320e63a (run 360). At 12 entries the twelve runs pass with seed 1,
+RTL of commit 320e63a (run 360). On the RTL of commit 8ae79c1 the twelve runs and
+evict_burst pass with seed 1 at 12 entries (run 379). At 12 entries the twelve runs pass with seed 1,
 and random, random_dense, spill, crossing and same_line pass with seeds 2 and 3.
 With a copy of ``slc_pkg`` at 39 and 40 entries, the same five runs pass with
 seeds 1 and 2. The table_full run does not fit those sizes, because it expects
@@ -498,10 +499,11 @@ The project's synthesis script at the slow corner gives 87,767 cells (21,232
 registers) at 12 entries. Its estimate of the layout misses the 714 ps clock by
 25 ps, on the path from the station register of ``u_east0`` to
 ``eo_l0_cmd_valid``, which comes straight from that register. Placed at the slow
-corner (run 359), the partition has 114,973 cells at 62.74% of its core and
-misses by 43.2 ps. The worst paths run from the tag compare into S3, from the
-own lane into the enables and addresses of the tag and directory macros, and
-from the DRAM request into the table's memory credits.
+corner (run 370), the partition has 115,416 cells at 62.77% of its core and
+misses by 39.0 ps. The worst paths run from the table's lines into the lookup's
+credit and response registers, from the own lane into the enables and addresses
+of the tag and directory macros, and from the table's dependencies into the
+replay pick.
 
 Not implemented yet
 -------------------

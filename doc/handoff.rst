@@ -8,10 +8,10 @@ a column 67 um wide at the west end. Every signal pin lies on the west edge or o
 the south and north edges over that column, and the supply pins run the full
 height of the die on M9.
 
-Unless a figure names another run, it comes from ``make handoff`` (run 366) on the
-layouts of CI run 359: the partition's route and the top's routed ECO layout on the
-RTL of the second repairs. Sign-off runs 362 and 367 judged the partition, and runs
-363 and 365 checks of the top.
+Unless a figure names another run, it comes from ``make handoff`` (run 374) on the
+layouts of CI run 370: the partition's route and the top's routed ECO layout on the
+RTL of the summary-repair mend. Sign-off run 372 judged the partition, and runs
+376 and 377 checks of the top.
 
 Files
 -----
@@ -58,7 +58,7 @@ figure that it cannot read is written as "not measured", and the manifest's
 is not measured either. The sign-off figures are taken only if that run read the DEF
 that is handed off, and the clock figures only if the clock report is newer than the
 netlists and SPEF that it read and reached every register of both levels. On 4
-threads ``make handoff`` took 51 s (run 366). ``make
+threads ``make handoff`` took 80 s (run 374). ``make
 handoff-fails`` shows the target failing on an empty, a missing, a foreign and a cut
 view, and shows the manifest marked incomplete when the sign-off reports are left out
 and the clock report is older than its inputs, and when the clock report leaves
@@ -103,14 +103,14 @@ Each view records a minimum period for its clock pins:
 ======  ======================  ===========================
 view    ``clk`` (ps)            ``apb_pclk`` (ps)
 ======  ======================  ===========================
-SS      1035.1                  551.6
-TT      807.5                   369.6
-FF      682.2                   271.2
+SS      1011.7                  625.8
+TT      764.9                   424.2
+FF      652.3                   309.7
 ======  ======================  ===========================
 
 ``clk`` runs at 714 ps, so in this build the cluster meets its clock at FF only.
-The sessions that wrote the views read a setup WNS of -321.0 ps at SS, -95.0 ps
-at TT and -9.5 ps at FF, and a hold WNS of -4.8 ps at FF. Sign-off's figures are
+The sessions that wrote the views read a setup WNS of -297.2 ps at SS, -101.3 ps
+at TT and -3.4 ps at FF, and a hold WNS of -10.1 ps at FF. Sign-off's figures are
 under the open items below.
 
 Pins
@@ -173,19 +173,20 @@ Clock latency
 -------------
 
 ``make clock-report`` times ``clk`` from the pin to every register of both levels
-on the final netlists and SPEF. On the layouts of this build (run 361):
+on the final netlists and SPEF. On the layouts of this build (run 373):
 
 ======  ==========  ======================  ==========  =================================
 corner  registers   insertion (ps)          skew (ps)   limit
 ======  ==========  ======================  ==========  =================================
-SS      103,558     758.0 to 839.5          81.5        insertion over the limit
-TT      103,558     599.5 to 675.2          75.7        insertion over the limit
-FF      103,558     513.5 to 584.6          71.1        within the limits
+SS      103,558     784.4 to 900.4          116.0       insertion over the limit
+TT      103,558     626.9 to 723.8          96.8        insertion over the limit
+FF      103,558     539.9 to 634.6          94.7        within the limits
 ======  ==========  ======================  ==========  =================================
 
 If your tree balances the cluster against other sinks, take the insertion of the
-corner that you balance at. The partition's data macros are the latest sinks at
-every corner, and the top's own registers lie inside the range.
+corner that you balance at. The partitions' east station registers are the latest
+sinks at SS, their lookup registers at TT and FF, and the top's own registers lie
+inside the range.
 
 Test mode and scan
 ------------------
@@ -212,7 +213,7 @@ chains         clock         flops     through                   inverting
 =============  ============  ========  ========================  ==========
 
 Chain 18 shifts on ``apb_pclk`` and must stand still while ``clk`` shifts. In CI
-run 359, ``make scan-sim`` shifted a pattern through every chain of the placed
+run 370, ``make scan-sim`` shifted a pattern through every chain of the placed
 netlists of both levels at its traced length. The routed netlists of this build
 were not shifted, and capture has not been simulated.
 
@@ -227,12 +228,12 @@ at 10.8 um), which reach the partitions' M6 pins and the rails
 
 ``supplies.tsv`` gives each rail's current and static drop from the whole sign-off
 runs of both levels at TT on the workload. This build has no whole run of the top,
-whose run needs more memory than the machine has, so the file marks the current
-and drop as not measured. The partition's whole run 362 reads a static drop of
-3.10% on VDD and 3.09% on VSS, at the fill buffer's register files. ``make
-top-ir-spread`` (run 368) counts each partition at the 248.5 mW of an earlier
-whole run, spread along its M6 supply pins, and reads 0.61% and 0.65% at the
-partitions and 4.22% and 3.77% at the top's own cells, at the timer's default
+whose run needs more memory than the machine has, so the file marks the top's
+current and drop as not measured. The partition's whole run 372 reads a static drop
+of 3.10% on VDD and 3.08% on VSS, at the fill buffer's register files. ``make
+top-ir-spread`` (run 378) counts each partition at the 248.8 mW of that run,
+spread along its M6 supply pins, and reads 0.61% on VDD and 0.65% on VSS at the
+partitions and 5.71% and 4.17% at the top's own cells, at the timer's default
 activity. Both levels are over their shares of the 3% per rail. Your own grid and
 bumps come on top of this drop.
 
@@ -251,9 +252,9 @@ Latency and throughput at the pins
 
 ``make routed-latency`` runs the testbench's workload on ``slc_top.v`` with
 ``slc_bank.v`` under all four copies, the kit's cell models and the macro models of
-``rtl/macros``, in four states from X. On the netlists of this build (run 364) every
+``rtl/macros``, in four states from X. On the netlists of this build (run 375) every
 bank returns a hit 12 cycles after it accepts the request, at the limit of 12, and
-both ports read 1.000 beat per cycle against the limit of 0.98. The run took 52 s
+both ports read 1.000 beat per cycle against the limit of 0.98. The run took 66 s
 in the netlist simulation hook on 3 threads.
 
 Built in Verilator instead (``ROUTED_LATENCY_SIM=verilator``), the testbench on the
@@ -267,20 +268,22 @@ Open items of this build
 The hand-off of this build is for floorplanning and early timing at the SoC. It
 cannot be signed off, for these reasons:
 
-* The partition's route of CI run 359 was taken past its overflow and left
-  154,899 router violations, so its GDS, SPEF and views describe a dirty layout.
-  The top's route has none.
-* Setup misses the 714 ps clock by 346.3 ps at SS, 151.2 ps at TT and 62.2 ps at FF,
-  and hold misses by 13.1 ps at TT and 48.6 ps at FF (sign-off run 363). The worst
-  setup paths are the hops between partitions, which the dirty partition route
-  makes late, and the worst hold paths run from the lanes' registers into
-  ``u_bank0``'s lane inputs.
+* The partition's route of CI run 370 was taken past its overflow and left
+  66,114 router violations and 2 open nets, so its GDS, SPEF and views describe a
+  dirty layout. The top's own route has no violation, but the route of its clock
+  and hold ECO left 176, beside the west edge's write-data inputs, and the top's
+  SPEF is extracted with those shorts kept.
+* Setup misses the 714 ps clock by 352.6 ps at SS, 155.7 ps at TT and 58.9 ps at FF,
+  and hold misses by 13.9 ps at SS, 25.8 ps at TT and 40.8 ps at FF (sign-off run
+  376). The worst setup paths are the input budgets of the write data into
+  ``u_ingress0``, and the worst hold paths run from ``u_bank0``'s lane outputs into
+  the lanes' capture registers.
 * The static drop is over 3% on both rails (above), and ``clk``'s insertion is over
   650 ps at SS and TT.
-* The merged GDS passes the project's merge check (CI run 359), but no sign-off run
+* The merged GDS passes the project's merge check (CI run 370), but no sign-off run
   has finished DRC and LVS on it.
 * After both figures, the workload on the netlists reads X in the line of a
-  snoop at cycle 14,008 of the mixed traffic (run 364). The RTL runs the whole
+  snoop at cycle 14,008 of the mixed traffic (run 375). The RTL runs the whole
   workload clean in four states. On the netlists of an earlier build the first
   control flop to turn X was entry 0's ``valid`` in ``u_bank0``'s transaction
   table, whose input cone in the netlist reads entry 0's other fields, which the
