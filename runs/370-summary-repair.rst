@@ -39,12 +39,11 @@ clock latency SS                   309.7 to 425.8 ps   312.1 to 442.5 ps
 SLVT placed / final                17.4% / 23.5%       18.3% / 23.1%
 =================================  ==================  ==================
 
-The router's last passes::
+The router's last passes, after which it stopped itself (tools/log_excerpts.rst)::
 
     [INFO DRT-0199]   Number of violations = 149006.
     [INFO DRT-0199]   Number of violations = 116747.
     [INFO DRT-0199]   Number of violations = 66114.
-    [WARNING DRT-9910] 66114 violations are left after 4 rounds; this layout does not close.
 
 .. image:: ../doc/images/slc_bank_route_run370.png
    :width: 500
@@ -60,12 +59,8 @@ top tap now needs ten pad stages of 133 um runs to meet bank 3's registers::
 Their wires go out and back beside the spine between the first two nodes, eleven
 wide M6 wires in a band under the first rail that held six. The router stopped after
 3 rounds with 254 violations, 150 of them on M6 in that band and the rest at the
-stages' pins and in the top logic's west column::
-
-    [WARNING DRT-9910] 254 violations are left after 3 rounds; this layout does not close.
-    [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
-    11 at ( 56.20 120.96 ) - ( 57.19 122.19 ): more nets than tracks
-    8 at ( 55.90 0.45 ) - ( 66.86 1.44 ): more nets than tracks
+stages' pins and in the top logic's west column, where its report found more nets
+than tracks (tools/log_excerpts.rst).
 
 A time limit on the route and the spine's nets routed first left the same 254. With
 the core twelve rows above the south edge (3.24 um), the band holds thirteen wide
