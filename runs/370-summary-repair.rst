@@ -17,11 +17,22 @@ stopped its flow. The top's core was raised to twelve rows above the south edge
 and the remaining steps passed in a copy of the clone with the partition's stages
 kept. Runs 372 to 378 read these layouts (below).
 
+Two things went wrong on the way and were put right by hand. A ``make -n`` in the
+clone ran the stage runner, which make runs even then, with the partition's route
+setting unset: it rewrote the stamps of the global route and the route with keys
+of that setting, and the next real make ran the global route again and started the
+detailed route, which was stopped before it wrote anything. The global route came
+out byte for byte as before, and the route's stamp was written again from the
+content of its inputs. The partition's ``route.log`` in the clone is that of the
+stopped route, so the partition's routed check passed on the log of the real route
+(in the second part of the sequence) and was not repeated in the copy. A second
+route of the top from the same clock tree gave the same database byte for byte.
+
 Partition
 ---------
 
-The mend changes a few gates of the lookup. Placement is a little better, the global
-route overflows more, and the router stopped itself after 4 rounds with far fewer
+The mend changes only the mask of touched ways that the lookup carries to S4.
+Placement is a little better, the global route overflows more, and the router stopped itself after 4 rounds with far fewer
 violations than in run 359, while its count still fell.
 
 =================================  ==================  ==================
