@@ -26,7 +26,9 @@ out byte for byte as before, and the route's stamp was written again from the
 content of its inputs. The partition's ``route.log`` in the clone is that of the
 stopped route, so the partition's routed check passed on the log of the real route
 (in the second part of the sequence) and was not repeated in the copy. A second
-route of the top from the same clock tree gave the same database byte for byte.
+route of the top from the same clock tree, and its ECO and finish with the committed
+recipe, gave the same databases and final DEF byte for byte in another copy, with the
+same 176 violations and slack.
 
 Partition
 ---------
