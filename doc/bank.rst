@@ -484,16 +484,17 @@ models) at 12, 39 and 40 entries reports nothing in the project's units. Its
 warnings are the unused parameters of ``slc_pkg`` and those of the macro models.
 
 The top-level testbench in tb/ was run in Verilator with assertions on, on the
-RTL of commit 320e63a (run 360). On the RTL of commit 8ae79c1 the twelve runs and
-evict_burst pass with seed 1 at 12 entries (run 379). At 12 entries the twelve runs pass with seed 1,
+RTL of commit 320e63a (run 360). At 12 entries the twelve runs pass with seed 1,
 and random, random_dense, spill, crossing and same_line pass with seeds 2 and 3.
 With a copy of ``slc_pkg`` at 39 and 40 entries, the same five runs pass with
 seeds 1 and 2. The table_full run does not fit those sizes, because it expects
 hits to be answered in their fixed slot right after its preload, while the
 installs of the preload are still queued. From a random start state
 (``+verilator+rand+reset+2``), same_line, random and reset_clk pass with seeds 1
-and 2, and no bank assertion fires. ``make bench-sizes`` passes its eleven runs at
-12, 39 and 40 entries (run 371, 726 s on 2 threads with its three builds).
+and 2, and no bank assertion fires. On the RTL of commit 8ae79c1 the twelve runs
+and evict_burst pass with seed 1 at 12 entries (run 379), and ``make
+bench-sizes`` passes its eleven runs at 12, 39 and 40 entries (run 371, 726 s on
+2 threads with its three builds).
 
 The project's synthesis script at the slow corner gives 87,767 cells (21,232
 registers) at 12 entries. Its estimate of the layout misses the 714 ps clock by

@@ -196,14 +196,17 @@ routing     the ECO's violations at x = 1 to 5 um, y = 73 to 76 um
 ==========  =================================================================
 
 It passed placement, size, structure, design, grid, crossings, equiv, macros,
-parasitics, corners and gatesim. Its clocks, sdc, constrained and exceptions checks had not reported after an hour. Run 377 (--only ir,power, -j 6, 1,039 s)
-passed power (1,065.0 mW, each partition at its 248.8 mW) and reads 17.26% on VDD at
-``u_bank2`` and 16.06% on VSS at ``u_bank0``, drawn at the centres of the partitions'
-supply straps. ``make top-ir-spread`` (run 378) reads 0.61% and 0.65% at the
-partitions with their current spread along the straps, and 5.71% on VDD and 4.17%
-on VSS at the top's own cells. ``make handoff`` (run 374) collected the views of
-these layouts; the top's current and drop are not measured, since no whole run of
-the top wrote its report.
+parasitics, corners and gatesim. It was stopped by hand after 94 minutes, in the
+timing audit of the shift mode at SS (the functional mode's at SS alone had taken 64
+minutes), before its clocks, sdc, constrained and exceptions checks reported. Run
+377 (--only ir,power, -j 6, 1,039 s) passed power (1,065.0 mW, each partition at its
+248.8 mW) and reads 17.26% on VDD at ``u_bank2`` and 16.06% on VSS at ``u_bank0``,
+drawn at the centres of the partitions' supply straps. ``make top-ir-spread`` (run
+378) reads 0.61% and 0.65% at the partitions with their current spread along the
+straps, and 5.71% on VDD and 4.17% on VSS at the top's own cells. ``make handoff``
+(run 374) collected the views of these layouts; the top's current and drop are not
+measured, since no whole run of the top wrote its report.
 
-The top's lvs, drc, rtl, levels and goals have not run on these layouts. No level
+The top's lvs, drc, rtl, clocks, sdc, constrained, exceptions, levels and goals have
+not run on these layouts. No level
 has SIGNOFF PASS.
